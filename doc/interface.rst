@@ -1,0 +1,486 @@
+.. ==============================================================
+.. interface.rst   Zingel-CDS ports, registers and behaviour
+.. ==============================================================
+
+==========================
+Zingel-CDS interface
+==========================
+
+1 Overview
+==========
+
+Zingel-CDS connects eight application cores, in four pairs, to four ports of
+the coherent mesh. Pair p holds cores 2p and 2p+1 and uses mesh port p alone.
+Each pair runs in split mode, in which both cores are independent coherent
+agents, or in lockstep, in which core 2p leads and core 2p+1 checks it with a
+lag of L cycles (1 to 4). This document gives what is seen at the ports and
+registers, and is complete enough to verify the block from.
+
+All flits move on credit-based links. A sender may present a flit only while it
+holds a credit for that channel, and spends the credit by doing so. The
+receiver returns one credit by a one-cycle pulse on the channel's credit
+signal. Every signal except sclk, srst_n and the ``si_`` outputs is sampled or
+driven on the rising edge of fclk.
+
+2 Clocks, resets and test
+=========================
+
+2.1 Clock and reset ports
+-------------------------
+
+The clock, reset and test ports are listed below.
+
+==============  =====  =====  ===================================================
+Port            Dir    Width  Function
+==============  =====  =====  ===================================================
+fclk            in     1      fabric clock, 1.0625 GHz (941 ps)
+sclk            in     1      safety-island clock, 250 MHz, asynchronous to fclk
+frst_n          in     1      fclk-domain reset, active low
+srst_n          in     1      sclk-domain reset and fault-aggregator reset, active low
+test_mode       in     1      1 in scan shift and capture; holds resets inactive
+scan_en         in     1      1 shifts the scan chains
+scan_in         in     8      scan chain inputs
+scan_out        out    8      scan chain outputs
+==============  =====  =====  ===================================================
+
+In functional operation test_mode and scan_en are 0. In scan shift both are 1
+and fclk and sclk come from the tester at 100 MHz.
+
+2.2 Resets
+----------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in the clock domain that they reset. The minimum length of each is
+stated below, and both may be asserted together or alone in any order.
+
+======  ===============================  ========================================  ========================================
+Reset   Minimum length                   Resets                                    Keeps
+======  ===============================  ========================================  ========================================
+frst_n  4 fclk cycles                    the four pair slices, the mesh port       the fault aggregator (latched faults,
+                                         unit, spine registers, mode controller,   FAULT_STATUS, si\_ outputs); SRAM
+                                         AHB-Lite registers                        contents (never read before written)
+srst_n  4 sclk cycles and 4 fclk cycles  the fault aggregator on both clocks       every fclk-domain function and register
+======  ===============================  ========================================  ========================================
+
+A reset of fclk alone never clears a latched fault. A reset by srst_n clears
+every latched fault, on both sides, and sets si_fault and si_fault_status to 0.
+
+The fclk logic leaves reset on the second rising edge of fclk after frst_n
+rises. From the cycle that follows that edge the block accepts transfers on
+every port, and each core and each mesh port is taken to hold its full credit
+count (section 3.4). While frst_n is low and until that edge every credit and
+valid output is 0, every flit presented is ignored, and AHB-Lite transfers
+complete with OKAY and no effect. The aggregator likewise leaves reset on the
+second rising edge of each clock after srst_n rises; while it is in reset,
+FAULT_STATUS reads 0, FAULT_CLEAR writes have no effect, and si_fault and
+si_fault_status are 0 from the second rising edge of sclk after srst_n falls.
+
+The cores of a pair must be reset together with frst_n, because the block
+assumes that every core holds 4 credits on each input channel after reset.
+
+3 Core ports
+============
+
+3.1 Signals
+-----------
+
+Each core c (0 to 7) has the ports below, all prefixed ``coreC_`` (for example
+``core5_req_flit``).
+
+================  =====  =====  ===========================================================
+Port              Dir    Width  Function
+================  =====  =====  ===========================================================
+req_valid         in     1      request flit present
+req_flit          in     96     request flit (section 3.2)
+wdat_valid        in     1      write-data flit present
+wdat_flit         in     144    write data: [127:0] data, [143:128] byte enables
+srsp_valid        in     1      snoop-response flit present
+srsp_flit         in     16     snoop response (section 3.2)
+rsp_credit        in     1      the core frees one response buffer
+snp_credit        in     1      the core frees one snoop buffer
+rsp_valid         out    1      response flit present
+rsp_flit          out    160    response flit (section 3.2)
+snp_valid         out    1      snoop flit present
+snp_flit          out    64     snoop flit (section 3.2)
+req_credit        out    1      one request credit returned
+wdat_credit       out    1      one write-data credit returned
+srsp_credit       out    1      one snoop-response credit returned
+================  =====  =====  ===========================================================
+
+The flits that a core presents in one cycle form a bundle of up to three flits
+(259 bits with the valid bits).
+
+3.2 Flit formats
+----------------
+
+The request flit is given below. Bit 9 (opcode[3]) marks a write, which is
+followed by write-data flits.
+
+=========  ======  ==========================================================
+Bits       Field   Meaning
+=========  ======  ==========================================================
+[5:0]      txn     the core's transaction ID
+[9:6]      opcode  0 to 7 read or dataless, 8 to 15 write (opcode[3] = 1)
+[11:10]    len     number of 16-byte beats minus 1
+[59:12]    addr    physical address
+[95:60]    attr    attributes, carried unchanged
+=========  ======  ==========================================================
+
+A write of len + 1 beats is followed by exactly len + 1 write-data flits on the
+same core, presented in the request's cycle or later, in the order of the
+writes. A read is answered by len + 1 response flits, and a write or dataless
+request by one.
+
+The response flit is given below.
+
+=========  ======  ==========================================================
+Bits       Field   Meaning
+=========  ======  ==========================================================
+[5:0]      txn     transaction ID (the mesh ID at the mesh port, the core's at the core port)
+[7:6]      status  0 OKAY, 1 EXOKAY, 2 data error, 3 error
+[8]        last    the last flit of the transaction's response
+[31:9]     attr    carried unchanged
+[159:32]   data    128 bits of data
+=========  ======  ==========================================================
+
+The snoop flit carries the mesh's snoop ID in [5:0], the snoop opcode in
+[9:6], the address in [57:10] and reserved bits in [63:58]. The block passes it
+to the cores unchanged.
+
+The snoop-response flit is given below.
+
+=========  ======  ==========================================================
+Bits       Field   Meaning
+=========  ======  ==========================================================
+[5:0]      snpid   the snoop's ID
+[6]        shared  the agent still holds a copy
+[7]        dirty   the agent passed dirty data
+[8]        error   the agent found an error
+[9]        poison  the response stands for an agent that could not answer
+[15:10]    rsvd    carried, ORed on merge
+=========  ======  ==========================================================
+
+3.3 Behaviour in split mode
+---------------------------
+
+Each core of the pair is its own agent. Agent 0 is core 2p and agent 1 is core
+2p+1. Every flit of a core leaves on mesh port p in the order in which the core
+sent it on that channel. The block may interleave the two cores' bundles in
+any order, so the order between the cores is free. Every flit leaves with its
+core's agent number. A core's request flit leaves with its txn field replaced
+by a mesh ID (section 4.3) and every other field unchanged. Write data and
+snoop responses leave unchanged.
+
+A response is delivered to the core that sent the request, with txn restored to
+that core's ID and every other field unchanged. A snoop is delivered to each
+core whose agent it targets.
+
+3.4 Credits
+-----------
+
+After reset each core holds 4 credits on each of req, wdat and srsp, and the
+block holds 4 credits for each core's rsp and snp channels. The block never
+returns more credits than a core has spent. A flit presented by a core with no
+credit on its channel is a protocol error (section 7) and is discarded.
+
+A request credit is returned only while the pair's buffer keeps at least
+CREDIT_FREE_MIN (1 in this revision) unreserved entries and an entry of the
+outstanding transaction tracker is free. Write-data and snoop-response credits
+depend on buffer space alone and never wait for the tracker. A credit that is
+withheld is returned once the condition holds.
+
+The cores must sink every response and snoop, and return their credits, without
+waiting for any flit that they send. The mesh must return link credits on each
+channel independently of the other channels and of protocol state.
+
+3.5 Behaviour in lockstep
+-------------------------
+
+The pair is one agent, agent 0, and core 2p leads. The cluster delays every
+input of the checker, core 2p+1, by L cycles, so the checker presents in cycle
+t + L the bundle that the lead presented in cycle t. Every output of the block
+to core 2p+1 equals, in the same cycle, its output to core 2p: credits,
+responses and snoops. The checker's rsp_credit and snp_credit are ignored.
+
+Every cycle the checker's bundle is compared with the lead's bundle of L cycles
+earlier, empty cycles included. The two are equal when all three valid bits are
+equal and the payload of every valid flit is equal. The payload of a flit whose
+valid is 0 is not compared. An unequal pair of bundles is a mismatch: it
+latches the pair's fault and fences the pair (section 3.6). A missing, extra or
+late copy is therefore a mismatch too.
+
+A lead bundle leaves on the mesh only after its checker copy has compared
+equal. Latency in lockstep counts from the checker's copy.
+
+3.6 Fence and restart
+---------------------
+
+A mismatch fences the pair at once. While the pair is fenced:
+
+* no further request of the pair is issued, and every queued bundle is dropped;
+* a write whose request has been issued but whose data beats have not all been
+  issued is completed on the mesh with its remaining beats, each with data 0 and
+  byte enables 0;
+* every snoop to the pair that has not been answered, and every new one, is
+  answered on the mesh exactly once with a response whose poison bit is 1 and
+  other flags 0, without reaching the cores and without core credits; any snoop
+  response that the cores send is discarded;
+* every response for the pair is accepted and discarded, without reaching the
+  cores and without core credits;
+* flits from the cores are discarded and no credit is returned to them.
+
+Once no transaction of the pair is outstanding and every completion beat has
+left, PAIR_STATUS shows FENCE_IDLE. Restart is a joint procedure. Software
+holds both cores in reset, waits for FENCE_IDLE, and writes the pair's RESTART
+bit in PAIR_CTRL. The block then empties the pair's buffer and compare history,
+takes each core to hold 4 credits on every input channel, takes itself to hold
+4 rsp and 4 snp credits for each core, and clears the fence. Software then
+releases the cores. A RESTART bit for a pair that is not FENCE_IDLE is ignored.
+If a mode switch was in progress, it goes on and completes (section 6).
+
+3.7 Order between responses and snoops
+--------------------------------------
+
+For each core, a snoop that enters mesh port p at least one cycle after a
+response for that core is delivered to the core after that response. A snoop
+and a response that enter in the same cycle may reach the core in either order.
+Responses to one core are delivered in the order in which they entered the
+mesh port, and so are snoops.
+
+4 Mesh ports
+============
+
+4.1 Signals
+-----------
+
+Each mesh port m (0 to 3) has the ports below, all prefixed ``meshM_``.
+
+================  =====  =====  ===========================================================
+Port              Dir    Width  Function
+================  =====  =====  ===========================================================
+req_valid         out    1      request flit present
+req_flit          out    96     request flit, txn replaced by the mesh ID
+req_agent         out    1      requesting agent (0 in lockstep)
+wdat_valid        out    1      write-data flit present
+wdat_flit         out    144    write data
+wdat_agent        out    1      agent that sent the data
+srsp_valid        out    1      merged snoop response present
+srsp_flit         out    16     merged snoop response
+srsp_agents       out    2      agents that the response answers for
+rsp_credit        out    1      one response credit returned to the mesh
+snp_credit        out    1      one snoop credit returned to the mesh
+rsp_valid         in     1      response flit present
+rsp_flit          in     160    response flit, txn is the mesh ID
+snp_valid         in     1      snoop flit present
+snp_flit          in     64     snoop flit
+snp_agents        in     2      target agent mask
+req_credit        in     1      the mesh returns one request credit
+wdat_credit       in     1      the mesh returns one write-data credit
+srsp_credit       in     1      the mesh returns one snoop-response credit
+================  =====  =====  ===========================================================
+
+4.2 Credits
+-----------
+
+After reset the block holds 16 credits on each of req, wdat and srsp of every
+mesh port, and the mesh holds 8 rsp and 8 snp credits for every mesh port. A
+response or snoop presented with no credit is a protocol error of the port's
+pair and is discarded.
+
+4.3 Transaction ID remap
+------------------------
+
+Each mesh port has 64 mesh IDs. An issued request takes a free mesh ID, which
+replaces its txn field. The mesh answers with that ID. The ID is freed when the
+response flit with last = 1 has passed, and may be reused from the next cycle.
+A response whose mesh ID is not in use is a protocol error of the port's pair
+and is discarded. Remap never blocks, because a pair has at most 64 requests
+outstanding.
+
+4.4 Snoops and merged responses
+-------------------------------
+
+A snoop's snp_agents mask names the agents that it targets. In split mode bit a
+targets core 2p + a. In lockstep bit 0 targets both cores and bit 1 is ignored.
+Each targeted agent answers once: in split mode one response from each targeted
+core, in lockstep one response from the pair, which the lead sends and the
+checker copies. The block merges the answers into one snoop response on the
+mesh, with the snoop's ID, bits [15:6] ORed over the answers, and srsp_agents
+equal to the agents that it answers for. A snoop that targets no agent is
+answered at once with flags 0 and srsp_agents 0, and reaches no core. Snoop IDs
+of outstanding snoops on one mesh port must differ. Merged responses of
+different snoops may leave in any order.
+
+5 Latency and throughput
+========================
+
+Uncontended latencies, with every credit available and every queue empty, are
+given below in fclk cycles from the cycle in which a flit is presented to the
+cycle in which it is presented on the far side.
+
+===================================  =======  ======  =============================================
+Path                                 Cycles   Limit   Counted
+===================================  =======  ======  =============================================
+core to mesh: req, wdat, srsp        7        8       from the checker's copy in lockstep
+mesh to core: response               6        7       to both cores in lockstep
+mesh to core: snoop                  5        none
+===================================  =======  ======  =============================================
+
+Each pair slice passes one bundle a cycle, so a sustained stream of one write
+data flit a cycle on each pair carries 64 bytes a cycle in all, or 68 GB/s at
+1.0625 GHz. In split mode the two cores of a pair share that rate.
+
+6 Mode switch
+=============
+
+The mode of a pair changes only through this sequence, which keeps both cores'
+credit counts equal across the switch.
+
+1. Software stops both cores' requests and cleans and invalidates their caches.
+2. Software writes PAIR_MODEp with the new mode and lag. PAIR_STATUS shows
+   SWITCHING.
+3. The block stops returning request credits of the pair and keeps returning
+   write-data and snoop-response credits. Once no request of the pair is
+   outstanding and its buffer is empty, the block holds new snoops for the pair
+   at mesh port p, and returns the withheld request credits until each core
+   holds 4.
+4. The pair is drained when, in addition, no snoop of the pair is between the
+   mesh port and its merged response, and each core holds 4 credits on every
+   input channel and has returned every rsp and snp credit. The block then
+   switches the pair's mode, lag and snoop masks together. PAIR_STATUS shows
+   WAIT_RESUME.
+5. Software sets the cluster to the new mode and lag and writes the pair's
+   RESUME bit in PAIR_CTRL. The block releases the held snoops and turns the
+   compare on in lockstep. PAIR_STATUS shows neither SWITCHING nor WAIT_RESUME.
+
+A flit from either core of the pair between steps 4 and 5 is a protocol error
+and is discarded. A write to PAIR_MODEp while the pair shows SWITCHING or
+WAIT_RESUME gets an ERROR response and has no effect. A RESUME bit for a pair
+that is not in WAIT_RESUME is ignored. If the pair is fenced during a switch,
+the switch completes after RESTART. After reset every pair is in split mode
+with L = 1, and shows neither SWITCHING nor WAIT_RESUME.
+
+7 Faults
+========
+
+7.1 Fault sources
+-----------------
+
+Each pair has one fault, latched in the fclk domain and reported to the safety
+island on sclk. The causes are listed below.
+
+===========  ===============================================================
+Cause        Set by
+===========  ===============================================================
+MISMATCH     a lockstep compare mismatch (section 3.5)
+ERROR        a protocol error: a flit from a core or the mesh with no credit, a
+             flit from a core while the pair waits for RESUME, or a response
+             with a mesh ID that is not in use
+===========  ===============================================================
+
+7.2 Safety-island outputs
+-------------------------
+
+The ports toward the safety island are listed below. Both are driven from sclk
+registers.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Width  Function
+=================  =====  =====  ===========================================================
+si_fault           out    1      OR of si_fault_status
+si_fault_status    out    4      per-pair fault as seen on sclk
+=================  =====  =====  ===========================================================
+
+A fault of pair p sets si_fault_status[p] within 12 sclk cycles. The bit stays
+set until a FAULT_CLEAR write for pair p has completed, and at least until the
+sclk side has seen the fault: a fault that is set and cleared at once, or set
+just before frst_n, still reaches si_fault_status. After a FAULT_CLEAR write,
+FAULT_STATUS[p] reads 0 from the next access and si_fault_status[p] falls within
+12 sclk cycles, unless a new fault of the pair arrives. A fault in the same
+cycle as the clear write wins, and stays latched. si_fault follows
+si_fault_status with one sclk cycle of delay at most.
+
+8 AHB-Lite registers
+====================
+
+8.1 Port
+--------
+
+The AHB-Lite slave port is listed below.
+
+==============  =====  =====  ==========================================
+Port            Dir    Width  Function
+==============  =====  =====  ==========================================
+ahb_hsel        in     1      slave select
+ahb_haddr       in     32     address; bits [7:0] are decoded
+ahb_htrans      in     2      transfer type
+ahb_hwrite      in     1      1 for a write
+ahb_hsize       in     3      transfer size
+ahb_hwdata      in     32     write data
+ahb_hready      in     1      the bus is ready
+ahb_hreadyout   out    1      this slave is ready
+ahb_hrdata      out    32     read data
+ahb_hresp       out    1      0 OKAY, 1 ERROR
+==============  =====  =====  ==========================================
+
+A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are 1 in its
+address phase. OKAY transfers have no wait state: read data is driven and
+write data is taken in the next cycle. A transfer whose ahb_hsize is not 2 or
+whose address is not word-aligned, and a refused PAIR_MODE write, get a
+two-cycle ERROR response (ahb_hreadyout 0 then 1, ahb_hresp 1 in both) and have
+no effect. Addresses not listed read 0 and ignore writes with OKAY.
+
+8.2 Register map
+----------------
+
+The registers are listed below, with their offsets and reset values.
+
+======  ============  ======  ==========  ===============================================
+Offset  Name          Access  Reset       Fields
+======  ============  ======  ==========  ===============================================
+0x00    PAIR_MODE0    RW      0x0         [0] LOCKSTEP, [2:1] LAG = L - 1
+0x04    PAIR_MODE1    RW      0x0         as PAIR_MODE0
+0x08    PAIR_MODE2    RW      0x0         as PAIR_MODE0
+0x0C    PAIR_MODE3    RW      0x0         as PAIR_MODE0
+0x10    PAIR_CTRL     WO      0x0         [3:0] RESTART per pair, [7:4] RESUME per pair
+0x14    PAIR_STATUS   RO      0x0         byte p for pair p (section 8.3)
+0x18    FAULT_STATUS  RO      0x0         [3:0] FAULT, [7:4] MISMATCH, [11:8] ERROR
+0x1C    FAULT_CLEAR   WO      0x0         [3:0] write 1 to clear pair p's fault and causes
+0x20    DRAIN_FLAG    RW1C    0x0         reserved for the drain-mismatch flag; reads 0
+======  ============  ======  ==========  ===============================================
+
+PAIR_MODEp reads the last value written, whether or not the switch has
+completed. Bits other than the fields read 0. PAIR_CTRL and FAULT_CLEAR read 0.
+
+8.3 Pair status
+---------------
+
+Byte p of PAIR_STATUS holds the fields below for pair p.
+
+=====  ===========  ====================================================
+Bit    Name         Meaning
+=====  ===========  ====================================================
+0      LOCKSTEP     the mode in force
+2:1    LAG          the lag in force, L - 1
+3      SWITCHING    a switch is draining the pair
+4      WAIT_RESUME  the switch is done and waits for RESUME
+5      FENCED       the pair is fenced
+6      FENCE_IDLE   fenced, and nothing of the pair is outstanding
+7      rsvd         0
+=====  ===========  ====================================================
+
+8.4 Conflicts
+-------------
+
+Where a register write and a hardware event meet in one cycle, the outcome is
+given below.
+
+=====================================  ====================================================
+Case                                   Outcome
+=====================================  ====================================================
+fault set and FAULT_CLEAR in one cycle the fault stays latched
+RESTART and a new mismatch             RESTART is ignored if the pair is not FENCE_IDLE
+PAIR_MODE write to two pairs           each pair switches on its own; order between pairs free
+mesh responses of two cores            split mode: each core's port is independent
+both cores of a split pair send        the block accepts both; their order on the mesh is free
+=====================================  ====================================================

@@ -1,0 +1,34 @@
+# ==============================================================
+# mesh_port_unit.limits.toml   Mesh port unit limits from the specification
+# ==============================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 38000                          # ceiling: twice the planned 19,000
+
+[limits]
+ir_drop_pct = 0.8                      # share of the 3% rail budget
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 3.0
+
+# --------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------
+
+[[timing.clock]]
+name      = ["fclk"]
+modes     = ["func"]
+period_ns = 0.941
+
+[[timing.clock]]
+name      = ["fclk"]
+modes     = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name           = ["*"]
+uncertainty_ns = [0.008, 0.028]
