@@ -179,7 +179,9 @@ core whose agent it targets.
 -----------
 
 After reset each core holds 4 credits on each of req, wdat and srsp, and the
-block holds 4 credits for each core's rsp and snp channels. The block never
+block holds 4 credits for each core's rsp and snp channels. A credit pulse in
+cycle t may be spent from cycle t + 1 on, on every link of the block in both
+directions. The block never
 returns more credits than a core has spent. A flit presented by a core with no
 credit on its channel is a protocol error (section 7) and is discarded.
 
