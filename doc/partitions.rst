@@ -59,8 +59,12 @@ Cycle  Snoop                                      Level
 5      slice output register, drives coreC\_      pair_slice
 =====  =========================================  ==================================
 
-Credit returns from the mesh (meshM_req_credit, wdat, srsp) pass the mesh port
-input register, the spine register and reach the slice's credit counters.
+Request and write-data credit returns from the mesh pass the mesh port input
+register and the spine register, and reach the slice's credit counters. The
+mesh port unit holds the mesh's snoop-response credits itself, because it
+merges answers and answers fenced and untargeted snoops on its own. A slice
+therefore issues snoop responses without mesh credits, and the mesh port
+unit's merge table, indexed by snoop ID, always has room for them.
 Credit returns toward the mesh (rsp, snp) leave a slice register, pass the
 spine register and leave the mesh port unit from its output register.
 
@@ -102,7 +106,6 @@ dn_snp_flit            in     64     snoop flit
 dn_snp_cores           in     2      cores that receive the snoop (bit 0 core 0)
 dn_req_credit          in     1      request credit returned by the mesh
 dn_wdat_credit         in     1      write-data credit returned by the mesh
-dn_srsp_credit         in     1      snoop-response credit returned by the mesh
 ctl_lockstep           in     1      pair mode in force, 1 lockstep
 ctl_lag                in     2      lag in force, L - 1
 ctl_drain              in     1      withhold request credits (switch in progress)
@@ -144,7 +147,8 @@ ctl_snp_hold           in     4      hold new snoops of the pair ahead of the ma
 ctl_fence              in     4      the pair is fenced: answer its snoops poisoned, drop
                                      its snoop responses
 sts_snp_idle           out    4      no snoop of the pair between the mask stage and its
-                                     merged response, and none held
+                                     merged response; snoops held ahead of the mask
+                                     stage do not count, since they wait for RESUME
 sts_error              out    4      one-cycle pulse on a protocol error of the port
 =====================  =====  =====  =====================================================
 
