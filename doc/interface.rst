@@ -244,7 +244,8 @@ If a mode switch was in progress, it goes on and completes (section 6).
 --------------------------------------
 
 For each core, a snoop that enters mesh port p at least one cycle after a
-response for that core is delivered to the core after that response. A snoop
+response for that core is delivered to the core in a later cycle than that
+response. A snoop
 and a response that enter in the same cycle may reach the core in either order.
 Responses to one core are delivered in the order in which they entered the
 mesh port, and so are snoops.
@@ -310,7 +311,9 @@ checker copies. The block merges the answers into one snoop response on the
 mesh, with the snoop's ID, bits [15:6] ORed over the answers, and srsp_agents
 equal to the agents that it answers for. A snoop that targets no agent is
 answered at once with flags 0 and srsp_agents 0, and reaches no core. Snoop IDs
-of outstanding snoops on one mesh port must differ. Merged responses of
+of outstanding snoops on one mesh port must differ. A snoop response from a
+core whose snoop ID has no answer pending from that core's agent is discarded
+and raises no fault. Merged responses of
 different snoops may leave in any order.
 
 5 Latency and throughput

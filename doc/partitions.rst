@@ -145,7 +145,8 @@ sP_dn\_*               out    --     as the slice's dn\_ inputs
 ctl_lockstep           in     4      mode in force, per pair
 ctl_snp_hold           in     4      hold new snoops of the pair ahead of the mask stage
 ctl_fence              in     4      the pair is fenced: answer its snoops poisoned, drop
-                                     its snoop responses
+                                     its snoop responses; overrides ctl_snp_hold, so
+                                     held snoops are answered too
 sts_snp_idle           out    4      no snoop of the pair between the mask stage and its
                                      merged response; snoops held ahead of the mask
                                      stage do not count, since they wait for RESUME

@@ -1,0 +1,909 @@
+.. ==============================================================
+.. plan.rst   Zingel-CDS specification and implementation plan
+.. ==============================================================
+
+==========================
+Zingel-CDS specification
+==========================
+
+1 Design
+========
+
+Zingel-CDS is the coherence domain splitter of an automotive safety SoC. It
+sits between eight application cores, in four pairs, and four ports of the
+coherent mesh, and the chip has one instance. Each pair runs in lockstep, with
+the checker core 1 to 4 cycles behind the lead, or as two independent coherent
+agents. What is seen at the ports and registers is specified in the Zingel-CDS
+interface.
+
+The block is built in ASAP7 at 1.0625 GHz as three levels. The partitions are
+hardened once and placed as macros in the top. The levels are listed below with
+their planned sizes.
+
+==============  ===============  ===========================  =============  =========
+Level           Module           Instances                    Planned cells  SRAMs each
+==============  ===============  ===========================  =============  =========
+top             zingel_cds       1                            11,000         0
+pair slice      pair_slice       4 (u_slice0 to u_slice3)     20,000         4
+mesh port unit  mesh_port_unit   1 (u_mesh)                   19,000         4
+==============  ===============  ===========================  =============  =========
+
+The whole block holds about 110,000 placed cells and 20 SRAMs. The only sizing
+parameter is OTT_ENTRIES, the depth of the slice's outstanding transaction
+tracker (section 3.7). Nothing else is padded or trimmed to reach a size.
+
+The SRAM is the platform's fakeregfile_64x64, 64 words of 64 bits with one read
+and one write port. It is 8.36 um wide and 28 um tall, with all 208 signal pins
+on M4 along its west edge, and it blocks M1 to M4 over its whole area. Its
+Liberty view is typical only (0.7 V, 25 C), so its delays are derated by 10%
+instead of 5%, and the figures in this document that rest on it are
+estimates. It has no layout, so it is a black box in DRC and LVS. The macro is
+instantiated only inside the wrapper sram_64x64_1r1w. A read of the word being
+written in the same cycle returns X, and the design does not depend on such a
+read.
+
+2 Clocks and modes
+==================
+
+The block has two asynchronous clocks and two modes, func and shift. The
+clocks are listed below.
+
+=====  ==========  ===============  ==========  ================================================
+Clock  Frequency   Period (func)    Period      Drives
+                                    (shift)
+=====  ==========  ===============  ==========  ================================================
+fclk   1.0625 GHz  941 ps           10 ns       datapath, AHB-Lite port, fclk side of the fault
+                                                aggregator
+sclk   250 MHz     4.0 ns           10 ns       sclk side of the fault aggregator only
+=====  ==========  ===============  ==========  ================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
+modes. Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5%
+OCV on cells and nets. In shift, scan_en and test_mode are 1 and both clocks
+come from the tester at 100 MHz. Clock gates are ICGx1 cells behind the wrapper
+clock_gate, with test_mode on the test enable. Synchronizers are the wrapper
+sync_2ff, and reset synchronizers the wrapper reset_sync.
+
+3 Data path
+===========
+
+3.1 Flits and bundles
+---------------------
+
+The flit fields are given in the Zingel-CDS interface, section 3.2. Each core
+presents up to one request (96 bits), one write-data flit (144 bits) and one
+snoop response (16 bits) a cycle. These form a bundle of 256 payload bits and
+3 valid bits, 259 bits in all. A bundle takes one buffer entry, which is one
+word in each of the slice's four SRAMs (4 x 64 = 256 bits), with the three
+valid bits in flops beside them.
+
+Slice p serves cores 2p and 2p+1 and mesh port p, and nothing else. Within the
+slice the lead of a lockstep pair is local core 0 and the checker local core 1.
+
+3.2 Credit loops
+----------------
+
+Every link is credit-based, and the credit counts are those of the Zingel-CDS
+interface, sections 3.4 and 4.2. A credit loop is counted in fclk cycles from the register
+that returns a credit to the register that can return the same credit again.
+Both the cores and the mesh register a credit on arrival and use it to send in
+the next cycle. The loops and the counts that cover them are listed below.
+
+==================================  ======  ============  ========================================
+Loop                                Cycles  Credits       Path
+==================================  ======  ============  ========================================
+core req, wdat, srsp (each)         4       4 a core      slice credit flop, core credit register,
+                                                          core flit register, slice port register,
+                                                          slice decision stage
+core rsp, snp (each)                3       4 a core      slice output register, core credit
+                                                          register, slice port register
+mesh req, wdat (each)               8 + m   16 a port     issue register, spine, mesh port input,
+                                                          remap, mesh port output, mesh (m cycles),
+                                                          mesh port input, spine, slice counter
+mesh srsp                           3 + m   16 a port     merged response register to the mesh and
+                                                          back to the mesh port unit's counter
+mesh rsp                            10      8 a port      mesh, mesh port input, ID lookup, output,
+                                                          spine, slice input, slice output and
+                                                          credit flop, spine, mesh port output, mesh
+mesh snp                            9       8 a port      as rsp, without the ID lookup
+==================================  ======  ============  ========================================
+
+A core's loop on each input channel is 4 cycles, so its 4 credits carry one
+flit a cycle and no more. One added cycle in the slice would make the loop 5
+cycles and cut the rate to 4 flits in 5 cycles. The slice's compare, pop and
+credit decision is therefore one register-to-register stage (section 3.3). The
+rsp and snp credits that the block holds for each core cover their 3-cycle
+loop with one to spare.
+
+On the mesh side, m is the number of cycles that the mesh takes from the flit
+at its input to the credit at its output, at least 2. The 16 request and
+write-data credits of each port cover m up to 8 at one flit a cycle. The mesh
+port unit holds the mesh's snoop-response credits itself, and its merge table
+of 64 entries, indexed by snoop ID, always has room for the slices' answers, so
+a slice issues snoop responses without mesh credits.
+
+The mesh holds 8 rsp and 8 snp credits for each port, which cover loops of 8
+cycles. The response loop is 10 cycles and the snoop loop 9, so a sustained
+stream on one port carries at most 8 response flits in 10 cycles and 8 snoops
+in 9 cycles. This is the specification's response rate, 0.8 flits a cycle per
+port. It does not limit the stated write throughput, because a write of 4 beats
+carries one response for four write-data flits. A stream of single-beat reads
+or writes at one request a cycle is limited to 0.8 requests a cycle by it, and
+the read-stream run expects that rate.
+
+3.3 Decision stage
+------------------
+
+The decision stage is the register after the core port registers (cycle 2 of
+the request path). In one cycle it takes the port registers of both cores, the
+tail of the delay line and the buffer state, and it loads:
+
+* the mismatch flag and the verified bit of the lead's entry, from the compare
+  of 259 bits with masking (section 3.4)
+* the pop of the head entry and the next SRAM read address
+* the count of unreserved buffer entries, its compare with CREDIT_FREE_MIN, the
+  OTT free check, and the six credit flops of the two cores (req, wdat, srsp)
+* the SRAM write of an arriving lead bundle, whose enable, address and data the
+  SRAM takes at this edge straight from the port register, so the write adds
+  no register.
+
+The cone is planned at about 16 logic levels. The compare takes one level of
+XOR, one of masking and five of 4-input OR reduction (259, 65, 17, 5, 2, 1).
+Pop, free count and threshold take about 7 and the read address 2. At about
+40 ps a level for RVT cells at SS (the SS library's NAND2x1 at 40 ps input slew
+and 3 fF), plus about 60 ps of wire along the slice's 74 um west edge, the path
+comes to about 700 ps of the 913 ps left after uncertainty. These are planned
+figures. In the base revision the stage keeps at least 47 ps of slack (5% of
+the period) for the threshold change of ECO A (section 13).
+
+The credit decision uses the registered count of unreserved entries and the
+pop of the same cycle. The count is not bypassed from a credit returned in the
+same cycle, to keep the cone short.
+
+3.4 Lockstep compare and delay line
+-----------------------------------
+
+In lockstep with lag L, the lead's bundle is written into the buffer when it
+reaches the decision stage, and it also enters a delay line of L stages of 259
+flops, empty cycles included. The delay line has 4 stages (1,036 flops). Each
+cycle the checker's bundle in its port register is compared with the lead's
+bundle of L cycles earlier at the tail of the delay line. The bundles are equal
+when the three valid bits are equal and the payload of every valid flit is
+equal. A payload whose valid bit is 0 is masked. A missing, extra or late copy
+shows as a valid-bit difference.
+
+An equal compare sets the verified bit of the lead's entry, and the buffer
+issues its head only when it is verified. Latency in lockstep therefore counts
+from the checker's copy. With L = 1 the lead's bundle is written one edge
+before the read of the same entry is launched, so a read does not meet a write
+of the same word. No register may be added on the 256-bit write path, since it
+would turn L = 1 into a read during a write.
+
+3.5 Fence
+---------
+
+A mismatch fences the pair at the decision stage. What the ports show while a
+pair is fenced is given in the Zingel-CDS interface, section 3.6. The slice
+stops issuing, drops its queued bundles and its delay line, completes a partly
+issued write with data 0 and byte enables 0, discards core flits without
+returning credits, and accepts and discards responses without using core
+credits until its tracker is empty. The slice signals the mismatch on
+sts_mismatch, apart from its other faults on sts_error, and shows sts_fenced
+and, once idle, sts_fence_idle.
+
+The snoops of a fenced pair are answered in the mesh port unit, not in the
+slice (section 3.9). While ctl_fence is 1, the mesh port unit drops every snoop
+response of the pair, and answers once, poisoned, each snoop of the pair whose
+merged response has not yet left. A snoop whose merged response has left is not
+answered again. ctl_fence takes precedence over ctl_snp_hold, so snoops held
+for a switch are answered poisoned too.
+
+3.6 Split mode queues and skid
+------------------------------
+
+In split mode the buffer is two queues of 32 entries, one a core, issued
+round-robin into the one issue register. When a core's queue is empty, its
+bundle bypasses the SRAM into the issue register. The SRAM has one write port
+and takes one bundle a cycle, so when both cores present a bundle that must be
+written, one of them waits in a skid.
+
+The skid is the delay line, which is idle in split mode. It holds the flits of
+one core, the core that lost write arbitration, as three queues of 4 flits, one
+for each channel, in the columns of the delay line's 4 stages. A flit in the
+skid holds its credit, which is returned only when the flit is written into the
+buffer. A core holds 4 credits on each channel, and so has at most 4
+flits of one channel between its credit and the buffer. The skid therefore
+cannot overflow, and 4 stages is the depth that the credit counts require. The
+head stage is written as one bundle, so flits of one core keep their order on
+each channel. The order between channels of one core is free, as the
+Zingel-CDS interface, section 3.3, allows.
+
+Write arbitration is as follows:
+
+* With the skid empty, a cycle in which both cores present a bundle writes the
+  round-robin winner and moves the other's flits into the skid.
+* While the skid holds flits, the skid's core appends its new flits to the
+  skid, the other core's bundle is written when presented, and the skid head is
+  written in each cycle in which the other core presents none.
+* While the skid holds flits, the other core's credits are returned at most for
+  one bundle in two cycles. Its 4-cycle loop then leaves the write port free at
+  least every second cycle, and the skid drains.
+
+Credits reserve buffer space when they are returned. In split mode each core
+reserves at most 12 entries (4 credits on 3 channels) of its 32, and in
+lockstep the lead reserves at most 12 of 64. The slice pipeline model checks
+that no bundle is lost and that the skid holds at most 4 flits a channel.
+
+3.7 Outstanding transaction tracker
+-----------------------------------
+
+The OTT holds, in flops, the core ID, owner core and kind of each request from
+the credit that reserves its entry until its last response leaves the slice.
+Counting from the decision stage that returns the credit, the entry is held for:
+
+* 3 cycles to the core port register (core credit register, core flit
+  register, port register)
+* L more cycles for the checker's copy in lockstep
+* 6 cycles through the block to the mesh port (section 7)
+* R cycles of mesh round trip, from the request at the mesh port to its last
+  response at the mesh port
+* 6 cycles back to the slice's output register
+* 1 cycle before the decision stage returns the credit again.
+
+The entry is held 16 + R cycles in split mode and 16 + L + R in lockstep, about
+18 + R at L = 2. To sustain one request a cycle, OTT_ENTRIES must be at least
+that hold time. The round trips that a size covers are listed below.
+
+===========  ============  ===============  ===============
+OTT_ENTRIES  Split mode    Lockstep, L = 2  Lockstep, L = 4
+===========  ============  ===============  ===============
+32           R = 16        R = 14           R = 12
+48           R = 32        R = 30           R = 28
+64           R = 48        R = 46           R = 44
+===========  ============  ===============  ===============
+
+OTT_ENTRIES is planned at 48, which covers R = 30 at L = 2 and R = 28 in all
+modes. It will be set once after the first synthesis, between 32 and 64, to the
+value that brings the slice nearest 20,000 cells, and this table then gives the
+R that it covers. The throughput and read-stream runs use that R in the mesh
+model. Note that one request a cycle also needs responses at one a cycle, which
+the mesh's response credits do not allow (section 3.2).
+
+A request credit reserves one buffer entry and one OTT entry. It is returned
+only while at least CREDIT_FREE_MIN buffer entries remain unreserved (1 in the
+base revision, 4 after ECO A) and an OTT entry is unreserved. Write-data and
+snoop-response credits reserve buffer space only and do not wait for the OTT.
+Write data and snoop responses therefore make progress when requests cannot.
+
+3.8 Responses and snoops in the slice
+-------------------------------------
+
+The slice holds one response queue and one snoop queue of 8 entries each, in
+flops, matching the mesh's 8 rsp and 8 snp credits. A response goes to its
+owner core, or to both cores in lockstep, when the core holds an rsp credit.
+The response queue is dequeued in order for each core, so a core that waits for
+a credit does not hold back the other core's responses. A snoop goes to each
+core in its dn_snp_cores mask, and its entry is freed when all its targets have
+taken it. In lockstep the lead's credits are used and the checker's ignored.
+
+A snoop that enters the mesh port at least one cycle after a response for the
+same core is delivered after it (the Zingel-CDS interface, section 3.7). The
+response path is one cycle longer than the snoop path, so such a snoop reaches
+the slice's input register no earlier than the response. The slice presents a
+snoop to a core only in a cycle after every response for that core that reached
+its input register in the same or an earlier cycle. This holds when the
+response waits for a core credit. Snoops are not held behind responses that
+arrive later, and the cores sink responses without waiting for any flit that
+they send, so the rule cannot deadlock.
+
+3.9 Mesh port unit
+------------------
+
+Each mesh port has 64 mesh IDs. The free IDs are a 64-bit flop vector, and the
+remap table is one SRAM a port. An issued request takes the lowest free ID, and
+the word at that ID holds the core's transaction ID, the owner core and the
+slice's OTT index (13 bits of the 64). The response path reads the word in its
+ID lookup stage and restores the core's ID. The ID is freed when the response
+with last = 1 passes, and it can be taken again in the next cycle. A slice has
+at most OTT_ENTRIES (at most 64) requests outstanding, so remap does not block.
+The word is written at remap, and the earliest response to it is read at least
+two edges later, so the SRAM does not read a word in the cycle it is written.
+
+The mesh sees one requester agent a core. In split mode agent a is core 2p + a,
+and in lockstep the pair is agent 0. The remap stage sets req_agent and
+wdat_agent from the owner core.
+
+A snoop's target mask is turned into the cores that receive it by the per-mode
+domain mask, and into the number of answers expected by a per-mode count. Both
+are listed below.
+
+==============  ==========  ======================  ================
+Mode            snp_agents  Cores that receive it   Answers expected
+==============  ==========  ======================  ================
+split           01          core 2p                 1
+split           10          core 2p+1               1
+split           11          both                    2
+lockstep        x1          both                    1
+split           00          none                    0, answered at once
+lockstep        x0          none                    0, answered at once
+==============  ==========  ======================  ================
+
+The merge table has one entry for each snoop ID. It counts the answers against
+the expected number, ORs bits [15:6] of the answers and records the agents, and
+sends one merged response when the count is reached. A per-pair count of snoops
+between the mask stage and the merged response drives sts_snp_idle. Snoops held
+for a switch wait ahead of the mask stage and are not counted, because the
+switch must be able to complete while they wait. They hold their mesh snp
+credits, so at most 8 are held a port.
+
+4 Mode switch and restart
+=========================
+
+4.1 Drain and switch
+--------------------
+
+The software sequence is given in the Zingel-CDS interface, section 6. Each pair
+has a mode controller in the top with the states RUN, DRAIN, HOLD, SWITCH and
+WAIT_RESUME. The steps and their conditions are listed below.
+
+===========  ==============================  =========================================================
+State        Entered when                    Action
+===========  ==============================  =========================================================
+RUN          reset, or RESUME in             normal operation with ctl_run 1
+             WAIT_RESUME
+DRAIN        PAIR_MODEp written in RUN       ctl_drain 1. Request credits are withheld, and write-data
+                                             and snoop-response credits returned
+HOLD         sts_req_idle                    ctl_snp_hold 1, so new snoops of the pair are held at the
+                                             mesh port. ctl_drain 0, and the withheld request credits
+                                             are returned until each core holds 4
+SWITCH       sts_idle, sts_snp_idle and      mode, lag and snoop masks changed together in one cycle
+             sts_credits_home together
+WAIT_RESUME  one cycle after SWITCH          ctl_run 0. The compare is off, snoops stay held, and core
+                                             flits are protocol errors
+===========  ==============================  =========================================================
+
+An empty tracker means that no request is live, so once sts_req_idle holds, no
+withheld request credit is still needed by the drain. The credits are returned
+in HOLD to avoid a drain that waits for credits that it withholds itself. In
+WAIT_RESUME the held snoops stay held and the compare stays off until software
+has set the cluster to the new mode and lag and written RESUME. Without this
+step, a snoop released into a new lockstep pair before the cluster has changed
+its lag reaches the two cores out of step, and the compare fences a healthy
+pair.
+
+Both cores leave the switch with 4 credits on each input channel and all rsp
+and snp credits returned, so a new lockstep pair starts with equal counts.
+
+4.2 Restart
+-----------
+
+Restart after a fence is a joint procedure of software and the block (the
+Zingel-CDS interface, section 3.6). Software holds both cores in reset and waits
+for FENCE_IDLE. A RESTART write then pulses ctl_restart for one cycle, and the
+slice empties its buffer, delay line and compare history, sets its view of each
+core's credits to 4 on each channel and its rsp and snp credits for each
+core to 4, and clears the fence. The mesh port unit's ctl_fence falls with it.
+A missing or extra copy leaves the two cores' counts unequal, and only this
+reset of the slice's view makes them equal again. RESTART for a pair that is
+not FENCE_IDLE is ignored.
+
+A pair that is fenced during a switch keeps its controller state. The drain
+conditions are met by the fenced pair once it is idle and restarted, so the
+switch completes after RESTART.
+
+5 Faults
+========
+
+Each pair has one fault, set from the slice's sts_mismatch and sts_error and
+the mesh port unit's sts_error for that port. The causes are given in the
+Zingel-CDS interface, section 7. The fault aggregator has an fclk side and an
+sclk side, and both are reset by srst_n alone, through separate reset
+synchronizers. frst_n does not reset it.
+
+On the fclk side each pair has a sticky fault bit, the MISMATCH and ERROR cause
+bits, and a clear request. The fault bit is carried to sclk as a level through
+sync_2ff and registered into si_fault_status. The sclk side's registered bit is
+carried back through sync_2ff as the acknowledge that the fault has been seen.
+A FAULT_CLEAR write clears the readable status at once and sets the clear
+request. The fault bit falls only when the clear request is set and the
+acknowledge shows that the sclk side has seen the fault, so a fast clear
+cannot lose a fault. A fault that arrives in the same cycle as the clear
+write, or while the clear request waits, cancels the clear, so a set wins over a
+clear.
+
+The registers that carry sts_mismatch and sts_error from the partitions to the
+aggregator are reset by srst_n, not by frst_n. A fault raised in the cycle
+before frst_n falls is therefore latched.
+
+The timing of si_fault_status[p] is derived below, against the interface's
+limit of 12 sclk cycles.
+
+==============================  ====================================================  ======
+Event                           Path                                                  sclk
+==============================  ====================================================  ======
+fault set                       fclk latch (under 1), sync_2ff (2), output register   4
+                                (1)
+fault cleared, worst case       set reaching sclk (4), acknowledge to fclk (under     9
+                                1), fall through sync_2ff and register (3), margin
+                                for the fclk side (1)
+==============================  ====================================================  ======
+
+si_fault is the OR of si_fault_status, registered on sclk, so it follows within
+one sclk cycle. ECO B's flag joins the pair's fclk fault bit ahead of the
+synchronizer (section 13).
+
+6 Resets
+========
+
+6.1 Each reset alone and together
+---------------------------------
+
+frst_n resets the fclk domain and srst_n the fault aggregator on both clocks.
+What each keeps is given in the Zingel-CDS interface, section 2.2. Both resets
+are asserted asynchronously and released through reset_sync in the clock domain
+that they reset. There are three reset synchronizers, all at the north end of
+the spine column. They take frst_n on fclk, srst_n on sclk, and srst_n on fclk
+for the aggregator's fclk side. Every other flop has a synchronous reset from its
+synchronized reset, since no ASAP7 scan flop has an asynchronous one, and
+test_mode holds every synchronized reset inactive in shift. The partitions take
+frst_sync_n only.
+
+The two resets are independent and may be asserted alone, together, or
+overlapping in any order. The effect of each case is listed below.
+
+=====================  ==================================================================
+Case                   Effect
+=====================  ==================================================================
+frst_n alone           slices, mesh port unit, spine, mode controllers and AHB-Lite
+                       registers reset. Latched faults, FAULT_STATUS and si\_ outputs
+                       kept. The aggregator keeps taking faults raised before the reset.
+srst_n alone           aggregator reset on both clocks, faults cleared, si\_ outputs 0.
+                       Traffic, modes, fences and switches in progress go on. A fault
+                       raised while the aggregator is in reset is not latched.
+both                   each does its own part, and the order of release is free
+=====================  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset. While
+frst_sync_n is low, all credit and valid outputs are 0, each flit presented
+is ignored, and the partitions' port registers take no valid bit. AHB-Lite
+transfers complete with OKAY and no effect. A FAULT_CLEAR write while the
+aggregator's fclk side is in reset has no effect, and FAULT_STATUS reads 0. The
+first transfer is accepted in the cycle after the second rising edge of fclk
+after frst_n rises.
+
+6.2 Minimum lengths
+-------------------
+
+Every clock gate is forced open while its domain's reset is asserted, so that
+gated flops take their synchronous reset too. The minimum length of each reset
+is the sum of the steps below, in cycles of each clock that it resets.
+
+=============  ========  ========  ========  ====================================================
+Step           frst_n    srst_n    srst_n    Reason
+               (fclk)    (sclk)    (fclk)
+=============  ========  ========  ========  ====================================================
+synchronizer   2         2         2         the two stages of reset_sync, counted as if the
+                                             reset were sampled, so that the length does not rest
+                                             on the asynchronous assertion path
+reset edge     1         1         1         one edge at which every synchronous reset is taken,
+                                             gated flops included
+handshakes     1         1         1         one edge for the registered signals between levels
+                                             and across the clear crossing to carry their reset
+                                             values
+total          4         4         4
+=============  ========  ========  ========  ====================================================
+
+frst_n must therefore be low for at least 4 fclk cycles (3.8 ns), and srst_n
+for at least 4 sclk cycles and 4 fclk cycles, which is 16 ns in func. Both
+sides of the clear crossing are in reset together while srst_n is low, and the
+request, acknowledge and synchronizer flops are all cleared in that time, so no
+handshake in flight completes after the release. These are the lengths that the
+interface states.
+
+7 Latency
+=========
+
+The uncontended latencies are given in the Zingel-CDS interface, section 5, and
+the registers on each path in the Zingel-CDS partition interfaces, section 2.
+The stage count of each path is listed below.
+
+=============================  ======  =====  ======  ================================
+Path                           Stages  Limit  Margin  Stages by level
+=============================  ======  =====  ======  ================================
+core to mesh: req, wdat, srsp  7       8      1       slice 3, spine 1, mesh port unit 3
+mesh to core: response         6       7      1       mesh port unit 3, spine 1, slice 2
+mesh to core: snoop            5       none   none    mesh port unit 2, spine 1, slice 2
+=============================  ======  =====  ======  ================================
+
+In lockstep the request latency counts from the checker's copy, which meets the
+lead's verified entry at the decision stage, so it is 7 at each lag. In split
+mode with an empty queue the bundle bypasses the SRAM, which keeps 7. The
+latency run measures both modes and L = 1 and 4.
+
+8 Floorplan
+===========
+
+8.1 Areas
+---------
+
+The areas are recomputed from the planned cell and flop counts. A flop is an
+SDFHx1 (1.35 x 0.27 um, 0.365 um2), other cells are taken at 0.08 um2 on
+average (NAND2xp5 is 0.058 um2, AO22x1 and XOR2xp5 0.131 um2), and an SRAM is
+234 um2. The results are listed below, with areas in um2.
+
+==============  ======  =====  ======  ======  ======  ======  =======  ===========
+Level           Cells   Flops  Flop    Other   SRAM    Total   Area     Utilization
+                               area    area    area            given
+==============  ======  =====  ======  ======  ======  ======  =======  ===========
+pair_slice      20,000  7,000  2,552   1,040   936     4,528   10,064   45%
+mesh_port_unit  19,000  5,800  2,114   1,056   936     4,106   9,269    44%
+top logic       11,000  2,200  802     704     0       1,506   5,980    25%
+==============  ======  =====  ======  ======  ======  ======  =======  ===========
+
+The top's flops are mostly the spine registers, 507 a slice (270 up, 237 down),
+or 2,028, with about 170 in the controllers, registers and aggregator.
+Utilization counts macros with cells. The whole block comes to about 23,700 um2,
+42% of the die. The mesh port unit was first given a 29 um column (8,671 um2, 47%)
+and is widened to 31 um, taken from the spine column.
+
+8.2 Outline and regions
+-----------------------
+
+The die is 187 um wide and 299 um tall (55,913 um2, 1.60:1). Partition sizes
+snap to the 0.054 um site and the 0.27 um row. The regions are listed below,
+with x from the west edge and y from the south edge.
+
+==============  ==========  ==============  ===============================================
+Region          x (um)      y (um)          Contents
+==============  ==========  ==============  ===============================================
+u_slice0        0 to 136    223.5 to 297.5  slice 0, cores 0 and 1, mesh port 0
+u_slice1        0 to 136    149.5 to 223.5  slice 1, cores 2 and 3, mesh port 1
+u_slice2        0 to 136    75.5 to 149.5   slice 2, cores 4 and 5, mesh port 2
+u_slice3        0 to 136    1.5 to 75.5     slice 3, cores 6 and 7, mesh port 3
+spine column    136 to 156  0 to 299        spine registers level with each slice. Mode
+                                            controllers, AHB-Lite registers, reset
+                                            synchronizers and aggregator at the north end
+u_mesh          156 to 187  0 to 299        mesh port p level with slice p
+==============  ==========  ==============  ===============================================
+
+The slices abut one another, so there is no channel between them, and they need
+none because they exchange no signal. The spine column is the top's placement
+area, not a plain channel. No plain channel is wider than 12 um. Each slice is
+flush with the die's west edge, so its core pins face the core ports directly.
+Data enters on the west edge and leaves on the east edge.
+
+8.3 Pair slice arrangement
+--------------------------
+
+The port registers, the delay line and the compare sit along the west edge,
+with the two cores' bits of each field side by side. The issue register, the
+OTT and the spine-side registers sit along the east edge. The four buffer SRAMs
+stand side by side in one row in the middle of the slice, unrotated (R0), each
+with its pin edge west and a 6 um channel on that edge. The row is 4 x (8.36 +
+6) = 57.4 um wide and 28 um tall, which leaves 23 um of rows above and below
+it. The channels are held at half density, which leaves room for the hold
+buffers of the SRAM inputs. Stacked, the four SRAMs would need 112 um of a
+74 um slice, and rotated their M4 pins could not escape, so one row is used.
+
+The 208 pins of each SRAM escape west on M4 and turn to M5 in the channel
+(125 M5 tracks), or climb to M6 to cross the row. M5 and M6 pass over the
+SRAMs. The 256 read-data bits reach the issue register on the east side over
+the row on M6, which has 437 tracks over the 28 um row height.
+
+In the mesh port unit each port's remap SRAM stands in the middle of the
+port's band, unrotated, pin edge west, with the same 6 um channel. The spine
+side registers are west of it and the mesh side registers east of it.
+
+8.4 Pins
+--------
+
+Side pins use the horizontal layers M4 (pitch 48 nm) and M6 (pitch 64 nm), and
+north pins the vertical layers M5 (48 nm) and M7 (64 nm, top only). Pins are
+placed on every second track. On a 74 um edge that gives 770 slots on M4 and
+578 on M6, 1,348 in all. The pin counts and the share of slots that they use
+are listed below.
+
+==================================  =====  =======  =======  ======  =====
+Edge                                Pins   Layers   Length   Slots   Used
+                                                    (um)
+==================================  =====  =======  =======  ======  =====
+slice west (core ports)             980    M4, M6   74       1,348   73%
+slice east                          526    M4, M6   74       1,348   39%
+mesh port unit east, each port      496    M4, M6   74       1,348   37%
+mesh port unit west, each band      514    M4, M6   74       1,348   38%
+top north                           133    M5, M7   20       364     37%
+==================================  =====  =======  =======  ======  =====
+
+A core has 490 signal pins (261 in, 229 out), so a slice's west edge holds 980,
+13.2 pins a micron. Neither layer alone has enough slots, so both are used.
+The slice's east edge holds the up\_ (270) and dn\_ (237) ports, the control
+and status ports (13) and clock, reset and scan (6). A mesh port has 496 pins,
+and the mesh port unit's west band for each slice 507 spine ports plus its
+share of the control, status, clock, reset and scan ports. The top's north pins
+are the AHB-Lite port (106), the si\_ outputs (5), clocks and resets (4),
+scan_en and test_mode (2) and the scan chains (16), placed over the spine
+column.
+
+8.5 Routing layers
+------------------
+
+The partitions route signals on M2 to M6 and clocks on M4 to M6, with power on
+M1, M2, M5 and M6. The top routes on M1 to M7 and uses M7 over the partitions,
+which leave it free. M8 and M9 carry the top's power grid.
+
+9 Port budgets
+==============
+
+Port delays count from the mean clock arrival at the level's registers, so
+clock insertion delay is not part of a budget. The top's budgets are those of
+the Zingel-CDS interface, and the partitions' budgets follow from them and the
+floorplan, as listed below. Minimum input and output delay is 0 ns on all
+ports.
+
+====================================  =======  ========  ==================================================
+Partition ports                       In (ps)  Out (ps)  Derivation
+====================================  =======  ========  ==================================================
+slice core0\_ and core1\_             400      400       380 ps outside the die and about 20 ps of top
+                                                         wiring, since the slice is flush with the pins
+mesh port unit meshM\_                490      490       470 ps outside the die and about 20 ps of top
+                                                         wiring
+slice up\_ and dn\_, mesh port unit   470      470       a register at each partition edge and the spine
+sP\_                                                     register between them share the cycle, so each
+                                                         side takes half of 941 ps
+ctl\_ inputs and frst_sync_n          300      none      driven from registers at the north end of the
+                                                         spine column, up to 300 um away. About 180 ps of
+                                                         buffered wire and 60 ps from clock to output
+sts\_ outputs                         none     470       registered in the partition. The top's wire and
+                                                         controller logic take the other half
+scan_in and scan_out                  40%      40%       of the period, in shift, as at the top
+====================================  =======  ========  ==================================================
+
+The control inputs get the shorter outside budget because they carry the long
+wire from the north end, while the partitions need the larger inside share to
+fan frst_sync_n out to about 20,000 flops. Hold at 0 ns minimum input delay costs
+about one hold cell an input at FF, which is counted in the areas. The flat
+timing script times the whole hierarchy at once, so each path that crosses a
+partition edge is also checked whole.
+
+10 Clock tree
+=============
+
+fclk and sclk enter on the north edge over the spine column. The top's fclk tree
+runs as a trunk down the spine column and branches west to each slice's clock
+pin, at the middle of its east edge, and east to the mesh port unit's clock pin,
+at the middle of its west edge. Each partition builds a tree from that
+pin, and the top balances its branches against the partitions' insertion delays
+from their timing views. The port registers of each level are placed on the
+tree's common level, so that they are clocked near the level's mean arrival, as
+the port budgets assume. The sclk tree is local to the aggregator's sclk side
+at the north end, about 40 flops.
+
+Clock gates are placed on the delay line, the response and snoop queues, and
+the OTT entries. Their enables come from registers or short cones, so the
+gating check stays off the decision stage. Clocks route on M4 to M6 in the
+partitions and M4 to M7 at the top. The clock tree is frozen after the base
+revision.
+
+11 Power
+========
+
+The static IR-drop limit of 3% a rail is shared between the levels, because
+their drops add. The shares are listed below, with their values at 0.63 V.
+
+==============  =====  ==========
+Level           Share  At 0.63 V
+==============  =====  ==========
+each partition  0.8%   5.0 mV
+top             2.2%   13.9 mV
+total           3.0%   18.9 mV
+==============  =====  ==========
+
+Each SRAM is taken as 3 mW, an estimate since its Liberty view is typical only.
+The 20 SRAMs come to 60 mW, 12 mW in each slice's SRAM row and in the mesh port
+unit. The power of the logic is taken from the workload run's activity.
+
+The partitions' grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch,
+and its power pins on M6. The top's grid is M8 (horizontal) and M9 (vertical),
+with via stacks from M8 through short M7 pads to the partitions' M6 straps. It
+is fed at the bump sites that the Zingel-CDS integration notes give, not along
+its whole straps, and the IR analysis takes those sites as its sources.
+
+SLVT cells are at most 32% of each level's cells. Synthesis maps to RVT, and
+SLVT is used only where placed timing needs it, first on the decision stage and
+the SRAM read path to the issue register.
+
+12 Scan
+=======
+
+There are eight scan chains, listed below.
+
+=====  ==================  ================  ============
+Chain  Level               Flops             Clock
+=====  ==================  ================  ============
+0-3    u_slice0 to 3       about 7,000 each  fclk
+4-5    u_mesh              about 2,900 each  fclk
+6      top                 about 2,200       fclk
+7      top                 about 40          sclk
+=====  ==================  ================  ============
+
+Flops are swapped to SDFHx1 after the floorplan and stitched by location after
+global placement. SDFHx1 has only a QN output, so each chain inverts at every
+flop, and the scan shift simulation expects that. The three reset
+synchronizers and the first stage of every sync_2ff stay off the chains. Each
+chain lies in one level and one clock, so no lock-up latch is needed. The
+longest chain, about 7,000 flops, shifts in 70 us at 100 MHz.
+
+13 ECO provisions
+=================
+
+Two functional ECOs follow the base revision. Each is a script on the frozen
+database with a patch to a copy of the RTL, and the floorplan, pins, SRAM
+placement and clock tree stay frozen. Each adds or moves at most 2% of its
+level's cells, 400 in a slice and 220 in the top. The ECOs are listed below.
+
+====  =======  ============================================================================
+ECO   Level    Change
+====  =======  ============================================================================
+A     slice    CREDIT_FREE_MIN from 1 to 4, so that request credits leave 4 entries free
+               and a mode switch drains cleanly. The compare of the unreserved count
+               against the constant changes in one small cone of the decision stage.
+B     top      A sticky flag a pair, set by sts_mismatch while the pair's controller is in
+               DRAIN or HOLD, cleared by writing 1 to its bit at DRAIN_FLAG (0x20), read back
+               there, and ORed into the pair's fclk fault bit ahead of the synchronizer. It
+               is reset by srst_n, like the rest of the aggregator.
+====  =======  ============================================================================
+
+The layout carries spare cells from the first placement, in kits of gates and
+flops around the slice's decision stage and the top's aggregator and AHB-Lite
+registers. New flops reuse spare flops that are already on a clock tree buffer
+and on a scan chain, so the tree and the chain order are unchanged. The spare
+cells are listed as expected constant outputs in the structure check. Each ECO
+has a sign-off configuration with the same limits and a table of what
+stays frozen, and is proved equivalent to its patched RTL.
+
+14 Timing risks
+===============
+
+Paths are closed in the RTL until placed timing at SS, with scan flops, clock
+gates, OCV and uncertainty in, is within 5% of the period (47 ps). The known
+risks are listed below.
+
+================================  ===============================================================
+Risk                              Plan
+================================  ===============================================================
+decision stage                    one register stage by design (section 3.3), placed along the
+                                  west edge with the two cores' bits side by side, SLVT first
+SRAM read to issue register       typical-only SRAM view (estimate), up to about 100 um from the
+                                  SRAM pins to the east side, read data routed on M6 over the row
+core-side pins                    980 a slice at 73% of the slots on M4 and M6, half-density west
+                                  band, one hold cell an input
+slice crossing                    256 bits east (bypass and read data) and about 235 bits west
+                                  (response and snoop) over 136 um, about 30% of the horizontal
+                                  tracks
+control and reset from north      up to 300 um of top wire in one cycle, with the budgets of
+                                  section 9
+spine buses                       2,028 bits in a 20 um column, each level with its own slice
+================================  ===============================================================
+
+15 Verification
+===============
+
+15.1 Models
+-----------
+
+The message protocol and the slice's decision pipeline are model-checked in
+Murphi before their RTL, and make model runs both outside CI. The models are
+listed below.
+
+=====================  =========================================  =========================================
+Model                  Scope                                      Checks
+=====================  =========================================  =========================================
+protocol model         one pair, two agents, one line, credits    ownership of the line, data, order of
+                       per channel, bundles, compare and          responses and snoops, no deadlock, no
+                       fence, ID remap, agents, snoop fan-out     unexpected message in any state
+                       and merge, drain, switch, RESUME and
+                       restart
+slice pipeline model   the decision stage, buffer, skid, OTT and  no bundle lost, skid within 4 flits a
+                       credit counters cycle by cycle, with the   channel, credits conserved, no deadlock
+                       stalls and bypasses of section 3
+=====================  =========================================  =========================================
+
+The models run at the smallest size at which requests collide, with an OTT of
+2 entries and 2 mesh IDs. Payloads are reduced to a tag, and latencies, the
+AHB-Lite port and the fault crossing are left out. A model that runs longer than
+five minutes is cut down, and what it then leaves out is written here. Every
+counterexample becomes a testbench run.
+
+15.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the Zingel-CDS interface by someone other than the RTL's author. Its reference
+model predicts each flit at the ports, with the orders that the interface
+leaves free. The partitions are tested in place by the top's testbench. The
+runs are selected by a plusarg and are listed below.
+
+================  ==================================================================
+Run               Checks
+================  ==================================================================
+test=lockstep_l1  lockstep at L = 1, with valid-bit and payload differences, a
+                  checker that stops or drifts by a cycle, and a payload difference
+                  under a low valid that must not fault
+test=lockstep_l4  the same at L = 4
+test=split_share  a split pair sharing a line through the mesh model's directory
+test=switch       mode switches in both directions under traffic, with unequal
+                  credit use, a full tracker, snoops arriving, a fence during the
+                  drain, and RESUME
+test=fence        a mismatch at each beat of a write, snoops pending and new, a lead
+                  that stops answering, a missing and an extra copy, and restart
+test=snoop_switc  a snoop in each stage of the mesh port unit at the switch cycle,
+h                 both directions
+test=snoop_order  a snoop one cycle after a response for the same core, with the
+                  response waiting for a core credit
+test=snoop_merge  snoops to a lockstep pair and to a split pair, targeting no agent,
+                  one and both
+test=ott_full     a full tracker with writes waiting for data and snoops pending
+test=workload     sustained line writes on every pair, FIGURE write_bytes_per_cycle,
+                  activity for power
+test=read_stream  single-beat reads at one a cycle with the mesh model at the R of
+                  section 3.7
+test=latency      uncontended latencies in both modes and at L = 1 and 4
+test=resets       each reset alone and together at its minimum length, in
+                  mid-traffic, from a random state, in each cycle of a clear
+                  crossing, and an access in the first cycle after each reset
+test=faults       a fault then an immediate clear, a fault then frst_n alone, srst_n
+                  alone with a fault latched, set and clear in one cycle
+test=ahb          the register map, ERROR responses and refused PAIR_MODE writes
+test=errors       each protocol error of the Zingel-CDS interface, section 7.1
+================  ==================================================================
+
+The workload run prints FIGURE write_bytes_per_cycle, at least 64, and the
+latency run prints FIGURE uncontended_request_latency_cycles and FIGURE
+uncontended_response_latency_cycles, at most 8 and 7.
+
+15.3 Sign-off
+-------------
+
+make signoff rebuilds all levels from a clean checkout to GDS, the ECO
+revisions included, and runs the sign-off command on each level with its
+limits in signoff/. CI runs the lock, design and bench checks, the flow through
+global placement of pair_slice, equivalence of that netlist to the RTL, and the
+early check on each level. The project's scripts cover what the command
+does not measure:
+
+* a scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after reset
+* flat timing across the hierarchy
+* the floorplan and scan targets of the placed design (utilization, keep-outs,
+  pin sides, SRAM orientation, chains and routing layers)
+* the SLVT share of each level.
+
+Until a run of make signoff passes at every level, each miss stands in
+signoff/pending with its figure and cause.
+
+16 Review decisions
+===================
+
+The findings of the Zingel-CDS design review are fixed in this specification.
+The decisions on the cases found in the second reading of the plan are listed
+below.
+
+======  =================================================================  =========
+Case    Decision                                                           Section
+======  =================================================================  =========
+RV2-1   a snoop is presented to a core only after every earlier response   3.8
+        for it, even one waiting for a core credit
+RV2-2   the drain returns withheld request credits once the tracker is     4.1
+        empty
+RV2-3   the mesh port unit answers the snoops of a fenced pair, once and   3.5
+        poisoned, and drops the cores' answers
+RV2-4   restart is a joint procedure that resets the slice's view of the   4.2
+        credits, and a switch in progress completes after it
+RV2-5   after the switch the pair waits in WAIT_RESUME, with snoops held   4.1
+        and the compare off, until RESUME
+======  =================================================================  =========
+
+17 Implementation status
+========================
+
+Measured figures are in the run records.
