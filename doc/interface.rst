@@ -480,12 +480,13 @@ Bit    Name         Meaning
 Where a register write and a hardware event meet in one cycle, the outcome is
 given below.
 
-=====================================  ====================================================
-Case                                   Outcome
-=====================================  ====================================================
-fault set and FAULT_CLEAR in one cycle the fault stays latched
-RESTART and a new mismatch             RESTART is ignored if the pair is not FENCE_IDLE
-PAIR_MODE write to two pairs           each pair switches on its own; order between pairs free
-mesh responses of two cores            split mode: each core's port is independent
-both cores of a split pair send        the block accepts both; their order on the mesh is free
-=====================================  ====================================================
+========================================  ======================================================
+Case                                      Outcome
+========================================  ======================================================
+fault set and FAULT_CLEAR in one cycle    the fault stays latched
+RESTART and a new mismatch                RESTART is ignored if the pair is not FENCE_IDLE
+PAIR_MODE writes to two pairs             each pair switches on its own, in either order
+mesh responses for both cores             split mode: each core's port is independent
+both cores of a split pair send           both bundles are accepted, in either order on the mesh
+unexpected snoop answer from a core       discarded, no fault (section 4.4)
+========================================  ======================================================

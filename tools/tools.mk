@@ -14,3 +14,13 @@ PNR          ?= laypnr
 
 # Equivalence
 EQUIV        ?= eqcheck
+
+# --------------------------------------------------------------
+# Steps
+# --------------------------------------------------------------
+
+# One level's synthesis; tools/synth.tcl takes its inputs from SYNTH_*
+SYNTH_LEVEL  = $(SYNTH) tools/synth.tcl
+
+# One netlist against the RTL; tools/equiv.sh takes its inputs from EQ_*
+EQUIV_LEVEL  = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh
