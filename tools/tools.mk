@@ -22,5 +22,8 @@ EQUIV        ?= eqcheck
 # One level's synthesis; tools/synth.tcl takes its inputs from SYNTH_*
 SYNTH_LEVEL  = $(SYNTH) tools/synth.tcl
 
+# The netlist of a placed database (DB) written to OUT
+DB_NETLIST   = $(PNR) -exit tools/db_netlist.tcl
+
 # One netlist against the RTL; tools/equiv.sh takes its inputs from EQ_*
 EQUIV_LEVEL  = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh
