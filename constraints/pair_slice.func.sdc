@@ -1,0 +1,83 @@
+# ==============================================================
+# pair_slice.func.sdc   Pair slice constraints, functional mode
+# ==============================================================
+
+# --------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------
+
+create_clock -name fclk -period 941 [get_ports fclk]
+set_clock_uncertainty -setup 28 [get_clocks fclk]
+set_clock_uncertainty -hold  8  [get_clocks fclk]
+
+# Functional mode holds the scan and clock gate test controls low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file has a typical view only, so it takes 10% instead of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# --------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------
+
+set core_in     [get_ports -filter "direction == input"  {core*}]
+set core_out    [get_ports -filter "direction == output" {core*}]
+set spine_in    [get_ports {dn_*}]
+set spine_out   [get_ports {up_*}]
+set control_in  [get_ports {ctl_* frst_sync_n}]
+set control_out [get_ports {sts_*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  $core_out
+set_load 4  $spine_out
+set_load 10 $control_out
+set_load 4  [get_ports scan_out]
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival fclk]
+
+# Core ports: 380 ps outside the die and 20 ps of top wiring, since the
+# slice abuts the die's west edge with its core pins facing the core ports
+set_input_delay  {*}$fabric -max 400 $core_in
+set_input_delay  {*}$fabric -min 0   $core_in
+set_output_delay {*}$fabric -max 400 $core_out
+set_output_delay {*}$fabric -min 0   $core_out
+
+# Spine ports: a register at the slice edge and the spine register in the
+# top share the 941 ps cycle, so each side is given half of it
+set_input_delay  {*}$fabric -max 470 $spine_in
+set_input_delay  {*}$fabric -min 0   $spine_in
+set_output_delay {*}$fabric -max 470 $spine_out
+set_output_delay {*}$fabric -min 0   $spine_out
+
+# Control inputs: the mode controller and reset_sync register them at
+# the north end of the spine, and up to 300 um of buffered top wiring
+# (about 180 ps at SS) plus clock-to-output comes to 240 ps, so 300 ps
+set_input_delay  {*}$fabric -max 300 $control_in
+set_input_delay  {*}$fabric -min 0   $control_in
+
+# Status outputs: registered in the slice, and the top's wiring and mode
+# controller logic are given the other half of the cycle
+set_output_delay {*}$fabric -max 470 $control_out
+set_output_delay {*}$fabric -min 0   $control_out
+
+# Scan ports: 40% of the period, as in shift
+set_input_delay  {*}$fabric -max 376 [get_ports scan_in]
+set_input_delay  {*}$fabric -min 0   [get_ports scan_in]
+set_output_delay {*}$fabric -max 376 [get_ports scan_out]
+set_output_delay {*}$fabric -min 0   [get_ports scan_out]

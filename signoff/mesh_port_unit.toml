@@ -1,0 +1,98 @@
+# ==============================================================
+# mesh_port_unit.toml   Mesh port unit sign-off configuration
+# ==============================================================
+
+include = "signoff/mesh_port_unit.limits.toml"
+design  = "designs/mesh_port_unit.json"
+
+[vars]
+layout = "build/mesh_port_unit/final"
+
+[files]
+synth = "build/mesh_port_unit/synth/mesh_port_unit.v"
+def   = "$layout/mesh_port_unit.def"
+gds   = "$layout/mesh_port_unit.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mesh_port_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mesh_port_unit.shift.sdc"]
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+[[timing.port]]
+name      = ["mesh*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["s*_up_*", "s*_dn_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ctl_*", "frst_sync_n", "sts_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["fclk"]
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# --------------------------------------------------------------
+# Logic
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan cells and stitched during layout"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test controls are set by the tester before the clocks start and held through each mode"
