@@ -1,0 +1,140 @@
+# ==============================================================
+# flow.mk   Floorplan and placement of every level
+# ==============================================================
+
+FLOW_STAGES   := floorplan scan global place
+PARTITIONS    := pair_slice mesh_port_unit
+FLOW_THREADS  ?= 4
+
+FLOW_COMMON   := flow/common/kit.tcl flow/common/setup.tcl
+NETLIST_FILE   = $(or $(NETLIST_$1),$(BUILD)/$1/synth/$1.v)
+SDC_FILE       = $(or $(SDC_$1),constraints/$1.func.sdc)
+VIEW_DIRS      = $(if $(filter zingel_cds,$1),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views))
+VIEW_FILES     = $(foreach part,$(if $(filter zingel_cds,$1),$(PARTITIONS)),\
+                   $(addprefix $(BUILD)/$(part)/views/$(part),.lef .slow.lib .typical.lib .fast.lib))
+
+.PHONY: FORCE
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+
+# A stage reruns when the content of one of its inputs changes, not
+# its date. The stamp is rewritten only when the sums differ.
+define flow_stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+define flow_run
+	@mkdir -p $(BUILD)/$1/logs
+	@echo "flow: $1 $2"
+	@LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NETLIST=$(call NETLIST_FILE,$1) SDC=$(call SDC_FILE,$1) \
+	  THREADS=$(FLOW_THREADS) PARTITION_VIEWS="$(call VIEW_DIRS,$1)" $3 \
+	  $(PNR) -exit flow/common/$2.tcl > $(BUILD)/$1/logs/$2$4.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$1/logs/$2$4.log; exit 1; }
+endef
+
+# --------------------------------------------------------------
+# Stage inputs
+# --------------------------------------------------------------
+
+flow_inputs_floorplan = $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/taps.tcl \
+    flow/common/grid.tcl flow/$1/settings.tcl flow/$1/floorplan.tcl $(wildcard flow/$1/grid.tcl) \
+    $(call NETLIST_FILE,$1) $(call SDC_FILE,$1) $(call VIEW_FILES,$1)
+flow_inputs_scan      = $(FLOW_COMMON) flow/common/scan.tcl flow/$1/settings.tcl \
+    $(call SDC_FILE,$1) $(BUILD)/$1/floorplan.odb
+flow_inputs_global    = $(FLOW_COMMON) flow/common/global.tcl flow/common/stitch.tcl flow/common/guards.tcl \
+    flow/$1/settings.tcl $(wildcard flow/$1/global.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/scan.odb
+flow_inputs_place     = $(FLOW_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/common/guards.tcl \
+    flow/$1/settings.tcl $(wildcard flow/$1/place.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/global.odb
+flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/$1/settings.tcl \
+    $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
+
+# --------------------------------------------------------------
+# Stages of one level
+# --------------------------------------------------------------
+
+define flow_stage
+$(BUILD)/$1/stamps/$2.sum: FORCE $(call flow_inputs_$2,$1)
+	$$(call flow_stamp,$$@,$(call flow_inputs_$2,$1))
+
+$(BUILD)/$1/$2.odb: $(BUILD)/$1/stamps/$2.sum
+	$$(call flow_run,$1,$2)
+endef
+
+define flow_level
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$1,$(stage))))
+
+$(BUILD)/$1/floorplan.def: $(BUILD)/$1/floorplan.odb
+$(BUILD)/$1/global.def: $(BUILD)/$1/global.odb
+$(BUILD)/$1/place.def: $(BUILD)/$1/place.odb
+
+.PHONY: floorplan-$1 global-$1 place-$1 picture-$1 check-floorplan-$1
+floorplan-$1: $(BUILD)/$1/floorplan.odb
+global-$1: $(BUILD)/$1/global.odb
+place-$1: $(BUILD)/$1/place.odb
+
+picture-$1: $(BUILD)/$1/reports/place.png
+$(BUILD)/$1/reports/place.png: $(BUILD)/$1/place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$$< PICTURE=$$@ PARTITION_VIEWS="$(call VIEW_DIRS,$1)" \
+	  openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$1/logs/picture.log 2>&1
+
+check-floorplan-$1: $(BUILD)/$1/floorplan.def $(BUILD)/$1/place.def
+	@status=0; for stage in floorplan place; do \
+	  LEVEL=$1 STAGE=$$$$stage DEF=$(BUILD)/$1/$$$$stage.def PARTITION_VIEWS="$(call VIEW_DIRS,$1)" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/$1/reports/check_$$$$stage.txt 2>&1 || status=1; \
+	  grep -E '^(MISS|INFO [a-z]+:|check_floorplan)' $(BUILD)/$1/reports/check_$$$$stage.txt; \
+	done; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+# --------------------------------------------------------------
+# Partition views for the top
+# --------------------------------------------------------------
+
+# Each corner's model is written in a session of its own, so that
+# no corner's delays leak into another's.
+define flow_views
+$(BUILD)/$1/stamps/views.sum: FORCE $(call flow_inputs_views,$1)
+	$$(call flow_stamp,$$@,$(call flow_inputs_views,$1))
+
+$(addprefix $(BUILD)/$1/views/$1,.lef .slow.lib .typical.lib .fast.lib) &: $(BUILD)/$1/stamps/views.sum
+	$$(call flow_run,$1,views,CORNER=slow,.slow)
+	$$(call flow_run,$1,views,CORNER=typical,.typical)
+	$$(call flow_run,$1,views,CORNER=fast,.fast)
+
+.PHONY: views-$1
+views-$1: $(addprefix $(BUILD)/$1/views/$1,.lef .slow.lib .typical.lib .fast.lib)
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call flow_views,$(part))))
+
+# --------------------------------------------------------------
+# All levels
+# --------------------------------------------------------------
+
+.PHONY: floorplan place pictures check-floorplan check-floorplan-selftest
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# The case holds a slice floorplan with faults that the check must
+# find. It passes only when the check fails, and fails for each
+# reason that the case lists.
+FLOW_SELFTEST_LOG := $(BUILD)/pair_slice/reports/check_floorplan_selftest.txt
+
+check-floorplan-selftest:
+	@mkdir -p $(dir $(FLOW_SELFTEST_LOG))
+	@if LEVEL=pair_slice STAGE=place DEF=tests/cases/check_floorplan_bad.def \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_SELFTEST_LOG) 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed a faulty floorplan"; exit 1; \
+	fi
+	@for reason in $$(grep -v '^#' tests/cases/check_floorplan_bad.expect); do \
+	  grep -q "^MISS $$reason:" $(FLOW_SELFTEST_LOG) \
+	    || { echo "check-floorplan-selftest: no $$reason miss found"; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: $$(grep -c '^MISS' $(FLOW_SELFTEST_LOG)) misses found, as expected"
