@@ -20,9 +20,40 @@
     "sync": true
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "zingel_cds_tb",
+    "files": [
+      "rtl/zingel_cds.v",
+      "rtl/top_*.v",
+      "rtl/mesh_port_unit.v",
+      "rtl/mpu_*.v",
+      "rtl/reset_sync.v",
+      "rtl/sync_2ff.v",
+      "tb/cds_tb_pkg.sv",
+      "tb/zingel_cds_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=lockstep +seed=1",
+      "+test=compare +seed=2",
+      "+test=split +seed=3",
+      "+test=switch +seed=4",
+      "+test=snoop +seed=5",
+      "+test=isolation +seed=6",
+      "+test=workload +seed=7",
+      "+test=latency +seed=8",
+      "+test=reset +seed=9",
+      "+test=fault +seed=10",
+      "+test=ahb +seed=11"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/cds_ref_model.svh",
   "macros": [
     "fakeregfile_64x64"
   ],

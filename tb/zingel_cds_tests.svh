@@ -1,0 +1,1146 @@
+// ==============================================================
+// zingel_cds_tests.svh   Runs of the testbench, one task each
+// ==============================================================
+
+  // ============================================================
+  // Helpers
+  // ============================================================
+
+  localparam int MESH_ROUND_TRIP = 14;
+
+  task automatic tick(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic wait_active();
+    while (!env.model.active() || !env.model.fault_side_active())
+      @(stepped);
+  endtask
+
+  // Both resets fall before the first clock edge, so that the reset
+  // synchronizers see an edge in every simulator
+  task automatic power_on();
+    #0.1;
+    frst_n = 0;
+    srst_n = 0;
+    tick(24);
+    #0.2;
+    srst_n = 1;
+    frst_n = 1;
+    wait_active();
+    tick(4);
+  endtask
+
+  task automatic ahb_access(bit [31:0] addr, bit write, bit [31:0] wdata, output bit error,
+                            output bit [31:0] rdata, input bit [2:0] size = 3'd2);
+    int tag;
+    tag = env.ahb.post(addr, write, wdata, size);
+    while (!env.ahb.done(tag))
+      @(stepped);
+    error = env.ahb.results[tag].error;
+    rdata = env.ahb.results[tag].rdata;
+    env.ahb.results.delete(tag);
+  endtask
+
+  task automatic reg_write(bit [7:0] offset, bit [31:0] data, output bit error);
+    bit [31:0] unused;
+    ahb_access({24'h0, offset}, 1, data, error, unused);
+  endtask
+
+  task automatic reg_read(bit [7:0] offset, output bit [31:0] data);
+    bit error;
+    ahb_access({24'h0, offset}, 0, 32'h0, error, data);
+    if (error)
+      fail("ahb", $sformatf("read of offset %0h got ERROR", offset));
+  endtask
+
+  task automatic wait_status(int p, int field, bit value, int timeout);
+    bit [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_PAIR_STATUS, status);
+      if (status[8 * p + field] == value)
+        return;
+      if (cycle - start > timeout) begin
+        fail("status", $sformatf("pair %0d status bit %0d not %0d after %0d cycles (%0h)%s",
+                                 p, field, value, timeout, status, env.describe()));
+        return;
+      end
+      tick(4);
+    end
+  endtask
+
+  task automatic clear_faults(bit [3:0] which);
+    bit error;
+    reg_write(REG_FAULT_CLEAR, {28'h0, which}, error);
+  endtask
+
+  task automatic check_latched(int p, bit mismatch, bit protocol);
+    bit [31:0] value;
+    reg_read(REG_FAULT_STATUS, value);
+    if (value[4 + p] != mismatch || value[8 + p] != protocol)
+      fail("fault", $sformatf("pair %0d FAULT_STATUS %0h, expected MISMATCH %0d ERROR %0d", p, value,
+                              mismatch, protocol));
+  endtask
+
+  // Switch the pairs of a mask as software does: stop requests, write
+  // PAIR_MODE, wait for WAIT_RESUME, set the cluster, write RESUME
+  task automatic switch_pairs(bit [3:0] which, bit lockstep, int lag_value, int timeout = 4000);
+    bit error;
+    bit [31:0] status;
+    bit [3:0] waiting;
+    longint start;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (which[p]) begin
+        env.pairs[p].stop_requests();
+        env.directory.forget_port(p);
+      end
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      if (which[p]) begin
+        reg_write(REG_PAIR_MODE0 + 8'(4 * p), {29'h0, 2'(lag_value - 1), lockstep}, error);
+        if (error)
+          fail("switch", $sformatf("PAIR_MODE%0d write refused", p));
+      end
+    end
+    waiting = which;
+    start = cycle;
+    while (waiting != 4'h0) begin
+      reg_read(REG_PAIR_STATUS, status);
+      for (int p = 0; p < PAIRS; p++) begin
+        if (waiting[p] && status[8 * p + ST_WAIT_RESUME]) begin
+          waiting[p] = 0;
+          env.pairs[p].lead.reset_state();
+          env.pairs[p].other.reset_state();
+          env.pairs[p].set_mode(lockstep, lag_value);
+        end
+      end
+      if (cycle - start > timeout) begin
+        fail("switch", $sformatf("drain of pairs %b did not complete in %0d cycles%s", waiting, timeout,
+                                 env.describe()));
+        return;
+      end
+    end
+    reg_write(REG_PAIR_CTRL, {24'h0, which, 4'h0}, error);
+    tick(12);
+    reg_read(REG_PAIR_STATUS, status);
+  endtask
+
+  // Restart as a joint procedure: cores held, FENCE_IDLE, RESTART, release.
+  // With snoops set, the mesh sends one snoop in each cycle after RESTART.
+  task automatic restart_pair(int p, int timeout = 3000, int snoops = 0);
+    bit error;
+    env.hold_pair(p, 1);
+    wait_status(p, ST_FENCE_IDLE, 1, timeout);
+    reg_write(REG_PAIR_CTRL, 32'(1 << p), error);
+    for (int i = 0; i < snoops; i++) begin
+      void'(env.meshes[p].send_snoop(2'b01, 48'h0400_A000 + 48'(i * 64)));
+      tick(1);
+    end
+    wait_status(p, ST_FENCED, 0, 200);
+    env.pairs[p].set_mode(env.pairs[p].lockstep, env.pairs[p].lag);
+    env.hold_pair(p, 0);
+  endtask
+
+  task automatic quiesce(int timeout = 5000);
+    longint start;
+    start = cycle;
+    env.all_quiet();
+    while (!env.idle()) begin
+      tick(1);
+      if (cycle - start > timeout) begin
+        fail("quiesce", {"traffic did not drain:", env.describe()});
+        return;
+      end
+    end
+    tick(40);
+  endtask
+
+  task automatic wait_until_fenced(int p, int timeout);
+    longint start;
+    start = cycle;
+    while (!env.model.fenced[p] && cycle - start < timeout)
+      tick(1);
+    if (!env.model.fenced[p])
+      fail("bench", $sformatf("pair %0d: injected checker fault never produced a mismatch", p));
+  endtask
+
+  task automatic finish_run();
+    bit [31:0] value;
+    int total;
+    quiesce();
+    reg_read(REG_FAULT_STATUS, value);
+    reg_read(REG_PAIR_STATUS, value);
+    env.model.final_checks();
+    total = 0;
+    foreach (env.model.checked[k])
+      total += env.model.checked[k];
+    $display("NOTE checked flits: req %0d wdat %0d srsp %0d rsp %0d snp %0d; compares %0d; merged %0d poisoned %0d untargeted %0d; completion beats %0d; AHB transfers %0d; order checks %0d",
+             env.model.checked[0], env.model.checked[1], env.model.checked[2], env.model.checked[3],
+             env.model.checked[4], env.model.compares, env.model.merged, env.model.poisoned,
+             env.model.untargeted, env.model.completion_beats, env.model.ahb_checked,
+             env.model.order_checks);
+    $display("NOTE largest latencies: req %0d wdat %0d srsp %0d rsp %0d snp %0d cycles",
+             env.model.latency_max[0], env.model.latency_max[1], env.model.latency_max[2],
+             env.model.latency_max[3], env.model.latency_max[4]);
+    if (total == 0 || env.model.ahb_checked == 0)
+      fail("bench", "the run checked no traffic");
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  function automatic void expect_at_least(string what, int value, int least);
+    if (value < least)
+      fail("bench", $sformatf("%s: %0d, at least %0d expected", what, value, least));
+  endfunction
+
+  // ============================================================
+  // Lockstep at L = 1 and 4, mismatch inside a write burst
+  // ============================================================
+
+  task automatic mismatch_in_burst(int p, int beat);
+    bit error;
+    cds_pair_agent pair;
+    int snoops_before;
+    int poisoned_before;
+    int mismatches_before;
+    longint start;
+    pair = env.pairs[p];
+    poisoned_before = env.model.poisoned;
+    mismatches_before = env.model.mismatches[p];
+
+    // A snoop that the lead holds unanswered
+    pair.lead.hold_answers = 1;
+    snoops_before = pair.lead.got_snp;
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_2000));
+    start = cycle;
+    while (pair.lead.got_snp == snoops_before && cycle - start < 200)
+      tick(1);
+    if (pair.lead.got_snp == snoops_before)
+      fail("bench", $sformatf("pair %0d: snoop never reached the lead", p));
+
+    pair.lead.write_percent = 80;
+    pair.lead.max_len = 3;
+    pair.corrupt_beat = beat;
+    wait_until_fenced(p, 4000);
+    note($sformatf("pair %0d mismatch on beat %0d of a write, %0d completion beats so far", p, beat,
+                   env.model.completion_beats));
+
+    // RESTART before FENCE_IDLE is ignored: responses are held so that the
+    // pair still has transactions outstanding
+    env.meshes[p].hold_responses = 1;
+    tick(6);
+    if (!env.model.pair_idle(p)) begin
+      reg_write(REG_PAIR_CTRL, 32'(1 << p), error);
+      tick(10);
+      wait_status(p, ST_FENCED, 1, 20);
+    end
+    env.meshes[p].hold_responses = 0;
+
+    // The cores carry on with the credits they hold, then software resets them
+    env.hold_pair(p, 1);
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_2040));
+    void'(env.meshes[p].send_snoop(2'b11, 48'h0400_2080));
+    void'(env.meshes[p].send_snoop(2'b10, 48'h0400_20C0));
+    tick(60);
+    restart_pair(p, 3000, 10);
+    if (env.model.mismatches[p] != mismatches_before + 1)
+      fail("bench", $sformatf("pair %0d: %0d mismatches for one injected fault", p,
+                              env.model.mismatches[p] - mismatches_before));
+    expect_at_least($sformatf("pair %0d poisoned snoop answers", p), env.model.poisoned - poisoned_before, 3);
+    pair.set_random(30);
+  endtask
+
+  task automatic test_lockstep();
+    power_on();
+    switch_pairs(4'b0011, 1, 1);
+    switch_pairs(4'b1100, 1, 4);
+    env.all_random(30, 3);
+    tick(1500);
+
+    mismatch_in_burst(0, 1);
+    mismatch_in_burst(1, 2);
+    mismatch_in_burst(2, 3);
+    mismatch_in_burst(3, 0);
+    expect_at_least("completion beats", env.model.completion_beats, 3);
+    tick(800);
+
+    quiesce();
+    for (int p = 0; p < PAIRS; p++)
+      check_latched(p, 1, 0);
+    clear_faults(4'hF);
+    tick(80);
+    for (int p = 0; p < PAIRS; p++)
+      check_latched(p, 0, 0);
+    env.all_random(30, 3);
+    tick(400);
+  endtask
+
+  // ============================================================
+  // Compare cases: stop, drift, valid only, payload under low valid
+  // ============================================================
+
+  task automatic checker_fault(int p, string kind);
+    cds_pair_agent pair;
+    int count_before;
+    pair = env.pairs[p];
+    count_before = env.model.mismatches[p];
+    case (kind)
+      "stop":   pair.stop_from = cycle + 2;
+      "drift":  pair.drift_from = cycle + 2;
+      "valid":  pair.drop_valid = 1;
+      "answer": begin
+        pair.drop_answer = 1;
+        void'(env.meshes[p].send_snoop(2'b01, 48'h0400_3000));
+      end
+      default: fail("bench", {"unknown checker fault ", kind});
+    endcase
+    wait_until_fenced(p, 3000);
+    note($sformatf("pair %0d (L = %0d) fenced after checker fault '%s'", p, pair.lag, kind));
+    tick(8);
+    restart_pair(p);
+    if (env.model.mismatches[p] != count_before + 1)
+      fail("bench", $sformatf("pair %0d: %0d mismatches for one checker fault", p,
+                              env.model.mismatches[p] - count_before));
+    pair.set_random(30);
+  endtask
+
+  task automatic test_compare();
+    bit [31:0] value;
+    power_on();
+    switch_pairs(4'b0101, 1, 1);
+    switch_pairs(4'b1010, 1, 4);
+
+    // Payloads under a low valid differ all the time: no fault may follow
+    env.all_random(30, 3);
+    tick(1200);
+    reg_read(REG_FAULT_STATUS, value);
+    reg_read(REG_PAIR_STATUS, value);
+
+    checker_fault(0, "stop");
+    checker_fault(1, "drift");
+    checker_fault(2, "valid");
+    checker_fault(3, "answer");
+    tick(300);
+    checker_fault(1, "stop");
+    checker_fault(2, "drift");
+    checker_fault(3, "valid");
+    checker_fault(0, "answer");
+    tick(400);
+    quiesce();
+    clear_faults(4'hF);
+    tick(80);
+  endtask
+
+  // ============================================================
+  // Split mode: random traffic, shared line, full tracker
+  // ============================================================
+
+  task automatic test_split();
+    cds_core_agent first;
+    cds_core_agent second;
+    bit [47:0] line;
+    int siblings;
+    int snoops_before;
+    int stalled;
+    int sent_before;
+    longint start;
+    power_on();
+    env.all_random(30, 3);
+    for (int p = 0; p < PAIRS; p++) begin
+      env.pairs[p].lead.shared_percent = 20;
+      env.pairs[p].other.shared_percent = 20;
+    end
+    tick(2000);
+    quiesce();
+    expect_at_least("directory snoops between agents of one pair", env.directory.sibling_snoops, 1);
+
+    // Two agents of pair 2 share one line through the directory
+    first = env.pairs[2].lead;
+    second = env.pairs[2].other;
+    line = env.directory.line_addr(15);
+    first.issue(4'd2, 2'd3, line);
+    tick(80);
+    siblings = env.directory.sibling_snoops;
+    snoops_before = second.got_snp;
+    second.issue(4'd2, 2'd3, line);
+    tick(120);
+    if (env.directory.sibling_snoops != siblings + 1)
+      fail("split", "second agent's read of a shared line did not snoop the first agent");
+    if (second.got_snp != snoops_before)
+      fail("split", "snoop for agent 0 reached the core of agent 1");
+    if (second.txn_count != 0)
+      fail("split", "second agent's read never completed");
+
+    // Tracker full of writes that wait for data, then snoops
+    first = env.pairs[1].lead;
+    second = env.pairs[1].other;
+    first.write_percent = 100;
+    second.write_percent = 100;
+    first.req_percent = 100;
+    second.req_percent = 100;
+    first.hold_wdat = 1;
+    second.hold_wdat = 1;
+    stalled = 0;
+    sent_before = 0;
+    start = cycle;
+    while (stalled < 60 && cycle - start < 3000) begin
+      tick(1);
+      if (first.sent_req + second.sent_req == sent_before)
+        stalled++;
+      else
+        stalled = 0;
+      sent_before = first.sent_req + second.sent_req;
+    end
+    note($sformatf("pair 1 tracker holds %0d writes that wait for data", env.meshes[1].live_txns()));
+    expect_at_least("writes outstanding with the tracker full", env.meshes[1].live_txns(), 32);
+    first.req_percent = 0;
+    second.req_percent = 0;
+    tick(4);
+    if (first.req_credits == 0) begin
+      first.inject = 2;
+      tick(30);
+    end else begin
+      fail("split", "request credits returned while the tracker is full");
+    end
+    void'(env.meshes[1].send_snoop(2'b01, 48'h0400_4000));
+    void'(env.meshes[1].send_snoop(2'b10, 48'h0400_4040));
+    void'(env.meshes[1].send_snoop(2'b11, 48'h0400_4080));
+    void'(env.meshes[1].send_snoop(2'b00, 48'h0400_40C0));
+    start = cycle;
+    while (env.meshes[1].live_snoops() != 0 && cycle - start < 400)
+      tick(1);
+    if (env.meshes[1].live_snoops() != 0)
+      fail("split", "snoop answers held up while the tracker is full of writes");
+    first.hold_wdat = 0;
+    second.hold_wdat = 0;
+    quiesce();
+    check_latched(1, 0, 1);
+    clear_faults(4'b0010);
+    tick(80);
+
+    env.all_random(35, 4);
+    tick(800);
+  endtask
+
+  // ============================================================
+  // Mode switches under traffic
+  // ============================================================
+
+  task automatic test_switch();
+    bit error;
+    bit [31:0] status;
+    power_on();
+    env.all_random(30, 3);
+    tick(400);
+
+    // Unequal credit use, then split to lockstep with snoops every few cycles
+    env.pairs[0].lead.req_percent = 90;
+    env.pairs[0].other.req_percent = 5;
+    env.pairs[1].lead.req_percent = 5;
+    env.pairs[1].other.req_percent = 90;
+    tick(40);
+    env.meshes[0].snoop_percent = 40;
+    env.meshes[1].snoop_percent = 40;
+    env.meshes[1].hold_responses = 1;
+    fork
+      begin
+        tick(30);
+        env.meshes[1].hold_responses = 0;
+      end
+    join_none
+    switch_pairs(4'b0011, 1, 2);
+    env.pairs[0].set_random(30);
+    env.pairs[1].set_random(30);
+    env.meshes[0].snoop_percent = 3;
+    env.meshes[1].snoop_percent = 3;
+    tick(600);
+
+    // A second PAIR_MODE write while the switch is in progress is refused
+    env.pairs[2].stop_requests();
+    env.meshes[2].hold_responses = 1;
+    reg_write(REG_PAIR_MODE0 + 8'd8, 32'h7, error);
+    tick(3);
+    reg_write(REG_PAIR_MODE0 + 8'd8, 32'h1, error);
+    if (!error)
+      fail("switch", "PAIR_MODE write during SWITCHING was not refused");
+    reg_write(REG_PAIR_CTRL, 32'h40, error);
+    env.meshes[2].hold_responses = 0;
+    wait_status(2, ST_WAIT_RESUME, 1, 4000);
+    reg_write(REG_PAIR_MODE0 + 8'd8, 32'h3, error);
+    if (!error)
+      fail("switch", "PAIR_MODE write during WAIT_RESUME was not refused");
+    env.pairs[2].lead.reset_state();
+    env.pairs[2].other.reset_state();
+    env.pairs[2].set_mode(1, 4);
+    reg_write(REG_PAIR_CTRL, 32'h40, error);
+    tick(12);
+    env.pairs[2].set_random(30);
+    tick(400);
+
+    // Lockstep to split on two pairs at once, snoops in every stage
+    env.meshes[0].snoop_percent = 50;
+    env.meshes[1].snoop_percent = 50;
+    env.pairs[0].lead.req_percent = 80;
+    tick(20);
+    switch_pairs(4'b0011, 0, 1);
+    env.pairs[0].set_random(30);
+    env.pairs[1].set_random(30);
+    env.meshes[0].snoop_percent = 3;
+    env.meshes[1].snoop_percent = 3;
+    tick(600);
+
+    // A core flit count_before RESUME is a protocol error
+    env.pairs[3].stop_requests();
+    reg_write(REG_PAIR_MODE0 + 8'd12, 32'h4, error);
+    wait_status(3, ST_WAIT_RESUME, 1, 4000);
+    env.pairs[3].lead.reset_state();
+    env.pairs[3].other.reset_state();
+    env.pairs[3].other.inject = 1;
+    tick(40);
+    check_latched(3, 0, 1);
+    env.pairs[3].set_mode(0, 3);
+    reg_write(REG_PAIR_CTRL, 32'h80, error);
+    tick(12);
+    reg_read(REG_PAIR_STATUS, status);
+    env.pairs[3].set_random(20);
+    tick(600);
+    quiesce();
+    clear_faults(4'b1000);
+    tick(80);
+  endtask
+
+  // ============================================================
+  // Snoops: targets, merge and order behind responses
+  // ============================================================
+
+  task automatic snoop_masks(int p);
+    for (int mask = 0; mask < 4; mask++) begin
+      void'(env.meshes[p].send_snoop(2'(mask), 48'h0400_5000 + 48'(mask * 64)));
+      tick(30);
+    end
+    void'(env.meshes[p].send_snoop(2'b11, 48'h0400_5100));
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_5140));
+    void'(env.meshes[p].send_snoop(2'b10, 48'h0400_5180));
+    void'(env.meshes[p].send_snoop(2'b00, 48'h0400_51C0));
+    tick(40);
+  endtask
+
+  task automatic snoop_behind_responses(int p);
+    cds_core_agent core;
+    int delivered;
+    core = env.pairs[p].lead;
+    core.hold_rsp_credit = 1;
+    for (int i = 0; i < 4; i++)
+      core.issue(4'd1, 2'd3, core.addr_base + 48'(i * 64));
+    tick(MESH_ROUND_TRIP + 30);
+    for (int i = 0; i < 6; i++) begin
+      void'(env.meshes[p].send_snoop(2'b01, 48'h0400_6000 + 48'(i * 64)));
+      tick(3);
+    end
+    tick(60);
+    delivered = core.got_rsp;
+    core.hold_rsp_credit = 0;
+    tick(200);
+    expect_at_least($sformatf("pair %0d responses behind held credits", p), core.got_rsp - delivered, 8);
+  endtask
+
+  // Answers with no snoop pending from the agent are discarded without a fault
+  task automatic stray_answers();
+    int id;
+    id = env.meshes[0].send_snoop(2'b10, 48'h0400_5200);
+    tick(12);
+    env.pairs[0].lead.answer_anyway(6'(id));
+    env.pairs[1].lead.answer_anyway(6'd63);
+    env.pairs[2].other.answer_anyway(6'd62);
+    tick(60);
+    expect_at_least("stray snoop answers discarded", env.model.discarded_answers, 3);
+    for (int p = 0; p < 3; p++)
+      check_latched(p, 0, 0);
+  endtask
+
+  task automatic test_snoop();
+    power_on();
+    switch_pairs(4'b0010, 1, 2);
+    switch_pairs(4'b1000, 1, 3);
+    for (int p = 0; p < PAIRS; p++)
+      snoop_masks(p);
+    expect_at_least("untargeted snoop answers", env.model.untargeted, 8);
+    stray_answers();
+    for (int p = 0; p < PAIRS; p++)
+      snoop_behind_responses(p);
+    expect_at_least("snoop order checks", env.model.order_checks, 16);
+
+    // Snoops with every mask mixed into random traffic
+    env.all_random(30, 12);
+    tick(1500);
+    for (int p = 0; p < PAIRS; p++) begin
+      env.pairs[p].lead.credit_percent = 30;
+      env.pairs[p].other.credit_percent = 30;
+    end
+    tick(1000);
+  endtask
+
+  // ============================================================
+  // A fenced pair stops answering; other pairs keep completing
+  // ============================================================
+
+  task automatic test_isolation();
+    int responses_before;
+    int cross_before;
+    int poisoned_before;
+    power_on();
+    switch_pairs(4'b0010, 1, 1);
+    env.all_random(25, 2);
+    for (int p = 0; p < PAIRS; p++) begin
+      env.pairs[p].lead.shared_percent = 40;
+      env.pairs[p].other.shared_percent = 40;
+    end
+    tick(1200);
+
+    // The checker misses its copy of an answer; then the lead answers no more
+    env.pairs[1].drop_answer = 1;
+    void'(env.meshes[1].send_snoop(2'b01, 48'h0400_7000));
+    wait_until_fenced(1, 3000);
+    env.pairs[1].lead.mute_snoops = 1;
+    env.pairs[1].lead.hold_answers = 1;
+    env.pairs[1].stop_requests();
+    tick(20);
+    env.hold_pair(1, 1);
+
+    responses_before = env.model.checked[3];
+    cross_before = env.directory.cross_snoops;
+    poisoned_before = env.model.poisoned;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (p != 1) begin
+        env.pairs[p].lead.shared_percent = 60;
+        env.pairs[p].other.shared_percent = 60;
+      end
+    end
+    tick(2000);
+    expect_at_least("responses to other pairs while pair 1 is fenced", env.model.checked[3] - responses_before, 200);
+    expect_at_least("directory snoops across pairs while pair 1 is fenced", env.directory.cross_snoops - cross_before, 10);
+    expect_at_least("poisoned answers from the fenced pair", env.model.poisoned - poisoned_before, 1);
+    quiesce();
+    restart_pair(1);
+    check_latched(1, 1, 0);
+    clear_faults(4'b0010);
+    env.all_random(25, 2);
+    tick(400);
+  endtask
+
+  // ============================================================
+  // Workload: sustained write stream on all four pairs
+  // ============================================================
+
+  task automatic test_workload();
+    real bytes_per_cycle;
+    power_on();
+    $display("NOTE mesh model round trip R = %0d cycles", MESH_ROUND_TRIP);
+    $display("FIGURE mesh_round_trip_cycles %0d", MESH_ROUND_TRIP);
+    for (int p = 0; p < PAIRS; p++) begin
+      env.meshes[p].round_trip = MESH_ROUND_TRIP;
+      env.pairs[p].lead.stream_writes = 1;
+      env.pairs[p].other.stream_writes = 1;
+      env.pairs[p].lead.full_strobes = 1;
+      env.pairs[p].other.full_strobes = 1;
+      env.pairs[p].lead.credit_percent = 100;
+      env.pairs[p].other.credit_percent = 100;
+    end
+    tick(300);
+    env.start_window();
+    tick(2000);
+    env.stop_window();
+    bytes_per_cycle = real'(env.window_bytes) / real'(env.window_cycles);
+    $display("FIGURE write_bytes_per_cycle %0.3f", bytes_per_cycle);
+    if (bytes_per_cycle < 64.0)
+      fail("throughput", $sformatf("write data %0.3f bytes a cycle, at least 64.0 required", bytes_per_cycle));
+    for (int p = 0; p < PAIRS; p++) begin
+      env.pairs[p].lead.stream_writes = 0;
+      env.pairs[p].other.stream_writes = 0;
+    end
+  endtask
+
+  // ============================================================
+  // Uncontended latencies and a read stream
+  // ============================================================
+
+  int request_latency;
+  int response_latency;
+  int snoop_latency;
+
+  task automatic wait_count(int channel, int target, int timeout);
+    longint start;
+    start = cycle;
+    while (env.model.checked[channel] < target && cycle - start < timeout)
+      tick(1);
+    if (env.model.checked[channel] < target)
+      fail("latency", $sformatf("directed flit on channel %0d never arrived", channel));
+  endtask
+
+  function automatic void take_max(ref int figure, input int value);
+    if (value > figure)
+      figure = value;
+  endfunction
+
+  task automatic directed_ops(int p, int a);
+    cds_core_agent core;
+    int copies;
+    int base [5];
+    core = a == 0 ? env.pairs[p].lead : env.pairs[p].other;
+    core.wdat_percent = 100;
+    core.credit_percent = 100;
+    core.answer_delay = 0;
+    copies = env.pairs[p].lockstep ? 2 : 1;
+
+    foreach (base[k])
+      base[k] = env.model.checked[k];
+    core.issue(4'd1, 2'd0, core.addr_base);
+    wait_count(0, base[0] + 1, 60);
+    take_max(request_latency, env.model.latency_last[0]);
+    wait_count(3, base[3] + copies, 100);
+    take_max(response_latency, env.model.latency_last[3]);
+    tick(30);
+
+    foreach (base[k])
+      base[k] = env.model.checked[k];
+    core.issue(4'd8, 2'd0, core.addr_base + 48'd64);
+    wait_count(1, base[1] + 1, 60);
+    take_max(request_latency, env.model.latency_last[0]);
+    take_max(request_latency, env.model.latency_last[1]);
+    wait_count(3, base[3] + copies, 100);
+    take_max(response_latency, env.model.latency_last[3]);
+    tick(30);
+
+    foreach (base[k])
+      base[k] = env.model.checked[k];
+    void'(env.meshes[p].send_snoop(2'(1 << a), 48'h0400_8000));
+    wait_count(4, base[4] + copies, 60);
+    take_max(snoop_latency, env.model.latency_last[4]);
+    wait_count(2, base[2] + 1, 60);
+    take_max(request_latency, env.model.latency_last[2]);
+    tick(30);
+    note($sformatf("pair %0d agent %0d: request %0d, response %0d, snoop %0d cycles", p, a,
+                   request_latency, response_latency, snoop_latency));
+  endtask
+
+  task automatic test_latency();
+    longint requests;
+    real rate;
+    power_on();
+    switch_pairs(4'b0010, 1, 1);
+    switch_pairs(4'b0100, 1, 4);
+    for (int p = 0; p < PAIRS; p++)
+      env.meshes[p].round_trip = MESH_ROUND_TRIP;
+    request_latency = 0;
+    response_latency = 0;
+    snoop_latency = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      directed_ops(p, 0);
+      if (!env.pairs[p].lockstep)
+        directed_ops(p, 1);
+    end
+    $display("FIGURE uncontended_request_latency_cycles %0d", request_latency);
+    $display("FIGURE uncontended_response_latency_cycles %0d", response_latency);
+    $display("FIGURE uncontended_snoop_latency_cycles %0d", snoop_latency);
+    if (request_latency > 8)
+      fail("latency", $sformatf("uncontended request latency %0d cycles, limit 8", request_latency));
+    if (response_latency > 7)
+      fail("latency", $sformatf("uncontended response latency %0d cycles, limit 7", response_latency));
+
+    // Read stream of both cores of split pair 0 at the stated round trip
+    $display("NOTE read stream with mesh round trip R = %0d cycles", MESH_ROUND_TRIP);
+    env.pairs[0].lead.set_random(100);
+    env.pairs[0].other.set_random(100);
+    env.pairs[0].lead.write_percent = 0;
+    env.pairs[0].other.write_percent = 0;
+    env.pairs[0].lead.max_len = 0;
+    env.pairs[0].other.max_len = 0;
+    env.pairs[0].lead.credit_percent = 100;
+    env.pairs[0].other.credit_percent = 100;
+    tick(200);
+    env.start_window();
+    tick(1000);
+    env.stop_window();
+    requests = env.window_requests[0];
+    rate = real'(requests) / real'(env.window_cycles);
+    $display("FIGURE read_requests_per_cycle %0.3f", rate);
+    env.pairs[0].set_idle();
+  endtask
+
+  // ============================================================
+  // Resets
+  // ============================================================
+
+  // Release time inside a cycle, away from both clock edges
+  task automatic release_frst();
+    #0.2;
+    frst_n = 1;
+  endtask
+
+  task automatic frst_pulse(int cycles);
+    @(stepped);
+    #0.1;
+    frst_n = 0;
+    tick(cycles);
+    release_frst();
+  endtask
+
+  task automatic srst_pulse(int sclk_cycles, int fclk_cycles);
+    longint sclk_start;
+    longint fclk_start;
+    @(stepped);
+    #0.15;
+    srst_n = 0;
+    sclk_start = sclk_edges;
+    fclk_start = cycle;
+    while (sclk_edges - sclk_start < sclk_cycles || cycle - fclk_start < fclk_cycles)
+      @(stepped);
+    #0.2;
+    srst_n = 1;
+  endtask
+
+  // A bad mesh ID is a protocol error of its pair; the port must be quiet
+  task automatic cause_error(int p);
+    env.meshes[p].bad_ids = 1;
+  endtask
+
+  // Called right after frst_n rises: the next cycle is the last one in
+  // reset, whose inputs are ignored; the one after it takes transfers
+  task automatic first_cycle_access();
+    bit error;
+    bit [31:0] value;
+    int tag;
+    env.probe_in_reset = 1;
+    env.ahb.pipelined = 1;
+    void'(env.ahb.post({24'h0, REG_PAIR_MODE0 + 8'd4}, 1, 32'h1));
+    tag = env.ahb.post({24'h0, REG_PAIR_MODE0 + 8'd8}, 1, 32'h3);
+    env.pairs[1].lead.issue(4'd1, 2'd0, 48'h0002_0000);
+    void'(env.meshes[3].send_snoop(2'b01, 48'h0400_9000));
+    while (!env.ahb.done(tag))
+      @(stepped);
+    env.ahb.pipelined = 0;
+    tick(2);
+    reg_read(REG_PAIR_MODE0 + 8'd4, value);
+    reg_read(REG_PAIR_MODE0 + 8'd8, value);
+    if (value != 32'h3)
+      fail("reset", "PAIR_MODE2 write in the first cycle after reset had no effect");
+    wait_status(2, ST_WAIT_RESUME, 1, 400);
+    env.pairs[2].set_mode(1, 2);
+    reg_write(REG_PAIR_CTRL, 32'h40, error);
+    tick(100);
+    if (env.pairs[1].lead.txn_count != 0)
+      fail("reset", "request presented in the first cycle after reset never completed");
+  endtask
+
+  // A reset at each offset across the crossing of a fault, or of its
+  // clear, from fclk to sclk
+  task automatic fault_sweep_with_reset(bit use_srst, bit clear_first);
+    bit error;
+    bit [31:0] value;
+    int delay;
+    for (int step = 0; step < 13; step++) begin
+      delay = 4 * step + step % 4 + (clear_first ? 0 : 6);
+      cause_error(0);
+      if (clear_first) begin
+        tick(70);
+        reg_write(REG_FAULT_CLEAR, 32'h1, error);
+      end
+      tick(delay);
+      if (use_srst)
+        srst_pulse(4, 4);
+      else
+        frst_pulse(4);
+      wait_active();
+      tick(70);
+      reg_read(REG_FAULT_STATUS, value);
+      if (!use_srst && !clear_first && value[8] != 1)
+        fail("reset", $sformatf("fault lost by frst_n %0d cycles after it", delay));
+      if ((use_srst || clear_first) && value[11:0] != 12'h0)
+        fail("reset", $sformatf("fault still latched after %s at offset %0d (%0h)",
+                                use_srst ? "srst_n" : "FAULT_CLEAR", delay, value));
+      clear_faults(4'hF);
+      tick(70);
+    end
+  endtask
+
+  task automatic test_reset();
+    bit error;
+    bit [31:0] value;
+
+    // Random start: clocks run with both resets high and nothing reset
+    frst_n = 1;
+    srst_n = 1;
+    tick(30);
+    #0.33;
+    frst_n = 0;
+    srst_n = 0;
+    void'(env.ahb.post({24'h0, REG_PAIR_MODE0}, 1, 32'h5));
+    tick(2);
+    srst_pulse(4, 4);
+    release_frst();
+    first_cycle_access();
+    reg_read(REG_PAIR_MODE0, value);
+
+    // frst_n alone in mid-traffic at its minimum length
+    switch_pairs(4'b0001, 1, 3);
+    env.all_random(30, 3);
+    tick(500);
+    frst_pulse(4);
+    for (int p = 0; p < PAIRS; p++)
+      env.pairs[p].set_mode(0, 1);
+    wait_active();
+    reg_read(REG_PAIR_STATUS, value);
+    env.all_random(30, 3);
+    tick(500);
+
+    // srst_n alone in mid-traffic: fclk traffic goes on untouched
+    srst_pulse(4, 4);
+    tick(500);
+
+    // Both together at minimum length, released apart
+    @(stepped);
+    #0.1;
+    frst_n = 0;
+    srst_n = 0;
+    tick(4);
+    srst_pulse(4, 0);
+    release_frst();
+    wait_active();
+    env.all_random(30, 3);
+    tick(300);
+    quiesce();
+
+    // A reset in each cycle of a crossing to and from sclk
+    fault_sweep_with_reset(0, 0);
+    fault_sweep_with_reset(1, 0);
+    fault_sweep_with_reset(0, 1);
+    fault_sweep_with_reset(1, 1);
+    env.all_random(25, 2);
+    tick(300);
+  endtask
+
+  // ============================================================
+  // Faults and their crossing to the safety island
+  // ============================================================
+
+  task automatic test_fault();
+    bit error;
+    bit [31:0] value;
+    int tag;
+    int kept;
+    int cleared;
+    bit saw_clear;
+    power_on();
+
+    // Fault then an immediate clear, and set and clear in one cycle
+    kept = 0;
+    cleared = 0;
+    saw_clear = 0;
+    for (int offset = -2; offset <= 10; offset++) begin
+      if (offset < 0) begin
+        tag = env.ahb.post({24'h0, REG_FAULT_CLEAR}, 1, 32'h4);
+        tick(-offset);
+        cause_error(2);
+      end else begin
+        cause_error(2);
+        tick(offset);
+        tag = env.ahb.post({24'h0, REG_FAULT_CLEAR}, 1, 32'h4);
+      end
+      while (!env.ahb.done(tag))
+        @(stepped);
+      tick(70);
+      reg_read(REG_FAULT_STATUS, value);
+      if (value[10]) begin
+        kept++;
+        if (saw_clear)
+          fail("fault", $sformatf("fault kept at offset %0d after a later-cleared offset", offset));
+      end else begin
+        cleared++;
+        saw_clear = 1;
+      end
+      clear_faults(4'h4);
+      tick(70);
+    end
+    note($sformatf("fault against clear: kept %0d times, cleared %0d times", kept, cleared));
+    expect_at_least("sclk rises of si_fault_status", env.model.si_rises, 13);
+    if (cleared == 0)
+      fail("fault", "no FAULT_CLEAR cleared a fault");
+
+    // Fault then frst_n alone: the fault stays
+    cause_error(1);
+    tick(3);
+    frst_pulse(4);
+    wait_active();
+    tick(70);
+    check_latched(1, 0, 1);
+
+    // srst_n alone with a fault latched clears it
+    srst_pulse(4, 4);
+    wait_active();
+    tick(70);
+    check_latched(1, 0, 0);
+
+    // A fault in the first cycle after srst_n ends
+    srst_pulse(4, 4);
+    while (env.model.srst_edges < 1)
+      @(stepped);
+    cause_error(3);
+    tick(70);
+    check_latched(3, 0, 1);
+
+    // Faults of several pairs, one cleared
+    cause_error(0);
+    cause_error(2);
+    tick(70);
+    clear_faults(4'b0100);
+    tick(70);
+    reg_read(REG_FAULT_STATUS, value);
+    clear_faults(4'hF);
+    tick(70);
+
+    // A lockstep mismatch reaches the island as well
+    switch_pairs(4'b0001, 1, 2);
+    env.pairs[0].set_random(30);
+    env.pairs[0].drop_valid = 1;
+    wait_until_fenced(0, 2000);
+    tick(70);
+    check_latched(0, 1, 0);
+    restart_pair(0);
+    clear_faults(4'h1);
+    tick(70);
+    env.all_random(25, 2);
+    tick(300);
+  endtask
+
+  // ============================================================
+  // AHB-Lite registers
+  // ============================================================
+
+  task automatic ahb_expect(bit [31:0] addr, bit write, bit [31:0] wdata, bit [2:0] size, bit expect_error);
+    bit error;
+    bit [31:0] rdata;
+    ahb_access(addr, write, wdata, error, rdata, size);
+    if (error != expect_error)
+      fail("ahb", $sformatf("%s of %0h size %0d: %s, expected %s", write ? "write" : "read", addr, size,
+                            error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic test_ahb();
+    bit error;
+    bit [31:0] value;
+    int tag;
+    power_on();
+
+    // Reset values and read-only and reserved registers
+    for (int offset = 0; offset <= 8'h20; offset += 4)
+      reg_read(8'(offset), value);
+    reg_write(REG_PAIR_STATUS, 32'hFFFF_FFFF, error);
+    reg_write(REG_FAULT_STATUS, 32'hFFFF_FFFF, error);
+    reg_write(REG_DRAIN_FLAG, 32'hFFFF_FFFF, error);
+    for (int offset = 8'h14; offset <= 8'h20; offset += 4)
+      reg_read(8'(offset), value);
+
+    // Unlisted addresses and decoding of bits [7:0] only
+    foreach (env.pairs[p]) begin
+      ahb_expect(32'h0000_0024 + 32'(p * 4), 1, 32'hFFFF_FFFF, 3'd2, 0);
+      ahb_expect(32'h0000_00FC - 32'(p * 4), 0, 32'h0, 3'd2, 0);
+    end
+    ahb_expect(32'h0000_0040, 0, 32'h0, 3'd2, 0);
+    ahb_expect(32'hABCD_0104, 1, 32'hFFFF_FFFF, 3'd2, 0);
+    reg_read(REG_PAIR_MODE0 + 8'd4, value);
+    wait_status(1, ST_WAIT_RESUME, 1, 400);
+    env.pairs[1].set_mode(1, 4);
+    reg_write(REG_PAIR_CTRL, 32'h20, error);
+    tick(12);
+    reg_read(REG_PAIR_STATUS, value);
+
+    // Size and alignment errors, reads and writes
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_expect(32'h0000_0000, 1, 32'h1, 3'(size), 1);
+        ahb_expect(32'h0000_0018, 0, 32'h0, 3'(size), 1);
+      end
+    end
+    for (int low = 1; low < 4; low++) begin
+      ahb_expect(32'h0000_0000 + 32'(low), 1, 32'h1, 3'd2, 1);
+      ahb_expect(32'h0000_0014 + 32'(low), 0, 32'h0, 3'd2, 1);
+    end
+    reg_read(REG_PAIR_MODE0, value);
+
+    // PAIR_MODE writes refused during a switch, RESUME and RESTART ignored
+    env.pairs[0].lead.issue(4'd1, 2'd3, 48'h0001_0000);
+    env.meshes[0].hold_responses = 1;
+    tick(20);
+    reg_write(REG_PAIR_MODE0, 32'h3, error);
+    reg_write(REG_PAIR_CTRL, 32'h10, error);
+    reg_write(REG_PAIR_CTRL, 32'h01, error);
+    reg_read(REG_PAIR_STATUS, value);
+    ahb_expect(32'h0000_0000, 1, 32'h5, 3'd2, 1);
+    reg_read(REG_PAIR_MODE0, value);
+    env.meshes[0].hold_responses = 0;
+    wait_status(0, ST_WAIT_RESUME, 1, 400);
+    ahb_expect(32'h0000_0000, 1, 32'h5, 3'd2, 1);
+    reg_write(REG_PAIR_CTRL, 32'h01, error);
+    env.pairs[0].set_mode(1, 2);
+    reg_write(REG_PAIR_CTRL, 32'h10, error);
+    tick(12);
+    reg_read(REG_PAIR_STATUS, value);
+
+    // Transfers that are not taken: no select, IDLE, BUSY, another slave's wait
+    tag = env.ahb.post(32'h0000_0008, 1, 32'h1, 3'd2, 2'b10, 0);
+    tag = env.ahb.post(32'h0000_0008, 1, 32'h1, 3'd2, 2'b00, 1);
+    tag = env.ahb.post(32'h0000_0008, 1, 32'h1, 3'd2, 2'b01, 1);
+    while (!env.ahb.done(tag))
+      @(stepped);
+    env.ahb.foreign_wait = 1;
+    for (int i = 0; i < 6; i++)
+      reg_read(REG_PAIR_MODE0 + 8'd8, value);
+    env.ahb.foreign_wait = 0;
+
+    // Back-to-back transfers: a read straight after a write sees it
+    env.ahb.pipelined = 1;
+    tag = env.ahb.post(32'h0000_000C, 1, 32'h3);
+    tag = env.ahb.post(32'h0000_000C, 0, 32'h0);
+    tag = env.ahb.post(32'h0000_0014, 0, 32'h0);
+    tag = env.ahb.post(32'h0000_0004, 0, 32'h0);
+    while (!env.ahb.done(tag))
+      @(stepped);
+    cause_error(2);
+    tick(40);
+    tag = env.ahb.post({24'h0, REG_FAULT_CLEAR}, 1, 32'h4);
+    tag = env.ahb.post({24'h0, REG_FAULT_STATUS}, 0, 32'h0);
+    while (!env.ahb.done(tag))
+      @(stepped);
+    env.ahb.pipelined = 0;
+    wait_status(3, ST_WAIT_RESUME, 1, 400);
+    env.pairs[3].set_mode(1, 2);
+    reg_write(REG_PAIR_CTRL, 32'h80, error);
+    tick(12);
+
+    // Transfers during frst_n reset complete with OKAY and no effect
+    @(stepped);
+    #0.1;
+    frst_n = 0;
+    tick(2);
+    for (int p = 0; p < PAIRS; p++)
+      void'(env.ahb.post(32'(4 * p), 1, 32'h7));
+    tag = env.ahb.post({24'h0, REG_FAULT_CLEAR}, 1, 32'hF);
+    tick(8);
+    release_frst();
+    while (!env.ahb.done(tag))
+      @(stepped);
+    wait_active();
+    for (int p = 0; p < PAIRS; p++)
+      env.pairs[p].set_mode(0, 1);
+    for (int offset = 0; offset <= 8'h20; offset += 4)
+      reg_read(8'(offset), value);
+
+    env.all_random(20, 2);
+    tick(400);
+  endtask
