@@ -27,3 +27,10 @@ DB_NETLIST   = $(PNR) -exit tools/db_netlist.tcl
 
 # One netlist against the RTL; tools/equiv.sh takes its inputs from EQ_*
 EQUIV_LEVEL  = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh
+
+# Four-state run of a bench given as TOP FILES
+SIM_FOUR_STATE = $(SIM) --top
+
+# The same on netlists, with the cells' timing left out, so that a
+# netlist runs from X with the kit's cell models
+SIM_GATES      = $(SIM) -nospecify --top
