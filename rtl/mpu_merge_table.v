@@ -10,6 +10,7 @@ module mpu_merge_table (
   input  wire        snoop_valid,
   input  wire [5:0]  snoop_id,
   input  wire [1:0]  snoop_targets,
+  input  wire        snoop_fenced,
   input  wire        answer_valid,
   input  wire [5:0]  answer_id,
   input  wire        answer_agent,
@@ -48,9 +49,10 @@ module mpu_merge_table (
 
   assign answer_bit = answer_agent ? 2'b10 : 2'b01;
 
-  // A snoop written while fenced is answered poisoned at once
-  assign write_remaining = fence ? 2'b00 : snoop_targets;
-  assign write_flags     = (fence && (snoop_targets != 2'b00)) ? POISON : 10'd0;
+  // A snoop masked while fenced is answered poisoned at once. One masked
+  // before the fence rose is caught by the fence a cycle later.
+  assign write_remaining = snoop_fenced ? 2'b00 : snoop_targets;
+  assign write_flags     = (snoop_fenced && (snoop_targets != 2'b00)) ? POISON : 10'd0;
 
   // Entry decode
   always @* begin

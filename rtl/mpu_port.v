@@ -348,6 +348,7 @@ module mpu_port (
   reg         table_write;
   reg  [5:0]  table_id;
   reg  [1:0]  table_targets;
+  reg         table_fenced;
   wire        any_pending;
 
   mpu_mesh_credit #(
@@ -393,7 +394,9 @@ module mpu_port (
   assign self_answer  = mask_valid & ~to_slice;
 
   // The merge table is written a cycle after the mask stage, which keeps
-  // the queue and mask logic off its 64 entries
+  // the queue and mask logic off its 64 entries. The write carries the
+  // fence that the mask stage saw: a snoop kept from the slice just before
+  // a RESTART drops the fence must still be answered poisoned.
   always @(posedge clk) begin
     if (!rst_n) begin
       dn_snp_valid  <= 1'b0;
@@ -409,6 +412,7 @@ module mpu_port (
   always @(posedge clk) begin
     table_id      <= mask_flit[5:0];
     table_targets <= mask_targets;
+    table_fenced  <= fenced;
   end
 
   // Fan-out stage
@@ -434,6 +438,7 @@ module mpu_port (
     .snoop_valid   (table_write),
     .snoop_id      (table_id),
     .snoop_targets (table_targets),
+    .snoop_fenced  (table_fenced),
     .answer_valid  (srsp_in_valid),
     .answer_id     (srsp_in_flit[5:0]),
     .answer_agent  (srsp_in_agent),

@@ -131,9 +131,10 @@ module top_mode_ctrl (
     end
   end
 
-  // Mode in force
-  assign lockstep_next = (state_next == SWITCH) ? mode_lockstep : ctl_lockstep;
-  assign lag_next      = (state_next == SWITCH) ? mode_lag : ctl_lag;
+  // Mode in force, taken on the edge that leaves SWITCH so that it shows
+  // together with WAIT_RESUME and never beside SWITCHING
+  assign lockstep_next = (state == SWITCH) ? mode_lockstep : ctl_lockstep;
+  assign lag_next      = (state == SWITCH) ? mode_lag : ctl_lag;
 
   always @(posedge fclk) begin
     if (!frst_sync_n) begin
