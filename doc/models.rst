@@ -1,0 +1,358 @@
+.. ==============================================================
+.. models.rst   Murphi models of the messages and slice pipeline
+.. ==============================================================
+
+=============================
+Zingel-CDS protocol models
+=============================
+
+1 Design
+========
+
+Two Murphi models check the block before its RTL. The message model
+(model/cds_messages.m) holds one pair slice, its mesh port, a home for one
+line and one other agent, and fires one message step at a time in any order.
+The pipeline model (model/cds_slice_pipeline.m) holds the upstream path of one
+pair slice and fires one rule per rising edge of fclk. Both run at the
+smallest size at which requests collide. Both are checked with rumur, and
+``make model`` generates, compiles and runs them (section 5).
+
+In the message model a message that its receiver does not expect is an error.
+Every receiver asserts the state it needs: a response must match a live
+tracker entry and mesh ID, a snoop response must match an open snoop that
+waits for that core, a merged response must match the snoop that the home
+waits for, and write data must follow an issued write.
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The parts of the message model are listed below.
+
+======================  ============================================================
+Part                    Holds
+======================  ============================================================
+pair cores              cache state and data of line A, one outstanding request,
+                        one held snoop, req, wdat and srsp credits
+pair slice              one bundle queue a core, owed credits, snp credits held for
+                        each core, completion beats owed, compare state
+tracker                 OTT entries with owner core and kind
+mesh port unit          mesh IDs, snoop table with per-mode expected count, one
+                        ordered input for responses and snoops, the snoop hold
+home                    directory of line A (owner), memory, one transaction at a
+                        time, snoops to every agent except the requester
+other agent             a core of another pair with its own mesh port
+software                stop, PAIR_MODE, RESUME, reset of fenced cores, RESTART
+mode controller         RUN, DRAIN, HOLD, WAIT_RESUME (SWITCH is one step)
+======================  ============================================================
+
+Reads are ReadUnique with one response beat. A core cleans its line with a
+write-back of two beats, sent with the request or later. A core that is
+snooped while its write-back is outstanding answers dirty from the write-back
+data, once. In lockstep the pair is agent 0, the lead's state stands for both
+cores, and a checker copy either compares equal or fences the pair.
+
+2.2 Size
+--------
+
+The sizes of the message model are listed below.
+
+=========================  =====
+Item                       Value
+=========================  =====
+pairs, lines               1, 1
+other agents               1
+lag L                      1
+OTT entries, mesh IDs      2, 2
+req credits a core         1
+wdat, srsp credits a core  1, 1
+snp credits a core         1
+mesh rsp, snp credits      1, 1
+write-back beats           2
+snoop IDs                  2
+=========================  =====
+
+Runs in which a checker copy may mismatch are started apart from runs in which
+it never does. A fence gives every state a way back to idle, so without this
+split the progress checks could not see a state that is stuck for any other
+reason.
+
+2.3 Checks
+----------
+
+The message model checks the properties below.
+
+=============================  ===============================================================
+Check                          Meaning
+=============================  ===============================================================
+one writer per line            at most one live agent holds line A modified
+every writer holds the latest  a modified copy, read data and write-back data equal the last
+data                           value written (a line lost by a fence reads as lost)
+unexpected message             every receiver assertion of section 1
+credits                        no credit returned twice or above its count, no queue overflow
+remap                          a free mesh ID and tracker entry exist at every issue
+exactly-once answers           one merged response for each snoop, poisoned or not
+switch                         both cores clean and holding every credit when the mode changes
+progress                       from every state the other agent's request, the pair's
+                               requests, the home and the mode switch can complete
+deadlock                       no state without an enabled rule
+=============================  ===============================================================
+
+The progress checks are rumur liveness properties: from every reachable state
+a state that satisfies them can be reached. They assume no fairness.
+
+2.4 Left out
+------------
+
+The message model leaves out cycle timing and lags other than 1, more than
+one line, pair or other agent, reads of more than one beat, and protocol
+errors sent by the cores or the mesh. Cores sink a response and return its
+credit in one step, and the mesh returns request and write-data credits on
+arrival. A bundle holds a request with its first data beat, or one flit. A
+mode switch only toggles the mode, with L kept at 1.
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+One firing of the rule ``fclk`` is one rising edge. The inputs of each cycle
+are the bundle shape presented by each core (empty, request, write data,
+snoop response, request with write data) and one mesh event that returns the
+mesh's request and write-data credits and frees a tracker entry. Every
+decision reads the registers as they were before the edge.
+
+The registers of the pipeline model are listed below.
+
+===================  ==============================================================
+Register             Function
+===================  ==============================================================
+port                 core port register of each core
+delay                one-stage delay line of the lead (lockstep)
+queue                buffer with head, tail and count, two queues in split mode
+verifiedAt           verified pointer of the lockstep buffer
+skid                 bundles that lost the single write port (split mode)
+owed, pulse          credits owed to each core and the credit flop of each channel
+issue                issue register toward the mesh port unit
+roundRobin           split-mode issue arbiter
+ottLive              live tracker entries
+meshReq, meshWdat    mesh request and write-data credits
+===================  ==============================================================
+
+In lockstep the lead's bundle is written when it leaves the port register and
+enters the delay line, and the checker's copy is compared with the delay line
+one cycle later and marks the entry at the verified pointer. The head issues
+only when verified. In split mode the skid head has the write port first. A
+core's bundle is written only when none of its bundles waits in the skid, and
+otherwise joins the skid. When a core's queue is empty and it has nothing in
+the skid, its bundle may bypass the SRAM into the issue register. The issue
+register holds its bundle until the mesh credits for its flits are available.
+
+Each bundle carries a tag that counts from the next bundle due from its core.
+The tag of the bundle that leaves the issue register must be 0, so a lost,
+repeated or reordered bundle is caught at once.
+
+3.2 Credit rules
+----------------
+
+A credit becomes owed when its bundle is written to the buffer or bypassed,
+and is returned by one pulse a channel a cycle. The reservation of a core is
+the sum of its queue entries, its skidded bundles, its port register, the
+credits it holds and the pulses in flight. A write-data or snoop-response
+credit is returned while the reservation is below the queue size. A request
+credit is returned while the queue size less the reservation is at least
+CREDIT_FREE_MIN and the tracker entries live or promised are fewer than the
+OTT size. A skidded bundle keeps its credits until it is written.
+
+3.3 Size and checks
+-------------------
+
+The configurations that are run are listed below.
+
+====================  ======  ===============  ================  ==========  ==========
+Configuration         Mode    CREDIT_FREE_MIN  Buffer entries    Skid depth  Shapes
+====================  ======  ===============  ================  ==========  ==========
+split, minimum 1      split   1                2 x 3             3           4 of 5
+lockstep, minimum 1   lock    1                8                 none        5 of 5
+lockstep, minimum 4   lock    4                8                 none        5 of 5
+====================  ======  ===============  ================  ==========  ==========
+
+Every configuration has 1 credit a channel, 2 OTT entries, 1 credit on each
+mesh channel and L = 1. The split run leaves out the request with write data,
+to keep it under five minutes.
+
+The pipeline model checks that every credit is held by the core, in flight,
+owed or in a port register or skid (so none goes negative, above its count or
+missing), that a core's queue entries, skidded bundles, port register and
+credits never exceed the queue size, that no write hits a full queue or skid,
+that the lockstep compare always finds its lead bundle at the verified
+pointer, and that every bundle leaves in order exactly once. A liveness
+property requires that from every state all sent bundles can have left.
+
+3.4 Skid depth
+--------------
+
+The skid fills only in a cycle in which both cores present a bundle and
+neither is bypassed, and it drains one bundle a cycle through the write port.
+A skidded bundle holds at least one credit, so the skid can never hold more
+bundles than the credits of both cores, 2 x 3 x C for C credits a channel. At
+C = 1 the model needs a depth of 3 and overflows a depth of 2 (fault 9 in
+section 6). The sequence that fills it, with the mesh stalled, is one
+write-data flit from each core in turn, then three cycles in which both cores
+send (two requests, then a snoop response and write data, then write data and
+a snoop response). At the full size of 4 credits a channel the bound is 24 bundles,
+which is more than the four stages of the delay line.
+
+3.5 Left out
+------------
+
+The pipeline model leaves out the response and snoop direction, mismatches
+(the checker always copies the lead), fences and mode switches, lags other
+than 1, and CREDIT_FREE_MIN = 4 in split mode, which needs a queue of at
+least 3C + 4 entries (7 at C = 1) and was too large to run. The three mesh
+inputs are joined into one event. An empty queue restarts at entry 0, which
+the RTL need not do, so pointer wrap is checked only while a queue stays busy.
+Credits are 1 a channel instead of 4.
+
+4 Decisions for the specification
+=================================
+
+The models needed the rules below, which the specification must state.
+
+1. A snoop never passes an earlier response for a core that it targets, in
+   the mesh port unit or in the slice. In the mesh port unit the response path
+   is one stage longer than the snoop path (ID lookup), so a snoop that enters
+   one cycle after a response would reach the core in the same cycle. The
+   mesh port unit stalls such a snoop at the mask stage, and the slice holds a
+   snoop for a core while an earlier response for that core waits for an rsp
+   credit. The first run of the message model failed without this (case
+   TB-1).
+2. The drain waits only for snoops between the mask stage and the merged
+   response. A snoop held at the mesh port is not counted, because it is
+   released only after RESUME (fault 5). The held snoops are masked under the
+   new mode.
+3. While a pair is fenced, the snoop hold does not apply: every new snoop is
+   answered poisoned at once, so that a fenced pair that is draining never
+   holds another agent's request.
+4. FENCE_IDLE also requires that no snoop response of the pair is between the
+   slice and the merge stage. Otherwise a late answer from before the fence is
+   merged into a new snoop with the same ID after RESTART (fault 6).
+5. During a drain only request credits are withheld (fault 2), and write-data
+   and snoop-response credits never wait for the tracker (fault 3).
+6. The lockstep merge expects one answer for agent 0, whatever bit 1 of
+   snp_agents holds (fault 4).
+7. Software waits for the cores' outstanding reads before it writes
+   PAIR_MODE. A read that completes after the caches are cleaned leaves a
+   modified line at the switch.
+8. RESTART does not recover the lines that the pair held modified. The mesh
+   sees them as lost through the poisoned answers, and a home that still
+   records the pair as owner after RESTART gets a clean answer with no data.
+   The model's home treats that answer as lost data.
+9. A skidded bundle keeps its credits until it is written, and the skid is
+   sized from the credits (section 3.4).
+10. The issue stage never reads an SRAM entry in the cycle in which it is
+    written. The bypass from the port register serves a core whose queue is
+    empty and which has nothing in the skid (fault 7).
+11. The reservation counts every entry that a core may still fill: queue,
+    skid, port register, credits held and credit pulses in flight (fault 8).
+
+5 Runs
+======
+
+The runs below were made with ``make model`` (rumur 2025.02.02, 2 threads,
+cc -O2 -mcx16, time limit 300 s a run). Each reported no error.
+
+======================  ==========  ===========  ========
+Run                     States      Rules fired  Time (s)
+======================  ==========  ===========  ========
+messages                1,686,012   6,420,364    143
+pipeline, split min 1   584,829     2,230,961    117
+pipeline, lockstep 1    1,529,909   4,101,942    153
+pipeline, lockstep 4    1,254,469   3,418,398    142
+======================  ==========  ===========  ========
+
+The four runs took 9 minutes 46 seconds together. Up to half of each time is
+spent on the liveness properties after the search.
+
+6 Broken rules
+==============
+
+Each rule that the models check was broken once, in a variant that
+``make model-fault MODEL_FAULT=n`` builds and runs. The target fails when the
+model catches the broken rule, which it did for every variant below.
+
+=====  ======================================================  =========================================
+Fault  Broken rule                                             Caught by
+=====  ======================================================  =========================================
+1      snoops may pass earlier responses in the mesh port      one writer per line, or latest data
+       unit and the slice
+2      the drain withholds every credit                        deadlock
+3      write-data and snoop-response credits wait for the OTT  deadlock
+4      the lockstep merge expects one answer a mask bit        deadlock
+5      held snoops count as in flight for the drain            deadlock
+6      FENCE_IDLE ignores snoop responses in flight            snoop response that no snoop expects
+7      no bypass: the issue stage reads the entry being        bundle lost, repeated or out of order
+       written (the read returns X)
+8      the reservation leaves out skidded bundles              buffer never overbooked
+9      skid depth 2                                            skid overflow
+=====  ======================================================  =========================================
+
+7 Testbench cases
+=================
+
+Each counterexample is replayed by a directed case of the top-level
+testbench, listed below with its steps. Mesh port p and pair p are those of
+the pair under test, and line A is any line.
+
+TB-1, response then snoop to one core (first message run, fault 1)
+   Split mode. Core 2p+1 reads A, and the mesh returns the response on mesh
+   port p in cycle t. In cycle t + 1 the mesh snoops A with only bit 1 of snp_agents set.
+   Repeat with the response entering in cycle t and the snoop in t + 1 to t +
+   8, and with core 2p+1 holding back rsp_credit so that the response waits in
+   the slice. Core 2p+1 must receive the response in an earlier cycle than
+   the snoop every time.
+
+TB-2, write across a drain (fault 2)
+   Split mode. Core 2p spends all but one wdat credit, then sends a write of
+   two beats with only the first beat in the request's cycle. Software writes
+   PAIR_MODEp before the second beat. The second beat must leave, the write
+   must complete, and PAIR_STATUS must reach WAIT_RESUME.
+
+TB-3, snoops with the tracker full (fault 3)
+   Split mode. Both cores hold read requests that fill the OTT, the mesh
+   answers none of them, and it sends two snoops in turn to both cores of the
+   pair. Both snoops must be answered, which needs srsp credits returned while
+   the OTT is full.
+
+TB-4, lockstep snoop to both agent bits (fault 4)
+   Lockstep. The mesh sends a snoop with snp_agents = 11. Exactly one merged
+   response must leave, with srsp_agents = 01.
+
+TB-5, snoop at the start of the hold (fault 5)
+   Split mode. The mesh sends a snoop to the pair, and software writes
+   PAIR_MODEp in the same cycle, so that the snoop arrives as the controller
+   enters HOLD. The switch must reach WAIT_RESUME, and the snoop must be
+   delivered and answered after RESUME under the new mode.
+
+TB-6, restart with a snoop answer in flight (fault 6)
+   Lockstep. The pair answers a snoop, and the checker mismatches in the
+   cycle in which the answer leaves the slice. Software resets the cores and
+   writes RESTART as soon as FENCE_IDLE reads 1, and the mesh then sends a
+   new snoop with the same snoop ID. Each snoop must get exactly one merged
+   response, the first one poisoned.
+
+TB-7, single write-data flit on an empty queue (fault 7)
+   Split mode, every queue empty. Core 2p+1 presents one write-data flit
+   with nothing before or after it. The flit must leave on mesh port p
+   unchanged, 7 cycles later.
+
+TB-8, both cores streaming into a stalled mesh (faults 8 and 9)
+   Split mode, the mesh returning no request or write-data credit. Core 2p
+   sends a request and core 2p+1 write data in cycle 1, core 2p write data
+   and core 2p+1 a snoop response in cycle 2, and core 2p+1 a request in
+   cycle 3, then both cores send every flit that their credits allow. No
+   flit may be lost or reordered, no credit may be returned that the buffer
+   cannot hold, and every flit must leave once the mesh returns credits.
