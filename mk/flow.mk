@@ -1,10 +1,11 @@
 # ==============================================================
-# flow.mk   Floorplan and placement of every level
+# flow.mk   Layout stages of every level
 # ==============================================================
 
-FLOW_STAGES   := floorplan scan global place
+FLOW_STAGES   := floorplan scan global place cts route finish
 PARTITIONS    := pair_slice mesh_port_unit
 FLOW_THREADS  ?= 4
+PYTHON_EXE    ?= python3
 
 FLOW_COMMON   := flow/common/kit.tcl flow/common/setup.tcl
 NETLIST_FILE   = $(or $(NETLIST_$1),$(BUILD)/$1/synth/$1.v)
@@ -49,8 +50,14 @@ flow_inputs_global    = $(FLOW_COMMON) flow/common/global.tcl flow/common/stitch
     flow/$1/settings.tcl $(wildcard flow/$1/global.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/scan.odb
 flow_inputs_place     = $(FLOW_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/common/guards.tcl \
     flow/$1/settings.tcl $(wildcard flow/$1/place.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/global.odb
+flow_inputs_cts       = $(FLOW_COMMON) flow/common/cts.tcl flow/common/corners.tcl flow/common/guards.tcl \
+    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
+flow_inputs_route     = $(FLOW_COMMON) flow/common/route.tcl flow/common/corners.tcl \
+    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/cts.odb
+flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corners.tcl \
+    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/route.odb
 flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/$1/settings.tcl \
-    $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
+    $(call SDC_FILE,$1) $(BUILD)/$1/finish.odb
 
 # --------------------------------------------------------------
 # Stages of one level
@@ -71,10 +78,13 @@ $(BUILD)/$1/floorplan.def: $(BUILD)/$1/floorplan.odb
 $(BUILD)/$1/global.def: $(BUILD)/$1/global.odb
 $(BUILD)/$1/place.def: $(BUILD)/$1/place.odb
 
-.PHONY: floorplan-$1 global-$1 place-$1 picture-$1 check-floorplan-$1
+.PHONY: floorplan-$1 global-$1 place-$1 cts-$1 route-$1 finish-$1 picture-$1 check-floorplan-$1
 floorplan-$1: $(BUILD)/$1/floorplan.odb
 global-$1: $(BUILD)/$1/global.odb
 place-$1: $(BUILD)/$1/place.odb
+cts-$1: $(BUILD)/$1/cts.odb
+route-$1: $(BUILD)/$1/route.odb
+finish-$1: $(BUILD)/$1/finish.odb
 
 picture-$1: $(BUILD)/$1/reports/place.png
 $(BUILD)/$1/reports/place.png: $(BUILD)/$1/place.def flow/common/picture.tcl
@@ -90,6 +100,39 @@ check-floorplan-$1: $(BUILD)/$1/floorplan.def $(BUILD)/$1/place.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+# --------------------------------------------------------------
+# GDS of the partitions
+# --------------------------------------------------------------
+
+# The SRAMs have no layout and stay empty cells, which sign-off
+# reads as their LEF pins.
+KIT_DIR        = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(KIT_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS      = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+define flow_gds
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/finish.odb flow/common/gds.py
+	@echo "flow: $1 gds"
+	@$$(PYTHON_EXE) flow/common/gds.py --def $(BUILD)/$1/final/$1.def --top $1 --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(BUILD)/$1/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$1/logs/gds.log; exit 1; }
+
+.PHONY: gds-$1 layout-$1 picture-final-$1
+gds-$1: $(BUILD)/$1/final/$1.gds
+layout-$1: $(BUILD)/$1/final/$1.gds views-$1
+
+picture-final-$1: $(BUILD)/$1/reports/final.png
+$(BUILD)/$1/reports/final.png: $(BUILD)/$1/finish.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/final/$1.def PICTURE=$$@ \
+	  openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$1/logs/picture_final.log 2>&1
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call flow_gds,$(part))))
 
 # --------------------------------------------------------------
 # Partition views for the top
@@ -116,9 +159,10 @@ $(foreach part,$(PARTITIONS),$(eval $(call flow_views,$(part))))
 # All levels
 # --------------------------------------------------------------
 
-.PHONY: floorplan place pictures check-floorplan check-floorplan-selftest
+.PHONY: floorplan place layout-partitions pictures check-floorplan check-floorplan-selftest
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+layout-partitions: $(addprefix layout-,$(PARTITIONS))
 pictures: $(addprefix picture-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 

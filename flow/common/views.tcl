@@ -1,15 +1,22 @@
 # ==============================================================
-# views.tcl   Abstract and timing views of a placed partition
+# views.tcl   Abstract and timing views of a routed partition
 # ==============================================================
 
 source [file dirname [info script]]/setup.tcl
 
 set corner $::env(CORNER)
 set views  $build_dir/views
+set final  $build_dir/final
 file mkdir $views
 
+# --------------------------------------------------------------
+# One corner alone
+# --------------------------------------------------------------
+
+# With several corners loaded, every view takes the slow corner's
+# clock-to-output, so each corner is written in a session of its own.
 flow_read_libs $corner
-read_db $build_dir/place.odb
+read_db $final/$design.odb
 
 # The clock port's driving cell would be counted into every arc of
 # the model, so the views are timed from the SDC without it.
@@ -23,11 +30,23 @@ foreach line [split $text \n] {
     }
 }
 close $plain
-read_sdc $views/$design.$corner.sdc
+
+# The SPEF is read before the SDC, so that the port budgets take the
+# reference register from extracted arrivals, and again after it,
+# since a load set later is timed wrongly until then.
 source $kit_wire_rc
-estimate_parasitics -placement
+read_spef $final/$design.spef
+set ::clock_tree_built 1
+read_sdc $views/$design.$corner.sdc
+set_propagated_clock [all_clocks]
+read_spef $final/$design.spef
+
+# --------------------------------------------------------------
+# Views
+# --------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
+report_clock_latency -digits 1 > $build_dir/reports/views.$corner.latency.rpt
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -57,3 +57,51 @@ set port_feedthrough     {}
 set spare_anchor         {ports core*_req_credit}
 set spare_kits           2
 set spare_cells          {NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 OA21x2 XOR2x1 SDFHx1 SDFHx1}
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, and the tree
+# routes on M4 to M6, so estimates take M5's 19 ohm/um. The slew aim
+# stays below the 60 ps limit at typical, since the tree is built at
+# the slow corner.
+set clock_name           fclk
+set clock_port           fclk
+set case_ports           {scan_en test_mode}
+set clock_wire_layer     M5
+set sram_clock_pins      {wclk rclk}
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set sram_clock_offset    3.0
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_sink_slew        50
+set cts_max_skew         25
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+
+# Hold keeps 10 ps in hand for the top's flat timing, which read
+# hold inside a block some 5 ps worse than the block alone.
+set setup_margin_cts     15
+set setup_margin_route   5
+set hold_margin          10
+
+# --------------------------------------------------------------
+# Global and detailed route
+# --------------------------------------------------------------
+
+# Setup at global route below the floor stops the run ahead of
+# detailed routing.
+set route_setup_floor    -20
+
+# --------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------
+
+set fill_cells           {
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
