@@ -49,7 +49,8 @@
       "+test=latency +seed=8",
       "+test=reset +seed=9",
       "+test=fault +seed=10",
-      "+test=ahb +seed=11"
+      "+test=ahb +seed=11",
+      "+test=model +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,6 +53,7 @@ class cds_core_agent;
   bit         hold_answers;
   bit         mute_snoops;
   bit         hold_rsp_credit;
+  bit         hold_snp_credit;
   bit         full_strobes;
   bit         stream_writes;
   bit [47:0]  addr_base;
@@ -96,6 +97,7 @@ class cds_core_agent;
     hold_answers = 0;
     mute_snoops = 0;
     hold_rsp_credit = 0;
+    hold_snp_credit = 0;
     full_strobes = 0;
     stream_writes = 0;
     shared_percent = 0;
@@ -267,7 +269,7 @@ class cds_core_agent;
       bundle.rsp_credit = 1;
       rsp_owed--;
     end
-    if (snp_owed > 0 && rng.chance(credit_percent)) begin
+    if (snp_owed > 0 && !hold_snp_credit && rng.chance(credit_percent)) begin
       bundle.snp_credit = 1;
       snp_owed--;
     end

@@ -22,6 +22,7 @@ class cds_env;
   longint         window_cycles;
   longint         window_bytes;
   longint         window_requests [PAIRS];
+  longint         window_beats [PAIRS][2];
 
   // Last cycle in which any flit moved
   longint         last_motion;
@@ -52,6 +53,8 @@ class cds_env;
     window_bytes = 0;
     foreach (window_requests[p])
       window_requests[p] = 0;
+    foreach (window_beats[p, a])
+      window_beats[p][a] = 0;
   endfunction
 
   function void stop_window();
@@ -73,6 +76,7 @@ class cds_env;
         pairs[p].hold_reset(0);
       end
       pairs[p].drive(ci[2 * p], ci[2 * p + 1]);
+      meshes[p].peek(mo[p]);
       if (quiet)
         mi[p] = '{default: 0};
       else
@@ -102,8 +106,10 @@ class cds_env;
     if (window_on) begin
       window_cycles++;
       for (int p = 0; p < PAIRS; p++) begin
-        if (mo[p].wdat_valid === 1'b1)
+        if (mo[p].wdat_valid === 1'b1) begin
           window_bytes += $countones(mo[p].wdat_flit[143:128]);
+          window_beats[p][mo[p].wdat_agent === 1'b1]++;
+        end
         if (mo[p].req_valid === 1'b1)
           window_requests[p]++;
       end

@@ -140,7 +140,13 @@ class cds_mesh_agent;
   int            credit_percent;
   bit            hold_responses;
   bit            hold_snoops;
+  bit            hold_link_credits;
+  bit            hold_answer_credits;
   int            bad_ids;
+
+  // Mesh ID of the request on the port in this cycle, which a stray
+  // response must not name
+  int            presented_id;
 
   function new(int port_number, bit [63:0] seed, cds_directory shared);
     port = port_number;
@@ -159,6 +165,8 @@ class cds_mesh_agent;
     credit_percent = 100;
     hold_responses = 0;
     hold_snoops = 0;
+    hold_link_credits = 0;
+    hold_answer_credits = 0;
   endfunction
 
   function void reset_state();
@@ -178,6 +186,7 @@ class cds_mesh_agent;
       snoop_live[i] = 0;
     snoop_queue.delete();
     bad_ids = 0;
+    presented_id = -1;
   endfunction
 
   function int live_snoops();
@@ -205,7 +214,6 @@ class cds_mesh_agent;
   function int send_snoop(bit [1:0] agents, bit [47:0] addr);
     int start;
     int id;
-    snoop_out_t item;
     id = -1;
     start = rng.below(64);
     for (int step = 0; step < 64; step++) begin
@@ -213,6 +221,14 @@ class cds_mesh_agent;
         id = (start + step) % 64;
     end
     if (id < 0)
+      return -1;
+    return send_snoop_id(id, agents, addr);
+  endfunction
+
+  // Snoop with a chosen ID, which must be free; returns the ID, or -1
+  function int send_snoop_id(int id, bit [1:0] agents, bit [47:0] addr);
+    snoop_out_t item;
+    if (snoop_live[id])
       return -1;
     snoop_live[id] = 1;
     item.flit[5:0] = 6'(id);
@@ -233,6 +249,10 @@ class cds_mesh_agent;
   // Inputs of the block from this port
   // ------------------------------------------------------------
 
+  function void peek(mesh_out_t out);
+    presented_id = out.req_valid === 1'b1 ? int'(out.req_flit[5:0]) : -1;
+  endfunction
+
   function mesh_in_t drive();
     mesh_in_t bundle;
     int id;
@@ -249,15 +269,15 @@ class cds_mesh_agent;
     bundle.srsp_credit = 0;
 
     // Link credits go back on each channel on their own
-    if (req_owed > 0 && rng.chance(credit_percent)) begin
+    if (req_owed > 0 && !hold_link_credits && rng.chance(credit_percent)) begin
       bundle.req_credit = 1;
       req_owed--;
     end
-    if (wdat_owed > 0 && rng.chance(credit_percent)) begin
+    if (wdat_owed > 0 && !hold_link_credits && rng.chance(credit_percent)) begin
       bundle.wdat_credit = 1;
       wdat_owed--;
     end
-    if (srsp_owed > 0 && rng.chance(credit_percent)) begin
+    if (srsp_owed > 0 && !hold_answer_credits && rng.chance(credit_percent)) begin
       bundle.srsp_credit = 1;
       srsp_owed--;
     end
@@ -277,7 +297,7 @@ class cds_mesh_agent;
     if (bad_ids > 0 && rsp_credits > 0 && current < 0) begin
       id = -1;
       for (int i = 0; i < 64; i++) begin
-        if (id < 0 && !txn[i].live)
+        if (id < 0 && !txn[i].live && i != presented_id)
           id = i;
       end
       if (id >= 0) begin

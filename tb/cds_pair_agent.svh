@@ -23,7 +23,11 @@ class cds_pair_agent;
   bit             drop_valid;
   bit             drop_answer;
   int             corrupt_beat;
+  longint         flip_at;
   longint         injected_at;
+
+  // Last cycle in which the checker's copy carried a snoop answer
+  longint         answer_copy_at;
 
   function new(int pair_number, bit [63:0] seed);
     pair = pair_number;
@@ -41,7 +45,9 @@ class cds_pair_agent;
     drop_valid = 0;
     drop_answer = 0;
     corrupt_beat = -1;
+    flip_at = -1;
     injected_at = -1;
+    answer_copy_at = -1;
   endfunction
 
   function void set_mode(bit new_lockstep, int new_lag);
@@ -152,12 +158,19 @@ class cds_pair_agent;
       drop_answer = 0;
       injected_at = cycle;
     end
+    if (flip_at >= 0 && cycle == flip_at) begin
+      copy.req_valid = !copy.req_valid;
+      flip_at = -1;
+      injected_at = cycle;
+    end
     if (corrupt_beat >= 0 && index >= 0 && copy.wdat_valid && history_beats[index] == 4
         && history_beat[index] == corrupt_beat) begin
       copy.wdat_flit[17] = !copy.wdat_flit[17];
       corrupt_beat = -1;
       injected_at = cycle;
     end
+    if (copy.srsp_valid)
+      answer_copy_at = cycle;
     other_in = copy;
   endfunction
 

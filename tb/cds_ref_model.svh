@@ -714,6 +714,7 @@ class cds_ref_model;
     if (ids[p][id].live)
       fail("remap", $sformatf("mesh %0d request took mesh ID %0d that is in use", p, id));
     ids[p][id].live = 1;
+    trace($sformatf("mesh %0d request takes mesh ID %0d", p, id));
     ids[p][id].owner = lockstep[p] ? 2 : a;
     ids[p][id].txn = head.flit[5:0];
     if (head.write && writes[p][a].exists(head.wseq)) begin

@@ -294,6 +294,7 @@ module zingel_cds_tb;
   end
 
   `include "zingel_cds_tests.svh"
+  `include "zingel_cds_model_tests.svh"
 
   // ============================================================
   // Run selection
@@ -325,6 +326,8 @@ module zingel_cds_tb;
       "reset":     test_reset();
       "fault":     test_fault();
       "ahb":       test_ahb();
+      "model":     test_model();
+      "stray_ids": test_stray_ids();
       default:     fail("bench", {"unknown test ", test_name});
     endcase
     finish_run();

@@ -513,6 +513,159 @@
     quiesce();
     clear_faults(4'b1000);
     tick(80);
+
+    drain_with_tracker_full(0, 1, 2);
+    fence_in_drain(2, 0, 1);
+    fence_in_hold(0, 1, 3);
+    lag_change_before_resume(0, 4);
+    env.all_random(25, 3);
+    tick(400);
+    quiesce();
+    clear_faults(4'hF);
+    tick(80);
+  endtask
+
+  // ============================================================
+  // Switch cases: full tracker, fences, lag set before RESUME
+  // ============================================================
+
+  // Both cores fill the tracker with reads that the mesh holds, so a core
+  // stands at 0 request credits when PAIR_MODE is written
+  task automatic drain_with_tracker_full(int p, bit lockstep, int lag_value);
+    cds_core_agent first;
+    cds_core_agent second;
+    int tag;
+    int stalled;
+    int sent_before;
+    longint start;
+    first = env.pairs[p].lead;
+    second = env.pairs[p].other;
+    env.meshes[p].hold_responses = 1;
+    first.set_random(100);
+    second.set_random(100);
+    first.write_percent = 0;
+    second.write_percent = 0;
+    stalled = 0;
+    sent_before = 0;
+    start = cycle;
+    while (stalled < 40 && cycle - start < 2000) begin
+      tick(1);
+      if (first.sent_req + second.sent_req == sent_before)
+        stalled++;
+      else
+        stalled = 0;
+      sent_before = first.sent_req + second.sent_req;
+    end
+    expect_at_least("reads outstanding before the drain", env.meshes[p].live_txns(), 64);
+    if (first.req_credits != 0 && second.req_credits != 0)
+      fail("switch", $sformatf("pair %0d: no core at 0 request credits with the tracker full (%0d, %0d)", p,
+                               first.req_credits, second.req_credits));
+    env.pairs[p].stop_requests();
+    env.directory.forget_port(p);
+    post_mode(p, lockstep, lag_value, tag);
+    tick(40);
+    env.meshes[p].hold_responses = 0;
+    resume_pair(p, lockstep, lag_value);
+    env.pairs[p].set_idle();
+  endtask
+
+  // A mismatch while the drain waits for responses; the switch completes after RESTART
+  task automatic fence_in_drain(int p, bit lockstep, int lag_value);
+    bit [31:0] status;
+    int tag;
+    env.pairs[p].set_random(60);
+    env.meshes[p].hold_responses = 1;
+    tick(60);
+    env.pairs[p].stop_requests();
+    env.directory.forget_port(p);
+    post_mode(p, lockstep, lag_value, tag);
+    wait_status(p, ST_SWITCHING, 1, 100);
+    env.pairs[p].flip_at = cycle + 3;
+    wait_until_fenced(p, 40);
+    tick(20);
+    reg_read(REG_PAIR_STATUS, status);
+    if (!status[8 * p + ST_SWITCHING] || !status[8 * p + ST_FENCED])
+      fail("switch", $sformatf("pair %0d fenced in a drain shows %0h, SWITCHING and FENCED expected", p,
+                               status[8 * p +: 8]));
+    env.meshes[p].hold_responses = 0;
+    restart_pair(p);
+    resume_pair(p, lockstep, lag_value);
+    check_latched(p, 1, 0);
+    clear_faults(4'(1 << p));
+    env.pairs[p].set_idle();
+  endtask
+
+  // A snoop left unanswered keeps the pair in HOLD with new snoops held;
+  // a mismatch then must answer both poisoned and let the switch finish
+  task automatic fence_in_hold(int p, bit lockstep, int lag_value);
+    cds_pair_agent pair;
+    int tag;
+    int snoops_before;
+    int poisoned_before;
+    longint start;
+    pair = env.pairs[p];
+    if (!pair.lockstep)
+      fail("bench", $sformatf("pair %0d must be in lockstep for a fence in HOLD", p));
+    poisoned_before = env.model.poisoned;
+    pair.stop_requests();
+    env.directory.forget_port(p);
+    pair.lead.hold_answers = 1;
+    snoops_before = pair.lead.got_snp;
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_A400));
+    start = cycle;
+    while (pair.lead.got_snp == snoops_before && cycle - start < 100)
+      tick(1);
+    post_mode(p, lockstep, lag_value, tag);
+    tick(30);
+    snoops_before = pair.lead.got_snp;
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_A440));
+    tick(30);
+    if (pair.lead.got_snp != snoops_before)
+      fail("switch", $sformatf("pair %0d: snoop reached the lead during HOLD", p));
+    pair.flip_at = cycle + 2;
+    wait_until_fenced(p, 40);
+    wait_snoops_answered(p, 200, "fence in HOLD");
+    expect_at_least("poisoned answers of a pair fenced in HOLD", env.model.poisoned - poisoned_before, 2);
+    restart_pair(p);
+    resume_pair(p, lockstep, lag_value);
+    check_latched(p, 1, 0);
+    clear_faults(4'(1 << p));
+    pair.set_idle();
+  endtask
+
+  // The cluster takes the new lag a while before RESUME, with snoops held
+  // across it; the pair must not fence afterwards
+  task automatic lag_change_before_resume(int p, int lag_value);
+    cds_pair_agent pair;
+    bit error;
+    bit [31:0] value;
+    int tag;
+    int snoops_before;
+    int mismatches_before;
+    pair = env.pairs[p];
+    mismatches_before = env.model.mismatches[p];
+    pair.stop_requests();
+    env.directory.forget_port(p);
+    post_mode(p, 1, lag_value, tag);
+    wait_status(p, ST_WAIT_RESUME, 1, 400);
+    snoops_before = pair.lead.got_snp;
+    for (int i = 0; i < 3; i++)
+      void'(env.meshes[p].send_snoop(2'b01, 48'h0400_A480 + 48'(i * 64)));
+    tick(30);
+    pair.lead.reset_state();
+    pair.other.reset_state();
+    pair.set_mode(1, lag_value);
+    tick(30);
+    if (pair.lead.got_snp != snoops_before)
+      fail("switch", $sformatf("pair %0d: held snoops reached the cores before RESUME", p));
+    reg_write(REG_PAIR_CTRL, 32'(1 << (4 + p)), error);
+    wait_snoops_answered(p, 200, "snoops held until RESUME");
+    pair.set_random(40);
+    tick(400);
+    reg_read(REG_FAULT_STATUS, value);
+    if (env.model.mismatches[p] != mismatches_before || value[4 + p])
+      fail("switch", $sformatf("pair %0d fenced after the lag changed before RESUME", p));
+    pair.set_idle();
   endtask
 
   // ============================================================
@@ -660,6 +813,18 @@
     $display("FIGURE write_bytes_per_cycle %0.3f", bytes_per_cycle);
     if (bytes_per_cycle < 64.0)
       fail("throughput", $sformatf("write data %0.3f bytes a cycle, at least 64.0 required", bytes_per_cycle));
+
+    // Both cores of a split pair share the rate
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int a = 0; a < 2; a++) begin
+        if (4 * env.window_beats[p][a] < env.window_beats[p][0] + env.window_beats[p][1])
+          fail("throughput", $sformatf("pair %0d agent %0d carried %0d of %0d write beats", p, a,
+                                       env.window_beats[p][a], env.window_beats[p][0] + env.window_beats[p][1]));
+      end
+    end
+    note($sformatf("write beats by agent: %0d/%0d %0d/%0d %0d/%0d %0d/%0d", env.window_beats[0][0],
+                   env.window_beats[0][1], env.window_beats[1][0], env.window_beats[1][1], env.window_beats[2][0],
+                   env.window_beats[2][1], env.window_beats[3][0], env.window_beats[3][1]));
     for (int p = 0; p < PAIRS; p++) begin
       env.pairs[p].lead.stream_writes = 0;
       env.pairs[p].other.stream_writes = 0;
@@ -921,6 +1086,17 @@
     fault_sweep_with_reset(1, 0);
     fault_sweep_with_reset(0, 1);
     fault_sweep_with_reset(1, 1);
+
+    // frst_n at successive offsets into heavy snoop traffic, so that
+    // credit pulses of every channel meet the first edge of reset
+    for (int step = 0; step < 12; step++) begin
+      env.all_random(40, 40);
+      tick(50 + step);
+      frst_pulse(4);
+      for (int p = 0; p < PAIRS; p++)
+        env.pairs[p].set_mode(0, 1);
+      wait_active();
+    end
     env.all_random(25, 2);
     tick(300);
   endtask
@@ -1014,8 +1190,157 @@
     restart_pair(0);
     clear_faults(4'h1);
     tick(70);
+
+    // FAULT_STATUS read in every cycle across the fall of srst_n
+    read_across_srst(1);
+
+    // FAULT_CLEAR one cycle before, in and after the cycle of a mismatch
+    quiesce();
+    find_mismatch_offset(0, mismatch_offset);
+    for (int shift = -1; shift <= 1; shift++)
+      clear_against_mismatch(0, shift);
     env.all_random(25, 2);
     tick(300);
+  endtask
+
+  // ============================================================
+  // FAULT_CLEAR against a lockstep mismatch, placed to the cycle
+  // ============================================================
+
+  int mismatch_offset;
+
+  task automatic wait_ahb_idle();
+    while (env.ahb.busy())
+      @(stepped);
+  endtask
+
+  // srst_n falls between this cycle's falling edge and the next rising
+  // one, so a read whose address phase is this cycle must read 0
+  task automatic read_across_srst(int p);
+    int tags [$];
+    longint fall;
+    longint sclk_start;
+    longint fclk_start;
+    longint address;
+    ahb_result_t result;
+    int seen_before;
+    cause_error(p);
+    tick(40);
+    wait_ahb_idle();
+    env.ahb.pipelined = 1;
+    for (int i = 0; i < 12; i++)
+      tags.push_back(env.ahb.post({24'h0, REG_FAULT_STATUS}, 0, 32'h0));
+    tick(6);
+    fall = cycle;
+    #0.15;
+    srst_n = 0;
+    sclk_start = sclk_edges;
+    fclk_start = cycle;
+    while (sclk_edges - sclk_start < 4 || cycle - fclk_start < 4)
+      @(stepped);
+    #0.2;
+    srst_n = 1;
+    while (!env.ahb.done(tags[$]))
+      @(stepped);
+    env.ahb.pipelined = 0;
+    seen_before = 0;
+    foreach (tags[i]) begin
+      result = env.ahb.results[tags[i]];
+      address = result.done - 1;
+      if (address < fall && result.rdata[8 + p])
+        seen_before++;
+      if (address >= fall && result.rdata[11:0] != 12'h0)
+        fail("fault", $sformatf("FAULT_STATUS read %0h with its address phase %0d cycles after srst_n fell",
+                                result.rdata, address - fall));
+      env.ahb.results.delete(tags[i]);
+    end
+    if (seen_before == 0)
+      fail("bench", "no FAULT_STATUS read before srst_n fell showed the fault");
+    wait_active();
+    tick(70);
+    check_latched(p, 0, 0);
+  endtask
+
+  // Cycles from a flipped checker bundle to the first FAULT_STATUS read
+  // whose address phase sees the mismatch, read in every cycle
+  task automatic find_mismatch_offset(int p, output int offset);
+    int tags [$];
+    longint flip;
+    ahb_result_t result;
+    wait_ahb_idle();
+    env.ahb.pipelined = 1;
+    flip = cycle + 6;
+    env.pairs[p].flip_at = flip;
+    for (int i = 0; i < 40; i++)
+      tags.push_back(env.ahb.post({24'h0, REG_FAULT_STATUS}, 0, 32'h0));
+    while (!env.ahb.done(tags[$]))
+      @(stepped);
+    env.ahb.pipelined = 0;
+    offset = -1;
+    foreach (tags[i]) begin
+      result = env.ahb.results[tags[i]];
+      if (offset < 0 && result.rdata[4 + p])
+        offset = int'(result.done - 1 - flip);
+      env.ahb.results.delete(tags[i]);
+    end
+    if (offset < 1)
+      fail("fault", $sformatf("pair %0d: no FAULT_STATUS read saw the mismatch in order (offset %0d)", p, offset));
+    note($sformatf("pair %0d: a mismatch shows in FAULT_STATUS reads from %0d cycles after the checker's bundle",
+                   p, offset));
+    restart_pair(p);
+    clear_faults(4'(1 << p));
+    tick(80);
+  endtask
+
+  // The write's data phase ends at the edge that latches the mismatch when
+  // shift is 0; the fault must stay unless the clear comes later
+  task automatic clear_against_mismatch(int p, int shift);
+    bit [31:0] value;
+    longint flip;
+    longint address_cycle;
+    longint start;
+    int tag;
+    bit rose;
+    bit kept;
+    string place [3] = '{"one cycle before", "in the cycle of", "one cycle after"};
+    string verdict [2] = '{"kept", "cleared"};
+    wait_ahb_idle();
+    flip = cycle + 10;
+    address_cycle = flip + longint'(mismatch_offset) - 1 + longint'(shift);
+    env.pairs[p].flip_at = flip;
+    tick(int'(address_cycle - 1 - cycle));
+    tag = env.ahb.post({24'h0, REG_FAULT_CLEAR}, 1, 32'(1 << p));
+    while (!env.ahb.done(tag))
+      @(stepped);
+    if (env.ahb.results[tag].done - 1 != address_cycle)
+      fail("bench", $sformatf("FAULT_CLEAR address phase in cycle %0d, not %0d", env.ahb.results[tag].done - 1,
+                              address_cycle));
+    env.ahb.results.delete(tag);
+    kept = shift <= 0;
+    tick(2);
+    reg_read(REG_FAULT_STATUS, value);
+    if (value[4 + p] != kept || value[p] != kept)
+      fail("fault", $sformatf("pair %0d FAULT_CLEAR %s the mismatch: FAULT_STATUS %0h, MISMATCH %s expected",
+                              p, place[shift + 1], value, kept ? verdict[0] : verdict[1]));
+
+    // The island sees the fault either way, and keeps it only if it stayed
+    rose = 0;
+    start = sclk_edges;
+    while (sclk_edges - start < 40) begin
+      tick(1);
+      if (kept && rose && si_fault_status[p] !== 1'b1) begin
+        fail("fault", $sformatf("si_fault_status[%0d] fell while the fault stays latched, FAULT_CLEAR %s it", p, place[shift + 1]));
+        break;
+      end
+      rose |= si_fault_status[p] === 1'b1;
+    end
+    if (!rose)
+      fail("fault", $sformatf("si_fault_status[%0d] never showed a mismatch with FAULT_CLEAR %s it", p, place[shift + 1]));
+    if (!kept && si_fault_status[p] !== 1'b0)
+      fail("fault", $sformatf("si_fault_status[%0d] still set after a clear that came later", p));
+    restart_pair(p);
+    clear_faults(4'(1 << p));
+    tick(80);
   endtask
 
   // ============================================================
