@@ -94,9 +94,12 @@ class cds_env;
 
     model.step(ci, co, mi, mo, ai, ao);
 
+    // Outputs before the first reset has acted are random at gate level
     for (int p = 0; p < PAIRS; p++) begin
-      pairs[p].absorb(co[2 * p], co[2 * p + 1]);
-      meshes[p].absorb(mo[p]);
+      if (!quiet) begin
+        pairs[p].absorb(co[2 * p], co[2 * p + 1]);
+        meshes[p].absorb(mo[p]);
+      end
       if (mo[p].req_valid === 1'b1 || mo[p].wdat_valid === 1'b1 || mo[p].srsp_valid === 1'b1
           || co[2 * p].rsp_valid === 1'b1 || co[2 * p].snp_valid === 1'b1
           || co[2 * p + 1].rsp_valid === 1'b1 || co[2 * p + 1].snp_valid === 1'b1)
