@@ -280,6 +280,8 @@ module mpu_port (
     .rst_n         (rst_n),
     .alloc         (req_in_valid),
     .next_id       (next_id),
+    .present_valid (mesh_req_valid),
+    .present_id    (mesh_req_flit[5:0]),
     .lookup_id     (rsp_in_flit[5:0]),
     .lookup_in_use (rsp_in_use),
     .release_valid (rsp_accept & rsp_in_flit[8]),
