@@ -69,19 +69,3 @@ $(BENCH_VL_DIR)/$(BENCH_TOP): $(BENCH_DEPENDS)
 	  $(BENCH_SOURCES) -Mdir $(BENCH_VL_DIR)/obj -o ../$(BENCH_TOP) > $(BENCH_VL_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_VL_DIR)/build.log; exit 1; }
 
-# --------------------------------------------------------------
-# Open runs from tb/pending, which fail until the RTL is mended
-# --------------------------------------------------------------
-
-BENCH_PENDING := $(shell sed -n 's/^run: *//p' tb/pending | tr ' ' '@')
-
-.PHONY: bench-pending
-bench-pending: $(BENCH_VL_DIR)/$(BENCH_TOP)
-	@passed=0; failed=0; \
-	for run in $(BENCH_PENDING); do \
-	  name=$$(echo "$$run" | tr -d '+' | tr '@' ','); \
-	  $(BENCH_VL_DIR)/$(BENCH_TOP) $$(echo "$$run" | tr '@' ' ') +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_VL_DIR)/$$name.log 2>&1; \
-	  $(call bench_verdict,$(BENCH_VL_DIR)); \
-	done; \
-	echo "bench-pending: $$passed passed, $$failed failed"

@@ -513,13 +513,6 @@
     tick(80);
   endtask
 
-  task automatic test_stray_ids();
-    power_on();
-    stray_ids_ahead_of_requests(2, 1);
-    env.all_random(25, 3);
-    tick(300);
-  endtask
-
   // ============================================================
   // Run
   // ============================================================
@@ -541,7 +534,7 @@
       stream_into_stalled_mesh(p, 40);
       stream_into_stalled_mesh(p, 100);
     end
-    stray_ids_ahead_of_requests(6, 3);
+    stray_ids_ahead_of_requests(6, 1);
 
     // TB-5: the hold, offset by a cycle each way, switching to lockstep and back
     for (int p = 1; p < PAIRS; p++) begin

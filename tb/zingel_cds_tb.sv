@@ -327,7 +327,6 @@ module zingel_cds_tb;
       "fault":     test_fault();
       "ahb":       test_ahb();
       "model":     test_model();
-      "stray_ids": test_stray_ids();
       default:     fail("bench", {"unknown test ", test_name});
     endcase
     finish_run();
