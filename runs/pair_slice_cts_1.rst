@@ -2,9 +2,9 @@
 .. pair_slice_cts_1.rst   SRAM clock pins on the register tree
 .. ==============================================================
 
-==========================================
+===========================================
 pair_slice_cts_1: SRAM clock pins on leaves
-==========================================
+===========================================
 
 1 Cause
 =======
@@ -61,15 +61,15 @@ The figures of the two runs are compared below. Port spread is the
 largest distance of a port register from the mean arrival, against
 sign-off's bar of 47 ps (5% of 941 ps).
 
-==========================  ================  ================
-Figure                      pair_slice_cts_1  pair_slice_cts_2
-==========================  ================  ================
-Port spread, slow (ps)      42.7              6.7
-Port spread, fast (ps)      30.7              8.9
-Register spread, slow (ps)  121.5             37.8
-Hold buffers after tree     3,450             3,253
-Setup WNS after repair (ps) 13.2              9.5
-==========================  ================  ================
+============================  ================  ================
+Figure                        pair_slice_cts_1  pair_slice_cts_2
+============================  ================  ================
+Port spread, slow (ps)        42.7              6.7
+Port spread, fast (ps)        30.7              8.9
+Register spread, slow (ps)    121.5             37.8
+Hold buffers after tree       3,450             3,253
+Setup WNS after repair (ps)   +13.2             +9.5
+============================  ================  ================
 
 5 Not checked
 =============

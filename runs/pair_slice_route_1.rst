@@ -78,10 +78,25 @@ Lines from the sign-off report:
    setup/func/SS | 0.054837 ns (at least 0), head0[2]$_SDFFE_PP0P_/QN to count0[5]$_SDFF_PP0_/D
    drop/VDD | 0.46529 % (at most 0.8), 3.26 mV at u_buffer.g_bank[2].u_sram.u_macro (62.716, 35.52)
 
-Every layout, timing and logic check passed. The run failed on bench,
-coverage, gatesim and mutants, which follow the testbench and the RTL
-faults that it finds, and on record, since no figures had been recorded
-yet.
+Every layout, timing and logic check passed in each of three sign-off
+runs on this layout. The first failed on bench, coverage, gatesim and
+mutants, which follow the testbench and the RTL faults that it found
+then, and on record, since no figures had been recorded. The second,
+after the RTL fixes of the top and the mesh port unit, failed only on the
+gatesim item of the reset test, which begins with 30 cycles in which
+nothing is reset and whose mesh model counted the credits returned in
+that time. Once the bench ignored outputs until the first reset had
+acted, the third run passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 713 s
+   PASS  drc          3 of 3 items passed, 724 s
+   PASS  ir           2 of 2 items passed, 737 s
+   SIGNOFF PASS pair_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run was made with --record, and later runs are compared with its
+figures.
 
 5 Not checked
 =============

@@ -67,6 +67,20 @@ gds  = "$mesh_gds"
 lib  = { slow = "$mesh_views/mesh_port_unit.slow.lib", typical = "$mesh_views/mesh_port_unit.typical.lib", fast = "$mesh_views/mesh_port_unit.fast.lib" }
 
 # --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# The chip feeds the top's M9 straps only at the bump sites of the
+# integration notes, so these are the drop analysis's sources.
+[power]
+sources.VDD = [["M9", 30.0,  50.0], ["M9", 30.0, 150.0], ["M9", 30.0, 250.0],
+               ["M9", 90.0,  50.0], ["M9", 90.0, 150.0], ["M9", 90.0, 250.0],
+               ["M9", 150.0, 50.0], ["M9", 150.0, 150.0], ["M9", 150.0, 250.0]]
+sources.VSS = [["M9", 32.0,  50.0], ["M9", 32.0, 150.0], ["M9", 32.0, 250.0],
+               ["M9", 92.0,  50.0], ["M9", 92.0, 150.0], ["M9", 92.0, 250.0],
+               ["M9", 152.0, 50.0], ["M9", 152.0, 150.0], ["M9", 152.0, 250.0]]
+
+# --------------------------------------------------------------
 # Logic
 # --------------------------------------------------------------
 
@@ -75,6 +89,43 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan cells and stitched during layout"
+
+# --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+# The AHB-Lite port decodes ahb_haddr[7:0] and takes write data bits
+# [7:0], which hold every writable field. ahb_htrans[0] only tells a
+# sequential transfer from a non-sequential one, which the port takes
+# alike (the Zingel-CDS interface, section 8.1).
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+          "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]",
+          "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+          "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]",
+          "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+          "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+          "ahb_haddr[30]", "ahb_haddr[31]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+          "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+          "ahb_htrans[0]"]
+reason = "address bits above the register map, write data above the widest field, and the SEQ bit of htrans are not used"
+
+# Bit 7 of bytes 1 to 3 of PAIR_STATUS is reserved and no other
+# register has a field there (the Zingel-CDS interface, sections 8.2
+# and 8.3).
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[15]", "ahb_hrdata[23]", "ahb_hrdata[31]"]
+reason = "read data bits that no register drives read 0"
 
 # --------------------------------------------------------------
 # Crossings

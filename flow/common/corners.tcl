@@ -36,8 +36,9 @@ proc flow_open_built {stage} {
 # Clock arrival
 # --------------------------------------------------------------
 
-# {corner {count min mean max}} of the register clock arrivals, in ps,
-# over the registers that the port budgets count from.
+# {corner {count min mean max}} of the clock arrivals, in ps, at the
+# sinks that the SDC's helper finds. The SRAM clock pins are among
+# them here, though sign-off leaves them out.
 proc flow_clock_spread {clock} {
     set spread {}
     dict for {corner pins} [::clock_arrival::sinks $clock] {

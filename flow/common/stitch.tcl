@@ -166,6 +166,52 @@ foreach clock [dict keys $domains] {
     }
 }
 
+# --------------------------------------------------------------
+# Flops that reset
+# --------------------------------------------------------------
+
+# scan_out must be known once reset is released with scan_en low, so
+# each chain ends on a flop that resets. The reset ports are held low
+# by case analysis, and each reset synchronizer's output is set to
+# the value that its asynchronous pin forces. A flop resets when its
+# D input then settles to a constant. The cases are undone before
+# repair.
+set reset_cases {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {rst(_sync)?_n$} [$bterm getName]]} {
+        set port [get_ports [$bterm getName]]
+        set_case_analysis 0 $port
+        lappend reset_cases $port
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm RESETN] eq "NULL" || [$inst findITerm SETN] eq "NULL"} {
+        continue
+    }
+    set clear  [sta::pin_sim_logic_value [get_pins [$inst getName]/RESETN]]
+    set preset [sta::pin_sim_logic_value [get_pins [$inst getName]/SETN]]
+    set output [get_pins [$inst getName]/QN]
+    if {$clear eq "0" && $preset ne "0"} {
+        set_case_analysis 1 $output
+        lappend reset_cases $output
+    } elseif {$preset eq "0" && $clear ne "0"} {
+        set_case_analysis 0 $output
+        lappend reset_cases $output
+    }
+}
+
+set resets {}
+dict for {clock flops} $domains {
+    foreach inst $flops {
+        if {[sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}} {
+            dict set resets [$inst getName] 1
+        }
+    }
+}
+foreach object $reset_cases {
+    unset_case_analysis $object
+}
+
 set wanted [tcl::mathop::+ {*}[dict values $scan_chains]]
 if {[llength $inputs] < $wanted || [llength $outputs] < $wanted} {
     error "stitch: $wanted chains need free scan ports, found [llength $inputs] inputs and [llength $outputs] outputs"
@@ -226,6 +272,30 @@ dict for {clock count} $scan_chains {
         set strip    [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
         set links    [scan_u_order $strip $band $from_top]
 
+        # The flop that resets nearest the serpentine's end is moved
+        # to the end, which keeps the last link short.
+        set last [lindex $links end]
+        if {![dict exists $resets [$last getName]]} {
+            lassign [scan_center $last] last_x last_y
+            set best {}
+            for {set index 0} {$index < [llength $links]} {incr index} {
+                set inst [lindex $links $index]
+                if {![dict exists $resets [$inst getName]]} {
+                    continue
+                }
+                lassign [scan_center $inst] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $index]
+                }
+            }
+            if {$best eq ""} {
+                error "stitch: chain $chain has no flop that resets to end on"
+            }
+            set index [lindex $best 1]
+            set links [concat [lreplace $links $index $index] [list [lindex $links $index]]]
+        }
+
         set net [scan_port_buffer $input in]
         foreach inst $links {
             [$inst findITerm SI] connect $net
@@ -241,8 +311,14 @@ dict for {clock count} $scan_chains {
         [scan_port_buffer $output out] connect $net
         scan_sweep $old
 
-        puts $report [format "chain %d  %-12s %-12s clock %-5s flops %5d  first %s  last %s" \
-            $chain [$input getName] [$output getName] $clock [llength $links] \
+        set reset_count 0
+        foreach inst $links {
+            if {[dict exists $resets [$inst getName]]} {
+                incr reset_count
+            }
+        }
+        puts $report [format "chain %d  %-12s %-12s clock %-5s flops %5d  resets %5d  first %s  last %s" \
+            $chain [$input getName] [$output getName] $clock [llength $links] $reset_count \
             [[lindex $links 0] getName] [[lindex $links end] getName]]
         incr chain
     }

@@ -8,8 +8,16 @@ set design zingel_cds
 # Floorplan
 # --------------------------------------------------------------
 
-set die_height           299.0
-set spine_width          20.0
+# The die is 1.6 times as tall as it is wide. A port channel of 80
+# sites along the west and east edges holds a buffer for every core
+# and mesh port, which sign-off asks of each switching port and the
+# partitions' abstracts cannot show. The spine column takes whatever
+# width is left, and holds the top's logic.
+set die_height           299.16
+set die_aspect           1.6
+set spine_min_width      20.0
+set port_channel         4.32
+set control_fence_size   {12.0 4.32}
 set sram_master          fakeregfile_64x64
 set macro_halo           1.0
 set pin_layers_side      {M4 M6}
@@ -49,10 +57,62 @@ set scan_band            5.4
 # Placement
 # --------------------------------------------------------------
 
-# Core and mesh ports meet the partition pins behind them, which
-# carry the buffers. Spares go to the fclk side of the aggregator.
+# Every port is buffered, the core and mesh ports in the port
+# channels. Spares go to the fclk side of the aggregator.
 set place_density        0.60
-set port_feedthrough     {core* mesh*}
+set port_feedthrough     {}
 set spare_anchor         {cells u_fault.u_fclk_side.*}
 set spare_kits           2
 set spare_cells          {NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 OA21x2 XOR2x1 SDFHx1 SDFHx1}
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# The partitions' clock pins join the fclk tree with the insertion
+# delay of their views, so their registers are balanced against the
+# top's. Estimates take M5's wire values, as in the partitions.
+set clock_name           fclk
+set clock_port           fclk
+set case_ports           {scan_en test_mode}
+set clock_wire_layer     M5
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_sink_slew        50
+set cts_max_skew         25
+
+# Delay cells for the partition branches, and the lead of the
+# partitions' registers on the top's mean at the fast corner. Core
+# inputs reach the slices with no top cell between, so only that lead
+# pads their hold.
+set cts_delay_cells      {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                          BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
+set cts_balance_margin   12
+set cts_delay_limit      3
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+
+# The partitions take ctl_ and frst_sync_n 300 ps after their mean
+# clock arrival. Their registers lead the top's mean by up to 12 ps
+# after the clock balance, which comes off that budget.
+set control_pins         {ctl_* frst_sync_n}
+set control_budget       288
+
+set setup_margin_cts     15
+set setup_margin_route   5
+set hold_margin          10
+
+# --------------------------------------------------------------
+# Global and detailed route
+# --------------------------------------------------------------
+
+set route_adjustments    {}
+set route_setup_floor    -20
+
+# --------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------
+
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,39 @@
+name,figure,value
+mesh_port_unit,bench_cycles,2429
+mesh_port_unit,bench_mesh_round_trip_cycles,14
+mesh_port_unit,bench_read_requests_per_cycle,0.803
+mesh_port_unit,bench_uncontended_request_latency_cycles,7
+mesh_port_unit,bench_uncontended_response_latency_cycles,6
+mesh_port_unit,bench_uncontended_snoop_latency_cycles,5
+mesh_port_unit,bench_write_bytes_per_cycle,64
+mesh_port_unit,cell_area_um2,7663.6
+mesh_port_unit,core_area_um2,14190
+mesh_port_unit,die_area_um2,14190
+mesh_port_unit,excepted_endpoints,0
+mesh_port_unit,exceptions,4
+mesh_port_unit,hold_slack_ns,0.00912
+mesh_port_unit,period_ns,0.941
+mesh_port_unit,power_mw,50.6545
+mesh_port_unit,setup_slack_ns,0.030667
+mesh_port_unit,synth_cells,35500
+mesh_port_unit,timed_endpoints,53076
+mesh_port_unit,wire_length_um,266564
+pair_slice,bench_cycles,2429
+pair_slice,bench_mesh_round_trip_cycles,14
+pair_slice,bench_read_requests_per_cycle,0.803
+pair_slice,bench_uncontended_request_latency_cycles,7
+pair_slice,bench_uncontended_response_latency_cycles,6
+pair_slice,bench_uncontended_snoop_latency_cycles,5
+pair_slice,bench_write_bytes_per_cycle,64
+pair_slice,cell_area_um2,3586.1
+pair_slice,core_area_um2,7770.12
+pair_slice,die_area_um2,7770.12
+pair_slice,excepted_endpoints,0
+pair_slice,exceptions,4
+pair_slice,hold_slack_ns,0.007763
+pair_slice,period_ns,0.941
+pair_slice,power_mw,44.8555
+pair_slice,setup_slack_ns,0.054837
+pair_slice,synth_cells,15358
+pair_slice,timed_endpoints,23624
+pair_slice,wire_length_um,161837
