@@ -10,7 +10,8 @@ Zingel-CDS partition layout runs
 ======
 
 The pair slice (105.0 x 74.0 um, 7,770 um2) and the mesh port unit
-(47.9 x 295.9 um, 14,190 um2) are taken from their placed databases
+(49.4 x 295.9 um, 14,605 um2, 47.9 um wide before run
+mesh_port_unit_route_4) are taken from their placed databases
 through the clock tree, global and detailed routing, fill, GDS and timing
 views, and each routed layout is judged by a whole sign-off run. The runs
 are listed below. Slack is sign-off's where the run reached it, and the
@@ -27,6 +28,7 @@ pair_slice_route_1        pair_slice      sign-off      +54.8    0      +7.8    
 mesh_port_unit_route_1    mesh_port_unit  finish        +40.3    0      +8.4     0         0
 mesh_port_unit_route_2    mesh_port_unit  sign-off      +56.5    0      +8.7     0         0      7,689
 mesh_port_unit_route_3    mesh_port_unit  sign-off      +30.7    0      +9.1     0         0      7,664
+mesh_port_unit_route_4    mesh_port_unit  sign-off      +48.9    0      +7.8     0         0      7,887
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -36,13 +38,15 @@ The runs that changed the flow have records of their own:
 
 * pair_slice_cts_1 and pair_slice_cts_2: the SRAM clock pins get buffers
   of their own on the level of the leaves.
-* pair_slice_route_1: the pair slice from placement to sign-off.
+* pair_slice_route_1: the pair slice from placement to SIGNOFF PASS.
 * mesh_port_unit_route_2: the rail ends beside the remap SRAMs, the
   half-pitch M5 straps of the mesh port unit's grid in run
   mesh_port_unit_route_3, and the clock tree of that run.
+* mesh_port_unit_route_4: the mesh port unit after its last RTL change,
+  from synthesis to SIGNOFF PASS.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
-the last change to the merge table and the mesh port, and its sign-off
+a change to the merge table and the mesh port, and its sign-off
 was stopped once that change was seen.
 
 3 Pictures
@@ -50,4 +54,4 @@ was stopped once that change was seen.
 
 The pictures of the routed layouts, with the supply nets hidden, are
 those of runs pair_slice_route_1 (pair_slice.png) and
-mesh_port_unit_route_3 (mesh_port_unit.png).
+mesh_port_unit_route_4 (mesh_port_unit.png).

@@ -6,18 +6,18 @@ mesh_port_unit,bench_uncontended_request_latency_cycles,7
 mesh_port_unit,bench_uncontended_response_latency_cycles,6
 mesh_port_unit,bench_uncontended_snoop_latency_cycles,5
 mesh_port_unit,bench_write_bytes_per_cycle,64
-mesh_port_unit,cell_area_um2,7663.6
-mesh_port_unit,core_area_um2,14190
-mesh_port_unit,die_area_um2,14190
+mesh_port_unit,cell_area_um2,7886.7
+mesh_port_unit,core_area_um2,14605.4
+mesh_port_unit,die_area_um2,14605.4
 mesh_port_unit,excepted_endpoints,0
 mesh_port_unit,exceptions,4
-mesh_port_unit,hold_slack_ns,0.00912
+mesh_port_unit,hold_slack_ns,0.00778
 mesh_port_unit,period_ns,0.941
-mesh_port_unit,power_mw,50.6545
-mesh_port_unit,setup_slack_ns,0.030667
-mesh_port_unit,synth_cells,35500
-mesh_port_unit,timed_endpoints,53076
-mesh_port_unit,wire_length_um,266564
+mesh_port_unit,power_mw,51.0867
+mesh_port_unit,setup_slack_ns,0.048942
+mesh_port_unit,synth_cells,37619
+mesh_port_unit,timed_endpoints,54212
+mesh_port_unit,wire_length_um,268181
 pair_slice,bench_cycles,2429
 pair_slice,bench_mesh_round_trip_cycles,14
 pair_slice,bench_read_requests_per_cycle,0.803
