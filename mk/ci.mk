@@ -1,0 +1,72 @@
+# ==============================================================
+# ci.mk   Continuous integration steps and their tally
+# ==============================================================
+
+CI_LOG    := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+CI_JOBS   ?= 4
+
+# --------------------------------------------------------------
+# Steps
+# --------------------------------------------------------------
+
+# The three source-only sign-off runs go side by side with CI_JOBS cores
+# each, and the flow steps follow one after another. Every step runs even
+# when an earlier one failed, so one landing shows every miss. The last
+# line is the tally that CI reads.
+CI_PARALLEL := \
+  bench-zingel_cds:signoff-only-zingel_cds \
+  bench-pair_slice:signoff-only-pair_slice \
+  bench-mesh_port_unit:signoff-only-mesh_port_unit
+
+CI_SERIAL := \
+  flow-pair_slice:global-pair_slice \
+  equiv-pair_slice:equiv-pair_slice \
+  floorplan-check-pair_slice:check-floorplan-pair_slice \
+  floorplan-check-selftest:check-floorplan-selftest \
+  scripts-selftest:scripts-selftest \
+  early-pair_slice:early-pair_slice \
+  early-mesh_port_unit:early-mesh_port_unit \
+  early-zingel_cds:early-zingel_cds
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@for step in $(CI_PARALLEL); do \
+	  name=$${step%%:*}; target=$${step#*:}; \
+	  ( if $(MAKE) --no-print-directory $$target > $(CI_LOG)/$$name.log 2>&1; \
+	    then echo PASS > $(CI_LOG)/$$name.status; \
+	    else echo FAIL > $(CI_LOG)/$$name.status; fi ) & \
+	done; \
+	for step in $(CI_SERIAL); do \
+	  name=$${step%%:*}; target=$${step#*:}; \
+	  if $(MAKE) --no-print-directory $$target > $(CI_LOG)/$$name.log 2>&1; \
+	  then echo PASS > $(CI_LOG)/$$name.status; \
+	  else echo FAIL > $(CI_LOG)/$$name.status; fi; \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_PARALLEL) $(CI_SERIAL); do \
+	  name=$${step%%:*}; \
+	  status=$$(cat $(CI_LOG)/$$name.status 2>/dev/null || echo FAIL); \
+	  echo "$$status $$name"; \
+	  if [ "$$status" = PASS ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    tail -25 $(CI_LOG)/$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# --------------------------------------------------------------
+# Sign-off on sources only
+# --------------------------------------------------------------
+
+define signoff_only
+.PHONY: signoff-only-$(1)
+signoff-only-$(1):
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level))))
