@@ -3,7 +3,7 @@
 # ==============================================================
 
 CI_LOG    := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS   ?= 4
 
 # --------------------------------------------------------------

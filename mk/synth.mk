@@ -37,7 +37,14 @@ define synth_level
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl
+# Synthesis reruns when the content of an input changes, not its date
+$(BUILD)/$(1)/stamps/synth.sum: FORCE $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl mk/synth.mk
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@sha256sum $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl > $$@.new
+	@echo "$(SYNTH_LIBS) $(DONT_USE) $(BLACKBOXES_$(1))" | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sum
 	@rm -rf $(BUILD)/$(1)/synth
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis of $(1)"
