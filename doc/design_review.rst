@@ -120,6 +120,18 @@ RV2-4  A missing or extra copy left the cores'       serious   Restart is a join
 RV2-5  Snoops were released into a new lockstep      serious   After the switch the pair waits in            protocol model,
        pair before the cluster had changed its lag,            WAIT_RESUME with snoops held and the compare  test=switch
        and the compare fenced a healthy pair.                  off, until software writes RESUME (4.1).
+
+DR-15  With each partition flush with the die        serious   Each partition stands 4.32 um in from the     zingel_cds_route_1
+       edge, each of the 5,904 core and mesh ports             die edge, and each core and mesh port has a
+       drove a partition pin directly, so the top              buffer of its own in that channel (8.5).
+       could give no port a buffer and the port
+       nets had no wire to extract.
+
+DR-16  The mesh port unit synthesized to 35,691      minor     The die width follows from its height at      placement_1,
+       cells against 19,000 planned, since its                 1.6:1, and the spine column takes what the    zingel_cds_fixes_1
+       merge tables and hold queues are flops, and             partitions leave. Nothing is added or cut to
+       at 45% its column grew to 49 um, which gave             reach a planned size (8.5).
+       the top 1.73:1.
 =====  ============================================  ========  ============================================  ======================
 
 

@@ -624,7 +624,40 @@ are the AHB-Lite port (106), the si\_ outputs (5), clocks and resets (4),
 scan_en and test_mode (2) and the scan chains (16), placed over the spine
 column.
 
-8.5 Routing layers
+8.5 Floorplan at RTL freeze
+---------------------------
+
+The first synthesis moved two sizes away from the plan. The mesh port unit
+came to 35,691 cells with 12,036 flops, because its merge tables and snoop
+hold queues are flops, so at 45% it needs a column about 49 um wide. The
+pair slice came to 15,358 cells with OTT_ENTRIES at 64, the largest value
+accepted, so it needs only about 105 um of width. The die keeps its 1.6:1
+outline, with its width derived from its height, and the spine column takes
+what the partitions leave.
+
+Every partition also stands 4.32 um (80 sites) in from its die edge. With
+the partitions flush with the edge, each core and mesh port drove a
+partition pin with no wire and no cell between them, so the top could give
+no port a buffer of its own. The channel holds one buffer for each core and
+mesh port. The outline at RTL freeze is listed below, from the routed
+layouts of runs pair_slice_route_1, mesh_port_unit_route_4 and
+zingel_cds_route_1.
+
+==============  ================  ================  ===============================
+Block           Size (um)         Origin (um)       Note
+==============  ================  ================  ===============================
+die             186.948 x 299.16  0, 0              1.600:1
+u_slice0        105.03 x 73.98    4.32, 225.02      u_slice1 to u_slice3 below it,
+                                                    0.13 um apart
+u_slice3        105.03 x 73.98    4.32, 3.02
+spine column    23.9 x 299.16     109.35, 0         top cells, not a plain channel
+u_mesh          49.356 x 295.92   133.27, 2.88      mesh port p level with slice p
+==============  ================  ================  ===============================
+
+The channels between the slices are 0.13 um wide, and no plain channel is
+wider than 12 um.
+
+8.6 Routing layers
 ------------------
 
 The partitions route signals on M2 to M6 and clocks on M4 to M6, with power on
@@ -906,4 +939,7 @@ RV2-5   after the switch the pair waits in WAIT_RESUME, with snoops held   4.1
 17 Implementation status
 ========================
 
-Measured figures are in the run records.
+Measured figures are in the run records. The RTL was frozen at commit
+abadd5b, after the changes that the testbench and the first layouts called
+for. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in the run records.
