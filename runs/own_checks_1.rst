@@ -68,7 +68,8 @@ zingel_cds      17.0%        1.1%         145 to 411 ps (406), skew 266 ps
 
 The SLVT share is within the specification's 32% at every level. The
 channels between the slices are 0.13 um, within 12 um, and the spine column
-is 23.92 um. The top's fclk spread counts its own registers only; the early
-arrivals are the registers that the tree places ahead of the partitions'
-delay buffers, and the specification sets no limit on insertion delay or
-skew, so these rows are reported and not judged.
+is 23.92 um. The top's fclk spread counts its own registers only. The mean
+lies at 406 ps, and which registers arrive as early as 145 ps was not
+examined in this run. The specification sets no limit on insertion delay or
+skew, so these rows are reported and not judged, and the sign-off command's
+clocks check judges the port registers.

@@ -70,8 +70,9 @@ set spare_cells          {NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 OA21x2 XOR2x1 SDFHx1
 # --------------------------------------------------------------
 
 # The partitions' clock pins join the fclk tree with the insertion
-# delay of their views, so their registers are balanced against the
-# top's. Estimates take M5's wire values, as in the partitions.
+# delay of their views, and delay buffers then set each partition a
+# little ahead of the top's registers. Estimates take M5's wire
+# values, as in the partitions.
 set clock_name           fclk
 set clock_port           fclk
 set case_ports           {scan_en test_mode}
@@ -82,9 +83,8 @@ set cts_sink_slew        50
 set cts_max_skew         25
 
 # Delay cells for the partition branches, and the lead of the
-# partitions' registers on the top's mean at the fast corner. Core
-# inputs reach the slices with no top cell between, so only that lead
-# pads their hold.
+# partitions' registers on the top's mean at the fast corner, which
+# pays for the hold of the core inputs into the slices.
 set cts_delay_cells      {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                           BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
 set cts_balance_margin   12
