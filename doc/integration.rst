@@ -10,8 +10,8 @@ Zingel-CDS integration notes
 =======
 
 Zingel-CDS is placed once on the chip, between the cluster of eight application
-cores and four ports of the coherent mesh. It is a hard block 187 um wide and
-299 um tall, with two hardened partition types inside it. The cluster abuts its
+cores and four ports of the coherent mesh. It is a hard block 186.948 um wide
+and 299.16 um tall, with two hardened partition types inside it. The cluster abuts its
 west edge and the mesh's nearest routers are a tile east of it. Its ports,
 registers and behaviour are specified in the Zingel-CDS interface, and its
 implementation in the Zingel-CDS specification.
@@ -31,7 +31,7 @@ Group               Edge    Layers   Pins    Budget      Placement along the edg
 core0\_ to core7\_  west    M4, M6   3,920   380 ps      cores 2p and 2p+1 in the 74 um band of
                                                          slice p, slice 0 at the north
 mesh0\_ to mesh3\_  east    M4, M6   1,984   470 ps      mesh port p in the band of slice p
-ahb\_               north   M5, M7   106     500 ps      over the spine column, x 136 to 156 um
+ahb\_               north   M5, M7   106     500 ps      over the spine column, x 109 to 133 um
 si\_                north   M5, M7   5       1.8 ns out  over the spine column
 clock, reset, test  north   M5, M7   22      40% in      fclk and sclk in the middle of the
                                              shift       spine column
@@ -160,36 +160,31 @@ sustained (the Zingel-CDS specification, section 3.2).
 6 Hand-off views
 ================
 
-make handoff builds the views of both revisions, the base and the one with
-ECO A and ECO B, from the signed-off databases. The views are listed below.
+make handoff builds the views of the base revision from its routed layouts,
+one folder a level. The views are listed below. The revision with ECO A and
+ECO B is not built yet.
 
-================  ==========  ==================  ========================================
-View              Revisions   Corners or modes    Contents
-================  ==========  ==================  ========================================
-GDS               base, ECO   none                merged layout of the block and its
-                                                  partitions. The SRAMs are black boxes,
-                                                  since the platform has no layout for
-                                                  them
-LEF               base, ECO   none                outline 187 x 299 um, signal pins on
-                                                  their edges and layers, routing
-                                                  obstructions on M1 to M7, power on M9
-Liberty           base, ECO   slow (SS, 0.63 V,   port timing and capacitance of the whole
-                              100 C), fast (FF)   block. Arcs through the SRAMs are
-                                                  estimates
-netlist           base, ECO   none                Verilog of the final netlist,
-                                                  hierarchical, with the partitions'
-                                                  netlists
-SPEF              base, ECO   maximum RC,         parasitics of each level
-                              minimum RC
-SDC               base, ECO   func, shift         the top's constraints in each mode
-pin orders        base        none                every signal pin with its edge, layer
-                                                  and position, one file an edge. The ECOs
-                                                  move no pin
-scan chains       base, ECO   shift               each chain's flops in shift order, with
-                                                  its length
-reports           base, ECO   every corner and    timing and static IR drop of each level
-                              mode
-================  ==========  ==================  ========================================
+================  ==================  ========================================
+View              Corners or modes    Contents
+================  ==================  ========================================
+GDS               none                merged layout of the level. The SRAMs are
+                                      black boxes, since the platform has no
+                                      layout for them
+LEF               none                outline, signal pins on their edges and
+                                      layers, obstructions
+Liberty           slow (SS, 0.63 V,   port timing and capacitance, each corner
+                  100 C), typical,    written in a session of its own. Arcs
+                  fast (FF)           through the SRAMs are estimates
+netlist           none                Verilog of the final netlist
+SPEF              maximum RC          parasitics of the level
+SDC               func, shift         the level's constraints in each mode
+pin orders        none                one file an edge: every signal pin with
+                                      its layer and position, in order along
+                                      the edge
+================  ==================  ========================================
+
+No separate scan-chain file is written. The scan chains are described in
+section 8.
 
 Figures that rest on the SRAM's timing are estimates, because its Liberty view
 is typical only. The block's Liberty and its timing reports say so.
@@ -199,22 +194,24 @@ is typical only. The block's Liberty and its timing reports say so.
 
 The block has one supply pair, VDD and VSS. The partitions' grids are joined to
 the top's M8 and M9 straps inside the block, and the chip connects only to the
-M9 straps. The block is planned with M9 strap pairs (VDD, VSS 2 um apart) on
-a 20 um pitch from x = 10 um, and M8 strap pairs on a 20 um pitch from y = 10
-um. The chip's grid is assumed to feed the M9 straps at the bump sites below,
-and the block's static IR analysis takes these sites as its only sources.
+M9 straps. The M9 straps are 2 um wide on a 6 um pitch for each net, VDD
+centred at x = 5.8 + 6k um and VSS at x = 2.8 + 6k um, and the M8 straps are
+alike in y from y = 1.8 um. The chip's grid is assumed to feed the M9 straps
+through the bumps below, each a 16 um pad that lands on every strap of its net
+beneath it, and the block's static IR analysis takes these pads as its only
+sources.
 
 =====  ====================  ==============  ======
-Net    x (um)                y (um)          Sites
+Net    Pad centre x (um)     y (um)          Sites
 =====  ====================  ==============  ======
 VDD    30, 90, 150           50, 150, 250    9
 VSS    32, 92, 152           50, 150, 250    9
 =====  ====================  ==============  ======
 
-Each site is a via stack from the chip's grid above M9 onto one M9 strap. The
-block's share of the static IR-drop limit of 3% is 2.2% at the top and 0.8% in
-each partition. If the chip's bump pattern differs, the sites must be given
-again and the IR analysis rerun.
+The block's share of the static IR-drop limit of 3% is 2.2% at the top and
+0.8% in each partition. If the chip's bump pattern differs, the sites must be
+given again and the IR analysis rerun. The drop at the top is open in the run
+records.
 
 8 Scan
 ======
@@ -222,18 +219,18 @@ again and the IR analysis rerun.
 The block has eight scan chains, one for each scan_in and scan_out bit, listed
 below.
 
-=====  ================  ======  ============
+=====  ================  ======  ======
 Chain  Level             Clock   Flops
-=====  ================  ======  ============
-0      u_slice0          fclk    about 7,000
-1      u_slice1          fclk    about 7,000
-2      u_slice2          fclk    about 7,000
-3      u_slice3          fclk    about 7,000
-4      u_mesh            fclk    about 2,900
-5      u_mesh            fclk    about 2,900
-6      top               fclk    about 2,200
-7      top               sclk    about 40
-=====  ================  ======  ============
+=====  ================  ======  ======
+0      u_slice0          fclk    5,365
+1      u_slice1          fclk    5,365
+2      u_slice2          fclk    5,365
+3      u_slice3          fclk    5,365
+4      u_mesh            fclk    6,162
+5      u_mesh            fclk    6,162
+6      top               fclk    2,173
+7      top               sclk    21
+=====  ================  ======  ======
 
 In shift, test_mode and scan_en are 1 and both clocks come from the tester at
 100 MHz. test_mode holds the block's resets inactive. Scan inputs and outputs

@@ -19,6 +19,7 @@ handoff-$(1): gds-$(1) views-$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
 	cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).slow.lib $(BUILD)/$(1)/views/$(1).typical.lib $(BUILD)/$(1)/views/$(1).fast.lib $(HANDOFF)/$(1)/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/pins
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 

@@ -73,12 +73,62 @@ lib  = { slow = "$mesh_views/mesh_port_unit.slow.lib", typical = "$mesh_views/me
 # The chip feeds the top's M9 straps only at the bump sites of the
 # integration notes, so these are the drop analysis's sources.
 [power]
-sources.VDD = [["M9", 30.0,  50.0], ["M9", 30.0, 150.0], ["M9", 30.0, 250.0],
-               ["M9", 90.0,  50.0], ["M9", 90.0, 150.0], ["M9", 90.0, 250.0],
-               ["M9", 150.0, 50.0], ["M9", 150.0, 150.0], ["M9", 150.0, 250.0]]
-sources.VSS = [["M9", 32.0,  50.0], ["M9", 32.0, 150.0], ["M9", 32.0, 250.0],
-               ["M9", 92.0,  50.0], ["M9", 92.0, 150.0], ["M9", 92.0, 250.0],
-               ["M9", 152.0, 50.0], ["M9", 152.0, 150.0], ["M9", 152.0, 250.0]]
+# Each bump site is a 16 um pad that lands on every M9 strap of its net
+# beneath it, taken as three points along each strap.
+sources.VDD = [["M9",  23.8,  44.0], ["M9",  23.8,  50.0], ["M9",  23.8,  56.0],
+               ["M9",  29.8,  44.0], ["M9",  29.8,  50.0], ["M9",  29.8,  56.0],
+               ["M9",  35.8,  44.0], ["M9",  35.8,  50.0], ["M9",  35.8,  56.0],
+               ["M9",  23.8, 144.0], ["M9",  23.8, 150.0], ["M9",  23.8, 156.0],
+               ["M9",  29.8, 144.0], ["M9",  29.8, 150.0], ["M9",  29.8, 156.0],
+               ["M9",  35.8, 144.0], ["M9",  35.8, 150.0], ["M9",  35.8, 156.0],
+               ["M9",  23.8, 244.0], ["M9",  23.8, 250.0], ["M9",  23.8, 256.0],
+               ["M9",  29.8, 244.0], ["M9",  29.8, 250.0], ["M9",  29.8, 256.0],
+               ["M9",  35.8, 244.0], ["M9",  35.8, 250.0], ["M9",  35.8, 256.0],
+               ["M9",  83.8,  44.0], ["M9",  83.8,  50.0], ["M9",  83.8,  56.0],
+               ["M9",  89.8,  44.0], ["M9",  89.8,  50.0], ["M9",  89.8,  56.0],
+               ["M9",  95.8,  44.0], ["M9",  95.8,  50.0], ["M9",  95.8,  56.0],
+               ["M9",  83.8, 144.0], ["M9",  83.8, 150.0], ["M9",  83.8, 156.0],
+               ["M9",  89.8, 144.0], ["M9",  89.8, 150.0], ["M9",  89.8, 156.0],
+               ["M9",  95.8, 144.0], ["M9",  95.8, 150.0], ["M9",  95.8, 156.0],
+               ["M9",  83.8, 244.0], ["M9",  83.8, 250.0], ["M9",  83.8, 256.0],
+               ["M9",  89.8, 244.0], ["M9",  89.8, 250.0], ["M9",  89.8, 256.0],
+               ["M9",  95.8, 244.0], ["M9",  95.8, 250.0], ["M9",  95.8, 256.0],
+               ["M9", 143.8,  44.0], ["M9", 143.8,  50.0], ["M9", 143.8,  56.0],
+               ["M9", 149.8,  44.0], ["M9", 149.8,  50.0], ["M9", 149.8,  56.0],
+               ["M9", 155.8,  44.0], ["M9", 155.8,  50.0], ["M9", 155.8,  56.0],
+               ["M9", 143.8, 144.0], ["M9", 143.8, 150.0], ["M9", 143.8, 156.0],
+               ["M9", 149.8, 144.0], ["M9", 149.8, 150.0], ["M9", 149.8, 156.0],
+               ["M9", 155.8, 144.0], ["M9", 155.8, 150.0], ["M9", 155.8, 156.0],
+               ["M9", 143.8, 244.0], ["M9", 143.8, 250.0], ["M9", 143.8, 256.0],
+               ["M9", 149.8, 244.0], ["M9", 149.8, 250.0], ["M9", 149.8, 256.0],
+               ["M9", 155.8, 244.0], ["M9", 155.8, 250.0], ["M9", 155.8, 256.0]]
+sources.VSS = [["M9",  26.8,  44.0], ["M9",  26.8,  50.0], ["M9",  26.8,  56.0],
+               ["M9",  32.8,  44.0], ["M9",  32.8,  50.0], ["M9",  32.8,  56.0],
+               ["M9",  38.8,  44.0], ["M9",  38.8,  50.0], ["M9",  38.8,  56.0],
+               ["M9",  26.8, 144.0], ["M9",  26.8, 150.0], ["M9",  26.8, 156.0],
+               ["M9",  32.8, 144.0], ["M9",  32.8, 150.0], ["M9",  32.8, 156.0],
+               ["M9",  38.8, 144.0], ["M9",  38.8, 150.0], ["M9",  38.8, 156.0],
+               ["M9",  26.8, 244.0], ["M9",  26.8, 250.0], ["M9",  26.8, 256.0],
+               ["M9",  32.8, 244.0], ["M9",  32.8, 250.0], ["M9",  32.8, 256.0],
+               ["M9",  38.8, 244.0], ["M9",  38.8, 250.0], ["M9",  38.8, 256.0],
+               ["M9",  86.8,  44.0], ["M9",  86.8,  50.0], ["M9",  86.8,  56.0],
+               ["M9",  92.8,  44.0], ["M9",  92.8,  50.0], ["M9",  92.8,  56.0],
+               ["M9",  98.8,  44.0], ["M9",  98.8,  50.0], ["M9",  98.8,  56.0],
+               ["M9",  86.8, 144.0], ["M9",  86.8, 150.0], ["M9",  86.8, 156.0],
+               ["M9",  92.8, 144.0], ["M9",  92.8, 150.0], ["M9",  92.8, 156.0],
+               ["M9",  98.8, 144.0], ["M9",  98.8, 150.0], ["M9",  98.8, 156.0],
+               ["M9",  86.8, 244.0], ["M9",  86.8, 250.0], ["M9",  86.8, 256.0],
+               ["M9",  92.8, 244.0], ["M9",  92.8, 250.0], ["M9",  92.8, 256.0],
+               ["M9",  98.8, 244.0], ["M9",  98.8, 250.0], ["M9",  98.8, 256.0],
+               ["M9", 146.8,  44.0], ["M9", 146.8,  50.0], ["M9", 146.8,  56.0],
+               ["M9", 152.8,  44.0], ["M9", 152.8,  50.0], ["M9", 152.8,  56.0],
+               ["M9", 158.8,  44.0], ["M9", 158.8,  50.0], ["M9", 158.8,  56.0],
+               ["M9", 146.8, 144.0], ["M9", 146.8, 150.0], ["M9", 146.8, 156.0],
+               ["M9", 152.8, 144.0], ["M9", 152.8, 150.0], ["M9", 152.8, 156.0],
+               ["M9", 158.8, 144.0], ["M9", 158.8, 150.0], ["M9", 158.8, 156.0],
+               ["M9", 146.8, 244.0], ["M9", 146.8, 250.0], ["M9", 146.8, 256.0],
+               ["M9", 152.8, 244.0], ["M9", 152.8, 250.0], ["M9", 152.8, 256.0],
+               ["M9", 158.8, 244.0], ["M9", 158.8, 250.0], ["M9", 158.8, 256.0]]
 
 # --------------------------------------------------------------
 # Logic
