@@ -649,7 +649,7 @@ Block           Size (um)         Origin (um)       Note
 die             186.948 x 299.16  0, 0              1.600:1
 u_slice0        105.03 x 73.98    4.32, 225.02      u_slice1 to u_slice3 below it,
                                                     0.13 um apart
-u_slice3        105.03 x 73.98    4.32, 3.02
+u_slice3        105.03 x 73.98    4.32, 2.69
 spine column    23.9 x 299.16     109.35, 0         top cells, not a plain channel
 u_mesh          49.356 x 295.92   133.27, 2.88      mesh port p level with slice p
 ==============  ================  ================  ===============================

@@ -33,7 +33,7 @@ define flow_run
 	@echo "flow: $1 $2"
 	@LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NETLIST=$(call NETLIST_FILE,$1) SDC=$(call SDC_FILE,$1) \
 	  THREADS=$(FLOW_THREADS) PARTITION_VIEWS="$(call VIEW_DIRS,$1)" $3 \
-	  $(PNR) -exit flow/common/$2.tcl > $(BUILD)/$1/logs/$2$4.log 2>&1 \
+	  $(PNR) -exit flow/common/$(call flow_script,$1,$2).tcl > $(BUILD)/$1/logs/$2$4.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$1/logs/$2$4.log; exit 1; }
 endef
 
@@ -59,13 +59,31 @@ flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corner
 flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/$1/settings.tcl \
     $(call SDC_FILE,$1) $(BUILD)/$1/finish.odb
 
+# Behind placement the top runs scripts of its own, which balance its
+# tree against the partitions and read their slow and fast views.
+TOP_STAGES    := cts route finish
+TOP_VIEW_LIBS  = $(filter %.slow.lib %.fast.lib,$(call VIEW_FILES,zingel_cds))
+TOP_CORNERS   := flow/common/corners.tcl flow/common/top_corners.tcl
+
+top_inputs_cts    = $(FLOW_COMMON) flow/common/top_cts.tcl $(TOP_CORNERS) flow/common/top_balance.tcl \
+    flow/common/guards.tcl flow/common/top_guards.tcl flow/zingel_cds/settings.tcl \
+    $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/place.odb
+top_inputs_route  = $(FLOW_COMMON) flow/common/top_route.tcl $(TOP_CORNERS) flow/zingel_cds/settings.tcl \
+    $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/cts.odb
+top_inputs_finish = $(FLOW_COMMON) flow/common/top_finish.tcl $(TOP_CORNERS) flow/common/top_balance.tcl \
+    flow/zingel_cds/settings.tcl $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/route.odb
+
+top_stage   = $(and $(filter zingel_cds,$1),$(filter $2,$(TOP_STAGES)))
+flow_inputs = $(if $(call top_stage,$1,$2),$(top_inputs_$2),$(call flow_inputs_$2,$1))
+flow_script = $(if $(call top_stage,$1,$2),top_$2,$2)
+
 # --------------------------------------------------------------
 # Stages of one level
 # --------------------------------------------------------------
 
 define flow_stage
-$(BUILD)/$1/stamps/$2.sum: FORCE $(call flow_inputs_$2,$1)
-	$$(call flow_stamp,$$@,$(call flow_inputs_$2,$1))
+$(BUILD)/$1/stamps/$2.sum: FORCE $(call flow_inputs,$1,$2)
+	$$(call flow_stamp,$$@,$(call flow_inputs,$1,$2))
 
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/stamps/$2.sum
 	$$(call flow_run,$1,$2)
@@ -135,6 +153,26 @@ endef
 $(foreach part,$(PARTITIONS),$(eval $(call flow_gds,$(part))))
 
 # --------------------------------------------------------------
+# GDS of the top
+# --------------------------------------------------------------
+
+# Each partition's GDS replaces the outline that its LEF gives the
+# top's instance, and brings the partition's own copies of the cells.
+TOP_PART_LEFS  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)
+TOP_PART_GDS   = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/$(part).gds)
+
+$(BUILD)/zingel_cds/final/zingel_cds.gds: $(BUILD)/zingel_cds/finish.odb flow/common/top_gds.py $(TOP_PART_LEFS) $(TOP_PART_GDS)
+	@echo "flow: zingel_cds gds"
+	@$(PYTHON_EXE) flow/common/top_gds.py --def $(BUILD)/zingel_cds/final/zingel_cds.def --top zingel_cds \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS) $(TOP_PART_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(TOP_PART_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(BUILD)/zingel_cds/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/zingel_cds/logs/gds.log; exit 1; }
+
+.PHONY: gds-zingel_cds
+gds-zingel_cds: $(BUILD)/zingel_cds/final/zingel_cds.gds
+
+# --------------------------------------------------------------
 # Partition views for the top
 # --------------------------------------------------------------
 
@@ -153,7 +191,7 @@ $(addprefix $(BUILD)/$1/views/$1,.lef .slow.lib .typical.lib .fast.lib) &: $(BUI
 views-$1: $(addprefix $(BUILD)/$1/views/$1,.lef .slow.lib .typical.lib .fast.lib)
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call flow_views,$(part))))
+$(foreach level,$(LEVELS),$(eval $(call flow_views,$(level))))
 
 # --------------------------------------------------------------
 # All levels

@@ -28,6 +28,8 @@ pair_slice_route_1        pair_slice      sign-off      +54.8    0      +7.8    
 mesh_port_unit_route_1    mesh_port_unit  finish        +40.3    0      +8.4     0         0
 mesh_port_unit_route_2    mesh_port_unit  sign-off      +56.5    0      +8.7     0         0      7,689
 mesh_port_unit_route_3    mesh_port_unit  sign-off      +30.7    0      +9.1     0         0      7,664
+zingel_cds_fixes_1        zingel_cds      place         +41.6    0      +19.9    0
+zingel_cds_route_1        zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
 mesh_port_unit_route_4    mesh_port_unit  sign-off      +48.9    0      +7.8     0         0      7,887
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 

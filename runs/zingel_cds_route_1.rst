@@ -55,15 +55,15 @@ of the size and threshold that bring the partition's earliest register
 top's mean at the fast corner. That lead pays for the hold of the core
 inputs. The balance of the final layout, extracted, is listed below.
 
-=========  ============  ===============  ============  ============
+=========  ============  ===============  =============  =============
 Partition  Pin, SS (ps)  Inside, SS (ps)  Lead, SS (ps)  Lead, FF (ps)
-=========  ============  ===============  ============  ============
-u_slice0   225.3         171.3            4.5           10.7
-u_slice1   224.9         171.3            4.9           11.6
-u_slice2   217.7         171.0            12.4          10.1
-u_slice3   210.7         173.3            17.1          11.0
-u_mesh     143.1         252.6            5.4           11.0
-=========  ============  ===============  ============  ============
+=========  ============  ===============  =============  =============
+u_slice0   225.3         171.3            4.5            10.7
+u_slice1   224.9         171.3            4.9            11.6
+u_slice2   217.7         171.0            12.4           10.1
+u_slice3   210.7         173.3            17.1           11.0
+u_mesh     143.1         252.6            5.4            11.0
+=========  ============  ===============  =============  =============
 
 The fclk tree has 107 buffers in 13 levels. The top's 2,185 fclk
 registers arrive at 401.1 ps (SS) and 243.8 ps (FF) on average, with
@@ -91,7 +91,7 @@ one point of one strap as the Zingel-CDS integration notes, section 7,
 describe. M8 and M9 now carry 2 um straps, the kit's widest, a VDD and
 VSS pair every 6 um, with a VDD strap over each VDD site and a VSS
 strap over each VSS site. That brought the drop to 3.9% (VDD) and 3.2%
-(VSS) with the same sources, still over the limit (section 5).
+(VSS) with the same sources and power, still over the limit (section 5).
 
 3 Results
 =========
@@ -138,33 +138,46 @@ port unit (0.274 ns against 0.2671), and ir on the sources. It was
 stopped during drc once those were known. Each was then mended: the top
 was synthesized again, the unused bits are listed under [[allow]] with
 their reason, test_mode gets a strong buffer at its port, and the mesh
-was redrawn. A partial run on the resynthesized top with the 20 um mesh
-passed every check it ran but ir:
+was redrawn (section 2.4).
+
+The whole run of the final layout, after both partitions' own whole
+runs had passed on the GDS that the top merges, gave these lines:
 
 .. code-block:: text
 
-   PASS  rtl          6 of 6 items passed, 411 s
-   PASS  gatesim      24 of 24 items passed, 476 s
-   PASS  slack        42 of 42 items passed, 206 s
-   PASS  electrical   13 of 13 items passed, 206 s
-   PASS  clocks       16 of 16 items passed, 1028 s
-   FAIL  ir           0 of 2 items passed, 546 s
-           fail drop/VDD: 8.094 % (at most 2.2), 56.7 mV at u_slice1 (56.835, 187.831)
-   SIGNOFF FAIL zingel_cds (not signed off): 20 passed; failed: ir
+   PASS  slack        42 of 42 items passed, 197 s
+   PASS  electrical   13 of 13 items passed, 197 s
+   PASS  rtl          6 of 6 items passed, 182 s
+   PASS  gatesim      24 of 24 items passed, 1023 s
+   PASS  clocks       16 of 16 items passed, 1022 s
+   PASS  lvs          7 of 7 items passed, 672 s
+   PASS  drc          3 of 3 items passed, 2171 s
+   PASS  levels       2 of 2 items passed, 0 s
+   OPEN  ir           0 of 2 items passed, 663 s
+           fail drop/VDD: 4.1559 % (at most 2.2), 29.1 mV at u_slice2 (56.835, 113.719)
+           fail drop/VSS: 3.5846 % (at most 2.2), 25.1 mV at u_slice3 (56.835, 39.58)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL zingel_cds (not signed off): 28 passed; failed: record; open: ir
 
-The run of the final layout is in section 5.
+Its figures are a setup slack of +46.7 ps, a hold slack of +11.7 ps, a
+clock skew of 9.2 ps over the top's registers, 239.0 mW with each
+partition at the power of its own run, 15,030 placed cells and no
+router violation. The drop with the 20 um mesh, read with the mesh
+port unit's power taken from Liberty alone, was 8.1%.
 
 5 Not done or not checked
 =========================
 
-The static drop stays over the limit with the bump sites as given. The
-spreading from each single feed point through M8 and M9 is most of it,
-and the straps are already at the kit's widest. Meeting 2.2% needs
-more sites or each site over several straps, which the integration
-notes would have to state. The mesh port unit counts only with its
-Liberty power until its own whole run has passed, which will raise the
-drop further.
+The static drop stays over the limit with the bump sites as given, and
+is pending with that reason. The spreading from each single feed point
+through M8 and M9 is most of it, and their straps are already at the
+kit's widest. Meeting 2.2% needs more sites, or each site over several
+straps, which the Zingel-CDS integration notes would have to state.
 
-The whole sign-off of the final layout waits for the partitions' own
-whole runs, which were running. The levels check needs both partitions
-to have passed on the same GDS, and both last failed gatesim.
+The record check failed because runs/signoff.csv holds no figures of
+the top. The run was made without --record, and the next whole run
+takes it.
+
+The DRC deck ran on 114 of the die's 570 windows, as the sign-off
+command chooses. No run of the project's own checks was made on the
+sign-off extraction, and flat timing used the flow's.

@@ -49,6 +49,7 @@ set utilization_margin 0.015
 set min_halo           0.5
 set min_pin_channel    5.5
 set max_channel        12.0
+set max_port_channel   5.0
 set top_aspect         1.6
 set edge_tolerance     0.1
 
@@ -197,17 +198,28 @@ result [expr {[llength $wrong_side] == 0}] pins "[llength $wrong_side] off their
 result [expr {[llength $wrong_layer] == 0}] pins "[llength $wrong_layer] on a wrong layer [lrange $wrong_layer 0 4]"
 
 # Each pair's pins lie level with its slice: the quarter of the
-# stack height that counts from the north.
-proc pair_band {pair} {
+# stack height that counts from the north. At the top a core port
+# lies within its slice, and a mesh port within its quarter of the
+# mesh port unit, whose bands are held to the slices below.
+proc instance_box {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        return {}
+    }
+    return [box_um [$inst getBBox]]
+}
+
+proc pair_band {pair {unit slice}} {
     set top    $::die_y1
     set height [expr {$::die_y1 - $::die_y0}]
     if {$::level eq "zingel_cds"} {
-        foreach inst [$::block getInsts] {
-            if {[$inst getName] eq "u_slice$pair"} {
-                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-                return [list $y0 $y1]
-            }
+        if {$unit eq "mesh"} {
+            lassign [instance_box u_mesh] x0 y0 x1 y1
+            set quarter [expr {($y1 - $y0) / 4.0}]
+            return [list [expr {$y1 - ($pair + 1) * $quarter}] [expr {$y1 - $pair * $quarter}]]
         }
+        lassign [instance_box u_slice$pair] x0 y0 x1 y1
+        return [list $y0 $y1]
     }
     return [list [expr {$top - ($pair + 1) * $height / 4.0}] [expr {$top - $pair * $height / 4.0}]]
 }
@@ -217,7 +229,10 @@ if {$level ne "pair_slice"} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set pair ""
-        regexp {^mesh(\d)_} $name -> pair
+        set unit slice
+        if {[regexp {^mesh(\d)_} $name -> pair]} {
+            set unit mesh
+        }
         regexp {^s(\d)_} $name -> pair
         if {$level eq "mesh_port_unit"} {
             regexp {^(?:ctl|sts)_\w+\[(\d)\]$} $name -> pair
@@ -233,12 +248,30 @@ if {$level ne "pair_slice"} {
             continue
         }
         lassign [box_um [lindex [[lindex $pins 0] getBoxes] 0]] x0 y0 x1 y1
-        lassign [pair_band $pair] low high
+        lassign [pair_band $pair $unit] low high
         if {$y0 < $low - $edge_tolerance || $y1 > $high + $edge_tolerance} {
             lappend off_band $name
         }
     }
     result [expr {[llength $off_band] == 0}] pins "[llength $off_band] pins not level with their pair [lrange $off_band 0 4]"
+}
+
+# The mesh port unit's bands are one slice high each, while the
+# slices stand a pitch step apart, so a band can meet its slice only
+# to within half the difference of the two heights.
+if {$level eq "zingel_cds"} {
+    lassign [instance_box u_slice0] x0 y0 x1 stack_y1
+    lassign [instance_box u_slice3] x0 stack_y0
+    lassign [instance_box u_mesh] x0 mesh_y0 x1 mesh_y1
+    set allowed [expr {abs(($stack_y1 - $stack_y0) - ($mesh_y1 - $mesh_y0)) / 2 + $edge_tolerance}]
+    set worst 0.0
+    for {set pair 0} {$pair < 4} {incr pair} {
+        lassign [pair_band $pair mesh] band_y0 band_y1
+        lassign [pair_band $pair] slice_y0 slice_y1
+        set worst [expr {max($worst, abs($band_y0 - $slice_y0), abs($band_y1 - $slice_y1))}]
+    }
+    result [expr {$worst <= $allowed}] pins \
+        [format "mesh port bands at most %.3f um off their slices, %.3f allowed" $worst $allowed]
 }
 
 # --------------------------------------------------------------
@@ -376,16 +409,84 @@ if {$level ne "zingel_cds"} {
     set free [expr {$core_area - $macro_area}]
     puts [format "INFO utilization: %.1f%% of the area outside the partitions" [expr {$cell_area / $free * 100}]]
 
+    # Each partition stands in from its die edge by a channel that
+    # holds the buffers of the core and mesh ports, and nothing else.
     set slices {}
+    set west_x $die_x0
+    set east_x $die_x1
     foreach inst $blocks {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
         if {[[$inst getMaster] getName] eq "pair_slice"} {
-            result [expr {abs($x0 - $die_x0) < $edge_tolerance}] outline "[$inst getName] flush with the west edge"
+            set gap [expr {$x0 - $die_x0}]
+            set west_x [expr {max($west_x, $x0)}]
             lappend slices [list $y0 $y1 [$inst getName]]
+            set edge west
         } else {
-            result [expr {abs($x1 - $die_x1) < $edge_tolerance}] outline "[$inst getName] flush with the east edge"
+            set gap [expr {$die_x1 - $x1}]
+            set east_x [expr {min($east_x, $x1)}]
+            set edge east
+        }
+        result [expr {$gap >= $edge_tolerance && $gap <= $max_port_channel + $edge_tolerance}] outline \
+            [format "%s %.2f um in from the %s edge, port channel of at most %.1f um" [$inst getName] $gap $edge $max_port_channel]
+    }
+
+    proc port_path_buffer {inst} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+
+    set strays {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [is_physical $inst]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {($x0 < $west_x || $x1 > $east_x) && ![port_path_buffer $inst]} {
+            lappend strays [$inst getName]
         }
     }
+    result [expr {[llength $strays] == 0}] outline "[llength $strays] cells in the port channels off the port paths [lrange $strays 0 4]"
+
+    # Once the ports are buffered, each core and mesh port drives or
+    # takes exactly one buffer, which stands in the channel of its edge.
+    if {$stage ne "floorplan"} {
+        set unbuffered {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![regexp {^(core|mesh)\d_} $name -> kind]} {
+                continue
+            }
+            set iterms [[$bterm getNet] getITerms]
+            set inst   [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend unbuffered $name
+                continue
+            }
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            if {($kind eq "core" && $x1 > $west_x) || ($kind eq "mesh" && $x0 < $east_x)} {
+                lappend unbuffered $name
+            }
+        }
+        result [expr {[llength $unbuffered] == 0}] outline \
+            "[llength $unbuffered] core and mesh ports without a buffer of their own in the channel [lrange $unbuffered 0 4]"
+    }
+
     set slices [lsort -real -decreasing -index 0 $slices]
     set names  [lmap entry $slices {lindex $entry 2}]
     result [expr {$names eq {u_slice0 u_slice1 u_slice2 u_slice3}}] outline "slices from north to south: $names"
