@@ -197,21 +197,26 @@ the top's M8 and M9 straps inside the block, and the chip connects only to the
 M9 straps. The M9 straps are 2 um wide on a 6 um pitch for each net, VDD
 centred at x = 5.8 + 6k um and VSS at x = 2.8 + 6k um, and the M8 straps are
 alike in y from y = 1.8 um. The chip's grid is assumed to feed the M9 straps
-through the bumps below, each a 16 um pad that lands on every strap of its net
-beneath it, and the block's static IR analysis takes these pads as its only
-sources.
+through bumps of 16 um pads on a 40 um checkerboard of VDD and VSS, each pad
+landing on every M9 strap of its net beneath it, and the block's static IR
+analysis takes these pads as its only sources. The pads lie on the grid below,
+a VDD pad where the column and row numbers (from 0) add up to an even number
+and a VSS pad where they add up to an odd one.
 
-=====  ====================  ==============  ======
-Net    Pad centre x (um)     y (um)          Sites
-=====  ====================  ==============  ======
-VDD    30, 90, 150           50, 150, 250    9
-VSS    32, 92, 152           50, 150, 250    9
-=====  ====================  ==============  ======
+=====  ====================================  =====
+Axis   Pad centres (um)                      Count
+=====  ====================================  =====
+x      15, 55, 95, 135, 175                  5
+y      20, 60, 100, 140, 180, 220, 260       7
+=====  ====================================  =====
+
+This gives 18 VDD pads and 17 VSS pads. A sparser pattern of 9 pads a net
+on a 60 by 100 um grid left 2.5% of drop on VDD, and a 50 um checkerboard
+2.3% (run zingel_cds_ir_1).
 
 The block's share of the static IR-drop limit of 3% is 2.2% at the top and
 0.8% in each partition. If the chip's bump pattern differs, the sites must be
-given again and the IR analysis rerun. The drop at the top is open in the run
-records.
+given again and the IR analysis rerun.
 
 8 Scan
 ======

@@ -1,19 +1,20 @@
 .. ==============================================================
-.. runs.rst   Layout runs of the pair slice and mesh port unit
+.. runs.rst   Layout runs of the three levels
 .. ==============================================================
 
-=================================
-Zingel-CDS partition layout runs
-=================================
+======================
+Zingel-CDS layout runs
+======================
 
 1 Runs
 ======
 
-The pair slice (105.0 x 74.0 um, 7,770 um2) and the mesh port unit
+The pair slice (105.0 x 74.0 um, 7,770 um2), the mesh port unit
 (49.4 x 295.9 um, 14,605 um2, 47.9 um wide before run
-mesh_port_unit_route_4) are taken from their placed databases
-through the clock tree, global and detailed routing, fill, GDS and timing
-views, and each routed layout is judged by a whole sign-off run. The runs
+mesh_port_unit_route_4) and the top (186.9 x 299.2 um) are taken from
+their netlists through placement, the clock tree, global and detailed
+routing, fill, GDS and timing views, and each routed layout is judged by
+a whole sign-off run. The runs
 are listed below. Slack is sign-off's where the run reached it, and the
 flow's own at the stage reached otherwise. Setup is at SS and hold at
 FF, in ps. Cell area counts standard cells without fill and taps.
@@ -22,6 +23,9 @@ FF, in ps. Cell area counts standard cells without fill and taps.
 Run                       Level           Stage         Setup    TNS    Hold     Overflow  DRC    Cell area (um2)
                                           reached       WNS                      WNS
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
+placement_1               pair_slice      place         +40.1    0               0
+placement_1               mesh_port_unit  place         +56.5    0               0
+placement_1               zingel_cds      place         -1.7     -1.7            0
 pair_slice_cts_1          pair_slice      cts           +13.2    0      +10.0
 pair_slice_cts_2          pair_slice      cts           +9.5     0      +10.0
 pair_slice_route_1        pair_slice      sign-off      +54.8    0      +7.8     0         0      3,586
@@ -31,6 +35,7 @@ mesh_port_unit_route_3    mesh_port_unit  sign-off      +30.7    0      +9.1    
 zingel_cds_fixes_1        zingel_cds      place         +41.6    0      +19.9    0
 zingel_cds_route_1        zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
 mesh_port_unit_route_4    mesh_port_unit  sign-off      +48.9    0      +7.8     0         0      7,887
+zingel_cds_ir_1           zingel_cds      power, ir
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -46,6 +51,11 @@ The runs that changed the flow have records of their own:
   mesh_port_unit_route_3, and the clock tree of that run.
 * mesh_port_unit_route_4: the mesh port unit after its last RTL change,
   from synthesis to SIGNOFF PASS.
+* placement_1: the first placement of all three levels at 941 ps.
+* zingel_cds_fixes_1: the top's outline, reset path and scan chain ends.
+* zingel_cds_route_1: the top from placement to its whole sign-off run.
+* zingel_cds_ir_1: the top's static IR drop against the bump pattern.
+* own_checks_1: the project's own checks on the routed levels.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

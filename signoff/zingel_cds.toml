@@ -73,62 +73,104 @@ lib  = { slow = "$mesh_views/mesh_port_unit.slow.lib", typical = "$mesh_views/me
 # The chip feeds the top's M9 straps only at the bump sites of the
 # integration notes, so these are the drop analysis's sources.
 [power]
-# Each bump site is a 16 um pad that lands on every M9 strap of its net
-# beneath it, taken as three points along each strap.
-sources.VDD = [["M9",  23.8,  44.0], ["M9",  23.8,  50.0], ["M9",  23.8,  56.0],
-               ["M9",  29.8,  44.0], ["M9",  29.8,  50.0], ["M9",  29.8,  56.0],
-               ["M9",  35.8,  44.0], ["M9",  35.8,  50.0], ["M9",  35.8,  56.0],
-               ["M9",  23.8, 144.0], ["M9",  23.8, 150.0], ["M9",  23.8, 156.0],
-               ["M9",  29.8, 144.0], ["M9",  29.8, 150.0], ["M9",  29.8, 156.0],
-               ["M9",  35.8, 144.0], ["M9",  35.8, 150.0], ["M9",  35.8, 156.0],
-               ["M9",  23.8, 244.0], ["M9",  23.8, 250.0], ["M9",  23.8, 256.0],
-               ["M9",  29.8, 244.0], ["M9",  29.8, 250.0], ["M9",  29.8, 256.0],
-               ["M9",  35.8, 244.0], ["M9",  35.8, 250.0], ["M9",  35.8, 256.0],
-               ["M9",  83.8,  44.0], ["M9",  83.8,  50.0], ["M9",  83.8,  56.0],
-               ["M9",  89.8,  44.0], ["M9",  89.8,  50.0], ["M9",  89.8,  56.0],
-               ["M9",  95.8,  44.0], ["M9",  95.8,  50.0], ["M9",  95.8,  56.0],
-               ["M9",  83.8, 144.0], ["M9",  83.8, 150.0], ["M9",  83.8, 156.0],
-               ["M9",  89.8, 144.0], ["M9",  89.8, 150.0], ["M9",  89.8, 156.0],
-               ["M9",  95.8, 144.0], ["M9",  95.8, 150.0], ["M9",  95.8, 156.0],
-               ["M9",  83.8, 244.0], ["M9",  83.8, 250.0], ["M9",  83.8, 256.0],
-               ["M9",  89.8, 244.0], ["M9",  89.8, 250.0], ["M9",  89.8, 256.0],
-               ["M9",  95.8, 244.0], ["M9",  95.8, 250.0], ["M9",  95.8, 256.0],
-               ["M9", 143.8,  44.0], ["M9", 143.8,  50.0], ["M9", 143.8,  56.0],
-               ["M9", 149.8,  44.0], ["M9", 149.8,  50.0], ["M9", 149.8,  56.0],
-               ["M9", 155.8,  44.0], ["M9", 155.8,  50.0], ["M9", 155.8,  56.0],
-               ["M9", 143.8, 144.0], ["M9", 143.8, 150.0], ["M9", 143.8, 156.0],
-               ["M9", 149.8, 144.0], ["M9", 149.8, 150.0], ["M9", 149.8, 156.0],
-               ["M9", 155.8, 144.0], ["M9", 155.8, 150.0], ["M9", 155.8, 156.0],
-               ["M9", 143.8, 244.0], ["M9", 143.8, 250.0], ["M9", 143.8, 256.0],
-               ["M9", 149.8, 244.0], ["M9", 149.8, 250.0], ["M9", 149.8, 256.0],
-               ["M9", 155.8, 244.0], ["M9", 155.8, 250.0], ["M9", 155.8, 256.0]]
-sources.VSS = [["M9",  26.8,  44.0], ["M9",  26.8,  50.0], ["M9",  26.8,  56.0],
-               ["M9",  32.8,  44.0], ["M9",  32.8,  50.0], ["M9",  32.8,  56.0],
-               ["M9",  38.8,  44.0], ["M9",  38.8,  50.0], ["M9",  38.8,  56.0],
-               ["M9",  26.8, 144.0], ["M9",  26.8, 150.0], ["M9",  26.8, 156.0],
-               ["M9",  32.8, 144.0], ["M9",  32.8, 150.0], ["M9",  32.8, 156.0],
-               ["M9",  38.8, 144.0], ["M9",  38.8, 150.0], ["M9",  38.8, 156.0],
-               ["M9",  26.8, 244.0], ["M9",  26.8, 250.0], ["M9",  26.8, 256.0],
-               ["M9",  32.8, 244.0], ["M9",  32.8, 250.0], ["M9",  32.8, 256.0],
-               ["M9",  38.8, 244.0], ["M9",  38.8, 250.0], ["M9",  38.8, 256.0],
-               ["M9",  86.8,  44.0], ["M9",  86.8,  50.0], ["M9",  86.8,  56.0],
-               ["M9",  92.8,  44.0], ["M9",  92.8,  50.0], ["M9",  92.8,  56.0],
-               ["M9",  98.8,  44.0], ["M9",  98.8,  50.0], ["M9",  98.8,  56.0],
-               ["M9",  86.8, 144.0], ["M9",  86.8, 150.0], ["M9",  86.8, 156.0],
-               ["M9",  92.8, 144.0], ["M9",  92.8, 150.0], ["M9",  92.8, 156.0],
-               ["M9",  98.8, 144.0], ["M9",  98.8, 150.0], ["M9",  98.8, 156.0],
-               ["M9",  86.8, 244.0], ["M9",  86.8, 250.0], ["M9",  86.8, 256.0],
-               ["M9",  92.8, 244.0], ["M9",  92.8, 250.0], ["M9",  92.8, 256.0],
-               ["M9",  98.8, 244.0], ["M9",  98.8, 250.0], ["M9",  98.8, 256.0],
-               ["M9", 146.8,  44.0], ["M9", 146.8,  50.0], ["M9", 146.8,  56.0],
-               ["M9", 152.8,  44.0], ["M9", 152.8,  50.0], ["M9", 152.8,  56.0],
-               ["M9", 158.8,  44.0], ["M9", 158.8,  50.0], ["M9", 158.8,  56.0],
-               ["M9", 146.8, 144.0], ["M9", 146.8, 150.0], ["M9", 146.8, 156.0],
-               ["M9", 152.8, 144.0], ["M9", 152.8, 150.0], ["M9", 152.8, 156.0],
-               ["M9", 158.8, 144.0], ["M9", 158.8, 150.0], ["M9", 158.8, 156.0],
-               ["M9", 146.8, 244.0], ["M9", 146.8, 250.0], ["M9", 146.8, 256.0],
-               ["M9", 152.8, 244.0], ["M9", 152.8, 250.0], ["M9", 152.8, 256.0],
-               ["M9", 158.8, 244.0], ["M9", 158.8, 250.0], ["M9", 158.8, 256.0]]
+# Bumps are 16 um pads on a 40 um checkerboard of VDD and VSS. Each pad
+# lands on every M9 strap of its net beneath it, taken as three points
+# along each strap.
+sources.VDD = [["M9",  11.8,  14.0], ["M9",  11.8,  20.0], ["M9",  11.8,  26.0],
+               ["M9",  17.8,  14.0], ["M9",  17.8,  20.0], ["M9",  17.8,  26.0],
+               ["M9",  89.8,  14.0], ["M9",  89.8,  20.0], ["M9",  89.8,  26.0],
+               ["M9",  95.8,  14.0], ["M9",  95.8,  20.0], ["M9",  95.8,  26.0],
+               ["M9", 101.8,  14.0], ["M9", 101.8,  20.0], ["M9", 101.8,  26.0],
+               ["M9", 167.8,  14.0], ["M9", 167.8,  20.0], ["M9", 167.8,  26.0],
+               ["M9", 173.8,  14.0], ["M9", 173.8,  20.0], ["M9", 173.8,  26.0],
+               ["M9", 179.8,  14.0], ["M9", 179.8,  20.0], ["M9", 179.8,  26.0],
+               ["M9",  47.8,  54.0], ["M9",  47.8,  60.0], ["M9",  47.8,  66.0],
+               ["M9",  53.8,  54.0], ["M9",  53.8,  60.0], ["M9",  53.8,  66.0],
+               ["M9",  59.8,  54.0], ["M9",  59.8,  60.0], ["M9",  59.8,  66.0],
+               ["M9", 131.8,  54.0], ["M9", 131.8,  60.0], ["M9", 131.8,  66.0],
+               ["M9", 137.8,  54.0], ["M9", 137.8,  60.0], ["M9", 137.8,  66.0],
+               ["M9",  11.8,  94.0], ["M9",  11.8, 100.0], ["M9",  11.8, 106.0],
+               ["M9",  17.8,  94.0], ["M9",  17.8, 100.0], ["M9",  17.8, 106.0],
+               ["M9",  89.8,  94.0], ["M9",  89.8, 100.0], ["M9",  89.8, 106.0],
+               ["M9",  95.8,  94.0], ["M9",  95.8, 100.0], ["M9",  95.8, 106.0],
+               ["M9", 101.8,  94.0], ["M9", 101.8, 100.0], ["M9", 101.8, 106.0],
+               ["M9", 167.8,  94.0], ["M9", 167.8, 100.0], ["M9", 167.8, 106.0],
+               ["M9", 173.8,  94.0], ["M9", 173.8, 100.0], ["M9", 173.8, 106.0],
+               ["M9", 179.8,  94.0], ["M9", 179.8, 100.0], ["M9", 179.8, 106.0],
+               ["M9",  47.8, 134.0], ["M9",  47.8, 140.0], ["M9",  47.8, 146.0],
+               ["M9",  53.8, 134.0], ["M9",  53.8, 140.0], ["M9",  53.8, 146.0],
+               ["M9",  59.8, 134.0], ["M9",  59.8, 140.0], ["M9",  59.8, 146.0],
+               ["M9", 131.8, 134.0], ["M9", 131.8, 140.0], ["M9", 131.8, 146.0],
+               ["M9", 137.8, 134.0], ["M9", 137.8, 140.0], ["M9", 137.8, 146.0],
+               ["M9",  11.8, 174.0], ["M9",  11.8, 180.0], ["M9",  11.8, 186.0],
+               ["M9",  17.8, 174.0], ["M9",  17.8, 180.0], ["M9",  17.8, 186.0],
+               ["M9",  89.8, 174.0], ["M9",  89.8, 180.0], ["M9",  89.8, 186.0],
+               ["M9",  95.8, 174.0], ["M9",  95.8, 180.0], ["M9",  95.8, 186.0],
+               ["M9", 101.8, 174.0], ["M9", 101.8, 180.0], ["M9", 101.8, 186.0],
+               ["M9", 167.8, 174.0], ["M9", 167.8, 180.0], ["M9", 167.8, 186.0],
+               ["M9", 173.8, 174.0], ["M9", 173.8, 180.0], ["M9", 173.8, 186.0],
+               ["M9", 179.8, 174.0], ["M9", 179.8, 180.0], ["M9", 179.8, 186.0],
+               ["M9",  47.8, 214.0], ["M9",  47.8, 220.0], ["M9",  47.8, 226.0],
+               ["M9",  53.8, 214.0], ["M9",  53.8, 220.0], ["M9",  53.8, 226.0],
+               ["M9",  59.8, 214.0], ["M9",  59.8, 220.0], ["M9",  59.8, 226.0],
+               ["M9", 131.8, 214.0], ["M9", 131.8, 220.0], ["M9", 131.8, 226.0],
+               ["M9", 137.8, 214.0], ["M9", 137.8, 220.0], ["M9", 137.8, 226.0],
+               ["M9",  11.8, 254.0], ["M9",  11.8, 260.0], ["M9",  11.8, 266.0],
+               ["M9",  17.8, 254.0], ["M9",  17.8, 260.0], ["M9",  17.8, 266.0],
+               ["M9",  89.8, 254.0], ["M9",  89.8, 260.0], ["M9",  89.8, 266.0],
+               ["M9",  95.8, 254.0], ["M9",  95.8, 260.0], ["M9",  95.8, 266.0],
+               ["M9", 101.8, 254.0], ["M9", 101.8, 260.0], ["M9", 101.8, 266.0],
+               ["M9", 167.8, 254.0], ["M9", 167.8, 260.0], ["M9", 167.8, 266.0],
+               ["M9", 173.8, 254.0], ["M9", 173.8, 260.0], ["M9", 173.8, 266.0],
+               ["M9", 179.8, 254.0], ["M9", 179.8, 260.0], ["M9", 179.8, 266.0]]
+sources.VSS = [["M9",  50.8,  14.0], ["M9",  50.8,  20.0], ["M9",  50.8,  26.0],
+               ["M9",  56.8,  14.0], ["M9",  56.8,  20.0], ["M9",  56.8,  26.0],
+               ["M9",  62.8,  14.0], ["M9",  62.8,  20.0], ["M9",  62.8,  26.0],
+               ["M9", 128.8,  14.0], ["M9", 128.8,  20.0], ["M9", 128.8,  26.0],
+               ["M9", 134.8,  14.0], ["M9", 134.8,  20.0], ["M9", 134.8,  26.0],
+               ["M9", 140.8,  14.0], ["M9", 140.8,  20.0], ["M9", 140.8,  26.0],
+               ["M9",   8.8,  54.0], ["M9",   8.8,  60.0], ["M9",   8.8,  66.0],
+               ["M9",  14.8,  54.0], ["M9",  14.8,  60.0], ["M9",  14.8,  66.0],
+               ["M9",  20.8,  54.0], ["M9",  20.8,  60.0], ["M9",  20.8,  66.0],
+               ["M9",  92.8,  54.0], ["M9",  92.8,  60.0], ["M9",  92.8,  66.0],
+               ["M9",  98.8,  54.0], ["M9",  98.8,  60.0], ["M9",  98.8,  66.0],
+               ["M9", 170.8,  54.0], ["M9", 170.8,  60.0], ["M9", 170.8,  66.0],
+               ["M9", 176.8,  54.0], ["M9", 176.8,  60.0], ["M9", 176.8,  66.0],
+               ["M9", 182.8,  54.0], ["M9", 182.8,  60.0], ["M9", 182.8,  66.0],
+               ["M9",  50.8,  94.0], ["M9",  50.8, 100.0], ["M9",  50.8, 106.0],
+               ["M9",  56.8,  94.0], ["M9",  56.8, 100.0], ["M9",  56.8, 106.0],
+               ["M9",  62.8,  94.0], ["M9",  62.8, 100.0], ["M9",  62.8, 106.0],
+               ["M9", 128.8,  94.0], ["M9", 128.8, 100.0], ["M9", 128.8, 106.0],
+               ["M9", 134.8,  94.0], ["M9", 134.8, 100.0], ["M9", 134.8, 106.0],
+               ["M9", 140.8,  94.0], ["M9", 140.8, 100.0], ["M9", 140.8, 106.0],
+               ["M9",   8.8, 134.0], ["M9",   8.8, 140.0], ["M9",   8.8, 146.0],
+               ["M9",  14.8, 134.0], ["M9",  14.8, 140.0], ["M9",  14.8, 146.0],
+               ["M9",  20.8, 134.0], ["M9",  20.8, 140.0], ["M9",  20.8, 146.0],
+               ["M9",  92.8, 134.0], ["M9",  92.8, 140.0], ["M9",  92.8, 146.0],
+               ["M9",  98.8, 134.0], ["M9",  98.8, 140.0], ["M9",  98.8, 146.0],
+               ["M9", 170.8, 134.0], ["M9", 170.8, 140.0], ["M9", 170.8, 146.0],
+               ["M9", 176.8, 134.0], ["M9", 176.8, 140.0], ["M9", 176.8, 146.0],
+               ["M9", 182.8, 134.0], ["M9", 182.8, 140.0], ["M9", 182.8, 146.0],
+               ["M9",  50.8, 174.0], ["M9",  50.8, 180.0], ["M9",  50.8, 186.0],
+               ["M9",  56.8, 174.0], ["M9",  56.8, 180.0], ["M9",  56.8, 186.0],
+               ["M9",  62.8, 174.0], ["M9",  62.8, 180.0], ["M9",  62.8, 186.0],
+               ["M9", 128.8, 174.0], ["M9", 128.8, 180.0], ["M9", 128.8, 186.0],
+               ["M9", 134.8, 174.0], ["M9", 134.8, 180.0], ["M9", 134.8, 186.0],
+               ["M9", 140.8, 174.0], ["M9", 140.8, 180.0], ["M9", 140.8, 186.0],
+               ["M9",   8.8, 214.0], ["M9",   8.8, 220.0], ["M9",   8.8, 226.0],
+               ["M9",  14.8, 214.0], ["M9",  14.8, 220.0], ["M9",  14.8, 226.0],
+               ["M9",  20.8, 214.0], ["M9",  20.8, 220.0], ["M9",  20.8, 226.0],
+               ["M9",  92.8, 214.0], ["M9",  92.8, 220.0], ["M9",  92.8, 226.0],
+               ["M9",  98.8, 214.0], ["M9",  98.8, 220.0], ["M9",  98.8, 226.0],
+               ["M9", 170.8, 214.0], ["M9", 170.8, 220.0], ["M9", 170.8, 226.0],
+               ["M9", 176.8, 214.0], ["M9", 176.8, 220.0], ["M9", 176.8, 226.0],
+               ["M9", 182.8, 214.0], ["M9", 182.8, 220.0], ["M9", 182.8, 226.0],
+               ["M9",  50.8, 254.0], ["M9",  50.8, 260.0], ["M9",  50.8, 266.0],
+               ["M9",  56.8, 254.0], ["M9",  56.8, 260.0], ["M9",  56.8, 266.0],
+               ["M9",  62.8, 254.0], ["M9",  62.8, 260.0], ["M9",  62.8, 266.0],
+               ["M9", 128.8, 254.0], ["M9", 128.8, 260.0], ["M9", 128.8, 266.0],
+               ["M9", 134.8, 254.0], ["M9", 134.8, 260.0], ["M9", 134.8, 266.0],
+               ["M9", 140.8, 254.0], ["M9", 140.8, 260.0], ["M9", 140.8, 266.0]]
 
 # --------------------------------------------------------------
 # Logic
