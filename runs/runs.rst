@@ -35,7 +35,7 @@ mesh_port_unit_route_3    mesh_port_unit  sign-off      +30.7    0      +9.1    
 zingel_cds_fixes_1        zingel_cds      place         +41.6    0      +19.9    0
 zingel_cds_route_1        zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
 mesh_port_unit_route_4    mesh_port_unit  sign-off      +48.9    0      +7.8     0         0      7,887
-zingel_cds_ir_1           zingel_cds      power, ir
+zingel_cds_ir_1           zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records

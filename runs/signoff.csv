@@ -37,3 +37,23 @@ pair_slice,setup_slack_ns,0.054837
 pair_slice,synth_cells,15358
 pair_slice,timed_endpoints,23624
 pair_slice,wire_length_um,161837
+zingel_cds,bench_cycles,2429
+zingel_cds,bench_mesh_round_trip_cycles,14
+zingel_cds,bench_read_requests_per_cycle,0.803
+zingel_cds,bench_uncontended_request_latency_cycles,7
+zingel_cds,bench_uncontended_response_latency_cycles,6
+zingel_cds,bench_uncontended_snoop_latency_cycles,5
+zingel_cds,bench_write_bytes_per_cycle,64
+zingel_cds,cell_area_um2,1738.58
+zingel_cds,core_area_um2,55927.4
+zingel_cds,die_area_um2,55927.4
+zingel_cds,excepted_endpoints,88
+zingel_cds,exceptions,16
+zingel_cds,hold_slack_ns,0.01165
+zingel_cds,max_delays_ns,0.941
+zingel_cds,period_ns,0.941
+zingel_cds,power_mw,238.987
+zingel_cds,setup_slack_ns,0.046678
+zingel_cds,synth_cells,4795
+zingel_cds,timed_endpoints,24867
+zingel_cds,wire_length_um,161393

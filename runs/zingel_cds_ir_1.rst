@@ -56,7 +56,24 @@ The worst VDD point of the last run lies in u_slice0 at (56.8, 261.9) um,
    drop/VDD | 1.7871 % (at most 2.2), 12.5 mV at u_slice0 (56.835, 261.943)
    drop/VSS | 1.2604 % (at most 2.2), 8.82 mV at u_slice0 (56.835, 261.916)
 
-4 Unchecked
+4 Whole run
+===========
+
+A whole sign-off run of the top with these sources and --record followed,
+on the same layout. Every check passed or had nothing to judge, and its
+figures were written to runs/signoff.csv. Lines from the report:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 68 s
+   PASS  ir           2 of 2 items passed, 484 s
+   PASS  clocks       16 of 16 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 818 s
+   PASS  lvs          7 of 7 items passed, 610 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS zingel_cds: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+5 Unchecked
 ===========
 
 The pads are an assumption of the integration notes, not a chip's bump map.
