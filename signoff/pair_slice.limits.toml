@@ -32,3 +32,12 @@ period_ns = 10.0
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# --------------------------------------------------------------
+# Outline at RTL freeze
+# --------------------------------------------------------------
+
+# 105.03 x 73.98 um, sized at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7771

@@ -98,3 +98,13 @@ max    = 8
 [[goal]]
 figure = "bench_uncontended_response_latency_cycles"
 max    = 7
+
+# --------------------------------------------------------------
+# Outline at RTL freeze
+# --------------------------------------------------------------
+
+# 186.948 x 299.16 um, 1.6:1, with each partition sized at 45%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 55928
