@@ -64,6 +64,8 @@ srst_n  4 sclk cycles and 4 fclk cycles  the fault aggregator on both clocks    
 
 A reset of fclk alone never clears a latched fault. A reset by srst_n clears
 every latched fault, on both sides, and sets si_fault and si_fault_status to 0.
+In the ECO B revision the drain-mismatch flags (section 8.5) belong to the
+aggregator, so srst_n clears them and frst_n alone keeps them.
 
 The fclk logic leaves reset on the second rising edge of fclk after frst_n
 rises. From the cycle that follows that edge the block accepts transfers on
@@ -185,11 +187,19 @@ directions. The block never
 returns more credits than a core has spent. A flit presented by a core with no
 credit on its channel is a protocol error (section 7) and is discarded.
 
-A request credit is returned only while the pair's buffer keeps at least
-CREDIT_FREE_MIN (1 in this revision) unreserved entries and an entry of the
-outstanding transaction tracker is free. Write-data and snoop-response credits
-depend on buffer space alone and never wait for the tracker. A credit that is
-withheld is returned once the condition holds.
+A request credit is returned to a core only while at least CREDIT_FREE_MIN
+entries of its queue stay unreserved after it, and an entry of the outstanding
+transaction tracker is free. CREDIT_FREE_MIN is 1 in the base revision and 4 in
+the ECO A revision (section 9). The queue has 32 entries for each core in split
+mode and 64 for the pair in lockstep. An entry is reserved while it holds a
+bundle, and one entry is reserved for each credit of the core from its return
+until its flit is written into the queue or bypasses it. Write-data and
+snoop-response credits returned to the core in the same cycle are counted
+first, so each raises the need of the request credit by one entry. The count is
+kept cycle by cycle as the Zingel-CDS specification, section 13.1, gives.
+Write-data and snoop-response credits depend on buffer space alone and never
+wait for the tracker. A credit that is withheld is returned once the condition
+holds.
 
 The cores must sink every response and snoop, and return their credits, without
 waiting for any flit that they send. The mesh must return link credits on each
@@ -405,6 +415,14 @@ FAULT_STATUS[p] reads 0 from the next access and si_fault_status[p] falls within
 cycle as the clear write wins, and stays latched. si_fault follows
 si_fault_status with one sclk cycle of delay at most.
 
+In the ECO B revision the pair's drain-mismatch flag (section 8.5) also holds
+si_fault_status[p]. While FLAG[p] is 1, a FAULT_CLEAR write for pair p clears
+FAULT_STATUS[p] as usual, but si_fault_status[p] stays set. The bit falls only
+once both FAULT_CLEAR and DRAIN_FLAG have been written for the pair after the
+mismatch, in either order, within 12 sclk cycles of the later write, unless a
+new fault of the pair arrives. Clearing the flag alone never clears
+si_fault_status[p].
+
 8 AHB-Lite registers
 ====================
 
@@ -451,7 +469,9 @@ Offset  Name          Access  Reset       Fields
 0x14    PAIR_STATUS   RO      0x0         byte p for pair p (section 8.3)
 0x18    FAULT_STATUS  RO      0x0         [3:0] FAULT, [7:4] MISMATCH, [11:8] ERROR
 0x1C    FAULT_CLEAR   WO      0x0         [3:0] write 1 to clear pair p's fault and causes
-0x20    DRAIN_FLAG    RW1C    0x0         reserved for the drain-mismatch flag; reads 0
+0x20    DRAIN_FLAG    RW1C    0x0         [3:0] FLAG per pair in the ECO B revision
+                                          (section 8.5). Reserved in the base revision
+                                          and reads 0
 ======  ============  ======  ==========  ===============================================
 
 PAIR_MODEp reads the last value written, whether or not the switch has
@@ -489,4 +509,76 @@ PAIR_MODE writes to two pairs             each pair switches on its own, in eith
 mesh responses for both cores             split mode: each core's port is independent
 both cores of a split pair send           both bundles are accepted, in either order on the mesh
 unexpected snoop answer from a core       discarded, no fault (section 4.4)
+drain mismatch in a DRAIN_FLAG write      ECO B: the flag stays set (section 8.5)
+FAULT_CLEAR while DRAIN_FLAG[p] is 1      ECO B: si_fault_status[p] stays set until DRAIN_FLAG
+                                          is cleared too (section 7.2)
 ========================================  ======================================================
+
+8.5 Drain-mismatch flag
+-----------------------
+
+In the ECO B revision DRAIN_FLAG holds one sticky flag for each pair. Bit p
+records a lockstep mismatch of pair p that arrives while the pair drains for a
+mode switch. FAULT_STATUS latches such a mismatch as MISMATCH too, and the flag
+tells it apart from a mismatch in normal operation. In the base revision the
+register is reserved and reads 0. The fields are listed below.
+
+======  ======  ======  =====  ==========================================================
+Bits    Name    Access  Reset  Meaning
+======  ======  ======  =====  ==========================================================
+[3:0]   FLAG    RW1C    0x0    bit p for pair p, set by a drain mismatch and cleared by
+                               writing 1
+[31:4]  rsvd    RO      0x0    read 0, writes ignored
+======  ======  ======  =====  ==========================================================
+
+A drain mismatch of pair p is a compare mismatch (section 3.5) of a checker
+bundle, an empty one included, presented no earlier than the cycle of the
+address phase of the PAIR_MODEp write that starts the switch, and at least
+three cycles before the first cycle in which the address phase of a
+PAIR_STATUS read would show WAIT_RESUME for the pair. A fence and RESTART
+during the drain leave the window open, so a mismatch after RESTART still
+counts. A pair in split mode has no compare, so a switch from split mode never
+sets its flag. A mismatch outside the window is latched as MISMATCH alone.
+
+The cycle rules of the flag are listed below, in fclk cycles.
+
+==============================================  ==================================================
+Event                                           Outcome
+==============================================  ==================================================
+drain mismatch of a checker bundle presented    FLAG[p] reads 1 in a read whose address phase is
+in cycle t                                      in cycle t + 2 or later, the first read in which
+                                                FAULT_STATUS shows the MISMATCH
+DRAIN_FLAG write with bit p set                 FLAG[p] is 0 from the end of the data phase, so a
+                                                read right behind the write reads 0
+drain mismatch of a checker bundle presented    the set wins and FLAG[p] stays 1
+in the cycle before the write's address phase
+DRAIN_FLAG write with bit p clear, FAULT_CLEAR  no effect on FLAG[p]
+write
+srst_n                                          every flag is 0. While the aggregator is in reset,
+                                                DRAIN_FLAG reads 0, writes have no effect, and a
+                                                drain mismatch is not flagged
+frst_n alone                                    every flag is kept and reads back after the reset.
+                                                Transfers during the reset have no effect
+==============================================  ==================================================
+
+9 Revisions
+===========
+
+The block has a base revision and two functional ECOs, A in the pair slice and
+B in the top. Each ECO can be applied alone, and the ECO revision carries both.
+The mesh port unit is the same in every revision. The revisions are listed
+below.
+
+========  ==========  ======  ===============  ==========================
+Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG
+========  ==========  ======  ===============  ==========================
+base      base        base    1                reserved, reads 0
+eco_a     ECO A       base    4                reserved, reads 0
+eco_b     base        ECO B   1                drain-mismatch flags
+eco       ECO A       ECO B   4                drain-mismatch flags
+========  ==========  ======  ===============  ==========================
+
+ECO A changes only the request credit threshold of section 3.4. The ports,
+the register map, and the latencies and throughput of section 5 are unchanged.
+ECO B adds the flags of section 8.5 and their hold on si_fault_status
+(section 7.2), and changes nothing else.

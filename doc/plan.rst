@@ -430,7 +430,7 @@ fault cleared, worst case       set reaching sclk (4), acknowledge to fclk (unde
 
 si_fault is the OR of si_fault_status, registered on sclk, so it follows within
 one sclk cycle. ECO B's flag joins the pair's fclk fault bit ahead of the
-synchronizer (section 13).
+synchronizer (section 13.2).
 
 6 Resets
 ========
@@ -793,6 +793,200 @@ and on a scan chain, so the tree and the chain order are unchanged. The spare
 cells are listed as expected constant outputs in the structure check. Each ECO
 has a sign-off configuration with the same limits and a table of what
 stays frozen, and is proved equivalent to its patched RTL.
+
+13.1 ECO A
+----------
+
+ECO A sets the default of pair_slice's CREDIT_FREE_MIN from 1 to 4. The
+parameter reaches only the two credit decisions of the decision stage (section
+3.3), which compare the registered count of unreserved entries against
+CREDIT_FREE_MIN + 1, + 2 and + 3. The constants become 5, 6 and 7 instead of
+2, 3 and 4. No register is added and no port changes, so the core's credit
+loop stays 4 cycles with 4 credits (section 3.2). The timing of the changed
+cone rests on the 47 ps that the base keeps for it and has not been measured on
+the ECO layout.
+
+In each cycle the stage returns to each core at most one credit a channel, in
+the order below:
+
+* a write-data credit while at least 1 entry is unreserved
+* a snoop-response credit while 1 more entry is unreserved than the write-data
+  credit took
+* a request credit while at least CREDIT_FREE_MIN + 1 + k entries are
+  unreserved, with k the write-data and snoop-response credits of the same
+  cycle, and the tracker and drain conditions of sections 3.7 and 4.1 hold.
+
+The unreserved count of each queue is a register. It is 20 after reset, after
+RESTART in split mode and after a switch into split mode, and 52 for the lead
+after RESTART in lockstep or a switch into lockstep. These are the queue's 32 or
+64 entries less 12 for the core's 4 credits on each of 3 channels. At each edge
+the count rises by the flits that the core's port register or skid hands to
+the queue or the bypass, and by the entry popped in the cycle before, and it
+falls by the bundle written and by the credits returned. A popped entry is
+counted a cycle late to keep the pop off the decision path.
+
+Request credits therefore never take the last CREDIT_FREE_MIN entries of a
+queue, which stay open to write data and snoop responses. With ECO A that is 4
+entries, a full set of one channel's credits. When the mesh stops taking
+requests and the core keeps its 4 write-data and 4 snoop-response credits, a
+queue of S entries fills with S - CREDIT_FREE_MIN - 8 requests. The depths are
+listed below.
+
+================  =====  ===========  ==============  ===============
+Mode              Queue  Unreserved   Requests        Requests
+                         at start     queued, base    queued, ECO A
+================  =====  ===========  ==============  ===============
+split, each core  32     20           23              20
+lockstep          64     52           55              52
+================  =====  ===========  ==============  ===============
+
+In split mode, with the mesh returning no request credit and the other core
+idle, a core that sends only reads has 16 requests issued on the slice's mesh
+credits and 20 queued, 36 in all, against 39 in the base revision. In lockstep
+the 64 OTT entries stop the requests first in both revisions, at 16 issued and
+48 queued.
+
+A request credit waits on the threshold only while fewer than 7 entries
+(CREDIT_FREE_MIN + 3) are unreserved. The core's credits reserve at most 12
+entries and a pop is counted a cycle late, so the queue then holds at least 13
+bundles in split mode and 45 in lockstep. That is more than the 4-cycle credit
+loop needs to refill it, so the slice still passes one bundle a cycle whenever
+the mesh takes them, and the block still carries 64 bytes of write data a
+cycle (the Zingel-CDS interface, section 5). Run test=workload with seed 7 on
+the eco revision printed FIGURE write_bytes_per_cycle 64.000, as on the base.
+Its split of write beats between the two agents of each pair moved from
+896/1104 to 925/1075, which shows that the threshold binds in that run.
+
+Uncontended latency is measured with empty queues, where at least 20 entries
+are unreserved, and ECO A adds no stage on any path. Request latency stays 7
+cycles against the limit of 8, and response latency 6 against 7 (section 7).
+Run test=latency with seed 8 on the eco revision printed 7, 6 and 5 cycles for
+request, response and snoop, as on the base.
+
+Request credits are withheld in DRAIN anyway, so ECO A acts before the drain,
+on the requests that it must wait for. When PAIR_MODE is written, a queue holds
+at most 20 requests a core in split mode (23 in the base revision) and 52 in
+lockstep (55), and its last 4 entries stay open to the write data and snoop
+responses that the drain still takes in. In HOLD the queues are empty and at
+least 20 entries are unreserved, so the withheld request credits go back one a
+cycle as in the base revision.
+
+The base run test=switch, the drain with a full tracker included, takes the
+same cycles on ECO A as on the base, so none of its drains reaches the
+threshold. The slice pipeline model counts the threshold before the request
+credit and the RTL after it, so the model's lockstep run at CREDIT_FREE_MIN = 4
+stands for the RTL at 3, and split mode at 4 is not model-checked (the
+Zingel-CDS protocol models, section 3.5).
+
+13.2 ECO B
+----------
+
+ECO B adds the drain-mismatch flag of the Zingel-CDS interface, section 8.5,
+from signals that already reach the top, the slice's sts_mismatch port and the
+state of the pair's mode controller. No partition port changes. The patch
+touches the top's own modules, as listed below.
+
+==============  ==================================================================
+Module          Change
+==============  ==================================================================
+top_mode_ctrl   output draining, 1 while the state is DRAIN or HOLD
+top_ahb_regs    a data-phase strobe for DRAIN_FLAG writes, like that of FAULT_CLEAR
+top_fault_fclk  the four flags, their set and clear, and the hold on the clear
+                request
+top_fault_agg   the flag signals passed through
+zingel_cds      the wiring, with the flags in the DRAIN_FLAG read data in place of
+                the constant 0
+==============  ==================================================================
+
+The ECO adds five flops. The four flags sit in the aggregator's fclk side and
+are reset by srst_n through its fclk reset synchronizer, like the fault latches.
+The write strobe is reset by frst_n, like the other AHB-Lite strobes.
+
+Flag p is set at an fclk edge when sts_mismatch[p] is 1 and pair p's controller
+is in DRAIN or HOLD in the same cycle. A DRAIN_FLAG write clears it in its data
+phase, and a set in the same cycle wins, as for FAULT_STATUS. sts_mismatch
+reaches the top one cycle after the slice's compare, and the slice takes its
+controls one cycle after the controller. The flag takes the controller state of
+the cycle in which sts_mismatch arrives, with no delay register, to stay within
+its four flops. Counted in the slice's compare cycles, the window therefore
+runs from the cycle before the controller's first DRAIN cycle to the cycle
+before its last HOLD cycle. The cycles at its two ends are listed below, with d the data
+phase of the PAIR_MODEp write and h the last cycle in HOLD.
+
+=============  ===================  ================  =======
+Slice compare  sts_mismatch at top  Controller state  Flag
+=============  ===================  ================  =======
+d - 1          d                    RUN               not set
+d              d + 1                DRAIN             set
+h - 1          h                    HOLD              set
+h              h + 1                SWITCH            not set
+h + 1          h + 2                WAIT_RESUME       not set
+=============  ===================  ================  =======
+
+The compare stops after cycle h + 1, when the slice sees ctl_run fall. A
+mismatch cannot in fact reach the top in cycle h. Its compare held a valid
+bundle, which keeps sts_idle at 0 in cycle h, so the controller stays in HOLD
+and the fence then takes it back to DRAIN, where the switch waits for RESTART
+(sections 4.1 and 4.2). A mismatch that meets the end of the drain, in slice cycle h or
+h + 1, reaches the top in SWITCH or WAIT_RESUME. It is latched as MISMATCH and
+fences the pair, the flag stays 0, and the switch still completes, because
+SWITCH always moves on to WAIT_RESUME.
+
+The flag is part of the pair's fclk fault bit, ahead of the synchronizer. Its
+set always comes with the mismatch that sets MISMATCH in the same cycle, so the
+existing set request carries it to sclk and si_fault_status[p] rises within 12
+sclk cycles (section 5). A clear request starts only while the flag is 0. A
+FAULT_CLEAR write while the flag is 1 clears the readable status at once, and
+its clear request stays pending. The request can start in the cycle after the
+data phase of the DRAIN_FLAG write and then takes the path of section 5, so
+si_fault_status[p] falls within 12 sclk cycles of the later of the two writes.
+A new fault while the clear is pending cancels it, as in the base revision.
+Clearing the flag when no clear is pending leaves si_fault_status[p] set until
+FAULT_CLEAR is written. Nothing crosses to sclk outside the existing
+handshake, so the unsynchronized crossing of DR-11 does not arise.
+
+srst_n alone clears the flags. While the aggregator's fclk side is in reset,
+DRAIN_FLAG reads 0, a DRAIN_FLAG write has no effect, and a drain mismatch is
+not flagged, as no fault is latched then (section 6.1). frst_n alone keeps the
+flags, as it keeps every latched fault (the Zingel-CDS design review, DR-12). It
+resets the controllers to RUN, which closes the window, and the slice's
+sts_mismatch to 0, and AHB-Lite transfers during the reset have no effect.
+
+13.3 Revisions
+--------------
+
+The RTL of each revision is the frozen RTL with its patches applied, which make
+writes into a folder of its own. Each patch applies alone, and the two give the
+same RTL in either order. The mesh port unit is the same in every revision.
+The revisions are listed below.
+
+========  ===============  ==========  ======
+Revision  Patches          Pair slice  Top
+========  ===============  ==========  ======
+base      none             base        base
+eco_a     ECO A            ECO A       base
+eco_b     ECO B            base        ECO B
+eco       ECO A and ECO B  ECO A       ECO B
+========  ===============  ==========  ======
+
+The base bench runs on each revision from make bench-eco with the revision's
+name, and its Verilator build from make bench-eco-verilator, with the same
+results in both. The results are listed below.
+
+========  ===========  ===========
+Revision  Runs passed  Runs failed
+========  ===========  ===========
+base      12 of 12     none
+eco_a     12 of 12     none
+eco_b     11 of 12     test=switch
+eco       11 of 12     test=switch
+========  ===========  ===========
+
+test=switch fails on eco_b and eco in its fence cases in DRAIN and in HOLD.
+They clear the fault with FAULT_CLEAR alone and expect si_fault_status to
+fall, which ECO B holds off until DRAIN_FLAG is cleared, as section 13.2
+specifies. The run checks the base revision's fault clear and is left as it
+is.
 
 14 Timing risks
 ===============
