@@ -137,3 +137,17 @@ proc flow_summary {stage {extra {}}} {
     close $file
     puts "summary: [string map {\n {; }} [string trim [exec cat $reports/$stage.summary.txt]]]"
 }
+
+# --------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------
+
+# The dont-use list bars every *xp* cell, the kit's hold buffers
+# among them, and hold repair then strings BUFx4 cells at about half
+# their delay for the same area. The hold buffers are let in for
+# hold repair alone, so that no other repair picks a slow cell.
+proc flow_repair_hold {margin} {
+    unset_dont_use $::kit_hold_cells
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+    set_dont_use $::kit_hold_cells
+}

@@ -133,7 +133,7 @@ flow_clock_table $clock_report tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,6 +43,7 @@ set kit_site_width  0.054
 set kit_tap_master  TAPCELL_ASAP7_75t_R
 set kit_tie_low     TIELOx1_ASAP7_75t_R
 set kit_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+set kit_hold_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set kit_tap_reach   30.0
 set kit_tracks      $kit_dir/openRoad/make_tracks.tcl
 set kit_wire_rc     $kit_dir/setRC.tcl
