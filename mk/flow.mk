@@ -52,26 +52,24 @@ flow_inputs_place     = $(FLOW_COMMON) flow/common/place.tcl flow/common/spares.
     flow/$1/settings.tcl $(wildcard flow/$1/place.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/global.odb
 flow_inputs_cts       = $(FLOW_COMMON) flow/common/cts.tcl flow/common/corners.tcl flow/common/guards.tcl \
     flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
-flow_inputs_route     = $(FLOW_COMMON) flow/common/route.tcl flow/common/corners.tcl \
-    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/cts.odb
-flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corners.tcl \
-    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/route.odb
+flow_inputs_route     = $(FLOW_COMMON) flow/common/route.tcl flow/common/corners.tcl flow/common/top_corners.tcl \
+    flow/$1/settings.tcl $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/cts.odb
+flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corners.tcl flow/common/top_corners.tcl \
+    flow/common/top_balance.tcl flow/$1/settings.tcl $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/route.odb
 flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/$1/settings.tcl \
     $(call SDC_FILE,$1) $(BUILD)/$1/finish.odb
 
-# Behind placement the top runs scripts of its own, which balance its
-# tree against the partitions and read their slow and fast views.
-TOP_STAGES    := cts route finish
-TOP_VIEW_LIBS  = $(filter %.slow.lib %.fast.lib,$(call VIEW_FILES,zingel_cds))
+# The top builds its tree with a script of its own, which balances it
+# against the partitions. Behind placement the top reads their slow
+# and fast views.
+TOP_STAGES    := cts
+VIEW_LIBS      = $(filter %.slow.lib %.fast.lib,$(call VIEW_FILES,$1))
+TOP_VIEW_LIBS  = $(call VIEW_LIBS,zingel_cds)
 TOP_CORNERS   := flow/common/corners.tcl flow/common/top_corners.tcl
 
 top_inputs_cts    = $(FLOW_COMMON) flow/common/top_cts.tcl $(TOP_CORNERS) flow/common/top_balance.tcl \
     flow/common/guards.tcl flow/common/top_guards.tcl flow/zingel_cds/settings.tcl \
     $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/place.odb
-top_inputs_route  = $(FLOW_COMMON) flow/common/top_route.tcl $(TOP_CORNERS) flow/zingel_cds/settings.tcl \
-    $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/cts.odb
-top_inputs_finish = $(FLOW_COMMON) flow/common/top_finish.tcl $(TOP_CORNERS) flow/common/top_balance.tcl \
-    flow/zingel_cds/settings.tcl $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/route.odb
 
 top_stage   = $(and $(filter zingel_cds,$1),$(filter $2,$(TOP_STAGES)))
 flow_inputs = $(if $(call top_stage,$1,$2),$(top_inputs_$2),$(call flow_inputs_$2,$1))

@@ -3,7 +3,13 @@
 # ==============================================================
 
 source [file dirname [info script]]/setup.tcl
-source $flow_dir/common/corners.tcl
+
+# A level with partitions times their pins through their views
+if {[dict size [flow_partition_views]] > 0} {
+    source $flow_dir/common/top_corners.tcl
+} else {
+    source $flow_dir/common/corners.tcl
+}
 flow_open_built route
 set reports $build_dir/reports
 set final   $build_dir/final
@@ -57,6 +63,10 @@ set clock_report [open $reports/finish.clock.txt w]
 flow_clock_table $clock_report extracted
 close $clock_report
 puts [exec cat $reports/finish.clock.txt]
+if {[dict size [flow_partition_views]] > 0} {
+    source $flow_dir/common/top_balance.tcl
+    top_balance_report $reports/finish.balance.txt
+}
 report_clock_skew -digits 1 > $reports/finish.skew.rpt
 
 flow_summary finish [list drc_markers $drc_count antenna_faults $antennas wiring_faults $opens]

@@ -3,7 +3,13 @@
 # ==============================================================
 
 source [file dirname [info script]]/setup.tcl
-source $flow_dir/common/corners.tcl
+
+# A level with partitions times their pins through their views
+if {[dict size [flow_partition_views]] > 0} {
+    source $flow_dir/common/top_corners.tcl
+} else {
+    source $flow_dir/common/corners.tcl
+}
 flow_open_built cts
 set reports $build_dir/reports
 
@@ -11,6 +17,8 @@ set reports $build_dir/reports
 # Global route
 # --------------------------------------------------------------
 
+# At the top, M7 crosses the partitions, whose views block M1 to M6,
+# and M8 and M9 hold the supply mesh.
 set_routing_layers -signal $route_min-$route_max -clock $clock_route_min-$route_max
 tee -quiet -file $reports/route.groute_first.txt {global_route -congestion_iterations 100 -verbose}
 
@@ -22,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
-repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+flow_repair_hold $hold_margin
 detailed_placement
 tee -quiet -file $reports/route.groute_repaired.txt {global_route -end_incremental -verbose}
 estimate_parasitics -global_routing

@@ -108,7 +108,6 @@ set hold_margin          10
 # Global and detailed route
 # --------------------------------------------------------------
 
-set route_adjustments    {}
 set route_setup_floor    -20
 
 # --------------------------------------------------------------
