@@ -59,9 +59,12 @@ set_output_delay {*}$fabric -max 490 $mesh_out
 set_output_delay {*}$fabric -min 0   $mesh_out
 
 # Spine ports: a register at the unit edge and the spine register in the
-# top share the 941 ps cycle, so each side is given half of it
+# top share the 941 ps cycle, so each side is given half of it. The
+# spine and control inputs leave top registers, so they come no
+# earlier than a clock-to-output after the mean arrival, and the
+# least of these in flat timing at FF sets their -min (plan, 9).
 set_input_delay  {*}$fabric -max 470 $spine_in
-set_input_delay  {*}$fabric -min 0   $spine_in
+set_input_delay  {*}$fabric -min 5   $spine_in
 set_output_delay {*}$fabric -max 470 $spine_out
 set_output_delay {*}$fabric -min 0   $spine_out
 
@@ -69,7 +72,7 @@ set_output_delay {*}$fabric -min 0   $spine_out
 # the north end of the spine, and up to 300 um of buffered top wiring
 # (about 180 ps at SS) plus clock-to-output comes to 240 ps, so 300 ps
 set_input_delay  {*}$fabric -max 300 $control_in
-set_input_delay  {*}$fabric -min 0   $control_in
+set_input_delay  {*}$fabric -min 10  $control_in
 
 # Status outputs: registered in the unit, and the top's wiring and mode
 # controller logic are given the other half of the cycle

@@ -78,3 +78,11 @@ foreach check $checks {
 }
 close $file
 puts "flat: done"
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+if {[info exists ::env(BUDGETS)]} {
+    source $root/scripts/port_budgets.tcl
+}

@@ -40,7 +40,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["s*_up_*", "s*_dn_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.47]
+input_ns  = [0.005, 0.47]
 output_ns = [0.0, 0.47]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
@@ -48,7 +48,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["ctl_*", "frst_sync_n", "sts_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.30]
+input_ns  = [0.010, 0.30]
 output_ns = [0.0, 0.47]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
