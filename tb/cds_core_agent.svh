@@ -146,9 +146,9 @@ class cds_core_agent;
   endfunction
 
   // A snoop answer for an ID of the caller's choice
-  function void answer_anyway(bit [5:0] snoop_id);
+  function void answer_anyway(bit [5:0] snoop_id, bit [9:0] flags = 10'b00_0000_0011);
     answer_t answer;
-    answer.flit = {6'h0, 4'b0011, snoop_id};
+    answer.flit = {flags, snoop_id};
     answer.ready = cycle;
     answers.push_back(answer);
   endfunction

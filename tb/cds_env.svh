@@ -30,7 +30,8 @@ class cds_env;
   // Pairs that software holds in reset, apart from frst_n
   bit             held [PAIRS];
 
-  // One request from core 0 in the last cycle of reset
+  // One request from core 0, and a response and a snoop on every mesh
+  // port, in the last cycle of reset
   bit             probe_in_reset;
   bit             was_quiet;
 
@@ -85,6 +86,14 @@ class cds_env;
     if (quiet && probe_in_reset && model.armed) begin
       ci[0].req_valid = 1;
       ci[0].req_flit[95:12] = {36'h0, 48'h0001_0000};
+      for (int p = 0; p < PAIRS; p++) begin
+        mi[p].rsp_valid = 1;
+        mi[p].rsp_flit[5:0] = 6'(9 * p + 5);
+        mi[p].rsp_flit[8] = 1;
+        mi[p].snp_valid = 1;
+        mi[p].snp_flit[5:0] = 6'(9 * p + 6);
+        mi[p].snp_agents = 2'b01;
+      end
       probe_in_reset = 0;
     end
     was_quiet = quiet;

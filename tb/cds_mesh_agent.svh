@@ -141,6 +141,7 @@ class cds_mesh_agent;
   bit            hold_responses;
   bit            hold_snoops;
   bit            hold_link_credits;
+  bit            hold_wdat_credits;
   bit            hold_answer_credits;
   int            bad_ids;
 
@@ -166,6 +167,7 @@ class cds_mesh_agent;
     hold_responses = 0;
     hold_snoops = 0;
     hold_link_credits = 0;
+    hold_wdat_credits = 0;
     hold_answer_credits = 0;
   endfunction
 
@@ -273,7 +275,7 @@ class cds_mesh_agent;
       bundle.req_credit = 1;
       req_owed--;
     end
-    if (wdat_owed > 0 && !hold_link_credits && rng.chance(credit_percent)) begin
+    if (wdat_owed > 0 && !hold_link_credits && !hold_wdat_credits && rng.chance(credit_percent)) begin
       bundle.wdat_credit = 1;
       wdat_owed--;
     end

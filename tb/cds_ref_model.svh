@@ -31,6 +31,7 @@ typedef struct {
   bit        live;
   int        owner;
   bit [5:0]  txn;
+  longint    freed;
 } mesh_id_t;
 
 typedef struct {
@@ -76,6 +77,8 @@ class cds_ref_model;
   localparam int FENCE_CORE_WINDOW  = 4;
   localparam int FENCE_CREDIT_SLACK = 2;
   localparam int STATUS_SETTLE      = 8;
+  // A freed mesh ID passes the lookup and the remap stage before a request can take it
+  localparam int ID_REUSE_WINDOW    = 8;
   localparam int FAULT_SETTLE       = 16;
   // The fault itself exists a few fclk cycles after its flit, so one sclk edge is added
   localparam int SI_EDGES           = 13;
@@ -478,6 +481,9 @@ class cds_ref_model;
         end else if (pulse[k]) begin
           if (fenced[p] && cycle > fence_cycle[p] + FENCE_CREDIT_SLACK)
             fail("fence", $sformatf("credit %0d returned to core %0d of fenced pair %0d", k, c, p));
+          if (k == CH_REQ && withholding(p))
+            fail("switch", $sformatf("request credit returned to core %0d during the drain of pair %0d with a request outstanding",
+                                     c, p));
           if (lockstep[p] && c == 2 * p + 1)
             checker_due[p][k].push_back(cycle + longint'(lag[p]));
           else
@@ -491,6 +497,18 @@ class cds_ref_model;
         credit_home(2 * p + 1, k);
       end
     end
+  endfunction
+
+  // The drain returns no request credit until every request of the pair
+  // has had its last response at the mesh port
+  function bit withholding(int p);
+    if (phase[p] != SWITCHING || fenced[p] || cycle <= mode_write_cycle[p] + STATUS_SETTLE)
+      return 0;
+    for (int i = 0; i < 64; i++) begin
+      if (ids[p][i].live)
+        return 1;
+    end
+    return 0;
   endfunction
 
   // A checker that dropped a copy never spent its credit, so a fenced pair
@@ -713,6 +731,12 @@ class cds_ref_model;
     id = int'(mo.req_flit[5:0]);
     if (ids[p][id].live)
       fail("remap", $sformatf("mesh %0d request took mesh ID %0d that is in use", p, id));
+    for (int lower = 0; lower < id; lower++) begin
+      if (!ids[p][lower].live && cycle - ids[p][lower].freed > ID_REUSE_WINDOW) begin
+        fail("remap", $sformatf("mesh %0d request took mesh ID %0d while the lower ID %0d was free", p, id, lower));
+        break;
+      end
+    end
     ids[p][id].live = 1;
     trace($sformatf("mesh %0d request takes mesh ID %0d", p, id));
     ids[p][id].owner = lockstep[p] ? 2 : a;
@@ -869,8 +893,10 @@ class cds_ref_model;
           if (ids[p][id].owner != 0)
             exp_rsp[2 * p + 1].push_back(item);
         end
-        if (mi.rsp_flit[8])
+        if (mi.rsp_flit[8]) begin
           ids[p][id].live = 0;
+          ids[p][id].freed = cycle;
+        end
       end
     end
 

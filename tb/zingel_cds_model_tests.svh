@@ -473,6 +473,46 @@
     restart_pair(p);
   endtask
 
+  // The mesh holds its srsp credits back until an untargeted snoop waits
+  // complete in the merge. The lead then sends a stray answer with that
+  // snoop's ID and flags 0, and the checker differs some cycles after its
+  // copy, so the stray is still on its way up when the pair fences. It
+  // must be discarded, and the snoop still leaves with flags 0 and no agents.
+  task automatic stray_across_fence(int p, int delay);
+    cds_pair_agent pair;
+    int id;
+    int untargeted_before;
+    longint start;
+    pair = env.pairs[p];
+    env.meshes[p].hold_answer_credits = 1;
+    start = cycle;
+    while (env.model.mesh_out_cred[p][MESH_SRSP] > 0 && cycle - start < 200) begin
+      void'(env.meshes[p].send_snoop(2'b00, 48'h0400_A800 + 48'((cycle - start) * 64)));
+      tick(2);
+    end
+    if (env.model.mesh_out_cred[p][MESH_SRSP] != 0)
+      fail("bench", $sformatf("mesh %0d still holds %0d srsp credits", p, env.model.mesh_out_cred[p][MESH_SRSP]));
+    id = env.meshes[p].send_snoop(2'b00, 48'h0400_AF00);
+    tick(12);
+    untargeted_before = env.model.untargeted;
+    pair.answer_copy_at = -1;
+    pair.lead.answer_anyway(6'(id), 10'h000);
+    start = cycle;
+    while (pair.answer_copy_at < 0 && cycle - start < 100)
+      tick(1);
+    if (pair.answer_copy_at < 0) begin
+      fail("model", $sformatf("pair %0d: the checker never copied the stray answer", p));
+      return;
+    end
+    pair.flip_at = pair.answer_copy_at + delay;
+    wait_until_fenced(p, 40);
+    tick(20);
+    env.meshes[p].hold_answer_credits = 0;
+    wait_snoops_answered(p, 200, "untargeted snoop behind a stray answer across a fence");
+    expect_at_least($sformatf("pair %0d untargeted answers after the fence", p), env.model.untargeted - untargeted_before, 1);
+    restart_pair(p);
+  endtask
+
   // ============================================================
   // Responses with IDs not yet in use, ahead of each request
   // ============================================================
@@ -553,6 +593,13 @@
       restart_with_answer_in_flight(0, delay);
     lockstep_snoop_both_bits(0);
     untargeted_across_fence(0);
+
+    // Stray answers across a fence, every pair in lockstep
+    switch_pairs(4'b1110, 1, 1);
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int delay = 1; delay <= 2; delay++)
+        stray_across_fence(p, delay);
+    end
     quiesce();
     clear_faults(4'hF);
     tick(80);

@@ -7,6 +7,9 @@
   // ============================================================
 
   localparam int MESH_ROUND_TRIP = 14;
+  localparam int MESH_REQ        = 0;
+  localparam int MESH_WDAT       = 1;
+  localparam int MESH_SRSP       = 2;
 
   task automatic tick(int count);
     repeat (count) @(stepped);
@@ -703,6 +706,31 @@
     expect_at_least($sformatf("pair %0d responses behind held credits", p), core.got_rsp - delivered, 8);
   endtask
 
+  // Snoops that arrive while the pair waits for RESUME are held at the
+  // mesh port, then each is delivered once after RESUME
+  task automatic held_snoops(int p, int count);
+    int tag;
+    int snoops_before;
+    bit lockstep;
+    int lag_value;
+    lockstep = env.pairs[p].lockstep;
+    lag_value = env.pairs[p].lag;
+    env.pairs[p].stop_requests();
+    env.directory.forget_port(p);
+    post_mode(p, lockstep, lag_value, tag);
+    wait_status(p, ST_WAIT_RESUME, 1, 2000);
+    snoops_before = env.pairs[p].lead.got_snp;
+    for (int i = 0; i < count; i++)
+      void'(env.meshes[p].send_snoop(2'b01, 48'h0400_C000 + 48'(i * 64)));
+    tick(30);
+    resume_pair(p, lockstep, lag_value);
+    wait_snoops_answered(p, 300, $sformatf("pair %0d held snoops", p));
+    expect_at_least($sformatf("pair %0d held snoops delivered after RESUME", p),
+                    env.pairs[p].lead.got_snp - snoops_before, count);
+    env.pairs[p].lead.stop_requests = 0;
+    env.pairs[p].other.stop_requests = 0;
+  endtask
+
   // Answers with no snoop pending from the agent are discarded without a fault
   task automatic stray_answers();
     int id;
@@ -721,6 +749,8 @@
     power_on();
     switch_pairs(4'b0010, 1, 2);
     switch_pairs(4'b1000, 1, 3);
+    for (int p = 0; p < PAIRS; p++)
+      held_snoops(p, 6);
     for (int p = 0; p < PAIRS; p++)
       snoop_masks(p);
     expect_at_least("untargeted snoop answers", env.model.untargeted, 8);
@@ -1034,6 +1064,51 @@
     end
   endtask
 
+  // After reset the block holds exactly 16 credits on each mesh channel.
+  // Flits of one bundle leave together, so each channel is held alone:
+  // 20 reads and 20 untargeted snoops on every port while the mesh returns
+  // no req or srsp credit, then 20 single-beat writes while it returns no
+  // wdat credit. Exactly 16 of each must leave.
+  task automatic credits_after_reset();
+    cds_core_agent core;
+    env.all_quiet();
+    for (int p = 0; p < PAIRS; p++) begin
+      env.meshes[p].hold_link_credits = 1;
+      env.meshes[p].hold_answer_credits = 1;
+      core = env.pairs[p].lead;
+      for (int i = 0; i < 20; i++)
+        core.issue(4'd1, 2'd0, core.addr_base + 48'(i * 64));
+    end
+    for (int i = 0; i < 20; i++) begin
+      for (int p = 0; p < PAIRS; p++)
+        void'(env.meshes[p].send_snoop(2'b00, 48'h0400_B000 + 48'(i * 64)));
+      tick(2);
+    end
+    tick(120);
+    for (int p = 0; p < PAIRS; p++) begin
+      expect_mesh_credits(p, MESH_REQ, "req");
+      expect_mesh_credits(p, MESH_SRSP, "srsp");
+      env.meshes[p].hold_link_credits = 0;
+      env.meshes[p].hold_answer_credits = 0;
+      env.meshes[p].hold_wdat_credits = 1;
+      core = env.pairs[p].lead;
+      for (int i = 0; i < 20; i++)
+        core.issue(4'd8, 2'd0, core.addr_base + 48'(i * 64 + 4096));
+    end
+    tick(200);
+    for (int p = 0; p < PAIRS; p++) begin
+      expect_mesh_credits(p, MESH_WDAT, "wdat");
+      env.meshes[p].hold_wdat_credits = 0;
+    end
+    tick(200);
+  endtask
+
+  function automatic void expect_mesh_credits(int p, int channel, string name);
+    if (env.model.mesh_out_cred[p][channel] != 0)
+      fail("reset", $sformatf("mesh %0d %s: %0d of %0d credits unused after reset while the mesh returned none",
+                              p, name, env.model.mesh_out_cred[p][channel], MESH_OUT_CRED));
+  endfunction
+
   task automatic test_reset();
     bit error;
     bit [31:0] value;
@@ -1077,6 +1152,7 @@
     srst_pulse(4, 0);
     release_frst();
     wait_active();
+    credits_after_reset();
     env.all_random(30, 3);
     tick(300);
     quiesce();
