@@ -7,19 +7,38 @@ ECO_REV_NAMES   := base eco_a eco_b eco
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
+ECO_REV_TB      := $(sort $(wildcard tb/*))
+ECO_TB_PATCH_A  ?= eco/eco_a.tb.patch
+ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
 REVISION        ?= eco
 
 # Patches of each revision, in the order they are applied
-ECO_REV_PATCHES_base   :=
-ECO_REV_PATCHES_eco_a   = $(ECO_PATCH_A)
-ECO_REV_PATCHES_eco_b   = $(ECO_PATCH_B)
-ECO_REV_PATCHES_eco     = $(ECO_PATCH_A) $(ECO_PATCH_B)
+ECO_REV_PATCHES_base      :=
+ECO_REV_PATCHES_eco_a      = $(ECO_PATCH_A)
+ECO_REV_PATCHES_eco_b      = $(ECO_PATCH_B)
+ECO_REV_PATCHES_eco        = $(ECO_PATCH_A) $(ECO_PATCH_B)
+
+ECO_REV_TB_PATCHES_base   :=
+ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
+ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
+ECO_REV_TB_PATCHES_eco     = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B)
+
+# Bench runs that each ECO adds to the design's list, written as the
+# bench's run list writes them (@ for a space). The sign-off design
+# files of the ECO revisions must list the same runs.
+ECO_RUNS_A      := +test=credit_threshold@+seed=13 +test=drain_full_rate@+seed=14
+ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
+
+ECO_REV_RUNS_base         :=
+ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)
+ECO_REV_RUNS_eco_b         = $(ECO_RUNS_B)
+ECO_REV_RUNS_eco           = $(ECO_RUNS_A) $(ECO_RUNS_B)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.
 ECO_REV_APPLY   := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet
 
-.PHONY: FORCE eco-rtl eco-check bench-eco bench-eco-verilator
+.PHONY: FORCE eco-rtl eco-tb eco-check bench-eco bench-eco-verilator
 
 # --------------------------------------------------------------
 # Patched RTL copies
@@ -56,6 +75,32 @@ $(foreach revision,$(ECO_REV_NAMES),$(eval $(call eco_rev_copy,$(revision))))
 eco-rtl: $(addprefix eco-rtl-,$(ECO_REV_NAMES))
 
 # --------------------------------------------------------------
+# Patched bench copies
+# --------------------------------------------------------------
+
+define eco_rev_tb_copy
+.PHONY: eco-tb-$1
+eco-tb-$1: $(ECO_REV_ROOT)/$1/tb.list
+
+$(ECO_REV_ROOT)/$1/stamps/tb.sum: FORCE $(ECO_REV_TB) $(ECO_REV_TB_PATCHES_$1)
+	$$(call eco_rev_stamp,$$@,$(ECO_REV_TB) $(ECO_REV_TB_PATCHES_$1))
+
+$(ECO_REV_ROOT)/$1/tb.list: $(ECO_REV_ROOT)/$1/stamps/tb.sum
+	@rm -rf $(ECO_REV_ROOT)/$1/tb $$@
+	@mkdir -p $(ECO_REV_ROOT)/$1/tb
+	@cp $(ECO_REV_TB) $(ECO_REV_ROOT)/$1/tb/
+	@for file in $(abspath $(ECO_REV_TB_PATCHES_$1)); do \
+	  echo "eco: $1 bench takes $$$$(basename $$$$file)"; \
+	  $(ECO_REV_APPLY) -d $(ECO_REV_ROOT)/$1 -i $$$$file \
+	    || { echo "eco: $$$$(basename $$$$file) does not apply to the bench of $1"; exit 1; }; \
+	done
+	@ls $(ECO_REV_ROOT)/$1/tb/* | sort > $$@
+endef
+$(foreach revision,$(ECO_REV_NAMES),$(eval $(call eco_rev_tb_copy,$(revision))))
+
+eco-tb: $(addprefix eco-tb-,$(ECO_REV_NAMES))
+
+# --------------------------------------------------------------
 # Order of the patches
 # --------------------------------------------------------------
 
@@ -63,7 +108,7 @@ eco-rtl: $(addprefix eco-rtl-,$(ECO_REV_NAMES))
 # must give exactly the RTL of A then B.
 ECO_REV_CHECK := $(ECO_REV_ROOT)/check
 
-eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)))
+eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)) $(addsuffix /tb.list,$(ECO_REV_NAMES)))
 	@rm -rf $(ECO_REV_CHECK)
 	@mkdir -p $(ECO_REV_CHECK)/rtl
 	@cp $(ECO_REV_RTL) $(ECO_REV_CHECK)/rtl/
@@ -77,7 +122,19 @@ eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)))
 	  if diff -rq rtl $(ECO_REV_ROOT)/$$revision/rtl > /dev/null; then \
 	    echo "eco-check: $$revision leaves the RTL unchanged"; exit 1; fi; \
 	done
-	@echo "eco-check: each patch applies alone, and both give the same RTL in either order"
+	@mkdir -p $(ECO_REV_CHECK)/tb
+	@cp $(ECO_REV_TB) $(ECO_REV_CHECK)/tb/
+	@for file in $(abspath $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_A)); do \
+	  $(ECO_REV_APPLY) -d $(ECO_REV_CHECK) -i $$file \
+	    || { echo "eco-check: $$(basename $$file) does not apply after the other bench patch"; exit 1; }; \
+	done
+	@if ! diff -r $(ECO_REV_ROOT)/eco/tb $(ECO_REV_CHECK)/tb > $(ECO_REV_CHECK)/tb_order.diff; then \
+	  echo "eco-check: bench B then A differs from A then B ($(ECO_REV_CHECK)/tb_order.diff)"; exit 1; fi
+	@for revision in eco_a eco_b; do \
+	  if diff -rq tb $(ECO_REV_ROOT)/$$revision/tb > /dev/null; then \
+	    echo "eco-check: $$revision leaves the bench unchanged"; exit 1; fi; \
+	done
+	@echo "eco-check: each patch applies alone, and both give the same RTL and bench in either order"
 
 # --------------------------------------------------------------
 # Bench on a patched copy
@@ -89,11 +146,18 @@ $(error bench-eco: REVISION=$(REVISION) is none of $(ECO_REV_NAMES))
 endif
 endif
 
-ECO_REV_BENCH   := $(ECO_REV_ROOT)/$(REVISION)/bench
-ECO_REV_SHARED   = $(filter-out rtl/%,$(BENCH_SOURCES))
+ECO_REV_DIR     := $(ECO_REV_ROOT)/$(REVISION)
+ECO_REV_BENCH   := $(ECO_REV_DIR)/bench
+ECO_REV_MODELS   = $(abspath $(filter models/%,$(BENCH_SOURCES)))
 
-# The bench's own targets and run list, with the patched copy in place of rtl/
-bench-eco bench-eco-verilator: bench-eco%: $(ECO_REV_ROOT)/$(REVISION)/rtl.list
-	@echo "bench-eco: $(REVISION) from $(ECO_REV_ROOT)/$(REVISION)/rtl"
-	@$(MAKE) --no-print-directory bench$* BENCH_DIR=$(ECO_REV_BENCH) \
-	  BENCH_SOURCES="$$(tr '\n' ' ' < $<) $(ECO_REV_SHARED)"
+# The bench's own make file runs in the revision's folder, where rtl/ and
+# tb/ are the patched copies, so its include path tb names the patched
+# bench. The sources are passed unexpanded, so that the inner make reads
+# them in that folder, and designs/ is linked there for its run list.
+bench-eco bench-eco-verilator: bench-eco%: $(ECO_REV_DIR)/rtl.list $(ECO_REV_DIR)/tb.list
+	@echo "bench-eco: $(REVISION) from $(ECO_REV_DIR)/rtl and $(ECO_REV_DIR)/tb"
+	@ln -sfn $(abspath designs) $(ECO_REV_DIR)/designs
+	@$(MAKE) --no-print-directory -C $(ECO_REV_DIR) -f $(abspath tools/tools.mk) -f $(abspath mk/bench.mk) \
+	  bench$* SHELL=$(SHELL) BENCH_DIR=$(abspath $(ECO_REV_BENCH)) \
+	  BENCH_SOURCES='$$(sort $$(wildcard rtl/*.v)) $(ECO_REV_MODELS) tb/cds_tb_pkg.sv tb/zingel_cds_tb.sv' \
+	  BENCH_RUNS='$(BENCH_RUNS) $(ECO_REV_RUNS_$(REVISION))'
