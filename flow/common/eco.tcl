@@ -4,6 +4,7 @@
 
 set eco_changed  [dict create]
 set eco_removed  {}
+set eco_dead     {}
 set eco_touched  [dict create]
 set eco_log      {}
 set eco_ties     [dict create]
@@ -279,7 +280,7 @@ proc eco_apply {patch_file} {
         $iterm connect $net
         eco_touch $net
     }
-    eco_sweep $released
+    set dead [eco_sweep $released $::eco_remove_dead]
     global_connect
 
     set spares 0
@@ -287,8 +288,8 @@ proc eco_apply {patch_file} {
     dict for {name kind} $::eco_changed {
         if {$kind eq "new"} { incr added } else { incr spares }
     }
-    eco_note [format "patch: %d endpoints, %d registers, %d gates; %d spares used, %d cells added, %d removed" \
-        [llength $eco_endpoints] [llength $eco_registers] [llength $eco_cells] $spares $added [llength $::eco_removed]]
+    eco_note [format "patch: %d endpoints, %d registers, %d gates; %d spares used, %d cells added, %d dead, %d removed" \
+        [llength $eco_endpoints] [llength $eco_registers] [llength $eco_cells] $spares $added $dead [llength $::eco_removed]]
 }
 
 # New flops take a spare flop. One already on a clock tree leaf and a
@@ -364,9 +365,11 @@ proc eco_clock_leaf {port place} {
     return [lindex $best 1]
 }
 
-# Gates left driving nothing go, back to the registers and ports.
-proc eco_sweep {nets} {
-    set block $::eco_block
+# Gates left driving nothing, back to the registers and ports. With
+# remove set they go, else they stay in place as they are, still
+# wired at their inputs, and are only counted.
+proc eco_sweep {nets remove} {
+    set dead [dict create]
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
@@ -378,11 +381,11 @@ proc eco_sweep {nets} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
-                } else {
+                } elseif {![dict exists $dead [[$iterm getInst] getName]]} {
                     incr loads
                 }
             }
-            if {$loads || $driver eq "NULL"} {
+            if {$loads || $driver eq "NULL" || [dict exists $dead [$driver getName]]} {
                 continue
             }
             set master [$driver getMaster]
@@ -392,27 +395,50 @@ proc eco_sweep {nets} {
             }
             set live 0
             foreach iterm [$driver getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-                    set live 1
+                set output [$iterm getNet]
+                if {[$iterm isOutputSignal] && $output ne "NULL" && $output ne $net} {
+                    foreach load [$output getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $dead [[$load getInst] getName]]} {
+                            set live 1
+                        }
+                    }
                 }
             }
             if {$live} {
                 continue
             }
+            dict set dead [$driver getName] 1
             foreach iterm [$driver getITerms] {
-                set input [$iterm getNet]
-                if {$input ne "NULL" && [$iterm isInputSignal]} {
-                    eco_touch $input
-                    lappend next $input
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
                 }
             }
-            lappend ::eco_removed [$driver getName]
-            odb::dbInst_destroy $driver
-            dict unset ::eco_touched [$net getName]
-            odb::dbNet_destroy $net
         }
         set nets [lsort -unique $next]
     }
+    if {$remove} {
+        dict for {name _} $dead {
+            set inst [$::eco_block findInst $name]
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    eco_touch [$iterm getNet]
+                    if {[$iterm isOutputSignal]} {
+                        lappend outputs [$iterm getNet]
+                    }
+                }
+            }
+            lappend ::eco_removed $name
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                dict unset ::eco_touched [$net getName]
+                odb::dbNet_destroy $net
+            }
+        }
+    } else {
+        set ::eco_dead [dict keys $dead]
+    }
+    return [dict size $dead]
 }
 
 # --------------------------------------------------------------
@@ -586,6 +612,10 @@ proc eco_write_log {file} {
     }
     puts $out "removed cells:"
     foreach name $::eco_removed {
+        puts $out "  $name"
+    }
+    puts $out "dead cells left in place:"
+    foreach name $::eco_dead {
         puts $out "  $name"
     }
     puts $out "changed cells:"

@@ -13,6 +13,10 @@ file mkdir $final
 # Spares farther than this from a patch cell's nets are left alone
 set eco_spare_reach 40.0
 
+# Gates that the patch leaves driving nothing stay where they are,
+# because the frozen placement allows no base cell to be removed.
+set eco_remove_dead 0
+
 # --------------------------------------------------------------
 # Base and timing before
 # --------------------------------------------------------------
@@ -88,4 +92,5 @@ report_clock_skew -digits 1 > $reports/finish.skew.rpt
 
 eco_write_log $reports/eco.log
 flow_summary finish [list base_cells $base_cells drc_markers $drc_count antenna_faults $antennas wiring_faults $opens \
-    eco_removed [llength $eco_removed] eco_changed [dict size $eco_changed] eco_nets [dict size $eco_touched]]
+    eco_dead [llength $eco_dead] eco_removed [llength $eco_removed] eco_changed [dict size $eco_changed] \
+    eco_nets [dict size $eco_touched]]
