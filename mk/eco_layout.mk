@@ -1,0 +1,266 @@
+# ==============================================================
+# eco_layout.mk   Functional ECO layouts on the routed bases
+# ==============================================================
+
+ECO_LEVELS        := pair_slice zingel_cds
+ECO_THREADS       ?= 4
+ECO_LIMIT_PCT     ?= 2.0
+ECO_PYTHON        ?= python3
+
+# Each level's base is its routed build folder. The slice takes the RTL
+# of ECO A, and the top that of both ECOs, since its slices carry A.
+ECO_BASE_pair_slice     ?= $(BUILD)/pair_slice
+ECO_BASE_mesh_port_unit ?= $(BUILD)/mesh_port_unit
+ECO_BASE_zingel_cds     ?= $(BUILD)/zingel_cds
+ECO_REVISION_pair_slice := eco_a
+ECO_REVISION_zingel_cds := eco
+ECO_SCRIPT_pair_slice   := flow/pair_slice/eco_a.tcl
+ECO_SCRIPT_zingel_cds   := flow/zingel_cds/eco_b.tcl
+ECO_CORNERS_pair_slice  := flow/common/corners.tcl
+ECO_CORNERS_zingel_cds  := flow/common/corners.tcl flow/common/top_corners.tcl
+
+ECO_DIR          = $(BUILD)/eco/$1
+ECO_BASE         = $(ECO_BASE_$1)
+ECO_RTL_LIST     = $(BUILD)/eco/$(ECO_REVISION_$1)/rtl.list
+ECO_RTL_DIR      = $(or $(ECO_RTL_$1),$(BUILD)/eco/$(ECO_REVISION_$1)/rtl)
+ECO_RTL_SOURCE   = $(if $(ECO_RTL_$1),,$(call ECO_RTL_LIST,$1))
+ECO_RTL_FILES    = $(sort $(wildcard $(call ECO_RTL_DIR,$1)/*.v))
+ECO_BLACKBOXES_pair_slice :=
+ECO_BLACKBOXES_zingel_cds := pair_slice mesh_port_unit
+
+# The top is built against the ECO slice's views and the mesh port
+# unit's base views.
+ECO_VIEW_DIRS    = $(if $(filter zingel_cds,$1),$(call ECO_DIR,pair_slice)/views $(ECO_BASE_mesh_port_unit)/views)
+ECO_VIEW_LIBS    = $(foreach dir,$(call ECO_VIEW_DIRS,$1),$(foreach corner,slow fast,$(dir)/$(notdir $(patsubst %/views,%,$(dir))).$(corner).lib))
+
+.PHONY: FORCE
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+
+define eco_stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# --------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------
+
+# The same script, libraries and constraints as the base, so that
+# register names match and unchanged cones come out alike.
+define eco_synth
+.PHONY: eco-synth-$1
+eco-synth-$1: $(call ECO_DIR,$1)/synth/$1.v
+
+$(call ECO_DIR,$1)/stamps/synth.sum: FORCE $(call ECO_RTL_SOURCE,$1)
+	@mkdir -p $$(dir $$@)
+	@test -n "$$(call ECO_RTL_FILES,$1)" || { echo "eco: no RTL in $$(call ECO_RTL_DIR,$1)"; exit 1; }
+	@sha256sum $$(call ECO_RTL_FILES,$1) constraints/$1.func.sdc tools/synth.tcl > $$@.new
+	@echo "$$(SYNTH_LIBS) $$(DONT_USE) $$(ECO_BLACKBOXES_$1)" | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call ECO_DIR,$1)/synth/$1.v: $(call ECO_DIR,$1)/stamps/synth.sum
+	@rm -rf $(call ECO_DIR,$1)/synth
+	@mkdir -p $(call ECO_DIR,$1)/synth
+	@echo "eco: synthesis of $1 from $$(call ECO_RTL_DIR,$1)"
+	@SYNTH_TOP=$1 \
+	SYNTH_OUT=$(call ECO_DIR,$1)/synth \
+	SYNTH_THREADS=$(ECO_THREADS) \
+	SYNTH_LIBS="$$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_BLACKBOXES="$$(ECO_BLACKBOXES_$1)" \
+	SYNTH_FILES="$$(call ECO_RTL_FILES,$1)" \
+	SYNTH_SDC=constraints/$1.func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	$$(SYNTH_LEVEL) > $(call ECO_DIR,$1)/synth/synth.log 2>&1 \
+	  || { tail -20 $(call ECO_DIR,$1)/synth/synth.log; exit 1; }
+	@cat $(call ECO_DIR,$1)/synth/reports/summary.txt
+endef
+
+# --------------------------------------------------------------
+# Patch
+# --------------------------------------------------------------
+
+# The cones whose function differs between the base's final netlist
+# and the new synthesis, cut where a base net already carries the
+# new function. Scan outputs differ by construction and are left out.
+define eco_cones
+.PHONY: eco-cones-$1
+eco-cones-$1: $(call ECO_DIR,$1)/patch.tcl
+
+$(call ECO_DIR,$1)/stamps/cones.sum: FORCE scripts/eco_cones.py $(call ECO_BASE,$1)/final/$1.v $(call ECO_DIR,$1)/synth/$1.v \
+    $(call ECO_VIEW_LIBS,$1)
+	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(call ECO_DIR,$1)/patch.tcl: $(call ECO_DIR,$1)/stamps/cones.sum
+	@mkdir -p $(call ECO_DIR,$1)/reports $(call ECO_DIR,$1)/logs
+	@echo "eco: cones of $1"
+	@$(ECO_PYTHON) scripts/eco_cones.py --base $(call ECO_BASE,$1)/final/$1.v --new $(call ECO_DIR,$1)/synth/$1.v \
+	  $$(addprefix --lib ,$$(SYNTH_LIBS) $(call ECO_VIEW_LIBS,$1)) --hold scan_en=0 --skip 'scan_out*' \
+	  --patch $$@.new --report $(call ECO_DIR,$1)/reports/cones.txt > $(call ECO_DIR,$1)/logs/cones.log 2>&1 \
+	  || { cat $(call ECO_DIR,$1)/logs/cones.log; exit 1; }
+	@mv $$@.new $$@
+	@cat $(call ECO_DIR,$1)/logs/cones.log
+endef
+
+# --------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------
+
+ECO_FLOW_FILES = flow/common/kit.tcl flow/common/setup.tcl flow/common/eco.tcl $(ECO_CORNERS_$1) \
+    flow/$1/settings.tcl $(ECO_SCRIPT_$1) constraints/$1.func.sdc
+
+define eco_layout
+$(call ECO_DIR,$1)/stamps/layout.sum: FORCE $(call ECO_FLOW_FILES,$1) $(call ECO_DIR,$1)/patch.tcl \
+    $(call ECO_BASE,$1)/final/$1.odb $(call ECO_BASE,$1)/final/$1.spef $(call ECO_VIEW_LIBS,$1)
+	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(call ECO_DIR,$1)/final/$1.odb: $(call ECO_DIR,$1)/stamps/layout.sum
+	@mkdir -p $(call ECO_DIR,$1)/logs
+	@echo "eco: layout of $1 on $(call ECO_BASE,$1)"
+	@LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) ECO_BASE=$(call ECO_BASE,$1) ECO_PATCH=$(call ECO_DIR,$1)/patch.tcl \
+	  SDC=constraints/$1.func.sdc THREADS=$(ECO_THREADS) PARTITION_VIEWS="$(call ECO_VIEW_DIRS,$1)" \
+	  $$(PNR) -exit $(ECO_SCRIPT_$1) > $(call ECO_DIR,$1)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(call ECO_DIR,$1)/logs/eco.log; exit 1; }
+	@grep -E '^(eco|summary):' $(call ECO_DIR,$1)/logs/eco.log
+
+$(call ECO_DIR,$1)/final/$1.def $(call ECO_DIR,$1)/final/$1.v: $(call ECO_DIR,$1)/final/$1.odb
+endef
+
+# --------------------------------------------------------------
+# Timing views of the slice
+# --------------------------------------------------------------
+
+# One session a corner, as for the base views.
+define eco_views
+$(call ECO_DIR,$1)/stamps/views.sum: FORCE flow/common/kit.tcl flow/common/setup.tcl flow/common/views.tcl \
+    flow/$1/settings.tcl constraints/$1.func.sdc $(call ECO_DIR,$1)/final/$1.odb
+	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(addprefix $(call ECO_DIR,$1)/views/$1,.lef .slow.lib .typical.lib .fast.lib) &: $(call ECO_DIR,$1)/stamps/views.sum
+	@for corner in slow typical fast; do \
+	  echo "eco: $1 views, $$$$corner"; \
+	  LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) SDC=constraints/$1.func.sdc THREADS=$(ECO_THREADS) CORNER=$$$$corner \
+	    $$(PNR) -exit flow/common/views.tcl > $(call ECO_DIR,$1)/logs/views.$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(call ECO_DIR,$1)/logs/views.$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco-views-$1
+eco-views-$1: $(addprefix $(call ECO_DIR,$1)/views/$1,.lef .slow.lib .typical.lib .fast.lib)
+endef
+
+# --------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------
+
+# The merge scripts and cell lists of the base flow, on the ECO's DEF.
+ECO_KIT_DIR    = $(FLOW_HOME)/platforms/asap7
+ECO_GDS_LEFS   = $(ECO_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(ECO_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(ECO_KIT_DIR)/lef/fakeregfile_64x64.lef
+ECO_GDS_CELLS  = $(foreach vt,R L SL,$(ECO_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_PART_LEFS  = $(call ECO_DIR,pair_slice)/views/pair_slice.lef $(ECO_BASE_mesh_port_unit)/views/mesh_port_unit.lef
+ECO_PART_GDS   = $(call ECO_DIR,pair_slice)/final/pair_slice.gds $(ECO_BASE_mesh_port_unit)/final/mesh_port_unit.gds
+
+$(call ECO_DIR,pair_slice)/final/pair_slice.gds: $(call ECO_DIR,pair_slice)/final/pair_slice.odb flow/common/gds.py
+	@echo "eco: pair_slice gds"
+	@$(ECO_PYTHON) flow/common/gds.py --def $(call ECO_DIR,pair_slice)/final/pair_slice.def --top pair_slice \
+	  --tech $(ECO_KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_GDS_LEFS)) $(addprefix --gds ,$(ECO_GDS_CELLS)) \
+	  --allow-empty 'fake.*' --out $@ > $(call ECO_DIR,pair_slice)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(call ECO_DIR,pair_slice)/logs/gds.log; exit 1; }
+
+$(call ECO_DIR,zingel_cds)/final/zingel_cds.gds: $(call ECO_DIR,zingel_cds)/final/zingel_cds.odb flow/common/top_gds.py \
+    $(ECO_PART_LEFS) $(ECO_PART_GDS)
+	@echo "eco: zingel_cds gds"
+	@$(ECO_PYTHON) flow/common/top_gds.py --def $(call ECO_DIR,zingel_cds)/final/zingel_cds.def --top zingel_cds \
+	  --tech $(ECO_KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_GDS_LEFS) $(ECO_PART_LEFS)) \
+	  $(addprefix --gds ,$(ECO_GDS_CELLS) $(ECO_PART_GDS)) --allow-empty 'fake.*' \
+	  --out $@ > $(call ECO_DIR,zingel_cds)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(call ECO_DIR,zingel_cds)/logs/gds.log; exit 1; }
+
+# --------------------------------------------------------------
+# Cell count against the base
+# --------------------------------------------------------------
+
+define eco_count
+.PHONY: eco-count-$1
+eco-count-$1: $(call ECO_DIR,$1)/final/$1.def
+	@status=0; \
+	$(ECO_PYTHON) scripts/eco_count.py --base $(call ECO_BASE,$1)/final/$1.def --eco $(call ECO_DIR,$1)/final/$1.def \
+	  --limit-pct $(ECO_LIMIT_PCT) --list $(call ECO_DIR,$1)/reports/count.txt > $(call ECO_DIR,$1)/reports/count.rpt 2>&1 \
+	  || status=$$$$?; \
+	cat $(call ECO_DIR,$1)/reports/count.rpt; \
+	exit $$$$status
+endef
+
+# --------------------------------------------------------------
+# Equivalence with the patched RTL
+# --------------------------------------------------------------
+
+# The final netlist, without taps and fill, against the RTL of the
+# level's revision, with the hints of the ECO's own synthesis.
+ECO_EQ_CLOCKS_pair_slice     := fclk
+ECO_EQ_CLOCKS_zingel_cds     := fclk sclk
+
+define eco_equiv
+.PHONY: eco-equiv-$1
+eco-equiv-$1: $(call ECO_DIR,$1)/final/$1.v $(call ECO_DIR,$1)/synth/$1.v
+	@echo "eco: equivalence of $(call ECO_DIR,$1)/final/$1.v against $$(call ECO_RTL_DIR,$1)"
+	@EQ_TOP=$1 \
+	EQ_DIR=$(call ECO_DIR,$1)/eq \
+	EQ_FILES="$$(call ECO_RTL_FILES,$1)" \
+	EQ_NETLIST=$(call ECO_DIR,$1)/final/$1.v \
+	EQ_LIBS="$$(SYNTH_LIBS)" \
+	EQ_HINTS=$(call ECO_DIR,$1)/synth/stages \
+	EQ_CLOCKS="$(ECO_EQ_CLOCKS_$1)" \
+	EQ_BLACKBOXES="$(ECO_BLACKBOXES_$1)" \
+	EQ_REMOVE=scan_out \
+	EQ_CONSTANTS="scan_en=0" \
+	EQ_BUDGET_S=1800 \
+	EQ_THREADS=$(ECO_THREADS) \
+	$$(EQUIV_LEVEL)
+endef
+
+# --------------------------------------------------------------
+# Levels
+# --------------------------------------------------------------
+
+define eco_level
+$(call eco_synth,$1)
+$(call eco_cones,$1)
+$(call eco_layout,$1)
+$(call eco_count,$1)
+$(call eco_equiv,$1)
+
+.PHONY: eco-layout-$1
+eco-layout-$1: $(call ECO_DIR,$1)/final/$1.gds $(if $(filter pair_slice,$1),eco-views-$1)
+	@$(MAKE) --no-print-directory eco-count-$1
+endef
+
+$(eval $(call eco_views,pair_slice))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
+
+# --------------------------------------------------------------
+# Bad input of the count
+# --------------------------------------------------------------
+
+# The case moves more than 2% of its base's cells. The count must
+# fail on it and name each reason that the expect file lists.
+ECO_SELFTEST_DIR := $(BUILD)/eco/selftest
+
+.PHONY: eco-count-selftest
+eco-count-selftest:
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@if $(ECO_PYTHON) scripts/eco_count.py --base tests/cases/eco_count_bad/base.def --eco tests/cases/eco_count_bad/eco.def \
+	    > $(ECO_SELFTEST_DIR)/eco_count.out 2>&1; then \
+	  echo "eco-count-selftest: the count passed its bad input"; exit 1; \
+	fi
+	@while IFS= read -r reason; do \
+	  case "$$reason" in ''|'#'*) continue;; esac; \
+	  grep -qF -- "$$reason" $(ECO_SELFTEST_DIR)/eco_count.out \
+	    || { echo "eco-count-selftest: no '$$reason' in $(ECO_SELFTEST_DIR)/eco_count.out"; exit 1; }; \
+	done < tests/cases/eco_count_bad/expect
+	@echo "eco-count-selftest: failed as expected"
