@@ -745,6 +745,35 @@
       check_latched(p, 0, 0);
   endtask
 
+  // A stray answer, from the agent whose answer is not pending, while the
+  // snoop still waits for the other agent. The stray carries poison, which
+  // no core sets, so the merged answer must not have it.
+  task automatic stray_while_pending(int p, int target);
+    cds_core_agent waiting;
+    cds_core_agent stray;
+    int id;
+    waiting = target == 0 ? env.pairs[p].lead : env.pairs[p].other;
+    stray = target == 0 ? env.pairs[p].other : env.pairs[p].lead;
+    waiting.hold_answers = 1;
+    id = env.meshes[p].send_snoop(2'(1 << target), 48'h0400_5280 + 48'(target * 64));
+    tick(12);
+    stray.answer_anyway(6'(id), 10'b00_0000_1000);
+    tick(20);
+    waiting.hold_answers = 0;
+    wait_snoops_answered(p, 100, $sformatf("pair %0d snoop behind a stray answer", p));
+  endtask
+
+  // Kept out of the design's run list: it fails on the current RTL (see
+  // the bench's pending list)
+  task automatic test_stray_merge();
+    power_on();
+    for (int p = 0; p < PAIRS; p++) begin
+      stray_while_pending(p, 1);
+      stray_while_pending(p, 0);
+    end
+    expect_at_least("stray answers while the snoop is pending", env.model.discarded_answers, 2 * PAIRS);
+  endtask
+
   task automatic test_snoop();
     power_on();
     switch_pairs(4'b0010, 1, 2);
