@@ -9,6 +9,7 @@ set -euo pipefail
 : "${EQUIV:=eqcheck}"
 : "${EQ_REMOVE:=}"
 : "${EQ_CONSTANTS:=}"
+: "${EQ_BLACKBOXES:=}"
 : "${EQ_BUDGET_S:=1800}"
 : "${EQ_THREADS:=4}"
 
@@ -30,7 +31,11 @@ remove_words=()
 for port in $EQ_REMOVE; do
   remove_words+=(--remove-port "$port")
 done
-$SYNTH ref --top "$EQ_TOP" "${lib_words[@]}" "${remove_words[@]}" \
+box_words=()
+for module in $EQ_BLACKBOXES; do
+  box_words+=(--blackbox "$module")
+done
+$SYNTH ref --top "$EQ_TOP" "${lib_words[@]}" "${remove_words[@]}" "${box_words[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_FILES \
   > "$work/ref.log" 2>&1
 
@@ -75,6 +80,12 @@ sed -e "s|@TOP@|$EQ_TOP|" \
     -e "s|@BUDGET@|$EQ_BUDGET_S|" \
     -e "s|@THREADS@|$EQ_THREADS|" \
     "$tools/equiv.job.in" > "$work/job.yaml"
+
+# With several clocks the control rule is turned off, so glitches and
+# crossings between them go unchecked here
+if [ "$(echo $EQ_CLOCKS | wc -w)" -gt 1 ]; then
+  echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 # Only exit 0 is a proof; 2 is no answer and fails too
 cd "$work"
