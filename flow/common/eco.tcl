@@ -223,11 +223,8 @@ proc eco_apply {patch_file} {
     set count [expr {max(1, [llength $eco_endpoints])}]
     set center [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-    # New registers on spare flops
-    foreach entry $eco_registers {
-        lassign $entry name master connections
-        eco_register $name $master $connections $center
-    }
+    # New registers on spare flops, nearest pairs first
+    eco_place_registers $eco_registers $eco_cells $center
 
     # Gates on pin-compatible spares within reach, else new cells
     set reach [expr {round($::eco_spare_reach * $dbu)}]
@@ -292,22 +289,76 @@ proc eco_apply {patch_file} {
         [llength $eco_endpoints] [llength $eco_registers] [llength $eco_cells] $spares $added $dead [llength $::eco_removed]]
 }
 
-# New flops take a spare flop. One already on a clock tree leaf and a
-# scan chain keeps both. Otherwise its clock pin joins the leaf net of
-# the nearest register of the same clock, which the tree's check must
-# then allow for, and it stays off the chains.
-proc eco_register {name master_name connections center} {
-    set block $::eco_block
-    set place [eco_place_of $connections $center]
-    set best  [eco_nearest [eco_free_spares *SDFH*] $place]
-    if {$best eq ""} {
-        error "eco: no spare flop left for register $name"
+# New flops take spare flops, the nearest pair of register and spare
+# first. A register is placed by the base nets of the patch gates on
+# its data and output nets. One that finds no spare within reach gets
+# a new cell of its synthesized master.
+proc eco_place_registers {registers cells center} {
+    set reach [expr {round($::eco_spare_reach * [flow_dbu])}]
+    set gates [dict create]
+    foreach entry $cells {
+        foreach {pin net} [lindex $entry 2] {
+            dict lappend gates $net {*}[lindex $entry 2]
+        }
     }
-    set inst [lindex $best 1]
-    set spare [$inst getName]
-    $inst setDoNotTouch 0
-    $inst rename $name
-    dict set ::eco_changed $name register
+    set targets [dict create]
+    foreach entry $registers {
+        lassign $entry name master connections
+        set near {}
+        foreach {pin net} $connections {
+            if {[dict exists $gates $net]} {
+                lappend near {*}[dict get $gates $net]
+            }
+        }
+        dict set targets $name [eco_place_of $near $center]
+    }
+
+    set spares [eco_free_spares *SDFH*]
+    set pairs {}
+    dict for {name place} $targets {
+        foreach spare $spares {
+            set distance [eco_distance [eco_center $spare] $place]
+            if {$distance <= $reach} {
+                lappend pairs [list $distance $name $spare]
+            }
+        }
+    }
+    set hosts [dict create]
+    set taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance name spare
+        if {![dict exists $hosts $name] && ![dict exists $taken $spare]} {
+            dict set hosts $name $spare
+            dict set taken $spare 1
+        }
+    }
+
+    foreach entry $registers {
+        lassign $entry name master connections
+        set host [expr {[dict exists $hosts $name] ? [dict get $hosts $name] : ""}]
+        eco_register $name $master $connections $host [dict get $targets $name]
+    }
+}
+
+# A spare flop already on a clock tree leaf and a scan chain keeps
+# both. Otherwise its clock pin joins the leaf net of the nearest
+# register of the same clock, an added sink that the frozen clock tree
+# must allow for, and it stays off the chains.
+proc eco_register {name master_name connections host place} {
+    set block $::eco_block
+    if {$host ne ""} {
+        set inst $host
+        set from [$inst getName]
+        $inst setDoNotTouch 0
+        $inst rename $name
+        dict set ::eco_changed $name register
+    } else {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        set from "a new $master_name"
+        dict set ::eco_changed $name new
+    }
 
     set clock_port ""
     set wiring {}
@@ -330,12 +381,12 @@ proc eco_register {name master_name connections center} {
         }
         [$inst findITerm CLK] connect $leaf
         eco_touch $leaf
-        eco_note "register $name on $spare, clock from leaf [$leaf getName] (added sink)"
+        eco_note "register $name on $from, clock from leaf [$leaf getName] (added sink)"
     } else {
-        eco_note "register $name on $spare, clock leaf [$clock getName] kept"
+        eco_note "register $name on $from, clock leaf [$clock getName] kept"
     }
-    set scan [[$inst findITerm SI] getNet]
-    if {$scan eq "NULL" || [string match spare_* [$scan getName]]} {
+    set scan [$inst findITerm SI]
+    if {$scan eq "NULL" || [$scan getNet] eq "NULL" || [string match spare_* [[$scan getNet] getName]]} {
         eco_note "register $name is on no scan chain"
     }
 }
@@ -506,7 +557,11 @@ proc eco_repair {setup_margin hold_margin} {
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations
+    if {[llength [info commands flow_repair_hold]]} {
+        flow_repair_hold $hold_margin
+    } else {
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    }
 
     foreach inst $held {
         $inst setDoNotTouch 0
