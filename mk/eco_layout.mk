@@ -244,23 +244,38 @@ $(eval $(call eco_views,pair_slice))
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
 # --------------------------------------------------------------
-# Bad input of the count
+# Bad inputs of the ECO scripts
 # --------------------------------------------------------------
 
-# The case moves more than 2% of its base's cells. The count must
-# fail on it and name each reason that the expect file lists.
+# Each case must make its script fail, with every line of the case's
+# expect file in the output. The count's case changes more than 2% of
+# its base's cells, and the patch case drops a register.
 ECO_SELFTEST_DIR := $(BUILD)/eco/selftest
 
-.PHONY: eco-count-selftest
-eco-count-selftest:
-	@mkdir -p $(ECO_SELFTEST_DIR)
-	@if $(ECO_PYTHON) scripts/eco_count.py --base tests/cases/eco_count_bad/base.def --eco tests/cases/eco_count_bad/eco.def \
-	    > $(ECO_SELFTEST_DIR)/eco_count.out 2>&1; then \
-	  echo "eco-count-selftest: the count passed its bad input"; exit 1; \
-	fi
+define eco_selftest_verdict
+	@if [ -f $(ECO_SELFTEST_DIR)/$1.passed ]; then echo "$1: the script passed its bad input"; exit 1; fi
 	@while IFS= read -r reason; do \
 	  case "$$reason" in ''|'#'*) continue;; esac; \
-	  grep -qF -- "$$reason" $(ECO_SELFTEST_DIR)/eco_count.out \
-	    || { echo "eco-count-selftest: no '$$reason' in $(ECO_SELFTEST_DIR)/eco_count.out"; exit 1; }; \
-	done < tests/cases/eco_count_bad/expect
-	@echo "eco-count-selftest: failed as expected"
+	  grep -qF -- "$$reason" $(ECO_SELFTEST_DIR)/$1.out \
+	    || { echo "$1: no '$$reason' in $(ECO_SELFTEST_DIR)/$1.out"; exit 1; }; \
+	done < tests/cases/$1_bad/expect
+	@echo "$1: failed as expected"
+endef
+
+.PHONY: eco-selftest eco-count-selftest eco-cones-selftest
+eco-selftest: eco-count-selftest eco-cones-selftest
+
+eco-count-selftest:
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@rm -f $(ECO_SELFTEST_DIR)/eco_count.passed
+	@$(ECO_PYTHON) scripts/eco_count.py --base tests/cases/eco_count_bad/base.def --eco tests/cases/eco_count_bad/eco.def \
+	  > $(ECO_SELFTEST_DIR)/eco_count.out 2>&1 && touch $(ECO_SELFTEST_DIR)/eco_count.passed || true
+	$(call eco_selftest_verdict,eco_count)
+
+eco-cones-selftest:
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@rm -f $(ECO_SELFTEST_DIR)/eco_cones.passed
+	@$(ECO_PYTHON) scripts/eco_cones.py --base tests/cases/eco_cones_bad/base.v --new tests/cases/eco_cones_bad/new.v \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --patch $(ECO_SELFTEST_DIR)/eco_cones.tcl --report $(ECO_SELFTEST_DIR)/eco_cones.txt \
+	  > $(ECO_SELFTEST_DIR)/eco_cones.out 2>&1 && touch $(ECO_SELFTEST_DIR)/eco_cones.passed || true
+	$(call eco_selftest_verdict,eco_cones)
