@@ -54,12 +54,14 @@ module mpu_merge_table (
   assign write_remaining = snoop_fenced ? 2'b00 : snoop_targets;
   assign write_flags     = (snoop_fenced && (snoop_targets != 2'b00)) ? POISON : 10'd0;
 
-  // Entry decode
+  // Entry decode. An answer from an agent that no longer owes one is a
+  // stray and is dropped, so it never reaches the merged flags.
   always @* begin
     for (entry = 0; entry < 64; entry = entry + 1) begin
       snoop_hit[entry]  = snoop_valid & (snoop_id == entry[5:0]);
       fence_hit[entry]  = fence & pending[entry] & (expected[2*entry +: 2] != 2'b00);
-      answer_hit[entry] = answer_valid & (answer_id == entry[5:0]) & ~fence & pending[entry];
+      answer_hit[entry] = answer_valid & (answer_id == entry[5:0]) & ~fence & pending[entry] &
+                          ((remaining[2*entry +: 2] & answer_bit) != 2'b00);
       ready[entry]      = pending[entry] & (remaining[2*entry +: 2] == 2'b00);
     end
   end
