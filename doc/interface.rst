@@ -77,6 +77,17 @@ second rising edge of each clock after srst_n rises; while it is in reset,
 FAULT_STATUS reads 0, FAULT_CLEAR writes have no effect, and si_fault and
 si_fault_status are 0 from the second rising edge of sclk after srst_n falls.
 
+frst_n is asynchronous, and its reset acts at the first rising edge of fclk at
+which frst_n is low. A transfer whose address phase ends at that edge or later,
+until the block leaves reset, has no effect. A FAULT_CLEAR or DRAIN_FLAG write
+whose address phase ends before that edge takes effect in its data phase even
+when frst_n falls during it, because the aggregator is not reset. A write to
+any other register in that case is undone by the reset. Flits that a core
+presents in the cycle that ends at that edge, or in the cycle before it, are
+dropped like those presented during the reset, and a lockstep compare of them
+raises no mismatch. A bench must change frst_n away from the rising edge of
+fclk, so that the edge at which the reset acts is defined.
+
 The cores of a pair must be reset together with frst_n, because the block
 assumes that every core holds 4 credits on each input channel after reset.
 
@@ -196,10 +207,29 @@ bundle, and one entry is reserved for each credit of the core from its return
 until its flit is written into the queue or bypasses it. Write-data and
 snoop-response credits returned to the core in the same cycle are counted
 first, so each raises the need of the request credit by one entry. The count is
-kept cycle by cycle as the Zingel-CDS specification, section 13.1, gives.
-Write-data and snoop-response credits depend on buffer space alone and never
-wait for the tracker. A credit that is withheld is returned once the condition
-holds.
+kept cycle by cycle as the Zingel-CDS specification, section 13.1, gives. An
+entry that leaves the queue counts as unreserved from the credit decision whose
+pulse reaches the core 3 cycles before the entry's bundle is presented on mesh
+port p. Write-data and snoop-response credits depend on buffer space alone and
+never wait for the tracker.
+
+A credit that is withheld only by this condition is returned in the first cycle
+in which the condition holds. A request credit that waits for the entry of a
+bundle leaving the queue therefore reaches the core in cycle m - 3, where m is
+the cycle in which that bundle is presented on mesh port p. At most one credit
+a channel is returned to a core in a cycle. Credits are also withheld while the
+condition holds, in the cases below:
+
+* In a mode switch, no request credit pulse reaches a core of the pair from
+  cycle d + 3, where d is the data phase of the PAIR_MODEp write, until no
+  request of the pair is outstanding and its buffer is empty (section 6, step
+  3).
+* While the pair is fenced, no credit pulse reaches either core from cycle t +
+  2, where t is the cycle in which the checker bundle that mismatched was
+  presented. RESTART gives each core its full count back (section 3.6).
+* In split mode, core 2p gets no credit back while flits of core 2p+1 wait for
+  the buffer's write port, and core 2p+1 gets the credit of each such flit only
+  once the flit has been written.
 
 The cores must sink every response and snoop, and return their credits, without
 waiting for any flit that they send. The mesh must return link credits on each
@@ -248,7 +278,7 @@ bit in PAIR_CTRL. The block then empties the pair's buffer and compare history,
 takes each core to hold 4 credits on every input channel, takes itself to hold
 4 rsp and 4 snp credits for each core, and clears the fence. Software then
 releases the cores. A RESTART bit for a pair that is not FENCE_IDLE is ignored.
-If a mode switch was in progress, it goes on and completes (section 6).
+If a mode switch was in progress, it goes on as section 6 gives.
 
 3.7 Order between responses and snoops
 --------------------------------------
@@ -368,12 +398,37 @@ credit counts equal across the switch.
    RESUME bit in PAIR_CTRL. The block releases the held snoops and turns the
    compare on in lockstep. PAIR_STATUS shows neither SWITCHING nor WAIT_RESUME.
 
-A flit from either core of the pair between steps 4 and 5 is a protocol error
-and is discarded. A write to PAIR_MODEp while the pair shows SWITCHING or
-WAIT_RESUME gets an ERROR response and has no effect. A RESUME bit for a pair
-that is not in WAIT_RESUME is ignored. If the pair is fenced during a switch,
-the switch completes after RESTART. After reset every pair is in split mode
-with L = 1, and shows neither SWITCHING nor WAIT_RESUME.
+Let w be the first cycle in which the address phase of a PAIR_STATUS read
+shows WAIT_RESUME for the pair. The last checker bundle that the switch
+compares is the one presented in cycle w - 1. From cycle w up to the data
+phase of the RESUME write, a flit from either core of the pair is a protocol
+error and is discarded, unless the pair is fenced. A write to PAIR_MODEp while
+the pair shows SWITCHING or WAIT_RESUME gets an ERROR response and has no
+effect. A RESUME bit for a pair that is not in WAIT_RESUME is ignored. After
+reset every pair is in split mode with L = 1, and shows neither SWITCHING nor
+WAIT_RESUME.
+
+A fence during a switch has one of two outcomes, set by the cycle t in which
+the checker bundle that mismatches is presented. Here w is the cycle that the
+switch would have given if that bundle had compared equal.
+
+* With t no later than w - 3, the fence stops the drain. PAIR_STATUS shows
+  SWITCHING and FENCED, and the pair's snoops are answered poisoned (section
+  3.6). After RESTART the switch goes on from step 3 and completes. The
+  restarted pair is idle, so its snoops are held as soon as the fence stops
+  answering them. With r the data phase of the RESTART write, a snoop that
+  enters mesh port p in cycle r + 4 or earlier is answered poisoned, and one
+  that enters in cycle r + 5 or later is held until RESUME. No snoop reaches
+  the cores in between.
+* With t equal to w - 2 or w - 1, the fence comes too late to stop the switch.
+  PAIR_STATUS shows WAIT_RESUME and FENCED together, the held snoops are
+  answered poisoned, and the cores' credit counts are those of a fenced pair,
+  not 4 on each channel. RESUME is taken as in any WAIT_RESUME and leaves the
+  pair fenced, and RESTART is taken once the pair is FENCE_IDLE. Software
+  restarts the pair (section 3.6) and writes RESUME, in either order.
+
+The second outcome comes from the mode controller and is the same in every
+revision.
 
 7 Faults
 ========
@@ -421,7 +476,10 @@ FAULT_STATUS[p] as usual, but si_fault_status[p] stays set. The bit falls only
 once both FAULT_CLEAR and DRAIN_FLAG have been written for the pair after the
 mismatch, in either order, within 12 sclk cycles of the later write, unless a
 new fault of the pair arrives. Clearing the flag alone never clears
-si_fault_status[p].
+si_fault_status[p]. Once the mismatch has set si_fault_status[p], the bit stays
+set while FLAG[p] is 1. A clear of an earlier fault whose FAULT_CLEAR write came
+before the mismatch may still let the bit fall once, in which case the mismatch
+sets it again within the limits above, as for any new fault during a clear.
 
 8 AHB-Lite registers
 ====================
@@ -512,6 +570,13 @@ unexpected snoop answer from a core       discarded, no fault (section 4.4)
 drain mismatch in a DRAIN_FLAG write      ECO B: the flag stays set (section 8.5)
 FAULT_CLEAR while DRAIN_FLAG[p] is 1      ECO B: si_fault_status[p] stays set until DRAIN_FLAG
                                           is cleared too (section 7.2)
+mismatch in the last two compare cycles   the switch completes, and PAIR_STATUS shows
+of a switch                               WAIT_RESUME and FENCED together (section 6). ECO B:
+                                          the flag stays 0
+RESUME while fenced in WAIT_RESUME        taken, and the pair stays fenced until RESTART
+                                          (section 6)
+frst_n falls in the data phase of a       the write takes effect (section 2.2)
+FAULT_CLEAR or DRAIN_FLAG write
 ========================================  ======================================================
 
 8.5 Drain-mismatch flag
@@ -532,13 +597,18 @@ Bits    Name    Access  Reset  Meaning
 ======  ======  ======  =====  ==========================================================
 
 A drain mismatch of pair p is a compare mismatch (section 3.5) of a checker
-bundle, an empty one included, presented no earlier than the cycle of the
-address phase of the PAIR_MODEp write that starts the switch, and at least
-three cycles before the first cycle in which the address phase of a
-PAIR_STATUS read would show WAIT_RESUME for the pair. A fence and RESTART
-during the drain leave the window open, so a mismatch after RESTART still
-counts. A pair in split mode has no compare, so a switch from split mode never
-sets its flag. A mismatch outside the window is latched as MISMATCH alone.
+bundle, an empty one included, presented in a cycle t with a <= t <= w - 3.
+Here a is the cycle of the address phase of the PAIR_MODEp write that starts
+the switch, and w is the first cycle in which the address phase of a
+PAIR_STATUS read would show WAIT_RESUME for the pair if that bundle had
+compared equal (section 6). A fence and RESTART during the drain leave the
+window open, so a mismatch after RESTART still counts. A reset by frst_n ends
+the window. A bundle is compared only if frst_n is still high at the rising
+edges of fclk that end cycles t and t + 1 (section 2.2), and a mismatch that
+is compared sets the flag by the rule above even when the reset acts at the
+next edge. A pair in split mode has no compare, so a switch from split mode
+never sets its flag. A mismatch outside the window is latched as MISMATCH
+alone.
 
 The cycle rules of the flag are listed below, in fclk cycles.
 
@@ -558,7 +628,10 @@ srst_n                                          every flag is 0. While the aggre
                                                 DRAIN_FLAG reads 0, writes have no effect, and a
                                                 drain mismatch is not flagged
 frst_n alone                                    every flag is kept and reads back after the reset.
-                                                Transfers during the reset have no effect
+                                                A DRAIN_FLAG write whose address phase ends
+                                                before the first rising edge of fclk with frst_n
+                                                low takes effect, and a later transfer until the
+                                                block leaves reset has none (section 2.2)
 ==============================================  ==================================================
 
 9 Revisions

@@ -156,9 +156,11 @@ comes to about 700 ps of the 913 ps left after uncertainty. These are planned
 figures. In the base revision the stage keeps at least 47 ps of slack (5% of
 the period) for the threshold change of ECO A (section 13).
 
-The credit decision uses the registered count of unreserved entries and the
-pop of the same cycle. The count is not bypassed from a credit returned in the
-same cycle, to keep the cone short.
+The credit decision uses the registered count of unreserved entries alone.
+The pop is registered and reaches the count one edge later, so an entry popped
+in cycle t counts first for the decision of cycle t + 2 (section 13.1). Neither
+the pop nor a credit returned in the same cycle is bypassed into the count, to
+keep the cone short.
 
 3.4 Lockstep compare and delay line
 -----------------------------------
@@ -346,21 +348,44 @@ The software sequence is given in the Zingel-CDS interface, section 6. Each pair
 has a mode controller in the top with the states RUN, DRAIN, HOLD, SWITCH and
 WAIT_RESUME. The steps and their conditions are listed below.
 
-===========  ==============================  =========================================================
-State        Entered when                    Action
-===========  ==============================  =========================================================
-RUN          reset, or RESUME in             normal operation with ctl_run 1
-             WAIT_RESUME
-DRAIN        PAIR_MODEp written in RUN       ctl_drain 1. Request credits are withheld, and write-data
-                                             and snoop-response credits returned
-HOLD         sts_req_idle                    ctl_snp_hold 1, so new snoops of the pair are held at the
-                                             mesh port. ctl_drain 0, and the withheld request credits
-                                             are returned until each core holds 4
-SWITCH       sts_idle, sts_snp_idle and      mode, lag and snoop masks changed together in one cycle
-             sts_credits_home together
-WAIT_RESUME  one cycle after SWITCH          ctl_run 0. The compare is off, snoops stay held, and core
-                                             flits are protocol errors
-===========  ==============================  =========================================================
+===========  ===================================  ==================================================
+State        Entered when                         Action
+===========  ===================================  ==================================================
+RUN          reset, or RESUME in WAIT_RESUME      normal operation
+DRAIN        PAIR_MODEp written in RUN, or        request credits are withheld, and write-data and
+             sts_fenced in HOLD                   snoop-response credits returned
+HOLD         sts_req_idle while sts_fenced is 0   new snoops of the pair are held at the mesh port,
+                                                  and the withheld request credits are returned
+                                                  until each core holds 4
+SWITCH       sts_idle, sts_snp_idle and           mode, lag and snoop masks changed together in
+             sts_credits_home together while      one cycle
+             sts_fenced is 0, after at least
+             four cycles in HOLD
+WAIT_RESUME  the cycle after SWITCH, always       the compare is off, snoops stay held, and core
+                                                  flits are protocol errors
+===========  ===================================  ==================================================
+
+Each control is a register that the controller loads on the same edge as its
+state, so it changes in the cycle in which the state does. The controls of each
+state are listed below.
+
+===========  =======  =========  ============
+State        ctl_run  ctl_drain  ctl_snp_hold
+===========  =======  =========  ============
+RUN          1        0          0
+DRAIN        1        1          0
+HOLD         1        0          1
+SWITCH       0        0          1
+WAIT_RESUME  0        0          1
+===========  =======  =========  ============
+
+The slice registers ctl_lockstep, ctl_lag, ctl_drain, ctl_run and ctl_restart
+once more, so it acts on a state one cycle after the controller enters it. Its
+compare therefore still runs in the first SWITCH cycle and stops in the second,
+and the checker bundle presented in the last HOLD cycle is the last one that is
+compared (section 13.2). ctl_fence follows sts_fenced one cycle later in every
+state and takes precedence over ctl_snp_hold in the mesh port unit (section
+3.5).
 
 An empty tracker means that no request is live, so once sts_req_idle holds, no
 withheld request credit is still needed by the drain. The credits are returned
@@ -372,7 +397,9 @@ its lag reaches the two cores out of step, and the compare fences a healthy
 pair.
 
 Both cores leave the switch with 4 credits on each input channel and all rsp
-and snp credits returned, so a new lockstep pair starts with equal counts.
+and snp credits returned, so a new lockstep pair starts with equal counts. A
+pair that is fenced at the very end of the drain is the exception (section
+4.2).
 
 4.2 Restart
 -----------
@@ -387,9 +414,24 @@ A missing or extra copy leaves the two cores' counts unequal, and only this
 reset of the slice's view makes them equal again. RESTART for a pair that is
 not FENCE_IDLE is ignored.
 
-A pair that is fenced during a switch keeps its controller state. The drain
-conditions are met by the fenced pair once it is idle and restarted, so the
-switch completes after RESTART.
+A fence during a switch stops the drain only if it comes before the
+controller leaves HOLD. In DRAIN the controller waits while sts_fenced is 1, and
+in HOLD sts_fenced takes it back to DRAIN. That releases the held snoops, which
+the mesh port unit answers poisoned while ctl_fence is 1. After RESTART the fenced pair is idle, so
+the controller reaches HOLD again in the cycle in which ctl_fence falls. The
+snoop hold then takes over from the fence without a gap, no snoop reaches the
+cores between RESTART and RESUME, and the switch completes after at least four
+more cycles in HOLD.
+
+A mismatch in the last two compare cycles of a switch, the last HOLD cycle and
+the first SWITCH cycle, fences the pair too late to stop it. The controller
+took sts_idle from the slice's state of the cycle before that compare, and
+sts_fenced arrives in WAIT_RESUME, which only RESUME leaves. The pair then
+waits in WAIT_RESUME while fenced, with the cores' credit counts those of a
+fenced pair. RESUME is taken as in any WAIT_RESUME and leaves the pair fenced
+in RUN, and RESTART is taken in WAIT_RESUME once the pair is FENCE_IDLE, so
+software restarts the pair and writes RESUME in either order. The case comes
+from the mode controller and is the same in every revision.
 
 5 Faults
 ========
@@ -411,9 +453,14 @@ cannot lose a fault. A fault that arrives in the same cycle as the clear
 write, or while the clear request waits, cancels the clear, so a set wins over a
 clear.
 
-The registers that carry sts_mismatch and sts_error from the partitions to the
-aggregator are reset by srst_n, not by frst_n. A fault raised in the cycle
-before frst_n falls is therefore latched.
+sts_mismatch and sts_error are registers in the partitions, reset by frst_n,
+and reach the aggregator with no further register. A reset by frst_n acts on
+them at the first rising edge of fclk at which frst_n is low, the edge that
+also returns the mode controllers to RUN, and at that edge the aggregator still
+latches what they show in the cycle that it ends. A fault raised in the cycle
+before frst_n falls is therefore latched, together with ECO B's flag when the
+controller was then in DRAIN or HOLD. A mismatch compared in the cycle that
+this edge ends is lost, and sets neither.
 
 The timing of si_fault_status[p] is derived below, against the interface's
 limit of 12 sclk cycles.
@@ -429,8 +476,8 @@ fault cleared, worst case       set reaching sclk (4), acknowledge to fclk (unde
 ==============================  ====================================================  ======
 
 si_fault is the OR of si_fault_status, registered on sclk, so it follows within
-one sclk cycle. ECO B's flag joins the pair's fclk fault bit ahead of the
-synchronizer (section 13.2).
+one sclk cycle. ECO B's flag holds back the pair's clear request and adds no
+gate ahead of a synchronizer (section 13.2).
 
 6 Resets
 ========
@@ -669,34 +716,46 @@ which leave it free. M8 and M9 carry the top's power grid.
 
 Port delays count from the mean clock arrival at the level's registers, so
 clock insertion delay is not part of a budget. The top's budgets are those of
-the Zingel-CDS interface, and the partitions' budgets follow from them and the
-floorplan, as listed below. Minimum input and output delay is 0 ns on all
-ports.
+the Zingel-CDS interface. The partitions' budgets follow from them and from the
+layout as it stands, with each partition 4.32 um in from the die edge behind
+one port buffer of the top a port. They were read off flat timing across the
+hierarchy (scripts/port_budgets.tcl, run port_budgets_1), which reports, for
+every group of partition pins, the latest input arrival and the longest time
+that the top takes behind an output, both against the partition's own mean
+clock arrival, and the earliest input arrival at FF. The budgets are listed
+below with what flat timing read at SS and FF.
 
-====================================  =======  ========  ==================================================
-Partition ports                       In (ps)  Out (ps)  Derivation
-====================================  =======  ========  ==================================================
-slice core0\_ and core1\_             400      400       380 ps outside the die and about 20 ps of top
-                                                         wiring, since the slice is flush with the pins
-mesh port unit meshM\_                490      490       470 ps outside the die and about 20 ps of top
-                                                         wiring
-slice up\_ and dn\_, mesh port unit   470      470       a register at each partition edge and the spine
-sP\_                                                     register between them share the cycle, so each
-                                                         side takes half of 941 ps
-ctl\_ inputs and frst_sync_n          300      none      driven from registers at the north end of the
-                                                         spine column, up to 300 um away. About 180 ps of
-                                                         buffered wire and 60 ps from clock to output
-sts\_ outputs                         none     470       registered in the partition. The top's wire and
-                                                         controller logic take the other half
-scan_in and scan_out                  40%      40%       of the period, in shift, as at the top
-====================================  =======  ========  ==================================================
+====================================  =========  =========  ==========  ==========  ========
+Partition ports                       In (ps)    Out (ps)   Read in     Read out    Min in
+====================================  =========  =========  ==========  ==========  ========
+slice core0\_ and core1\_             490        570        477         561         0
+mesh port unit meshM\_                520        630        515         620         0
+slice dn\_ and up\_                   470        470        223         253         5
+mesh port unit sP\_                   470        470        153         255         5
+ctl\_ inputs and frst_sync_n          300        none       229         none        10
+slice sts\_ outputs                   none       560        none        542         none
+mesh port unit sts\_ outputs          none       520        none        502         none
+scan_in and scan_out                  40%        40%        shift only  shift only  0
+====================================  =========  =========  ==========  ==========  ========
 
-The control inputs get the shorter outside budget because they carry the long
-wire from the north end, while the partitions need the larger inside share to
-fan frst_sync_n out to about 20,000 flops. Hold at 0 ns minimum input delay costs
-about one hold cell an input at FF, which is counted in the areas. The flat
-timing script times the whole hierarchy at once, so each path that crosses a
-partition edge is also checked whole.
+A core or mesh port's budget is the interface's outside budget (380 or 470 ps)
+and what the top adds ahead of the partition. That is its port buffer and the
+wire into the partition (40 to 60 ps at SS), the offset of the partition's mean
+clock arrival from the top's (a slice runs up to 19 ps early), and the 5% derate
+on the top's share of the clock path, which a partition alone does not see.
+Each budget is the reading rounded up with about 10 ps to spare. The spine ports
+keep half of the cycle each, since a register stands at each end, and flat
+timing reads well under it. The control inputs carry up to 300 um of wire from
+the north end of the spine column and read 229 ps against 300.
+
+The spine and control inputs leave registers in the top, so they come no
+earlier than a clock-to-output after the mean arrival. Flat timing at FF read
+their earliest arrival at 6.3 ps (mesh port unit spine inputs), 13.7 ps (slice
+spine inputs) and 14.8 ps (control inputs), so their minimum input delay is 5
+and 10 ps. The core and mesh inputs arrive up to 28 ps before the partition's
+mean and keep 0, and so do the outputs. The flat timing script times the whole
+hierarchy at once, so each path that crosses a partition edge is also checked
+whole.
 
 10 Clock tree
 =============
@@ -781,9 +840,10 @@ A     slice    CREDIT_FREE_MIN from 1 to 4, so that request credits leave 4 entr
                and a mode switch drains cleanly. The compare of the unreserved count
                against the constant changes in one small cone of the decision stage.
 B     top      A sticky flag a pair, set by sts_mismatch while the pair's controller is in
-               DRAIN or HOLD, cleared by writing 1 to its bit at DRAIN_FLAG (0x20), read back
-               there, and ORed into the pair's fclk fault bit ahead of the synchronizer. It
-               is reset by srst_n, like the rest of the aggregator.
+               DRAIN or HOLD, cleared by writing 1 to its bit at DRAIN_FLAG (0x20) and read
+               back there. While it is set, the pair's fault clear request does not start,
+               so si_fault_status stays set. It is reset by srst_n, like the rest of the
+               aggregator.
 ====  =======  ============================================================================
 
 The layout carries spare cells from the first placement, in kits of gates and
@@ -822,8 +882,11 @@ after RESTART in lockstep or a switch into lockstep. These are the queue's 32 or
 64 entries less 12 for the core's 4 credits on each of 3 channels. At each edge
 the count rises by the flits that the core's port register or skid hands to
 the queue or the bypass, and by the entry popped in the cycle before, and it
-falls by the bundle written and by the credits returned. A popped entry is
-counted a cycle late to keep the pop off the decision path.
+falls by the bundle written and by the credits returned. An entry popped in
+cycle t leaves the queue's count at the edge that ends cycle t and joins the
+unreserved count one edge later, to keep the pop off the decision path. It
+counts first for the decision of cycle t + 2, whose credit reaches the core in
+cycle t + 3, 3 cycles before the popped bundle is presented on the mesh port.
 
 Request credits therefore never take the last CREDIT_FREE_MIN entries of a
 queue, which stay open to write data and snoop responses. With ECO A that is 4
@@ -923,19 +986,36 @@ h              h + 1                SWITCH            not set
 h + 1          h + 2                WAIT_RESUME       not set
 =============  ===================  ================  =======
 
-The compare stops after cycle h + 1, when the slice sees ctl_run fall. A
-mismatch cannot in fact reach the top in cycle h. Its compare held a valid
-bundle, which keeps sts_idle at 0 in cycle h, so the controller stays in HOLD
-and the fence then takes it back to DRAIN, where the switch waits for RESTART
-(sections 4.1 and 4.2). A mismatch that meets the end of the drain, in slice cycle h or
-h + 1, reaches the top in SWITCH or WAIT_RESUME. It is latched as MISMATCH and
-fences the pair, the flag stays 0, and the switch still completes, because
-SWITCH always moves on to WAIT_RESUME.
+The Zingel-CDS interface counts the same cycles from the cycle in which the
+checker presents its bundle, one cycle before the compare, and from w, the
+first cycle in which a PAIR_STATUS read shows WAIT_RESUME, which is h + 1.
 
-The flag is part of the pair's fclk fault bit, ahead of the synchronizer. Its
-set always comes with the mismatch that sets MISMATCH in the same cycle, so the
-existing set request carries it to sclk and si_fault_status[p] rises within 12
-sclk cycles (section 5). A clear request starts only while the flag is 0. A
+The slice's last compare of the switch is in cycle h + 1, because it sees
+ctl_run fall one cycle after the controller enters SWITCH (section 4.1). A flit
+that reaches the slice's port register from cycle h + 2 up to the cycle after
+the data phase of the RESUME write is a protocol error instead, unless the pair
+is fenced.
+
+A mismatch cannot in fact reach the top in cycle h. Its compare held a valid
+bundle, which keeps sts_idle at 0 in cycle h, so the controller stays in HOLD,
+and the fence then takes it back to DRAIN, where the switch waits for RESTART
+(section 4.2). A mismatch in compare cycle h or h + 1 meets the end of the
+drain. It reaches the top in SWITCH or WAIT_RESUME, is latched as MISMATCH and
+fences the pair, and the flag stays 0. The switch still completes, because
+SWITCH always moves on to WAIT_RESUME, and the pair waits there while fenced
+until software restarts it and writes RESUME, in either order (section 4.2).
+The mode controller does this in the base revision too.
+
+The flag is not ORed into any signal and adds no gate ahead of a
+synchronizer. Its set always comes with the mismatch that sets MISMATCH in the
+same cycle, so the existing set request carries the fault to sclk and
+si_fault_status[p] rises within 12 sclk cycles (section 5). Its one effect on
+the report is on the clear. The registered flag joins the condition that starts
+the pair's clear request, and the request still leaves its own flop toward
+sync_2ff. A clear request therefore starts only while the flag is 0, and once
+the mismatch has set si_fault_status[p], the bit stays set while the flag is 1.
+A clear request that had started before the flag was set completes first, and
+the mismatch's set request follows it, as for any fault that meets a clear. A
 FAULT_CLEAR write while the flag is 1 clears the readable status at once, and
 its clear request stays pending. The request can start in the cycle after the
 data phase of the DRAIN_FLAG write and then takes the path of section 5, so
@@ -948,9 +1028,17 @@ handshake, so the unsynchronized crossing of DR-11 does not arise.
 srst_n alone clears the flags. While the aggregator's fclk side is in reset,
 DRAIN_FLAG reads 0, a DRAIN_FLAG write has no effect, and a drain mismatch is
 not flagged, as no fault is latched then (section 6.1). frst_n alone keeps the
-flags, as it keeps every latched fault (the Zingel-CDS design review, DR-12). It
-resets the controllers to RUN, which closes the window, and the slice's
-sts_mismatch to 0, and AHB-Lite transfers during the reset have no effect.
+flags, as it keeps every latched fault (the Zingel-CDS design review, DR-12).
+Its first rising edge of fclk with frst_n low returns the controllers to RUN and
+the slice's sts_mismatch to 0, which ends the window. At that same edge the
+flags, like the fault latches, still take sts_mismatch and the controller state
+of the cycle that the edge ends (section 5). A mismatch is therefore latched
+together with the flag that its window calls for, or lost with it. A checker
+bundle presented in cycle t is compared and latched only if that edge ends
+cycle t + 2 or a later cycle. A DRAIN_FLAG or FAULT_CLEAR write whose address
+phase ends before that edge takes effect in its data phase, because its strobe
+is reset only at that edge and the aggregator not at all. A transfer whose
+address phase ends at that edge or later has no effect.
 
 13.3 Revisions
 --------------
