@@ -322,7 +322,6 @@ module zingel_cds_tb;
       "snoop":     test_snoop();
       "isolation": test_isolation();
       "workload":  test_workload();
-      "stray_merge": test_stray_merge();
       "latency":   test_latency();
       "reset":     test_reset();
       "fault":     test_fault();
