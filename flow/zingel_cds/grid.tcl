@@ -25,13 +25,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # first strap's centre, and -nets puts VDD first, which the grid
 # would otherwise lay after VSS. M7 straps bring the mesh down over
 # the partitions and the spine, and the spine's own cells take it
-# through M6 and M5 to the rails.
+# through M6 and M5 to the rails. The worst drop lies inside the
+# slices, whose current enters through the M7 to M6 vias, so M7
+# has the partitions' own strap pitch of 5.4 um and lands on every
+# pair of their M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.8  -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 5.8  -nets {VDD VSS}
 
