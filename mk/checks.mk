@@ -249,36 +249,80 @@ scripts-selftest: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7s
 # --------------------------------------------------------------
 
 # Each item runs whatever failed before it, and the tally comes last.
-# Only SIGNOFF PASS counts as a pass of the sign-off command.
-SIGNOFF_LOG   := $(BUILD)/signoff/logs
-SIGNOFF_ITEMS := $(foreach level,$(LEVELS),flow-$(level):gds-$(level)) \
-                 $(foreach level,$(LEVELS),signoff-$(level):signoff-run-$(level)) \
-                 scan-sim:scan-sim xcheck:xcheck flat-timing:flat-timing targets:targets
+# Only SIGNOFF PASS counts as a pass of the sign-off command. The two
+# partitions are independent, so their layouts and their sign-off runs
+# go side by side (the jobs field of an item); the top follows them.
+# Each item's wall time is printed, and the whole run's at the end.
+SIGNOFF_LOG    := $(BUILD)/signoff/logs
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_ITEMS  := synth:synth:3 \
+                  flow-partitions:layout-partitions:2 \
+                  flow-zingel_cds:layout-zingel_cds:1 \
+                  signoff-partitions:signoff-run-partitions:2 \
+                  signoff-zingel_cds:signoff-run-zingel_cds:1 \
+                  scan-sim:scan-sim:1 xcheck:xcheck:1 flat-timing:flat-timing:1 targets:targets:1 \
+                  $(SIGNOFF_ECO_ITEMS)
 
 define signoff_run
 .PHONY: signoff-run-$1
 signoff-run-$1:
-	signoff run signoff/$1.toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/$1 > $(SIGNOFF_LOG)/$1.run.log 2>&1 || true
+	@mkdir -p $(SIGNOFF_LOG)
+	signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$1 > $(SIGNOFF_LOG)/$1.run.log 2>&1 || true
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log | grep -q '^SIGNOFF PASS'
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run,$(level))))
 
+.PHONY: signoff-run-partitions layout-zingel_cds
+signoff-run-partitions: $(addprefix signoff-run-,$(PARTITIONS))
+layout-zingel_cds: gds-zingel_cds views-zingel_cds
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
-	@passed=0; failed=0; results=""; \
+	@passed=0; failed=0; results=""; begin=$$(date +%s); \
+	echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
 	for item in $(SIGNOFF_ITEMS); do \
-	  name=$${item%%:*}; target=$${item#*:}; log=$(SIGNOFF_LOG)/$$name.log; \
-	  echo "signoff: $$name"; \
-	  if $(MAKE) --no-print-directory $$target XCHECK_REQUIRED=1 CHECK_STAGE=final > $$log 2>&1; then \
-	    results="$$results|PASS $$name"; passed=$$((passed + 1)); \
+	  name=$${item%%:*}; rest=$${item#*:}; target=$${rest%%:*}; jobs=$${rest##*:}; log=$(SIGNOFF_LOG)/$$name.log; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j $$jobs $$target XCHECK_REQUIRED=1 CHECK_STAGE=final > $$log 2>&1; then \
+	    verdict="PASS $$name"; passed=$$((passed + 1)); \
 	  elif grep -q "No rule to make target '$$target'" $$log; then \
-	    results="$$results|FAIL $$name: the flow has no target $$target"; failed=$$((failed + 1)); \
+	    verdict="FAIL $$name: the flow has no target $$target"; failed=$$((failed + 1)); \
 	  else \
-	    results="$$results|FAIL $$name: see $$log"; failed=$$((failed + 1)); \
+	    verdict="FAIL $$name: see $$log"; failed=$$((failed + 1)); \
 	  fi; \
+	  echo "signoff: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  results="$$results|$$verdict"; \
 	done; \
 	echo "$$results" | tr '|' '\n' | sed '/^$$/d'; \
+	echo "signoff: wall time $$(( ($$(date +%s) - begin) / 60 )) min"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# --------------------------------------------------------------
+# IR drop against other bump patterns
+# --------------------------------------------------------------
+
+# The top's configuration holds the feed model of the integration
+# notes. These runs take the same layout with other patterns, for the
+# drop's sensitivity to the chip's bumps, and need the partitions'
+# whole sign-off runs in place for their power.
+IR_DIR       := $(BUILD)/signoff/ir_sensitivity
+IR_PATTERNS  := sites:--pattern@sites checkerboard40:--pattern@checkerboard@--pitch@40 \
+                checkerboard60:--pattern@checkerboard@--pitch@60@--x0@22.8@--y0@30
+
+.PHONY: ir-sensitivity
+ir-sensitivity:
+	@mkdir -p $(IR_DIR)
+	@for entry in $(IR_PATTERNS); do \
+	  name=$${entry%%:*}; args=$$(echo "$${entry#*:}" | tr '@' ' '); \
+	  python3 scripts/bump_sources.py $$args --config signoff/$(TOP_LEVEL).toml --out $(IR_DIR)/$(TOP_LEVEL)_$$name.toml || exit 1; \
+	  signoff run $(IR_DIR)/$(TOP_LEVEL)_$$name.toml --only power,ir -j 3 --out $(IR_DIR)/$$name > $(IR_DIR)/$$name.log 2>&1 & \
+	done; wait; \
+	for entry in $(IR_PATTERNS); do \
+	  name=$${entry%%:*}; \
+	  python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
+	    print("ir-sensitivity " + sys.argv[2] + ": " + "; ".join(i["name"] + " " + i["text"] for i in items))' \
+	    $(IR_DIR)/$$name/report.json $$name || echo "ir-sensitivity $$name: no ir report, see $(IR_DIR)/$$name.log"; \
+	done
