@@ -51,11 +51,15 @@ set_load 4  [get_ports scan_out]
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival fclk]
 
-# Core ports: 380 ps outside the die and 20 ps of top wiring, since the
-# slice abuts the die's west edge with its core pins facing the core ports
-set_input_delay  {*}$fabric -max 400 $core_in
+# Core ports: 380 ps outside the die, the top's port buffer and its wire
+# into the slice 4.32 um in, the offset of the slice's mean clock arrival
+# from the top's and the derate on the top's share of the clock path,
+# which the slice alone does not see, and on the outputs the top's hold
+# buffers ahead of the chip's core ports. Flat timing read up to 471 ps
+# in and 592 ps out (plan, 9).
+set_input_delay  {*}$fabric -max 490 $core_in
 set_input_delay  {*}$fabric -min 0   $core_in
-set_output_delay {*}$fabric -max 400 $core_out
+set_output_delay {*}$fabric -max 600 $core_out
 set_output_delay {*}$fabric -min 0   $core_out
 
 # Spine ports: a register at the slice edge and the spine register in the
@@ -74,9 +78,10 @@ set_output_delay {*}$fabric -min 0   $spine_out
 set_input_delay  {*}$fabric -max 300 $control_in
 set_input_delay  {*}$fabric -min 10  $control_in
 
-# Status outputs: registered in the slice, and the top's wiring and mode
-# controller logic are given the other half of the cycle
-set_output_delay {*}$fabric -max 470 $control_out
+# Status outputs: registered in the slice, with the top's wire to the
+# mode controller at the north end and its logic behind. Flat timing
+# read up to 581 ps (plan, 9).
+set_output_delay {*}$fabric -max 590 $control_out
 set_output_delay {*}$fabric -min 0   $control_out
 
 # Scan ports: 40% of the period, as in shift

@@ -32,8 +32,8 @@ sdc  = ["constraints/mesh_port_unit.shift.sdc"]
 [[timing.port]]
 name      = ["mesh*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.49]
-output_ns = [0.0, 0.49]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.78]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
@@ -49,7 +49,7 @@ load_ff   = 4.0
 name      = ["ctl_*", "frst_sync_n", "sts_*"]
 modes     = ["func"]
 input_ns  = [0.010, 0.30]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.545]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 

@@ -32,8 +32,8 @@ sdc  = ["constraints/pair_slice.shift.sdc"]
 [[timing.port]]
 name      = ["core*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns  = [0.0, 0.49]
+output_ns = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -49,7 +49,7 @@ load_ff   = 4.0
 name      = ["ctl_*", "frst_sync_n", "sts_*"]
 modes     = ["func"]
 input_ns  = [0.010, 0.30]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 

@@ -100,9 +100,13 @@ set cts_delay_limit      3
 set control_pins         {ctl_* frst_sync_n}
 set control_budget       288
 
+# Hold keeps 5 ps in hand. The partitions keep 10 for the paths inside
+# them that flat timing reads worse than a partition alone, and the top's
+# own paths are timed whole already. Each ps here costs hold buffers on
+# every chip output, whose minimum output delay is 0.
 set setup_margin_cts     15
 set setup_margin_route   5
-set hold_margin          10
+set hold_margin          5
 
 # --------------------------------------------------------------
 # Global and detailed route
