@@ -89,6 +89,27 @@ flat-timing:
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(basename $(session)),$(subst .,,$(suffix $(session)))))
 	@python3 scripts/flat_report.py $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
+# The partitions' port budgets against what the top takes of them, read
+# off the same flat sessions (plan, section 9).
+BUDGET_DIR := $(CHECKS_DIR)/budgets
+
+define budget_session
+	@TOP=$(TOP_LEVEL) MODE=func CORNER=$1 REPORT=$(BUDGET_DIR)/func.$1.rpt NETLISTS="$(FLAT_NETLISTS)" \
+	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$1)" SDC=constraints/$(TOP_LEVEL).func.sdc \
+	  CLOCK_TREE=$(CHECK_TREE) BUDGETS=$(BUDGET_DIR)/func.$1.txt timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
+	  > $(BUDGET_DIR)/func.$1.log 2>&1 || { tail -n 5 $(BUDGET_DIR)/func.$1.log; exit 1; }
+
+endef
+
+.PHONY: port-budgets
+port-budgets:
+	@rm -rf $(BUDGET_DIR)
+	@mkdir -p $(BUDGET_DIR)
+	$(estimate_spefs)
+	$(call budget_session,slow)
+	$(call budget_session,fast)
+	@cat $(BUDGET_DIR)/func.slow.txt $(BUDGET_DIR)/func.fast.txt
+
 # --------------------------------------------------------------
 # Scan shift simulation
 # --------------------------------------------------------------
@@ -274,7 +295,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run,$(level))))
 
 .PHONY: signoff-run-partitions layout-zingel_cds
-signoff-run-partitions: $(addprefix signoff-run-,$(PARTITIONS))
+signoff-run-partitions: $(addprefix signoff-run-,$(filter-out $(TOP_LEVEL),$(LEVELS)))
 layout-zingel_cds: gds-zingel_cds views-zingel_cds
 
 .PHONY: signoff
