@@ -12,8 +12,8 @@ Zingel-CDS surviving mutants
 The sign-off command grades the testbench of each level with mutants. Each
 level draws 30 mutants over all its modules and 20 more in control logic, and
 a mutant is caught when one of the bench's runs fails or hangs with it. The
-draw follows the text of each expression, so it stays fixed while the RTL is
-frozen. A level passes at 26 of 30 and 14 of 20, and only if every run passes
+draw follows the text of each expression, so an RTL change moves only the
+mutants of the expressions that it edits. A level passes at 26 of 30 and 14 of 20, and only if every run passes
 with no mutant on.
 
 Every survivor was read against the Zingel-CDS interface and the Zingel-CDS
@@ -31,14 +31,16 @@ in section 3 with their reasons.
 The figures of each level are listed below, before and after the checks of
 section 2.2. They come from the mutant runs mut_pair_slice, mut_mesh_port_unit
 and mut_zingel_cds (the sign-off command with only the mutants check and 4
-jobs), at commit 9628dde before and at commit b619d23 after. In all six runs
-every bench run passed with no mutant on.
+jobs), at commit 9628dde before and at commit 49acbdb after. In all six runs
+every bench run passed with no mutant on. Between the two, the merge table was
+changed to drop a stray answer from an agent that owes none (section 4), which
+moved one mutant of the mesh port unit (section 3.2).
 
 ==============  ===============  ===============  ===============  ===============
 Level           All, before      All, after       Control, before  Control, after
 ==============  ===============  ===============  ===============  ===============
 pair_slice      26 of 30         26 of 30         18 of 20         19 of 20
-mesh_port_unit  27 of 30         29 of 30         19 of 20         20 of 20
+mesh_port_unit  27 of 30         30 of 30         19 of 20         20 of 20
 zingel_cds      26 of 30         27 of 30         20 of 20         20 of 20
 ==============  ===============  ===============  ===============  ===============
 
@@ -77,8 +79,10 @@ together.
 The model run also sends, on every pair in lockstep, a stray answer with flags
 0 behind an untargeted snoop that waits for a mesh credit, with the mismatch 1
 and 2 cycles after the stray's copy. The snoop must still leave with flags 0
-and no agents. This case was written for mesh_port_unit 28 and does not catch
-it (section 3.2).
+and no agents. This case was written for the earlier mesh_port_unit 28 and
+does not catch it (section 3.2). The snoop run sends, on its split pairs, a
+stray answer with poison from the agent that owes none while the snoop waits
+for the other agent, and the merged answer must not carry it.
 
 3 Survivors
 ===========
@@ -118,7 +122,12 @@ drives the slice only through the block.
 3.2 Mesh port unit
 ------------------
 
-The survivor of the mesh port unit is listed below.
+The mesh port unit has no survivor at commit 49acbdb. Before the merge table's
+change, mutant 28 of its draw survived in the runs at commits 9628dde and
+b619d23, and it is listed below. The change edited that
+expression, so the draw now takes a mutant of the new term instead, which the
+bench catches. The term of the earlier mutant is still in the RTL, and the
+reason stands for any later draw that takes it.
 
 ====  ======================================  ========================================  ==================================================
 No.   Mutated line                            Change                                    Why it stays
@@ -134,8 +143,9 @@ No.   Mutated line                            Change                            
 ====  ======================================  ========================================  ==================================================
 
 The timing of mutant 28's case was read from an instrumented copy of the bench
-that was not kept: in the model run the stray reached mesh port 3's merge
-table in cycle 11861 and the port's fence register rose in cycle 11863. The
+that was not kept: in the model run at commit b619d23 the stray reached mesh
+port 3's merge table in cycle 11861 and the port's fence register rose in
+cycle 11863. The
 specification (section 3.5) makes the drop observable at the mesh port unit's
 own ports, but the block never presents that input.
 
@@ -170,6 +180,6 @@ not tried.
 
 While these checks were written, a stray snoop answer from the agent whose
 answer is not pending, sent while the snoop still waits for the other agent,
-was found to be ORed into the merged answer (run stray_merge, 8 of 8 merged
-answers wrong). The interface (section 4.4) has it discarded. The run stays out
-of the design's run list and is listed in the bench's pending items.
+was found ORed into the merged answer in 8 of 8 cases (run stray_merge, seed
+13). The Zingel-CDS interface (section 4.4) has it discarded. The merge table
+was mended at commit 4b7c1b4, and the case now runs in the snoop run.
