@@ -47,6 +47,11 @@ proc eco_open_base {} {
     set ::eco_base $::env(ECO_BASE)
     flow_read_corners
     read_db $::eco_base/final/$::design.odb
+
+    # As at the base's finish: parasitics ahead of the constraints, so
+    # that the port budgets count from extracted clock arrivals, and
+    # again after them
+    read_spef $::eco_base/final/$::design.spef
     flow_built_constraints
     read_spef $::eco_base/final/$::design.spef
     set ::eco_block [flow_block]
@@ -539,14 +544,23 @@ proc eco_spread {rounds} {
 # --------------------------------------------------------------
 
 # The patch comes from synthesis unsized, and the base flow's repairs
-# never saw it. Every base cell is held by dont_touch while repair
-# sizes and buffers the patch, and gets its own flag back after.
+# never saw it. Every base cell, and every net that the patch does not
+# touch, is held by dont_touch while repair sizes and buffers the
+# patch, so that no base path is repaired here, and gets its own flag
+# back after.
 proc eco_repair {setup_margin hold_margin} {
     set held {}
     foreach inst [$::eco_block getInsts] {
         if {![dict exists $::eco_changed [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
+        }
+    }
+    set held_nets {}
+    foreach net [$::eco_block getNets] {
+        if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
         }
     }
     set before [dict create]
@@ -565,6 +579,9 @@ proc eco_repair {setup_margin hold_margin} {
 
     foreach inst $held {
         $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
     }
     set buffers 0
     set resized 0
