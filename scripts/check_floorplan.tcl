@@ -400,7 +400,9 @@ if {$level ne "zingel_cds"} {
     } else {
         puts [format "INFO utilization: %.1f%% placed" [expr {$used * 100}]]
     }
-    result [expr {$utilization == $target_utilization}] utilization "flow setting $utilization"
+    set frozen [expr {$core_sites * $kit_site_width}]
+    result [expr {abs(($die_x1 - $die_x0) - $frozen) < 1e-3}] outline \
+        [format "die %.3f um wide, frozen at %.3f" [expr {$die_x1 - $die_x0}] $frozen]
 } else {
     set width  [expr {$die_x1 - $die_x0}]
     set height [expr {$die_y1 - $die_y0}]

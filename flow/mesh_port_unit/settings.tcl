@@ -8,7 +8,9 @@ set design mesh_port_unit
 # Floorplan
 # --------------------------------------------------------------
 
-set utilization          0.45
+# The outline frozen with the RTL, 49.356 um wide, sized then at 45%
+# utilization of the netlist
+set core_sites           914
 set core_height          296.0
 set sram_master          fakeregfile_64x64
 set sram_orient          R0

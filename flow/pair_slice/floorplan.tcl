@@ -6,13 +6,12 @@
 # Outline
 # --------------------------------------------------------------
 
-# The height is one quarter of the top's slice stack. The width
-# follows from the netlist at the target utilization.
-lassign [flow_netlist_area] cell_area macro_area
+# The height is one quarter of the top's slice stack. The width is
+# the one frozen with the RTL, which the netlist of that time gave at
+# the target utilization.
 set rows   [expr {round($core_height / $kit_row_height)}]
 set height [expr {$rows * $kit_row_height}]
-set sites  [expr {int(ceil(($cell_area + $macro_area) / $utilization / $height / $kit_site_width))}]
-set width  [expr {$sites * $kit_site_width}]
+set width  [expr {$core_sites * $kit_site_width}]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $kit_site
 source $kit_tracks

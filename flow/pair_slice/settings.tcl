@@ -8,7 +8,9 @@ set design pair_slice
 # Floorplan
 # --------------------------------------------------------------
 
-set utilization          0.45
+# The outline frozen with the RTL, 105.03 um wide, sized then at 45%
+# utilization of the netlist
+set core_sites           1945
 set core_height          74.0
 set sram_master          fakeregfile_64x64
 set sram_orient          R0
