@@ -936,10 +936,46 @@ cycle as in the base revision.
 
 The base run test=switch, the drain with a full tracker included, takes the
 same cycles on ECO A as on the base, so none of its drains reaches the
-threshold. The slice pipeline model counts the threshold before the request
-credit and the RTL after it, so the model's lockstep run at CREDIT_FREE_MIN = 4
-stands for the RTL at 3, and split mode at 4 is not model-checked (the
-Zingel-CDS protocol models, section 3.5).
+threshold. ECO A's own runs do. test=credit_threshold moves the count of one
+queue across the threshold a pop at a time, in split mode and in lockstep at
+L = 1 and 4. test=drain_full_rate writes PAIR_MODE behind queues filled at full
+rate, with 20 requests a core in split mode and 52 in lockstep and the write
+data held back, and expects the drain to complete with every flit checked and
+each core holding 4 credits on every channel at WAIT_RESUME. Both pass on
+eco_a and eco (section 13.3).
+
+The slice pipeline model counts the threshold before the request credit and the
+RTL after it, so the model at CREDIT_FREE_MIN = 5 stands for the RTL at 4, and
+the runs of make model stop at 4, which stands for the RTL at 3 (the Zingel-CDS
+protocol models, sections 3.3 and 5). The model was therefore run at 5 in both
+modes, by make model with MODEL_RUNS and MODEL_BUILD set on the command line,
+since each size is a constant that the run list overrides. The split run needs
+a queue of 8 entries, room for the core's 3 credits and for CREDIT_FREE_MIN at
+1 credit a channel. With the snoop response in as well (SHAPES = 3, as in the
+split run at 1), its search passed 9.5 million states in 8 minutes with the
+list of open states still growing, and it was stopped. The run below leaves out
+the snoop response and the request with write data (SHAPES = 2), so its
+bundles are requests and write data. The runs are listed below, with 2
+threads.
+
+======================  ========  ================================  =========  ===========  ========
+Run                     Mode      Overrides                         States     Rules fired  Time (s)
+======================  ========  ================================  =========  ===========  ========
+pipeline_lockstep_min5  lockstep  CREDIT_FREE_MIN=5, FIRST_MODE=1,  1,045,976  2,843,378    130
+                                  LAST_MODE=1
+pipeline_split_min5     split     QUEUE=8, SHAPES=2,                5,510,906  17,926,234   1,868
+                                  CREDIT_FREE_MIN=5, FIRST_MODE=0,
+                                  LAST_MODE=0
+======================  ========  ================================  =========  ===========  ========
+
+Both runs reported no error. At the model's sizes, with the threshold that
+stands for the RTL's 4, no bundle is lost, repeated or reordered, the skid
+stays within its depth, every credit is accounted for, no queue is overbooked,
+and every bundle can leave, in both modes. The split run took 31 minutes, of
+which the search took 5 and the liveness property the rest. That is longer than
+the five minutes to which the models are held (section 15.1), so the run stays
+out of make model's list and is recorded here. Split mode at this threshold
+with snoop responses and requests with write data remains unchecked.
 
 13.2 ECO B
 ----------
@@ -1057,24 +1093,31 @@ eco_b     ECO B            base        ECO B
 eco       ECO A and ECO B  ECO A       ECO B
 ========  ===============  ==========  ======
 
-The base bench runs on each revision from make bench-eco with the revision's
-name, and its Verilator build from make bench-eco-verilator, with the same
-results in both. The results are listed below.
+Each revision's bench is a copy of the base bench with the bench patches of
+its ECOs applied, in the same way as the RTL, and it runs the base runs
+together with the ECOs' own. ECO A adds test=credit_threshold and
+test=drain_full_rate, and ECO B adds test=drain_flag and test=drain_flag_fault
+and makes test=switch clear DRAIN_FLAG after FAULT_CLEAR in its fence cases
+in DRAIN and in HOLD. make bench runs the base revision, make bench-eco runs
+the others by name, and make bench-eco-verilator runs their Verilator builds.
+The results at commit 49acbdb are listed below, the same in the simulator and
+in Verilator.
 
-========  ===========  ===========
-Revision  Runs passed  Runs failed
-========  ===========  ===========
-base      12 of 12     none
-eco_a     12 of 12     none
-eco_b     11 of 12     test=switch
-eco       11 of 12     test=switch
-========  ===========  ===========
+========  ====  ===========  ===========
+Revision  Runs  Runs passed  Runs failed
+========  ====  ===========  ===========
+base      12    12           none
+eco_a     14    14           none
+eco_b     14    14           none
+eco       16    16           none
+========  ====  ===========  ===========
 
-test=switch fails on eco_b and eco in its fence cases in DRAIN and in HOLD.
-They clear the fault with FAULT_CLEAR alone and expect si_fault_status to
-fall, which ECO B holds off until DRAIN_FLAG is cleared, as section 13.2
-specifies. The run checks the base revision's fault clear and is left as it
-is.
+Before the ECO B bench patch, test=switch failed on eco_b and eco in its two
+fence cases, which cleared the fault with FAULT_CLEAR alone and expected
+si_fault_status to fall. ECO B holds it until DRAIN_FLAG is cleared too, as
+section 13.2 specifies, so the bench was brought to the specification and the
+RTL kept (the Zingel-CDS design review, RE-2). The cases of that review that
+no run covers yet are listed there as tests to add.
 
 14 Timing risks
 ===============
