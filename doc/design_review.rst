@@ -13,9 +13,13 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Cases
 DR-1 to DR-14 come from the first review of the plan, and RV2-1 to RV2-5 from
-a second reading of the plan. Each finding is listed below with its
-severity, the fix, and the model, testbench run or flow run that covers it.
-Section numbers in the fix column are those of the Zingel-CDS specification.
+a second reading of the plan. Cases RE-1 to RE-9 come from an independent
+review of the specification of the two functional ECOs, which worked cycle
+cases through its text, and each was then checked against the RTL of the
+revisions. Each finding is listed below with its severity, the fix, and the
+model, testbench run or flow run that covers it. Where a finding needs a case
+that no run has yet, the fix column describes it as a test to add. Section
+numbers in the fix column are those of the Zingel-CDS specification.
 
 =====  ============================================  ========  ============================================  ======================
 ID     Failing case                                  Severity  Fix, or reason for none                       Test or run
@@ -132,6 +136,138 @@ DR-16  The mesh port unit synthesized to 35,691      minor     The die width fol
        merge tables and hold queues are flops, and             partitions leave. Nothing is added or cut to
        at 45% its column grew to 49 um, which gave             reach a planned size (8.5).
        the top 1.73:1.
+RE-1   A mismatch of a checker bundle presented in   serious   The case is specified as the RTL does it      test=drain_flag
+       the last two compare cycles of a switch                 (4.2, 13.2; Zingel-CDS interface, sections 6  (window end, RESTART
+       fenced the pair after the controller had                and 8.4). PAIR_STATUS shows WAIT_RESUME and   then RESUME)
+       judged the drain complete. The switch went              FENCED together, RESUME is taken and leaves
+       on to WAIT_RESUME while fenced, with the                the pair fenced, and RESTART is taken once
+       cores' credit counts unequal. The interface             FENCE_IDLE shows, so software restarts and
+       said that a fenced switch completes after               resumes in either order. The review's
+       RESTART and left RESUME on a fenced pair                proposal to ignore RESUME while fenced would
+       open. The mode controller does this in every            change the frozen controller and is not
+       revision.                                               taken. Test to add: the window-end case of
+                                                               test=drain_flag with RESUME written before
+                                                               RESTART, expecting FENCED without
+                                                               WAIT_RESUME after RESUME, then RESTART, a
+                                                               full credit count on each core and a further
+                                                               switch that completes, and the same two
+                                                               orders on the base revision, where the flag
+                                                               reads 0.
+
+RE-2   The ECO B revisions failed the base           serious   The RTL follows 13.2, and the bench is        test=switch,
+       test=switch, whose fence cases in DRAIN and             brought to it. The ECO B bench patch clears   test=drain_flag,
+       HOLD expect si_fault_status to fall after               DRAIN_FLAG after FAULT_CLEAR in those cases   test=drain_flag_fault
+       FAULT_CLEAR alone, and ECO B had no directed            and adds two directed runs of the flag, and
+       run.                                                    every run passes on eco_b and eco (13.3).
+
+RE-3   The specification had a pair fenced during a  minor     The state table gives HOLD to DRAIN on        test=switch (fence in
+       switch keep its controller state, but a                 sts_fenced and the controls of every state    HOLD)
+       fence in HOLD takes the controller back to              (4.1, 4.2, 13.2). At the ports nothing
+       DRAIN, where ctl_snp_hold is 0, and the                 changes: the held snoops are answered
+       state table had no such step.                           poisoned while fenced, and after RESTART the
+                                                               idle pair is back in HOLD in the cycle in
+                                                               which ctl_fence falls. With r the RESTART
+                                                               data phase, a snoop entering the mesh port
+                                                               by r + 4 is answered poisoned and one from
+                                                               r + 5 on is held until RESUME (Zingel-CDS
+                                                               interface, section 6). Test to add: fence a
+                                                               lockstep pair in HOLD as test=switch does,
+                                                               hold its cores in reset, write RESTART with
+                                                               data phase r, and send snoops of the pair
+                                                               entering mesh port p in r + 4, r + 5 and
+                                                               r + 20. Expect a poisoned answer to the
+                                                               first, no snoop at a core before RESUME, the
+                                                               other two delivered and answered after
+                                                               RESUME, and SWITCHING until WAIT_RESUME.
+
+RE-4   When the compare stops in a switch was        minor     The controls of every state are tabled        test=drain_flag
+       undefined, because ctl_run was given for RUN            (4.1). ctl_run is 1 in RUN, DRAIN and HOLD,   (window end)
+       and WAIT_RESUME only. Reading ctl_run as 0              so the slice compares last in h + 1 (13.2).
+       outside RUN emptied the flag window, and                The interface gives the checker bundle of
+       another reading had the slice compare in                cycle w - 1 as the last compared, and a flit
+       h + 2.                                                  from cycle w to the RESUME data phase as a
+                                                               protocol error (Zingel-CDS interface,
+                                                               section 6). Test to add: a quiet switch of a
+                                                               lockstep pair into split mode, with a read
+                                                               request from core 2p presented in cycle w
+                                                               and another in the RESUME data phase, each
+                                                               latched as ERROR and discarded, and one
+                                                               presented in the cycle after the data phase,
+                                                               which must complete with no fault.
+
+RE-5   frst_n during a drain with a mismatch in      minor     No such register exists, and 5 is corrected.  test=drain_flag_fault
+       flight. The review took from 5 that an                  sts_mismatch is the slice's register, reset   (frst_n alone)
+       srst_n-reset register carries sts_mismatch              by frst_n at the edge that resets the
+       to the aggregator, so MISMATCH would latch              controllers, and the aggregator latches the
+       after the controller's reset while the flag             cycle that this edge ends, so a mismatch is
+       stayed 0, against the interface.                        latched with its flag or lost with it
+                                                               (13.2). The interface ends the window at the
+                                                               reset: a checker bundle of cycle t is
+                                                               compared only if frst_n is high at the edges
+                                                               ending t and t + 1 (Zingel-CDS interface,
+                                                               sections 2.2 and 8.5). No RTL change. Test
+                                                               to add: a lockstep pair in DRAIN, an extra
+                                                               checker flit presented in cycle t, and
+                                                               frst_n falling in t + 1 (MISMATCH and FLAG
+                                                               both 0 after the reset) or in t + 2 (both
+                                                               1).
+
+RE-6   A DRAIN_FLAG or FAULT_CLEAR write whose data  minor     The outcome is set by the edge at which the   test=drain_flag_fault
+       phase met frst_n had an undefined outcome.              reset acts, and the interface now gives it    (writes during frst_n)
+                                                               (Zingel-CDS interface, sections 2.2, 8.4 and
+                                                               8.5). A write whose address phase ends
+                                                               before the first edge with frst_n low takes
+                                                               effect, because its strobe is reset only at
+                                                               that edge and the aggregator not at all. A
+                                                               later one has none. The bench changes frst_n
+                                                               away from the clock edge, so the review's
+                                                               proposal to accept either outcome is not
+                                                               needed. Test to add: with FLAG[p] and
+                                                               MISMATCH of pair p set, a DRAIN_FLAG write
+                                                               and a FAULT_CLEAR write with frst_n falling
+                                                               in the data phase (both cleared after the
+                                                               reset) and in the address phase (both kept).
+
+RE-7   The specification had the flag ORed into the  minor     The RTL patch adds no gate. The registered    test=drain_flag_fault
+       fault bit ahead of the synchronizer. The OR             flag joins the condition that starts the
+       is redundant, and read as a gate at the                 pair's clear request, which still leaves its
+       sync_2ff input it is a crossing fault.                  own flop toward sync_2ff. The specification
+                                                               says that the flag holds the clear back (5,
+                                                               13, 13.2), and the interface that
+                                                               si_fault_status stays set while the flag is
+                                                               1 (Zingel-CDS interface, section 7.2). The
+                                                               wording of DR-11's fix is superseded.
+
+RE-8   The cycle in which ECO A returns a withheld   minor     The text follows the RTL (3.3, 13.1). An      test=credit_threshold
+       request credit was undecidable. 3.3 let the             entry popped in cycle t counts first for the
+       pop of the same cycle count, 13.1 counted it            decision of t + 2, and its credit reaches
+       a cycle late, and the interface said only               the core in t + 3, which is m - 3 for the
+       that the credit comes back once the                     bundle presented on the mesh port in m. The
+       condition holds, leaving out the drain and              interface gives that cycle and the drain,
+       the fence.                                              fence and split write-port cases (Zingel-CDS
+                                                               interface, section 3.4). Test to add: on ECO
+                                                               A, a split queue filled to 20 requests with
+                                                               no request credit held and one mesh request
+                                                               credit returned, expecting the request
+                                                               credit pulse exactly 3 cycles before the
+                                                               popped request is presented on the mesh
+                                                               port, the same in lockstep at 52, and a
+                                                               PAIR_MODE write with data phase d in a
+                                                               request stream, expecting no request credit
+                                                               pulse from d + 3 while a request is
+                                                               outstanding.
+
+RE-9   ECO A was not verified at its own value. No   minor     ECO A's bench adds the drain behind queues    test=drain_full_rate,
+       drain of test=switch reaches the threshold,             filled at full rate, with 20 requests a core  test=credit_threshold,
+       the model at CREDIT_FREE_MIN = 4 stands for             in split mode and 52 in lockstep, and         slice pipeline model
+       the RTL at 3, and split mode at 4 was never             expects no bundle lost and 4 credits on each  at 5
+       model-checked.                                          channel at WAIT_RESUME. The pipeline model
+                                                               was run at CREDIT_FREE_MIN = 5, which stands
+                                                               for the RTL at 4, in both modes, the split
+                                                               run with a queue of 8 and without the snoop
+                                                               response and the request with write data
+                                                               (13.1).
+
 =====  ============================================  ========  ============================================  ======================
 
 
