@@ -206,30 +206,58 @@ for a switch are answered poisoned too.
 In split mode the buffer is two queues of 32 entries, one a core, issued
 round-robin into the one issue register. When a core's queue is empty, its
 bundle bypasses the SRAM into the issue register. The SRAM has one write port
-and takes one bundle a cycle, so when both cores present a bundle that must be
-written, one of them waits in a skid.
+and takes one bundle a cycle. The write port is not arbitrated round-robin.
+Core 0 has priority, and core 1 waits in a skid whenever both cores present a
+bundle that must be written.
 
-The skid is the delay line, which is idle in split mode. It holds the flits of
-one core, the core that lost write arbitration, as three queues of 4 flits, one
-for each channel, in the columns of the delay line's 4 stages. A flit in the
-skid holds its credit, which is returned only when the flit is written into the
-buffer. A core holds 4 credits on each channel, and so has at most 4
-flits of one channel between its credit and the buffer. The skid therefore
-cannot overflow, and 4 stages is the depth that the credit counts require. The
-head stage is written as one bundle, so flits of one core keep their order on
-each channel. The order between channels of one core is free, as the
-Zingel-CDS interface, section 3.3, allows.
+The skid is the delay line, which is idle in split mode. It holds only core
+1's flits, as three queues of 4 flits, one for each channel, in the columns of
+the delay line's 4 stages, each with its own read and write pointer. In every
+cycle in which core 0 writes no bundle, the buffer takes core 1's bundle,
+formed on each channel from the oldest skid flit or, where that channel's skid
+is empty, from core 1's port register. A core 1 flit that is not written in
+its cycle joins its channel's skid, so the flits of core 1 keep their order on
+each channel. Write data is held in the skid until its own request has left,
+because the request can still be queued behind other requests. The order
+between channels is otherwise free, as the Zingel-CDS interface, section 3.3,
+allows.
 
 Write arbitration is as follows:
 
-* With the skid empty, a cycle in which both cores present a bundle writes the
-  round-robin winner and moves the other's flits into the skid.
-* While the skid holds flits, the skid's core appends its new flits to the
-  skid, the other core's bundle is written when presented, and the skid head is
-  written in each cycle in which the other core presents none.
-* While the skid holds flits, the other core's credits are returned at most for
-  one bundle in two cycles. Its 4-cycle loop then leaves the write port free at
-  least every second cycle, and the skid drains.
+* A core 0 bundle that does not bypass is written whenever it is presented.
+* Core 1's bundle is written in each cycle in which core 0 writes none.
+* A core 1 flit keeps its credit while it is in the skid, and the credit is
+  returned only once the flit is written. A core holds 4 credits on each
+  channel, so a channel's skid never holds more than 4 flits, which is the
+  depth of the delay line.
+* Core 0 gets no credit back on any channel while the skid holds a flit.
+
+Core 1 cannot be starved. Once a flit is in the skid, core 0 can present only
+the credits that it holds, at most 11 flits (4 on each of 3 channels, less the
+flit that it wrote in the cycle that filled the skid), so it takes the write
+port in at most 11 more cycles. A request or snoop response then leaves the
+skid within 4 of the other cycles, and write data within 7, since it can wait
+for its request 3 places back in the request skid. A core 1 flit is therefore
+written at most 15 cycles after it enters the skid, and write data at most 18.
+
+Core 0 is held back only while the skid holds flits. In each cycle in which
+core 0 writes nothing the skid's head bundle is written, and core 1 refills a
+channel only through its 4-cycle credit loop, from credits that are not held
+by flits in the skid. A request or snoop-response channel of the skid is
+therefore empty 4 cycles after core 0's last write, and the write-data channel
+4 cycles after the requests that it waits for have left. Core 0's credits flow
+again at most 8 cycles after its last write.
+
+Each core alone passes one bundle a cycle. When both cores send and the mesh
+limits the rate, both queues stay backed up and the round-robin issue gives
+each core half of the pair's one bundle a cycle. When the credit loops limit
+the rate instead, the share follows the two waits above and is not fixed by
+the design, but neither core can be held without bound by the write port.
+
+Request credits share the tracker as well. In a cycle in which core 0 gets a
+request credit, core 1 gets one only while at least 2 tracker entries are
+free. Whether this can hold back core 1's requests without bound while the
+tracker stays full has not been checked.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in
