@@ -470,16 +470,27 @@ Zingel-CDS interface, section 7. The fault aggregator has an fclk side and an
 sclk side, and both are reset by srst_n alone, through separate reset
 synchronizers. frst_n does not reset it.
 
-On the fclk side each pair has a sticky fault bit, the MISMATCH and ERROR cause
-bits, and a clear request. The fault bit is carried to sclk as a level through
-sync_2ff and registered into si_fault_status. The sclk side's registered bit is
-carried back through sync_2ff as the acknowledge that the fault has been seen.
-A FAULT_CLEAR write clears the readable status at once and sets the clear
-request. The fault bit falls only when the clear request is set and the
-acknowledge shows that the sclk side has seen the fault, so a fast clear
-cannot lose a fault. A fault that arrives in the same cycle as the clear
-write, or while the clear request waits, cancels the clear, so a set wins over a
-clear.
+On the fclk side each pair has the MISMATCH and ERROR cause bits, whose OR is
+the pair's fault, and two four-phase handshakes toward sclk, one that reports a
+set and one that reports a clear. Each request leaves its own flop, crosses
+through sync_2ff, and the synchronized request is both the sclk side's input
+and the acknowledge, which crosses back through sync_2ff. A request falls once
+its acknowledge is seen, and a new request of the same kind starts only once
+the acknowledge has fallen again. On sclk, the rising edge of the set request
+sets si_fault_status[p] and that of the clear request clears it, and a set
+wins when both arrive at one edge.
+
+A fault starts a set request, or leaves one pending while the set handshake is
+busy. A FAULT_CLEAR write clears the readable status at once and starts a
+clear request, or leaves it pending. Sets and clears reach sclk in the order in
+which they happened, because a request starts only while the other handshake
+has no request waiting for its acknowledge. A pending set starts ahead of a
+pending clear, so a clear never reaches sclk before the set of a fault that
+came earlier, and a fast clear cannot lose a fault. A fault in the same cycle
+as the clear write, or while the clear is still pending, cancels the clear, so
+a set wins over a clear. A fault that meets a clear request already started
+waits for it, and si_fault_status[p] can then fall once before the set
+follows.
 
 sts_mismatch and sts_error are registers in the partitions, reset by frst_n,
 and reach the aggregator with no further register. A reset by frst_n acts on
@@ -491,16 +502,25 @@ controller was then in DRAIN or HOLD. A mismatch compared in the cycle that
 this edge ends is lost, and sets neither.
 
 The timing of si_fault_status[p] is derived below, against the interface's
-limit of 12 sclk cycles.
+limit of 12 sclk cycles. A change crosses sync_2ff in up to 2 cycles of the
+receiving clock. One leg of a handshake, from a request's change to the next
+change of a request on fclk, takes up to 2 sclk and 3 fclk cycles, less than 3
+sclk cycles.
 
 ==============================  ====================================================  ======
 Event                           Path                                                  sclk
 ==============================  ====================================================  ======
-fault set                       fclk latch (under 1), sync_2ff (2), output register   4
-                                (1)
-fault cleared, worst case       set reaching sclk (4), acknowledge to fclk (under     9
-                                1), fall through sync_2ff and register (3), margin
-                                for the fclk side (1)
+fault set, handshakes idle      request flop (under 1), sync_2ff (2), status          4
+                                register (1)
+fault set, worst case           a clear request just started and the last set's       6
+                                acknowledge still high, both waited for in
+                                parallel (under 3), then as above (3)
+fault cleared, handshakes idle  request flop (under 1), sync_2ff (2), status          4
+                                register (1)
+fault cleared, worst case       a set request just started and a second fault         11
+                                pending behind it: the first set's two legs and
+                                the second set's leg (under 8 from the write),
+                                then the clear request to the status register (3)
 ==============================  ====================================================  ======
 
 si_fault is the OR of si_fault_status, registered on sclk, so it follows within
