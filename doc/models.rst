@@ -211,8 +211,12 @@ which is more than the four stages of the delay line.
 
 The pipeline model leaves out the response and snoop direction, mismatches
 (the checker always copies the lead), fences and mode switches, lags other
-than 1, and CREDIT_FREE_MIN = 4 in split mode, which needs a queue of at
-least 3C + 4 entries (7 at C = 1) and was too large to run. The three mesh
+than 1, and split mode at the threshold that stands for the RTL's
+CREDIT_FREE_MIN = 4 with all bundle shapes. The model counts the threshold
+before the request credit and the RTL after it, so the model at 5 stands for
+the RTL at 4. Split mode at 5 was checked with an 8-entry queue and with
+requests and write data only, and the run with snoop responses as well was
+stopped past 9.5 million states and is unchecked (section 5). The three mesh
 inputs are joined into one event. An empty queue restarts at entry 0, which
 the RTL need not do, so pointer wrap is checked only while a queue stays busy.
 Credits are 1 a channel instead of 4.
@@ -276,6 +280,22 @@ pipeline, lockstep 4    1,254,469   3,418,398    142
 
 The four runs took 9 minutes 46 seconds together. Up to half of each time is
 spent on the liveness properties after the search.
+
+Two further runs at CREDIT_FREE_MIN = 5, which stands for the RTL's 4, were
+made with the same command and the sizes set on its command line. They are
+listed below and are recorded in the Zingel-CDS specification, section 13.1.
+Each reported no error. The split run exceeds the five-minute limit, so it is
+not in the list of make model. Split mode at 5 with snoop responses as well
+was stopped past 9.5 million states with its search still growing, and remains
+unchecked, as does the request with write data in split mode.
+
+======================  ============================  =========  ===========  ========
+Run                     Sizes                         States     Rules fired  Time (s)
+======================  ============================  =========  ===========  ========
+pipeline_lockstep_min5  8 entries, 5 of 5 shapes      1,045,976  2,843,378    130
+pipeline_split_min5     queue of 8, requests and      5,510,906  17,926,234   1,868
+                        write data only
+======================  ============================  =========  ===========  ========
 
 6 Broken rules
 ==============
