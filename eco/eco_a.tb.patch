@@ -1,9 +1,9 @@
 diff --git a/tb/zingel_cds_eco_a_tests.svh b/tb/zingel_cds_eco_a_tests.svh
 new file mode 100644
-index 0000000..3c05dc2
+index 0000000..8183dd6
 --- /dev/null
 +++ b/tb/zingel_cds_eco_a_tests.svh
-@@ -0,0 +1,372 @@
+@@ -0,0 +1,379 @@
 +// ==============================================================
 +// zingel_cds_eco_a_tests.svh   Request credit threshold runs of ECO A
 +// ==============================================================
@@ -19,6 +19,7 @@ index 0000000..3c05dc2
 +  int      credits_seen [CORES][3];
 +  longint  credit_cycle [CORES][3];
 +  int      issued_seen [PAIRS][2];
++  longint  issued_cycle [PAIRS][2];
 +
 +  task automatic advance(int count);
 +    logic pulse [3];
@@ -34,8 +35,10 @@ index 0000000..3c05dc2
 +        end
 +      end
 +      for (int p = 0; p < PAIRS; p++) begin
-+        if (env.mo[p].req_valid === 1'b1)
++        if (env.mo[p].req_valid === 1'b1) begin
 +          issued_seen[p][env.mo[p].req_agent === 1'b1]++;
++          issued_cycle[p][env.mo[p].req_agent === 1'b1] = cycle;
++        end
 +      end
 +    end
 +  endtask
@@ -188,7 +191,8 @@ index 0000000..3c05dc2
 +    if (core.req_credits != 0)
 +      fail("threshold", $sformatf("%s: core holds %0d request credits with the queue full", where, core.req_credits));
 +
-+    // Each pop lifts the count to CREDIT_FREE_MIN + 1, and one credit goes back
++    // Each pop lifts the count to CREDIT_FREE_MIN + 1, and one credit goes
++    // back, 3 cycles before the popped request is on the mesh port
 +    for (int i = 0; i < CORE_CREDITS; i++) begin
 +      counted = credits_seen[c];
 +      issued_before = issued_seen[p][agent];
@@ -198,6 +202,9 @@ index 0000000..3c05dc2
 +      if (issued_seen[p][agent] - issued_before != 1)
 +        fail("threshold", $sformatf("%s: %0d requests issued for one mesh credit", where,
 +                                    issued_seen[p][agent] - issued_before));
++      else if (credit_cycle[c][0] != issued_cycle[p][agent] - 3)
++        fail("threshold", $sformatf("%s, pop %0d: request credit in cycle %0d, popped request on the mesh in %0d",
++                                    where, i + 1, credit_cycle[c][0], issued_cycle[p][agent]));
 +    end
 +
 +    // At CREDIT_FREE_MIN unreserved a request gets no credit back,

@@ -1,8 +1,16 @@
 diff --git a/tb/cds_ref_model.svh b/tb/cds_ref_model.svh
-index a0359a8..7616e1d 100644
+index 8030621..2489ee3 100644
 --- a/tb/cds_ref_model.svh
 +++ b/tb/cds_ref_model.svh
-@@ -366,6 +366,7 @@ class cds_ref_model;
+@@ -298,6 +298,7 @@ class cds_ref_model;
+       if (fence_cycle[p] >= cycle - 2 && cause_event[p][0] == fence_cycle[p]) begin
+         cause_unsure[p][0] = 1;
+         si_wait[p] = 0;
++        drain_flag_unsure[p] |= drain_flag[p];
+         trace($sformatf("pair %0d mismatch of cycle %0d meets frst_n", p, fence_cycle[p]));
+       end
+     end
+@@ -387,6 +388,7 @@ class cds_ref_model;
      cause_unsure[p][kind] = 0;
      cause_event[p][kind] = cycle;
      fall_wait[p] = 0;
@@ -10,7 +18,7 @@ index a0359a8..7616e1d 100644
      if (!si_wait[p] && !si_up[p]) begin
        si_wait[p] = 1;
        si_wait_from[p] = sclk_count;
-@@ -390,7 +391,7 @@ class cds_ref_model;
+@@ -411,7 +413,7 @@ class cds_ref_model;
        end
      end
      clear_cycle[p] = cycle;
@@ -19,7 +27,7 @@ index a0359a8..7616e1d 100644
        fall_wait[p] = 1;
        fall_from[p] = sclk_count;
      end
-@@ -406,6 +407,7 @@ class cds_ref_model;
+@@ -427,6 +429,7 @@ class cds_ref_model;
        si_up[p] = 0;
        fall_wait[p] = 0;
      end
@@ -27,7 +35,7 @@ index a0359a8..7616e1d 100644
    endfunction
  
    function bit latched(int p);
-@@ -448,6 +450,7 @@ class cds_ref_model;
+@@ -471,6 +474,7 @@ class cds_ref_model;
  
      // Register writes take effect at the edge that ends this cycle
      ahb_step(ai, ao);
@@ -35,7 +43,7 @@ index a0359a8..7616e1d 100644
    endfunction
  
    function void check_reset_outputs(input core_out_t co [CORES], input mesh_out_t mo [PAIRS]);
-@@ -1091,6 +1094,7 @@ class cds_ref_model;
+@@ -1114,6 +1118,7 @@ class cds_ref_model;
        dphase.offset = ai.haddr[7:0];
        dphase.write = ai.hwrite;
        dphase.error = refused(ai.haddr[7:0], ai.hwrite, ai.hsize, ai.haddr[1:0]);
@@ -43,7 +51,7 @@ index a0359a8..7616e1d 100644
      end
    endfunction
  
-@@ -1122,6 +1126,7 @@ class cds_ref_model;
+@@ -1145,6 +1150,7 @@ class cds_ref_model;
                fault_clear(q);
            end
          end
@@ -51,7 +59,7 @@ index a0359a8..7616e1d 100644
          default: ;
        endcase
        return;
-@@ -1142,6 +1147,10 @@ class cds_ref_model;
+@@ -1165,6 +1171,10 @@ class cds_ref_model;
          check_fault_status(ao.hrdata);
          return;
        end
@@ -62,20 +70,7 @@ index a0359a8..7616e1d 100644
        default: expected = 32'h0;
      endcase
      if (ao.hrdata !== expected)
-@@ -1201,9 +1210,11 @@ class cds_ref_model;
-     lag[p] = new_lag[p];
-     phase[p] = WAITING;
-     compare_on[p] = 0;
-+    // A pair fenced at the end of its drain still switches, and the
-+    // checker's extra flit gets no credit back until RESTART
-     for (int c = 2 * p; c < 2 * p + 2; c++) begin
-       for (int k = 0; k < 3; k++) begin
--        if (core_cred[c][k] + core_slack[c][k] != CORE_CREDITS)
-+        if (!fenced[p] && core_cred[c][k] + core_slack[c][k] != CORE_CREDITS)
-           fail("switch", $sformatf("pair %0d drained with core %0d holding %0d credits on channel %0d",
-                                    p, c, core_cred[c][k], k));
-       end
-@@ -1341,12 +1352,15 @@ class cds_ref_model;
+@@ -1368,12 +1378,15 @@ class cds_ref_model;
            si_rises++;
          si_wait[p] = 0;
          if (!si_up[p] && !latched(p) && !fall_wait[p] && !cause_unsure[p][0] && !cause_unsure[p][1]
@@ -91,7 +86,7 @@ index a0359a8..7616e1d 100644
          si_up[p] = 0;
          fall_wait[p] = 0;
        end
-@@ -1415,4 +1429,6 @@ class cds_ref_model;
+@@ -1442,4 +1455,6 @@ class cds_ref_model;
        end
      end
    endfunction
@@ -249,10 +244,10 @@ index 0000000..d7022c0
 +  endfunction
 diff --git a/tb/zingel_cds_eco_b_tests.svh b/tb/zingel_cds_eco_b_tests.svh
 new file mode 100644
-index 0000000..979631e
+index 0000000..83f06d7
 --- /dev/null
 +++ b/tb/zingel_cds_eco_b_tests.svh
-@@ -0,0 +1,457 @@
+@@ -0,0 +1,545 @@
 +// ==============================================================
 +// zingel_cds_eco_b_tests.svh   Drain-mismatch flag runs of ECO B
 +// ==============================================================
@@ -310,33 +305,6 @@ index 0000000..979631e
 +      fail("drain flag", $sformatf("pair %0d: DRAIN_FLAG reads %0h after a mismatch in its drain", p, value));
 +    reg_write(REG_DRAIN_FLAG, 32'(1 << p), error);
 +    wait_si($sformatf("pair %0d DRAIN_FLAG written after FAULT_CLEAR", p), p, 0, 13);
-+  endtask
-+
-+  // PAIR_MODE write whose address phase is in the given cycle, followed
-+  // back to back by reads of one register
-+  task automatic mode_write_then_reads(int p, bit lockstep, int lag_value, longint address, bit [7:0] offset,
-+                                       int count, output ahb_result_t reads [$]);
-+    int tags [$];
-+    wait_ahb_idle();
-+    if (cycle >= address - 1)
-+      fail("bench", $sformatf("PAIR_MODE%0d write due in cycle %0d, now %0d", p, address, cycle));
-+    tick(int'(address - 1 - cycle));
-+    env.ahb.pipelined = 1;
-+    tags.push_back(env.ahb.post({24'h0, REG_PAIR_MODE0 + 8'(4 * p)}, 1, {29'h0, 2'(lag_value - 1), lockstep}));
-+    for (int i = 0; i < count; i++)
-+      tags.push_back(env.ahb.post({24'h0, offset}, 0, 32'h0));
-+    while (!env.ahb.done(tags[$]))
-+      @(stepped);
-+    env.ahb.pipelined = 0;
-+    if (env.ahb.results[tags[0]].done - 1 != address || env.ahb.results[tags[0]].error)
-+      fail("bench", $sformatf("PAIR_MODE%0d write in cycle %0d, not %0d, or refused", p,
-+                              env.ahb.results[tags[0]].done - 1, address));
-+    reads.delete();
-+    foreach (tags[i]) begin
-+      if (i > 0)
-+        reads.push_back(env.ahb.results[tags[i]]);
-+      env.ahb.results.delete(tags[i]);
-+    end
 +  endtask
 +
 +  // A lockstep pair starts a switch while the mesh holds the response to
@@ -550,6 +518,8 @@ index 0000000..979631e
 +      window_start(0, offset);
 +    window_end(1);
 +    window_end(2);
++    fence_at_switch_end(1, 2, 1);
++    fence_at_switch_end(1, 1, 1);
 +    for (int shift = -1; shift <= 2; shift++)
 +      set_against_clear(3, shift, 0);
 +    set_against_clear(2, 0, 1);
@@ -567,6 +537,108 @@ index 0000000..979631e
 +    // A split pair has no compare, and its drain takes a protocol error only
 +    error_in_drain(3);
 +    expect_drain_flag("at the end", 4'h0);
++  endtask
++
++  // ============================================================
++  // frst_n against a drain mismatch and against register writes
++  // ============================================================
++
++  // Checker bundle in cycle t of a drain, frst_n falling in t + fall. The
++  // bundle is compared only if frst_n is still high at the edges that end
++  // t and t + 1, and then MISMATCH and the flag are latched together.
++  task automatic mismatch_against_frst(int p, int fall);
++    cds_pair_agent pair;
++    int tag;
++    longint t;
++    bit expected;
++    string step;
++    pair = env.pairs[p];
++    step = $sformatf("pair %0d, frst_n falling %0d cycles after the checker bundle", p, fall);
++    expected = fall >= 2;
++    env.meshes[p].hold_responses = 1;
++    pair.lead.issue(4'd1, 2'd0, pair.lead.addr_base + 48'h4140);
++    tick(20);
++    pair.stop_requests();
++    env.directory.forget_port(p);
++    post_mode(p, 1, pair.lag, tag);
++    wait_status(p, ST_SWITCHING, 1, 100);
++    t = cycle + 4;
++    pair.flip_at = t;
++    tick(int'(t + fall - cycle));
++    #0.1;
++    frst_n = 0;
++    tick(6);
++    release_frst();
++    wait_active();
++    for (int q = 0; q < PAIRS; q++)
++      env.pairs[q].set_mode(0, 1);
++    env.meshes[p].hold_responses = 0;
++    tick(8);
++    expect_mismatch(step, p, expected);
++    expect_drain_flag(step, expected ? 4'(1 << p) : 4'h0);
++    if (expected) begin
++      clear_faults(4'(1 << p));
++      clear_drain_flag(p);
++    end
++  endtask
++
++  // Register write with frst_n falling in its address phase, which it
++  // then ends, or in its data phase
++  task automatic write_against_frst(bit [7:0] offset, bit [31:0] data, bit data_phase);
++    int tag;
++    longint address;
++    wait_ahb_idle();
++    address = cycle + 4;
++    tick(int'(address - 1 - cycle));
++    tag = env.ahb.post({24'h0, offset}, 1, data);
++    tick(data_phase ? 2 : 1);
++    #0.1;
++    frst_n = 0;
++    tick(6);
++    release_frst();
++    while (!env.ahb.done(tag))
++      @(stepped);
++    if (env.ahb.results[tag].done - 1 != address)
++      fail("bench", $sformatf("write of offset %0h in cycle %0d, not %0d", offset, env.ahb.results[tag].done - 1,
++                              address));
++    env.ahb.results.delete(tag);
++    wait_active();
++    for (int q = 0; q < PAIRS; q++)
++      env.pairs[q].set_mode(0, 1);
++    tick(8);
++  endtask
++
++  // With FLAG and MISMATCH of the pair set, FAULT_CLEAR and DRAIN_FLAG
++  // take effect when frst_n falls in their data phase, and not when it
++  // falls in their address phase
++  task automatic writes_against_frst(int p, bit data_phase);
++    cds_pair_agent pair;
++    int lag_value;
++    string step;
++    pair = env.pairs[p];
++    lag_value = pair.lag;
++    step = $sformatf("pair %0d, frst_n falling in the %s phase", p, data_phase ? "data" : "address");
++    drain_mismatch(p, 1, lag_value);
++    finish_drain(p, 1, lag_value);
++    wait_si(step, p, 1, 13);
++    expect_drain_flag(step, 4'(1 << p));
++    expect_mismatch(step, p, 1);
++
++    write_against_frst(REG_FAULT_CLEAR, 32'(1 << p), data_phase);
++    expect_mismatch({step, " of FAULT_CLEAR"}, p, !data_phase);
++    expect_drain_flag({step, " of FAULT_CLEAR"}, 4'(1 << p));
++    expect_si_held({step, " of FAULT_CLEAR"}, 4'(1 << p), 20);
++
++    write_against_frst(REG_DRAIN_FLAG, 32'(1 << p), data_phase);
++    expect_drain_flag({step, " of DRAIN_FLAG"}, data_phase ? 4'h0 : 4'(1 << p));
++    if (data_phase) begin
++      wait_si({step, " of both writes"}, p, 0, 13);
++    end else begin
++      expect_mismatch({step, " of DRAIN_FLAG"}, p, 1);
++      expect_si_held({step, " of DRAIN_FLAG"}, 4'(1 << p), 20);
++      clear_faults(4'(1 << p));
++      clear_drain_flag(p);
++    end
 +  endtask
 +
 +  // ============================================================
@@ -707,6 +779,17 @@ index 0000000..979631e
 +    expect_drain_flag("mismatch during srst_n", 4'h0);
 +    check_latched(0, 0, 0);
 +    finish_drain(0, 1, 2);
++    expect_drain_flag("after the mismatch during srst_n", 4'h0);
++
++    // frst_n against a drain mismatch and against the two clears
++    for (int fall = 1; fall <= 2; fall++) begin
++      switch_pairs(4'b0010, 1, 2);
++      mismatch_against_frst(1, fall);
++    end
++    for (int phase = 1; phase >= 0; phase--) begin
++      switch_pairs(4'b0010, 1, 2);
++      writes_against_frst(1, phase);
++    end
 +    expect_drain_flag("at the end", 4'h0);
 +    expect_si_held("at the end", 4'b0000, 20);
 +  endtask
@@ -730,10 +813,10 @@ index 1b5ee49..47fa512 100644
 +  `include "zingel_cds_eco_b_tests.svh"
  endmodule
 diff --git a/tb/zingel_cds_tests.svh b/tb/zingel_cds_tests.svh
-index 4d8d21c..e2488cc 100644
+index 4b70275..831705b 100644
 --- a/tb/zingel_cds_tests.svh
 +++ b/tb/zingel_cds_tests.svh
-@@ -595,6 +595,7 @@
+@@ -603,6 +603,7 @@
      resume_pair(p, lockstep, lag_value);
      check_latched(p, 1, 0);
      clear_faults(4'(1 << p));
@@ -741,8 +824,16 @@ index 4d8d21c..e2488cc 100644
      env.pairs[p].set_idle();
    endtask
  
-@@ -633,6 +634,7 @@
+@@ -641,6 +642,7 @@
      resume_pair(p, lockstep, lag_value);
+     check_latched(p, 1, 0);
+     clear_faults(4'(1 << p));
++    clear_drain_flag(p);
+     pair.set_idle();
+   endtask
+ 
+@@ -949,6 +951,7 @@
+                                pair.lead.got_snp - snoops_before));
      check_latched(p, 1, 0);
      clear_faults(4'(1 << p));
 +    clear_drain_flag(p);

@@ -156,6 +156,11 @@ class cds_ref_model;
   longint      clear_cycle [PAIRS];
   int          mismatches [PAIRS];
 
+  // Cycle w of a switch whose end the bench has timed, so that flits of
+  // that cycle are taken as waiting for RESUME before a read shows it
+  longint      wait_from [PAIRS];
+  longint      wait_cycle [PAIRS];
+
   // Safety-island side
   longint      sclk_count;
   bit          si_wait [PAIRS];
@@ -203,6 +208,7 @@ class cds_ref_model;
       fall_wait[p] = 0;
       clear_cycle[p] = -1000;
       mismatches[p] = 0;
+      wait_from[p] = -1;
     end
     foreach (latency_max[i]) begin
       latency_max[i] = 0;
@@ -269,6 +275,8 @@ class cds_ref_model;
   // Called at every rising edge of fclk with the levels of both resets
   function void fclk_edge(bit frst_n, bit srst_n);
     if (!frst_n) begin
+      if (active())
+        drop_late_mismatches();
       frst_edges = 0;
       armed = 1;
     end else if (frst_edges < 3) begin
@@ -279,6 +287,19 @@ class cds_ref_model;
       srst_reset();
     end else if (srst_edges < 3) begin
       srst_edges++;
+    end
+  endfunction
+
+  // The edge at which frst_n acts ends cycle - 1. Bundles presented in
+  // that cycle and the one before are dropped uncompared, so a mismatch
+  // taken from them is left to the next FAULT_STATUS read.
+  function void drop_late_mismatches();
+    for (int p = 0; p < PAIRS; p++) begin
+      if (fence_cycle[p] >= cycle - 2 && cause_event[p][0] == fence_cycle[p]) begin
+        cause_unsure[p][0] = 1;
+        si_wait[p] = 0;
+        trace($sformatf("pair %0d mismatch of cycle %0d meets frst_n", p, fence_cycle[p]));
+      end
     end
   endfunction
 
@@ -432,6 +453,8 @@ class cds_ref_model;
 
     // A credit pulse of this cycle may be spent from the next one on
     for (int p = 0; p < PAIRS; p++) begin
+      if (wait_from[p] == cycle && phase[p] == SWITCHING)
+        enter_wait(p);
       core_flits(p, ci);
       core_credit_pulses(p, co);
     end
@@ -1197,13 +1220,17 @@ class cds_ref_model;
   endfunction
 
   function void enter_wait(int p);
+    wait_from[p] = -1;
+    wait_cycle[p] = cycle;
     lockstep[p] = new_lockstep[p];
     lag[p] = new_lag[p];
     phase[p] = WAITING;
     compare_on[p] = 0;
+    // A pair fenced at the end of its drain still switches, and the
+    // checker's extra flit gets no credit back until RESTART
     for (int c = 2 * p; c < 2 * p + 2; c++) begin
       for (int k = 0; k < 3; k++) begin
-        if (core_cred[c][k] + core_slack[c][k] != CORE_CREDITS)
+        if (!fenced[p] && core_cred[c][k] + core_slack[c][k] != CORE_CREDITS)
           fail("switch", $sformatf("pair %0d drained with core %0d holding %0d credits on channel %0d",
                                    p, c, core_cred[c][k], k));
       end
@@ -1268,7 +1295,7 @@ class cds_ref_model;
         end
       end
       WAITING: begin
-        if (!value[ST_WAIT_RESUME] || value[ST_SWITCHING])
+        if (cycle - 1 >= wait_cycle[p] && (!value[ST_WAIT_RESUME] || value[ST_SWITCHING]))
           fail("status", $sformatf("pair %0d left WAIT_RESUME without RESUME (%0h)", p, value));
       end
       default: ;

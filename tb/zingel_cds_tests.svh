@@ -521,6 +521,14 @@
     fence_in_drain(2, 0, 1);
     fence_in_hold(0, 1, 3);
     lag_change_before_resume(0, 4);
+    restart_snoops_in_hold(0);
+    for (int back = 2; back >= 1; back--) begin
+      fence_at_switch_end(0, back, 1);
+      fence_at_switch_end(0, back, 0);
+    end
+    for (int which = 0; which < 3; which++)
+      flit_around_resume(0, which);
+    mode_write_in_stream(1);
     env.all_random(25, 3);
     tick(400);
     quiesce();
@@ -668,6 +676,434 @@
     reg_read(REG_FAULT_STATUS, value);
     if (env.model.mismatches[p] != mismatches_before || value[4 + p])
       fail("switch", $sformatf("pair %0d fenced after the lag changed before RESUME", p));
+    pair.set_idle();
+  endtask
+
+  // ============================================================
+  // End of a switch: cycle w, late fences, flits before RESUME,
+  // snoops after RESTART, request credits after PAIR_MODE
+  // ============================================================
+
+  // PAIR_MODE write whose address phase is in the given cycle, followed
+  // back to back by reads of one register
+  task automatic mode_write_then_reads(int p, bit lockstep, int lag_value, longint address, bit [7:0] offset,
+                                       int count, output ahb_result_t reads [$]);
+    int tags [$];
+    wait_ahb_idle();
+    if (cycle >= address - 1)
+      fail("bench", $sformatf("PAIR_MODE%0d write due in cycle %0d, now %0d", p, address, cycle));
+    tick(int'(address - 1 - cycle));
+    env.ahb.pipelined = 1;
+    tags.push_back(env.ahb.post({24'h0, REG_PAIR_MODE0 + 8'(4 * p)}, 1, {29'h0, 2'(lag_value - 1), lockstep}));
+    for (int i = 0; i < count; i++)
+      tags.push_back(env.ahb.post({24'h0, offset}, 0, 32'h0));
+    while (!env.ahb.done(tags[$]))
+      @(stepped);
+    env.ahb.pipelined = 0;
+    if (env.ahb.results[tags[0]].done - 1 != address || env.ahb.results[tags[0]].error)
+      fail("bench", $sformatf("PAIR_MODE%0d write in cycle %0d, not %0d, or refused", p,
+                              env.ahb.results[tags[0]].done - 1, address));
+    reads.delete();
+    foreach (tags[i]) begin
+      if (i > 0)
+        reads.push_back(env.ahb.results[tags[i]]);
+      env.ahb.results.delete(tags[i]);
+    end
+  endtask
+
+  // Register write whose address phase is in the given cycle; returns
+  // its data phase
+  task automatic write_at(bit [7:0] offset, bit [31:0] data, longint address, output longint data_phase);
+    int tag;
+    wait_ahb_idle();
+    if (cycle >= address - 1)
+      fail("bench", $sformatf("write of offset %0h due in cycle %0d, now %0d", offset, address, cycle));
+    tick(int'(address - 1 - cycle));
+    tag = env.ahb.post({24'h0, offset}, 1, data);
+    while (!env.ahb.done(tag))
+      @(stepped);
+    data_phase = env.ahb.results[tag].done;
+    if (data_phase - 1 != address || env.ahb.results[tag].error)
+      fail("bench", $sformatf("write of offset %0h in cycle %0d, not %0d, or refused", offset, data_phase - 1,
+                              address));
+    env.ahb.results.delete(tag);
+  endtask
+
+  // Cycles from the PAIR_MODE address phase of a quiet pair to w, the
+  // first PAIR_STATUS address phase that shows WAIT_RESUME. The pair is
+  // resumed in the new mode.
+  task automatic quiet_switch_length(int p, bit lockstep, int lag_value, output int length);
+    ahb_result_t reads [$];
+    longint address;
+    env.pairs[p].stop_requests();
+    env.directory.forget_port(p);
+    address = cycle + 12;
+    mode_write_then_reads(p, lockstep, lag_value, address, REG_PAIR_STATUS, 30, reads);
+    length = -1;
+    foreach (reads[i]) begin
+      if (length < 0 && reads[i].rdata[8 * p + ST_WAIT_RESUME])
+        length = int'(reads[i].done - 1 - address);
+    end
+    if (length < 0)
+      fail("switch", $sformatf("pair %0d: quiet switch showed no WAIT_RESUME within 30 reads", p));
+    resume_pair(p, lockstep, lag_value);
+  endtask
+
+  function automatic void expect_status(string step, int p, bit [31:0] status, bit switching, bit waiting,
+                                        bit fenced);
+    if (status[8 * p + ST_SWITCHING] != switching || status[8 * p + ST_WAIT_RESUME] != waiting
+        || status[8 * p + ST_FENCED] != fenced)
+      fail("switch", $sformatf("%s: PAIR_STATUS byte %0h, SWITCHING %0d WAIT_RESUME %0d FENCED %0d expected", step,
+                               status[8 * p +: 8], switching, waiting, fenced));
+  endfunction
+
+  // A checker bundle in w - 2 or w - 1 fences the pair too late to stop
+  // the switch. RESUME and RESTART are then taken in either order, and
+  // the pair comes back with full credits and switches again.
+  task automatic fence_at_switch_end(int p, int back, bit resume_first);
+    cds_pair_agent pair;
+    ahb_result_t reads [$];
+    bit [31:0] status;
+    bit [31:0] value;
+    bit error;
+    int length;
+    int again;
+    int lag_value;
+    longint address;
+    string step;
+    pair = env.pairs[p];
+    lag_value = pair.lag;
+    env.meshes[p].snoop_percent = 0;
+    step = $sformatf("pair %0d, checker bundle in w - %0d, %s first", p, back, resume_first ? "RESUME" : "RESTART");
+    quiet_switch_length(p, 1, lag_value, length);
+    address = cycle + 12;
+    pair.flip_at = address + length - back;
+    mode_write_then_reads(p, 1, lag_value, address, REG_PAIR_STATUS, 0, reads);
+    wait_until_fenced(p, length + 10);
+    tick(40);
+    reg_read(REG_PAIR_STATUS, status);
+    expect_status(step, p, status, 0, 1, 1);
+    reg_read(REG_DRAIN_FLAG, value);
+    if (value[p])
+      fail("switch", $sformatf("%s: DRAIN_FLAG reads %0h after a mismatch outside the drain", step, value));
+
+    if (resume_first) begin
+      pair.lead.reset_state();
+      pair.other.reset_state();
+      pair.set_mode(1, lag_value);
+      reg_write(REG_PAIR_CTRL, 32'(1 << (4 + p)), error);
+      tick(4);
+      reg_read(REG_PAIR_STATUS, status);
+      expect_status({step, ", after RESUME"}, p, status, 0, 0, 1);
+      restart_pair(p);
+    end else begin
+      restart_pair(p);
+      reg_read(REG_PAIR_STATUS, status);
+      expect_status({step, ", after RESTART"}, p, status, 0, 1, 0);
+      resume_pair(p, 1, lag_value);
+    end
+    reg_read(REG_PAIR_STATUS, status);
+    expect_status({step, ", after both"}, p, status, 0, 0, 0);
+    if (status[8 * p + ST_FENCE_IDLE] || status[8 * p + ST_LOCKSTEP] != 1)
+      fail("switch", $sformatf("%s: PAIR_STATUS byte %0h after both writes", step, status[8 * p +: 8]));
+    check_latched(p, 1, 0);
+    clear_faults(4'(1 << p));
+
+    // Traffic, then every credit home and a further switch
+    pair.set_random(40);
+    tick(300);
+    quiesce();
+    if (pair.lead.req_credits != CORE_CREDITS || pair.lead.wdat_credits != CORE_CREDITS
+        || pair.lead.srsp_credits != CORE_CREDITS)
+      fail("switch", $sformatf("%s: lead holds %0d/%0d/%0d credits after traffic", step, pair.lead.req_credits,
+                               pair.lead.wdat_credits, pair.lead.srsp_credits));
+    quiet_switch_length(p, 1, lag_value, again);
+    if (again != length)
+      fail("switch", $sformatf("%s: the next quiet switch took %0d cycles to WAIT_RESUME, %0d before", step, again,
+                               length));
+    check_latched(p, 0, 0);
+  endtask
+
+  // A lockstep pair fenced in HOLD is restarted with its cores in reset.
+  // With r the RESTART data phase, a snoop entering in r + 4 is answered
+  // poisoned, and those entering in r + 5 and r + 20 are held until RESUME.
+  task automatic restart_snoops_in_hold(int p);
+    cds_pair_agent pair;
+    bit [31:0] status;
+    bit error;
+    int tag;
+    int lag_value;
+    int snoops_before;
+    int ids [3];
+    int offsets [3] = '{4, 5, 20};
+    longint entered [3];
+    int answers [3];
+    int poisoned [3];
+    longint start;
+    longint restart;
+    pair = env.pairs[p];
+    lag_value = pair.lag;
+    if (!pair.lockstep)
+      fail("bench", $sformatf("pair %0d must be in lockstep for a fence in HOLD", p));
+    env.meshes[p].snoop_percent = 0;
+    pair.stop_requests();
+    env.directory.forget_port(p);
+
+    // An unanswered snoop keeps the pair in HOLD
+    pair.lead.hold_answers = 1;
+    snoops_before = pair.lead.got_snp;
+    void'(env.meshes[p].send_snoop(2'b01, 48'h0400_A500));
+    start = cycle;
+    while (pair.lead.got_snp == snoops_before && cycle - start < 100)
+      tick(1);
+    post_mode(p, 1, lag_value, tag);
+    tick(30);
+    reg_read(REG_PAIR_STATUS, status);
+    expect_status($sformatf("pair %0d in HOLD", p), p, status, 1, 0, 0);
+    pair.flip_at = cycle + 2;
+    wait_until_fenced(p, 40);
+    wait_snoops_answered(p, 200, "fence in HOLD before RESTART");
+
+    // RESTART with the cores in reset, snoops around r + 4
+    env.hold_pair(p, 1);
+    wait_status(p, ST_FENCE_IDLE, 1, 3000);
+    snoops_before = pair.lead.got_snp;
+    foreach (ids[i]) begin
+      ids[i] = -1;
+      entered[i] = -1;
+      answers[i] = 0;
+      poisoned[i] = 0;
+    end
+    write_at(REG_PAIR_CTRL, 32'(1 << p), cycle + 4, restart);
+    while (cycle < restart + 60) begin
+      foreach (ids[i]) begin
+        if (cycle == restart + offsets[i] - 1)
+          ids[i] = env.meshes[p].send_snoop(2'b01, 48'h0400_A540 + 48'(i * 64));
+      end
+      tick(1);
+      foreach (ids[i]) begin
+        if (ids[i] >= 0 && env.mi[p].snp_valid && env.mi[p].snp_flit[5:0] == 6'(ids[i]) && entered[i] < 0)
+          entered[i] = cycle;
+        if (ids[i] >= 0 && env.mo[p].srsp_valid === 1'b1 && env.mo[p].srsp_flit[5:0] === 6'(ids[i])) begin
+          answers[i]++;
+          poisoned[i] += int'(env.mo[p].srsp_flit[9] === 1'b1);
+        end
+      end
+    end
+    foreach (ids[i]) begin
+      if (entered[i] != restart + offsets[i])
+        fail("bench", $sformatf("pair %0d: snoop meant for r + %0d entered in r + %0d", p, offsets[i],
+                                entered[i] - restart));
+    end
+    if (answers[0] != 1 || poisoned[0] != 1)
+      fail("switch", $sformatf("pair %0d: snoop in r + 4 got %0d answers, %0d poisoned, one poisoned expected", p,
+                               answers[0], poisoned[0]));
+    for (int i = 1; i < 3; i++) begin
+      if (answers[i] != 0)
+        fail("switch", $sformatf("pair %0d: snoop in r + %0d answered before RESUME", p, offsets[i]));
+    end
+
+    // SWITCHING until WAIT_RESUME, no snoop at a core before RESUME
+    start = cycle;
+    forever begin
+      reg_read(REG_PAIR_STATUS, status);
+      if (status[8 * p + ST_WAIT_RESUME]) begin
+        expect_status($sformatf("pair %0d restarted in HOLD, at WAIT_RESUME", p), p, status, 0, 1, 0);
+        break;
+      end
+      expect_status($sformatf("pair %0d restarted in HOLD", p), p, status, 1, 0, 0);
+      if (cycle - start > 400) begin
+        fail("switch", $sformatf("pair %0d: no WAIT_RESUME after RESTART", p));
+        break;
+      end
+    end
+    tick(20);
+    if (pair.lead.got_snp != snoops_before)
+      fail("switch", $sformatf("pair %0d: %0d snoops reached the lead between RESTART and RESUME", p,
+                               pair.lead.got_snp - snoops_before));
+
+    // RESUME releases both held snoops, answered once and not poisoned
+    pair.lead.hold_answers = 0;
+    env.hold_pair(p, 0);
+    resume_pair(p, 1, lag_value);
+    foreach (answers[i]) begin
+      answers[i] = 0;
+      poisoned[i] = 0;
+    end
+    repeat (100) begin
+      tick(1);
+      for (int i = 1; i < 3; i++) begin
+        if (env.mo[p].srsp_valid === 1'b1 && env.mo[p].srsp_flit[5:0] === 6'(ids[i])) begin
+          answers[i]++;
+          poisoned[i] += int'(env.mo[p].srsp_flit[9] === 1'b1);
+        end
+      end
+    end
+    for (int i = 1; i < 3; i++) begin
+      if (answers[i] != 1 || poisoned[i] != 0)
+        fail("switch", $sformatf("pair %0d: held snoop of r + %0d got %0d answers, %0d poisoned after RESUME", p,
+                                 offsets[i], answers[i], poisoned[i]));
+    end
+    if (pair.lead.got_snp - snoops_before != 2)
+      fail("switch", $sformatf("pair %0d: %0d held snoops reached the lead after RESUME, 2 expected", p,
+                               pair.lead.got_snp - snoops_before));
+    check_latched(p, 1, 0);
+    clear_faults(4'(1 << p));
+    pair.set_idle();
+  endtask
+
+  // A quiet switch of a lockstep pair into split mode, with one read of
+  // core 2p presented in w (which = 0), in the RESUME data phase (1) or
+  // in the cycle after it (2). The first two are protocol errors and are
+  // discarded, the third completes.
+  task automatic flit_around_resume(int p, int which);
+    cds_pair_agent pair;
+    ahb_result_t reads [$];
+    int length;
+    int back_length;
+    int lag_value;
+    int issued;
+    int responses_before;
+    longint address;
+    longint w;
+    longint resume_address;
+    longint resume_data;
+    longint presented;
+    string step;
+    string names [3] = '{"in w", "in the RESUME data phase", "after the RESUME data phase"};
+    pair = env.pairs[p];
+    lag_value = pair.lag;
+    step = $sformatf("pair %0d, read %s", p, names[which]);
+    env.meshes[p].snoop_percent = 0;
+    quiet_switch_length(p, 0, 1, length);
+    quiet_switch_length(p, 1, lag_value, back_length);
+    check_latched(p, 0, 0);
+
+    // The cluster is set to split mode once the drain is over, a cycle
+    // ahead of w, so that the read is the lead's alone
+    pair.stop_requests();
+    env.directory.forget_port(p);
+    address = cycle + 12;
+    w = address + length;
+    env.model.wait_from[p] = w;
+    presented = -1;
+    issued = 0;
+    responses_before = pair.lead.got_rsp;
+    fork
+      mode_write_then_reads(p, 0, 1, address, REG_PAIR_STATUS, length + 3, reads);
+      begin
+        while (cycle < w - 2)
+          tick(1);
+        pair.lead.reset_state();
+        pair.other.reset_state();
+        pair.set_mode(0, 1);
+        tick(1);
+        if (which == 0)
+          pair.lead.inject = 1;
+        tick(1);
+        if (env.ci[2 * p].req_valid)
+          presented = cycle;
+      end
+    join
+    foreach (reads[i]) begin
+      if (reads[i].done - 1 == w - 1 && reads[i].rdata[8 * p + ST_WAIT_RESUME]
+          || reads[i].done - 1 == w && !reads[i].rdata[8 * p + ST_WAIT_RESUME])
+        fail("switch", $sformatf("%s: PAIR_STATUS read in cycle %0d shows byte %0h, w is %0d", step,
+                                 reads[i].done - 1, reads[i].rdata[8 * p +: 8], w));
+    end
+    if (which == 0 && presented != w)
+      fail("bench", $sformatf("%s: read presented in cycle %0d, w is %0d", step, presented, w));
+    tick(10);
+    resume_address = cycle + 6;
+    fork
+      write_at(REG_PAIR_CTRL, 32'(1 << (4 + p)), resume_address, resume_data);
+      if (which > 0) begin
+        tick(int'(resume_address + which - 1 - cycle));
+        if (which == 1)
+          pair.lead.inject = 1;
+        else
+          pair.lead.issue(4'd1, 2'd0, pair.lead.addr_base + 48'h5000);
+        tick(1);
+        if (env.ci[2 * p].req_valid)
+          presented = cycle;
+      end
+    join
+    if (which > 0 && presented != resume_data + which - 1)
+      fail("bench", $sformatf("%s: read presented in cycle %0d, RESUME data phase %0d", step, presented,
+                              resume_data));
+    repeat (40) begin
+      tick(1);
+      if (env.mo[p].req_valid === 1'b1)
+        issued++;
+    end
+    if (issued != int'(which == 2))
+      fail("switch", $sformatf("%s: %0d requests on the mesh port, %0d expected", step, issued, int'(which == 2)));
+    check_latched(p, 0, which < 2);
+    if (which == 2 && pair.lead.got_rsp == responses_before)
+      fail("switch", $sformatf("%s: no response", step));
+    clear_faults(4'(1 << p));
+    tick(20);
+    check_latched(p, 0, 0);
+    quiet_switch_length(p, 1, lag_value, back_length);
+
+    // The discarded read spent a request credit that no pulse has given
+    // back, and resume_pair takes the cores to 4, so the lead is set to
+    // the count that the model has seen returned.
+    pair.lead.req_credits = env.model.core_cred[2 * p][0];
+  endtask
+
+  // PAIR_MODE written with data phase d into a stream of reads: no request
+  // credit reaches either core from d + 3 while a request is outstanding
+  task automatic mode_write_in_stream(int p);
+    cds_pair_agent pair;
+    cds_mesh_agent mesh;
+    longint address;
+    longint mode_data;
+    int early;
+    int late;
+    bit [31:0] status;
+    pair = env.pairs[p];
+    mesh = env.meshes[p];
+    if (pair.lockstep)
+      fail("bench", $sformatf("pair %0d must be in split mode for a stream of both cores", p));
+    mesh.snoop_percent = 0;
+    mesh.hold_responses = 1;
+    env.directory.forget_port(p);
+    pair.set_random(100);
+    pair.lead.write_percent = 0;
+    pair.other.write_percent = 0;
+    pair.lead.shared_percent = 0;
+    pair.other.shared_percent = 0;
+    tick(6);
+    early = 0;
+    late = 0;
+    address = cycle + 4;
+    fork
+      write_at(REG_PAIR_MODE0 + 8'(4 * p), 32'h0, address, mode_data);
+      begin
+        while (cycle < address + 60 || mesh.live_txns() != 0) begin
+          tick(1);
+          if (cycle == address + 40)
+            mesh.hold_responses = 0;
+          if (cycle == address + 4)
+            pair.stop_requests();
+          if (core_req_credit[2 * p] || core_req_credit[2 * p + 1]) begin
+            if (cycle < address + 1 + 3)
+              early++;
+            else
+              late++;
+          end
+        end
+      end
+    join
+    if (mode_data != address + 1)
+      fail("bench", $sformatf("pair %0d: PAIR_MODE data phase %0d, %0d planned", p, mode_data, address + 1));
+    expect_at_least($sformatf("pair %0d request credits in the stream early d + 3", p), early, 1);
+    if (late != 0)
+      fail("switch", $sformatf("pair %0d: %0d request credits from d + 3 while requests were outstanding", p, late));
+    resume_pair(p, 0, 1);
+    reg_read(REG_PAIR_STATUS, status);
+    expect_status($sformatf("pair %0d late a switch in a stream", p), p, status, 0, 0, 0);
     pair.set_idle();
   endtask
 
