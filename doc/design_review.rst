@@ -136,12 +136,12 @@ DR-16  The mesh port unit synthesized to 35,691      minor     The die width fol
        merge tables and hold queues are flops, and             partitions leave. Nothing is added or cut to
        at 45% its column grew to 49 um, which gave             reach a planned size (8.5).
        the top 1.73:1.
-RE-1   A mismatch of a checker bundle presented in   serious   The case is specified as the RTL does it      test=drain_flag
-       the last two compare cycles of a switch                 (4.2, 13.2; Zingel-CDS interface, sections 6  (window end, RESTART
-       fenced the pair after the controller had                and 8.4). PAIR_STATUS shows WAIT_RESUME and   then RESUME)
-       judged the drain complete. The switch went              FENCED together, RESUME is taken and leaves
-       on to WAIT_RESUME while fenced, with the                the pair fenced, and RESTART is taken once
-       cores' credit counts unequal. The interface             FENCE_IDLE shows, so software restarts and
+RE-1   A mismatch of a checker bundle presented in   serious   The case is specified as the RTL does it      test=switch (fence in
+       the last two compare cycles of a switch                 (4.2, 13.2; Zingel-CDS interface, sections 6  w - 2 and w - 1, both
+       fenced the pair after the controller had                and 8.4). PAIR_STATUS shows WAIT_RESUME and   orders),
+       judged the drain complete. The switch went              FENCED together, RESUME is taken and leaves   test=drain_flag
+       on to WAIT_RESUME while fenced, with the                the pair fenced, and RESTART is taken once    (window end, RESUME
+       cores' credit counts unequal. The interface             FENCE_IDLE shows, so software restarts and    before RESTART)
        said that a fenced switch completes after               resumes in either order. The review's
        RESTART and left RESUME on a fenced pair                proposal to ignore RESUME while fenced would
        open. The mode controller does this in every            change the frozen controller and is not
@@ -161,9 +161,9 @@ RE-2   The ECO B revisions failed the base           serious   The RTL follows 1
        run.                                                    every run passes on eco_b and eco (13.3).
 
 RE-3   The specification had a pair fenced during a  minor     The state table gives HOLD to DRAIN on        test=switch (fence in
-       switch keep its controller state, but a                 sts_fenced and the controls of every state    HOLD)
-       fence in HOLD takes the controller back to              (4.1, 4.2, 13.2). At the ports nothing
-       DRAIN, where ctl_snp_hold is 0, and the                 changes: the held snoops are answered
+       switch keep its controller state, but a                 sts_fenced and the controls of every state    HOLD, RESTART with
+       fence in HOLD takes the controller back to              (4.1, 4.2, 13.2). At the ports nothing        snoops in r + 4, r + 5
+       DRAIN, where ctl_snp_hold is 0, and the                 changes: the held snoops are answered         and r + 20)
        state table had no such step.                           poisoned while fenced, and after RESTART the
                                                                idle pair is back in HOLD in the cycle in
                                                                which ctl_fence falls. With r the RESTART
@@ -180,11 +180,11 @@ RE-3   The specification had a pair fenced during a  minor     The state table g
                                                                other two delivered and answered after
                                                                RESUME, and SWITCHING until WAIT_RESUME.
 
-RE-4   When the compare stops in a switch was        minor     The controls of every state are tabled        test=drain_flag
-       undefined, because ctl_run was given for RUN            (4.1). ctl_run is 1 in RUN, DRAIN and HOLD,   (window end)
-       and WAIT_RESUME only. Reading ctl_run as 0              so the slice compares last in h + 1 (13.2).
-       outside RUN emptied the flag window, and                The interface gives the checker bundle of
-       another reading had the slice compare in                cycle w - 1 as the last compared, and a flit
+RE-4   When the compare stops in a switch was        minor     The controls of every state are tabled        test=switch (reads in
+       undefined, because ctl_run was given for RUN            (4.1). ctl_run is 1 in RUN, DRAIN and HOLD,   w, the RESUME data
+       and WAIT_RESUME only. Reading ctl_run as 0              so the slice compares last in h + 1 (13.2).   phase and after it),
+       outside RUN emptied the flag window, and                The interface gives the checker bundle of     test=drain_flag
+       another reading had the slice compare in                cycle w - 1 as the last compared, and a flit  (window end)
        h + 2.                                                  from cycle w to the RESUME data phase as a
                                                                protocol error (Zingel-CDS interface,
                                                                section 6). Test to add: a quiet switch of a
@@ -196,8 +196,8 @@ RE-4   When the compare stops in a switch was        minor     The controls of e
                                                                which must complete with no fault.
 
 RE-5   frst_n during a drain with a mismatch in      minor     No such register exists, and 5 is corrected.  test=drain_flag_fault
-       flight. The review took from 5 that an                  sts_mismatch is the slice's register, reset   (frst_n alone)
-       srst_n-reset register carries sts_mismatch              by frst_n at the edge that resets the
+       flight. The review took from 5 that an                  sts_mismatch is the slice's register, reset   (frst_n in t + 1 and
+       srst_n-reset register carries sts_mismatch              by frst_n at the edge that resets the         t + 2)
        to the aggregator, so MISMATCH would latch              controllers, and the aggregator latches the
        after the controller's reset while the flag             cycle that this edge ends, so a mismatch is
        stayed 0, against the interface.                        latched with its flag or lost with it
@@ -213,8 +213,8 @@ RE-5   frst_n during a drain with a mismatch in      minor     No such register 
                                                                1).
 
 RE-6   A DRAIN_FLAG or FAULT_CLEAR write whose data  minor     The outcome is set by the edge at which the   test=drain_flag_fault
-       phase met frst_n had an undefined outcome.              reset acts, and the interface now gives it    (writes during frst_n)
-                                                               (Zingel-CDS interface, sections 2.2, 8.4 and
+       phase met frst_n had an undefined outcome.              reset acts, and the interface now gives it    (frst_n in the address
+                                                               (Zingel-CDS interface, sections 2.2, 8.4 and  and data phases)
                                                                8.5). A write whose address phase ends
                                                                before the first edge with frst_n low takes
                                                                effect, because its strobe is reset only at
@@ -239,9 +239,9 @@ RE-7   The specification had the flag ORed into the  minor     The RTL patch add
                                                                wording of DR-11's fix is superseded.
 
 RE-8   The cycle in which ECO A returns a withheld   minor     The text follows the RTL (3.3, 13.1). An      test=credit_threshold
-       request credit was undecidable. 3.3 let the             entry popped in cycle t counts first for the
-       pop of the same cycle count, 13.1 counted it            decision of t + 2, and its credit reaches
-       a cycle late, and the interface said only               the core in t + 3, which is m - 3 for the
+       request credit was undecidable. 3.3 let the             entry popped in cycle t counts first for the  (credit in m - 3),
+       pop of the same cycle count, 13.1 counted it            decision of t + 2, and its credit reaches     test=switch (PAIR_MODE
+       a cycle late, and the interface said only               the core in t + 3, which is m - 3 for the     in a request stream)
        that the credit comes back once the                     bundle presented on the mesh port in m. The
        condition holds, leaving out the drain and              interface gives that cycle and the drain,
        the fence.                                              fence and split write-port cases (Zingel-CDS
