@@ -1,0 +1,33 @@
+// ==============================================================
+// case.v   Registers behind an uneven clock tree
+// ==============================================================
+
+module case_top (clk, a, b, y, z);
+  input  clk;
+  input  a;
+  input  b;
+  output y;
+  output z;
+
+  wire clk_left;
+  wire clk_mid;
+  wire clk_right;
+  wire clk_inverted;
+  wire a_n;
+  wire q0_n;
+  wire q1_n;
+  wire q2_n;
+
+  BUFx2_ASAP7_75t_R tree_left (.A(clk), .Y(clk_left));
+  BUFx2_ASAP7_75t_R tree_mid (.A(clk), .Y(clk_mid));
+  BUFx2_ASAP7_75t_R tree_right (.A(clk_mid), .Y(clk_right));
+  INVx1_ASAP7_75t_R tree_inverted (.A(clk), .Y(clk_inverted));
+
+  INVx1_ASAP7_75t_R in_a (.A(a), .Y(a_n));
+  DFFHQNx1_ASAP7_75t_R r0 (.D(a_n), .CLK(clk_left), .QN(q0_n));
+  DFFHQNx1_ASAP7_75t_R r1 (.D(q0_n), .CLK(clk_mid), .QN(q1_n));
+  DFFHQNx1_ASAP7_75t_R r2 (.D(b), .CLK(clk_right), .QN(q2_n));
+  DFFHQNx1_ASAP7_75t_R r3 (.D(b), .CLK(clk_inverted), .QN());
+  INVx1_ASAP7_75t_R out_y (.A(q1_n), .Y(y));
+  INVx1_ASAP7_75t_R out_z (.A(q2_n), .Y(z));
+endmodule
