@@ -35,7 +35,7 @@ HANDOFF_SIGNOFF_eco_zingel_cds      ?= $(BUILD)/signoff/eco_zingel_cds
 
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \
-                    scripts/handoff_session.tcl || echo ', with local changes to the constraints or the generator')
+                    scripts/handoff_session.tcl || echo ', with local changes to constraints or generator')
 
 # Files of level $2 in revision $1
 handoff_final   = $(HANDOFF_LAYOUT_$1_$2)/final/$2
@@ -55,7 +55,7 @@ LEVEL=$2 NETLIST=$(call handoff_final,$1,$2).v SPEF=$(call handoff_final,$1,$2).
   PARTITIONS="$(call handoff_parts,$1,$2)" THREADS=$(HANDOFF_THREADS) SDC=constraints/$2.$3.sdc \
   OUT=$(HANDOFF)/$1/.$2.new/$2.$3.sdc RAW=$(HANDOFF_CHECK_DIR)/$1/$2/$3.original.sdc \
   FIGURES=$(HANDOFF_CHECK_DIR)/$1/$2/$3.original.txt SDC_LABEL=constraints/$2.$3.sdc \
-  SDC_SUM=$$$$(sha256sum < constraints/$2.$3.sdc | cut -c1-64) LAYOUT_LABEL=$(HANDOFF_LAYOUT_$1_$2)/final \
+  SDC_SUM=$$$$(sha256sum < constraints/$2.$3.sdc | cut -c1-64) \
   NETLIST_SUM=$$$$(sha256sum < $(call handoff_final,$1,$2).v | cut -c1-64) \
   SPEF_SUM=$$$$(sha256sum < $(call handoff_final,$1,$2).spef | cut -c1-64) COMMIT="$(HANDOFF_COMMIT)" \
   $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/$1/$2/$3.generate.log 2>&1 \
@@ -218,7 +218,7 @@ handoff-selftest:
 	  SDC=$(HANDOFF_CHECK_CASE)/case.func.sdc OUT=$(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc \
 	  RAW=$(HANDOFF_SELFTEST_DIR)/func.original.sdc FIGURES=$(HANDOFF_SELFTEST_DIR)/func.original.txt \
 	  SDC_LABEL=$(HANDOFF_CHECK_CASE)/case.func.sdc SDC_SUM=$$(sha256sum < $(HANDOFF_CHECK_CASE)/case.func.sdc | cut -c1-64) \
-	  LAYOUT_LABEL=$(HANDOFF_CHECK_CASE) NETLIST_SUM=$$(sha256sum < $(HANDOFF_CHECK_CASE)/case.v | cut -c1-64) \
+	  NETLIST_SUM=$$(sha256sum < $(HANDOFF_CHECK_CASE)/case.v | cut -c1-64) \
 	  SPEF_SUM=none COMMIT="$(HANDOFF_COMMIT)" $(PNR) -exit scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_SELFTEST_DIR)/generate.log 2>&1 || { tail -n 5 $(HANDOFF_SELFTEST_DIR)/generate.log; exit 1; }
 	@awk '!done && /^set_input_delay / && / -max / { $$2 = sprintf("%.4f", $$2 + 40); done = 1 } { print }' \
