@@ -14,7 +14,8 @@ cores and four ports of the coherent mesh. It is a hard block 186.948 um wide
 and 299.16 um tall, with two hardened partition types inside it. The cluster abuts its
 west edge and the mesh's nearest routers are a tile east of it. Its ports,
 registers and behaviour are specified in the Zingel-CDS interface, and its
-implementation in the Zingel-CDS specification.
+implementation in the Zingel-CDS specification. It is delivered in two
+revisions, base and ECO, with the same ports (section 10).
 
 2 Ports and edges
 =================
@@ -52,24 +53,80 @@ Slice   Cores       Mesh port  y (um)
 
 Within a band the two cores' pins of the same field and bit are placed side by
 side, core 2p first. Pins lie on every second track of M4 and M6. The exact
-order and positions are in the pin-order view (section 6), which the cluster's
-boundary must follow where it abuts the block.
+order and positions are in the pin-order files of the hand-off (section 6.2),
+which the cluster's boundary must follow where it abuts the block.
 
 3 Clocks and resets
 ===================
+
+3.1 Clocks
+----------
 
 fclk (1.0625 GHz) comes from the fabric and sclk (250 MHz) from the safety
 island. They are asynchronous, and no phase or frequency relation between them
 is assumed. In scan shift both come from the tester at 100 MHz.
 
+Each level's insertion delay is the mean arrival of its clock at the level's
+registers, counted from the level's own clock pin or port. Its skew is the
+largest spread of those arrivals over all corners, and its port spread the
+largest distance of a register on a port path from the mean. The figures read
+by the whole sign-off run of each layout are listed below, in ps.
+
+==============  =========  =====  =====  =====  ======  ===========  ======================
+Level           From       SS     TT     FF     Skew    Port spread  Run
+==============  =========  =====  =====  =====  ======  ===========  ======================
+pair_slice      fclk pin   207.1  150.6  119.5  14.7    9.0          pair_slice_route_2
+mesh_port_unit  fclk pin   279.3  209.8  170.8  19.3    10.7         mesh_port_unit_route_5
+zingel_cds      fclk port  406.9  305.8  248.6  9.2     4.9          zingel_cds_ir_1
+zingel_cds      sclk port  80.3   58.1   46.4   none    0.6          zingel_cds_ir_1
+==============  =========  =====  =====  =====  ======  ===========  ======================
+
+The top's rows count its own registers, and its skew is read over them all.
+Inside the top, fclk reaches each
+partition's clock pin early by the partition's own insertion delay, so that the
+partition's registers are clocked a little ahead of the top's mean. The arrival
+at each partition pin and that lead are listed below, from run
+zingel_cds_route_1 with the flow's own extraction.
+
+=========  ============  =============  =============
+Partition  Pin, SS (ps)  Lead, SS (ps)  Lead, FF (ps)
+=========  ============  =============  =============
+u_slice0   225.3         4.5            10.7
+u_slice1   224.9         4.9            11.6
+u_slice2   217.7         12.4           10.1
+u_slice3   210.7         17.1           11.0
+u_mesh     143.1         5.4            11.0
+=========  ============  =============  =============
+
+For the chip's clock tree the block is therefore one fclk sink with an
+insertion delay of about 407 ps at SS and 249 ps at FF, and one sclk sink of
+80 ps and 46 ps. The top of run zingel_cds_route_2, which takes the partitions
+of runs pair_slice_route_2 and mesh_port_unit_route_5, has no whole sign-off run
+yet, so the top's figures above are those of the layout before it.
+
+3.2 Resets
+----------
+
 frst_n and srst_n are asynchronous, active low and must be free of glitches.
 They may come from any source and be asserted alone, together or in any order.
-Their minimum lengths and what each resets are given in the Zingel-CDS
-interface, section 2.2, and the lengths count in cycles of running clocks. A
-reset applied with a clock stopped takes effect when the clock starts, and its
-length counts from then.
+A reset applied with a clock stopped takes effect when the clock starts, and
+its length counts from then. The minimum length of each reset and what it acts
+on are listed below (the Zingel-CDS interface, section 2.2, derived in the
+Zingel-CDS specification, section 6.2).
 
-The chip's reset sequence is as follows:
+======  ===========================  ==========  ==================================  ==================================
+Reset   Minimum length               In func     Resets                              Keeps
+======  ===========================  ==========  ==================================  ==================================
+frst_n  4 fclk cycles                3.8 ns      the four pair slices, the mesh      the fault aggregator, with
+                                                 port unit, the spine registers,     FAULT_STATUS, the si\_ outputs and
+                                                 the mode controllers and the        the ECO revision's DRAIN_FLAG
+                                                 AHB-Lite registers
+srst_n  4 sclk and 4 fclk cycles     16 ns       the fault aggregator on both        every fclk-domain function and
+                                                 clocks, DRAIN_FLAG included         register
+======  ===========================  ==========  ==================================  ==================================
+
+In scan shift test_mode holds every synchronized reset inactive. The chip's
+reset sequence is as follows:
 
 1. Assert frst_n and srst_n with the cores of every pair held in reset.
 2. Start fclk and sclk, and hold both resets for their minimum lengths.
@@ -90,6 +147,9 @@ control.
 
 4 Obligations of the cores
 ==========================
+
+4.1 Rules
+---------
 
 The cluster and the software on it must keep to the rules below.
 
@@ -113,16 +173,52 @@ writes                    a write of len + 1 beats is followed by len + 1 write-
                           flits on the same core, in the request's cycle or later
 ========================  ============================================================
 
-The mode of a pair changes only through the sequence of the Zingel-CDS
-interface, section 6. Software stops both cores' requests and cleans and
-invalidates their caches, writes PAIR_MODEp, and waits for WAIT_RESUME. It then
-sets the cluster to the new mode and lag and writes RESUME. A flit from either
-core between WAIT_RESUME and RESUME is a protocol error, so the cluster's
-change of lag must not produce one.
+4.2 Mode switch
+---------------
 
-Restart after a fence follows the Zingel-CDS interface, section 3.6. Software
-holds both cores of the pair in reset, waits for FENCE_IDLE, writes RESTART and
-then releases the cores.
+The mode of a pair changes only through the sequence below (the Zingel-CDS
+interface, section 6), which keeps both cores' credit counts equal across the
+switch. Offsets are those of the AHB-Lite port, and p is the pair.
+
+1. Stop both cores' requests, and clean and invalidate their caches.
+2. Write PAIR_MODEp (0x00 + 4p) with the new mode and lag. PAIR_STATUS byte p
+   shows SWITCHING while the block drains the pair. The block withholds the
+   pair's request credits and keeps returning write-data and snoop-response
+   credits, so the cores go on sinking responses and snoops and sending the data
+   of writes already requested.
+3. Poll PAIR_STATUS until byte p shows WAIT_RESUME. The block has then changed
+   the pair's mode, lag and snoop masks together, and holds its snoops.
+4. Set the cluster to the new mode and lag. From the first read that shows
+   WAIT_RESUME until the RESUME write, a flit from either core of the pair is a
+   protocol error, so the cluster's change of lag must not produce one.
+5. Write PAIR_CTRL (0x10) with the pair's RESUME bit. The block releases the held
+   snoops and, in lockstep, turns the compare on.
+
+A PAIR_MODEp write while the pair shows SWITCHING or WAIT_RESUME gets an ERROR
+response and has no effect, and a RESUME bit for a pair that is not in
+WAIT_RESUME is ignored. A mismatch during a switch fences the pair. Depending on
+when it comes, the switch either waits for RESTART and then completes, or
+completes with the pair fenced in WAIT_RESUME. Software then restarts the pair
+(section 4.3) and writes RESUME as the Zingel-CDS interface, section 6, gives.
+
+4.3 Restart after a fence
+-------------------------
+
+A lockstep mismatch fences the pair (the Zingel-CDS interface, section 3.6).
+The pair is brought back by the sequence below.
+
+1. Hold both cores of the pair in reset with the chip's reset of that pair's
+   cores, and leave frst_n high.
+2. Poll PAIR_STATUS until byte p shows FENCE_IDLE.
+3. Write PAIR_CTRL with the pair's RESTART bit. The block empties the pair's
+   buffer and compare history, takes each core to hold 4 credits on every input
+   channel, and clears the fence.
+4. Release both cores of the pair together.
+
+A RESTART bit for a pair that is not FENCE_IDLE is ignored. The fault that the
+mismatch latched stays in FAULT_STATUS and on si_fault_status until software
+clears it with FAULT_CLEAR (0x1C). In the ECO revision a mismatch during a
+switch's drain also needs DRAIN_FLAG cleared (section 10.1).
 
 5 Obligations of the mesh
 =========================
@@ -160,34 +256,103 @@ sustained (the Zingel-CDS specification, section 3.2).
 6 Hand-off views
 ================
 
-make handoff builds the views of the base revision from its routed layouts,
-one folder a level. The views are listed below. The revision with ECO A and
-ECO B is not built yet.
+6.1 Files
+---------
 
-================  ==================  ========================================
-View              Corners or modes    Contents
-================  ==================  ========================================
-GDS               none                merged layout of the level. The SRAMs are
-                                      black boxes, since the platform has no
-                                      layout for them
-LEF               none                outline, signal pins on their edges and
-                                      layers, obstructions
-Liberty           slow (SS, 0.63 V,   port timing and capacitance, each corner
-                  100 C), typical,    written in a session of its own. Arcs
-                  fast (FF)           through the SRAMs are estimates
-netlist           none                Verilog of the final netlist
-SPEF              maximum RC          parasitics of the level
-SDC               func, shift         the level's constraints in each mode
-pin orders        none                one file an edge: every signal pin with
-                                      its layer and position, in order along
-                                      the edge
-================  ==================  ========================================
+make handoff writes the views of both revisions, one folder a level, into
+build/handoff/base/LEVEL and build/handoff/eco/LEVEL. The ECO revision holds the
+slice with ECO A, the top with ECO B and the mesh port unit that the ECO top was
+built against. The files of a level are listed below.
+
+==================  ==================  ========================================
+File                Corners or modes    Contents
+==================  ==================  ========================================
+LEVEL.gds           none                merged layout of the level. The SRAMs are
+                                        black boxes, since the platform has no
+                                        layout for them
+LEVEL.lef           none                outline, signal pins on their edges and
+                                        layers, obstructions
+LEVEL.CORNER.lib    slow (SS, 0.63 V,   port timing and capacitance, each corner
+                    100 C), typical,    written in a session of its own. Arcs
+                    fast (FF)           through the SRAMs are estimates
+LEVEL.v             none                final netlist
+LEVEL.spef          maximum RC          parasitics of the level
+LEVEL.MODE.sdc      func, shift         standalone constraints (section 6.3)
+pins/               one file an edge    pin order (section 6.2)
+LEVEL.timing.rpt    both modes, SS,     worst setup and hold slack with their
+                    TT and FF           paths, mean clock arrival and skew, from
+                                        the level's sign-off run
+LEVEL.ir.rpt        none                static IR drop of each supply net, from
+                                        the same run
+SOURCES             none                revision, commit, layout, sign-off run
+                                        and constraints that the folder was made
+                                        from
+MANIFEST.sha256     none                checksum of every other file
+==================  ==================  ========================================
 
 No separate scan-chain file is written. The scan chains are described in
-section 8.
+section 8. Figures that rest on the SRAM's timing are estimates, because its
+Liberty view is typical only. The block's Liberty and its timing reports say so.
 
-Figures that rest on the SRAM's timing are estimates, because its Liberty view
-is typical only. The block's Liberty and its timing reports say so.
+6.2 Pin orders
+--------------
+
+pins/pins_north.csv, pins_west.csv, pins_east.csv and pins_south.csv list
+every signal pin of the level on that edge, one line a pin with its index,
+name, layer and centre (x_um, y_um) in the level's coordinates. The west and
+east edges run from north to south, and the north and south edges from west to
+east. An edge without pins has the header line alone.
+
+6.3 Standalone constraints
+--------------------------
+
+The committed constraints count every port budget from the mean clock arrival
+at the level's registers (the Zingel-CDS specification, section 9), through a
+helper of the sign-off machine that picks, once the clock tree is built, the
+register clock pin nearest that mean. The delivered SDC needs no helper.
+scripts/handoff_sdc.tcl reads the committed file in the router on the level's
+final netlist and SPEF, with the tree taken as built and the slow, typical and
+fast libraries loaded, and writes the constraints back as plain SDC. Every port
+delay there names its clock and reference pin (-clock fclk -reference_pin PIN),
+every port is named, and the clocks are propagated. The file's header gives the
+committed file, the layout, their checksums and the commit.
+
+The reference pin is chosen over the three corners at once, while the sign-off
+run chooses one for each corner in a session of its own. A timing run on the
+delivered file can therefore differ from the sign-off figures by the gap
+between the two registers' clock arrivals.
+
+6.4 Checks
+----------
+
+make handoff delivers a level only when its inputs are current. Every file must
+be present, the views must match the stamp of their inputs, and the level's
+sign-off run must have passed, must have read exactly the delivered layout (at
+the top also the delivered partitions' views), and none of the files that it
+read may have changed since. Otherwise the level gets no folder, every cause is
+printed and the target fails. The make variables HANDOFF_LAYOUT_REVISION_LEVEL
+and HANDOFF_SIGNOFF_REVISION_LEVEL name other layouts and sign-off runs, and
+HANDOFF_REVISIONS and HANDOFF_LEVELS choose what is built.
+
+make handoff-check reads each delivered SDC in OpenSTA on the delivered netlist
+and SPEF, with no helper loaded. OpenSTA must hold the same constraints as the
+session that generated the file, line for line, and must see the rising edge of
+the clock at every reference pin and corner, since a timer that does not drops
+the port delays that count from that pin without a message. The router reads
+the delivered file too, and its worst setup and hold slack at each corner must
+match the generating session's within 1 ps. make handoff-selftest runs the bad
+inputs: a delivered SDC with one delay 40 ps later, one whose reference pin
+sees only the falling clock edge, and a level whose files, views and sign-off
+run are out of date.
+
+OpenSTA's slacks are listed beside the router's but not judged, because the
+two timers differ on the same constraints, by up to 35.0 ps at the mesh port
+unit's slow corner on the base layouts (run handoff_1). The Zingel-CDS tool set,
+section 5, gives the causes. Agreement of OpenSTA's slacks with the generating
+session within 1 ps is therefore not claimed, and the check rests on the
+constraints that OpenSTA holds and on the router's slacks instead. The state of
+the last hand-off, with what kept each level back, is recorded in run
+handoff_1.
 
 7 Power
 =======
@@ -255,5 +420,55 @@ sets si_fault_status[p] within 12 sclk cycles, and the bit stays set until
 software clears the fault and the sclk side has seen it (the Zingel-CDS
 interface, section 7.2). si_fault is the OR of the four bits. Both outputs are
 reset by srst_n alone, and a reset by frst_n never clears a raised fault. In the
-ECO revision the drain-mismatch flag at DRAIN_FLAG also raises the pair's fault,
-and stays raised until software clears the flag.
+ECO revision the drain-mismatch flags also hold a pair's bit set until software
+has cleared them (section 10.1).
+
+10 Revisions
+============
+
+The block has a base revision and an ECO revision, which carries ECO A in every
+pair slice and ECO B in the top (the Zingel-CDS interface, section 9). The mesh
+port unit is the same in both. Nothing at the ports changes, so the edges, pin
+orders, budgets and obligations above hold for both revisions. What differs is
+listed below.
+
+=====================================  =======================  =======================  ==========================
+Item                                   Base                     ECO                      Given in
+=====================================  =======================  =======================  ==========================
+ports and pins                         section 2                unchanged                interface, section 9
+pair slice, top                        base, base               ECO A, ECO B             specification, section 13
+DRAIN_FLAG (0x20)                      reserved, reads 0        a drain-mismatch flag    interface, section 8.5
+                                                                for each pair
+si_fault_status after a mismatch in    falls after FAULT_CLEAR  held while the pair's    interface, section 7.2
+a switch's drain                                                flag is set
+request credit threshold               1                        4                        interface, section 3.4
+(CREDIT_FREE_MIN)
+requests queued with the mesh          23 a core, 55            20 a core, 52            specification, section 13.1
+stalled, split mode and lockstep
+latency, write throughput              7, 6 and 5 cycles,       the same                 specification, section 13.1
+                                       64 bytes a cycle
+pair slice cells                       22,554                   22,676, 133 changed      run pair_slice_eco_a_1
+                                                                (0.59%)
+top cells                              15,030                   15,077, 62 changed       run zingel_cds_eco_b_1
+                                                                (0.41%)
+=====================================  =======================  =======================  ==========================
+
+The cell counts are those of the ECO runs against the layouts that they
+patched, the base of runs pair_slice_route_1 and zingel_cds_route_1. The base
+revision has since been laid out again (runs pair_slice_route_2,
+mesh_port_unit_route_5 and zingel_cds_route_2), and the ECOs are to be redone on
+those layouts before both revisions come from one base.
+
+10.1 Drain-mismatch flag
+------------------------
+
+ECO B adds DRAIN_FLAG at offset 0x20 of the AHB-Lite port, with one flag for
+each pair. A flag records a lockstep mismatch of its pair that comes while the
+pair drains for a mode switch. FAULT_STATUS latches that mismatch as MISMATCH
+like any other, and the flag tells it apart. While a pair's flag is set, the
+pair's si_fault_status bit stays set after FAULT_CLEAR, so software that handles
+the fault of a pair after a switch reads DRAIN_FLAG and clears both the fault
+and the flag. srst_n clears the flags and frst_n keeps them. The flag's fields,
+its cycle rules and its order against FAULT_CLEAR are those of the Zingel-CDS
+interface, sections 7.2 and 8.5, and its design is given in the Zingel-CDS
+specification, section 13.2. They are not repeated here.

@@ -59,7 +59,7 @@ the run was built from.
 | `doc/partitions.rst` | ports between the top and its partitions, pipeline stages |
 | `doc/design_review.rst` | review findings with their fixes and covering tests or runs |
 | `doc/models.rst` | Murphi models of the message protocol and the slice pipeline |
-| `doc/integration.rst` | integration notes: edges, resets, obligations of cores and mesh, views |
+| `doc/integration.rst` | integration notes: edges, clocks and resets, obligations of cores and mesh with the mode switch and restart, hand-off views, revisions |
 | `runs/runs.rst` | table of layout runs, with a record of each run that decided something |
 
 ## Building and testing
@@ -76,7 +76,8 @@ check with its self-test. Its last line is the tally of the steps.
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both revisions in `build/handoff`, from current, signed-off inputs only |
+| `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level, and the project's own checks |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
