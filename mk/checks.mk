@@ -276,6 +276,7 @@ scripts-selftest: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7s
 # Each item's wall time is printed, and the whole run's at the end.
 SIGNOFF_LOG    := $(BUILD)/signoff/logs
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?= --record
 SIGNOFF_ITEMS  := synth:synth:3 \
                   flow-partitions:layout-partitions:2 \
                   flow-zingel_cds:layout-zingel_cds:1 \
@@ -288,7 +289,7 @@ define signoff_run
 .PHONY: signoff-run-$1
 signoff-run-$1:
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$1 > $(SIGNOFF_LOG)/$1.run.log 2>&1 || true
+	signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$1 > $(SIGNOFF_LOG)/$1.run.log 2>&1 || true
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log | grep -q '^SIGNOFF PASS'
 endef
