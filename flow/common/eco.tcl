@@ -8,6 +8,7 @@ set eco_dead     {}
 set eco_touched  [dict create]
 set eco_log      {}
 set eco_ties     [dict create]
+set eco_register_clocks [dict create]
 
 proc eco_note {text} {
     lappend ::eco_log $text
@@ -345,12 +346,16 @@ proc eco_place_registers {registers cells center} {
     }
 }
 
-# A spare flop already on a clock tree leaf and a scan chain keeps
-# both. Otherwise its clock pin joins the leaf net of the nearest
-# register of the same clock, an added sink that the frozen clock tree
-# must allow for, and it stays off the chains.
+# A spare flop already on a clock tree leaf keeps it. Otherwise its
+# clock pin joins the leaf net of the nearest register of the same
+# clock, an added sink that the frozen clock tree must allow for.
+# With eco_scan_twins set, a new flop takes the scan twin of its
+# synthesized master, so that eco_scan_insert can chain it.
 proc eco_register {name master_name connections host place} {
     set block $::eco_block
+    if {[info exists ::eco_scan_twins] && $::eco_scan_twins} {
+        regsub {^DFFHQN(x[0-9])} $master_name {SDFH\1} master_name
+    }
     if {$host ne ""} {
         set inst $host
         set from [$inst getName]
@@ -377,6 +382,7 @@ proc eco_register {name master_name connections host place} {
         }
     }
     eco_connect $inst $wiring $place
+    dict set ::eco_register_clocks $name $clock_port
 
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL" || [string match spare_* [$clock getName]]} {
@@ -390,10 +396,84 @@ proc eco_register {name master_name connections host place} {
     } else {
         eco_note "register $name on $from, clock leaf [$clock getName] kept"
     }
-    set scan [$inst findITerm SI]
-    if {$scan eq "NULL" || [$scan getNet] eq "NULL" || [string match spare_* [[$scan getNet] getName]]} {
-        eco_note "register $name is on no scan chain"
+}
+
+# --------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------
+
+# Each register of the patch goes into the chain of its clock ahead of
+# the nearest chained flop: it takes that flop's SI net and scan
+# enable, and its QN drives that flop's SI. The base chains run on QN,
+# so the chain gains one flop and one inversion, as the chain trace
+# counts them. A spare's SI and SE leave their kit's tie net first.
+proc eco_scan_insert {} {
+    set block $::eco_block
+    set count 0
+    dict for {name port} $::eco_register_clocks {
+        set inst [$block findInst $name]
+        set scan_in [$inst findITerm SI]
+        set enable  [$inst findITerm SE]
+        if {$scan_in eq "NULL" || $enable eq "NULL"} {
+            error "eco: register $name ([[$inst getMaster] getName]) has no scan pins"
+        }
+        set next [eco_chain_neighbour $port [eco_center $inst]]
+        set link [[$next findITerm SI] getNet]
+        set enable_net [[$next findITerm SE] getNet]
+
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block eco_scan_link_[$inst getId]]
+            [$inst findITerm QN] connect $output
+        }
+        foreach iterm [list $scan_in $enable] {
+            if {[$iterm getNet] ne "NULL"} {
+                eco_touch [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+        $scan_in connect $link
+        $enable connect $enable_net
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $output
+        foreach net [list $link $enable_net $output] {
+            eco_touch $net
+        }
+        eco_note "scan: $name joins the $port chain ahead of [$next getName], SI from [$link getName]"
+        incr count
     }
+    return $count
+}
+
+# The nearest base scan flop of the clock whose SI is on a chain, not
+# on a spare kit's tie
+proc eco_chain_neighbour {port place} {
+    set best ""
+    foreach inst [$::eco_block getInsts] {
+        set name [$inst getName]
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name]
+                || [dict exists $::eco_register_clocks $name]} {
+            continue
+        }
+        set scan_in [$inst findITerm SI]
+        set enable  [$inst findITerm SE]
+        if {[$scan_in getNet] eq "NULL" || [$enable getNet] eq "NULL"
+                || [string match spare_* [[$scan_in getNet] getName]]} {
+            continue
+        }
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || [lsearch -exact [lmap clk [get_property $pin clocks] {get_name $clk}] $port] < 0} {
+            continue
+        }
+        set distance [eco_distance [eco_center $inst] $place]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan chain on clock $port"
+    }
+    return [lindex $best 1]
 }
 
 proc eco_clock_leaf {port place} {

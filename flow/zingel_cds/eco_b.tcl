@@ -20,6 +20,10 @@ set eco_spare_reach 60.0
 # because the frozen placement allows no base cell to be removed.
 set eco_remove_dead 0
 
+# New flops are made as scan twins, so that every register of the
+# patch can join a chain
+set eco_scan_twins 1
+
 # --------------------------------------------------------------
 # Base and timing before
 # --------------------------------------------------------------
@@ -36,6 +40,7 @@ set_routing_layers -signal $route_min-$route_max -clock $clock_route_min-$route_
 global_route -start_incremental
 
 eco_apply $::env(ECO_PATCH)
+set scan_inserted [eco_scan_insert]
 
 remove_fillers
 eco_spread 20
@@ -97,4 +102,4 @@ report_clock_skew -digits 1 > $reports/finish.skew.rpt
 eco_write_log $reports/eco.log
 flow_summary finish [list base_cells $base_cells drc_markers $drc_count antenna_faults $antennas wiring_faults $opens \
     eco_dead [llength $eco_dead] eco_removed [llength $eco_removed] eco_changed [dict size $eco_changed] \
-    eco_nets [dict size $eco_touched]]
+    eco_nets [dict size $eco_touched] eco_scan_inserted $scan_inserted]
