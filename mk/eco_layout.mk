@@ -279,3 +279,83 @@ eco-cones-selftest:
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --patch $(ECO_SELFTEST_DIR)/eco_cones.tcl --report $(ECO_SELFTEST_DIR)/eco_cones.txt \
 	  > $(ECO_SELFTEST_DIR)/eco_cones.out 2>&1 && touch $(ECO_SELFTEST_DIR)/eco_cones.passed || true
 	$(call eco_selftest_verdict,eco_cones)
+
+# --------------------------------------------------------------
+# Project checks on the ECO revision
+# --------------------------------------------------------------
+
+# The checks of mk/checks.mk run on the ECO netlists through their
+# own variables, in a folder of their own. The mesh port unit has no
+# ECO and keeps its base layout.
+ECO_CHECKS_DIR               := $(BUILD)/eco/checks
+ECO_SIGNOFF_pair_slice       := pair_slice_eco_a
+ECO_SIGNOFF_zingel_cds       := zingel_cds_eco_b
+ECO_SIGNOFF_mesh_port_unit   := mesh_port_unit
+ECO_NETLIST_pair_slice        = $(call ECO_DIR,pair_slice)/final/pair_slice.v
+ECO_NETLIST_zingel_cds        = $(call ECO_DIR,zingel_cds)/final/zingel_cds.v
+ECO_NETLIST_mesh_port_unit    = $(ECO_BASE_mesh_port_unit)/final/mesh_port_unit.v
+ECO_FLOW_SPEF                 = $(patsubst %.v,%.spef,$(ECO_NETLIST_$1))
+ECO_SIGNOFF_SPEF              = $(BUILD)/signoff/$(ECO_SIGNOFF_$1)/parasitics/$(if $(filter slow,$2),SS,FF).spef
+
+# Sign-off's extraction once every level's run has written it, as for
+# the base, else the ECO layouts' own.
+ECO_SIGNOFF_SPEFS  = $(foreach level,$(ECO_LEVELS) mesh_port_unit,$(foreach corner,slow fast,$(call ECO_SIGNOFF_SPEF,$(level),$(corner))))
+ECO_PARASITICS    ?= $(if $(filter-out $(wildcard $(ECO_SIGNOFF_SPEFS)),$(ECO_SIGNOFF_SPEFS)),flow,signoff)
+ECO_FLAT_NETLIST   = $(if $(filter signoff,$(ECO_PARASITICS)),$(BUILD)/signoff/$(ECO_SIGNOFF_$1)/layout/final.v,$(ECO_NETLIST_$1))
+
+.PHONY: eco-scan-sim eco-flat-timing
+eco-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(ECO_CHECKS_DIR) 'LEVELS=$(ECO_LEVELS)' \
+	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)'
+
+eco-flat-timing:
+	@echo "eco-flat-timing: $(ECO_PARASITICS) parasitics"
+	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_PARASITICS=$(ECO_PARASITICS) \
+	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'FLAT_NETLIST=$$(ECO_FLAT_NETLIST)' \
+	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
+	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
+	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
+
+# --------------------------------------------------------------
+# Sign-off of the ECO revision
+# --------------------------------------------------------------
+
+# The configurations name the default bases. A base given elsewhere
+# reaches the sign-off run as its variables.
+ECO_SIGNOFF_VARS_pair_slice_eco_a = $(if $(filter-out $(BUILD)/pair_slice,$(ECO_BASE_pair_slice)),-D base=$(ECO_BASE_pair_slice)/final)
+ECO_SIGNOFF_VARS_zingel_cds_eco_b = $(if $(filter-out $(BUILD)/zingel_cds,$(ECO_BASE_zingel_cds)),-D base=$(ECO_BASE_zingel_cds)/final) \
+    $(if $(filter-out $(BUILD)/mesh_port_unit,$(ECO_BASE_mesh_port_unit)),-D mesh_views=$(ECO_BASE_mesh_port_unit)/views \
+      -D mesh_gds=$(ECO_BASE_mesh_port_unit)/final/mesh_port_unit.gds)
+
+define eco_signoff_run
+.PHONY: signoff-run-$1
+signoff-run-$1:
+	@mkdir -p $(SIGNOFF_LOG)
+	signoff run signoff/$1.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $$(strip $$(ECO_SIGNOFF_VARS_$1)) \
+	  --out $(BUILD)/signoff/$1 > $(SIGNOFF_LOG)/$1.run.log 2>&1 || true
+	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log
+	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log | grep -q '^SIGNOFF PASS'
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_run,$(ECO_SIGNOFF_$(level)))))
+
+# Layout, views, cell count and equivalence of one level, with the
+# bench copies that its sign-off configuration reads
+ECO_BENCH_pair_slice := eco_a
+ECO_BENCH_zingel_cds := eco
+
+.PHONY: $(addprefix eco-build-,$(ECO_LEVELS))
+$(foreach level,$(ECO_LEVELS),$(eval eco-build-$(level): eco-tb-$(ECO_BENCH_$(level)) eco-layout-$(level) eco-equiv-$(level)))
+
+# make signoff runs these items after the base's, on the bases it has
+# just built: the slice's ECO first, since the top reads its views.
+SIGNOFF_ECO_ITEMS := eco-pair_slice:eco-build-pair_slice:1 \
+                     eco-zingel_cds:eco-build-zingel_cds:1 \
+                     signoff-pair_slice_eco_a:signoff-run-pair_slice_eco_a:1 \
+                     signoff-zingel_cds_eco_b:signoff-run-zingel_cds_eco_b:1 \
+                     eco-scan-sim:eco-scan-sim:1 eco-flat-timing:eco-flat-timing:1
+
+# mk/checks.mk is read ahead of this file and fixes its item list on
+# reading, so the items are appended here unless the list holds them.
+ifeq ($(filter $(SIGNOFF_ECO_ITEMS),$(SIGNOFF_ITEMS)),)
+SIGNOFF_ITEMS += $(SIGNOFF_ECO_ITEMS)
+endif
