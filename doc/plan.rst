@@ -766,44 +766,43 @@ Port delays count from the mean clock arrival at the level's registers, so
 clock insertion delay is not part of a budget. The top's budgets are those of
 the Zingel-CDS interface. The partitions' budgets follow from them and from the
 layout as it stands, with each partition 4.32 um in from the die edge behind
-one port buffer of the top a port. They were read off flat timing across the
-hierarchy (scripts/port_budgets.tcl, run port_budgets_1), which reports, for
-every group of partition pins, the latest input arrival and the longest time
-that the top takes behind an output, both against the partition's own mean
-clock arrival, and the earliest input arrival at FF. The budgets are listed
-below with what flat timing read at SS and FF.
+one port buffer of the top a port. They are read off flat timing across the
+hierarchy (make port-budgets), which reports for every group of partition pins
+the latest input arrival and the longest time that the top takes behind an
+output, both against the partition's own mean clock arrival, and the earliest
+input arrival at FF. The budgets are listed below with the readings of run
+port_budgets_1, in ps.
 
-====================================  =========  =========  ==========  ==========  ========
-Partition ports                       In (ps)    Out (ps)   Read in     Read out    Min in
-====================================  =========  =========  ==========  ==========  ========
-slice core0\_ and core1\_             490        570        477         561         0
-mesh port unit meshM\_                520        630        515         620         0
-slice dn\_ and up\_                   470        470        223         253         5
-mesh port unit sP\_                   470        470        153         255         5
-ctl\_ inputs and frst_sync_n          300        none       229         none        10
-slice sts\_ outputs                   none       560        none        542         none
-mesh port unit sts\_ outputs          none       520        none        502         none
-scan_in and scan_out                  40%        40%        shift only  shift only  0
-====================================  =========  =========  ==========  ==========  ========
+====================================  =======  ========  =========  =========  ========
+Partition ports                       In       Out       Read in    Read out   Min in
+====================================  =======  ========  =========  =========  ========
+slice core0\_ and core1\_             490      600       476        567        0
+mesh port unit meshM\_                545      780       522        768        0
+slice dn\_ and up\_                   470      470       202        266        5
+mesh port unit sP\_                   470      470       139        278        5
+ctl\_ inputs and frst_sync_n          300      none      216        none       10
+slice sts\_ outputs                   none     590       none       527        none
+mesh port unit sts\_ outputs          none     545       none       433        none
+scan_in and scan_out                  40%      40%       shift      shift      0
+====================================  =======  ========  =========  =========  ========
 
 A core or mesh port's budget is the interface's outside budget (380 or 470 ps)
-and what the top adds ahead of the partition. That is its port buffer and the
-wire into the partition (40 to 60 ps at SS), the offset of the partition's mean
-clock arrival from the top's (a slice runs up to 19 ps early), and the 5% derate
-on the top's share of the clock path, which a partition alone does not see.
-Each budget is the reading rounded up with about 10 ps to spare. The spine ports
-keep half of the cycle each, since a register stands at each end, and flat
-timing reads well under it. The control inputs carry up to 300 um of wire from
-the north end of the spine column and read 229 ps against 300.
+and what the top adds ahead of the partition: its port buffer and the wire into
+the partition, the offset of the partition's mean clock arrival from the top's,
+and the 5% derate on the top's share of the clock path, which a partition alone
+does not see. On the outputs the top adds the hold buffers ahead of the chip's
+ports as well, whose minimum output delay is 0. Each budget is its reading
+rounded up with about 10 ps to spare. The spine ports keep half of the cycle
+each, since a register stands at each end, and read well under it. The control
+inputs carry up to 300 um of wire from the north end of the spine column.
 
 The spine and control inputs leave registers in the top, so they come no
-earlier than a clock-to-output after the mean arrival. Flat timing at FF read
-their earliest arrival at 6.3 ps (mesh port unit spine inputs), 13.7 ps (slice
-spine inputs) and 14.8 ps (control inputs), so their minimum input delay is 5
-and 10 ps. The core and mesh inputs arrive up to 28 ps before the partition's
-mean and keep 0, and so do the outputs. The flat timing script times the whole
-hierarchy at once, so each path that crosses a partition edge is also checked
-whole.
+earlier than a clock-to-output after the mean arrival. Flat timing at FF reads
+their earliest arrival at 11.1 ps (mesh port unit spine inputs), 15.9 ps (slice
+spine inputs) and 21.5 ps (control inputs), so their minimum input delay is 5
+and 10 ps. The core and mesh inputs arrive up to 23 ps before the partition's
+mean and keep 0, and so do the outputs. Flat timing checks every path that
+crosses a partition edge whole.
 
 10 Clock tree
 =============

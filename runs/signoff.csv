@@ -6,18 +6,18 @@ mesh_port_unit,bench_uncontended_request_latency_cycles,7
 mesh_port_unit,bench_uncontended_response_latency_cycles,6
 mesh_port_unit,bench_uncontended_snoop_latency_cycles,5
 mesh_port_unit,bench_write_bytes_per_cycle,64
-mesh_port_unit,cell_area_um2,7886.7
+mesh_port_unit,cell_area_um2,7611.82
 mesh_port_unit,core_area_um2,14605.4
 mesh_port_unit,die_area_um2,14605.4
 mesh_port_unit,excepted_endpoints,0
 mesh_port_unit,exceptions,4
-mesh_port_unit,hold_slack_ns,0.00778
+mesh_port_unit,hold_slack_ns,0.008375
 mesh_port_unit,period_ns,0.941
-mesh_port_unit,power_mw,51.0867
-mesh_port_unit,setup_slack_ns,0.048942
-mesh_port_unit,synth_cells,37619
+mesh_port_unit,power_mw,49.753
+mesh_port_unit,setup_slack_ns,0.023309
+mesh_port_unit,synth_cells,36782
 mesh_port_unit,timed_endpoints,54212
-mesh_port_unit,wire_length_um,268181
+mesh_port_unit,wire_length_um,254292
 pair_slice,bench_cycles,2429
 pair_slice,bench_mesh_round_trip_cycles,14
 pair_slice,bench_read_requests_per_cycle,0.803
@@ -25,18 +25,18 @@ pair_slice,bench_uncontended_request_latency_cycles,7
 pair_slice,bench_uncontended_response_latency_cycles,6
 pair_slice,bench_uncontended_snoop_latency_cycles,5
 pair_slice,bench_write_bytes_per_cycle,64
-pair_slice,cell_area_um2,3586.1
+pair_slice,cell_area_um2,3398.86
 pair_slice,core_area_um2,7770.12
 pair_slice,die_area_um2,7770.12
 pair_slice,excepted_endpoints,0
 pair_slice,exceptions,4
-pair_slice,hold_slack_ns,0.007763
+pair_slice,hold_slack_ns,0.007335
 pair_slice,period_ns,0.941
-pair_slice,power_mw,44.8555
-pair_slice,setup_slack_ns,0.054837
-pair_slice,synth_cells,15358
+pair_slice,power_mw,44.1477
+pair_slice,setup_slack_ns,0.052207
+pair_slice,synth_cells,15396
 pair_slice,timed_endpoints,23624
-pair_slice,wire_length_um,161837
+pair_slice,wire_length_um,159789
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
@@ -44,16 +44,16 @@ zingel_cds,bench_uncontended_request_latency_cycles,7
 zingel_cds,bench_uncontended_response_latency_cycles,6
 zingel_cds,bench_uncontended_snoop_latency_cycles,5
 zingel_cds,bench_write_bytes_per_cycle,64
-zingel_cds,cell_area_um2,1738.58
+zingel_cds,cell_area_um2,1641.08
 zingel_cds,core_area_um2,55927.4
 zingel_cds,die_area_um2,55927.4
 zingel_cds,excepted_endpoints,88
 zingel_cds,exceptions,16
-zingel_cds,hold_slack_ns,0.01165
+zingel_cds,hold_slack_ns,0.008193
 zingel_cds,max_delays_ns,0.941
 zingel_cds,period_ns,0.941
-zingel_cds,power_mw,238.987
-zingel_cds,setup_slack_ns,0.046678
+zingel_cds,power_mw,234.859
+zingel_cds,setup_slack_ns,0.019204
 zingel_cds,synth_cells,4795
 zingel_cds,timed_endpoints,24867
-zingel_cds,wire_length_um,161393
+zingel_cds,wire_length_um,158112
