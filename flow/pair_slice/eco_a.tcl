@@ -17,6 +17,11 @@ set eco_spare_reach 40.0
 # because the frozen placement allows no base cell to be removed.
 set eco_remove_dead 0
 
+# Repair sees the patch by placement estimates. On the rebuilt base the
+# routed patch came out 17 ps below that estimate, so repair aims this
+# far above the route margin.
+set eco_setup_margin [expr {$setup_margin_route + 20}]
+
 # --------------------------------------------------------------
 # Base and timing before
 # --------------------------------------------------------------
@@ -37,7 +42,7 @@ eco_apply $::env(ECO_PATCH)
 remove_fillers
 eco_spread 20
 eco_legalize
-eco_repair $setup_margin_route $hold_margin
+eco_repair $eco_setup_margin $hold_margin
 eco_legalize
 check_placement -verbose
 
