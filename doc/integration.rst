@@ -361,27 +361,49 @@ The block has one supply pair, VDD and VSS. The partitions' grids are joined to
 the top's M8 and M9 straps inside the block, and the chip connects only to the
 M9 straps. The M9 straps are 2 um wide on a 6 um pitch for each net, VDD
 centred at x = 5.8 + 6k um and VSS at x = 2.8 + 6k um, and the M8 straps are
-alike in y from y = 1.8 um. The chip's grid is assumed to feed the M9 straps
-through bumps of 16 um pads on a 40 um checkerboard of VDD and VSS, each pad
-landing on every M9 strap of its net beneath it, and the block's static IR
-analysis takes these pads as its only sources. The pads lie on the grid below,
-a VDD pad where the column and row numbers (from 0) add up to an even number
-and a VSS pad where they add up to an odd one.
+alike in y from y = 1.8 um. M7 straps at 5.4 um pitch cross every partition and
+land on each pair of its M6 supply pins.
 
-=====  ====================================  =====
-Axis   Pad centres (um)                      Count
-=====  ====================================  =====
-x      15, 55, 95, 135, 175                  5
-y      20, 60, 100, 140, 180, 220, 260       7
-=====  ====================================  =====
+The chip's bump map is not known, so the block is held to one feed model: a
+field of 16 um bump pads on a 50 um pitch over the whole block, VDD and VSS
+alternating in both directions, each pad landing on every M9 strap of its net
+beneath it. The pattern is an assumption of these notes, taken as a typical
+fine-pitch flip-chip bump field over a logic block. Each net has one pad per
+5,000 um2 of the block, against one per 3,200 um2 in the 40 um pattern that the
+first layouts assumed. The block's static IR analysis takes these pads as its
+only sources. The pad centres are listed below, snapped to the middle of two
+straps of the pad's net. A VDD pad stands where the column and row numbers
+(from 0) add up to an even number, and a VSS pad where they add up to an odd
+one.
 
-This gives 18 VDD pads and 17 VSS pads. A sparser pattern of 9 pads a net
-on a 60 by 100 um grid left 2.5% of drop on VDD, and a 50 um checkerboard
-2.3% (run zingel_cds_ir_1).
+=====  ============================================  =====
+Axis   Pad centres (um)                              Count
+=====  ============================================  =====
+x      18.8, 68.8, 118.8, 168.8 before snapping;     4
+       VDD pads at 20.8, 68.8, 116.8 and 170.8,
+       VSS pads at 17.8, 71.8, 119.8 and 167.8
+y      25, 75, 125, 175, 225, 275                    6
+=====  ============================================  =====
 
-The block's share of the static IR-drop limit of 3% is 2.2% at the top and
-0.8% in each partition. If the chip's bump pattern differs, the sites must be
-given again and the IR analysis rerun.
+This gives 12 VDD pads and 12 VSS pads. scripts/bump_sources.py writes the
+sources of the top's sign-off configuration from this pattern, and make
+ir-sensitivity judges the same layout under other patterns. The drop under
+each is listed below, with the block's share of 2.2% at the top (the
+partitions keep 0.8% each of the 3% limit).
+
+=============================================  ==========  ==========  ===============
+Bumps                                          VDD (%)     VSS (%)     Run
+=============================================  ==========  ==========  ===============
+16 um pads on a 50 um checkerboard (model)     1.73        1.47        signoff_clean_1
+16 um pads on a 40 um checkerboard             1.33        1.14        zingel_cds_ir_2
+16 um pads on a 60 um checkerboard             2.23        2.00        zingel_cds_ir_2
+9 VDD and 9 VSS sites on a 60 by 100 um grid   1.98        1.48        zingel_cds_ir_2
+=============================================  ==========  ==========  ===============
+
+The 60 um pattern (8 VDD and 7 VSS pads) misses the top's share by 0.03% on
+VDD, so the block needs bumps about as dense as the 9-site pattern or denser. If the chip's bumps are
+sparser than the model, the drop must be judged again with the chip's pattern
+before the block is accepted.
 
 8 Scan
 ======
