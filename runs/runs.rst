@@ -36,6 +36,9 @@ zingel_cds_fixes_1        zingel_cds      place         +41.6    0      +19.9   
 zingel_cds_route_1        zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
 mesh_port_unit_route_4    mesh_port_unit  sign-off      +48.9    0      +7.8     0         0      7,887
 zingel_cds_ir_1           zingel_cds      sign-off      +46.7    0      +11.7    0         0      1,739
+signoff_clean_1           pair_slice      sign-off      +52.2    0      +7.3     0         0      3,399
+signoff_clean_1           mesh_port_unit  sign-off      +23.3    0      +8.4     0         0      7,612
+signoff_clean_1           zingel_cds      sign-off      +19.2    0      +8.2     0         0      1,641
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -56,6 +59,14 @@ The runs that changed the flow have records of their own:
 * zingel_cds_route_1: the top from placement to its whole sign-off run.
 * zingel_cds_ir_1: the top's static IR drop against the bump pattern.
 * own_checks_1: the project's own checks on the routed levels.
+* signoff_clean_1: one make signoff from a clean checkout at commit 703516f,
+  every level SIGNOFF PASS and the own checks passing, in 74 minutes.
+* hold_repair_1: the hold buffers by path class, the kit's hold buffers let
+  into hold repair, and the partitions' hold budgets from flat timing.
+* port_budgets_1: the partitions' port budgets and clock arrivals against
+  flat timing of the layout as it stands.
+* zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
+  the partitions' pitch, and its sensitivity to other bump patterns.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
@@ -65,5 +76,5 @@ was stopped once that change was seen.
 ==========
 
 The pictures of the routed layouts, with the supply nets hidden, are
-those of runs pair_slice_route_1 (pair_slice.png) and
-mesh_port_unit_route_4 (mesh_port_unit.png).
+those of run signoff_clean_1 (pair_slice.png, mesh_port_unit.png and
+zingel_cds.png).
