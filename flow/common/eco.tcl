@@ -56,7 +56,30 @@ proc eco_open_base {} {
     flow_built_constraints
     read_spef $::eco_base/final/$::design.spef
     set ::eco_block [flow_block]
+    set ::eco_base_places [dict create]
+    foreach inst [$::eco_block getInsts] {
+        dict set ::eco_base_places [$inst getName] [$inst getLocation]
+    }
     eco_note "base $::eco_base/final/$::design.odb, [llength [$::eco_block getInsts]] instances"
+}
+
+# Base cells that the patch does not name and that left their place
+proc eco_moved_base {} {
+    set moved {}
+    foreach inst [$::eco_block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_changed $name] || ![dict exists $::eco_base_places $name]
+                || [[$inst getMaster] getType] in {CORE_SPACER}} {
+            continue
+        }
+        if {[$inst getLocation] ne [dict get $::eco_base_places $name]} {
+            lappend moved $name
+        }
+    }
+    foreach name $moved {
+        eco_note "base cell $name moved"
+    }
+    return [llength $moved]
 }
 
 # Cells that count for the level: no taps, fill or macros
@@ -629,11 +652,18 @@ proc eco_spread {rounds} {
 # patch, so that no base path is repaired here, and gets its own flag
 # back after.
 proc eco_repair {setup_margin hold_margin} {
+    # Held cells are locked as well, so that no legalizing step of
+    # repair can shift them
     set held {}
+    set locked {}
     foreach inst [$::eco_block getInsts] {
         if {![dict exists $::eco_changed [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
+        }
+        if {![dict exists $::eco_changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     set held_nets {}
@@ -659,6 +689,9 @@ proc eco_repair {setup_margin hold_margin} {
 
     foreach inst $held {
         $inst setDoNotTouch 0
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     foreach net $held_nets {
         $net setDoNotTouch 0

@@ -64,6 +64,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+set base_moved [eco_moved_base]
 flow_save finish 1
 write_db      $final/$design.odb
 write_def     $final/$design.def
@@ -97,5 +98,5 @@ report_clock_skew -digits 1 > $reports/finish.skew.rpt
 
 eco_write_log $reports/eco.log
 flow_summary finish [list base_cells $base_cells drc_markers $drc_count antenna_faults $antennas wiring_faults $opens \
-    eco_dead [llength $eco_dead] eco_removed [llength $eco_removed] eco_changed [dict size $eco_changed] \
+    eco_base_moved $base_moved eco_dead [llength $eco_dead] eco_removed [llength $eco_removed] eco_changed [dict size $eco_changed] \
     eco_nets [dict size $eco_touched]]
