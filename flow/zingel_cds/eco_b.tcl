@@ -24,6 +24,11 @@ set eco_remove_dead 0
 # patch can join a chain
 set eco_scan_twins 1
 
+# Repair sees the patch by placement estimates, which came out above
+# the routed slack on the rebuilt base, so it aims this far above the
+# route margin, as for the slice.
+set eco_setup_margin [expr {$setup_margin_route + 20}]
+
 # --------------------------------------------------------------
 # Base and timing before
 # --------------------------------------------------------------
@@ -45,7 +50,7 @@ set scan_inserted [eco_scan_insert]
 remove_fillers
 eco_spread 20
 eco_legalize
-eco_repair $setup_margin_route $hold_margin
+eco_repair $eco_setup_margin $hold_margin
 eco_legalize
 check_placement -verbose
 
