@@ -274,6 +274,9 @@ scripts-selftest: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7s
 # partitions are independent, so their layouts and their sign-off runs
 # go side by side (the jobs field of an item); the top follows them.
 # Each item's wall time is printed, and the whole run's at the end.
+# A run records its figures in runs/signoff.csv. A release run
+# (SIGNOFF_FLAGS=--release) compares them with that record instead, so
+# it follows a recorded run whose figures have been committed.
 SIGNOFF_LOG    := $(BUILD)/signoff/logs
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?= --record
