@@ -83,8 +83,10 @@ arrivals lie within 8 ps before and 9 ps after the top's mean at SS and within
 clock pin to its views' insertion, so no change was made to the tree. The
 sign-off command reads the top's skew as 8.6 ps.
 
-4 Open
-======
+4 Targets script
+================
 
-The targets script still lists the partitions' clock pins with the top's
-registers in its clock line, which is a report and judges nothing.
+The targets script's clock line now leaves out the partitions' and SRAMs'
+clock pins. On the layout of run signoff_clean_1 it reads the top's 2,185 fclk
+registers from 381 to 389 ps at SS (mean 386 ps) and from 232 to 240 ps at FF,
+where it read 116 to 389 ps with the partitions' pins counted.

@@ -150,12 +150,21 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Each arrival is taken midway between early and late, as the port
-# budgets count it. Clock gates are no sinks of the tree.
+# budgets count it. Clock gates are no sinks of the tree, and neither
+# are the partitions' and SRAMs' clock pins, which their own trees or
+# their place on the leaves clock ahead of the registers by design.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+        set master [get_property [$pin instance] ref_name]
+        if {[string match ICG* $master] || $master in $macro_masters} {
             continue
         }
         with_output_to_variable text {report_arrival -digits 3 $pin}
