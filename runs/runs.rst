@@ -39,6 +39,8 @@ zingel_cds_ir_1           zingel_cds      sign-off      +46.7    0      +11.7   
 signoff_clean_1           pair_slice      sign-off      +52.2    0      +7.3     0         0      3,399
 signoff_clean_1           mesh_port_unit  sign-off      +23.3    0      +8.4     0         0      7,612
 signoff_clean_1           zingel_cds      sign-off      +19.2    0      +8.2     0         0      1,641
+eco_clean_1               pair_slice      sign-off      +35.1    0      +7.9     0         0      3,413
+eco_clean_1               zingel_cds      sign-off      +15.1    0      +8.2     0         0      1,646
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -65,6 +67,8 @@ The runs that changed the flow have records of their own:
   into hold repair, and the partitions' hold budgets from flat timing.
 * port_budgets_1: the partitions' port budgets and clock arrivals against
   flat timing of the layout as it stands.
+* eco_clean_1: ECO A and ECO B on the clean base, both SIGNOFF PASS with
+  the own checks on the ECO netlists.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

@@ -37,6 +37,25 @@ pair_slice,setup_slack_ns,0.052207
 pair_slice,synth_cells,15396
 pair_slice,timed_endpoints,23624
 pair_slice,wire_length_um,159789
+pair_slice_eco_a,bench_cycles,2425
+pair_slice_eco_a,bench_mesh_round_trip_cycles,14
+pair_slice_eco_a,bench_read_requests_per_cycle,0.803
+pair_slice_eco_a,bench_uncontended_request_latency_cycles,7
+pair_slice_eco_a,bench_uncontended_response_latency_cycles,6
+pair_slice_eco_a,bench_uncontended_snoop_latency_cycles,5
+pair_slice_eco_a,bench_write_bytes_per_cycle,64
+pair_slice_eco_a,cell_area_um2,3413.19
+pair_slice_eco_a,core_area_um2,7770.12
+pair_slice_eco_a,die_area_um2,7770.12
+pair_slice_eco_a,excepted_endpoints,0
+pair_slice_eco_a,exceptions,4
+pair_slice_eco_a,hold_slack_ns,0.007898
+pair_slice_eco_a,period_ns,0.941
+pair_slice_eco_a,power_mw,44.1289
+pair_slice_eco_a,setup_slack_ns,0.035115
+pair_slice_eco_a,synth_cells,15394
+pair_slice_eco_a,timed_endpoints,23624
+pair_slice_eco_a,wire_length_um,161099
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
@@ -57,3 +76,23 @@ zingel_cds,setup_slack_ns,0.019204
 zingel_cds,synth_cells,4795
 zingel_cds,timed_endpoints,24867
 zingel_cds,wire_length_um,158112
+zingel_cds_eco_b,bench_cycles,2425
+zingel_cds_eco_b,bench_mesh_round_trip_cycles,14
+zingel_cds_eco_b,bench_read_requests_per_cycle,0.803
+zingel_cds_eco_b,bench_uncontended_request_latency_cycles,7
+zingel_cds_eco_b,bench_uncontended_response_latency_cycles,6
+zingel_cds_eco_b,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_eco_b,bench_write_bytes_per_cycle,64
+zingel_cds_eco_b,cell_area_um2,1646.45
+zingel_cds_eco_b,core_area_um2,55927.4
+zingel_cds_eco_b,die_area_um2,55927.4
+zingel_cds_eco_b,excepted_endpoints,88
+zingel_cds_eco_b,exceptions,16
+zingel_cds_eco_b,hold_slack_ns,0.00818
+zingel_cds_eco_b,max_delays_ns,0.941
+zingel_cds_eco_b,period_ns,0.941
+zingel_cds_eco_b,power_mw,234.794
+zingel_cds_eco_b,setup_slack_ns,0.015123
+zingel_cds_eco_b,synth_cells,4826
+zingel_cds_eco_b,timed_endpoints,24887
+zingel_cds_eco_b,wire_length_um,159488
