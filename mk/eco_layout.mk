@@ -144,6 +144,7 @@ $(addprefix $(call ECO_DIR,$1)/views/$1,.lef .slow.lib .typical.lib .fast.lib) &
 	@for corner in slow typical fast; do \
 	  echo "eco: $1 views, $$$$corner"; \
 	  LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) SDC=constraints/$1.func.sdc THREADS=$(ECO_THREADS) CORNER=$$$$corner \
+	    PARTITION_VIEWS="$(call ECO_VIEW_DIRS,$1)" \
 	    $$(PNR) -exit flow/common/views.tcl > $(call ECO_DIR,$1)/logs/views.$$$$corner.log 2>&1 \
 	    || { tail -n 30 $(call ECO_DIR,$1)/logs/views.$$$$corner.log; exit 1; }; \
 	done
@@ -241,6 +242,7 @@ eco-layout-$1: $(call ECO_DIR,$1)/final/$1.gds $(if $(filter pair_slice,$1),eco-
 endef
 
 $(eval $(call eco_views,pair_slice))
+$(eval $(call eco_views,zingel_cds))
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
 # --------------------------------------------------------------

@@ -29,9 +29,9 @@ HANDOFF_SIGNOFF_base_zingel_cds     ?= $(BUILD)/signoff/zingel_cds
 HANDOFF_LAYOUT_eco_pair_slice       ?= $(BUILD)/eco/pair_slice
 HANDOFF_LAYOUT_eco_mesh_port_unit   ?= $(or $(ECO_BASE_mesh_port_unit),$(HANDOFF_LAYOUT_base_mesh_port_unit))
 HANDOFF_LAYOUT_eco_zingel_cds       ?= $(BUILD)/eco/zingel_cds
-HANDOFF_SIGNOFF_eco_pair_slice      ?= $(BUILD)/signoff/eco_pair_slice
+HANDOFF_SIGNOFF_eco_pair_slice      ?= $(BUILD)/signoff/pair_slice_eco_a
 HANDOFF_SIGNOFF_eco_mesh_port_unit  ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
-HANDOFF_SIGNOFF_eco_zingel_cds      ?= $(BUILD)/signoff/eco_zingel_cds
+HANDOFF_SIGNOFF_eco_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_eco_b
 
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \
