@@ -1314,4 +1314,14 @@ RV2-5   after the switch the pair waits in WAIT_RESUME, with snoops held   4.1
 Measured figures are in the run records. The RTL was frozen at commit
 abadd5b, after the changes that the testbench and the first layouts called
 for. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records.
+test, and is recorded in the run records. One followed: commit 4b7c1b4 makes
+the merge table drop a snoop answer from an agent that owes none, after the
+bench run stray_merge found such an answer in the merged flags (interface,
+section 4.4).
+
+The base revision is signed off at commit 703516f: one make signoff from a
+clean checkout passed every level and the project's own checks (run
+signoff_clean_1). The ECO revision is signed off on those bases at commit
+abd2800 (run eco_clean_1). No release has been named yet, because the single
+make signoff that builds and passes both revisions from a clean checkout has
+not been run.

@@ -40,7 +40,7 @@ router times every file as the original session does (largest gap 0.000 ps).
 OpenSTA holds the same constraints for every functional SDC and the top's
 shift SDC, and its slacks differ from the router's by up to 2.4 ps there, which
 is listed and not judged. The partitions' shift SDCs fail the check in both
-revisions (4 of 12): their reference register sits behind a clock gate whose
+revisions, so 4 of the 6 levels fail it: their reference register sits behind a clock gate whose
 enable test_mode holds at 1, where OpenSTA sees no rising edge, so it drops
 every port delay of those files.
 
@@ -49,6 +49,5 @@ every port delay of those files.
    handoff_check: reference pin u_line.g_stage[0].srsp_q[14]$_DFF_P_/CLK has no rising edge of fclk at the slow corner, so its port delays are dropped
    handoff-check: 2 passed, 4 failed
 
-The count in the last line is of the level sessions that ran with OpenSTA's
-own reading. The shift budgets of the partitions would need a reference
+The shift budgets of the partitions would need a reference
 register that both timers see clocked, which is open.

@@ -12,43 +12,109 @@ SRAMs.
 
 ![Routed top level with its five partitions](runs/zingel_cds.png)
 
-## Targets and results
+## Status
 
-Every level ends its whole sign-off run with `SIGNOFF PASS`: the pair slice
-in run pair_slice_route_1, the mesh port unit in mesh_port_unit_route_4 and
-the top, with both partitions merged, in zingel_cds_ir_1. The project's own
-checks (scan shift, four-state reset, flat timing across the hierarchy,
-targets) pass on the same layouts in run own_checks_1. Each level was built
-and signed off on its own; one `make signoff` from a clean checkout, which
-rebuilds all three in a row, has not been run yet, so the block is not yet
-declared signed off. The RTL is frozen at
-commit abadd5b. The ECO revisions are not built yet. Two sizes differ from
-the plan: the mesh port unit synthesizes to 35,691 cells against 19,000
-(its merge tables and snoop hold queues are flops), and the pair slice to
-15,358 against 20,000 with the tracker at its largest accepted depth of 64.
+The base revision is signed off at commit 703516f. One `make signoff` from a
+clean checkout of that commit (run signoff_clean_1, 74 minutes) synthesized
+and laid out all three levels, ended each level's whole sign-off run with
+`SIGNOFF PASS`, and passed the project's own checks (scan shift, four-state
+reset, flat timing across the hierarchy, targets). The ECO revision (ECO A in
+every pair slice, ECO B in the top) is signed off on those bases at commit abd2800 (run eco_clean_1): both ECO layouts were built by the make signoff items of the ECO revision on the clean run's routed databases, each proved equal to its patched RTL, and both ECO configurations end with `SIGNOFF PASS`, with the scan shift simulation and flat timing passing on the ECO netlists. At the same commit, release runs (`--release`) of the three base levels, compared with the recorded figures, gave `SIGNOFF PASS` (run signoff_release_1), and `make handoff` delivered every level of both revisions (run handoff_2). Release 1.0 is not named: one `make signoff` that builds and passes both revisions from a clean checkout, followed by release runs of every level of both, has not been run.
+
+The RTL was frozen at commit abadd5b. One change followed, with a failing
+test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
+drop a snoop answer from an agent that owes none (bench run stray_merge,
+interface section 4.4).
+
+## Targets and results
 
 The table gives each target of the specification against its measured
 figure, with the run that made it (records in `runs/`) and the commit that
 the run was built from.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +54.8 ps slice, +48.9 ps mesh port unit, +46.7 ps top | pair_slice_route_1 3f4d225, mesh_port_unit_route_4 a5ce878, zingel_cds_ir_1 5cd222e |
-| flat timing across the hierarchy | no negative slack | setup +37.4 ps (SS), hold +7.8 ps (FF) | own_checks_1 b101612 |
-| hold at FF | no negative slack | +7.8 ps slice, +7.8 ps mesh port unit, +11.7 ps top | as above |
-| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level | as above |
-| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle | bench test=workload, 3a2e6ee |
-| request latency, core to mesh | at most 8 cycles | 7 cycles | bench test=latency, 3a2e6ee |
-| response latency, mesh to both cores | at most 7 cycles | 6 cycles | bench test=latency, 3a2e6ee |
-| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit | pair_slice_route_1, mesh_port_unit_route_4 |
-| static IR drop, top | 2.2% | 1.79% VDD, 1.26% VSS at 16 um bump pads on a 40 um checkerboard | zingel_cds_ir_1 5cd222e |
-| SLVT share | at most 32% of cells | 1.4% slice, 0.6% mesh port unit, 1.1% top | own_checks_1 b101612 |
-| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | zingel_cds_ir_1 5cd222e |
-| plain channels between partitions | at most 12 um | 0.13 um | own_checks_1 b101612 |
-| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | all three runs |
-| placed cells | about 110,000 | 102,927 over all levels (22,554 a slice, 51,608 mesh port unit, 15,030 top) | zingel_cds_ir_1 5cd222e |
-| DRC, LVS, router violations | none | none at every level | all three runs |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; 26, 26 and 27 of 30 | CI, 3a2e6ee |
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1) |
+| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) |
+| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) |
+| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles |
+| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles |
+| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1) |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | not read |
+| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen |
+| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen |
+| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen |
+| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) |
+| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1) | none (eco_clean_1) |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) |
+
+### Cell counts
+
+The specification's "about 110,000 placed cells" is the sum of its planned
+level sizes (20,000 a slice, 19,000 for the mesh port unit and 11,000 for the
+top), which are counts of synthesized logic. The same kind of count over the
+block, with each slice counted four times, is 102,242 (the sign-off command's
+all_levels_cells, run signoff_clean_1): 15,169 a slice, 36,778 for the mesh
+port unit and 4,788 for the top. The layout then adds the scan swap, clock
+tree, port and hold buffers, as scripts/cell_counts.py counts from the same
+run's DEFs:
+
+| Count (signoff_clean_1) | pair_slice | mesh_port_unit | zingel_cds | block, 4 slices |
+|---|---|---|---|---|
+| synthesized netlist | 15,400 | 36,786 | 4,800 | 103,186 |
+| placed, before the clock tree | 17,931 | 42,483 | 12,013 | 126,220 |
+| final, without fill and taps | 20,814 | 48,672 | 13,810 | 145,738 |
+| of which hold buffers | 2,348 | 4,005 | 197 | 13,594 |
+| of which port buffers | 1,501 | 4,033 | 5,935 | 15,972 |
+
+The 102,927 that an earlier version of this file gave was the sign-off
+command's all_levels_cells of the earlier layouts, a count of synthesized
+logic, set beside final placed counts of the levels. The mesh port unit
+synthesizes to about twice its planned size (its merge tables and snoop hold
+queues are flops) and a slice to three quarters of its plan with the tracker at
+its largest accepted depth of 64. Neither was padded or cut.
+
+### Open, weak or unchecked
+
+- The single `make signoff` of both revisions from a clean checkout, which
+  release 1.0 asks for, has not been run, so no release is named.
+- Hold in flat timing across the hierarchy is +2.7 ps at FF on the base (run
+  signoff_clean_1) and +1.2 ps on the ECO revision (run eco_clean_1), a thin
+  margin, though each level alone keeps 7 ps or more.
+- The ECO patches leave the gates of the old cones in place, driving nothing
+  (116 in a slice, 27 at the top), because the frozen placement allows no base
+  cell to be removed; they cost leakage and some switching power. The slice has
+  2 spare gates and 4 spare flops left, the top 3 gates and no flop.
+- The bump pattern is the feed model of the integration notes, not a chip's
+  bump map. A 60 um checkerboard misses the top's IR share by 0.03% (run
+  zingel_cds_ir_2).
+- The base layout's spare flops have their clock and scan pins tied low, so an
+  ECO flop is clocked from the nearest leaf of the existing tree and stitched
+  into a chain by the ECO script, not found already on them.
+- In split mode core 0 has priority for tracker entries at the slice's credit
+  decision. Whether that can hold core 1's requests back without bound was not
+  established (specification, section 3.6).
+- The bench does not check whether a request credit spent on a read that is
+  discarded as a protocol error at the end of a switch is returned, since the
+  interface leaves it open, and the reference model leaves a mismatch in the
+  last two cycles before frst_n acts to the next register reads; only
+  test=drain_flag_fault checks that case exactly.
+- The slice pipeline model at the ECO A threshold was run without snoop
+  responses in split mode; the run with them was stopped past 9.5 million
+  states (doc/models.rst).
+- The SRAM timing views are typical only, so paths that touch an SRAM are
+  estimates at SS and FF, as the sign-off command notes.
+- The delivered SDC reads in OpenSTA with the same constraints, but OpenSTA
+  times no register behind a clock gate whose enable is held at 1, and the
+  partitions' shift SDCs take such a register as their reference, so make
+  handoff-check fails them in both revisions (4 of 6 levels, run handoff_2).
+  OpenSTA's slacks differ from the router's by up to 2.4 ps on the top.
+- Surviving mutants that the specification leaves free are listed in
+  doc/mutants.rst.
 
 ## Documents
 
@@ -59,6 +125,7 @@ the run was built from.
 | `doc/partitions.rst` | ports between the top and its partitions, pipeline stages |
 | `doc/design_review.rst` | review findings with their fixes and covering tests or runs |
 | `doc/models.rst` | Murphi models of the message protocol and the slice pipeline |
+| `doc/mutants.rst` | testbench mutants that survive, each with the reason the specification leaves it free |
 | `doc/integration.rst` | integration notes: edges, clocks and resets, obligations of cores and mesh with the mode switch and restart, hand-off views, revisions |
 | `runs/runs.rst` | table of layout runs, with a record of each run that decided something |
 
@@ -78,7 +145,9 @@ check with its self-test. Its last line is the tally of the steps.
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both revisions in `build/handoff`, from current, signed-off inputs only |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level, and the project's own checks |
+| `make signoff` | both revisions from a clean checkout: every level to GDS, the ECO layouts on the bases just built, the sign-off command at every level of both (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on both |
+| `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
+| `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
 the content of one of its inputs changes.
