@@ -69,6 +69,8 @@ The runs that changed the flow have records of their own:
   flat timing of the layout as it stands.
 * eco_clean_1: ECO A and ECO B on the clean base, both SIGNOFF PASS with
   the own checks on the ECO netlists.
+* signoff_release_1: release runs of the three base levels at abd2800.
+* handoff_2: the hand-off of both revisions and the check of its SDC.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

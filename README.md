@@ -19,7 +19,17 @@ clean checkout of that commit (run signoff_clean_1, 74 minutes) synthesized
 and laid out all three levels, ended each level's whole sign-off run with
 `SIGNOFF PASS`, and passed the project's own checks (scan shift, four-state
 reset, flat timing across the hierarchy, targets). The ECO revision (ECO A in
-every pair slice, ECO B in the top) is signed off on those bases at commit abd2800 (run eco_clean_1): both ECO layouts were built by the make signoff items of the ECO revision on the clean run's routed databases, each proved equal to its patched RTL, and both ECO configurations end with `SIGNOFF PASS`, with the scan shift simulation and flat timing passing on the ECO netlists. At the same commit, release runs (`--release`) of the three base levels, compared with the recorded figures, gave `SIGNOFF PASS` (run signoff_release_1), and `make handoff` delivered every level of both revisions (run handoff_2). Release 1.0 is not named: one `make signoff` that builds and passes both revisions from a clean checkout, followed by release runs of every level of both, has not been run.
+every pair slice, ECO B in the top) is signed off on those bases at commit
+abd2800 (run eco_clean_1): both ECO layouts were built by the make signoff
+items of the ECO revision on the clean run's routed databases, each proved
+equal to its patched RTL, and both ECO configurations end with `SIGNOFF PASS`,
+with the scan shift simulation and flat timing passing on the ECO netlists. At
+the same commit, release runs (`--release`) of the three base levels, compared
+with the recorded figures, gave `SIGNOFF PASS` (run signoff_release_1), and
+`make handoff` delivered every level of both revisions (run handoff_2).
+Release 1.0 is not named: one `make signoff` that builds and passes both
+revisions from a clean checkout, followed by release runs of every level of
+both, has not been run.
 
 The RTL was frozen at commit abadd5b. One change followed, with a failing
 test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
