@@ -123,6 +123,9 @@ its largest accepted depth of 64. Neither was padded or cut.
   partitions' shift SDCs take such a register as their reference, so make
   handoff-check fails them in both revisions (4 of 6 levels, run handoff_2).
   OpenSTA's slacks differ from the router's by up to 2.4 ps on the top.
+- The comments in the partitions' constraints give the flat-timing readings of
+  the round that set each budget, a few ps from the final readings in the
+  specification's section 9 (run port_budgets_1).
 - Surviving mutants that the specification leaves free are listed in
   doc/mutants.rst.
 
