@@ -253,3 +253,40 @@ handoff-selftest:
 	$(call handoff_selftest_verdict,handoff_verify,$(HANDOFF_VERIFY_CASE)/expect); \
 	echo "handoff-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# --------------------------------------------------------------
+# Registers that OpenSTA leaves without a clock
+# --------------------------------------------------------------
+
+# OpenSTA passes no rising edge through a clock gate whose enable or
+# test enable is held at 1, so it leaves the registers behind such a
+# gate untimed. This counts them for each delivered partition and
+# mode, in OpenSTA and in the router, on the delivered files; it is a
+# measurement for the integration notes, not a check.
+HANDOFF_UNCLOCKED := $(HANDOFF_CHECK_DIR)/unclocked.txt
+
+define handoff_unclocked_session
+LEVEL=$$level NETLIST=$(HANDOFF)/$$revision/$$level/$$level.v SPEF=$(HANDOFF)/$$revision/$$level/$$level.spef \
+  PARTITIONS= SDC=$(HANDOFF)/$$revision/$$level/$$level.$2.sdc CLOCK=fclk \
+  $3 scripts/unclocked_registers.tcl > $(HANDOFF_CHECK_DIR)/$$revision/$$level/$2.unclocked.$1.log 2>&1 &
+endef
+
+define handoff_unclocked_line
+line=$$(grep '^unclocked_registers:' $(HANDOFF_CHECK_DIR)/$$revision/$$level/$2.unclocked.$1.log) \
+  || { echo "handoff-unclocked: $$revision/$$level/$2 in $1 failed, see $(HANDOFF_CHECK_DIR)/$$revision/$$level/$2.unclocked.$1.log"; exit 1; }; \
+echo "$$revision/$$level/$2 ($1) $${line#unclocked_registers: }" | tee -a $(HANDOFF_UNCLOCKED);
+endef
+
+.PHONY: handoff-unclocked
+handoff-unclocked:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_UNCLOCKED)
+	@for pair in $(HANDOFF_PAIRS); do \
+	  revision=$${pair%%-*}; level=$${pair#*-}; \
+	  case " $(PARTITIONS) " in *" $$level "*) ;; *) continue;; esac; \
+	  test -d $(HANDOFF)/$$revision/$$level || { echo "handoff-unclocked: $$revision/$$level not delivered"; exit 1; }; \
+	  mkdir -p $(HANDOFF_CHECK_DIR)/$$revision/$$level; \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_unclocked_session,OpenSTA,$(mode),$(STA) -no_splash -exit) \
+	    $(call handoff_unclocked_session,router,$(mode),$(PNR) -exit)) wait; \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_unclocked_line,OpenSTA,$(mode)) $(call handoff_unclocked_line,router,$(mode))) \
+	done
