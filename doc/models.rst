@@ -215,8 +215,8 @@ than 1, and split mode at the threshold that stands for the RTL's
 CREDIT_FREE_MIN = 4 with all bundle shapes. The model counts the threshold
 before the request credit and the RTL after it, so the model at 5 stands for
 the RTL at 4. Split mode at 5 was checked with an 8-entry queue and with
-requests and write data only, and the run with snoop responses as well was
-stopped past 9.5 million states and is unchecked (section 5). The three mesh
+requests and write data only, and the runs with snoop responses as well were
+stopped past 9.5 and then 168 million states and are unchecked (section 5). The three mesh
 inputs are joined into one event. An empty queue restarts at entry 0, which
 the RTL need not do, so pointer wrap is checked only while a queue stays busy.
 Credits are 1 a channel instead of 4.
@@ -286,8 +286,12 @@ made with the same command and the sizes set on its command line. They are
 listed below and are recorded in the Zingel-CDS specification, section 13.1.
 Each reported no error. The split run exceeds the five-minute limit, so it is
 not in the list of make model. Split mode at 5 with snoop responses as well
-was stopped past 9.5 million states with its search still growing, and remains
-unchecked, as does the request with write data in split mode.
+(QUEUE=8, SHAPES=3) was stopped past 9.5 million states with its search still
+growing. A second attempt, generated with the same overrides and run by hand
+with rumur's 5 threads and no time limit, passed 168 million states in 61
+minutes with 19 million states still queued, and was stopped as its memory
+grew. The case remains unchecked, as does the request with write data in split
+mode.
 
 ======================  ============================  =========  ===========  ========
 Run                     Sizes                         States     Rules fired  Time (s)

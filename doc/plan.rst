@@ -1000,7 +1000,10 @@ since each size is a constant that the run list overrides. The split run needs
 a queue of 8 entries, room for the core's 3 credits and for CREDIT_FREE_MIN at
 1 credit a channel. With the snoop response in as well (SHAPES = 3, as in the
 split run at 1), its search passed 9.5 million states in 8 minutes with the
-list of open states still growing, and it was stopped. The run below leaves out
+list of open states still growing, and it was stopped. A second attempt at the
+same sizes, generated with the same overrides and run by hand with 5 threads and
+no time limit, passed 168 million states in 61 minutes with 19 million still
+queued, and was stopped as its memory grew; that case remains unchecked. The run below leaves out
 the snoop response and the request with write data (SHAPES = 2), so its
 bundles are requests and write data. The runs are listed below, with 2
 threads.

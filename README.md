@@ -114,8 +114,8 @@ its largest accepted depth of 64. Neither was padded or cut.
   last two cycles before frst_n acts to the next register reads; only
   test=drain_flag_fault checks that case exactly.
 - The slice pipeline model at the ECO A threshold was run without snoop
-  responses in split mode; the run with them was stopped past 9.5 million
-  states (doc/models.rst).
+  responses in split mode; the runs with them were stopped past 9.5 and then
+  168 million states, with the search still growing (doc/models.rst).
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF, as the sign-off command notes.
 - The delivered SDC reads in OpenSTA with the same constraints, but OpenSTA
