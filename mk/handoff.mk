@@ -290,3 +290,8 @@ handoff-unclocked:
 	    $(call handoff_unclocked_session,router,$(mode),$(PNR) -exit)) wait; \
 	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_unclocked_line,OpenSTA,$(mode)) $(call handoff_unclocked_line,router,$(mode))) \
 	done
+
+# The ECO top's timing views are not needed by its sign-off run, so
+# make signoff does not write them; the hand-off writes them first,
+# from the ECO flow's routed database, one corner a session.
+handoff-eco-zingel_cds: eco-views-zingel_cds
