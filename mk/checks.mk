@@ -72,11 +72,12 @@ FLAT_SPEFS     = . $(call CHECK_SPEF,$(TOP_LEVEL),$1) \
                  $(foreach entry,$(PARTITION_OF),$(firstword $(subst :, ,$(entry))) \
                    $(call CHECK_SPEF,$(lastword $(subst :, ,$(entry))),$1))
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
+FLAT_TIMER     = $(PNR) -exit
 
 define flat_session
 	@TOP=$(TOP_LEVEL) MODE=$1 CORNER=$2 REPORT=$(FLAT_DIR)/$1.$2.rpt NETLISTS="$(FLAT_NETLISTS)" \
 	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$2)" SDC=constraints/$(TOP_LEVEL).$1.sdc \
-	  CLOCK_TREE=$(CHECK_TREE) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
+	  CLOCK_TREE=$(CHECK_TREE) timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$1.$2.log 2>&1 || true
 
 endef
@@ -88,6 +89,15 @@ flat-timing:
 	$(estimate_spefs)
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(basename $(session)),$(subst .,,$(suffix $(session)))))
 	@python3 scripts/flat_report.py $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
+
+# OpenSTA as a second timer on the same netlists, parasitics and
+# constraints. Shift mode is left out, because OpenSTA passes no clock
+# edge through a clock gate whose enable is held at 1 and so leaves
+# most registers of the partitions untimed in that mode.
+.PHONY: flat-timing-opensta
+flat-timing-opensta:
+	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(CHECKS_DIR)/opensta \
+	  'FLAT_TIMER=$(STA) -no_splash -exit' 'FLAT_SESSIONS=func.slow func.fast'
 
 # The partitions' port budgets against what the top takes of them, read
 # off the same flat sessions (plan, section 9).
@@ -241,7 +251,7 @@ scripts-selftest: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7s
 	@passed=0; failed=0; \
 	TOP=case_top MODE=func CORNER=slow REPORT=$(SELFTEST_DIR)/flat/func.slow.rpt \
 	  NETLISTS="$(CASES)/flat_timing_bad/top.v $(CASES)/flat_timing_bad/part.v" PARASITICS=none SPEFS="" \
-	  SDC=$(CASES)/flat_timing_bad/func.sdc CLOCK_TREE=0 $(PNR) -exit scripts/flat_timing.tcl \
+	  SDC=$(CASES)/flat_timing_bad/func.sdc CLOCK_TREE=0 $(FLAT_TIMER) scripts/flat_timing.tcl \
 	  > $(SELFTEST_DIR)/flat/func.slow.log 2>&1; \
 	python3 scripts/flat_report.py $(SELFTEST_DIR)/flat/func.slow.log > $(SELFTEST_DIR)/flat_timing.out 2>&1; \
 	status=$$?; $(call selftest_verdict,flat_timing); \

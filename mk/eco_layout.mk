@@ -305,7 +305,7 @@ ECO_SIGNOFF_SPEFS  = $(foreach level,$(ECO_LEVELS) mesh_port_unit,$(foreach corn
 ECO_PARASITICS    ?= $(if $(filter-out $(wildcard $(ECO_SIGNOFF_SPEFS)),$(ECO_SIGNOFF_SPEFS)),flow,signoff)
 ECO_FLAT_NETLIST   = $(if $(filter signoff,$(ECO_PARASITICS)),$(BUILD)/signoff/$(ECO_SIGNOFF_$1)/layout/final.v,$(ECO_NETLIST_$1))
 
-.PHONY: eco-scan-sim eco-flat-timing
+.PHONY: eco-scan-sim eco-flat-timing eco-flat-timing-opensta
 eco-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(ECO_CHECKS_DIR) 'LEVELS=$(ECO_LEVELS)' \
 	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)'
@@ -317,6 +317,10 @@ eco-flat-timing:
 	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
 	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
 	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
+
+eco-flat-timing-opensta:
+	@$(MAKE) --no-print-directory eco-flat-timing ECO_CHECKS_DIR=$(ECO_CHECKS_DIR)/opensta \
+	  'FLAT_TIMER=$(STA) -no_splash -exit' 'FLAT_SESSIONS=func.slow func.fast'
 
 # --------------------------------------------------------------
 # Sign-off of the ECO revision

@@ -9,17 +9,25 @@ set corner $::env(CORNER)
 set report $::env(REPORT)
 
 source $root/flow/common/kit.tcl
-set_thread_count 2
+
+# The router reads LEF and links the hierarchy on request. OpenSTA,
+# which stands in as a second timer, has neither command nor flag.
+set router [expr {[info commands read_lef] ne ""}]
+if {$router} {
+    set_thread_count 2
+}
 
 # --------------------------------------------------------------
 # Netlists and libraries
 # --------------------------------------------------------------
 
-read_lef $kit_tech_lef
-foreach lef $kit_cell_lefs {
-    read_lef $lef
+if {$router} {
+    read_lef $kit_tech_lef
+    foreach lef $kit_cell_lefs {
+        read_lef $lef
+    }
+    read_lef $kit_sram_lef
 }
-read_lef $kit_sram_lef
 foreach lib [kit_libs $corner] {
     read_liberty $lib
 }
@@ -29,7 +37,11 @@ foreach lib [kit_libs $corner] {
 foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
 }
-link_design -hier $top
+if {$router} {
+    link_design -hier $top
+} else {
+    link_design $top
+}
 
 # --------------------------------------------------------------
 # Parasitics
@@ -54,8 +66,13 @@ foreach {path spef} $::env(SPEFS) {
 # Port budgets count from the mean arrival of a built tree, which the
 # placed trial does not have yet.
 set ::clock_tree_built $::env(CLOCK_TREE)
-with_output_to_variable messages {read_sdc $::env(SDC)}
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(SDC)} reason]
+set messages [sta::redirect_string_end]
 puts -nonewline $messages
+if {$failed} {
+    error "flat: $::env(SDC): $reason"
+}
 if {[regexp -line {not found|does nothing} $messages]} {
     error "flat: $::env(SDC) names objects that the flat netlist lacks"
 }
@@ -73,8 +90,9 @@ foreach check $checks {
     set delay [dict get {setup max hold min} $check]
     set slack [worst_slack -$delay]
     puts [format "flat: %s %s %s %.1f" $mode $corner $check $slack]
-    with_output_to_variable paths {report_checks -path_delay $delay -group_path_count 5 -digits 1}
-    puts $file $paths
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -group_path_count 5 -digits 1
+    puts $file [sta::redirect_string_end]
 }
 close $file
 puts "flat: done"
