@@ -346,13 +346,22 @@ sees only the falling clock edge, and a level whose files, views and sign-off
 run are out of date.
 
 OpenSTA's slacks are listed beside the router's but not judged, because the
-two timers differ on the same constraints, by up to 35.0 ps at the mesh port
-unit's slow corner on the base layouts (run handoff_1). The Zingel-CDS tool set,
-section 5, gives the causes. Agreement of OpenSTA's slacks with the generating
-session within 1 ps is therefore not claimed, and the check rests on the
-constraints that OpenSTA holds and on the router's slacks instead. The state of
-the last hand-off, with what kept each level back, is recorded in run
-handoff_1.
+two timers differ on the same constraints, by up to 37.4 ps at the mesh port
+unit's slow corner (run handoff_3), where the router reads -17.0 ps of setup
+slack on output budget paths that OpenSTA reads at +20.4 ps and the sign-off
+run at +23.3 ps. The Zingel-CDS tool set, section 5, gives the causes.
+Agreement of OpenSTA's slacks with the generating session within 1 ps is
+therefore not claimed, and the check rests on the constraints that OpenSTA
+holds and on the router's slacks instead.
+
+OpenSTA passes no clock edge through a clock gate whose enable is held at 1.
+In shift mode the test enable holds every gate open, so OpenSTA leaves 3,628
+of the pair slice's 5,373 registers and 11,076 of the mesh port unit's 12,328
+without a clock (make handoff-unclocked, run handoff_3), among them the shift
+SDCs' reference registers. The partitions' shift SDCs therefore fail make
+handoff-check, and shift-mode timing of the partitions needs a timer that
+passes the clock through such a gate, as the router and the sign-off runs do.
+The state of the last hand-off is recorded in run handoff_3.
 
 7 Power
 =======

@@ -1322,9 +1322,11 @@ the merge table drop a snoop answer from an agent that owes none, after the
 bench run stray_merge found such an answer in the merged flags (interface,
 section 4.4).
 
-The base revision is signed off at commit 703516f: one make signoff from a
-clean checkout passed every level and the project's own checks (run
-signoff_clean_1). The ECO revision is signed off on those bases at commit
-abd2800 (run eco_clean_1). No release has been named yet, because the single
-make signoff that builds and passes both revisions from a clean checkout has
-not been run.
+Release 1.0 is commit f27b3fb. One make signoff with release bars, from a
+clean checkout of that commit, built both revisions and passed the sign-off
+command at every level of each (pair_slice, mesh_port_unit and zingel_cds;
+pair_slice_eco_a and zingel_cds_eco_b) and the project's own checks on both
+(run release_1). Its figures equal those recorded by the base revision's
+clean run at commit 703516f (run signoff_clean_1) and the ECO revision's at
+commit abd2800 (run eco_clean_1). Both revisions were handed off from the same
+checkout (run handoff_3).

@@ -41,6 +41,11 @@ signoff_clean_1           mesh_port_unit  sign-off      +23.3    0      +8.4    
 signoff_clean_1           zingel_cds      sign-off      +19.2    0      +8.2     0         0      1,641
 eco_clean_1               pair_slice      sign-off      +35.1    0      +7.9     0         0      3,413
 eco_clean_1               zingel_cds      sign-off      +15.1    0      +8.2     0         0      1,646
+release_1                 pair_slice      sign-off      +52.2    0      +7.3     0         0      3,399
+release_1                 mesh_port_unit  sign-off      +23.3    0      +8.4     0         0      7,612
+release_1                 zingel_cds      sign-off      +19.2    0      +8.2     0         0      1,641
+release_1 (ECO A)         pair_slice      sign-off      +35.1    0      +7.9     0         0      3,413
+release_1 (ECO B)         zingel_cds      sign-off      +15.1    0      +8.2     0         0      1,646
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -71,6 +76,12 @@ The runs that changed the flow have records of their own:
   the own checks on the ECO netlists.
 * signoff_release_1: release runs of the three base levels at abd2800.
 * handoff_2: the hand-off of both revisions and the check of its SDC.
+* release_1: release 1.0, one make signoff with release bars from a clean
+  checkout at f27b3fb, both revisions SIGNOFF PASS at every level and the own
+  checks passing on both, in 144 minutes.
+* handoff_3: the hand-off of both revisions at release 1.0, the check of its
+  SDC and the registers that each timer leaves unclocked.
+* flat_opensta_1: flat timing of both revisions read again in OpenSTA.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

@@ -14,22 +14,24 @@ SRAMs.
 
 ## Status
 
-The base revision is signed off at commit 703516f. One `make signoff` from a
-clean checkout of that commit (run signoff_clean_1, 74 minutes) synthesized
-and laid out all three levels, ended each level's whole sign-off run with
-`SIGNOFF PASS`, and passed the project's own checks (scan shift, four-state
-reset, flat timing across the hierarchy, targets). The ECO revision (ECO A in
-every pair slice, ECO B in the top) is signed off on those bases at commit
-abd2800 (run eco_clean_1): both ECO layouts were built by the make signoff
-items of the ECO revision on the clean run's routed databases, each proved
-equal to its patched RTL, and both ECO configurations end with `SIGNOFF PASS`,
-with the scan shift simulation and flat timing passing on the ECO netlists. At
-the same commit, release runs (`--release`) of the three base levels, compared
-with the recorded figures, gave `SIGNOFF PASS` (run signoff_release_1), and
-`make handoff` delivered every level of both revisions (run handoff_2).
-Release 1.0 is not named: one `make signoff` that builds and passes both
-revisions from a clean checkout, followed by release runs of every level of
-both, has not been run.
+Release 1.0 is commit f27b3fb. Both revisions are signed off: one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
+release_1, 144 minutes) synthesized and laid out all three levels, built the
+ECO layouts (ECO A in every pair slice, ECO B in the top) on the routed
+databases it had just made, ended the whole sign-off run of every level of
+both revisions (pair_slice, mesh_port_unit and zingel_cds; pair_slice_eco_a
+and zingel_cds_eco_b) with `SIGNOFF PASS` under the release bars, and passed
+the project's own checks on both (scan shift, four-state reset, flat timing
+across the hierarchy, targets). Each release run compared its figures with
+the committed record, made by runs signoff_clean_1 (base, at 703516f) and
+eco_clean_1 (ECO revision, at abd2800), and each record check passed. Both ECO
+netlists were proved equal to their patched RTL. `make handoff` then delivered
+every level of both revisions from the same checkout (run handoff_3). Commits
+after f27b3fb leave the RTL, constraints, flow scripts and sign-off
+configurations unchanged. They add documents, the hand-off's writing of the
+ECO top's views and readings by a second timer. The flat-timing script, which
+now runs in OpenSTA too, gave the router's figures of run release_1 unchanged
+(run flat_opensta_1).
 
 The RTL was frozen at commit abadd5b. One change followed, with a failing
 test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
@@ -44,22 +46,22 @@ the run was built from.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800) |
-| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1) |
-| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1) |
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) |
 | sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) |
 | write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) |
 | request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles |
 | response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles |
 | static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) |
-| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 |
 | SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | not read |
 | top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen |
 | die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen |
 | plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen |
 | routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) |
 | placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) |
-| DRC, LVS, router violations | none | none at every level (signoff_clean_1) | none (eco_clean_1) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) |
 | testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) |
 
 ### Cell counts
@@ -90,11 +92,10 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
-- The single `make signoff` of both revisions from a clean checkout, which
-  release 1.0 asks for, has not been run, so no release is named.
 - Hold in flat timing across the hierarchy is +2.7 ps at FF on the base (run
   signoff_clean_1) and +1.2 ps on the ECO revision (run eco_clean_1), a thin
-  margin, though each level alone keeps 7 ps or more.
+  margin, though each level alone keeps 7 ps or more. OpenSTA, as a second
+  timer on the same files, reads +1.2 ps and +1.6 ps (run flat_opensta_1).
 - The ECO patches leave the gates of the old cones in place, driving nothing
   (116 in a slice, 27 at the top), because the frozen placement allows no base
   cell to be removed; they cost leakage and some switching power. The slice has
@@ -119,9 +120,14 @@ its largest accepted depth of 64. Neither was padded or cut.
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF, as the sign-off command notes.
 - The delivered SDC reads in OpenSTA with the same constraints, but OpenSTA
-  times no register behind a clock gate whose enable is held at 1, and the
-  partitions' shift SDCs take such a register as their reference, so make
-  handoff-check fails them in both revisions (4 of 6 levels, run handoff_2).
+  passes no clock edge through a clock gate whose enable is held at 1. In
+  shift mode, where the test enable holds every gate open, it leaves 3,628 of
+  the slice's 5,373 registers and 11,076 of the mesh port unit's 12,328
+  unclocked, where the router leaves only the slice's 4 spare flops (make
+  handoff-unclocked, run handoff_3). The partitions' shift SDCs take their
+  reference register from among those, so make handoff-check fails them in
+  both revisions (4 of 6 levels). No reference register can cure it, since
+  OpenSTA cannot time most of those partitions' registers in shift mode.
   OpenSTA's slacks differ from the router's by up to 2.4 ps on the top.
 - The comments in the partitions' constraints give the flat-timing readings of
   the round that set each budget, a few ps from the final readings in the
@@ -158,7 +164,9 @@ check with its self-test. Its last line is the tally of the steps.
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both revisions in `build/handoff`, from current, signed-off inputs only |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
+| `make handoff-unclocked` | the delivered partitions' registers that OpenSTA and the router see no clock edge at, in each mode (a measurement, not a check) |
 | `make signoff` | both revisions from a clean checkout: every level to GDS, the ECO layouts on the bases just built, the sign-off command at every level of both (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on both |
+| `make flat-timing-opensta`, `make eco-flat-timing-opensta` | flat timing of either revision in OpenSTA, functional mode |
 | `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
 | `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
 
