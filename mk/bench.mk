@@ -45,6 +45,26 @@ $(BENCH_DIR)/sources.f: $(BENCH_DEPENDS)
 	@for file in $(BENCH_SOURCES); do echo "$$file" >> $@; done
 
 # --------------------------------------------------------------
+# Probe runs, outside the design's run list
+# --------------------------------------------------------------
+
+BENCH_PROBES    ?= +test=tracker_share@+seed=1
+BENCH_PROBE_DIR := $(BENCH_DIR)/probe
+
+.PHONY: bench-probe
+bench-probe: $(BENCH_DIR)/sources.f
+	@mkdir -p $(BENCH_PROBE_DIR)
+	@passed=0; failed=0; \
+	for run in $(BENCH_PROBES); do \
+	  name=$$(echo "$$run" | tr -d '+' | tr '@' ','); \
+	  $(SIM) -f $(BENCH_DIR)/sources.f --top-module $(BENCH_TOP) --threads $(BENCH_THREADS) \
+	    $$(echo "$$run" | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $(BENCH_PROBE_DIR)/$$name.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_PROBE_DIR)); \
+	done; \
+	echo "bench-probe: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# --------------------------------------------------------------
 # Verilator build and runs, as the sign-off command makes them
 # --------------------------------------------------------------
 

@@ -321,6 +321,7 @@ module zingel_cds_tb;
       "switch":    test_switch();
       "snoop":     test_snoop();
       "isolation": test_isolation();
+      "tracker_share": test_tracker_share();
       "workload":  test_workload();
       "latency":   test_latency();
       "reset":     test_reset();

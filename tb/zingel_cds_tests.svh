@@ -2004,3 +2004,127 @@
     env.all_random(20, 2);
     tick(400);
   endtask
+
+  // ============================================================
+  // Request credits of a split pair with the tracker full
+  // ============================================================
+
+  localparam int TRACKER_DEPTH = 64;
+  localparam int SHARE_JITTER  = 6;
+
+  // The bench sees an entry from its request until its last response
+  // reaches the core. The entries of the cores' unspent credits and one
+  // entry between release and credit are not seen, so full shows as 55.
+  localparam int SHARE_FULL = TRACKER_DEPTH - 2 * CORE_CREDITS - 1;
+
+  // A full tracker turns over in 320 cycles (64 reads of up to 4 beats at 8
+  // response beats in 10 cycles), so any share that gives core 1 one of those
+  // entries puts its request on the mesh within that, one entry hold of
+  // 16 + R (R = 14 + 6 of jitter) and 9 cycles from credit to mesh port, 365.
+  localparam int SHARE_BOUND = TRACKER_DEPTH * 4 * 10 / 8 + 16 + MESH_ROUND_TRIP + SHARE_JITTER + 9;
+
+  task automatic tracker_share_phase(int p, string name, bit single_beat, int window);
+    cds_core_agent cores [2];
+    int     occupied;
+    int     fewest;
+    longint requests [2];
+    int     mesh_gap [2];
+    int     longest_gap [2];
+    int     dry [2];
+    int     longest_dry [2];
+    longint beats;
+    longint start;
+
+    // Both cores send reads at full rate
+    cores[0] = env.pairs[p].lead;
+    cores[1] = env.pairs[p].other;
+    foreach (cores[a]) begin
+      cores[a].set_random(100);
+      cores[a].write_percent = 0;
+      cores[a].credit_percent = 100;
+      cores[a].max_len = single_beat ? 0 : 3;
+    end
+    env.meshes[p].round_trip = MESH_ROUND_TRIP;
+    env.meshes[p].jitter = single_beat ? 0 : SHARE_JITTER;
+    env.meshes[p].error_percent = single_beat ? 0 : 5;
+
+    // Fill the tracker
+    start = cycle;
+    occupied = 0;
+    while (occupied < SHARE_FULL && cycle - start < 2000) begin
+      tick(1);
+      occupied = cores[0].txn_count + cores[1].txn_count;
+    end
+    if (occupied < SHARE_FULL) begin
+      fail("tracker_share", $sformatf("%s: tracker never filled, %0d outstanding", name, occupied));
+      return;
+    end
+    note($sformatf("%s: tracker full after %0d cycles, %0d and %0d reads sent", name, cycle - start,
+                   cores[0].sent_req, cores[1].sent_req));
+
+    // The count first reaches full while the first responses are under
+    // way, so one entry hold passes before the window opens
+    tick(16 + MESH_ROUND_TRIP + SHARE_JITTER);
+
+    // Measure with the tracker held full
+    fewest = TRACKER_DEPTH;
+    beats = 0;
+    foreach (cores[a]) begin
+      requests[a] = 0;
+      mesh_gap[a] = 0;
+      longest_gap[a] = 0;
+      dry[a] = 0;
+      longest_dry[a] = 0;
+    end
+    repeat (window) begin
+      tick(1);
+      occupied = cores[0].txn_count + cores[1].txn_count;
+      if (occupied < fewest)
+        fewest = occupied;
+      if (env.mi[p].rsp_valid)
+        beats++;
+      foreach (cores[a]) begin
+        if (env.mo[p].req_valid === 1'b1 && (env.mo[p].req_agent === 1'b1) == (a == 1)) begin
+          requests[a]++;
+          mesh_gap[a] = 0;
+        end else if (cores[a].txn_count < MESH_IDS) begin
+          mesh_gap[a]++;
+          take_max(longest_gap[a], mesh_gap[a]);
+        end
+        if (cores[a].req_credits == 0 && cores[a].txn_count < MESH_IDS) begin
+          dry[a]++;
+          take_max(longest_dry[a], dry[a]);
+        end else begin
+          dry[a] = 0;
+        end
+      end
+    end
+
+    // Figures and verdict
+    $display("FIGURE %s_window_cycles %0d", name, window);
+    $display("FIGURE %s_fewest_outstanding %0d", name, fewest);
+    $display("FIGURE %s_response_beats_per_cycle %0.3f", name, real'(beats) / real'(window));
+    foreach (cores[a]) begin
+      $display("FIGURE %s_core%0d_mesh_requests %0d", name, a, requests[a]);
+      $display("FIGURE %s_core%0d_longest_mesh_gap_cycles %0d", name, a, longest_gap[a]);
+      $display("FIGURE %s_core%0d_longest_no_credit_cycles %0d", name, a, longest_dry[a]);
+    end
+    expect_at_least($sformatf("%s: fewest reads outstanding in the window", name), fewest, SHARE_FULL);
+    foreach (cores[a]) begin
+      if (longest_gap[a] > SHARE_BOUND)
+        fail("tracker_share", $sformatf("%s: core %0d had no request on the mesh for %0d cycles, bound %0d",
+                                        name, a, longest_gap[a], SHARE_BOUND));
+    end
+    env.pairs[p].set_idle();
+    quiesce();
+  endtask
+
+  task automatic test_tracker_share();
+    int window;
+    window = 2000;
+    void'($value$plusargs("share_window=%d", window));
+    power_on();
+    $display("NOTE pair 1 in split mode, share bound %0d cycles", SHARE_BOUND);
+    tracker_share_phase(1, "mesh_model", 0, window);
+    tracker_share_phase(1, "back_to_back", 1, window);
+  endtask
