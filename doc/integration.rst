@@ -171,6 +171,10 @@ resets                    the two cores of a pair leave reset together with frst
                           restart
 writes                    a write of len + 1 beats is followed by len + 1 write-data
                           flits on the same core, in the request's cycle or later
+request share             in split mode, core 0 of a pair must not keep all 64
+                          tracker entries in use for long while core 1 waits. While
+                          core 0 sends at full rate with the tracker full, core 1
+                          gets no request credit at all (run tracker_share_1)
 ========================  ============================================================
 
 4.2 Mode switch

@@ -256,8 +256,15 @@ the design, but neither core can be held without bound by the write port.
 
 Request credits share the tracker as well. In a cycle in which core 0 gets a
 request credit, core 1 gets one only while at least 2 tracker entries are
-free. Whether this can hold back core 1's requests without bound while the
-tracker stays full has not been checked.
+free. This can hold back core 1's requests without bound while the tracker
+stays full. The free count rises by at most one released entry a cycle, and a
+core that sends at full rate is owed a request credit at every decision, so
+core 0 takes each entry in the cycle after its release and the count never
+reaches 2. The bench run tracker_share shows it on both revisions: with both
+cores of a split pair sending reads at full rate, core 1 sent no request to
+the mesh for the whole 2,000-cycle window while core 0 sent 722 (run
+tracker_share_1). The run fails and is listed as a miss. The statement
+above that core 1 cannot be starved concerns the write port only.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in

@@ -82,6 +82,8 @@ The runs that changed the flow have records of their own:
 * handoff_3: the hand-off of both revisions at release 1.0, the check of its
   SDC and the registers that each timer leaves unclocked.
 * flat_opensta_1: flat timing of both revisions read again in OpenSTA.
+* tracker_share_1: the request credit share of a split pair with the tracker
+  full, in which core 1 is held back without bound (a listed miss).
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

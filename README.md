@@ -107,8 +107,15 @@ its largest accepted depth of 64. Neither was padded or cut.
   ECO flop is clocked from the nearest leaf of the existing tree and stitched
   into a chain by the ECO script, not found already on them.
 - In split mode core 0 has priority for tracker entries at the slice's credit
-  decision. Whether that can hold core 1's requests back without bound was not
-  established (specification, section 3.6).
+  decision, and this holds core 1's requests back without bound while core 0
+  keeps the tracker full: with both cores of a split pair sending reads at full
+  rate, core 1 sent no request to the mesh in a 2,000-cycle window while core
+  0 sent 722 (bench run tracker_share, run tracker_share_1, on both
+  revisions). The run fails and is listed in tb/pending. It was found after
+  release 1.0, whose RTL has this behaviour. Curing it needs an RTL change (for
+  example a turn for core 1 when both are owed a credit) and a new layout, and
+  until then the cluster must not let one core of a split pair keep the
+  tracker full (integration notes, section 4.1).
 - The bench does not check whether a request credit spent on a read that is
   discarded as a protocol error at the end of a switch is returned, since the
   interface leaves it open, and the reference model leaves a mismatch in the
@@ -159,6 +166,7 @@ check with its self-test. Its last line is the tally of the steps.
 | Target | What it does |
 |---|---|
 | `make bench` | all testbench runs in the simulator (`make bench-verilator` as the sign-off command builds them) |
+| `make bench-probe` | the runs listed in tb/pending, which fail on the current RTL and stay out of the design's run list |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
