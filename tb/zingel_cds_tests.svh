@@ -2089,11 +2089,13 @@
           mesh_gap[a] = 0;
         end else if (cores[a].txn_count < MESH_IDS) begin
           mesh_gap[a]++;
-          take_max(longest_gap[a], mesh_gap[a]);
+          if (mesh_gap[a] > longest_gap[a])
+            longest_gap[a] = mesh_gap[a];
         end
         if (cores[a].req_credits == 0 && cores[a].txn_count < MESH_IDS) begin
           dry[a]++;
-          take_max(longest_dry[a], dry[a]);
+          if (dry[a] > longest_dry[a])
+            longest_dry[a] = dry[a];
         end else begin
           dry[a] = 0;
         end
