@@ -32,8 +32,12 @@ make bench-probe ran it in the simulator, and the Verilator bench built by
 make bench-verilator gave the same figures. A copy of the bench and RTL with
 both ECO patches applied gave them too. The design's run list still passes
 in the simulator and in Verilator (12 of 12), and the ECO revision's 16 runs
-pass in the simulator with the probe added. With the bound set to 1 cycle the
-run failed on both cores in both phases, as intended:
+pass in the simulator with the probe added. The sign-off command's own
+Verilator build of the bench, which CI runs, did not compile the first version
+of the run, whose longest gaps were kept by a shared helper with a reference
+argument on an array element. The gaps are now kept inline, and CI passed 11
+of 11 at commit b27c5ff, with the same figures from the run. With the bound
+set to 1 cycle the run failed on both cores in both phases, as intended:
 
 .. code-block:: text
 
