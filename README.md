@@ -29,9 +29,11 @@ netlists were proved equal to their patched RTL. `make handoff` then delivered
 every level of both revisions from the same checkout (run handoff_3). Commits
 after f27b3fb leave the RTL, constraints, flow scripts and sign-off
 configurations unchanged. They add documents, the hand-off's writing of the
-ECO top's views and readings by a second timer. The flat-timing script, which
-now runs in OpenSTA too, gave the router's figures of run release_1 unchanged
-(run flat_opensta_1).
+ECO top's views, readings by a second timer and a bench run kept out of the
+design's run list, which found that core 1 of a split pair can be held back
+without bound (listed below). The flat-timing script, which now runs in
+OpenSTA too, gave the router's figures of run release_1 unchanged (run
+flat_opensta_1).
 
 The RTL was frozen at commit abadd5b. One change followed, with a failing
 test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
