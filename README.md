@@ -116,8 +116,8 @@ its largest accepted depth of 64. Neither was padded or cut.
   revisions). The run fails and is listed in tb/pending. It was found after
   release 1.0, whose RTL has this behaviour. Curing it needs an RTL change (for
   example a turn for core 1 when both are owed a credit) and a new layout, and
-  until then the cluster must not let one core of a split pair keep the
-  tracker full (integration notes, section 4.1).
+  until then the cluster must not let core 0 of a split pair keep the tracker
+  full while core 1 waits (integration notes, section 4.1).
 - The bench does not check whether a request credit spent on a read that is
   discarded as a protocol error at the end of a switch is returned, since the
   interface leaves it open, and the reference model leaves a mismatch in the
@@ -137,7 +137,11 @@ its largest accepted depth of 64. Neither was padded or cut.
   reference register from among those, so make handoff-check fails them in
   both revisions (4 of 6 levels). No reference register can cure it, since
   OpenSTA cannot time most of those partitions' registers in shift mode.
-  OpenSTA's slacks differ from the router's by up to 2.4 ps on the top.
+- On the delivered files the router's worst slacks differ from OpenSTA's by up
+  to 8.5 ps at the top and 37.4 ps at the mesh port unit, whose output budget
+  paths the router reads at -17.0 ps of setup slack at SS, where OpenSTA reads
+  +20.4 ps and sign-off +23.3 ps (run handoff_3). The hand-off check compares
+  only the router with its own generating session.
 - The comments in the partitions' constraints give the flat-timing readings of
   the round that set each budget, a few ps from the final readings in the
   specification's section 9 (run port_budgets_1).
