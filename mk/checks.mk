@@ -169,6 +169,7 @@ XCHECK_DIR       := $(CHECKS_DIR)/xcheck
 XCHECK_CONTROLS  := _valid$$|_credit$$|^ahb_hreadyout$$|^ahb_hresp$$|^si_fault$$|^si_fault_status$$|^scan_out$$
 XCHECK_OPTIONS   := --top $(TOP_LEVEL) --clock fclk=0.941 --clock sclk=4.0 --reset frst_n --reset srst_n \
                     --idle-high ahb_hready --control '$(XCHECK_CONTROLS)'
+XCHECK_SOURCE     = rtl/$(TOP_LEVEL).v
 XCHECK_RTL        = $(sort $(wildcard rtl/*.v)) models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
 XCHECK_NETLISTS   = $(SCAN_NETLISTS)
 XCHECK_REQUIRED  ?= 0
@@ -180,7 +181,7 @@ xcheck: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7sc7p5t_SL.v
 	@rm -rf $(XCHECK_DIR)
 	@mkdir -p $(XCHECK_DIR)
 	@failed=0; \
-	python3 scripts/xcheck.py bench $(XCHECK_OPTIONS) --source rtl/$(TOP_LEVEL).v --label rtl \
+	python3 scripts/xcheck.py bench $(XCHECK_OPTIONS) --source $(XCHECK_SOURCE) --label rtl \
 	  --ports $(XCHECK_DIR)/rtl.json --bench $(XCHECK_DIR)/rtl_tb.sv \
 	  && { timeout $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) xcheck_tb $(XCHECK_DIR)/rtl_tb.sv $(XCHECK_RTL) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	       python3 scripts/xcheck.py judge --top $(TOP_LEVEL) --ports $(XCHECK_DIR)/rtl.json --log $(XCHECK_DIR)/rtl.log --label rtl; } \

@@ -305,7 +305,7 @@ ECO_SIGNOFF_SPEFS  = $(foreach level,$(ECO_LEVELS) mesh_port_unit,$(foreach corn
 ECO_PARASITICS    ?= $(if $(filter-out $(wildcard $(ECO_SIGNOFF_SPEFS)),$(ECO_SIGNOFF_SPEFS)),flow,signoff)
 ECO_FLAT_NETLIST   = $(if $(filter signoff,$(ECO_PARASITICS)),$(BUILD)/signoff/$(ECO_SIGNOFF_$1)/layout/final.v,$(ECO_NETLIST_$1))
 
-.PHONY: eco-scan-sim eco-flat-timing eco-flat-timing-opensta
+.PHONY: eco-scan-sim eco-flat-timing eco-flat-timing-opensta eco-xcheck eco-targets
 eco-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(ECO_CHECKS_DIR) 'LEVELS=$(ECO_LEVELS)' \
 	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)'
@@ -314,6 +314,22 @@ eco-flat-timing:
 	@echo "eco-flat-timing: $(ECO_PARASITICS) parasitics"
 	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_PARASITICS=$(ECO_PARASITICS) \
 	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'FLAT_NETLIST=$$(ECO_FLAT_NETLIST)' \
+	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
+	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
+	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
+
+# The four-state reset check takes the ECO revision's RTL, which holds
+# both ECOs, and its netlists.
+eco-xcheck:
+	@$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO_CHECKS_DIR) XCHECK_REQUIRED=1 \
+	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'XCHECK_SOURCE=$(call ECO_RTL_DIR,zingel_cds)/zingel_cds.v' \
+	  'XCHECK_RTL=$$(sort $$(wildcard $(call ECO_RTL_DIR,zingel_cds)/*.v)) models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v'
+
+eco-targets:
+	@echo "eco-targets: $(ECO_PARASITICS) parasitics"
+	@$(MAKE) --no-print-directory targets CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_PARASITICS=$(ECO_PARASITICS) \
+	  'LEVELS=$(ECO_LEVELS) mesh_port_unit' 'CHECK_DEF=$$(patsubst %.v,%.def,$$(ECO_NETLIST_$$1))' \
+	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'VIEW_DIRS=$$(ECO_VIEW_DIRS)' \
 	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
 	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
 	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
@@ -358,7 +374,8 @@ SIGNOFF_ECO_ITEMS := eco-pair_slice:eco-build-pair_slice:1 \
                      eco-zingel_cds:eco-build-zingel_cds:1 \
                      signoff-pair_slice_eco_a:signoff-run-pair_slice_eco_a:1 \
                      signoff-zingel_cds_eco_b:signoff-run-zingel_cds_eco_b:1 \
-                     eco-scan-sim:eco-scan-sim:1 eco-flat-timing:eco-flat-timing:1
+                     eco-scan-sim:eco-scan-sim:1 eco-xcheck:eco-xcheck:1 \
+                     eco-flat-timing:eco-flat-timing:1 eco-targets:eco-targets:1
 
 # mk/checks.mk is read ahead of this file and fixes its item list on
 # reading, so the items are appended here unless the list holds them.
