@@ -1332,8 +1332,10 @@ section 4.4).
 Release 1.0 is commit f27b3fb. One make signoff with release bars, from a
 clean checkout of that commit, built both revisions and passed the sign-off
 command at every level of each (pair_slice, mesh_port_unit and zingel_cds;
-pair_slice_eco_a and zingel_cds_eco_b) and the project's own checks on both
-(run release_1). Its figures equal those recorded by the base revision's
+pair_slice_eco_a and zingel_cds_eco_b) and the project's own checks (run
+release_1): all four on the base, and scan shift and flat timing on the ECO
+revision. The four-state reset check and the targets script passed on the ECO
+revision's layouts afterwards (run eco_checks_1). Its figures equal those recorded by the base revision's
 clean run at commit 703516f (run signoff_clean_1) and the ECO revision's at
 commit abd2800 (run eco_clean_1). Both revisions were handed off from the same
 checkout (run handoff_3).

@@ -15,7 +15,10 @@ synthesized the three levels, laid out both partitions side by side and then
 the top to GDS and timing views, ran a whole sign-off run of each base level,
 the project's own checks on the base, then built the ECO layouts on the routed
 databases just made (ECO A in the pair slice, ECO B in the top), ran a whole
-sign-off run of each ECO configuration and the own checks on the ECO netlists.
+sign-off run of each ECO configuration, the scan shift simulation and flat
+timing on the ECO netlists. The four-state reset check and the targets script
+had no ECO item at this commit; they were run on these ECO layouts afterwards
+(run eco_checks_1).
 Every sign-off run used ``--release``: nothing may be open, and the record
 check compares the run's figures with runs/signoff.csv as committed, which
 holds the base figures of run signoff_clean_1 and the ECO figures of run

@@ -84,6 +84,8 @@ The runs that changed the flow have records of their own:
 * flat_opensta_1: flat timing of both revisions read again in OpenSTA.
 * tracker_share_1: the request credit share of a split pair with the tracker
   full, in which core 1 is held back without bound (a listed miss).
+* eco_checks_1: the four-state reset check and the targets script on the ECO
+  revision.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

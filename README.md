@@ -21,8 +21,11 @@ ECO layouts (ECO A in every pair slice, ECO B in the top) on the routed
 databases it had just made, ended the whole sign-off run of every level of
 both revisions (pair_slice, mesh_port_unit and zingel_cds; pair_slice_eco_a
 and zingel_cds_eco_b) with `SIGNOFF PASS` under the release bars, and passed
-the project's own checks on both (scan shift, four-state reset, flat timing
-across the hierarchy, targets). Each release run compared its figures with
+the project's own checks: scan shift, four-state reset, flat timing across the
+hierarchy and targets on the base, scan shift and flat timing on the ECO
+revision. The four-state reset check and the targets script had no ECO item
+then; both were run on the ECO revision afterwards, on the same layouts, and
+passed (run eco_checks_1). Each release run compared its figures with
 the committed record, made by runs signoff_clean_1 (base, at 703516f) and
 eco_clean_1 (ECO revision, at abd2800), and each record check passed. Both ECO
 netlists were proved equal to their patched RTL. `make handoff` then delivered
@@ -57,7 +60,7 @@ the run was built from.
 | response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles |
 | static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) |
 | static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 |
-| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | not read |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) |
 | top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen |
 | die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen |
 | plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen |
