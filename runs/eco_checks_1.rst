@@ -2,9 +2,9 @@
 .. eco_checks_1.rst   Reset and targets checks on the ECO revision
 .. ==============================================================
 
-==================================================
+==========================================================
 eco_checks_1: reset and targets checks of the ECO revision
-==================================================
+==========================================================
 
 1 Run
 =====
