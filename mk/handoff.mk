@@ -180,13 +180,16 @@ handoff-check:
 
 # The check case is generated like a level and checked as delivered,
 # which must pass. Its delay case has the first -max input delay 40 ps
-# later, and its pin case counts every port delay from a register on
-# the falling clock edge; both must fail. The verify case must fail
-# for every reason that its expect file lists.
+# later, its pin case counts every port delay from a register on the
+# falling clock edge, and its gate case holds the clock gate's test
+# enable at 1 again; all three must fail. The held case has the test
+# enable reach the gate through an OR gate, and its generation must
+# fail. The verify case must fail for every reason that its expect
+# file lists.
 HANDOFF_SELFTEST_DIR := $(HANDOFF_CHECK_DIR)/selftest
 HANDOFF_CHECK_CASE   := tests/cases/handoff_check_bad
 HANDOFF_VERIFY_CASE  := tests/cases/handoff_verify_bad
-HANDOFF_CHECK_CASES  := good delay pin
+HANDOFF_CHECK_CASES  := good delay pin gate
 
 define handoff_selftest_session
 { LEVEL=case_top NETLIST=$(HANDOFF_CHECK_CASE)/case.v SPEF= PARTITIONS= THREADS=1 \
@@ -225,6 +228,17 @@ handoff-selftest:
 	  $(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc > $(HANDOFF_SELFTEST_DIR)/delay/case_top.func.sdc
 	@sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {r3/CLK}]|' \
 	  $(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc > $(HANDOFF_SELFTEST_DIR)/pin/case_top.func.sdc
+	@{ cat $(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc; echo 'set_case_analysis 1 [get_ports {test_mode}]'; } \
+	  > $(HANDOFF_SELFTEST_DIR)/gate/case_top.func.sdc
+	@sed -e 's|\.SE(test_mode)|.SE(test_enable)|' \
+	  -e 's|^endmodule|  OR2x2_ASAP7_75t_R test_or (.A(test_mode), .B(a), .Y(test_enable));\nendmodule|' \
+	  $(HANDOFF_CHECK_CASE)/case.v > $(HANDOFF_SELFTEST_DIR)/held.v
+	@LEVEL=case_top NETLIST=$(HANDOFF_SELFTEST_DIR)/held.v SPEF= PARTITIONS= THREADS=1 \
+	  SDC=$(HANDOFF_CHECK_CASE)/case.func.sdc OUT=$(HANDOFF_SELFTEST_DIR)/held.func.sdc \
+	  RAW=$(HANDOFF_SELFTEST_DIR)/held.original.sdc FIGURES=$(HANDOFF_SELFTEST_DIR)/held.original.txt \
+	  SDC_LABEL=$(HANDOFF_CHECK_CASE)/case.func.sdc SDC_SUM=none NETLIST_SUM=none SPEF_SUM=none COMMIT="$(HANDOFF_COMMIT)" \
+	  $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST_DIR)/handoff_generate_held.out 2>&1; \
+	  echo $$? > $(HANDOFF_SELFTEST_DIR)/handoff_generate_held.status
 	@$(foreach case,$(HANDOFF_CHECK_CASES),$(call handoff_selftest_session,$(case),sta,$(STA) -no_splash -exit scripts/handoff_check.tcl) & \
 	  $(call handoff_selftest_session,$(case),router,$(PNR) -exit scripts/handoff_check.tcl);) wait
 	@for case in $(HANDOFF_CHECK_CASES); do \
@@ -250,6 +264,8 @@ handoff-selftest:
 	fi; \
 	$(call handoff_selftest_verdict,handoff_check_delay,$(HANDOFF_CHECK_CASE)/expect.delay); \
 	$(call handoff_selftest_verdict,handoff_check_pin,$(HANDOFF_CHECK_CASE)/expect.pin); \
+	$(call handoff_selftest_verdict,handoff_check_gate,$(HANDOFF_CHECK_CASE)/expect.gate); \
+	$(call handoff_selftest_verdict,handoff_generate_held,$(HANDOFF_CHECK_CASE)/expect.held); \
 	$(call handoff_selftest_verdict,handoff_verify,$(HANDOFF_VERIFY_CASE)/expect); \
 	echo "handoff-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

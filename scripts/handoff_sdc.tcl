@@ -21,6 +21,119 @@ set ::clock_tree_built 1
 session_constraints $sdc
 session_parasitics
 
+# --------------------------------------------------------------
+# Clock gates' test pins
+# --------------------------------------------------------------
+
+# OpenSTA passes no rising edge through a clock gate whose test enable
+# is held at 1, and leaves every register behind it untimed. A port
+# held by case analysis that reaches such pins through buffers keeps
+# its value on every other pin that it reaches, and the gates' test
+# pins are left free. The gates then pass the clock in any timer, and
+# the only checks added are those of the gates' enables.
+proc gate_test_pins {} {
+    set pins {}
+    foreach lib [kit_libs slow] {
+        set channel [open $lib]
+        if {[string match *.gz $lib]} {
+            zlib push gunzip $channel
+        }
+        set cell ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+            } elseif {[regexp {clock_gate_test_pin\s*:\s*true} $line] && $cell ne "" && $pin ne ""} {
+                dict set pins $cell/$pin 1
+            }
+        }
+        close $channel
+    }
+    return [dict keys $pins]
+}
+
+proc case_leaves {net} {
+    set leaves {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set instance [get_cells -of_objects $pin]
+        set cell [get_property $instance liberty_cell]
+        if {$cell ne "" && [get_property $cell is_buffer]} {
+            foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+                lappend leaves {*}[case_leaves [get_nets -of_objects $output]]
+            }
+        } else {
+            lappend leaves $pin
+        }
+    }
+    return $leaves
+}
+
+proc pin_is_one {pin} {
+    sta::redirect_string_begin
+    report_constant $pin
+    return [regexp -line {\s1\s*$} [sta::redirect_string_end]]
+}
+
+set test_pins [gate_test_pins]
+if {![llength $test_pins]} {
+    error "handoff_sdc: the libraries name no clock gate test pin"
+}
+set gates {}
+set freed {}
+foreach instance [get_cells *] {
+    set cell [get_property $instance liberty_cell]
+    if {$cell eq ""} {
+        continue
+    }
+    foreach name $test_pins {
+        lassign [split $name /] master port
+        if {[get_name $cell] eq $master} {
+            foreach pin [get_pins -of_objects $instance -filter "lib_pin_name == $port"] {
+                dict set gates [get_full_name $pin] $pin
+            }
+        }
+    }
+}
+
+write_sdc $::env(RAW)
+set source [open $::env(RAW)]
+set cases [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports \{([^\}]+)\}\]$} [read $source]]
+close $source
+foreach {line value port} $cases {
+    set leaves [case_leaves [get_nets $port]]
+    set kept {}
+    set released 0
+    foreach leaf $leaves {
+        if {[dict exists $gates [get_full_name $leaf]]} {
+            incr released
+        } else {
+            lappend kept $leaf
+        }
+    }
+    if {!$released} {
+        continue
+    }
+    unset_case_analysis [get_ports $port]
+    if {[llength $kept]} {
+        set_case_analysis $value $kept
+    }
+    lappend freed "$port $released [llength $kept]"
+    puts "handoff_sdc: $port held at $value on [llength $kept] pins, $released clock gate test pins left free"
+}
+set held 0
+dict for {name pin} $gates {
+    if {[pin_is_one $pin]} {
+        incr held
+    }
+}
+if {$held} {
+    error "handoff_sdc: $held of [dict size $gates] clock gate test pins are still held at 1"
+}
+
 session_slacks $::env(FIGURES)
 write_sdc $::env(RAW)
 
@@ -44,6 +157,21 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
+set notes {}
+foreach entry $freed {
+    lassign $entry port released kept
+    if {$kept} {
+        set held "is set on the $kept pins that it reaches other than"
+    } else {
+        set held "is left out, since it reaches nothing but"
+    }
+    set gates [expr {$released == 1 ? "1 clock gate" : "$released clock gates"}]
+    lappend notes "#" \
+        "# The case analysis on $port $held" \
+        "# the test enables of $gates. These are left free, so that every" \
+        "# timer passes the clock through the gates."
+}
+
 set name [file tail $out]
 set rule "# [string repeat = 62]"
 set text [join [list \
@@ -64,6 +192,7 @@ set text [join [list \
     "# the mean clock arrival at the slow, typical and fast corners, as" \
     "# the committed constraints ask once the clock tree is built. Clocks" \
     "# are propagated. Change the committed constraints, not this file." \
+    {*}$notes \
     "" \
     {*}$body] \n]
 
