@@ -104,6 +104,9 @@ set source [open $::env(RAW)]
 set cases [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports \{([^\}]+)\}\]$} [read $source]]
 close $source
 foreach {line value port} $cases {
+    if {$value ne "1"} {
+        continue
+    }
     set leaves [case_leaves [get_nets $port]]
     set kept {}
     set released 0
