@@ -25,6 +25,7 @@ CI_SERIAL := \
   floorplan-check-pair_slice:check-floorplan-pair_slice \
   floorplan-check-selftest:check-floorplan-selftest \
   scripts-selftest:scripts-selftest \
+  handoff-selftest:handoff-selftest \
   early-pair_slice:early-pair_slice \
   early-mesh_port_unit:early-mesh_port_unit \
   early-zingel_cds:early-zingel_cds

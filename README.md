@@ -169,8 +169,9 @@ its largest accepted depth of 64. Neither was padded or cut.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on sources only (lock, design, bench, mutants) at every level, the
 pair slice's flow through global placement, the equivalence of that netlist
-with the RTL, the early sign-off of every level, and the floorplan and scan
-check with its self-test. Its last line is the tally of the steps.
+with the RTL, the early sign-off of every level, the floorplan and scan
+check with its self-test, and the self-tests of the project's other scripts and
+of the hand-off SDC. Its last line is the tally of the steps.
 
 | Target | What it does |
 |---|---|
