@@ -182,9 +182,9 @@ handoff-check:
 # which must pass. Its delay case has the first -max input delay 40 ps
 # later, its pin case counts every port delay from a register on the
 # falling clock edge, and its gate case holds the clock gate's test
-# enable at 1 again; all three must fail. The held case has the test
-# enable reach the gate through an OR gate, and its generation must
-# fail. The verify case must fail for every reason that its expect
+# enable at 1 again; all three must fail. The test enable reaches the
+# gate through two inverters. The held case has a NAND gate in place of
+# the second, and its generation must fail. The verify case must fail for every reason that its expect
 # file lists.
 HANDOFF_SELFTEST_DIR := $(HANDOFF_CHECK_DIR)/selftest
 HANDOFF_CHECK_CASE   := tests/cases/handoff_check_bad
@@ -230,8 +230,7 @@ handoff-selftest:
 	  $(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc > $(HANDOFF_SELFTEST_DIR)/pin/case_top.func.sdc
 	@{ cat $(HANDOFF_SELFTEST_DIR)/good/case_top.func.sdc; echo 'set_case_analysis 1 [get_ports {test_mode}]'; } \
 	  > $(HANDOFF_SELFTEST_DIR)/gate/case_top.func.sdc
-	@sed -e 's|\.SE(test_mode)|.SE(test_enable)|' \
-	  -e 's|^endmodule|  OR2x2_ASAP7_75t_R test_or (.A(test_mode), .B(a), .Y(test_enable));\nendmodule|' \
+	@sed 's|INVx1_ASAP7_75t_R test_restore (\.A(test_mode_n),|NAND2x1_ASAP7_75t_R test_restore (.A(test_mode_n), .B(a),|' \
 	  $(HANDOFF_CHECK_CASE)/case.v > $(HANDOFF_SELFTEST_DIR)/held.v
 	@LEVEL=case_top NETLIST=$(HANDOFF_SELFTEST_DIR)/held.v SPEF= PARTITIONS= THREADS=1 \
 	  SDC=$(HANDOFF_CHECK_CASE)/case.func.sdc OUT=$(HANDOFF_SELFTEST_DIR)/held.func.sdc \

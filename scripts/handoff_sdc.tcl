@@ -27,10 +27,11 @@ session_parasitics
 
 # OpenSTA passes no rising edge through a clock gate whose test enable
 # is held at 1, and leaves every register behind it untimed. A port
-# held by case analysis that reaches such pins through buffers keeps
-# its value on every other pin that it reaches, and the gates' test
-# pins are left free. The gates then pass the clock in any timer, and
-# the only checks added are those of the gates' enables.
+# held at 1 that reaches such pins through buffers and inverters keeps
+# its value, inverted where it must be, on every other pin that it
+# reaches, and the gates' test pins are left free. The gates then pass
+# the clock in any timer, and the only checks added are those of the
+# gates' enables.
 proc gate_test_pins {} {
     set pins {}
     foreach lib [kit_libs slow] {
@@ -53,7 +54,7 @@ proc gate_test_pins {} {
     return [dict keys $pins]
 }
 
-proc case_leaves {net} {
+proc case_leaves {net value} {
     set leaves {}
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] ne "input"} {
@@ -62,11 +63,15 @@ proc case_leaves {net} {
         set instance [get_cells -of_objects $pin]
         set cell [get_property $instance liberty_cell]
         if {$cell ne "" && [get_property $cell is_buffer]} {
-            foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                lappend leaves {*}[case_leaves [get_nets -of_objects $output]]
-            }
+            set next $value
+        } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+            set next [expr {1 - $value}]
         } else {
-            lappend leaves $pin
+            lappend leaves [list $pin $value]
+            continue
+        }
+        foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+            lappend leaves {*}[case_leaves [get_nets -of_objects $output] $next]
         }
     }
     return $leaves
@@ -107,25 +112,30 @@ foreach {line value port} $cases {
     if {$value ne "1"} {
         continue
     }
-    set leaves [case_leaves [get_nets $port]]
-    set kept {}
+    set kept {0 {} 1 {}}
     set released 0
-    foreach leaf $leaves {
-        if {[dict exists $gates [get_full_name $leaf]]} {
+    foreach leaf [case_leaves [get_nets $port] $value] {
+        lassign $leaf pin level
+        if {$level == 1 && [dict exists $gates [get_full_name $pin]]} {
             incr released
         } else {
-            lappend kept $leaf
+            dict lappend kept $level $pin
         }
     }
     if {!$released} {
         continue
     }
     unset_case_analysis [get_ports $port]
-    if {[llength $kept]} {
-        set_case_analysis $value $kept
+    set count 0
+    foreach level {0 1} {
+        set pins [dict get $kept $level]
+        if {[llength $pins]} {
+            set_case_analysis $level $pins
+            incr count [llength $pins]
+        }
     }
-    lappend freed "$port $released [llength $kept]"
-    puts "handoff_sdc: $port held at $value on [llength $kept] pins, $released clock gate test pins left free"
+    lappend freed "$port $released $count"
+    puts "handoff_sdc: $port held on $count pins, $released clock gate test pins left free"
 }
 set held 0
 dict for {name pin} $gates {

@@ -14,6 +14,8 @@ module case_top (clk, test_mode, en, a, b, y, z);
   wire clk_left;
   wire clk_mid;
   wire clk_gated;
+  wire test_mode_n;
+  wire test_enable;
   wire clk_right;
   wire clk_inverted;
   wire a_n;
@@ -23,7 +25,9 @@ module case_top (clk, test_mode, en, a, b, y, z);
 
   BUFx2_ASAP7_75t_R tree_left (.A(clk), .Y(clk_left));
   BUFx2_ASAP7_75t_R tree_mid (.A(clk), .Y(clk_mid));
-  ICGx1_ASAP7_75t_R tree_gate (.CLK(clk_mid), .ENA(en), .SE(test_mode), .GCLK(clk_gated));
+  INVx1_ASAP7_75t_R test_invert (.A(test_mode), .Y(test_mode_n));
+  INVx1_ASAP7_75t_R test_restore (.A(test_mode_n), .Y(test_enable));
+  ICGx1_ASAP7_75t_R tree_gate (.CLK(clk_mid), .ENA(en), .SE(test_enable), .GCLK(clk_gated));
   BUFx2_ASAP7_75t_R tree_right (.A(clk_gated), .Y(clk_right));
   INVx1_ASAP7_75t_R tree_inverted (.A(clk), .Y(clk_inverted));
 
