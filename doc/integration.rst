@@ -321,6 +321,17 @@ delay there names its clock and reference pin (-clock fclk -reference_pin PIN),
 every port is named, and the clocks are propagated. The file's header gives the
 committed file, the layout, their checksums and the commit.
 
+OpenSTA passes no clock edge through a clock gate whose enable or test enable
+is held at 1. In shift mode the committed constraints hold test_mode at 1, and
+test_mode reaches the test enable of every clock gate in the partitions, in the
+mesh port unit through an inverter pair for 282 of its 332 gates. The delivered file therefore sets that case
+analysis on the other pins that test_mode reaches, inverted where it must be,
+and leaves the gates' test enables free. The gates pass the clock either way,
+and the only checks that this adds are those of the gates' enables. The
+generator stops if a gate's test enable is still held at 1 afterwards, as it is
+when the enable reaches the gate through logic. The header of such a file says
+how many gates were freed.
+
 The reference pin is chosen over the three corners at once, while the sign-off
 run chooses one for each corner in a session of its own. A timing run on the
 delivered file can therefore differ from the sign-off figures by the gap
@@ -346,7 +357,9 @@ the port delays that count from that pin without a message. The router reads
 the delivered file too, and its worst setup and hold slack at each corner must
 match the generating session's within 1 ps. make handoff-selftest runs the bad
 inputs: a delivered SDC with one delay 40 ps later, one whose reference pin
-sees only the falling clock edge, and a level whose files, views and sign-off
+sees only the falling clock edge, one that holds a clock gate's test enable at
+1 again, a netlist whose test enable reaches the gate through a NAND gate,
+which the generator must refuse, and a level whose files, views and sign-off
 run are out of date.
 
 OpenSTA's slacks are listed beside the router's but not judged, because the
@@ -358,14 +371,13 @@ Agreement of OpenSTA's slacks with the generating session within 1 ps is
 therefore not claimed, and the check rests on the constraints that OpenSTA
 holds and on the router's slacks instead.
 
-OpenSTA passes no clock edge through a clock gate whose enable is held at 1.
-In shift mode the test enable holds every gate open, so OpenSTA leaves 3,628
-of the pair slice's 5,373 registers and 11,076 of the mesh port unit's 12,328
-without a clock (make handoff-unclocked, run handoff_3), among them the shift
-SDCs' reference registers. The partitions' shift SDCs therefore fail make
-handoff-check, and shift-mode timing of the partitions needs a timer that
-passes the clock through such a gate, as the router and the sign-off runs do.
-The state of the last hand-off is recorded in run handoff_3.
+With the gates' test enables left free, OpenSTA clocks every register of the
+delivered partitions in both modes except the pair slice's 4 spare flops, whose
+clock pins are tied low, as the router does (make handoff-unclocked, run
+handoff_4). In run handoff_3, before this change, OpenSTA left 3,628 of the
+slice's 5,373 registers and 11,076 of the mesh port unit's 12,328 without a
+clock in shift mode, and the partitions' shift SDCs failed the check.
+The state of the last hand-off is recorded in run handoff_4.
 
 7 Power
 =======

@@ -1338,4 +1338,6 @@ revision. The four-state reset check and the targets script passed on the ECO
 revision's layouts afterwards (run eco_checks_1). Its figures equal those recorded by the base revision's
 clean run at commit 703516f (run signoff_clean_1) and the ECO revision's at
 commit abd2800 (run eco_clean_1). Both revisions were handed off from the same
-checkout (run handoff_3).
+checkout (run handoff_3). After a bench change, every level of both revisions
+passed a whole sign-off run with release bars again on the same layouts, and
+was handed off with shift SDCs that OpenSTA times as well (run handoff_4).

@@ -86,6 +86,9 @@ The runs that changed the flow have records of their own:
   full, in which core 1 is held back without bound (a listed miss).
 * eco_checks_1: the four-state reset check and the targets script on the ECO
   revision.
+* handoff_4: every level of both revisions signed off again with the release
+  bars on the release layouts, and the hand-off with the clock gates' test
+  enables left free in the shift SDCs, which now pass the check in OpenSTA.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
 

@@ -29,14 +29,20 @@ passed (run eco_checks_1). Each release run compared its figures with
 the committed record, made by runs signoff_clean_1 (base, at 703516f) and
 eco_clean_1 (ECO revision, at abd2800), and each record check passed. Both ECO
 netlists were proved equal to their patched RTL. `make handoff` then delivered
-every level of both revisions from the same checkout (run handoff_3). Commits
+every level of both revisions from the same checkout (run handoff_3), with
+shift SDCs of the partitions that OpenSTA could not time. Commits
 after f27b3fb leave the RTL, constraints, flow scripts and sign-off
 configurations unchanged. They add documents, the hand-off's writing of the
 ECO top's views, readings by a second timer and a bench run kept out of the
 design's run list, which found that core 1 of a split pair can be held back
 without bound (listed below). The flat-timing script, which now runs in
 OpenSTA too, gave the router's figures of run release_1 unchanged (run
-flat_opensta_1).
+flat_opensta_1). Since the bench had changed, every level of both revisions
+was judged again on the release layouts by a whole sign-off run with the
+release bars at commit 9ef196b. All five ended with `SIGNOFF PASS` and matched
+the record, and `make handoff` then delivered every level of both revisions
+with shift SDCs that OpenSTA times too. `make handoff-check` passes all six
+(run handoff_4).
 
 The RTL was frozen at commit abadd5b. One change followed, with a failing
 test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
@@ -131,20 +137,11 @@ its largest accepted depth of 64. Neither was padded or cut.
   168 million states, with the search still growing (doc/models.rst).
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF, as the sign-off command notes.
-- The delivered SDC reads in OpenSTA with the same constraints, but OpenSTA
-  passes no clock edge through a clock gate whose enable is held at 1. In
-  shift mode, where the test enable holds every gate open, it leaves 3,628 of
-  the slice's 5,373 registers and 11,076 of the mesh port unit's 12,328
-  unclocked, where the router leaves only the slice's 4 spare flops (make
-  handoff-unclocked, run handoff_3). The partitions' shift SDCs take their
-  reference register from among those, so make handoff-check fails them in
-  both revisions (4 of 6 levels). No reference register can cure it, since
-  OpenSTA cannot time most of those partitions' registers in shift mode.
 - On the delivered files the router's worst slacks differ from OpenSTA's by up
   to 8.5 ps at the top and 37.4 ps at the mesh port unit, whose output budget
   paths the router reads at -17.0 ps of setup slack at SS, where OpenSTA reads
-  +20.4 ps and sign-off +23.3 ps (run handoff_3). The hand-off check compares
-  only the router with its own generating session.
+  +20.4 ps and sign-off +23.3 ps (runs handoff_3 and handoff_4). The hand-off
+  check compares only the router with its own generating session.
 - The comments in the partitions' constraints give the flat-timing readings of
   the round that set each budget, a few ps from the final readings in the
   specification's section 9 (run port_budgets_1).
