@@ -323,10 +323,11 @@ committed file, the layout, their checksums and the commit.
 
 OpenSTA passes no clock edge through a clock gate whose enable or test enable
 is held at 1. In shift mode the committed constraints hold test_mode at 1, and
-test_mode reaches the test enable of every clock gate in the partitions, in the
-mesh port unit through an inverter pair for 282 of its 332 gates. The delivered file therefore sets that case
-analysis on the other pins that test_mode reaches, inverted where it must be,
-and leaves the gates' test enables free. The gates pass the clock either way,
+test_mode reaches the test enable of every clock gate in the partitions (in the
+mesh port unit through an inverter pair for 282 of its 332 gates). The
+delivered file therefore sets that case analysis on the other pins that
+test_mode reaches, inverted where it must be, and leaves the gates' test
+enables free. The gates pass the clock either way,
 and the only checks that this adds are those of the gates' enables. The
 generator stops if a gate's test enable is still held at 1 afterwards, as it is
 when the enable reaches the gate through logic. The header of such a file says
@@ -376,8 +377,8 @@ delivered partitions in both modes except the pair slice's 4 spare flops, whose
 clock pins are tied low, as the router does (make handoff-unclocked, run
 handoff_4). In run handoff_3, before this change, OpenSTA left 3,628 of the
 slice's 5,373 registers and 11,076 of the mesh port unit's 12,328 without a
-clock in shift mode, and the partitions' shift SDCs failed the check.
-The state of the last hand-off is recorded in run handoff_4.
+clock in shift mode, and the partitions' shift SDCs failed the check. The
+state of the last hand-off is recorded in run handoff_4.
 
 7 Power
 =======
