@@ -56,6 +56,7 @@ class cds_core_agent;
   bit         hold_snp_credit;
   bit         full_strobes;
   bit         stream_writes;
+  int         rate_limit;
   bit [47:0]  addr_base;
   int         addr_lines;
   bit [47:0]  shared_base;
@@ -63,6 +64,9 @@ class cds_core_agent;
   int         shared_percent;
   bit         in_reset;
   int         inject;
+
+  // Own requests of the last 7 cycles, newest in bit 0
+  bit [6:0]   recent_req;
 
   // What the last drive sent
   int         drive_beat;
@@ -101,6 +105,7 @@ class cds_core_agent;
     full_strobes = 0;
     stream_writes = 0;
     shared_percent = 0;
+    rate_limit = 8;
   endfunction
 
   function void set_random(int percent);
@@ -117,6 +122,7 @@ class cds_core_agent;
     foreach (txn_busy[i])
       txn_busy[i] = 0;
     txn_count = 0;
+    recent_req = '0;
     beats.delete();
     answers.delete();
     directed.delete();
@@ -208,6 +214,11 @@ class cds_core_agent;
       want_request = !stop_requests && beats.size() <= 1 && wdat_credits > 0;
     else
       want_request = !stop_requests && rng.chance(req_percent);
+
+    // At most rate_limit requests in any 8 cycles. The draws above are
+    // made first so that a limit of 8 leaves every run's sequence as it was.
+    if ($countones(recent_req) >= rate_limit)
+      want_request = 0;
     txn = free_txn();
     if (want_request && req_credits > 0 && txn >= 0) begin
       if (directed.size() > 0) begin
@@ -235,6 +246,7 @@ class cds_core_agent;
       if (opcode[3])
         queue_beats(len);
     end
+    recent_req = {recent_req[5:0], bundle.req_valid};
 
     // A request that the block must discard: 1 spends a credit, 2 has none
     if (inject != 0 && !bundle.req_valid) begin

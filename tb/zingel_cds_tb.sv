@@ -322,6 +322,7 @@ module zingel_cds_tb;
       "snoop":     test_snoop();
       "isolation": test_isolation();
       "tracker_share": test_tracker_share();
+      "tracker_share_rate": test_tracker_share_rate();
       "workload":  test_workload();
       "latency":   test_latency();
       "reset":     test_reset();

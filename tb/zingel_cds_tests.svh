@@ -2023,7 +2023,8 @@
   // 16 + R (R = 14 + 6 of jitter) and 9 cycles from credit to mesh port, 365.
   localparam int SHARE_BOUND = TRACKER_DEPTH * 4 * 10 / 8 + 16 + MESH_ROUND_TRIP + SHARE_JITTER + 9;
 
-  task automatic tracker_share_phase(int p, string name, bit single_beat, int window);
+  task automatic tracker_share_phase(int p, string name, bit single_beat, int window,
+                                     string run = "tracker_share", int lead_rate = 8);
     cds_core_agent cores [2];
     int     occupied;
     int     fewest;
@@ -2044,6 +2045,7 @@
       cores[a].credit_percent = 100;
       cores[a].max_len = single_beat ? 0 : 3;
     end
+    cores[0].rate_limit = lead_rate;
     env.meshes[p].round_trip = MESH_ROUND_TRIP;
     env.meshes[p].jitter = single_beat ? 0 : SHARE_JITTER;
     env.meshes[p].error_percent = single_beat ? 0 : 5;
@@ -2056,7 +2058,7 @@
       occupied = cores[0].txn_count + cores[1].txn_count;
     end
     if (occupied < SHARE_FULL) begin
-      fail("tracker_share", $sformatf("%s: tracker never filled, %0d outstanding", name, occupied));
+      fail(run, $sformatf("%s: tracker never filled, %0d outstanding", name, occupied));
       return;
     end
     note($sformatf("%s: tracker full after %0d cycles, %0d and %0d reads sent", name, cycle - start,
@@ -2114,8 +2116,8 @@
     expect_at_least($sformatf("%s: fewest reads outstanding in the window", name), fewest, SHARE_FULL);
     foreach (cores[a]) begin
       if (longest_gap[a] > SHARE_BOUND)
-        fail("tracker_share", $sformatf("%s: core %0d had no request on the mesh for %0d cycles, bound %0d",
-                                        name, a, longest_gap[a], SHARE_BOUND));
+        fail(run, $sformatf("%s: core %0d had no request on the mesh for %0d cycles, bound %0d",
+                            name, a, longest_gap[a], SHARE_BOUND));
     end
     env.pairs[p].set_idle();
     quiesce();
@@ -2129,4 +2131,30 @@
     $display("NOTE pair 1 in split mode, share bound %0d cycles", SHARE_BOUND);
     tracker_share_phase(1, "mesh_model", 0, window);
     tracker_share_phase(1, "back_to_back", 1, window);
+  endtask
+
+  // ============================================================
+  // The same with core 0 below full rate
+  // ============================================================
+
+  // Core 0 requests in any 8 cycles, the limit given to the cluster
+  localparam int SHARE_LEAD_RATE = 2;
+
+  task automatic test_tracker_share_rate();
+    int window;
+    int rate;
+    window = 2000;
+    rate = SHARE_LEAD_RATE;
+    void'($value$plusargs("share_window=%d", window));
+    void'($value$plusargs("core0_rate=%d", rate));
+    power_on();
+    if (rate < 1 || rate > 8) begin
+      fail("tracker_share_rate", $sformatf("core0_rate %0d is outside 1 to 8", rate));
+      return;
+    end
+    $display("NOTE pair 1 in split mode, core 0 at most %0d requests in 8 cycles, share bound %0d cycles",
+             rate, SHARE_BOUND);
+    $display("FIGURE core0_requests_in_8_cycles %0d", rate);
+    tracker_share_phase(1, "mesh_model", 0, window, "tracker_share_rate", rate);
+    tracker_share_phase(1, "back_to_back", 1, window, "tracker_share_rate", rate);
   endtask
