@@ -171,10 +171,16 @@ resets                    the two cores of a pair leave reset together with frst
                           restart
 writes                    a write of len + 1 beats is followed by len + 1 write-data
                           flits on the same core, in the request's cycle or later
-request share             in split mode, core 0 of a pair must not keep all 64
-                          tracker entries in use for long while core 1 waits. While
-                          core 0 sends at full rate with the tracker full, core 1
-                          gets no request credit at all (run tracker_share_1)
+request share             in split mode, while core 1 of a pair has requests to send,
+                          core 0 must send at most 2 requests in any 8 cycles. At
+                          that rate core 1 waited at most 69 cycles for the mesh
+                          with the tracker full, against a bound of 365, and at 3 in
+                          8 up to 453 cycles. At full rate core 1 gets no request
+                          credit at all (runs tracker_share_1 and tracker_share_2).
+                          The limit was measured with reads of 1 to 4 beats. A
+                          stream of 4-beat reads alone frees fewer than 2 tracker
+                          entries in 8 cycles, and the limit is not shown to hold
+                          for it
 ========================  ============================================================
 
 4.2 Mode switch

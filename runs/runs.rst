@@ -91,6 +91,8 @@ The runs that changed the flow have records of their own:
   enables left free in the shift SDCs, which now pass the check in OpenSTA.
 * zingel_cds_ir_2: the top's IR drop on one feed model, with the M7 straps at
   the partitions' pitch, and its sensitivity to other bump patterns.
+* tracker_share_2: the request credit share of a split pair with core 0 held
+  below full rate, in which core 1 meets its bound at 2 requests in 8 cycles.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
