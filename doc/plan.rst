@@ -263,8 +263,11 @@ core 0 takes each entry in the cycle after its release and the count never
 reaches 2. The bench run tracker_share shows it on both revisions: with both
 cores of a split pair sending reads at full rate, core 1 sent no request to
 the mesh for the whole 2,000-cycle window while core 0 sent 722 (run
-tracker_share_1). The run fails and is listed as a miss. The statement
-above that core 1 cannot be starved concerns the write port only.
+tracker_share_1). The run fails and is listed as a miss. With core 0 held to
+2 requests in any 8 cycles, core 1 waited at most 69 cycles for the mesh, and
+the integration notes give that limit to the cluster (run tracker_share_2).
+The statement above that core 1 cannot be starved concerns the write port
+only.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in

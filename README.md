@@ -124,9 +124,13 @@ its largest accepted depth of 64. Neither was padded or cut.
   0 sent 722 (bench run tracker_share, run tracker_share_1, on both
   revisions). The run fails and is listed in tb/pending. It was found after
   release 1.0, whose RTL has this behaviour. Curing it needs an RTL change (for
-  example a turn for core 1 when both are owed a credit) and a new layout, and
-  until then the cluster must not let core 0 of a split pair keep the tracker
-  full while core 1 waits (integration notes, section 4.1).
+  example a turn for core 1 when both are owed a credit) and a new layout.
+  Until then the cluster must hold core 0 of a split pair to at most 2
+  requests in any 8 cycles while core 1 has requests to send (integration
+  notes, section 4.1). At that rate core 1 waited at most 69 cycles, and at 3
+  in 8 up to 453 (bench run tracker_share_rate, run tracker_share_2). The
+  limit was measured with reads of 1 to 4 beats on seeds 1 to 3 and is not
+  shown for a stream of 4-beat reads alone.
 - The bench does not check whether a request credit spent on a read that is
   discarded as a protocol error at the end of a switch is returned, since the
   interface leaves it open, and the reference model leaves a mismatch in the
