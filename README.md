@@ -33,9 +33,9 @@ every level of both revisions from the same checkout (run handoff_3), with
 shift SDCs of the partitions that OpenSTA could not time. Commits
 after f27b3fb leave the RTL, constraints, flow scripts and sign-off
 configurations unchanged. They add documents, the hand-off's writing of the
-ECO top's views, readings by a second timer and a bench run kept out of the
+ECO top's views, readings by a second timer and bench runs kept out of the
 design's run list, which found that core 1 of a split pair can be held back
-without bound (listed below). The flat-timing script, which now runs in
+without bound and measured the limit on core 0 that avoids it (listed below). The flat-timing script, which now runs in
 OpenSTA too, gave the router's figures of run release_1 unchanged (run
 flat_opensta_1). Since the bench had changed, every level of both revisions
 was judged again on the release layouts by a whole sign-off run with the
