@@ -215,8 +215,11 @@ than 1, and split mode at the threshold that stands for the RTL's
 CREDIT_FREE_MIN = 4 with all bundle shapes. The model counts the threshold
 before the request credit and the RTL after it, so the model at 5 stands for
 the RTL at 4. Split mode at 5 was checked with an 8-entry queue and with
-requests and write data only, and the runs with snoop responses as well were
-stopped past 9.5 and then 168 million states and are unchecked (section 5). The three mesh
+requests and write data only. With snoop responses as well, the searches with
+8 and 6 entries were stopped past 168 and 226 million states and are
+unchecked. A 5-entry queue was searched to the end for the invariants and
+assertions, without the liveness property, but at that size a spent request
+credit is never returned (section 5). The three mesh
 inputs are joined into one event. An empty queue restarts at entry 0, which
 the RTL need not do, so pointer wrap is checked only while a queue stays busy.
 Credits are 1 a channel instead of 4.
@@ -285,13 +288,8 @@ Two further runs at CREDIT_FREE_MIN = 5, which stands for the RTL's 4, were
 made with the same command and the sizes set on its command line. They are
 listed below and are recorded in the Zingel-CDS specification, section 13.1.
 Each reported no error. The split run exceeds the five-minute limit, so it is
-not in the list of make model. Split mode at 5 with snoop responses as well
-(QUEUE=8, SHAPES=3) was stopped past 9.5 million states with its search still
-growing. A second attempt, generated with the same overrides and run by hand
-with rumur's 5 threads and no time limit, passed 168 million states in 61
-minutes with 19 million states still queued, and was stopped as its memory
-grew. The case remains unchecked, as does the request with write data in split
-mode.
+not in the list of make model. The request with write data in split mode at 5
+remains unchecked.
 
 ======================  ============================  =========  ===========  ========
 Run                     Sizes                         States     Rules fired  Time (s)
@@ -300,6 +298,50 @@ pipeline_lockstep_min5  8 entries, 5 of 5 shapes      1,045,976  2,843,378    13
 pipeline_split_min5     queue of 8, requests and      5,510,906  17,926,234   1,868
                         write data only
 ======================  ============================  =========  ===========  ========
+
+Split mode at 5 with snoop responses as well (SHAPES = 3) was not settled at the
+queue of 8 entries. The first run, by make model, was stopped past 9.5 million
+states with its search still growing, and a second, run by hand with rumur's
+5 threads and no time limit, passed 168 million states in 61 minutes with 19
+million states still queued and was stopped as its memory grew. With the
+liveness property a state of this model takes 112 bytes, so the 30 GB that
+such a run may use holds about 250 million states. Smaller queues were
+therefore run with ``make model-split-snoop``, which uses 6 threads, rumur's
+``--pointer-bits 48`` and a seen-state set allocated whole at the start, and
+leaves the liveness property out of the generated copy. rumur proves that
+property after the search on one thread, and the split run with requests and
+write data spent 26 of its 31 minutes there. The runs are listed below, on
+rumur v2025.02.02-1 with cc -O2 -mcx16 (run model_split_1).
+
+=========================  =====  ================  ===========  ========  ========
+Run                        Queue  States            Rules fired  Time (s)  Memory
+=========================  =====  ================  ===========  ========  ========
+pipeline_split_snoop_q6    6      past 226,540,000  not reached  4,804     22.7 GiB
+pipeline_split_snoop_q5    5      95,725,358        412,685,704  2,327     8.5 GiB
+=========================  =====  ================  ===========  ========  ========
+
+The 6-entry run was stopped with about 66 million states still queued. The
+5-entry run reported no error, and the target, with a time limit of 3,600 s,
+is not in the list of make model.
+
+The 5-entry run is a weak reduction. A request credit is returned while the
+queue size less the reservation is at least 5, so with 5 entries only at a
+reservation of 0, which needs the core's write-data and snoop-response
+credits to be owed at the same decision with its queue, skid and port
+register empty. An owed credit of either kind is returned at the first
+decision with a reservation of 4 or less, and the reservation falls by at
+most one a cycle, so at most one of them is owed when it reaches 0. A spent
+request credit is therefore never returned, and each core sends at most one
+request. The run checks the withheld side of the threshold, with snoop
+responses and write data from both cores, which a witness run reached in 4
+cycles. With 6 entries a request credit is returned at a reservation of 0 or
+1, and a witness run returned one at 1 in 4 cycles while the other core held
+its credits, so 6 entries is the smallest queue that exercises both sides of
+the threshold, and it is unchecked.
+
+Still unchecked in split mode at 5 with snoop responses are queues of 6 to 8
+entries, and with them every request credit returned at the threshold, the
+liveness property at any queue size, and the request with write data.
 
 6 Broken rules
 ==============

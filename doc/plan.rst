@@ -1013,7 +1013,11 @@ split run at 1), its search passed 9.5 million states in 8 minutes with the
 list of open states still growing, and it was stopped. A second attempt at the
 same sizes, generated with the same overrides and run by hand with 5 threads and
 no time limit, passed 168 million states in 61 minutes with 19 million still
-queued, and was stopped as its memory grew; that case remains unchecked. The run below leaves out
+queued, and was stopped as its memory grew, and a 6-entry queue was stopped
+past 226 million states. Those cases remain unchecked. A 5-entry queue passes
+the invariants and assertions at 95,725,358 states, without the liveness
+property, but at that size a spent request credit is never returned (the
+Zingel-CDS protocol models, section 5). The run below leaves out
 the snoop response and the request with write data (SHAPES = 2), so its
 bundles are requests and write data. The runs are listed below, with 2
 threads.
@@ -1035,7 +1039,8 @@ and every bundle can leave, in both modes. The split run took 31 minutes, of
 which the search took 5 and the liveness property the rest. That is longer than
 the five minutes to which the models are held (section 15.1), so the run stays
 out of make model's list and is recorded here. Split mode at this threshold
-with snoop responses and requests with write data remains unchecked.
+remains unchecked with requests with write data, and with snoop responses at
+queues of 6 or more entries.
 
 13.2 ECO B
 ----------

@@ -32,6 +32,8 @@ MODEL_FAULTS := \
 
 # Generate, compile and run one configuration. Overrides rewrite the
 # model's const lines, so the checked source stays the one in model/.
+# Optional: threads, time limit, rumur flags, and "safety" to drop the
+# liveness property from the generated copy.
 define model_run
 	set -euo pipefail; \
 	name=$(1); source=$(2); overrides="$(3)"; \
@@ -42,14 +44,18 @@ define model_run
 	  grep -q "^  $$key *: " $$model || { echo "model: $$source has no constant $$key"; exit 1; }; \
 	  sed -i "s/^\(  $$key *: *\)[^;]*;/\1$$value;/" $$model; \
 	done; \
-	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name.c $$model; \
+	if [ "$(7)" = safety ]; then \
+	  grep -q '^liveness ' $$model || { echo "model: $$source has no liveness property"; exit 1; }; \
+	  sed -i '/^liveness /,$$d' $$model; \
+	fi; \
+	$(RUMUR) --threads $(or $(4),$(MODEL_THREADS)) $(6) --output $(MODEL_BUILD)/$$name.c $$model; \
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	start=$$(date +%s); \
 	status=0; \
-	timeout $(MODEL_TIME) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
+	timeout $(or $(5),$(MODEL_TIME)) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(grep -E '^[[:space:]]*[0-9]+ states, ' $(MODEL_BUILD)/$$name.log | tail -1 | sed -e 's/^[[:space:]]*//' -e 's/ in .*//' || true); \
-	if [ $$status -eq 124 ]; then echo "model $$name: TIME-OUT after $(MODEL_TIME) s"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "model $$name: TIME-OUT after $(or $(5),$(MODEL_TIME)) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
 	  echo "model $$name: FAIL ($$states, $$seconds s)"; \
 	  grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | tail -1; \
@@ -58,7 +64,7 @@ define model_run
 	echo "model $$name: PASS ($$states, $$seconds s)"
 endef
 
-.PHONY: model model-fault model-tool
+.PHONY: model model-fault model-tool model-split-snoop
 
 model-tool:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
@@ -71,3 +77,22 @@ model: model-tool
 model-fault: model-tool
 	@$(foreach run,$(filter $(MODEL_FAULT):%,$(MODEL_FAULTS)),$(call model_run,fault$(MODEL_FAULT),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))) &&) true
 	@test -n "$(filter $(MODEL_FAULT):%,$(MODEL_FAULTS))" || { echo "model: no fault $(MODEL_FAULT)"; exit 1; }
+
+# ==============================================================
+# Split mode at the threshold with snoop responses
+# ==============================================================
+
+# The searches with queues of 8 and 6 entries were stopped past 168 and
+# 226 million states, still growing, so the queue is cut to 5. At that
+# size a spent request credit is never returned, so only the withheld side
+# of the threshold is covered. rumur proves liveness on one thread after
+# the search, which would take many hours here, so the run checks the
+# invariants and assertions only. The set is allocated whole (2^28 slots
+# at 72 bytes a state) to avoid the memory peak of a rehash.
+MODEL_SNOOP_RUN     := pipeline_split_snoop_q5:cds_slice_pipeline:QUEUE=5,SHAPES=3,CREDIT_FREE_MIN=5,FIRST_MODE=0,LAST_MODE=0
+MODEL_SNOOP_THREADS := 6
+MODEL_SNOOP_TIME    := 3600
+MODEL_SNOOP_FLAGS   := --pack-state on --reorder-fields on --pointer-bits 48 --set-capacity 154618822656
+
+model-split-snoop: model-tool
+	@$(call model_run,$(word 1,$(subst :, ,$(MODEL_SNOOP_RUN))),$(word 2,$(subst :, ,$(MODEL_SNOOP_RUN))),$(word 3,$(subst :, ,$(MODEL_SNOOP_RUN))),$(MODEL_SNOOP_THREADS),$(MODEL_SNOOP_TIME),$(MODEL_SNOOP_FLAGS),safety)

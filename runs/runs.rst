@@ -93,6 +93,9 @@ The runs that changed the flow have records of their own:
   the partitions' pitch, and its sensitivity to other bump patterns.
 * tracker_share_2: the request credit share of a split pair with core 0 held
   below full rate, in which core 1 meets its bound at 2 requests in 8 cycles.
+* model_split_1: the slice pipeline model in split mode at the threshold
+  with snoop responses, stopped at queues of 8 and 6 entries and passing at 5
+  without the liveness property.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

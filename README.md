@@ -136,9 +136,13 @@ its largest accepted depth of 64. Neither was padded or cut.
   interface leaves it open, and the reference model leaves a mismatch in the
   last two cycles before frst_n acts to the next register reads; only
   test=drain_flag_fault checks that case exactly.
-- The slice pipeline model at the ECO A threshold was run without snoop
-  responses in split mode; the runs with them were stopped past 9.5 and then
-  168 million states, with the search still growing (doc/models.rst).
+- The slice pipeline model at the ECO A threshold was checked in split mode
+  without snoop responses. With them, the searches with queues of 8 and 6
+  entries were stopped past 168 and 226 million states and are unchecked. A
+  5-entry queue passes without the liveness property (make model-split-snoop,
+  run model_split_1), but at that size a spent request credit is never
+  returned, so only the withheld side of the threshold is checked (Zingel-CDS
+  protocol models, section 5).
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF, as the sign-off command notes.
 - On the delivered files the router's worst slacks differ from OpenSTA's by up
