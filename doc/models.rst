@@ -331,8 +331,8 @@ credits to be owed at the same decision with its queue, skid and port
 register empty. An owed credit of either kind is returned at the first
 decision with a reservation of 4 or less, and the reservation falls by at
 most one a cycle, so at most one of them is owed when it reaches 0. A spent
-request credit is therefore never returned, and each core sends at most one
-request. The run checks the withheld side of the threshold, with snoop
+request credit is therefore never returned, which an added invariant
+confirmed over the whole search, and each core sends at most one request. The run checks the withheld side of the threshold, with snoop
 responses and write data from both cores, which a witness run reached in 4
 cycles. With 6 entries a request credit is returned at a reservation of 0 or
 1, and a witness run returned one at 1 in 4 cycles while the other core held

@@ -112,7 +112,7 @@ bypassed the queue in that cycle). With 6 entries the credit is returned at a
 reservation of 0 or 1.
 
 The 5-entry run therefore checks the withheld side of the threshold only,
-with each core sending at most one request. Two copies of the generated
+with each core sending at most one request. Three copies of the generated
 models, each with one added invariant, were run to show which side each size
 reaches, with the other core holding its credits in every trace:
 
@@ -128,6 +128,9 @@ Queue  Invariant added                                Result
        reserves an entry                              data and a snoop response,
                                                       then the mesh returns its
                                                       credits
+5      no request credit is ever returned             holds in the full search,
+                                                      95,725,358 states in
+                                                      2,276 s
 =====  =============================================  ==========================
 
 4 Not covered
