@@ -99,7 +99,16 @@ low, and none in the mesh port unit.
    eco/pair_slice/shift (OpenSTA) 4 of 5373 register clock pins carry no rising fclk edge
    eco/mesh_port_unit/shift (OpenSTA) 0 of 12328 register clock pins carry no rising fclk edge
 
-4 Still open
+4 Repeat
+========
+
+The bench gained run tracker_share_rate afterwards (run tracker_share_2), so
+the five sign-off runs were made again in the same way at commit fac6cb4 (21,
+41, 21, 30 and 36 minutes). Each ended with SIGNOFF PASS and passed its record
+check. make handoff at commit 0f45c15 then delivered all six levels, and make
+handoff-check passed all six with the same slacks as in the table above.
+
+5 Still open
 ============
 
 The router reads the mesh port unit's delivered functional constraints at

@@ -42,7 +42,8 @@ was judged again on the release layouts by a whole sign-off run with the
 release bars at commit 9ef196b. All five ended with `SIGNOFF PASS` and matched
 the record, and `make handoff` then delivered every level of both revisions
 with shift SDCs that OpenSTA times too. `make handoff-check` passes all six
-(run handoff_4).
+(run handoff_4). The same was repeated after the last bench change, with the
+sign-off runs at fac6cb4 and the hand-off at 0f45c15, with the same results.
 
 The RTL was frozen at commit abadd5b. One change followed, with a failing
 test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
