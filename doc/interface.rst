@@ -213,6 +213,14 @@ pulse reaches the core 3 cycles before the entry's bundle is presented on mesh
 port p. Write-data and snoop-response credits depend on buffer space alone and
 never wait for the tracker.
 
+In split mode the two cores of a pair share the tracker. When one entry is
+free and both cores are owed a request credit that only the tracker holds
+back, revisions with ECO C give it to the cores by turns, starting with core 0
+after reset, RESTART and a mode switch, and neither core then waits for more
+than two released entries. Revisions without ECO C give it to core 0, which
+can hold core 1 back without bound, and the cluster must limit core 0 as the
+Zingel-CDS integration notes, section 4.1, give.
+
 A credit that is withheld only by this condition is returned in the first cycle
 in which the condition holds. A request credit that waits for the entry of a
 bundle leaving the queue therefore reaches the core in cycle m - 3, where m is
@@ -637,21 +645,26 @@ frst_n alone                                    every flag is kept and reads bac
 9 Revisions
 ===========
 
-The block has a base revision and two functional ECOs, A in the pair slice and
-B in the top. Each ECO can be applied alone, and the ECO revision carries both.
-The mesh port unit is the same in every revision. The revisions are listed
-below.
+The block has a base revision and three functional ECOs, A and C in the pair
+slice and B in the top. Each ECO can be applied alone. Release 1.0 ships the
+base and eco (A and B), and release 1.1 ships eco_c (base and C) and eco_abc
+(A, B and C). The mesh port unit is the same in every revision. The revisions
+are listed below.
 
-========  ==========  ======  ===============  ==========================
-Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG
-========  ==========  ======  ===============  ==========================
-base      base        base    1                reserved, reads 0
-eco_a     ECO A       base    4                reserved, reads 0
-eco_b     base        ECO B   1                drain-mismatch flags
-eco       ECO A       ECO B   4                drain-mismatch flags
-========  ==========  ======  ===============  ==========================
+========  ==========  ======  ===============  ====================  ===============
+Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG            Last tracker
+                                                                     entry
+========  ==========  ======  ===============  ====================  ===============
+base      base        base    1                reserved, reads 0     core 0 first
+eco_a     ECO A       base    4                reserved, reads 0     core 0 first
+eco_b     base        ECO B   1                drain-mismatch flags  core 0 first
+eco       ECO A       ECO B   4                drain-mismatch flags  core 0 first
+eco_c     base + C    base    1                reserved, reads 0     by turns
+eco_abc   A + C       ECO B   4                drain-mismatch flags  by turns
+========  ==========  ======  ===============  ====================  ===============
 
 ECO A changes only the request credit threshold of section 3.4. The ports,
 the register map, and the latencies and throughput of section 5 are unchanged.
 ECO B adds the flags of section 8.5 and their hold on si_fault_status
-(section 7.2), and changes nothing else.
+(section 7.2), and changes nothing else. ECO C changes only which core of a split pair
+takes the last free tracker entry (section 3.4).

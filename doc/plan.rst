@@ -254,20 +254,21 @@ each core half of the pair's one bundle a cycle. When the credit loops limit
 the rate instead, the share follows the two waits above and is not fixed by
 the design, but neither core can be held without bound by the write port.
 
-Request credits share the tracker as well. In a cycle in which core 0 gets a
-request credit, core 1 gets one only while at least 2 tracker entries are
-free. This can hold back core 1's requests without bound while the tracker
-stays full. The free count rises by at most one released entry a cycle, and a
-core that sends at full rate is owed a request credit at every decision, so
-core 0 takes each entry in the cycle after its release and the count never
-reaches 2. The bench run tracker_share shows it on both revisions: with both
+Request credits share the tracker as well. In the base revision, in a cycle
+in which core 0 gets a request credit, core 1 gets one only while at least 2
+tracker entries are free. This can hold back core 1's requests without bound
+while the tracker stays full. The free count rises by at most one released
+entry a cycle, and a core that sends at full rate is owed a request credit at
+every decision, so core 0 takes each entry in the cycle after its release and
+the count never reaches 2. The bench run tracker_share shows it: with both
 cores of a split pair sending reads at full rate, core 1 sent no request to
 the mesh for the whole 2,000-cycle window while core 0 sent 722 (run
-tracker_share_1). The run fails and is listed as a miss. With core 0 held to
-2 requests in any 8 cycles, core 1 waited at most 69 cycles for the mesh, and
-the integration notes give that limit to the cluster (run tracker_share_2).
-The statement above that core 1 cannot be starved concerns the write port
-only.
+tracker_share_1). With core 0 held to 2 requests in any 8 cycles, core 1
+waited at most 69 cycles for the mesh, and the integration notes give that
+limit to the cluster for release 1.0 (run tracker_share_2). ECO C gives the
+last free entry to the two cores by turns and bounds the wait of both (section
+13.4). The statement above that core 1 cannot be starved concerns the write
+port only.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in
@@ -311,7 +312,9 @@ the mesh's response credits do not allow (section 3.2).
 
 A request credit reserves one buffer entry and one OTT entry. It is returned
 only while at least CREDIT_FREE_MIN buffer entries remain unreserved (1 in the
-base revision, 4 after ECO A) and an OTT entry is unreserved. Write-data and
+base revision, 4 after ECO A) and an OTT entry is unreserved. When only one
+entry is unreserved and both cores of a split pair could take it, the base
+revision gives it to core 0 and ECO C to the cores by turns (section 13.4). Write-data and
 snoop-response credits reserve buffer space only and do not wait for the OTT.
 Write data and snoop responses therefore make progress when requests cannot.
 
@@ -885,9 +888,10 @@ longest chain, about 7,000 flops, shifts in 70 us at 100 MHz.
 13 ECO provisions
 =================
 
-Two functional ECOs follow the base revision. Each is a script on the frozen
+Three functional ECOs follow the base revision. Each is a script on the frozen
 database with a patch to a copy of the RTL, and the floorplan, pins, SRAM
-placement and clock tree stay frozen. Each adds or moves at most 2% of its
+placement and clock tree stay frozen. A and B make release 1.0, and C, which
+applies to the slices of both release 1.0 revisions, makes release 1.1. Each adds or moves at most 2% of its
 level's cells, 400 in a slice and 220 in the top. The ECOs are listed below.
 
 ====  =======  ============================================================================
@@ -901,6 +905,8 @@ B     top      A sticky flag a pair, set by sts_mismatch while the pair's contro
                back there. While it is set, the pair's fault clear request does not start,
                so si_fault_status stays set. It is reset by srst_n, like the rest of the
                aggregator.
+C     slice    A turn bit for the last free tracker entry, so that both cores of a split
+               pair at full rate get request credits (section 13.4).
 ====  =======  ============================================================================
 
 The layout carries spare cells from the first placement, in kits of gates and
@@ -1145,18 +1151,21 @@ address phase ends at that edge or later has no effect.
 --------------
 
 The RTL of each revision is the frozen RTL with its patches applied, which make
-writes into a folder of its own. Each patch applies alone, and the two give the
-same RTL in either order. The mesh port unit is the same in every revision.
+writes into a folder of its own. Each patch applies alone, and every set of
+them gives the same RTL in any order. The mesh port unit is the same in every revision.
 The revisions are listed below.
 
-========  ===============  ==========  ======
-Revision  Patches          Pair slice  Top
-========  ===============  ==========  ======
-base      none             base        base
-eco_a     ECO A            ECO A       base
-eco_b     ECO B            base        ECO B
-eco       ECO A and ECO B  ECO A       ECO B
-========  ===============  ==========  ======
+========  =====================  ==========  ======  =======
+Revision  Patches                Pair slice  Top     Release
+========  =====================  ==========  ======  =======
+base      none                   base        base    1.0
+eco_a     ECO A                  ECO A       base
+eco_b     ECO B                  base        ECO B
+eco       ECO A and ECO B        ECO A       ECO B   1.0
+eco_c     ECO C                  base + C    base    1.1
+eco_ac    ECO A and ECO C        A + C       base
+eco_abc   ECO A, ECO B, ECO C    A + C       ECO B   1.1
+========  =====================  ==========  ======  =======
 
 Each revision's bench is a copy of the base bench with the bench patches of
 its ECOs applied, in the same way as the RTL, and it runs the base runs
@@ -1183,6 +1192,70 @@ si_fault_status to fall. ECO B holds it until DRAIN_FLAG is cleared too, as
 section 13.2 specifies, so the bench was brought to the specification and the
 RTL kept (the Zingel-CDS design review, RE-2). The cases of that review that
 no run covers yet are listed there as tests to add.
+
+13.4 ECO C
+----------
+
+In the base revision a split pair's request credits can starve core 1 while
+the tracker is full (section 3.6, run tracker_share_1). ECO C replaces the
+fixed priority of core 0 for the last free tracker entry with a turn. It
+changes the two request credit decisions of the decision stage and adds one
+register, the turn, to the slice. No port changes, and the mesh port unit and
+the top are unchanged.
+
+In each cycle a core is ready for a request credit when it is owed one and
+every condition of section 13.1 but the tracker holds: its queue keeps
+CREDIT_FREE_MIN entries unreserved after the credit, counting the write-data
+and snoop-response credits of the same cycle, and the drain does not withhold
+it (section 4.1). Core 1 is ready only in split mode and while the pair is not
+fenced. The tracker then decides as listed below, with F the unreserved OTT
+entries of the registered count (section 3.7).
+
+=======  ================  ==================================  =====================
+F        Cores ready       Request credits returned            Turn at the next edge
+=======  ================  ==================================  =====================
+0        any               none                                unchanged
+1        one               to the ready core                   unchanged
+1        both              to the core that has the turn       passes to the other
+2 or     any               to each ready core                  unchanged
+more
+=======  ================  ==================================  =====================
+
+The turn is core 0's after reset, after RESTART and after a mode switch, the
+cases that reload the unreserved counts (section 13.1). It changes only in a
+cycle in which both cores are ready and one entry is unreserved, so it never
+changes in lockstep, where core 1 is never ready, and lockstep decides exactly
+as in the base revision. A fence stops core 1 being ready, so a fenced pair
+leaves the turn as it stands until the restart clears it.
+
+A core that stays ready gets a request credit no later than the second entry
+that the tracker releases after the core became ready. If the other core takes
+the first, the turn passes, and the second goes to the waiting core whether
+the other core is ready or not. A release always reaches the decision, since F
+rises by one for it. A core that its queue's threshold holds back is not ready
+and gives up no turn, so CREDIT_FREE_MIN of 1 and of 4 behave alike. Both cores
+are bound the same way, so neither can be starved by the tracker at any rate of
+the other.
+
+With the mesh model of the bench, which answers reads of 1 to 4 beats with 8
+response beats in 10 cycles, a full tracker of 64 entries turns over in at most
+320 cycles. A request credit is therefore returned within one turnover plus one
+entry hold of 16 + R cycles (R = 14, with 6 more of jitter), and its request
+reaches the mesh port 9 cycles later, 365 cycles in all. This is the bound that
+test=tracker_share asserts for both cores at full rate, with seeds 1 to 3.
+
+ECO C adds no stage to any path. Uncontended latency is measured with the
+tracker nearly empty, where F is above 1 and the turn is not used, so request
+latency stays 7 cycles and response latency 6. Throughput is unchanged, because
+every released entry is still given in the cycle in which it is counted, to one
+core or the other. The drain withholds the request credits of both cores alike,
+and in HOLD at least 2 entries are unreserved, so the turn does not act there.
+
+The decision cone gains about two levels, because core 0's tracker condition
+now takes core 1's readiness, which does not depend on the tracker. Core 1's
+condition took core 0's grant before and now takes its readiness, which is one
+level shorter. The turn's next value depends only on the two readiness signals
+and F.
 
 14 Timing risks
 ===============
