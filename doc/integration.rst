@@ -370,13 +370,22 @@ which the generator must refuse, and a level whose files, views and sign-off
 run are out of date.
 
 OpenSTA's slacks are listed beside the router's but not judged, because the
-two timers differ on the same constraints, by up to 37.4 ps at the mesh port
-unit's slow corner (run handoff_3), where the router reads -17.0 ps of setup
-slack on output budget paths that OpenSTA reads at +20.4 ps and the sign-off
-run at +23.3 ps. The Zingel-CDS tool set, section 5, gives the causes.
-Agreement of OpenSTA's slacks with the generating session within 1 ps is
-therefore not claimed, and the check rests on the constraints that OpenSTA
-holds and on the router's slacks instead.
+two timers read the delivered port delays differently. Every output delay
+counts from the clock arrival at a reference pin. The router times that
+arrival as a capture clock, early for setup with credit for the clock path
+that it shares with the launching register, and late for hold. OpenSTA and the
+sign-off run take the late arrival for setup and the early one for hold, with
+no credit. Cell delays, wire delays, slews, loads and the constraints agree
+between the two. At the mesh port unit's slow corner the router's required
+time on output paths is therefore 40.5 ps earlier (52.8 ps between early and
+late arrival less 12.3 ps of credit), and the router reads -17.0 ps on 905
+mesh outputs, worst at mesh3_wdat_flit[10], where OpenSTA reads +23.4 ps and
+the sign-off run +23.3 ps (run handoff_5). The block is judged on the sign-off
+figures. An integrator who reads the delivered files in the router should
+expect its output budget paths to read that much lower, and the router's
+reading is the more pessimistic of the two. Agreement of OpenSTA's slacks with
+the generating session within 1 ps is therefore not claimed, and the check
+rests on the constraints that OpenSTA holds and on the router's slacks instead.
 
 With the gates' test enables left free, OpenSTA clocks every register of the
 delivered partitions in both modes except the pair slice's 4 spare flops, whose
