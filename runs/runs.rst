@@ -96,6 +96,8 @@ The runs that changed the flow have records of their own:
 * model_split_1: the slice pipeline model in split mode at the threshold
   with snoop responses, stopped at queues of 8 and 6 entries and passing at 5
   without the liveness property.
+* handoff_5: the cause of the router's and OpenSTA's different readings of the
+  mesh port unit's delivered output delays.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
