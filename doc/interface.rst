@@ -214,12 +214,15 @@ port p. Write-data and snoop-response credits depend on buffer space alone and
 never wait for the tracker.
 
 In split mode the two cores of a pair share the tracker. When one entry is
-free and both cores are owed a request credit that only the tracker holds
-back, revisions with ECO C give it to the cores by turns, starting with core 0
-after reset, RESTART and a mode switch, and neither core then waits for more
-than two released entries. Revisions without ECO C give it to core 0, which
-can hold core 1 back without bound, and the cluster must limit core 0 as the
-Zingel-CDS integration notes, section 4.1, give.
+free and both cores are owed a request credit, revisions with ECO C keep it
+for the core whose turn it is, and the turn passes to the other core when that
+core takes it. The turn is core 0's after reset, RESTART and a switch between
+split mode and lockstep. Either core then waits for at most two released
+entries and the cycles in which the core that holds the turn cannot yet take
+its credit (the Zingel-CDS specification, section 13.4). Revisions without
+ECO C give the entry to core 0, which can hold core 1 back without bound, and
+the cluster must limit core 0 as the Zingel-CDS integration notes, section
+4.1, give.
 
 A credit that is withheld only by this condition is returned in the first cycle
 in which the condition holds. A request credit that waits for the entry of a
@@ -660,6 +663,7 @@ eco_a     ECO A       base    4                reserved, reads 0     core 0 firs
 eco_b     base        ECO B   1                drain-mismatch flags  core 0 first
 eco       ECO A       ECO B   4                drain-mismatch flags  core 0 first
 eco_c     base + C    base    1                reserved, reads 0     by turns
+eco_ac    A + C       base    4                reserved, reads 0     by turns
 eco_abc   A + C       ECO B   4                drain-mismatch flags  by turns
 ========  ==========  ======  ===============  ====================  ===============
 

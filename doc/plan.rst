@@ -142,7 +142,8 @@ tail of the delay line and the buffer state, and it loads:
   of 259 bits with masking (section 3.4)
 * the pop of the head entry and the next SRAM read address
 * the count of unreserved buffer entries, its compare with CREDIT_FREE_MIN, the
-  OTT free check, and the six credit flops of the two cores (req, wdat, srsp)
+  OTT free check (with ECO C, and the turn for its last entry), and the six
+  credit flops of the two cores (req, wdat, srsp)
 * the SRAM write of an arriving lead bundle, whose enable, address and data the
   SRAM takes at this edge straight from the port register, so the write adds
   no register.
@@ -1172,10 +1173,14 @@ its ECOs applied, in the same way as the RTL, and it runs the base runs
 together with the ECOs' own. ECO A adds test=credit_threshold and
 test=drain_full_rate, and ECO B adds test=drain_flag and test=drain_flag_fault
 and makes test=switch clear DRAIN_FLAG after FAULT_CLEAR in its fence cases
-in DRAIN and in HOLD. make bench runs the base revision, make bench-eco runs
-the others by name, and make bench-eco-verilator runs their Verilator builds.
-The results at commit 49acbdb are listed below, the same in the simulator and
-in Verilator.
+in DRAIN and in HOLD. ECO C adds test=tracker_share with seeds 1 to 3, which
+fails on every revision without it, and test=tracker_turn_order,
+test=tracker_turn_alone, test=tracker_turn_switch and test=tracker_turn_reset
+with seeds 17 to 20 (section 13.4), and removes tracker_share from the bench's
+list of misses. make bench runs the base revision, make bench-eco runs the
+others by name, and make bench-eco-verilator runs their Verilator builds. The
+results at commit 49acbdb are listed below, the same in the simulator and in
+Verilator, with those of the ECO C revisions in the simulator alone.
 
 ========  ====  ===========  ===========
 Revision  Runs  Runs passed  Runs failed
@@ -1184,6 +1189,9 @@ base      12    12           none
 eco_a     14    14           none
 eco_b     14    14           none
 eco       16    16           none
+eco_c     19    19           none
+eco_ac    21    21           none
+eco_abc   23    23           none
 ========  ====  ===========  ===========
 
 Before the ECO B bench patch, test=switch failed on eco_b and eco in its two
@@ -1199,43 +1207,56 @@ no run covers yet are listed there as tests to add.
 In the base revision a split pair's request credits can starve core 1 while
 the tracker is full (section 3.6, run tracker_share_1). ECO C replaces the
 fixed priority of core 0 for the last free tracker entry with a turn. It
-changes the two request credit decisions of the decision stage and adds one
-register, the turn, to the slice. No port changes, and the mesh port unit and
-the top are unchanged.
+changes the tracker condition of the two request credit decisions of the
+decision stage and adds one register, the turn, to the slice. No port
+changes, and the mesh port unit and the top are unchanged.
 
-In each cycle a core is ready for a request credit when it is owed one and
-every condition of section 13.1 but the tracker holds: its queue keeps
-CREDIT_FREE_MIN entries unreserved after the credit, counting the write-data
-and snoop-response credits of the same cycle, and the drain does not withhold
-it (section 4.1). Core 1 is ready only in split mode and while the pair is not
-fenced. The tracker then decides as listed below, with F the unreserved OTT
-entries of the registered count (section 3.7).
+A core claims the last entry while it is owed a request credit. Core 0 claims
+while the pair is not fenced, and core 1 only in split mode and while the pair
+is not fenced. A core is ready for its request credit when every condition but
+the tracker holds: its queue keeps CREDIT_FREE_MIN entries unreserved after the
+credit, counting the write-data and snoop-response credits of the same cycle
+(section 13.1), the drain does not withhold it (section 4.1), and the skid
+rules of section 3.6 let it have a credit back (core 0 only while the skid is
+empty, core 1 only for a flit that has left the skid). A core can claim in a
+cycle in which it is not ready. The tracker then decides as listed below, with
+F the unreserved OTT entries of the registered count (section 3.7).
 
-=======  ================  ==================================  =====================
-F        Cores ready       Request credits returned            Turn at the next edge
-=======  ================  ==================================  =====================
-0        any               none                                unchanged
-1        one               to the ready core                   unchanged
-1        both              to the core that has the turn       passes to the other
-2 or     any               to each ready core                  unchanged
+=======  ==================================  ===================================  ========================
+F        Claims                              Request credits returned             Turn at the next edge
+=======  ==================================  ===================================  ========================
+0        any                                 none                                 unchanged
+1        the core whose turn it is           to that core if it is ready, else    passes to the other core
+                                             none                                 if that core got the
+                                                                                  entry and the other
+                                                                                  claims
+1        only the other core                 to the other core if it is ready     unchanged
+2 or     any                                 to each ready core                   unchanged
 more
-=======  ================  ==================================  =====================
+=======  ==================================  ===================================  ========================
 
-The turn is core 0's after reset, after RESTART and after a mode switch, the
-cases that reload the unreserved counts (section 13.1). It changes only in a
-cycle in which both cores are ready and one entry is unreserved, so it never
-changes in lockstep, where core 1 is never ready, and lockstep decides exactly
-as in the base revision. A fence stops core 1 being ready, so a fenced pair
-leaves the turn as it stands until the restart clears it.
+The turn is core 0's after reset, after RESTART and after a switch between
+split mode and lockstep, the events that reload the unreserved counts (section
+13.1). A PAIR_MODE write that keeps split mode and changes only the lag leaves
+the turn as it stands. Core 1 never claims in lockstep, so the turn does not
+change there and lockstep decides exactly as in the base revision. A fence
+ends both claims, and the restart clears the turn.
 
-A core that stays ready gets a request credit no later than the second entry
-that the tracker releases after the core became ready. If the other core takes
-the first, the turn passes, and the second goes to the waiting core whether
-the other core is ready or not. A release always reaches the decision, since F
-rises by one for it. A core that its queue's threshold holds back is not ready
-and gives up no turn, so CREDIT_FREE_MIN of 1 and of 4 behave alike. Both cores
-are bound the same way, so neither can be starved by the tracker at any rate of
-the other.
+The entry is kept for the core whose turn it is even in a cycle in which that
+core is not ready. Without this, the other core could take each entry that is
+released while the skid or the threshold holds the first core back, which the
+pair's own traffic can line up with the releases. A claiming core that holds
+the turn therefore takes the first free entry in the first cycle in which it is
+ready. A claiming core that does not hold the turn waits for at most one entry
+to the other core, after which the turn passes to it. Either core's wait for a
+request credit is thus bounded by two releases of the tracker and the cycles in
+which the core that holds the turn claims but is not ready. Those cycles are
+bounded in turn. The skid holds core 0 back for at most 8 cycles after its last
+write, and core 0 can write at most 11 flits from the credits it holds (section
+3.6). A flit of core 1 leaves the skid within 15 cycles, and 18 for write data.
+The threshold holds a core back only until its queue issues, at the pair's
+share of the mesh rate, and the drain withholds both cores' credits alike.
+CREDIT_FREE_MIN of 1 and of 4 differ only in how long the queue takes.
 
 With the mesh model of the bench, which answers reads of 1 to 4 beats with 8
 response beats in 10 cycles, a full tracker of 64 entries turns over in at most
@@ -1246,16 +1267,33 @@ test=tracker_share asserts for both cores at full rate, with seeds 1 to 3.
 
 ECO C adds no stage to any path. Uncontended latency is measured with the
 tracker nearly empty, where F is above 1 and the turn is not used, so request
-latency stays 7 cycles and response latency 6. Throughput is unchanged, because
-every released entry is still given in the cycle in which it is counted, to one
-core or the other. The drain withholds the request credits of both cores alike,
-and in HOLD at least 2 entries are unreserved, so the turn does not act there.
+latency stays 7 cycles and response latency 6. An entry that is kept for a core
+that is not ready stays unused for those cycles, which happens only while both
+cores claim with one entry free. The pair's throughput on the mesh is set by
+the mesh and its credits, not by the tracker, in the throughput runs, and
+test=workload still carries 64 bytes of write data a cycle. The drain withholds
+the request credits of both cores alike, and in HOLD at least 2 entries are
+unreserved, so the turn does not act there.
 
-The decision cone gains about two levels, because core 0's tracker condition
-now takes core 1's readiness, which does not depend on the tracker. Core 1's
-condition took core 0's grant before and now takes its readiness, which is one
-level shorter. The turn's next value depends only on the two readiness signals
-and F.
+The claims are compares of the owed counts with zero, so each core's tracker
+condition gains about one level over the base's compare of F, and core 1's no
+longer waits for core 0's grant. The turn's next value takes both grants.
+
+ECO C's runs check the rule at the ports. test=tracker_turn_order holds every
+mesh answer with the tracker full and then answers one read at a time, so that
+each released entry must give exactly one request credit, one cycle after the
+last response reaches the core, to the core that the table above names, and
+the cores must alternate. test=tracker_turn_alone runs each core alone at full
+rate and expects every released entry to go to it, and then a single read from
+the other core to be served within two released entries.
+test=tracker_turn_switch puts the turn at core 1, switches to lockstep and
+back, and expects lockstep to give each entry to the lead and core 0 to win
+the first contest after the switch. test=tracker_turn_reset does the same
+across frst_n and then pulses frst_n three times during contention. All four
+fail on the revisions without ECO C. Not covered by a run are a core that
+holds the turn while its threshold holds it back, a PAIR_MODE write that
+changes only the lag, and RESTART, whose clear of the turn cannot be seen at
+the ports apart from that of the switch that must precede a fence.
 
 14 Timing risks
 ===============

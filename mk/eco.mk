@@ -3,36 +3,50 @@
 # ==============================================================
 
 ECO_REV_ROOT    := $(BUILD)/eco
-ECO_REV_NAMES   := base eco_a eco_b eco
+ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
+ECO_PATCH_C     ?= eco/eco_c.rtl.patch
 ECO_REV_TB      := $(sort $(wildcard tb/*))
 ECO_TB_PATCH_A  ?= eco/eco_a.tb.patch
 ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
+ECO_TB_PATCH_C  ?= eco/eco_c.tb.patch
 REVISION        ?= eco
 
-# Patches of each revision, in the order they are applied
+# Patches of each revision, in the order they are applied. Release 1.0
+# ships base and eco (A + B); release 1.1 ships eco_c (base + C) and
+# eco_abc (A + B + C), whose slices are eco_c and eco_ac (A + C).
 ECO_REV_PATCHES_base      :=
 ECO_REV_PATCHES_eco_a      = $(ECO_PATCH_A)
 ECO_REV_PATCHES_eco_b      = $(ECO_PATCH_B)
 ECO_REV_PATCHES_eco        = $(ECO_PATCH_A) $(ECO_PATCH_B)
+ECO_REV_PATCHES_eco_c      = $(ECO_PATCH_C)
+ECO_REV_PATCHES_eco_ac     = $(ECO_PATCH_A) $(ECO_PATCH_C)
+ECO_REV_PATCHES_eco_abc    = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C)
 
 ECO_REV_TB_PATCHES_base   :=
 ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
 ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
 ECO_REV_TB_PATCHES_eco     = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B)
+ECO_REV_TB_PATCHES_eco_c   = $(ECO_TB_PATCH_C)
+ECO_REV_TB_PATCHES_eco_ac  = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_C)
+ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 
 # Bench runs that each ECO adds to the design's list, written as the
 # bench's run list writes them (@ for a space). The sign-off design
 # files of the ECO revisions must list the same runs.
 ECO_RUNS_A      := +test=credit_threshold@+seed=13 +test=drain_full_rate@+seed=14
 ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
+ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20
 
 ECO_REV_RUNS_base         :=
 ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)
 ECO_REV_RUNS_eco_b         = $(ECO_RUNS_B)
 ECO_REV_RUNS_eco           = $(ECO_RUNS_A) $(ECO_RUNS_B)
+ECO_REV_RUNS_eco_c         = $(ECO_RUNS_C)
+ECO_REV_RUNS_eco_ac        = $(ECO_RUNS_A) $(ECO_RUNS_C)
+ECO_REV_RUNS_eco_abc       = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.
@@ -104,37 +118,41 @@ eco-tb: $(addprefix eco-tb-,$(ECO_REV_NAMES))
 # Order of the patches
 # --------------------------------------------------------------
 
-# Each ECO waits on its own approval, so either may land first. B then A
-# must give exactly the RTL of A then B.
-ECO_REV_CHECK := $(ECO_REV_ROOT)/check
+# Each ECO waits on its own approval, so they may land in any order.
+# Every revision of two or more ECOs is applied again in the reverse
+# order and must give exactly the same RTL and bench, and each ECO
+# alone must change both.
+ECO_REV_CHECK   := $(ECO_REV_ROOT)/check
+ECO_REV_SINGLE  := eco_a eco_b eco_c
+ECO_REV_MULTI   := eco eco_ac eco_abc
 
-eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)) $(addsuffix /tb.list,$(ECO_REV_NAMES)))
-	@rm -rf $(ECO_REV_CHECK)
-	@mkdir -p $(ECO_REV_CHECK)/rtl
-	@cp $(ECO_REV_RTL) $(ECO_REV_CHECK)/rtl/
-	@for file in $(abspath $(ECO_PATCH_B) $(ECO_PATCH_A)); do \
-	  $(ECO_REV_APPLY) -d $(ECO_REV_CHECK) -i $$file \
-	    || { echo "eco-check: $$(basename $$file) does not apply after the other patch"; exit 1; }; \
+define eco_rev_reversed
+.PHONY: eco-check-order-$1
+eco-check-order-$1: $(ECO_REV_ROOT)/$1/rtl.list $(ECO_REV_ROOT)/$1/tb.list
+	@rm -rf $(ECO_REV_CHECK)/$1
+	@mkdir -p $(ECO_REV_CHECK)/$1/rtl $(ECO_REV_CHECK)/$1/tb
+	@cp $(ECO_REV_RTL) $(ECO_REV_CHECK)/$1/rtl/
+	@cp $(ECO_REV_TB) $(ECO_REV_CHECK)/$1/tb/
+	@for file in $(abspath $(shell printf '%s\n' $(ECO_REV_PATCHES_$1) | tac) $(shell printf '%s\n' $(ECO_REV_TB_PATCHES_$1) | tac)); do \
+	  $(ECO_REV_APPLY) -d $(ECO_REV_CHECK)/$1 -i $$$$file \
+	    || { echo "eco-check: $$$$(basename $$$$file) does not apply in the reverse order of $1"; exit 1; }; \
 	done
-	@if ! diff -r $(ECO_REV_ROOT)/eco/rtl $(ECO_REV_CHECK)/rtl > $(ECO_REV_CHECK)/order.diff; then \
-	  echo "eco-check: B then A differs from A then B ($(ECO_REV_CHECK)/order.diff)"; exit 1; fi
-	@for revision in eco_a eco_b; do \
+	@if ! diff -r $(ECO_REV_ROOT)/$1/rtl $(ECO_REV_CHECK)/$1/rtl > $(ECO_REV_CHECK)/$1/order.diff; then \
+	  echo "eco-check: $1 in the reverse order differs in its RTL ($(ECO_REV_CHECK)/$1/order.diff)"; exit 1; fi
+	@if ! diff -r $(ECO_REV_ROOT)/$1/tb $(ECO_REV_CHECK)/$1/tb > $(ECO_REV_CHECK)/$1/tb_order.diff; then \
+	  echo "eco-check: $1 in the reverse order differs in its bench ($(ECO_REV_CHECK)/$1/tb_order.diff)"; exit 1; fi
+endef
+$(foreach revision,$(ECO_REV_MULTI),$(eval $(call eco_rev_reversed,$(revision))))
+
+eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)) $(addsuffix /tb.list,$(ECO_REV_NAMES))) \
+    $(addprefix eco-check-order-,$(ECO_REV_MULTI))
+	@for revision in $(ECO_REV_SINGLE); do \
 	  if diff -rq rtl $(ECO_REV_ROOT)/$$revision/rtl > /dev/null; then \
 	    echo "eco-check: $$revision leaves the RTL unchanged"; exit 1; fi; \
-	done
-	@mkdir -p $(ECO_REV_CHECK)/tb
-	@cp $(ECO_REV_TB) $(ECO_REV_CHECK)/tb/
-	@for file in $(abspath $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_A)); do \
-	  $(ECO_REV_APPLY) -d $(ECO_REV_CHECK) -i $$file \
-	    || { echo "eco-check: $$(basename $$file) does not apply after the other bench patch"; exit 1; }; \
-	done
-	@if ! diff -r $(ECO_REV_ROOT)/eco/tb $(ECO_REV_CHECK)/tb > $(ECO_REV_CHECK)/tb_order.diff; then \
-	  echo "eco-check: bench B then A differs from A then B ($(ECO_REV_CHECK)/tb_order.diff)"; exit 1; fi
-	@for revision in eco_a eco_b; do \
 	  if diff -rq tb $(ECO_REV_ROOT)/$$revision/tb > /dev/null; then \
 	    echo "eco-check: $$revision leaves the bench unchanged"; exit 1; fi; \
 	done
-	@echo "eco-check: each patch applies alone, and both give the same RTL and bench in either order"
+	@echo "eco-check: each patch applies alone, and $(ECO_REV_MULTI) give the same RTL and bench in the reverse order"
 
 # --------------------------------------------------------------
 # Bench on a patched copy
