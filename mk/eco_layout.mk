@@ -19,7 +19,9 @@ ECO_SCRIPT_zingel_cds   := flow/zingel_cds/eco_b.tcl
 ECO_CORNERS_pair_slice  := flow/common/corners.tcl
 ECO_CORNERS_zingel_cds  := flow/common/corners.tcl flow/common/top_corners.tcl
 
-ECO_DIR          = $(BUILD)/eco/$1
+ECO_ROOT        ?= $(BUILD)/eco
+ECO_PREFIX      ?= eco
+ECO_DIR          = $(ECO_ROOT)/$1
 ECO_BASE         = $(ECO_BASE_$1)
 ECO_RTL_LIST     = $(BUILD)/eco/$(ECO_REVISION_$1)/rtl.list
 ECO_RTL_DIR      = $(or $(ECO_RTL_$1),$(BUILD)/eco/$(ECO_REVISION_$1)/rtl)
@@ -93,14 +95,17 @@ eco-cones-$1: $(call ECO_DIR,$1)/patch.tcl
 
 $(call ECO_DIR,$1)/stamps/cones.sum: FORCE scripts/eco_cones.py $(call ECO_BASE,$1)/final/$1.v $(call ECO_DIR,$1)/synth/$1.v \
     $(call ECO_VIEW_LIBS,$1)
-	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@echo "prefix $(ECO_PREFIX)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call ECO_DIR,$1)/patch.tcl: $(call ECO_DIR,$1)/stamps/cones.sum
 	@mkdir -p $(call ECO_DIR,$1)/reports $(call ECO_DIR,$1)/logs
 	@echo "eco: cones of $1"
 	@$(ECO_PYTHON) scripts/eco_cones.py --base $(call ECO_BASE,$1)/final/$1.v --new $(call ECO_DIR,$1)/synth/$1.v \
 	  $$(addprefix --lib ,$$(SYNTH_LIBS) $(call ECO_VIEW_LIBS,$1)) --hold scan_en=0 --skip 'scan_out*' \
-	  --patch $$@.new --report $(call ECO_DIR,$1)/reports/cones.txt > $(call ECO_DIR,$1)/logs/cones.log 2>&1 \
+	  --prefix $(ECO_PREFIX) --patch $$@.new --report $(call ECO_DIR,$1)/reports/cones.txt > $(call ECO_DIR,$1)/logs/cones.log 2>&1 \
 	  || { cat $(call ECO_DIR,$1)/logs/cones.log; exit 1; }
 	@mv $$@.new $$@
 	@cat $(call ECO_DIR,$1)/logs/cones.log
@@ -130,6 +135,26 @@ $(call ECO_DIR,$1)/final/$1.odb: $(call ECO_DIR,$1)/stamps/layout.sum
 $(call ECO_DIR,$1)/final/$1.def $(call ECO_DIR,$1)/final/$1.v: $(call ECO_DIR,$1)/final/$1.odb
 endef
 
+# A level that a later ECO leaves unchanged carries its starting layout
+# over (ECO_CARRY_LEVEL names that layout's folder), so that its views
+# and GDS are made again against the new partitions.
+ECO_CARRY_FILES := odb def v spef
+
+define eco_carry
+$(call ECO_DIR,$1)/stamps/layout.sum: FORCE $(foreach type,$(ECO_CARRY_FILES),$(ECO_CARRY_$1)/final/$1.$(type))
+	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(call ECO_DIR,$1)/final/$1.odb: $(call ECO_DIR,$1)/stamps/layout.sum
+	@rm -rf $(call ECO_DIR,$1)/final
+	@mkdir -p $(call ECO_DIR,$1)/final $(call ECO_DIR,$1)/logs
+	@echo "eco: $1 carried over from $(ECO_CARRY_$1)"
+	@for type in $(filter-out odb,$(ECO_CARRY_FILES)) odb; do \
+	  cp $(ECO_CARRY_$1)/final/$1.$$$$type $(call ECO_DIR,$1)/final/$1.$$$$type || exit 1; \
+	done
+
+$(call ECO_DIR,$1)/final/$1.def $(call ECO_DIR,$1)/final/$1.v $(call ECO_DIR,$1)/final/$1.spef: $(call ECO_DIR,$1)/final/$1.odb
+endef
+
 # --------------------------------------------------------------
 # Timing views of the slice
 # --------------------------------------------------------------
@@ -137,7 +162,7 @@ endef
 # One session a corner, as for the base views.
 define eco_views
 $(call ECO_DIR,$1)/stamps/views.sum: FORCE flow/common/kit.tcl flow/common/setup.tcl flow/common/views.tcl \
-    flow/$1/settings.tcl constraints/$1.func.sdc $(call ECO_DIR,$1)/final/$1.odb
+    flow/$1/settings.tcl constraints/$1.func.sdc $(call ECO_DIR,$1)/final/$1.odb $(call ECO_VIEW_LIBS,$1)
 	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(addprefix $(call ECO_DIR,$1)/views/$1,.lef .slow.lib .typical.lib .fast.lib) &: $(call ECO_DIR,$1)/stamps/views.sum
@@ -232,7 +257,7 @@ endef
 define eco_level
 $(call eco_synth,$1)
 $(call eco_cones,$1)
-$(call eco_layout,$1)
+$(if $(ECO_CARRY_$1),$(call eco_carry,$1),$(call eco_layout,$1))
 $(call eco_count,$1)
 $(call eco_equiv,$1)
 
@@ -289,7 +314,7 @@ eco-cones-selftest:
 # The checks of mk/checks.mk run on the ECO netlists through their
 # own variables, in a folder of their own. The mesh port unit has no
 # ECO and keeps its base layout.
-ECO_CHECKS_DIR               := $(BUILD)/eco/checks
+ECO_CHECKS_DIR               := $(ECO_ROOT)/checks
 ECO_SIGNOFF_pair_slice       := pair_slice_eco_a
 ECO_SIGNOFF_zingel_cds       := zingel_cds_eco_b
 ECO_SIGNOFF_mesh_port_unit   := mesh_port_unit
@@ -358,7 +383,7 @@ signoff-run-$1:
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log
 	@tail -n 1 $(SIGNOFF_LOG)/$1.run.log | grep -q '^SIGNOFF PASS'
 endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_run,$(ECO_SIGNOFF_$(level)))))
+$(foreach name,pair_slice_eco_a zingel_cds_eco_b,$(eval $(call eco_signoff_run,$(name))))
 
 # Layout, views, cell count and equivalence of one level, with the
 # bench copies that its sign-off configuration reads

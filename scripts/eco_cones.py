@@ -555,10 +555,17 @@ class Patch:
         self.resolved = {}
         self.inverters = 0
         self.counter = 0
+        self.taken = set(base.netlist.instances) | set(base.value) | set(base.driver) | set(base.loads)
 
+    # A base that an earlier ECO patched holds names of the same form,
+    # so a name already in the base is skipped.
     def fresh(self, kind):
-        self.counter += 1
-        return f"{self.prefix}_{kind}_{self.counter}"
+        while True:
+            self.counter += 1
+            name = f"{self.prefix}_{kind}_{self.counter}"
+            if name not in self.taken:
+                self.taken.add(name)
+                return name
 
     # A base net with the same words is taken once z3 proves it equal,
     # or complementary where an inverter is wanted.
