@@ -191,15 +191,21 @@ ECO_GDS_CELLS  = $(foreach vt,R L SL,$(ECO_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 ECO_PART_LEFS  = $(call ECO_DIR,pair_slice)/views/pair_slice.lef $(ECO_BASE_mesh_port_unit)/views/mesh_port_unit.lef
 ECO_PART_GDS   = $(call ECO_DIR,pair_slice)/final/pair_slice.gds $(ECO_BASE_mesh_port_unit)/final/mesh_port_unit.gds
 
-$(call ECO_DIR,pair_slice)/final/pair_slice.gds: $(call ECO_DIR,pair_slice)/final/pair_slice.odb flow/common/gds.py
+$(call ECO_DIR,pair_slice)/stamps/gds.sum: FORCE $(call ECO_DIR,pair_slice)/final/pair_slice.odb flow/common/gds.py
+	$(call eco_stamp,$@,$(filter-out FORCE,$^))
+
+$(call ECO_DIR,pair_slice)/final/pair_slice.gds: $(call ECO_DIR,pair_slice)/stamps/gds.sum
 	@echo "eco: pair_slice gds"
 	@$(ECO_PYTHON) flow/common/gds.py --def $(call ECO_DIR,pair_slice)/final/pair_slice.def --top pair_slice \
 	  --tech $(ECO_KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_GDS_LEFS)) $(addprefix --gds ,$(ECO_GDS_CELLS)) \
 	  --allow-empty 'fake.*' --out $@ > $(call ECO_DIR,pair_slice)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(call ECO_DIR,pair_slice)/logs/gds.log; exit 1; }
 
-$(call ECO_DIR,zingel_cds)/final/zingel_cds.gds: $(call ECO_DIR,zingel_cds)/final/zingel_cds.odb flow/common/top_gds.py \
+$(call ECO_DIR,zingel_cds)/stamps/gds.sum: FORCE $(call ECO_DIR,zingel_cds)/final/zingel_cds.odb flow/common/top_gds.py \
     $(ECO_PART_LEFS) $(ECO_PART_GDS)
+	$(call eco_stamp,$@,$(filter-out FORCE,$^))
+
+$(call ECO_DIR,zingel_cds)/final/zingel_cds.gds: $(call ECO_DIR,zingel_cds)/stamps/gds.sum
 	@echo "eco: zingel_cds gds"
 	@$(ECO_PYTHON) flow/common/top_gds.py --def $(call ECO_DIR,zingel_cds)/final/zingel_cds.def --top zingel_cds \
 	  --tech $(ECO_KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_GDS_LEFS) $(ECO_PART_LEFS)) \

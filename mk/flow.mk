@@ -131,7 +131,10 @@ GDS_CELLS      = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_ALLOW_EMPTY := fake.*
 
 define flow_gds
-$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/finish.odb flow/common/gds.py
+$(BUILD)/$1/stamps/gds.sum: FORCE $(BUILD)/$1/finish.odb flow/common/gds.py
+	$$(call flow_stamp,$$@,$(BUILD)/$1/finish.odb flow/common/gds.py)
+
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/stamps/gds.sum
 	@echo "flow: $1 gds"
 	@$$(PYTHON_EXE) flow/common/gds.py --def $(BUILD)/$1/final/$1.def --top $1 --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
@@ -159,7 +162,10 @@ $(foreach part,$(PARTITIONS),$(eval $(call flow_gds,$(part))))
 TOP_PART_LEFS  = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)
 TOP_PART_GDS   = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final/$(part).gds)
 
-$(BUILD)/zingel_cds/final/zingel_cds.gds: $(BUILD)/zingel_cds/finish.odb flow/common/top_gds.py $(TOP_PART_LEFS) $(TOP_PART_GDS)
+$(BUILD)/zingel_cds/stamps/gds.sum: FORCE $(BUILD)/zingel_cds/finish.odb flow/common/top_gds.py $(TOP_PART_LEFS) $(TOP_PART_GDS)
+	$(call flow_stamp,$@,$(BUILD)/zingel_cds/finish.odb flow/common/top_gds.py $(TOP_PART_LEFS) $(TOP_PART_GDS))
+
+$(BUILD)/zingel_cds/final/zingel_cds.gds: $(BUILD)/zingel_cds/stamps/gds.sum
 	@echo "flow: zingel_cds gds"
 	@$(PYTHON_EXE) flow/common/top_gds.py --def $(BUILD)/zingel_cds/final/zingel_cds.def --top zingel_cds \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS) $(TOP_PART_LEFS)) \
