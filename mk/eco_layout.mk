@@ -346,7 +346,7 @@ eco-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_PARASITICS=$(ECO_PARASITICS) \
 	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'FLAT_NETLIST=$$(ECO_FLAT_NETLIST)' \
 	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
-	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
+	  'PARASITICS_flow=ECO layout extraction, $(ECO_ROOT)/LEVEL/final/LEVEL.spef' \
 	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
 
 # The four-state reset check takes the ECO revision's RTL, which holds
@@ -362,7 +362,7 @@ eco-targets:
 	  'LEVELS=$(ECO_LEVELS) mesh_port_unit' 'CHECK_DEF=$$(patsubst %.v,%.def,$$(ECO_NETLIST_$$1))' \
 	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'VIEW_DIRS=$$(ECO_VIEW_DIRS)' \
 	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
-	  'PARASITICS_flow=ECO layout extraction, build/eco/LEVEL/final/LEVEL.spef' \
+	  'PARASITICS_flow=ECO layout extraction, $(ECO_ROOT)/LEVEL/final/LEVEL.spef' \
 	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
 
 eco-flat-timing-opensta:
