@@ -4,7 +4,8 @@
 
 HANDOFF            := $(BUILD)/handoff
 HANDOFF_CHECK_DIR  := $(BUILD)/handoff_check
-HANDOFF_REVISIONS  ?= base eco
+HANDOFF_REVISIONS  ?= eco_c eco_abc
+HANDOFF_ALL        := base eco eco_c eco_abc
 HANDOFF_LEVELS     ?= $(LEVELS)
 HANDOFF_MODES      := func shift
 HANDOFF_THREADS    ?= 3
@@ -32,6 +33,22 @@ HANDOFF_LAYOUT_eco_zingel_cds       ?= $(BUILD)/eco/zingel_cds
 HANDOFF_SIGNOFF_eco_pair_slice      ?= $(BUILD)/signoff/pair_slice_eco_a
 HANDOFF_SIGNOFF_eco_mesh_port_unit  ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
 HANDOFF_SIGNOFF_eco_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_eco_b
+
+# Release 1.1: each revision has ECO C on its slice and carries the top
+# of its release 1.0 revision over, judged with the new slices.
+HANDOFF_LAYOUT_eco_c_pair_slice       ?= $(BUILD)/eco_c/pair_slice
+HANDOFF_LAYOUT_eco_c_mesh_port_unit   ?= $(HANDOFF_LAYOUT_base_mesh_port_unit)
+HANDOFF_LAYOUT_eco_c_zingel_cds       ?= $(BUILD)/eco_c/zingel_cds
+HANDOFF_SIGNOFF_eco_c_pair_slice      ?= $(BUILD)/signoff/pair_slice_eco_c
+HANDOFF_SIGNOFF_eco_c_mesh_port_unit  ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
+HANDOFF_SIGNOFF_eco_c_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_eco_c
+
+HANDOFF_LAYOUT_eco_abc_pair_slice     ?= $(BUILD)/eco_abc/pair_slice
+HANDOFF_LAYOUT_eco_abc_mesh_port_unit ?= $(HANDOFF_LAYOUT_base_mesh_port_unit)
+HANDOFF_LAYOUT_eco_abc_zingel_cds     ?= $(BUILD)/eco_abc/zingel_cds
+HANDOFF_SIGNOFF_eco_abc_pair_slice    ?= $(BUILD)/signoff/pair_slice_eco_ac
+HANDOFF_SIGNOFF_eco_abc_mesh_port_unit ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
+HANDOFF_SIGNOFF_eco_abc_zingel_cds    ?= $(BUILD)/signoff/zingel_cds_eco_abc
 
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \
@@ -95,7 +112,7 @@ handoff-$1-$2:
 	@echo "handoff $1/$2: delivered in $(HANDOFF)/$1/$2"
 endef
 
-$(foreach revision,base eco,$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_ALL),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 
 # --------------------------------------------------------------
 # All levels
@@ -159,7 +176,7 @@ handoff-check-$1-$2:
 	test $$$$failed -eq 0
 endef
 
-$(foreach revision,base eco,$(foreach level,$(LEVELS),$(eval $(call handoff_check_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_ALL),$(foreach level,$(LEVELS),$(eval $(call handoff_check_level,$(revision),$(level)))))
 
 .PHONY: handoff-check
 handoff-check:
