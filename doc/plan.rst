@@ -1175,8 +1175,9 @@ test=drain_full_rate, and ECO B adds test=drain_flag and test=drain_flag_fault
 and makes test=switch clear DRAIN_FLAG after FAULT_CLEAR in its fence cases
 in DRAIN and in HOLD. ECO C adds test=tracker_share with seeds 1 to 3, which
 fails on every revision without it, and test=tracker_turn_order,
-test=tracker_turn_alone, test=tracker_turn_switch and test=tracker_turn_reset
-with seeds 17 to 20 (section 13.4), and removes tracker_share from the bench's
+test=tracker_turn_alone, test=tracker_turn_switch, test=tracker_turn_reset,
+test=tracker_turn_threshold and test=tracker_turn_lag with seeds 17 to 22
+(section 13.4), and removes tracker_share from the bench's
 list of misses. make bench runs the base revision, make bench-eco runs the
 others by name, and make bench-eco-verilator runs their Verilator builds. The
 results at commit 49acbdb are listed below, the same in the simulator and in
@@ -1189,9 +1190,9 @@ base      12    12           none
 eco_a     14    14           none
 eco_b     14    14           none
 eco       16    16           none
-eco_c     19    19           none
-eco_ac    21    21           none
-eco_abc   23    23           none
+eco_c     21    21           none
+eco_ac    23    23           none
+eco_abc   25    25           none
 ========  ====  ===========  ===========
 
 Before the ECO B bench patch, test=switch failed on eco_b and eco in its two
@@ -1289,11 +1290,24 @@ the other core to be served within two released entries.
 test=tracker_turn_switch puts the turn at core 1, switches to lockstep and
 back, and expects lockstep to give each entry to the lead and core 0 to win
 the first contest after the switch. test=tracker_turn_reset does the same
-across frst_n and then pulses frst_n three times during contention. All four
-fail on the revisions without ECO C. Not covered by a run are a core that
-holds the turn while its threshold holds it back, a PAIR_MODE write that
-changes only the lag, and RESTART, whose clear of the turn cannot be seen at
-the ports apart from that of the switch that must precede a fence.
+across frst_n and then pulses frst_n three times during contention.
+test=tracker_turn_threshold holds one core's queue at its threshold by
+withholding the mesh's write-data credits while that core holds the turn and
+the other fills the tracker, and expects the last entry to stay unused until
+the held core can take it, with each core held in turn. test=tracker_turn_lag
+writes PAIR_MODE with split mode and a new lag while the turn is at core 1 and
+expects core 1 to win the first contest after RESUME. All six fail on the
+revisions without ECO C. Not covered by a run are RESTART, whose clear of the
+turn cannot be seen at the ports apart from that of the switch that must
+precede a fence, and a turn's core held back by the skid or the drain rather
+than the threshold, which the share runs reach only by chance.
+
+While the held core's queue waits for the mesh, the other core gets no request
+credit for the last entry. In test=tracker_turn_threshold the reading core got
+none for more than 300 cycles while the mesh withheld write-data credits from
+the other core alone, where the base revision would have given it the entry.
+That wait is bounded only by the mesh's return of those credits, which the
+Zingel-CDS interface does not bound.
 
 14 Timing risks
 ===============

@@ -9,10 +9,10 @@ index 1ec1fd1..565851c 100644
 -bench_tracker_share  +test=tracker_share +seed=1: with the tracker full, core 1 of a split pair sending reads at full rate gets no request credit for the whole 2,000-cycle window, and no request onto the mesh for 2,000 cycles with the mesh model's answers and 1,970 with single-beat reads, against a bound of 365 (run tracker_share_1). Core 1 takes a request credit in a cycle in which core 0 takes one only while 2 tracker entries are free (the Zingel-CDS specification, section 3.6), and a core at full rate is owed a request credit at every decision, so core 0 takes each entry in the cycle after its release and the free count never reaches 2. The ECO revision, with both ECOs, gives the same figures.
 diff --git a/tb/zingel_cds_eco_c_tests.svh b/tb/zingel_cds_eco_c_tests.svh
 new file mode 100644
-index 0000000..918829e
+index 0000000..a8ea3f6
 --- /dev/null
 +++ b/tb/zingel_cds_eco_c_tests.svh
-@@ -0,0 +1,510 @@
+@@ -0,0 +1,701 @@
 +// ==============================================================
 +// zingel_cds_eco_c_tests.svh   Tracker turn runs of ECO C
 +// ==============================================================
@@ -132,32 +132,10 @@ index 0000000..918829e
 +    return 0;
 +  endfunction
 +
-+  // The mesh answers one read, which frees one entry. The core that gets
-+  // the entry is the one that is owed a request credit, or with both
-+  // owed, the one whose turn it is.
-+  task automatic release_one(int p, string step);
-+    cds_core_agent cores [2];
++  // Exactly one single-beat answer
++  task automatic answer_one(int p, string step, output longint mark);
 +    cds_mesh_agent mesh;
-+    bit lockstep;
-+    bit ready [2];
-+    int winner;
-+    int released;
-+    longint mark;
-+    longint freed;
-+    bit [1:0] expected;
-+    bit [1:0] seen;
-+    cores = '{env.pairs[p].lead, env.pairs[p].other};
 +    mesh = env.meshes[p];
-+    lockstep = env.pairs[p].lockstep;
-+    foreach (ready[a])
-+      ready[a] = cores[a].req_credits < CORE_CREDITS && !(lockstep && a == 1);
-+    if (!ready[0] && !ready[1]) begin
-+      fail("bench", $sformatf("%s: no core of pair %0d is owed a request credit", step, p));
-+      return;
-+    end
-+    winner = ready[0] && ready[1] ? turn_expected : ready[0] ? 0 : 1;
-+
-+    // Exactly one answer
 +    mark = cycle;
 +    while ((mesh.current >= 0 || !mesh_answer_ready(mesh)) && cycle - mark < 200)
 +      tick(1);
@@ -167,6 +145,32 @@ index 0000000..918829e
 +    mesh.hold_responses = 1;
 +    if (!(env.mi[p].rsp_valid && env.mi[p].rsp_flit[8]))
 +      fail("bench", $sformatf("%s: mesh %0d gave no single-beat answer", step, p));
++  endtask
++
++  // The mesh answers one read, which frees one entry. The core that gets
++  // the entry is the one that is owed a request credit, or with both
++  // owed, the one whose turn it is.
++  task automatic release_one(int p, string step);
++    cds_core_agent cores [2];
++    bit lockstep;
++    bit ready [2];
++    int winner;
++    int released;
++    longint mark;
++    longint freed;
++    bit [1:0] expected;
++    bit [1:0] seen;
++    cores = '{env.pairs[p].lead, env.pairs[p].other};
++    lockstep = env.pairs[p].lockstep;
++    foreach (ready[a])
++      ready[a] = cores[a].req_credits < CORE_CREDITS && !(lockstep && a == 1);
++    if (!ready[0] && !ready[1]) begin
++      fail("bench", $sformatf("%s: no core of pair %0d is owed a request credit", step, p));
++      return;
++    end
++    winner = ready[0] && ready[1] ? turn_expected : ready[0] ? 0 : 1;
++
++    answer_one(p, step, mark);
 +    tick(TURN_SETTLE);
 +
 +    released = 0;
@@ -420,6 +424,154 @@ index 0000000..918829e
 +  endtask
 +
 +  // ============================================================
++  // Turn held by a core that its queue threshold holds back
++  // ============================================================
++
++  localparam int KEEP_CYCLES = 300;
++  localparam int READY_WAIT  = 400;
++
++  // Tracker entries that the pair's requests and held credits reserve
++  function automatic int entries_held(int p);
++    return env.pairs[p].lead.txn_count + env.pairs[p].lead.req_credits
++           + env.pairs[p].other.txn_count + env.pairs[p].other.req_credits;
++  endfunction
++
++  function automatic int pulses_since(longint mark, int a);
++    int count;
++    count = 0;
++    foreach (pulses_at[t]) begin
++      if (t > mark && pulses_at[t][a])
++        count++;
++    end
++    return count;
++  endfunction
++
++  // Until the core has presented no request or write data for 40 cycles
++  task automatic wait_core_quiet(cds_core_agent core, string step);
++    int quiet;
++    longint start;
++    quiet = 0;
++    start = cycle;
++    while (quiet < 40 && cycle - start < 3000) begin
++      tick(1);
++      quiet = env.ci[core.core].req_valid || env.ci[core.core].wdat_valid ? 0 : quiet + 1;
++    end
++    if (quiet < 40)
++      fail("bench", $sformatf("%s: core %0d still sending after 3000 cycles", step, core.core));
++  endtask
++
++  // Writes of 4 beats at full rate into a mesh that keeps its write-data
++  // credits and answers nothing. Once the slice's 16 write-data credits
++  // are spent the queue's head cannot issue, so the queue fills and the
++  // core stops at its threshold, owed request credits, with the tracker
++  // far from full.
++  task automatic stall_queue(int p, int stalled, string step);
++    cds_core_agent cores [2];
++    cds_core_agent core;
++    cds_mesh_agent mesh;
++    int issued;
++    cores = '{env.pairs[p].lead, env.pairs[p].other};
++    core = cores[stalled];
++    mesh = env.meshes[p];
++    mesh.round_trip = MESH_ROUND_TRIP;
++    mesh.jitter = 0;
++    mesh.error_percent = 0;
++    mesh.hold_responses = 1;
++    mesh.hold_wdat_credits = 1;
++    cores[1 - stalled].set_idle();
++    cores[1 - stalled].credit_percent = 100;
++    core.set_random(100);
++    core.write_percent = 100;
++    core.max_len = 3;
++    core.wdat_percent = 100;
++    core.credit_percent = 100;
++    wait_core_quiet(core, step);
++
++    issued = 0;
++    foreach (mesh.txn[i])
++      issued += int'(mesh.txn[i].live && mesh.txn[i].agent == stalled);
++    $display("FIGURE %s_writes_sent %0d", step, core.txn_count);
++    $display("FIGURE %s_writes_on_mesh %0d", step, issued);
++    $display("FIGURE %s_beats_on_mesh %0d", step, mesh.wdat_owed);
++    if (mesh.wdat_owed != MESH_OUT_CRED || issued >= core.txn_count)
++      fail("bench", $sformatf("%s: %0d beats and %0d of %0d writes on mesh %0d, the queue is not held", step,
++                              mesh.wdat_owed, issued, core.txn_count, p));
++    if (core.req_credits != 0)
++      fail("bench", $sformatf("%s: core %0d holds %0d request credits with its queue held", step, core.core,
++                              core.req_credits));
++    if (entries_held(p) > TRACKER_DEPTH - 2)
++      fail("bench", $sformatf("%s: %0d tracker entries reserved, the tracker and not the queue stopped core %0d",
++                              step, entries_held(p), core.core));
++  endtask
++
++  // One core held at its threshold, the other reading at full rate. The
++  // last free entry is kept for the held core while it has the turn, and
++  // goes to it once its queue moves again.
++  task automatic threshold_turn(int p, int stalled, string step);
++    cds_core_agent cores [2];
++    cds_core_agent held;
++    cds_core_agent other;
++    int expected;
++    longint mark;
++    cores = '{env.pairs[p].lead, env.pairs[p].other};
++    held = cores[stalled];
++    other = cores[1 - stalled];
++
++    stall_queue(p, stalled, step);
++    other.set_random(100);
++    other.write_percent = 0;
++    other.max_len = 0;
++    other.credit_percent = 100;
++    wait_core_quiet(other, step);
++    if (other.req_credits != 0 || held.req_credits != 0)
++      fail("bench", $sformatf("%s: request credits held with the tracker full, core %0d %0d, core %0d %0d", step,
++                              held.core, held.req_credits, other.core, other.req_credits));
++
++    // With the turn at the reading core it takes the last entry, and the
++    // turn passes to the held core. One answer then frees an entry.
++    expected = turn_expected == stalled ? TRACKER_DEPTH - 1 : TRACKER_DEPTH;
++    if (entries_held(p) != expected)
++      fail("tracker_turn", $sformatf("%s: %0d tracker entries reserved after core %0d filled it, %0d expected (turn %s)",
++                                     step, entries_held(p), other.core, expected, core_name(turn_expected)));
++    if (turn_expected != stalled) begin
++      turn_expected = stalled;
++      answer_one(p, step, mark);
++    end
++
++    // The free entry stays unused while the held core cannot take it
++    mark = cycle;
++    tick(KEEP_CYCLES);
++    if (pulses_since(mark, 0) + pulses_since(mark, 1) != 0)
++      fail("tracker_turn", $sformatf("%s: %0d request credits to core %0d and %0d to core %0d while the free entry is kept for core %0d",
++                                     step, pulses_since(mark, stalled), held.core, pulses_since(mark, 1 - stalled),
++                                     other.core, held.core));
++    if (entries_held(p) != TRACKER_DEPTH - 1)
++      fail("tracker_turn", $sformatf("%s: %0d tracker entries reserved while one is kept for core %0d", step,
++                                     entries_held(p), held.core));
++
++    // Write-data credits back: the queue issues and the held core takes
++    // the entry as soon as its threshold allows
++    mark = cycle;
++    env.meshes[p].hold_wdat_credits = 0;
++    while (pulses_since(mark, 0) + pulses_since(mark, 1) == 0 && cycle - mark < READY_WAIT)
++      tick(1);
++    $display("FIGURE %s_cycles_to_credit %0d", step, cycle - mark);
++    tick(TURN_SETTLE);
++    if (pulses_since(mark, stalled) != 1 || pulses_since(mark, 1 - stalled) != 0)
++      fail("tracker_turn", $sformatf("%s: %0d request credits to core %0d and %0d to core %0d once its queue moved, 1 and 0 expected",
++                                     step, pulses_since(mark, stalled), held.core, pulses_since(mark, 1 - stalled),
++                                     other.core));
++    if (entries_held(p) != TRACKER_DEPTH)
++      fail("tracker_turn", $sformatf("%s: %0d tracker entries reserved after the kept entry was taken", step,
++                                     entries_held(p)));
++
++    // The turn has passed to the reading core
++    turn_expected = 1 - stalled;
++    release_one(p, {step, ", next entry"});
++    release_all(p);
++  endtask
++
++  // ============================================================
 +  // Runs
 +  // ============================================================
 +
@@ -523,8 +675,47 @@ index 0000000..918829e
 +      share_phase(3, $sformatf("after_frst_%0d", offset), offset % 2, 1000, "tracker_turn_reset");
 +    end
 +  endtask
++
++  // Queue threshold of the core that holds the turn, core 0 and core 1
++  task automatic test_tracker_turn_threshold();
++    power_on();
++    start_watch(1);
++    threshold_turn(1, 0, "pair1_core0_held");
++
++    // A fresh pair, whose turn is still core 0's from reset
++    watch_pair = 2;
++    turn_expected = 0;
++    threshold_turn(2, 1, "pair2_core1_held");
++  endtask
++
++  // A PAIR_MODE write that changes only the lag keeps the turn
++  task automatic test_tracker_turn_lag();
++    bit [31:0] status;
++    power_on();
++    start_watch(0);
++
++    turn_to_core1(0, "before the lag change");
++    if (turn_expected != 1)
++      fail("bench", "turn of pair 0 not known to be core 1's before the lag change");
++    switch_with_turn(0, 0, 2, "lag 2 in split mode");
++    turn_expected = 1;
++    reg_read(REG_PAIR_STATUS, status);
++    if (status[ST_LOCKSTEP] || status[2:1] != 2'd1)
++      fail("switch", $sformatf("pair 0 status %0h after the write of split mode with lag 2", status[7:0]));
++    fill_held(0, 2'b01, "lag 2, core 0 alone");
++    contest(0, 1, "lag 2, read from core 1");
++    contest(0, 1, "lag 2, second read from core 1");
++    release_all(0);
++
++    // Turn back at core 0, lag 1 again
++    switch_with_turn(0, 0, 1, "lag 1 in split mode");
++    turn_expected = 0;
++    fill_held(0, 2'b10, "lag 1, core 1 alone");
++    contest(0, 0, "lag 1, read from core 0");
++    release_all(0);
++  endtask
 diff --git a/tb/zingel_cds_tb.sv b/tb/zingel_cds_tb.sv
-index cdb16e0..4e570ad 100644
+index cdb16e0..39c7753 100644
 --- a/tb/zingel_cds_tb.sv
 +++ b/tb/zingel_cds_tb.sv
 @@ -300,6 +300,8 @@ module zingel_cds_tb;
@@ -536,7 +727,7 @@ index cdb16e0..4e570ad 100644
    initial begin
      fclk_period = 0.941;
      sclk_period = 4.0;
-@@ -323,6 +325,10 @@ module zingel_cds_tb;
+@@ -323,6 +325,12 @@ module zingel_cds_tb;
        "isolation": test_isolation();
        "tracker_share": test_tracker_share();
        "tracker_share_rate": test_tracker_share_rate();
@@ -544,6 +735,8 @@ index cdb16e0..4e570ad 100644
 +      "tracker_turn_alone":  test_tracker_turn_alone();
 +      "tracker_turn_switch": test_tracker_turn_switch();
 +      "tracker_turn_reset":  test_tracker_turn_reset();
++      "tracker_turn_threshold": test_tracker_turn_threshold();
++      "tracker_turn_lag":    test_tracker_turn_lag();
        "workload":  test_workload();
        "latency":   test_latency();
        "reset":     test_reset();

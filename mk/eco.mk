@@ -38,7 +38,7 @@ ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_
 # files of the ECO revisions must list the same runs.
 ECO_RUNS_A      := +test=credit_threshold@+seed=13 +test=drain_full_rate@+seed=14
 ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
-ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20
+ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20 +test=tracker_turn_threshold@+seed=21 +test=tracker_turn_lag@+seed=22
 
 ECO_REV_RUNS_base         :=
 ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)

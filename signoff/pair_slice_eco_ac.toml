@@ -47,7 +47,8 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=credit_threshold +seed=13", "+test=drain_full_rate +seed=14",
              "+test=tracker_share +seed=1", "+test=tracker_share +seed=2", "+test=tracker_share +seed=3",
              "+test=tracker_turn_order +seed=17", "+test=tracker_turn_alone +seed=18",
-             "+test=tracker_turn_switch +seed=19", "+test=tracker_turn_reset +seed=20"]
+             "+test=tracker_turn_switch +seed=19", "+test=tracker_turn_reset +seed=20",
+             "+test=tracker_turn_threshold +seed=21", "+test=tracker_turn_lag +seed=22"]
 
 # --------------------------------------------------------------
 # Modes
