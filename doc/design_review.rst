@@ -16,7 +16,11 @@ DR-1 to DR-14 come from the first review of the plan, and RV2-1 to RV2-5 from
 a second reading of the plan. Cases RE-1 to RE-9 come from an independent
 review of the specification of the two functional ECOs, which worked cycle
 cases through its text, and each was then checked against the RTL of the
-revisions. Each finding is listed below with its severity, the fix, and the
+revisions. Cases RC-1 to RC-5 come from an independent review of ECO C, which
+worked the cases of both cores at full rate with the tracker full, one core
+idle, a switch to lockstep while core 1 holds the turn, frst_n during
+contention, the thresholds of 1 and 4 and a fence through its text and the
+patched RTL. Each finding is listed below with its severity, the fix, and the
 model, testbench run or flow run that covers it. Where a finding needs a case
 that no run has yet, the fix column describes it as a test to add. Section
 numbers in the fix column are those of the Zingel-CDS specification.
@@ -267,6 +271,42 @@ RE-9   ECO A was not verified at its own value. No   minor     ECO A's bench add
                                                                run with a queue of 8 and without the snoop
                                                                response and the request with write data
                                                                (13.1).
+
+
+RC-1   A turn given by readiness missed its bound.   serious   The entry is kept for the core whose turn it  test=tracker_turn_threshold,
+       Core 0 is not ready while the skid holds a              is while that core is owed a request credit,  test=tracker_share,
+       flit, so with the turn at core 0 a release              ready or not, and the turn passes only when   test=tracker_turn_order
+       in such a cycle went to core 1 without                  that core takes it while the other claims
+       passing the turn. In tracker_share seed 2               (13.4). The bound is two releases and the
+       core 1 took 4 entries in a row while core 0             cycles in which the turn's core claims but
+       was owed one, and the text's "two released              is not ready, which 3.6 bounds for the skid.
+       entries" did not hold.                                  The RTL patch was changed to this rule and
+                                                               the interface, section 3.4, states it.
+
+RC-2   The decision cone's growth was stated as      serious   The claims are compares of the owed counts    pair_slice_eco_c,
+       about two levels with no budget, on top of              with zero, so each tracker condition gains    pair_slice_eco_ac
+       the 35 ps that ECO A left.                              about one level, and core 1's no longer       (sign-off setup
+                                                               waits for core 0's grant (13.4). The routed   at SS), run eco_c_1
+                                                               slack of both ECO C slices is recorded.
+
+RC-3   The turn was said to return to core 0 after   minor     The turn is cleared by reset, RESTART and a   test=tracker_turn_lag
+       every mode switch, but a PAIR_MODE write                switch between split mode and lockstep, and
+       that keeps split mode and changes only the              a lag-only write keeps it (13.4).
+       lag does not clear it.
+
+RC-4   The bound of 365 cycles passes a 2 to 1       minor     Port checks of the turn were added: with      test=tracker_turn_order,
+       share or a wait of four releases, so                    the mesh answering one read at a time each    test=tracker_turn_alone,
+       tracker_share alone does not show the turn.             freed entry gives exactly one request         test=tracker_turn_switch,
+                                                               credit one cycle later to the core that the   test=tracker_turn_reset
+                                                               table names, the cores alternate, a core
+                                                               alone gets every entry, and core 0 wins the
+                                                               first contest after reset and a switch.
+
+RC-5   The revision tables, run lists and the list   minor     The specification's 13.3 and the interface's  make eco-check,
+       of bench misses did not show the ECO C                  section 9 list eco_c, eco_ac and eco_abc,     make bench-eco
+       revisions, and 3.3 did not name the turn.               the bench patch of ECO C removes              (eco_c, eco_ac,
+                                                               tracker_share from the misses, and 3.3 names  eco_abc)
+                                                               the turn.
 
 =====  ============================================  ========  ============================================  ======================
 
