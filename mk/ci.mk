@@ -26,6 +26,9 @@ CI_SERIAL := \
   floorplan-check-selftest:check-floorplan-selftest \
   scripts-selftest:scripts-selftest \
   handoff-selftest:handoff-selftest \
+  eco-check:eco-check \
+  bench-eco_c:ci-bench-eco_c \
+  bench-eco_abc:ci-bench-eco_abc \
   early-pair_slice:early-pair_slice \
   early-mesh_port_unit:early-mesh_port_unit \
   early-zingel_cds:early-zingel_cds
@@ -71,3 +74,11 @@ signoff-only-$(1):
 	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level))))
+
+# --------------------------------------------------------------
+# Bench of the release 1.1 revisions
+# --------------------------------------------------------------
+
+.PHONY: ci-bench-eco_c ci-bench-eco_abc
+ci-bench-eco_c ci-bench-eco_abc: ci-bench-%:
+	@$(MAKE) --no-print-directory bench-eco REVISION=$*
