@@ -172,6 +172,36 @@ No.   Mutated line                            Change                            
                                                                                         matter for timing and the SRAM's views.
 ====  ======================================  ========================================  ==================================================
 
+3.4 ECO C
+---------
+
+The sign-off run of the ECO C slice on the base (pair_slice_eco_c, commit
+c343c09's layouts) drew its 50 mutants as the base's run did: 26 of 30 and 19
+of 20 caught, with the survivors 5, 11, 13, 19 and 93 of section 3.1, and none
+in ECO C's lines. ECO C's own logic is therefore graded by make eco-c-mutants,
+which applies each mutant of tests/mutants/eco_c to the RTL of a revision and
+runs ECO C's nine runs on it until one fails. A mutant that changes only a
+comment survives, and the target then fails (make eco-c-mutants-selftest). The
+results on eco_c and on eco_abc are the same and are listed below.
+
+=======================  ==================================================  ==============================
+Mutant                   Change                                              Caught by
+=======================  ==================================================  ==============================
+turn_never_passes        the turn never passes                               test=tracker_share, seed 1
+turn_stuck_core1         the turn is held at core 1                          test=tracker_share, seed 1
+core0_ignores_turn       core 0 takes the last entry whatever the turn       test=tracker_share, seed 1
+core1_ignores_claim      core 1 takes it whenever the turn is its own,       test=tracker_turn_alone
+                         whatever core 0 claims
+turn_passes_every_grant  the turn passes at every grant of the last entry    test=tracker_turn_alone
+turn_kept_on_switch      a switch or RESTART leaves the turn                 test=tracker_turn_switch
+turn_kept_on_reset       frst_n leaves the turn                              test=tracker_turn_reset
+ready_not_claim          the entry is kept only for a ready core             test=tracker_turn_threshold
+ready_not_claim_turn     the same, with the turn passing on readiness        test=tracker_turn_threshold
+turn_cleared_on_stop     the turn is cleared at every switch, lag-only       test=tracker_turn_lag
+                         ones included
+turn_cleared_on_drain    the turn is cleared at every PAIR_MODE write        test=tracker_turn_lag
+=======================  ==================================================  ==============================
+
 4 Open items
 ============
 

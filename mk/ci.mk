@@ -29,6 +29,8 @@ CI_SERIAL := \
   eco-check:eco-check \
   bench-eco_c:ci-bench-eco_c \
   bench-eco_abc:ci-bench-eco_abc \
+  eco-c-mutants:eco-c-mutants \
+  eco-c-mutants-selftest:eco-c-mutants-selftest \
   early-pair_slice:early-pair_slice \
   early-mesh_port_unit:early-mesh_port_unit \
   early-zingel_cds:early-zingel_cds

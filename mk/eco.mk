@@ -179,3 +179,52 @@ bench-eco bench-eco-verilator: bench-eco%: $(ECO_REV_DIR)/rtl.list $(ECO_REV_DIR
 	  bench$* SHELL=$(SHELL) BENCH_DIR=$(abspath $(ECO_REV_BENCH)) \
 	  BENCH_SOURCES='$$(sort $$(wildcard rtl/*.v)) $(ECO_REV_MODELS) tb/cds_tb_pkg.sv tb/zingel_cds_tb.sv' \
 	  BENCH_RUNS='$(BENCH_RUNS) $(ECO_REV_RUNS_$(REVISION))'
+
+# --------------------------------------------------------------
+# Mutants of ECO C's logic
+# --------------------------------------------------------------
+
+# The sign-off command's draw of mutants seldom lands in a patch this
+# small, so ECO C's own runs are graded against hand-made mutants of its
+# logic. A mutant is caught when one of the runs fails on it, and the
+# target fails if any mutant survives.
+ECO_C_MUTANTS        ?= $(sort $(wildcard tests/mutants/eco_c/*.patch))
+ECO_C_MUTANT_REV     ?= eco_c
+ECO_C_MUTANT_DIR     := $(ECO_REV_ROOT)/mutants/$(ECO_C_MUTANT_REV)
+ECO_C_MUTANT_THREADS ?= 2
+
+.PHONY: eco-c-mutants eco-c-mutants-selftest
+eco-c-mutants: $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/rtl.list $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb.list
+	@test -n "$(ECO_C_MUTANTS)" || { echo "eco-c-mutants: no mutants"; exit 1; }
+	@rm -rf $(ECO_C_MUTANT_DIR)
+	@caught=0; survived=0; \
+	for file in $(ECO_C_MUTANTS); do \
+	  name=$$(basename $$file .patch); dir=$(ECO_C_MUTANT_DIR)/$$name; \
+	  mkdir -p $$dir/rtl; cp $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/rtl/*.v $$dir/rtl/; \
+	  $(ECO_REV_APPLY) -d $$dir -i $(abspath $$file) || { echo "eco-c-mutants: $$name does not apply"; exit 1; }; \
+	  { echo "+incdir+$(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb"; ls $$dir/rtl/*.v; \
+	    echo "$(filter models/%,$(BENCH_SOURCES))" | tr ' ' '\n'; \
+	    echo $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb/cds_tb_pkg.sv; \
+	    echo $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb/zingel_cds_tb.sv; } > $$dir/sources.f; \
+	  killer=""; \
+	  for run in $(ECO_RUNS_C); do \
+	    log=$$dir/$$(echo "$$run" | tr -d '+' | tr '@' ',').log; \
+	    $(SIM) -f $$dir/sources.f --top-module $(BENCH_TOP) --threads $(ECO_C_MUTANT_THREADS) \
+	      $$(echo "$$run" | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	      killer=$$(echo "$$run" | tr -d '+' | tr '@' ' '); break; fi; \
+	  done; \
+	  if [ -n "$$killer" ]; then caught=$$((caught + 1)); echo "CAUGHT    $$name by $$killer"; \
+	  else survived=$$((survived + 1)); echo "SURVIVED  $$name"; fi; \
+	done; \
+	echo "eco-c-mutants: $(ECO_C_MUTANT_REV), $$caught caught, $$survived survived"; \
+	test $$survived -eq 0
+
+# A mutant that changes only a comment must survive, so the target fails
+eco-c-mutants-selftest:
+	@if $(MAKE) --no-print-directory eco-c-mutants ECO_C_MUTANTS=tests/cases/eco_c_mutants_bad/inert.patch \
+	    ECO_REV_ROOT=$(ECO_REV_ROOT) > $(ECO_REV_ROOT)/mutants_selftest.log 2>&1; then \
+	  echo "eco-c-mutants-selftest: an inert mutant was reported caught"; exit 1; fi
+	@grep -q '^SURVIVED  inert' $(ECO_REV_ROOT)/mutants_selftest.log \
+	  || { echo "eco-c-mutants-selftest: no survivor line, see $(ECO_REV_ROOT)/mutants_selftest.log"; exit 1; }
+	@echo "eco-c-mutants-selftest: the inert mutant survived and the target failed, as expected"
