@@ -71,11 +71,11 @@ signoff-run-$1:
 endef
 $(foreach name,$(RELEASE_SIGNOFF),$(eval $(call eco_c_signoff_run,$(name))))
 
-# The tops read the slices' sign-off reports, so the slices go first.
-# The mesh port unit's run is the longest and goes beside the tops.
-.PHONY: signoff-run-release-slices signoff-run-release-rest
-signoff-run-release-slices: $(addprefix signoff-run-,$(filter pair_slice_%,$(RELEASE_SIGNOFF)))
-signoff-run-release-rest: signoff-run-mesh_port_unit $(addprefix signoff-run-,$(filter zingel_cds_%,$(RELEASE_SIGNOFF)))
+# The tops read the partitions' sign-off reports, so the partitions go
+# first.
+.PHONY: signoff-run-release-partitions signoff-run-release-tops
+signoff-run-release-partitions: signoff-run-mesh_port_unit $(addprefix signoff-run-,$(filter pair_slice_%,$(RELEASE_SIGNOFF)))
+signoff-run-release-tops: $(addprefix signoff-run-,$(filter zingel_cds_%,$(RELEASE_SIGNOFF)))
 
 .PHONY: eco-c-build eco-c-checks
 eco-c-build: $(addprefix eco-c-build-,$(RELEASE_REVISIONS))
@@ -95,6 +95,6 @@ SIGNOFF_ITEMS := synth:synth:3 \
                  eco-pair_slice:eco-layout-pair_slice:1 \
                  eco-zingel_cds:eco-layout-zingel_cds:1 \
                  eco-c:eco-c-build:2 \
-                 signoff-slices:signoff-run-release-slices:2 \
-                 signoff-rest:signoff-run-release-rest:3 \
+                 signoff-partitions:signoff-run-release-partitions:3 \
+                 signoff-tops:signoff-run-release-tops:2 \
                  checks:eco-c-checks:2
