@@ -138,6 +138,7 @@ skid                 bundles that lost the single write port (split mode)
 owed, pulse          credits owed to each core and the credit flop of each channel
 issue                issue register toward the mesh port unit
 roundRobin           split-mode issue arbiter
+turn                 core for which the last free tracker entry is kept (CREDIT_TURN = 1)
 ottLive              live tracker entries
 meshReq, meshWdat    mesh request and write-data credits
 ===================  ==============================================================
@@ -167,22 +168,57 @@ credit is returned while the queue size less the reservation is at least
 CREDIT_FREE_MIN and the tracker entries live or promised are fewer than the
 OTT size. A skidded bundle keeps its credits until it is written.
 
+A core claims the last tracker entry while it is owed a request credit, and
+is ready for it when its reservation also meets CREDIT_FREE_MIN as above. F is the OTT size less the tracker entries
+live or promised, which are the live entries, the request credits held by
+the cores or in their credit flops, and every request in a port register, the
+skid, a queue or the issue register. The RTL keeps F as a registered count
+(the Zingel-CDS specification, section 3.7). That count starts at the OTT size
+less the request credits of the cores, falls by each request credit returned
+and rises by each released entry, so it equals the model's F at every edge.
+A release raises the model's F before the decision of the same firing, which
+stands for the RTL's decision in the cycle after the release edge.
+
+The request credits of both cores are decided from one F as listed below. With
+CREDIT_TURN = 0 core 0 takes the last entry first, which is the base revision's
+rule, and with CREDIT_TURN = 1 the entry is kept for core ``turn`` while it
+claims, which is ECO C.
+
+=========  ==========================  ====================================  ========================
+F          Claims                      Request credits returned              turn at the next edge
+=========  ==========================  ====================================  ========================
+0          any                         none                                  unchanged
+1          one core                    to that core if it is ready           unchanged
+1          both                        ECO C: to core ``turn`` if it is      ECO C: passes to the
+                                       ready, else none. Base: to core 0 if  other core if core
+                                       it is ready, else to core 1 if it is  ``turn`` took the entry
+                                       ready
+2 or more  any                         to each ready core                    unchanged
+=========  ==========================  ====================================  ========================
+
+The turn is core 0's at reset. With CREDIT_TURN = 0 it never moves, so the
+model has the states of the base revision. Lockstep has one agent, so core 1
+never claims there and the turn never moves either.
+
 3.3 Size and checks
 -------------------
 
 The configurations that are run are listed below.
 
-====================  ======  ===============  ================  ==========  ==========
-Configuration         Mode    CREDIT_FREE_MIN  Buffer entries    Skid depth  Shapes
-====================  ======  ===============  ================  ==========  ==========
-split, minimum 1      split   1                2 x 3             3           4 of 5
-lockstep, minimum 1   lock    1                8                 none        5 of 5
-lockstep, minimum 4   lock    4                8                 none        5 of 5
-====================  ======  ===============  ================  ==========  ==========
+=========================  ======  ===============  ==============  ==========  ======  ==========
+Configuration              Mode    CREDIT_FREE_MIN  Buffer entries  Skid depth  Shapes  Last entry
+=========================  ======  ===============  ==============  ==========  ======  ==========
+split, minimum 1           split   1                2 x 3           3           4 of 5  core 0
+split, turn, minimum 1     split   1                2 x 3           3           4 of 5  turn
+split, turn, minimum 5     split   5                2 x 6           3           3 of 5  turn
+lockstep, minimum 1        lock    1                8               none        5 of 5  core 0
+lockstep, minimum 4        lock    4                8               none        5 of 5  core 0
+=========================  ======  ===============  ==============  ==========  ======  ==========
 
 Every configuration has 1 credit a channel, 2 OTT entries, 1 credit on each
-mesh channel and L = 1. The split run leaves out the request with write data,
-to keep it under five minutes.
+mesh channel and L = 1. The split runs leave out the request with write data,
+to keep them under five minutes, and the run at 5 leaves out the snoop
+response as well. That run stands for ECO A with ECO C (section 3.5).
 
 The pipeline model checks that every credit is held by the core, in flight,
 owed or in a port register or skid (so none goes negative, above its count or
@@ -191,6 +227,36 @@ credits never exceed the queue size, that no write hits a full queue or skid,
 that the lockstep compare always finds its lead bundle at the verified
 pointer, and that every bundle leaves in order exactly once. A liveness
 property requires that from every state all sent bundles can have left.
+
+With TURN_CHECK = 1 the model counts, for each core, the decisions at which
+both cores claimed, F was 1 and the other core took the entry. The count is
+cleared when the core gets a request credit, and the invariant "last tracker
+entry given by turns" allows at most 1. This is the bound of the Zingel-CDS
+specification, section 13.4, that a claiming core loses at most one entry to
+the other core before the turn is its own. At the model's sizes one mesh
+event frees at most one entry a cycle, and nothing but a request credit lowers
+F, so every release reaches the next decision with F at least 1. A lost
+decision is therefore one released entry that went to the other core, and a
+count of 2 means the core saw two go by. A claim ends only when the core gets
+its credit, so the count covers the whole wait, including the decisions at
+which the core was not ready.
+
+The sizes suffice for the base rule to break the bound, although each core
+holds one request credit and the tracker 2 entries. Core 0 takes the entry
+that core 1's request released, sends its next request before its previous
+one completes, and is owed a credit again, so the release of that previous
+request brings F back to 1 with both cores ready (fault 10). Runs by hand,
+each with one added invariant that required a core's count to stay 0 or the
+turn to stay with core 0, failed within 4 to 9 cycles in both turn
+configurations, so contests are reached there and both cores reach the bound
+of 1.
+
+The counts feed no decision, so the state graph with them maps onto the graph
+without them and the liveness property holds in both or in neither. The
+bound is therefore checked in runs without the liveness property (section 5),
+and the liveness property in the turn run without the counts. With both, the
+minimum 1 run searched its 1.6 million states in 91 s and its liveness proof
+still had 913,828 constraints left at the 300 s limit.
 
 3.4 Skid depth
 --------------
@@ -223,6 +289,23 @@ credit is never returned (section 5). The three mesh
 inputs are joined into one event. An empty queue restarts at entry 0, which
 the RTL need not do, so pointer wrap is checked only while a queue stays busy.
 Credits are 1 a channel instead of 4.
+
+The turn is cleared only at reset, because the model has no restart or mode
+switch, and the drain and fence that end a claim are left out. Readiness
+follows the model's threshold, which decides the request credit before the
+write-data and snoop-response credits of the same cycle, and core 0 is not held
+back while core 1 has flits in the skid as it is in the RTL, so the cases in
+which the turn's core claims but is not ready come from the threshold alone.
+Lockstep was not run with CREDIT_TURN = 1.
+
+With the turn at the threshold of 5, only the 6-entry queue with requests and
+write data was searched, without the liveness property. Contests are reached
+there, because a claim needs no room in the queue: runs by hand with one added
+invariant that required the turn to stay with core 0, or both counts to stay
+0, failed at 584 and 121 states. The base rule at the same size fails the
+bound at 1,699 states. A 7-entry queue with the turn timed out at 300 s, and
+the 8-entry queue of section 5 is unchecked. Snoop responses and the request
+with write data at the threshold of 5 remain unchecked with the turn.
 
 4 Decisions for the specification
 =================================
@@ -272,17 +355,25 @@ The models needed the rules below, which the specification must state.
 The runs below were made with ``make model`` (rumur 2025.02.02, 2 threads,
 cc -O2 -mcx16, time limit 300 s a run). Each reported no error.
 
-======================  ==========  ===========  ========
-Run                     States      Rules fired  Time (s)
-======================  ==========  ===========  ========
-messages                1,686,012   6,420,364    143
-pipeline, split min 1   584,829     2,230,961    117
-pipeline, lockstep 1    1,529,909   4,101,942    153
-pipeline, lockstep 4    1,254,469   3,418,398    142
-======================  ==========  ===========  ========
+==================================  ==========  ===========  ========
+Run                                 States      Rules fired  Time (s)
+==================================  ==========  ===========  ========
+messages                            1,686,012   6,420,364    143
+pipeline, split min 1               584,829     2,230,961    117
+pipeline, split turn min 1          1,033,283   3,975,829    211
+pipeline, split turn bound min 1    1,457,259   5,593,990    88
+pipeline, split turn bound min 5    2,537,586   8,092,917    126
+pipeline, lockstep 1                1,529,909   4,101,942    161
+pipeline, lockstep 4                1,254,469   3,418,398    155
+==================================  ==========  ===========  ========
 
-The four runs took 9 minutes 46 seconds together. Up to half of each time is
-spent on the liveness properties after the search.
+The four runs without the turn first took 9 minutes 46 seconds together. Up to
+half of each time is spent on the liveness properties after the search. The
+bound runs leave the liveness property out (section 3.3). With the turn added
+to the model, the seven runs took 17 minutes 45 seconds together beside two
+sign-off runs of 4 threads each, and the four runs without the turn gave the
+same states and rules fired as before, so they check what they checked before.
+The times of the runs without the turn are those of this last run.
 
 Two further runs at CREDIT_FREE_MIN = 5, which stands for the RTL's 4, were
 made with the same command and the sizes set on its command line. They are
@@ -364,7 +455,13 @@ Fault  Broken rule                                             Caught by
        written (the read returns X)
 8      the reservation leaves out skidded bundles              buffer never overbooked
 9      skid depth 2                                            skid overflow
+10     the last tracker entry always goes to core 0, with the  last tracker entry given by turns
+       counts of section 3.3 kept (the base revision's rule)
 =====  ======================================================  =========================================
+
+Fault 10 failed at 22,582 states, in 1 s, with core 1 twice losing the last
+entry to core 0 while both claimed. The same rule at the threshold of 5 with
+the 6-entry queue failed at 1,699 states.
 
 7 Testbench cases
 =================
@@ -422,3 +519,10 @@ TB-8, both cores streaming into a stalled mesh (faults 8 and 9)
    cycle 3, then both cores send every flit that their credits allow. No
    flit may be lost or reordered, no credit may be returned that the buffer
    cannot hold, and every flit must leave once the mesh returns credits.
+
+TB-9, both cores owed a request credit with one tracker entry free (fault 10)
+   Split mode, ECO C. Both cores of pair p hold read requests that fill the
+   tracker and keep sending reads, and the mesh answers one read at a time.
+   Every released entry must go to the only claiming core, or by turns
+   starting with core 0 when both claim, which the ECO C bench runs
+   test=tracker_turn_order and test=tracker_turn_threshold check.

@@ -11,10 +11,13 @@ MODEL_THREADS := 2
 MODEL_TIME    := 300
 MODEL_FAULT   ?= 1
 
-# Configurations: name, source, constant overrides
+# Configurations: name, source, constant overrides, optional "safety"
 MODEL_RUNS := \
   messages:cds_messages: \
   pipeline_split_min1:cds_slice_pipeline:QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0 \
+  pipeline_split_turn_min1:cds_slice_pipeline:CREDIT_TURN=1,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0 \
+  pipeline_split_turn_bound_min1:cds_slice_pipeline:CREDIT_TURN=1,TURN_CHECK=1,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0:safety \
+  pipeline_split_turn_bound_min5:cds_slice_pipeline:CREDIT_TURN=1,TURN_CHECK=1,QUEUE=6,SHAPES=2,CREDIT_FREE_MIN=5,FIRST_MODE=0,LAST_MODE=0:safety \
   pipeline_lockstep_min1:cds_slice_pipeline:CREDIT_FREE_MIN=1,FIRST_MODE=1,LAST_MODE=1 \
   pipeline_lockstep_min4:cds_slice_pipeline:CREDIT_FREE_MIN=4,FIRST_MODE=1,LAST_MODE=1
 
@@ -28,7 +31,8 @@ MODEL_FAULTS := \
   6:cds_messages:FAULT=6 \
   7:cds_slice_pipeline:FAULT=2,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
   8:cds_slice_pipeline:FAULT=3,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
-  9:cds_slice_pipeline:SKID_DEPTH=2,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0
+  9:cds_slice_pipeline:SKID_DEPTH=2,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
+  10:cds_slice_pipeline:CREDIT_TURN=0,TURN_CHECK=1,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0
 
 # Generate, compile and run one configuration. Overrides rewrite the
 # model's const lines, so the checked source stays the one in model/.
@@ -71,7 +75,7 @@ model-tool:
 	@mkdir -p $(MODEL_BUILD)
 
 model: model-tool
-	@$(foreach run,$(MODEL_RUNS),$(call model_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))) &&) true
+	@$(foreach run,$(MODEL_RUNS),$(call model_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))),,,,$(word 4,$(subst :, ,$(run)))) &&) true
 
 # Runs one broken variant (MODEL_FAULT=n). The target must fail.
 model-fault: model-tool

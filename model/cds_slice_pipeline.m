@@ -9,6 +9,10 @@
 const
   -- FAULT selects a broken rule for the fault runs, 0 is the design
   FAULT           : 0;
+  -- CREDIT_TURN 1 gives the last tracker entry by turns, 0 always to core 0
+  CREDIT_TURN     : 0;
+  -- TURN_CHECK 1 counts the last entries that a claiming core loses
+  TURN_CHECK      : 0;
   CREDIT_FREE_MIN : 1;
   CREDITS         : 1;
   QUEUE           : 4;
@@ -73,6 +77,8 @@ var
   owed       : array [Core] of array [Channel] of 0..CREDITS;
   issue      : Bundle;
   roundRobin : Core;
+  turn       : Core;
+  bypassed   : array [Core] of 0..2;
   ottLive    : 0..OTT_ENTRIES;
   meshReq    : 0..MESH_CREDITS;
   meshWdat   : 0..MESH_CREDITS;
@@ -249,6 +255,10 @@ ruleset shape0 : 0..SHAPES; shape1 : 0..SHAPES; meshEvent : boolean do
     drained    : boolean;
     ottReserved : 0..16;
     drainedCore : Core;
+    claim       : array [Core] of boolean;
+    ready       : array [Core] of boolean;
+    take        : array [Core] of boolean;
+    contest     : boolean;
   begin
     -- core presents and credit pulses land
     for c : Core do
@@ -400,6 +410,45 @@ ruleset shape0 : 0..SHAPES; shape1 : 0..SHAPES; meshEvent : boolean do
       endif;
     endfor;
 
+    -- request credits share the tracker. A core claims while it is owed
+    -- a request credit and is ready when its queue also has room. With
+    -- the turn, the last entry is kept for the turn's core while it
+    -- claims, and the turn passes when that core takes it while the
+    -- other claims. Without it, core 0 takes it first.
+    ottReserved := OttReserved();
+    for c : Core do
+      claim[c] := false;
+      ready[c] := false;
+      if c < Agents() then
+        claim[c] := owed[c][REQ] > 0;
+        ready[c] := claim[c] & Reserved(c) + CREDIT_FREE_MIN <= Size();
+      endif;
+      take[c] := ready[c] & ottReserved < OTT_ENTRIES;
+    endfor;
+    contest := claim[0] & claim[1] & ottReserved + 1 = OTT_ENTRIES;
+    if contest then
+      if CREDIT_TURN = 1 then
+        take[1 - turn] := false;
+        if take[turn] then
+          turn := 1 - turn;
+        endif;
+      elsif take[0] then
+        take[1] := false;
+      endif;
+    endif;
+
+    -- a claiming core that loses the last entry to the other core counts
+    -- it until it gets a request credit
+    if TURN_CHECK = 1 then
+      for c : Core do
+        if take[c] then
+          bypassed[c] := 0;
+        elsif contest & take[1 - c] & bypassed[c] < 2 then
+          bypassed[c] := bypassed[c] + 1;
+        endif;
+      endfor;
+    endif;
+
     -- credit return, one pulse a channel
     for c : Core do
       if c < Agents() then
@@ -411,11 +460,10 @@ ruleset shape0 : 0..SHAPES; shape1 : 0..SHAPES; meshEvent : boolean do
           core[c].pulse[ch] := false;
         endfor;
         reserved := Reserved(c);
-        ottReserved := OttReserved();
         for ch : Channel do
           if owed[c][ch] > 0 then
             if ch = REQ then
-              if reserved + CREDIT_FREE_MIN <= Size() & ottReserved < OTT_ENTRIES then
+              if take[c] then
                 owed[c][ch] := owed[c][ch] - 1;
                 core[c].pulse[ch] := true;
                 reserved := reserved + 1;
@@ -464,6 +512,9 @@ begin
   skidCount := 0;
   issue := Empty();
   roundRobin := 0;
+  turn := 0;
+  bypassed[0] := 0;
+  bypassed[1] := 0;
   ottLive := 0;
   meshReq := MESH_CREDITS;
   meshWdat := MESH_CREDITS;
@@ -511,6 +562,11 @@ invariant "buffer never overbooked"
     | queue[c].count + SkidOf(c) + (port[c].valid ? 1 : 0)
       + Held(c) <= Size()
   endforall;
+
+-- a claiming core loses the last tracker entry to the other core at most
+-- once before it gets a request credit
+invariant "last tracker entry given by turns"
+  forall c : Core do bypassed[c] <= 1 endforall;
 
 liveness "every bundle leaves"
   forall c : Core do c >= Agents() | (core[c].sent = 0 & !port[c].valid & queue[c].count = 0) endforall
