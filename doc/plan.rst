@@ -1302,6 +1302,13 @@ turn cannot be seen at the ports apart from that of the switch that must
 precede a fence, and a turn's core held back by the skid or the drain rather
 than the threshold, which the share runs reach only by chance.
 
+The slice pipeline model takes the rule as well, with the claim and the
+readiness of the table above, and checks that a claiming core loses the last
+entry to the other core at most once before it gets its credit, in split mode
+at CREDIT_FREE_MIN 1 with queues of 3 entries and at 5, which stands for the
+RTL's 4, with queues of 6. The base revision's rule fails that check at both
+sizes (the Zingel-CDS protocol models, sections 3.2, 3.3 and 6).
+
 While the held core's queue waits for the mesh, the other core gets no request
 credit for the last entry. In test=tracker_turn_threshold the reading core got
 none for more than 300 cycles while the mesh withheld write-data credits from
