@@ -56,6 +56,44 @@ pair_slice_eco_a,setup_slack_ns,0.035115
 pair_slice_eco_a,synth_cells,15394
 pair_slice_eco_a,timed_endpoints,23624
 pair_slice_eco_a,wire_length_um,161099
+pair_slice_eco_ac,bench_cycles,2425
+pair_slice_eco_ac,bench_mesh_round_trip_cycles,14
+pair_slice_eco_ac,bench_read_requests_per_cycle,0.803
+pair_slice_eco_ac,bench_uncontended_request_latency_cycles,7
+pair_slice_eco_ac,bench_uncontended_response_latency_cycles,6
+pair_slice_eco_ac,bench_uncontended_snoop_latency_cycles,5
+pair_slice_eco_ac,bench_write_bytes_per_cycle,64
+pair_slice_eco_ac,cell_area_um2,3429.65
+pair_slice_eco_ac,core_area_um2,7770.12
+pair_slice_eco_ac,die_area_um2,7770.12
+pair_slice_eco_ac,excepted_endpoints,0
+pair_slice_eco_ac,exceptions,4
+pair_slice_eco_ac,hold_slack_ns,0.007854
+pair_slice_eco_ac,period_ns,0.941
+pair_slice_eco_ac,power_mw,44.1673
+pair_slice_eco_ac,setup_slack_ns,0.033229
+pair_slice_eco_ac,synth_cells,15411
+pair_slice_eco_ac,timed_endpoints,23628
+pair_slice_eco_ac,wire_length_um,162145
+pair_slice_eco_c,bench_cycles,2429
+pair_slice_eco_c,bench_mesh_round_trip_cycles,14
+pair_slice_eco_c,bench_read_requests_per_cycle,0.803
+pair_slice_eco_c,bench_uncontended_request_latency_cycles,7
+pair_slice_eco_c,bench_uncontended_response_latency_cycles,6
+pair_slice_eco_c,bench_uncontended_snoop_latency_cycles,5
+pair_slice_eco_c,bench_write_bytes_per_cycle,64
+pair_slice_eco_c,cell_area_um2,3412.16
+pair_slice_eco_c,core_area_um2,7770.12
+pair_slice_eco_c,die_area_um2,7770.12
+pair_slice_eco_c,excepted_endpoints,0
+pair_slice_eco_c,exceptions,4
+pair_slice_eco_c,hold_slack_ns,0.008116
+pair_slice_eco_c,period_ns,0.941
+pair_slice_eco_c,power_mw,44.1826
+pair_slice_eco_c,setup_slack_ns,0.052705
+pair_slice_eco_c,synth_cells,15403
+pair_slice_eco_c,timed_endpoints,23628
+pair_slice_eco_c,wire_length_um,160881
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
@@ -76,6 +114,26 @@ zingel_cds,setup_slack_ns,0.019204
 zingel_cds,synth_cells,4795
 zingel_cds,timed_endpoints,24867
 zingel_cds,wire_length_um,158112
+zingel_cds_eco_abc,bench_cycles,2425
+zingel_cds_eco_abc,bench_mesh_round_trip_cycles,14
+zingel_cds_eco_abc,bench_read_requests_per_cycle,0.803
+zingel_cds_eco_abc,bench_uncontended_request_latency_cycles,7
+zingel_cds_eco_abc,bench_uncontended_response_latency_cycles,6
+zingel_cds_eco_abc,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_eco_abc,bench_write_bytes_per_cycle,64
+zingel_cds_eco_abc,cell_area_um2,1646.45
+zingel_cds_eco_abc,core_area_um2,55927.4
+zingel_cds_eco_abc,die_area_um2,55927.4
+zingel_cds_eco_abc,excepted_endpoints,88
+zingel_cds_eco_abc,exceptions,16
+zingel_cds_eco_abc,hold_slack_ns,0.00818
+zingel_cds_eco_abc,max_delays_ns,0.941
+zingel_cds_eco_abc,period_ns,0.941
+zingel_cds_eco_abc,power_mw,234.947
+zingel_cds_eco_abc,setup_slack_ns,0.015123
+zingel_cds_eco_abc,synth_cells,4826
+zingel_cds_eco_abc,timed_endpoints,24887
+zingel_cds_eco_abc,wire_length_um,159488
 zingel_cds_eco_b,bench_cycles,2425
 zingel_cds_eco_b,bench_mesh_round_trip_cycles,14
 zingel_cds_eco_b,bench_read_requests_per_cycle,0.803
@@ -96,3 +154,23 @@ zingel_cds_eco_b,setup_slack_ns,0.015123
 zingel_cds_eco_b,synth_cells,4826
 zingel_cds_eco_b,timed_endpoints,24887
 zingel_cds_eco_b,wire_length_um,159488
+zingel_cds_eco_c,bench_cycles,2429
+zingel_cds_eco_c,bench_mesh_round_trip_cycles,14
+zingel_cds_eco_c,bench_read_requests_per_cycle,0.803
+zingel_cds_eco_c,bench_uncontended_request_latency_cycles,7
+zingel_cds_eco_c,bench_uncontended_response_latency_cycles,6
+zingel_cds_eco_c,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_eco_c,bench_write_bytes_per_cycle,64
+zingel_cds_eco_c,cell_area_um2,1641.08
+zingel_cds_eco_c,core_area_um2,55927.4
+zingel_cds_eco_c,die_area_um2,55927.4
+zingel_cds_eco_c,excepted_endpoints,88
+zingel_cds_eco_c,exceptions,16
+zingel_cds_eco_c,hold_slack_ns,0.008193
+zingel_cds_eco_c,max_delays_ns,0.941
+zingel_cds_eco_c,period_ns,0.941
+zingel_cds_eco_c,power_mw,234.998
+zingel_cds_eco_c,setup_slack_ns,0.019204
+zingel_cds_eco_c,synth_cells,4795
+zingel_cds_eco_c,timed_endpoints,24867
+zingel_cds_eco_c,wire_length_um,158112
