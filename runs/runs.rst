@@ -98,6 +98,8 @@ The runs that changed the flow have records of their own:
   without the liveness property.
 * handoff_5: the cause of the router's and OpenSTA's different readings of the
   mesh port unit's delivered output delays.
+* eco_c_1: ECO C laid out on both released slices, proved equal to its RTL
+  and judged with both tops.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
