@@ -14,8 +14,9 @@ cores and four ports of the coherent mesh. It is a hard block 186.948 um wide
 and 299.16 um tall, with two hardened partition types inside it. The cluster abuts its
 west edge and the mesh's nearest routers are a tile east of it. Its ports,
 registers and behaviour are specified in the Zingel-CDS interface, and its
-implementation in the Zingel-CDS specification. It is delivered in two
-revisions, base and ECO, with the same ports (section 10).
+implementation in the Zingel-CDS specification. Release 1.1 delivers it in two
+revisions, eco_c and eco_abc, with the same ports as the two revisions of
+release 1.0, base and eco (section 10).
 
 2 Ports and edges
 =================
@@ -119,8 +120,8 @@ Reset   Minimum length               In func     Resets                         
 ======  ===========================  ==========  ==================================  ==================================
 frst_n  4 fclk cycles                3.8 ns      the four pair slices, the mesh      the fault aggregator, with
                                                  port unit, the spine registers,     FAULT_STATUS, the si\_ outputs and
-                                                 the mode controllers and the        the ECO revision's DRAIN_FLAG
-                                                 AHB-Lite registers
+                                                 the mode controllers and the        the DRAIN_FLAG of revisions with
+                                                 AHB-Lite registers                  ECO B
 srst_n  4 sclk and 4 fclk cycles     16 ns       the fault aggregator on both        every fclk-domain function and
                                                  clocks, DRAIN_FLAG included         register
 ======  ===========================  ==========  ==================================  ==================================
@@ -171,16 +172,18 @@ resets                    the two cores of a pair leave reset together with frst
                           restart
 writes                    a write of len + 1 beats is followed by len + 1 write-data
                           flits on the same core, in the request's cycle or later
-request share             in split mode, while core 1 of a pair has requests to send,
-                          core 0 must send at most 2 requests in any 8 cycles. At
-                          that rate core 1 waited at most 69 cycles for the mesh
-                          with the tracker full, against a bound of 365, and at 3 in
-                          8 up to 453 cycles. At full rate core 1 gets no request
-                          credit at all (runs tracker_share_1 and tracker_share_2).
-                          The limit was measured with reads of 1 to 4 beats. A
-                          stream of 4-beat reads alone frees fewer than 2 tracker
-                          entries in 8 cycles, and the limit is not shown to hold
-                          for it
+request share             release 1.0 only (revisions base and eco): in split mode,
+                          while core 1 of a pair has requests to send, core 0 must
+                          send at most 2 requests in any 8 cycles. At that rate
+                          core 1 waited at most 69 cycles for the mesh with the
+                          tracker full, against a bound of 365, and at 3 in 8 up to
+                          453 cycles. At full rate core 1 gets no request credit at
+                          all (runs tracker_share_1 and tracker_share_2). The limit
+                          was measured with reads of 1 to 4 beats. A stream of
+                          4-beat reads alone frees fewer than 2 tracker entries in
+                          8 cycles, and the limit is not shown to hold for it.
+                          Release 1.1 (revisions eco_c and eco_abc) shares the
+                          tracker by turns (ECO C) and has no such rule
 ========================  ============================================================
 
 4.2 Mode switch
@@ -227,8 +230,9 @@ The pair is brought back by the sequence below.
 
 A RESTART bit for a pair that is not FENCE_IDLE is ignored. The fault that the
 mismatch latched stays in FAULT_STATUS and on si_fault_status until software
-clears it with FAULT_CLEAR (0x1C). In the ECO revision a mismatch during a
-switch's drain also needs DRAIN_FLAG cleared (section 10.1).
+clears it with FAULT_CLEAR (0x1C). In the revisions with ECO B (eco and
+eco_abc) a mismatch during a switch's drain also needs DRAIN_FLAG cleared
+(section 10.1).
 
 5 Obligations of the mesh
 =========================
@@ -269,10 +273,12 @@ sustained (the Zingel-CDS specification, section 3.2).
 6.1 Files
 ---------
 
-make handoff writes the views of both revisions, one folder a level, into
-build/handoff/base/LEVEL and build/handoff/eco/LEVEL. The ECO revision holds the
-slice with ECO A, the top with ECO B and the mesh port unit that the ECO top was
-built against. The files of a level are listed below.
+make handoff writes the views of both revisions of release 1.1, one folder a
+level, into build/handoff/eco_c/LEVEL and build/handoff/eco_abc/LEVEL. Revision
+eco_c holds the slice with ECO C, the base top and the mesh port unit, and
+eco_abc the slice with ECO A and ECO C, the top with ECO B and the same mesh
+port unit. HANDOFF_REVISIONS="base eco" delivers release 1.0 from its layouts
+instead. The files of a level are listed below.
 
 ==================  ==================  ========================================
 File                Corners or modes    Contents
@@ -483,44 +489,54 @@ sets si_fault_status[p] within 12 sclk cycles, and the bit stays set until
 software clears the fault and the sclk side has seen it (the Zingel-CDS
 interface, section 7.2). si_fault is the OR of the four bits. Both outputs are
 reset by srst_n alone, and a reset by frst_n never clears a raised fault. In the
-ECO revision the drain-mismatch flags also hold a pair's bit set until software
-has cleared them (section 10.1).
+revisions with ECO B the drain-mismatch flags also hold a pair's bit set until
+software has cleared them (section 10.1).
 
 10 Revisions
 ============
 
-The block has a base revision and an ECO revision, which carries ECO A in every
-pair slice and ECO B in the top (the Zingel-CDS interface, section 9). The mesh
-port unit is the same in both. Nothing at the ports changes, so the edges, pin
-orders, budgets and obligations above hold for both revisions. What differs is
-listed below.
+The block has four revisions with the same ports, two in each release. Release
+1.0 has the base revision and eco, which carries ECO A in every pair slice and
+ECO B in the top. Release 1.1 adds ECO C to the pair slices of both, as eco_c
+(base and ECO C) and eco_abc (ECO A, ECO B and ECO C), and leaves their tops
+and the mesh port unit as they were (the Zingel-CDS interface, section 9).
+Nothing at the ports changes, so the edges, pin orders, budgets and
+obligations above hold for every revision, except the request share of
+section 4.1, which binds release 1.0 only. What differs is listed below.
 
-=====================================  =======================  =======================  ==========================
-Item                                   Base                     ECO                      Given in
-=====================================  =======================  =======================  ==========================
-ports and pins                         section 2                unchanged                interface, section 9
-pair slice, top                        base, base               ECO A, ECO B             specification, section 13
-DRAIN_FLAG (0x20)                      reserved, reads 0        a drain-mismatch flag    interface, section 8.5
-                                                                for each pair
-si_fault_status after a mismatch in    falls after FAULT_CLEAR  held while the pair's    interface, section 7.2
-a switch's drain                                                flag is set
-request credit threshold               1                        4                        interface, section 3.4
-(CREDIT_FREE_MIN)
-requests queued with the mesh          23 a core, 55            20 a core, 52            specification, section 13.1
-stalled, split mode and lockstep
-latency, write throughput              7, 6 and 5 cycles,       the same                 specification, section 13.1
-                                       64 bytes a cycle
-pair slice cells                       22,554                   22,676, 133 changed      run pair_slice_eco_a_1
-                                                                (0.59%)
-top cells                              15,030                   15,077, 62 changed       run zingel_cds_eco_b_1
-                                                                (0.41%)
-=====================================  =======================  =======================  ==========================
+===========================  ==============  ==============  ==============  ==============  ======================
+Item                         base            eco             eco_c           eco_abc         Given in
+===========================  ==============  ==============  ==============  ==============  ======================
+release                      1.0             1.0             1.1             1.1
+pair slice, top              base, base      ECO A, ECO B    base + C, base  A + C, ECO B    specification, 13
+DRAIN_FLAG (0x20)            reserved        drain-mismatch  reserved        drain-mismatch  interface, 8.5
+                                             flags                           flags
+CREDIT_FREE_MIN              1               4               1               4               interface, 3.4
+last free tracker entry      core 0 first    core 0 first    by turns        by turns        interface, 3.4
+request share rule           section 4.1     section 4.1     none            none            section 4.1
+latency, write throughput    7, 6 and 5      the same        the same        the same        specification, 13
+                             cycles, 64
+                             bytes a cycle
+pair slice cells changed     none            152 (0.73%)     142 (0.68%)     162 (0.77%)     runs eco_clean_1,
+                                                                             against eco's   eco_c_1
+top cells changed            none            65 (0.47%)      none            none            run eco_clean_1
+spare gates and flops left,  14 and 4        2 and 4         2 and 3         2 and 3         run eco_c_1
+a pair slice
+spare gates and flops left,  14 and 4        3 and 0         14 and 4        3 and 0         run eco_c_1
+the top
+===========================  ==============  ==============  ==============  ==============  ======================
 
-The cell counts are those of the ECO runs against the layouts that they
-patched, the base of runs pair_slice_route_1 and zingel_cds_route_1. The base
-revision has since been laid out again (runs pair_slice_route_2,
-mesh_port_unit_route_5 and zingel_cds_route_2), and the ECOs are to be redone on
-those layouts before both revisions come from one base.
+A spare is counted as left while every input is still on its kit's tie net.
+The mesh port unit carries no spare cells in any revision. A later metal-only
+change therefore has, in each pair slice of either release 1.1 revision, 2
+spare gates (of the kit's NAND2, NOR2, INV, BUF, AO22, OA21 and XOR2, one
+each in two kits) and 3 spare scan flops. The top has 14 gates and 4 flops in
+eco_c and 3 gates in eco_abc. The spare flops' clock and scan pins are tied
+low, so a flop taken from them must be clocked from the nearest leaf of the
+tree and stitched into a chain, as ECO B and ECO C did. The gates of the
+cones that the ECOs replaced stay in place, driving nothing, 85 a slice in
+eco_c and 98 more in eco_abc, and can be rewired too, though they are not
+listed as spares.
 
 10.1 Drain-mismatch flag
 ------------------------
