@@ -37,7 +37,7 @@ define eco_c_revision
 eco-c-slice-$1: eco-tb-$(ECO_C_SLICE_RTL_$1)
 	@$(MAKE) --no-print-directory eco-layout-pair_slice eco-equiv-pair_slice $(call ECO_C_VARS,$1)
 
-eco-c-top-$1: eco-tb-$1
+eco-c-top-$1: eco-rtl-$1 eco-tb-$1
 	@$(MAKE) --no-print-directory eco-views-zingel_cds eco-layout-zingel_cds $(call ECO_C_VARS,$1)
 
 eco-c-build-$1: eco-c-slice-$1
