@@ -100,6 +100,9 @@ The runs that changed the flow have records of their own:
   mesh port unit's delivered output delays.
 * eco_c_1: ECO C laid out on both released slices, proved equal to its RTL
   and judged with both tops.
+* release_2: release 1.1, both revisions built and signed off from a clean
+  checkout at fa5ad05 in 101 minutes.
+* handoff_6: the hand-off of both release 1.1 revisions and its check.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
