@@ -1464,10 +1464,20 @@ RV2-5   after the switch the pair waits in WAIT_RESUME, with snoops held   4.1
 Measured figures are in the run records. The RTL was frozen at commit
 abadd5b, after the changes that the testbench and the first layouts called
 for. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records. One followed: commit 4b7c1b4 makes
+test, and is recorded in the run records. Two followed. Commit 4b7c1b4 makes
 the merge table drop a snoop answer from an agent that owes none, after the
 bench run stray_merge found such an answer in the merged flags (interface,
-section 4.4).
+section 4.4). ECO C (section 13.4) is a patch to the frozen RTL, after the
+bench run tracker_share found core 1 of a split pair held back without bound.
+
+Release 1.1 is commit fa5ad05. One make signoff with release bars, from a
+clean checkout of that commit, rebuilt the layouts of release 1.0, laid ECO C
+on both of its slices, and passed the sign-off command at every level of both
+release 1.1 revisions (pair_slice_eco_c, mesh_port_unit and zingel_cds_eco_c;
+pair_slice_eco_ac, mesh_port_unit and zingel_cds_eco_abc) and the project's
+own checks on both (run release_2). Each level's figures matched the record
+of its own earlier run (run eco_c_1). Both revisions were handed off from the
+same checkout (run handoff_6).
 
 Release 1.0 is commit f27b3fb. One make signoff with release bars, from a
 clean checkout of that commit, built both revisions and passed the sign-off
