@@ -14,41 +14,52 @@ SRAMs.
 
 ## Status
 
-Release 1.0 is commit f27b3fb. Both revisions are signed off: one `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
-release_1, 144 minutes) synthesized and laid out all three levels, built the
-ECO layouts (ECO A in every pair slice, ECO B in the top) on the routed
-databases it had just made, ended the whole sign-off run of every level of
-both revisions (pair_slice, mesh_port_unit and zingel_cds; pair_slice_eco_a
-and zingel_cds_eco_b) with `SIGNOFF PASS` under the release bars, and passed
-the project's own checks: scan shift, four-state reset, flat timing across the
-hierarchy and targets on the base, scan shift and flat timing on the ECO
-revision. The four-state reset check and the targets script had no ECO item
-then; both were run on the ECO revision afterwards, on the same layouts, and
-passed (run eco_checks_1). Each release run compared its figures with
-the committed record, made by runs signoff_clean_1 (base, at 703516f) and
-eco_clean_1 (ECO revision, at abd2800), and each record check passed. Both ECO
-netlists were proved equal to their patched RTL. `make handoff` then delivered
-every level of both revisions from the same checkout (run handoff_3), with
-shift SDCs of the partitions that OpenSTA could not time. Commits
-after f27b3fb leave the RTL, constraints, flow scripts and sign-off
-configurations unchanged. They add documents, the hand-off's writing of the
-ECO top's views, readings by a second timer and bench runs kept out of the
-design's run list, which found that core 1 of a split pair can be held back
-without bound and measured the limit on core 0 that avoids it (listed below). The flat-timing script, which now runs in
-OpenSTA too, gave the router's figures of run release_1 unchanged (run
-flat_opensta_1). Since the bench had changed, every level of both revisions
-was judged again on the release layouts by a whole sign-off run with the
-release bars at commit 9ef196b. All five ended with `SIGNOFF PASS` and matched
-the record, and `make handoff` then delivered every level of both revisions
-with shift SDCs that OpenSTA times too. `make handoff-check` passes all six
-(run handoff_4). The same was repeated after the last bench change, with the
-sign-off runs at fac6cb4 and the hand-off at 0f45c15, with the same results.
+- **Release 1.1** is commit fa5ad05 (run release_2). Revisions eco_c (base +
+  C) and eco_abc (A + B + C), with ECO C in every pair slice: SIGNOFF PASS at
+  every level of both (pair_slice_eco_c, mesh_port_unit and zingel_cds_eco_c;
+  pair_slice_eco_ac, mesh_port_unit and zingel_cds_eco_abc), each record check
+  matching, and the project's own checks (scan shift, four-state reset, flat
+  timing, targets) passing on both, from one clean `make signoff
+  SIGNOFF_FLAGS=--release` in 101 minutes.
+- **Release 1.0** is commit f27b3fb (run release_1). Revisions base and eco (A
+  + B): SIGNOFF PASS at every level of both and the own checks passing, from
+  one clean `make signoff SIGNOFF_FLAGS=--release` in 144 minutes. It stays
+  buildable at its commit and carries the request share rule of the
+  integration notes, section 4.1.
+- **Open**, each detailed under "Open, weak or unchecked" below:
+  - thin flat hold margins (runs signoff_clean_1, eco_clean_1, release_2)
+  - ECO B's flops were not found on connected spare flops (run
+    zingel_cds_eco_b_1), and the eco_c top has no frozen table (run eco_c_1)
+  - a core held back by its queue threshold keeps the last tracker entry from
+    the other core for as long as the mesh withholds its credits (bench run
+    tracker_turn_threshold, run eco_c_1)
+  - the router reads the mesh port unit's delivered output delays 40.5 ps
+    lower than OpenSTA and sign-off (run handoff_5)
+  - the bump pattern is a model (run zingel_cds_ir_2), dead old-cone gates and
+    few spares remain (run eco_c_1), and the SRAM views are typical only
+  - models checked only at small sizes (runs model_split_1, and the
+    protocol models' section 5), and a discarded read's credit unchecked
+  - release 1.0's core-1 starvation (runs tracker_share_1 and
+    tracker_share_2)
 
-The RTL was frozen at commit abadd5b. One change followed, with a failing
-test as its reason: commit 4b7c1b4 makes the mesh port unit's merge table
-drop a snoop answer from an agent that owes none (bench run stray_merge,
-interface section 4.4).
+Release 1.1 adds ECO C, a functional ECO in the pair slice that gives the last
+free tracker entry of a split pair to its two cores by turns, so that neither
+core's requests can be held back without bound (specification, section 13.4).
+It was reviewed independently (design review, RC-1 to RC-5), patched in
+`eco/`, tested by nine bench runs that fail without it and eleven hand-made
+mutants that they all catch, taken into the slice pipeline model, and laid
+out by `flow/pair_slice/eco_c.tcl` on both signed-off slices of release 1.0,
+142 and 162 cells changed (0.68% and 0.77%), each proved equal to its patched
+RTL (run eco_c_1). The tops and the mesh port unit are release 1.0's, judged
+with the new slices. The release run rebuilt release 1.0's layouts
+byte-identical before laying ECO C on them. `make handoff` delivered every
+level of both revisions and `make handoff-check` passed them (run handoff_6).
+
+The RTL was frozen at commit abadd5b. Two changes followed, each with a
+failing test as its reason: commit 4b7c1b4 makes the mesh port unit's merge
+table drop a snoop answer from an agent that owes none (bench run
+stray_merge, interface section 4.4), and ECO C is a patch to the frozen RTL
+(bench run tracker_share).
 
 ## Targets and results
 
@@ -56,25 +67,25 @@ The table gives each target of the specification against its measured
 figure, with the run that made it (records in `runs/`) and the commit that
 the run was built from.
 
-| Target | Specification | Base revision | ECO revision |
-|---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) |
-| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) |
-| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) |
-| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) |
-| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) |
-| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles |
-| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles |
-| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) |
-| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 |
-| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) |
-| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen |
-| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen |
-| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen |
-| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) |
-| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) |
-| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) |
+| Target | Specification | Base revision | ECO revision | base + C | A + B + C |
+|---|---|---|---|---|---|
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) |
+| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) |
+| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) |
+| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) |
+| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) |
+| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) |
+| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen |
+| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen |
+| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen |
+| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) |
+| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) |
 
 ### Cell counts
 
@@ -105,38 +116,54 @@ its largest accepted depth of 64. Neither was padded or cut.
 ### Open, weak or unchecked
 
 - Hold in flat timing across the hierarchy is +2.7 ps at FF on the base (run
-  signoff_clean_1) and +1.2 ps on the ECO revision (run eco_clean_1), a thin
-  margin, though each level alone keeps 7 ps or more. OpenSTA, as a second
+  signoff_clean_1), +1.2 ps on the ECO revision (run eco_clean_1), and +2.2
+  ps on eco_c and +1.0 ps on eco_abc (run release_2), a thin margin, though
+  each level alone keeps 7 ps or more. OpenSTA, as a second
   timer on the same files, reads +1.2 ps and +1.6 ps (run flat_opensta_1).
 - The ECO patches leave the gates of the old cones in place, driving nothing
-  (116 in a slice, 27 at the top), because the frozen placement allows no base
-  cell to be removed; they cost leakage and some switching power. The slice has
-  2 spare gates and 4 spare flops left, the top 3 gates and no flop.
+  (116 in a slice and 27 at the top for ECO A and B, 85 and 98 more in the
+  slices of eco_c and eco_abc for ECO C), because the frozen placement allows
+  no base cell to be removed; they cost leakage and some switching power. In
+  release 1.1 a slice has 2 spare gates and 3 spare flops left, the top 14
+  gates and 4 flops in eco_c and 3 gates in eco_abc, and the mesh port unit
+  none (run eco_c_1, integration notes section 10).
 - The bump pattern is the feed model of the integration notes, not a chip's
   bump map. A 60 um checkerboard misses the top's IR share by 0.03% (run
   zingel_cds_ir_2).
 - The base layout's spare flops have their clock and scan pins tied low, so an
   ECO flop is clocked from the nearest leaf of the existing tree and stitched
-  into a chain by the ECO script, not found already on them.
-- In split mode core 0 has priority for tracker entries at the slice's credit
-  decision, and this holds core 1's requests back without bound while core 0
-  keeps the tracker full: with both cores of a split pair sending reads at full
-  rate, core 1 sent no request to the mesh in a 2,000-cycle window while core
-  0 sent 722 (bench run tracker_share, run tracker_share_1, on both
-  revisions). The run fails and is listed in tb/pending. It was found after
-  release 1.0, whose RTL has this behaviour. Curing it needs an RTL change (for
-  example a turn for core 1 when both are owed a credit) and a new layout.
-  Until then the cluster must hold core 0 of a split pair to at most 2
-  requests in any 8 cycles while core 1 has requests to send (integration
-  notes, section 4.1). At that rate core 1 waited at most 69 cycles, and at 3
-  in 8 up to 453 (bench run tracker_share_rate, run tracker_share_2). The
-  limit was measured with reads of 1 to 4 beats on seeds 1 to 3 and is not
-  shown for a stream of 4-beat reads alone.
+  into a chain by the ECO script, not found already on them. ECO B asked for
+  flops already on a tree buffer and a chain, which is not met as written (run
+  zingel_cds_eco_b_1). ECO C's turn register joins an existing fclk leaf and
+  the chain in this way (run eco_c_1).
+- The eco_c top has no frozen table: its layout is the base top's own, which
+  the sign-off command will not compare with itself ("frozen.start is the
+  final layout itself"). make eco-count-zingel_cds counts 0 cells changed (run
+  eco_c_1).
+- Release 1.0 (revisions base and eco) keeps core 0's priority for the last
+  tracker entry, which holds core 1's requests back without bound while core
+  0 keeps the tracker full (bench run tracker_share, run tracker_share_1), so
+  the cluster must hold core 0 to 2 requests in any 8 cycles there
+  (integration notes, section 4.1, run tracker_share_2). Release 1.1 cures it
+  with ECO C, whose runs pass on both revisions.
+- ECO C keeps the last free tracker entry for the core whose turn it is while
+  that core is owed a request credit, even while its queue threshold holds the
+  credit back. If the mesh withholds that core's write-data credits, the other
+  core gets no credit for the last entry for as long (more than 300 cycles in
+  bench run tracker_turn_threshold), which the interface does not bound and
+  the base revision would not do (specification, section 13.4). RESTART's
+  clear of the turn and a turn held back by the skid or the drain are not
+  covered by a run.
 - The bench does not check whether a request credit spent on a read that is
   discarded as a protocol error at the end of a switch is returned, since the
   interface leaves it open, and the reference model leaves a mismatch in the
   last two cycles before frst_n acts to the next register reads; only
   test=drain_flag_fault checks that case exactly.
+- The slice pipeline model checks ECO C's rule in split mode at thresholds 1
+  and 5 (queues of 3 and 6 entries), the latter without the liveness property
+  and without snoop responses; the restart, the mode switch, the drain and the
+  skid's hold on core 0 are outside the model (Zingel-CDS protocol models,
+  sections 3.5 and 5).
 - The slice pipeline model at the ECO A threshold was checked in split mode
   without snoop responses. With them, the searches with queues of 8 and 6
   entries were stopped past 168 and 226 million states and are unchecked. A
@@ -146,11 +173,13 @@ its largest accepted depth of 64. Neither was padded or cut.
   protocol models, section 5).
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF, as the sign-off command notes.
-- On the delivered files the router's worst slacks differ from OpenSTA's by up
-  to 8.5 ps at the top and 37.4 ps at the mesh port unit, whose output budget
-  paths the router reads at -17.0 ps of setup slack at SS, where OpenSTA reads
-  +20.4 ps and sign-off +23.3 ps (runs handoff_3 and handoff_4). The hand-off
-  check compares only the router with its own generating session.
+- On the delivered files the router reads the mesh port unit's output budget
+  paths at -17.0 ps of setup slack at SS, where OpenSTA reads +23.4 ps and
+  sign-off +23.3 ps. Cell and wire delays agree; the router takes the early
+  clock arrival at the output delays' reference pin with reconvergence credit,
+  OpenSTA and sign-off the late one (run handoff_5, integration notes section
+  6.4). The hand-off check compares only the router with its own generating
+  session.
 - The comments in the partitions' constraints give the flat-timing readings of
   the round that set each budget, a few ps from the final readings in the
   specification's section 9 (run port_budgets_1).
@@ -176,8 +205,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on sources only (lock, design, bench, mutants) at every level, the
 pair slice's flow through global placement, the equivalence of that netlist
 with the RTL, the early sign-off of every level, the floorplan and scan
-check with its self-test, and the self-tests of the project's other scripts and
-of the hand-off SDC. Its last line is the tally of the steps.
+check with its self-test, the self-tests of the project's other scripts and
+of the hand-off SDC, the order check of the ECO patches, the benches of both
+release 1.1 revisions and ECO C's mutants with their self-test. Its last line
+is the tally of the steps.
 
 | Target | What it does |
 |---|---|
@@ -186,13 +217,16 @@ of the hand-off SDC. Its last line is the tally of the steps.
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both revisions in `build/handoff`, from current, signed-off inputs only |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both release 1.1 revisions in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS="base eco"` for release 1.0's) |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
 | `make handoff-unclocked` | the delivered partitions' registers that OpenSTA and the router see no clock edge at, in each mode (a measurement, not a check) |
-| `make signoff` | both revisions from a clean checkout: every level to GDS, the ECO layouts on the bases just built, the sign-off command at every level of both (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on both |
+| `make signoff` | both release 1.1 revisions from a clean checkout: every level to GDS, the layouts of ECO A and ECO B on the bases just built, ECO C on both slices, the sign-off command at every level of both revisions (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on both. Release 1.0 is built by the same command at its commit |
 | `make flat-timing-opensta`, `make eco-flat-timing-opensta` | flat timing of either revision in OpenSTA, functional mode |
 | `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
 | `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
+| `make eco-c-build-REVISION` | ECO C on the slice of eco_c or eco_abc, with its equivalence, and that revision's top carried over with new views and GDS |
+| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc) with its ECOs' runs |
+| `make eco-check`, `make eco-c-mutants` | the ECO patches applied in reverse order; ECO C's runs against its hand-made mutants |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
 the content of one of its inputs changes.
