@@ -29,10 +29,13 @@ endif
 
 # Sign-off's extraction is used once a whole sign-off has run at
 # every level, else the routed flow's own.
-SIGNOFF_SPEFS     := $(foreach level,$(LEVELS),$(foreach tag,SS FF,$(BUILD)/signoff/$(level)/parasitics/$(tag).spef))
+# A speed grade's runs carry its name after the level's (SIGNOFF_SUFFIX).
+SIGNOFF_ROOT     ?= $(BUILD)/signoff
+SIGNOFF_SUFFIX   ?=
+SIGNOFF_SPEFS     := $(foreach level,$(LEVELS),$(foreach tag,SS FF,$(SIGNOFF_ROOT)/$(level)$(SIGNOFF_SUFFIX)/parasitics/$(tag).spef))
 CHECK_PARASITICS ?= $(if $(filter-out $(wildcard $(SIGNOFF_SPEFS)),$(SIGNOFF_SPEFS)),flow,signoff)
 
-SPEF_signoff      = $(BUILD)/signoff/$1/parasitics/$(if $(filter slow,$2),SS,FF).spef
+SPEF_signoff      = $(SIGNOFF_ROOT)/$1$(SIGNOFF_SUFFIX)/parasitics/$(if $(filter slow,$2),SS,FF).spef
 SPEF_flow         = $(BUILD)/$1/final/$1.spef
 SPEF_estimate     = $(CHECKS_DIR)/spef/$1.spef
 CHECK_SPEF        = $(call SPEF_$(CHECK_PARASITICS),$1,$2)
@@ -43,7 +46,7 @@ PARASITICS_estimate := placement estimates of the placed layout
 PARASITICS_LABEL     = $(PARASITICS_$(CHECK_PARASITICS))
 
 # With sign-off's parasitics the netlist is the one sign-off extracted.
-FLAT_NETLIST      = $(if $(filter signoff,$(CHECK_PARASITICS)),$(BUILD)/signoff/$1/layout/final.v,$(call CHECK_NETLIST,$1))
+FLAT_NETLIST      = $(if $(filter signoff,$(CHECK_PARASITICS)),$(SIGNOFF_ROOT)/$1$(SIGNOFF_SUFFIX)/layout/final.v,$(call CHECK_NETLIST,$1))
 
 # --------------------------------------------------------------
 # Placement estimates
@@ -73,10 +76,11 @@ FLAT_SPEFS     = . $(call CHECK_SPEF,$(TOP_LEVEL),$1) \
                    $(call CHECK_SPEF,$(lastword $(subst :, ,$(entry))),$1))
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 FLAT_TIMER     = $(PNR) -exit
+FLAT_HOLD_MIN_PS ?= 0
 
 define flat_session
 	@TOP=$(TOP_LEVEL) MODE=$1 CORNER=$2 REPORT=$(FLAT_DIR)/$1.$2.rpt NETLISTS="$(FLAT_NETLISTS)" \
-	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$2)" SDC=constraints/$(TOP_LEVEL).$1.sdc \
+	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$2)" SDC=$(CONSTRAINTS)/$(TOP_LEVEL).$1.sdc \
 	  CLOCK_TREE=$(CHECK_TREE) timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$1.$2.log 2>&1 || true
 
@@ -88,7 +92,7 @@ flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	$(estimate_spefs)
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(basename $(session)),$(subst .,,$(suffix $(session)))))
-	@python3 scripts/flat_report.py $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
+	@python3 scripts/flat_report.py --hold-min $(FLAT_HOLD_MIN_PS) $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
 # OpenSTA as a second timer on the same netlists, parasitics and
 # constraints. Shift mode is left out, because OpenSTA passes no clock
@@ -105,7 +109,7 @@ BUDGET_DIR := $(CHECKS_DIR)/budgets
 
 define budget_session
 	@TOP=$(TOP_LEVEL) MODE=func CORNER=$1 REPORT=$(BUDGET_DIR)/func.$1.rpt NETLISTS="$(FLAT_NETLISTS)" \
-	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$1)" SDC=constraints/$(TOP_LEVEL).func.sdc \
+	  PARASITICS="$(PARASITICS_LABEL)" SPEFS="$(call FLAT_SPEFS,$1)" SDC=$(CONSTRAINTS)/$(TOP_LEVEL).func.sdc \
 	  CLOCK_TREE=$(CHECK_TREE) BUDGETS=$(BUDGET_DIR)/func.$1.txt timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
 	  > $(BUDGET_DIR)/func.$1.log 2>&1 || { tail -n 5 $(BUDGET_DIR)/func.$1.log; exit 1; }
 
@@ -166,8 +170,9 @@ scan-sim: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7sc7p5t_SL
 # --------------------------------------------------------------
 
 XCHECK_DIR       := $(CHECKS_DIR)/xcheck
+XCHECK_FCLK_NS   ?= 0.941
 XCHECK_CONTROLS  := _valid$$|_credit$$|^ahb_hreadyout$$|^ahb_hresp$$|^si_fault$$|^si_fault_status$$|^scan_out$$
-XCHECK_OPTIONS   := --top $(TOP_LEVEL) --clock fclk=0.941 --clock sclk=4.0 --reset frst_n --reset srst_n \
+XCHECK_OPTIONS   := --top $(TOP_LEVEL) --clock fclk=$(XCHECK_FCLK_NS) --clock sclk=4.0 --reset frst_n --reset srst_n \
                     --idle-high ahb_hready --control '$(XCHECK_CONTROLS)'
 XCHECK_SOURCE     = rtl/$(TOP_LEVEL).v
 XCHECK_RTL        = $(sort $(wildcard rtl/*.v)) models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
@@ -210,7 +215,7 @@ TARGETS_DIR := $(CHECKS_DIR)/targets
 define targets_session
 	@LEVEL=$1 CORNER=$2 HARDENED=$(if $(filter $(TOP_LEVEL),$1),1,0) PARTITION_VIEWS="$(call VIEW_DIRS,$1)" \
 	  DEF=$(call CHECK_DEF,$1) SPEFS=". $(call CHECK_SPEF,$1,$2)" PARASITICS="$(PARASITICS_LABEL)" \
-	  SDC=constraints/$1.func.sdc timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/targets.tcl \
+	  SDC=$(CONSTRAINTS)/$1.func.sdc timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/targets.tcl \
 	  > $(TARGETS_DIR)/$1.$2.log 2>&1 || true
 
 endef

@@ -3,11 +3,12 @@
 # ==============================================================
 
 ECO_REV_ROOT    := $(BUILD)/eco
-ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc
+ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
 ECO_PATCH_C     ?= eco/eco_c.rtl.patch
+ECO_PATCH_F1125 ?= $(wildcard eco/f1125.rtl.patch)
 ECO_REV_TB      := $(sort $(wildcard tb/*))
 ECO_TB_PATCH_A  ?= eco/eco_a.tb.patch
 ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
@@ -25,6 +26,10 @@ ECO_REV_PATCHES_eco_c      = $(ECO_PATCH_C)
 ECO_REV_PATCHES_eco_ac     = $(ECO_PATCH_A) $(ECO_PATCH_C)
 ECO_REV_PATCHES_eco_abc    = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C)
 
+# The 1.125 GHz speed grade is the RTL of A + B + C, and takes its own
+# changes for timing, where it has any, after the three ECOs.
+ECO_REV_PATCHES_f1125      = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C) $(ECO_PATCH_F1125)
+
 ECO_REV_TB_PATCHES_base   :=
 ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
 ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
@@ -32,6 +37,7 @@ ECO_REV_TB_PATCHES_eco     = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B)
 ECO_REV_TB_PATCHES_eco_c   = $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_eco_ac  = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
+ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 
 # Bench runs that each ECO adds to the design's list, written as the
 # bench's run list writes them (@ for a space). The sign-off design
@@ -47,6 +53,7 @@ ECO_REV_RUNS_eco           = $(ECO_RUNS_A) $(ECO_RUNS_B)
 ECO_REV_RUNS_eco_c         = $(ECO_RUNS_C)
 ECO_REV_RUNS_eco_ac        = $(ECO_RUNS_A) $(ECO_RUNS_C)
 ECO_REV_RUNS_eco_abc       = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
+ECO_REV_RUNS_f1125         = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.

@@ -9,7 +9,8 @@ PYTHON_EXE    ?= python3
 
 FLOW_COMMON   := flow/common/kit.tcl flow/common/setup.tcl
 NETLIST_FILE   = $(or $(NETLIST_$1),$(BUILD)/$1/synth/$1.v)
-SDC_FILE       = $(or $(SDC_$1),constraints/$1.func.sdc)
+SDC_FILE       = $(or $(SDC_$1),$(CONSTRAINTS)/$1.func.sdc)
+FLOW_SETTINGS  = flow/$1/settings.tcl $(if $(FLOW_GRADE),flow/$1/$(FLOW_GRADE).tcl)
 VIEW_DIRS      = $(if $(filter zingel_cds,$1),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views))
 VIEW_FILES     = $(foreach part,$(if $(filter zingel_cds,$1),$(PARTITIONS)),\
                    $(addprefix $(BUILD)/$(part)/views/$(part),.lef .slow.lib .typical.lib .fast.lib))
@@ -32,7 +33,7 @@ define flow_run
 	@mkdir -p $(BUILD)/$1/logs
 	@echo "flow: $1 $2"
 	@LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NETLIST=$(call NETLIST_FILE,$1) SDC=$(call SDC_FILE,$1) \
-	  THREADS=$(FLOW_THREADS) PARTITION_VIEWS="$(call VIEW_DIRS,$1)" $3 \
+	  THREADS=$(FLOW_THREADS) FLOW_GRADE=$(FLOW_GRADE) PARTITION_VIEWS="$(call VIEW_DIRS,$1)" $3 \
 	  $(PNR) -exit flow/common/$(call flow_script,$1,$2).tcl > $(BUILD)/$1/logs/$2$4.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$1/logs/$2$4.log; exit 1; }
 endef
@@ -42,21 +43,21 @@ endef
 # --------------------------------------------------------------
 
 flow_inputs_floorplan = $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/taps.tcl \
-    flow/common/grid.tcl flow/$1/settings.tcl flow/$1/floorplan.tcl $(wildcard flow/$1/grid.tcl) \
+    flow/common/grid.tcl $(call FLOW_SETTINGS,$1) flow/$1/floorplan.tcl $(wildcard flow/$1/grid.tcl) \
     $(call NETLIST_FILE,$1) $(call SDC_FILE,$1) $(call VIEW_FILES,$1)
-flow_inputs_scan      = $(FLOW_COMMON) flow/common/scan.tcl flow/$1/settings.tcl \
+flow_inputs_scan      = $(FLOW_COMMON) flow/common/scan.tcl $(call FLOW_SETTINGS,$1) \
     $(call SDC_FILE,$1) $(BUILD)/$1/floorplan.odb
 flow_inputs_global    = $(FLOW_COMMON) flow/common/global.tcl flow/common/stitch.tcl flow/common/guards.tcl \
-    flow/$1/settings.tcl $(wildcard flow/$1/global.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/scan.odb
-flow_inputs_place     = $(FLOW_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/common/guards.tcl \
-    flow/$1/settings.tcl $(wildcard flow/$1/place.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/global.odb
+    $(call FLOW_SETTINGS,$1) $(wildcard flow/$1/global.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/scan.odb
+flow_inputs_place     = $(FLOW_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/common/spares_spread.tcl flow/common/guards.tcl \
+    $(call FLOW_SETTINGS,$1) $(wildcard flow/$1/place.tcl) $(call SDC_FILE,$1) $(BUILD)/$1/global.odb
 flow_inputs_cts       = $(FLOW_COMMON) flow/common/cts.tcl flow/common/corners.tcl flow/common/guards.tcl \
-    flow/$1/settings.tcl $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
+    $(call FLOW_SETTINGS,$1) $(call SDC_FILE,$1) $(BUILD)/$1/place.odb
 flow_inputs_route     = $(FLOW_COMMON) flow/common/route.tcl flow/common/corners.tcl flow/common/top_corners.tcl \
-    flow/$1/settings.tcl $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/cts.odb
+    $(call FLOW_SETTINGS,$1) $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/cts.odb
 flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corners.tcl flow/common/top_corners.tcl \
-    flow/common/top_balance.tcl flow/$1/settings.tcl $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/route.odb
-flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/$1/settings.tcl \
+    flow/common/top_balance.tcl $(call FLOW_SETTINGS,$1) $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/route.odb
+flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl $(call FLOW_SETTINGS,$1) \
     $(call SDC_FILE,$1) $(BUILD)/$1/finish.odb
 
 # The top builds its tree with a script of its own, which balances it
@@ -68,7 +69,7 @@ TOP_VIEW_LIBS  = $(call VIEW_LIBS,zingel_cds)
 TOP_CORNERS   := flow/common/corners.tcl flow/common/top_corners.tcl
 
 top_inputs_cts    = $(FLOW_COMMON) flow/common/top_cts.tcl $(TOP_CORNERS) flow/common/top_balance.tcl \
-    flow/common/guards.tcl flow/common/top_guards.tcl flow/zingel_cds/settings.tcl \
+    flow/common/guards.tcl flow/common/top_guards.tcl $(call FLOW_SETTINGS,zingel_cds) \
     $(call SDC_FILE,zingel_cds) $(TOP_VIEW_LIBS) $(BUILD)/zingel_cds/place.odb
 
 top_stage   = $(and $(filter zingel_cds,$1),$(filter $2,$(TOP_STAGES)))

@@ -38,9 +38,9 @@ define synth_level
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # Synthesis reruns when the content of an input changes, not its date
-$(BUILD)/$(1)/stamps/synth.sum: FORCE $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl mk/synth.mk
+$(BUILD)/$(1)/stamps/synth.sum: FORCE $(RTL_FILES) $(CONSTRAINTS)/$(1).func.sdc tools/synth.tcl mk/synth.mk
 	@mkdir -p $(BUILD)/$(1)/stamps
-	@sha256sum $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl > $$@.new
+	@sha256sum $(RTL_FILES) $(CONSTRAINTS)/$(1).func.sdc tools/synth.tcl > $$@.new
 	@echo "$(SYNTH_LIBS) $(DONT_USE) $(BLACKBOXES_$(1))" | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sum
 	SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=$(CONSTRAINTS)/$(1).func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_LEVEL) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }

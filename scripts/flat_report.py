@@ -40,7 +40,17 @@ def session(path):
             "unannotated": int(unannotated.group(1)) if unannotated else 0}, None
 
 
-def main(logs):
+def main(args):
+    # --hold-min PS: the least hold slack that passes (0 unless given)
+    hold_min = 0.0
+    if len(args) >= 2 and args[0] == "--hold-min":
+        try:
+            hold_min = float(args[1])
+        except ValueError:
+            print(f"FAIL --hold-min: not a number: {args[1]}")
+            return 1
+        args = args[2:]
+    logs = args
     failed = 0
     sources = set()
     rows = []
@@ -64,13 +74,19 @@ def main(logs):
             elif abs(slack) >= NO_PATH_PS:
                 verdict, shown = "FAIL no path timed", "-"
             else:
-                verdict, shown = ("PASS" if slack >= 0 else "FAIL negative slack"), f"{slack:.1f}"
+                floor = hold_min if check == "hold" else 0.0
+                if slack >= floor:
+                    verdict = "PASS"
+                else:
+                    verdict = "FAIL negative slack" if slack < 0 else f"FAIL below {floor:g} ps"
+                shown = f"{slack:.1f}"
             failed += verdict != "PASS"
             rows.append((mode, CORNER_NAMES[corner], check, shown, result["unannotated"], verdict))
     if None in sources or len(sources) > 1:
         print(f"FAIL parasitics: sessions read {sorted(str(source) for source in sources)}")
         failed += 1
     print(f"parasitics: {', '.join(sorted(str(source) for source in sources))}")
+    print(f"least hold slack that passes: {hold_min:g} ps")
     print(f"{'mode':<6} {'corner':<6} {'check':<6} {'worst ps':>9} {'unannotated':>11}  result")
     for mode, corner, check, shown, unannotated, verdict in rows:
         print(f"{mode:<6} {corner:<6} {check:<6} {shown:>9} {unannotated:>11}  {verdict}")

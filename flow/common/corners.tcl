@@ -147,7 +147,35 @@ proc flow_summary {stage {extra {}}} {
 # their delay for the same area. The hold buffers are let in for
 # hold repair alone, so that no other repair picks a slow cell.
 proc flow_repair_hold {margin} {
+    set kept [flow_hold_kept]
+    if {[llength $kept]} {
+        set_false_path -hold -to $kept
+    }
     unset_dont_use $::kit_hold_cells
     repair_timing -hold -hold_margin $margin -allow_setup_violations
     set_dont_use $::kit_hold_cells
+    if {[llength $kept]} {
+        unset_path_exceptions -hold -to $kept
+    }
+}
+
+# The output ports named in hold_kept_ports stay out of hold repair,
+# which reads their hold against the budget's reference register at its
+# late arrival, some 20 to 40 ps below sign-off, and would put hold
+# buffers on paths that sign-off passes, at the cost of their setup.
+# Sign-off and flat timing judge their hold.
+proc flow_hold_kept {} {
+    if {![info exists ::hold_kept_ports] || ![llength $::hold_kept_ports]} {
+        return {}
+    }
+    set names {}
+    foreach pattern $::hold_kept_ports {
+        foreach name [flow_ports $pattern] {
+            if {[[[flow_block] findBTerm $name] getIoType] eq "OUTPUT"} {
+                lappend names $name
+            }
+        }
+    }
+    puts "hold: [llength $names] output ports left out of hold repair"
+    return [get_ports $names]
 }

@@ -121,6 +121,57 @@ global_connect
 detailed_placement
 
 # --------------------------------------------------------------
+# Port register gates up the tree
+# --------------------------------------------------------------
+
+# The clock gates of the registers that drive output ports sit on a
+# leaf of the tree, and their own buffers put those registers about a
+# gate delay behind the mean arrival, which every output budget counts
+# from. Each gate named in cts_early_gates is hung on the net that
+# feeds its leaf buffer instead, once for each of cts_early_levels. A
+# leaf buffer left with no load goes.
+if {[info exists cts_early_gates] && [llength $cts_early_gates]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set match 0
+        foreach pattern $cts_early_gates {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        if {!$match} {
+            continue
+        }
+        for {set level 0} {$level < $cts_early_levels} {incr level} {
+            set pin  [$inst findITerm CLK]
+            set leaf [$pin getNet]
+            set driver NULL
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                break
+            }
+            set feed [[$driver findITerm A] getNet]
+            $pin disconnect
+            $pin connect $feed
+            if {[llength [$leaf getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $leaf
+            }
+        }
+        incr moved
+    }
+    puts "cts: $moved port register gates hung $cts_early_levels level(s) up the tree"
+}
+
+# --------------------------------------------------------------
 # Post-tree repair
 # --------------------------------------------------------------
 

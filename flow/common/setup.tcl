@@ -12,6 +12,11 @@ set extra_layer_rc {}
 source $flow_dir/common/kit.tcl
 source $flow_dir/$level/settings.tcl
 
+# A speed grade other than the first takes its own settings over these
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $flow_dir/$level/$::env(FLOW_GRADE).tcl
+}
+
 set_thread_count $threads
 file mkdir $build_dir/reports
 

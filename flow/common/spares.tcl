@@ -2,6 +2,12 @@
 # spares.tcl   Spare cells beside the logic that ECOs touch
 # ==============================================================
 
+# Spares sit in kits beside an anchor (spare_kits, the first grade), or
+# spread over the whole core (spare_layout spread, the later grades).
+if {[info exists spare_layout] && $spare_layout eq "spread"} {
+    source $flow_dir/common/spares_spread.tcl
+    return
+}
 if {$spare_kits == 0} {
     return
 }
