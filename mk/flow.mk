@@ -44,6 +44,7 @@ endef
 
 flow_inputs_floorplan = $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/taps.tcl \
     flow/common/grid.tcl $(call FLOW_SETTINGS,$1) flow/$1/floorplan.tcl $(wildcard flow/$1/grid.tcl) \
+    $(if $(FLOW_GRADE),$(wildcard flow/$1/$(FLOW_GRADE)_pins.tcl)) \
     $(call NETLIST_FILE,$1) $(call SDC_FILE,$1) $(call VIEW_FILES,$1)
 flow_inputs_scan      = $(FLOW_COMMON) flow/common/scan.tcl $(call FLOW_SETTINGS,$1) \
     $(call SDC_FILE,$1) $(BUILD)/$1/floorplan.odb
@@ -57,7 +58,7 @@ flow_inputs_route     = $(FLOW_COMMON) flow/common/route.tcl flow/common/corners
     $(call FLOW_SETTINGS,$1) $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/cts.odb
 flow_inputs_finish    = $(FLOW_COMMON) flow/common/finish.tcl flow/common/corners.tcl flow/common/top_corners.tcl \
     flow/common/top_balance.tcl $(call FLOW_SETTINGS,$1) $(call SDC_FILE,$1) $(call VIEW_LIBS,$1) $(BUILD)/$1/route.odb
-flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl $(call FLOW_SETTINGS,$1) \
+flow_inputs_views     = $(FLOW_COMMON) flow/common/views.tcl flow/common/corners.tcl $(call FLOW_SETTINGS,$1) \
     $(call SDC_FILE,$1) $(BUILD)/$1/finish.odb
 
 # The top builds its tree with a script of its own, which balances it

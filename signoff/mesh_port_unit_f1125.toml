@@ -54,7 +54,7 @@ sdc  = ["constraints/f1125/mesh_port_unit.shift.sdc"]
 name      = ["mesh*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.545]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.615]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
@@ -70,7 +70,7 @@ load_ff   = 4.0
 name      = ["ctl_*", "frst_sync_n", "sts_*"]
 modes     = ["func"]
 input_ns  = [0.010, 0.30]
-output_ns = [0.0, 0.545]
+output_ns = [0.0, 0.615]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 

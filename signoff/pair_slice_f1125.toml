@@ -54,7 +54,7 @@ sdc  = ["constraints/f1125/pair_slice.shift.sdc"]
 name      = ["core*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.49]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.625]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -54,12 +54,12 @@ set fabric [at_mean_arrival fclk]
 # Mesh ports: 470 ps outside the die, the top's port buffer and its wire
 # into the unit 4.32 um in, the offset of the unit's mean clock arrival
 # from the top's and the derate on the top's share of the clock path,
-# which the unit alone does not see, and on the outputs the top's hold
-# buffers ahead of the chip's mesh ports. Flat timing read up to 535 ps
-# in and 766 ps out (plan, 9).
+# which the unit alone does not see. The chip's mesh outputs keep out of
+# the top's hold repair, so no hold buffers follow them. Flat timing at
+# 888 ps read up to 517 ps in and 602 ps out (plan, 18.3).
 set_input_delay  {*}$fabric -max 545 $mesh_in
 set_input_delay  {*}$fabric -min 0   $mesh_in
-set_output_delay {*}$fabric -max 700 $mesh_out
+set_output_delay {*}$fabric -max 615 $mesh_out
 set_output_delay {*}$fabric -min 0   $mesh_out
 
 # Spine ports: a register at the unit edge and the spine register in the
@@ -79,9 +79,9 @@ set_input_delay  {*}$fabric -max 300 $control_in
 set_input_delay  {*}$fabric -min 10  $control_in
 
 # Status outputs: registered in the unit, with the top's wire to the
-# mode controller at the north end and its logic behind. Flat timing
-# read up to 531 ps (plan, 9).
-set_output_delay {*}$fabric -max 545 $control_out
+# mode controller at the north end and its logic behind. Flat timing at
+# 888 ps read up to 604 ps (plan, 18.3).
+set_output_delay {*}$fabric -max 615 $control_out
 set_output_delay {*}$fabric -min 0   $control_out
 
 # Scan ports: 40% of the period, as in shift

@@ -55,11 +55,11 @@ set fabric [at_mean_arrival fclk]
 # into the slice 4.32 um in, the offset of the slice's mean clock arrival
 # from the top's and the derate on the top's share of the clock path,
 # which the slice alone does not see, and on the outputs the top's hold
-# buffers ahead of the chip's core ports. Flat timing read up to 471 ps
-# in and 592 ps out (plan, 9).
+# buffers ahead of the chip's core ports. Flat timing at 888 ps read up
+# to 476 ps in and 615 ps out (plan, 18.3).
 set_input_delay  {*}$fabric -max 490 $core_in
 set_input_delay  {*}$fabric -min 0   $core_in
-set_output_delay {*}$fabric -max 600 $core_out
+set_output_delay {*}$fabric -max 625 $core_out
 set_output_delay {*}$fabric -min 0   $core_out
 
 # Spine ports: a register at the slice edge and the spine register in the
@@ -79,8 +79,8 @@ set_input_delay  {*}$fabric -max 300 $control_in
 set_input_delay  {*}$fabric -min 10  $control_in
 
 # Status outputs: registered in the slice, with the top's wire to the
-# mode controller at the north end and its logic behind. Flat timing
-# read up to 581 ps (plan, 9).
+# mode controller at the north end and its logic behind. Flat timing at
+# 888 ps read up to 581 ps (plan, 18.3).
 set_output_delay {*}$fabric -max 590 $control_out
 set_output_delay {*}$fabric -min 0   $control_out
 

@@ -24,6 +24,31 @@ proc flow_built_constraints {} {
     flow_constraints
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer $::clock_wire_layer
+    set kept [flow_hold_kept]
+    if {[llength $kept]} {
+        set_false_path -hold -to $kept
+    }
+    flow_hold_inputs
+}
+
+# Flat timing derates the top's share of the clock path to a partition
+# as well, which the partition alone does not see, so its inputs read
+# less hold there. The input ports of each pattern in hold_input_lead
+# are taken to arrive that many ps before the mean in the flow's own
+# sessions, which the committed constraints leave at their budgets.
+proc flow_hold_inputs {} {
+    if {![info exists ::hold_input_lead]} {
+        return
+    }
+    set reference [at_mean_arrival $::clock_name]
+    foreach {pattern lead} $::hold_input_lead {
+        set ports [get_ports -quiet -filter "direction == input" $pattern]
+        if {![llength $ports]} {
+            error "hold: hold_input_lead $pattern names no input port"
+        }
+        set_input_delay {*}$reference -min [expr {-$lead}] $ports
+        puts "hold: [llength $ports] input ports $pattern taken $lead ps early"
+    }
 }
 
 proc flow_open_built {stage} {
@@ -147,23 +172,18 @@ proc flow_summary {stage {extra {}}} {
 # their delay for the same area. The hold buffers are let in for
 # hold repair alone, so that no other repair picks a slow cell.
 proc flow_repair_hold {margin} {
-    set kept [flow_hold_kept]
-    if {[llength $kept]} {
-        set_false_path -hold -to $kept
-    }
     unset_dont_use $::kit_hold_cells
     repair_timing -hold -hold_margin $margin -allow_setup_violations
     set_dont_use $::kit_hold_cells
-    if {[llength $kept]} {
-        unset_path_exceptions -hold -to $kept
-    }
 }
 
-# The output ports named in hold_kept_ports stay out of hold repair,
-# which reads their hold against the budget's reference register at its
-# late arrival, some 20 to 40 ps below sign-off, and would put hold
-# buffers on paths that sign-off passes, at the cost of their setup.
-# Sign-off and flat timing judge their hold.
+# The output ports named in hold_kept_ports stay out of every repair of
+# hold once the tree is built, by a false path of the flow's own that
+# no constraint file holds. The router reads their hold against the
+# budget's reference register at its late arrival, some 20 to 40 ps
+# below sign-off, and would put hold buffers on paths that sign-off
+# passes, at the cost of their setup. Sign-off and flat timing judge
+# their hold, and the flow's stage reports leave them out.
 proc flow_hold_kept {} {
     if {![info exists ::hold_kept_ports] || ![llength $::hold_kept_ports]} {
         return {}
@@ -175,6 +195,9 @@ proc flow_hold_kept {} {
                 lappend names $name
             }
         }
+    }
+    if {![llength $names]} {
+        error "hold: hold_kept_ports $::hold_kept_ports names no output port"
     }
     puts "hold: [llength $names] output ports left out of hold repair"
     return [get_ports $names]

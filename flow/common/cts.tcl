@@ -121,54 +121,34 @@ global_connect
 detailed_placement
 
 # --------------------------------------------------------------
-# Port register gates up the tree
+# Port register gates
 # --------------------------------------------------------------
 
-# The clock gates of the registers that drive output ports sit on a
-# leaf of the tree, and their own buffers put those registers about a
-# gate delay behind the mean arrival, which every output budget counts
-# from. Each gate named in cts_early_gates is hung on the net that
-# feeds its leaf buffer instead, once for each of cts_early_levels. A
-# leaf buffer left with no load goes.
-if {[info exists cts_early_gates] && [llength $cts_early_gates]} {
-    set moved 0
+# The clock gates of the registers that drive output ports sit on
+# leaves of the tree, and their own buffer levels put those registers
+# behind the mean arrival, which every output budget counts from. The
+# gates named in cts_port_gates take the stronger cell cts_port_gate,
+# which brings their registers to about the mean.
+if {[info exists cts_port_gates] && [llength $cts_port_gates]} {
+    set strong [$db findMaster $cts_port_gate]
+    set sized 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
         if {![string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
-        set match 0
-        foreach pattern $cts_early_gates {
-            if {[string match $pattern $name]} {
-                set match 1
-            }
-        }
-        if {!$match} {
-            continue
-        }
-        for {set level 0} {$level < $cts_early_levels} {incr level} {
-            set pin  [$inst findITerm CLK]
-            set leaf [$pin getNet]
-            set driver NULL
-            foreach iterm [$leaf getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        foreach pattern $cts_port_gates {
+            if {[string match $pattern [$inst getName]]} {
+                $inst swapMaster $strong
+                incr sized
                 break
             }
-            set feed [[$driver findITerm A] getNet]
-            $pin disconnect
-            $pin connect $feed
-            if {[llength [$leaf getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $leaf
-            }
         }
-        incr moved
     }
-    puts "cts: $moved port register gates hung $cts_early_levels level(s) up the tree"
+    if {$sized == 0} {
+        error "cts: cts_port_gates $cts_port_gates names no clock gate"
+    }
+    detailed_placement
+    puts "cts: $sized port register gates take $cts_port_gate"
 }
 
 # --------------------------------------------------------------

@@ -33,6 +33,23 @@ proc top_view_insertion {lib pin} {
     return $table
 }
 
+# With cts_balance_on set to mean, a partition is balanced on its
+# registers' mean arrival, which its port budgets count from: the gap
+# from its earliest register to the mean, as its views session read
+# them, goes on top of the model's insertion.
+proc top_view_offset {file} {
+    if {![info exists ::cts_balance_on] || $::cts_balance_on ne "mean"} {
+        return 0.0
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {min_ps ([-\d.]+) mean_ps ([-\d.]+)} $text -> low mean]} {
+        error "balance: $file has no register arrivals"
+    }
+    return [expr {$mean - $low}]
+}
+
 proc top_interpolate {table x} {
     set last_x ""
     foreach {table_x table_y} $table {
@@ -66,7 +83,7 @@ proc top_partition_clocks {corner} {
         foreach inst [flow_macros $name] {
             set pin       [get_pins [$inst getName]/$::clock_port]
             set arrival   [top_arrival $pin $corner]
-            set insertion [top_interpolate $table [get_property $pin slew_max]]
+            set insertion [expr {[top_interpolate $table [get_property $pin slew_max]] + [top_view_offset $dir/$name.$corner.clock]}]
             dict set found [$inst getName] [list $arrival $insertion [expr {$arrival + $insertion}]]
         }
     }
@@ -86,23 +103,36 @@ proc top_register_mean {corner} {
 # misses hold on the core inputs that run straight to its pins, and
 # one clocked well before it misses hold on its core outputs. Buffers
 # go in one at a time right at the pin, each of the size and
-# threshold from the list that brings the partition's earliest
-# register nearest to the margin ahead of the top's mean at the fast
-# corner. A buffer that brings it no nearer is taken out again.
-proc top_fast_gap {name mean} {
-    lassign [dict get [top_partition_clocks fast] $name] arrival insertion register
+# threshold from the list that brings the partition's registers
+# nearest to the margin ahead of the top's mean at the corners of
+# cts_balance_corners (the fast one unless set), judged by the worse
+# corner. A buffer that brings them no nearer is taken out again.
+proc top_gap {name corner mean} {
+    lassign [dict get [top_partition_clocks $corner] $name] arrival insertion register
     return [expr {$register - $mean}]
 }
 
+proc top_balance_miss {name means margin} {
+    set miss 0.0
+    dict for {corner mean} $means {
+        set miss [expr {max($miss, abs([top_gap $name $corner $mean] + $margin))}]
+    }
+    return $miss
+}
+
 proc top_balance {cells margin limit} {
-    set mean [top_register_mean fast]
-    set db   [ord::get_db]
+    set corners [expr {[info exists ::cts_balance_corners] ? $::cts_balance_corners : {fast}}]
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [top_register_mean $corner]
+    }
+    set db [ord::get_db]
     foreach inst [flow_macros] {
         set name [$inst getName]
         if {![dict exists [top_partition_clocks fast] $name]} {
             continue
         }
-        set gap   [top_fast_gap $name $mean]
+        set miss  [top_balance_miss $name $means $margin]
         set added 0
         while {$added < $limit} {
             set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/$::clock_port] \
@@ -112,14 +142,13 @@ proc top_balance {cells margin limit} {
             foreach master $cells {
                 $buffer swapMaster [$db findMaster $master]
                 estimate_parasitics -placement
-                set trial [top_fast_gap $name $mean]
-                set score [expr {abs($trial + $margin)}]
-                if {$best eq "" || $score < [lindex $best 0]} {
-                    set best [list $score $master $trial]
+                set trial [top_balance_miss $name $means $margin]
+                if {$best eq "" || $trial < [lindex $best 0]} {
+                    set best [list $trial $master]
                 }
             }
-            lassign $best score master trial
-            if {$score >= abs($gap + $margin)} {
+            lassign $best trial master
+            if {$trial >= $miss} {
                 set feed [[$buffer findITerm A] getNet]
                 set fed  [[$buffer findITerm Y] getNet]
                 set pin  [$inst findITerm $::clock_port]
@@ -132,12 +161,15 @@ proc top_balance {cells margin limit} {
             }
             $buffer swapMaster [$db findMaster $master]
             set_dont_touch $cell
-            set gap $trial
+            set miss $trial
             incr added
         }
         estimate_parasitics -placement
-        puts [format "balance: %-9s %d delay buffers, registers %.1f ps from the top's mean at the fast corner" \
-            $name $added [top_fast_gap $name $mean]]
+        set gaps {}
+        dict for {corner mean} $means {
+            lappend gaps [format "%.1f ps at %s" [top_gap $name $corner $mean] $corner]
+        }
+        puts [format "balance: %-9s %d delay buffers, registers %s from the top's mean" $name $added [join $gaps ", "]]
     }
 }
 

@@ -49,4 +49,9 @@ proc flow_built_constraints {} {
             }
         }
     }
+    set kept [flow_hold_kept]
+    if {[llength $kept]} {
+        set_false_path -hold -to $kept
+    }
+    flow_hold_inputs
 }

@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/corners.tcl
 
 set corner $::env(CORNER)
 set views  $build_dir/views
@@ -46,6 +47,16 @@ read_spef $final/$design.spef
 # --------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
+
+# The model gives the earliest register's insertion. The spread of the
+# registers' arrivals behind the clock port goes beside it, for a top
+# that balances a partition on its mean arrival instead.
+set spread [open $views/$design.$corner.clock w]
+dict for {scene entry} [flow_clock_spread $clock_name] {
+    lassign $entry count low mean high
+    puts $spread [format "registers %d min_ps %.1f mean_ps %.1f max_ps %.1f" $count $low $mean $high]
+}
+close $spread
 report_clock_latency -digits 1 > $build_dir/reports/views.$corner.latency.rpt
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef

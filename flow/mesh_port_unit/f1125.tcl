@@ -6,6 +6,13 @@
 # fclk period of 888 ps; what is not set here stays as there.
 
 # --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# The grade keeps release 1.1's pins, so that it drops into its place.
+set pin_file             f1125_pins.tcl
+
+# --------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------
 
@@ -22,20 +29,12 @@ set spare_flops          16
 # --------------------------------------------------------------
 
 # The output registers of the mesh request and write data channels
-# come one clock gate behind the mean arrival. Their gates take the
-# clock one level up the tree, so that these registers launch near the
-# mean, from which the output budgets count.
-set cts_early_gates      {u_port*.u_wdat_out.u_gate.u_icg u_port*.u_req_out.u_gate.u_icg}
-set cts_early_levels     1
-
-# --------------------------------------------------------------
-# Timing repair
-# --------------------------------------------------------------
-
-# The mesh output ports keep out of hold repair, which reads them 20 to
-# 40 ps below sign-off. Release 1.1's sign-off read at least 33 ps of
-# hold on them at FF, with the registers 25 ps later than now.
-set hold_kept_ports      {mesh*}
+# come one clock gate and two buffer levels behind the clock port, about
+# 15 ps after the unit's mean arrival, from which the output budgets
+# count. Their gates take a cell of four times the drive, which brings
+# them to about the mean.
+set cts_port_gates       {u_port*.u_wdat_out.u_gate.u_icg u_port*.u_req_out.u_gate.u_icg}
+set cts_port_gate        ICGx4_ASAP7_75t_R
 
 # --------------------------------------------------------------
 # Global and detailed route

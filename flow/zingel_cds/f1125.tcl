@@ -6,6 +6,15 @@
 # fclk period of 888 ps; what is not set here stays as there.
 
 # --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# The grade keeps release 1.1's pins, so that it drops into its place.
+# The core and mesh pins stand behind the partitions' pins, which keep
+# release 1.1's too, and the file holds the north pins.
+set pin_file             f1125_pins.tcl
+
+# --------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------
 
@@ -28,6 +37,12 @@ set spare_flops          8
 # those ports up to 150 ps of setup.
 set hold_kept_ports      {mesh*}
 
+# The delay buffers on the partitions' clock pins come in steps of 5 to
+# 10 ps, so a partition can still lead the top's mean by that much at
+# FF, and flat timing then reads the top's own inputs that much shorter
+# of hold. The flow repairs them as if they came 6 ps before the mean.
+set hold_input_lead      {ahb_* 6}
+
 # --------------------------------------------------------------
 # Global and detailed route
 # --------------------------------------------------------------
@@ -35,3 +50,29 @@ set hold_kept_ports      {mesh*}
 # The router reads the output ports about 40 ps below sign-off, as in
 # the partitions.
 set route_setup_floor    -60
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# The mesh port unit's port register gates sit one level up its tree,
+# so its earliest registers lead its mean by some 30 ps. Each partition
+# is balanced on its registers' mean arrival instead of its earliest,
+# which keeps every level's mean, from which the budgets count, near
+# the top's.
+set cts_balance_on       mean
+
+# Flat timing takes one mean over every level's registers, so a
+# partition's lead on the top's mean moves the reference of the top's
+# own ports. With 12 ps of lead the AHB-Lite inputs read 20 ps less
+# hold in flat timing than at the top alone. The partitions are aimed
+# at the top's mean, and the slices' core inputs carry their own hold
+# margin for flat timing instead (pair slice settings).
+set cts_balance_margin   0
+
+# The delay cells' slow and fast delays differ in ratio from the trees',
+# so a balance at the fast corner alone left two slices 13 and 19 ps
+# behind the top's mean at SS, which flat timing takes from the
+# AHB-Lite inputs' setup. Each partition is balanced on the worse of
+# the two corners.
+set cts_balance_corners  {fast slow}
