@@ -261,6 +261,9 @@ scripts-selftest: $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7s
 	  > $(SELFTEST_DIR)/flat/func.slow.log 2>&1; \
 	python3 scripts/flat_report.py $(SELFTEST_DIR)/flat/func.slow.log > $(SELFTEST_DIR)/flat_timing.out 2>&1; \
 	status=$$?; $(call selftest_verdict,flat_timing); \
+	python3 scripts/flat_report.py --hold-min 3 $(CASES)/flat_hold_floor_bad/func.fast.log \
+	  > $(SELFTEST_DIR)/flat_hold_floor.out 2>&1; \
+	status=$$?; $(call selftest_verdict,flat_hold_floor); \
 	{ python3 scripts/scan_chains.py bench --top case_chain --netlist $(CASES)/scan_sim_bad/chain.v \
 	    --chains $(SELFTEST_DIR)/scan.json --bench $(SELFTEST_DIR)/scan_tb.sv \
 	  && $(SIM_GATES) scan_tb $(SELFTEST_DIR)/scan_tb.sv $(CASES)/scan_sim_bad/chain.v $(CELL_MODELS) > $(SELFTEST_DIR)/scan.log 2>&1; \

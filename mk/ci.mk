@@ -17,7 +17,10 @@ CI_JOBS   ?= 4
 CI_PARALLEL := \
   bench-zingel_cds:signoff-only-zingel_cds \
   bench-pair_slice:signoff-only-pair_slice \
-  bench-mesh_port_unit:signoff-only-mesh_port_unit
+  bench-mesh_port_unit:signoff-only-mesh_port_unit \
+  bench-zingel_cds_f1125:signoff-only-zingel_cds_f1125 \
+  bench-pair_slice_f1125:signoff-only-pair_slice_f1125 \
+  bench-mesh_port_unit_f1125:signoff-only-mesh_port_unit_f1125
 
 CI_SERIAL := \
   flow-pair_slice:global-pair_slice \
@@ -31,6 +34,9 @@ CI_SERIAL := \
   bench-eco_abc:ci-bench-eco_abc \
   eco-c-mutants:eco-c-mutants \
   eco-c-mutants-selftest:eco-c-mutants-selftest \
+  bench-f1125:ci-bench-f1125 \
+  top-pins-selftest:top-pins-selftest \
+  spare-check-selftest:spare-check-selftest \
   early-pair_slice:early-pair_slice \
   early-mesh_port_unit:early-mesh_port_unit \
   early-zingel_cds:early-zingel_cds
@@ -39,6 +45,7 @@ CI_SERIAL := \
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory $(GRADE)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 || { cat $(CI_LOG)/grade-rtl.log; exit 1; }
 	@for step in $(CI_PARALLEL); do \
 	  name=$${step%%:*}; target=$${step#*:}; \
 	  ( if $(MAKE) --no-print-directory $$target > $(CI_LOG)/$$name.log 2>&1; \
@@ -77,10 +84,21 @@ signoff-only-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level))))
 
+# The grade's configurations judge the same checks on its RTL, A + B + C,
+# less the coverage and mutants that the eco_abc RTL shares with them.
+CI_GRADE_CHECKS ?= lock,design,bench
+
+define signoff_only_grade
+.PHONY: signoff-only-$(1)
+signoff-only-$(1):
+	signoff run signoff/$(1).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_only_grade,$(level)_f1125)))
+
 # --------------------------------------------------------------
-# Bench of the release 1.1 revisions
+# Bench of the release 1.1 revisions and the grade
 # --------------------------------------------------------------
 
-.PHONY: ci-bench-eco_c ci-bench-eco_abc
-ci-bench-eco_c ci-bench-eco_abc: ci-bench-%:
+.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125
+ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125: ci-bench-%:
 	@$(MAKE) --no-print-directory bench-eco REVISION=$*

@@ -19,7 +19,9 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) CONSTRAINTS=constraints/$(GRADE) FLOW_GRADE=$(
     SIGNOFF_ROOT=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(GRADE) XCHECK_FCLK_NS=$(GRADE_PERIOD) \
     XCHECK_SOURCE=$(GRADE_RTL_DIR)/zingel_cds.v \
     'XCHECK_RTL=$$(sort $$(wildcard $(GRADE_RTL_DIR)/*.v)) models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v' \
-    FLAT_HOLD_MIN_PS=$(GRADE_HOLD_MIN_PS)
+    FLAT_HOLD_MIN_PS=$(GRADE_HOLD_MIN_PS) \
+    'PARASITICS_flow=routed flow extraction, $(GRADE_BUILD)/LEVEL/final/LEVEL.spef' \
+    'PARASITICS_signoff=sign-off extraction, $(BUILD)/signoff/LEVEL_$(GRADE)/parasitics/CORNER.spef'
 
 # Flat hold at FF keeps at least 3 ps at this grade.
 GRADE_HOLD_MIN_PS := 3
@@ -55,12 +57,18 @@ signoff-run-$(GRADE)-partitions: $(addprefix signoff-run-,$(addsuffix _$(GRADE),
 # Own checks of the grade
 # --------------------------------------------------------------
 
+# Scan shift, four-state reset, flat timing with 3 ps of hold and the
+# targets on the grade's layouts, with the sign-off extraction once
+# every level's run has written it; then its spares and its top's pins
+# against release 1.1's.
 .PHONY: $(GRADE)-checks
 $(GRADE)-checks: $(GRADE)-rtl
 	@status=0; \
 	for check in scan-sim xcheck flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_VARS) XCHECK_REQUIRED=1 CHECK_STAGE=final || status=1; \
 	done; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory top-pins-check || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

@@ -4,8 +4,8 @@
 
 HANDOFF            := $(BUILD)/handoff
 HANDOFF_CHECK_DIR  := $(BUILD)/handoff_check
-HANDOFF_REVISIONS  ?= eco_c eco_abc
-HANDOFF_ALL        := base eco eco_c eco_abc
+HANDOFF_REVISIONS  ?= f1125
+HANDOFF_ALL        := base eco eco_c eco_abc f1125
 HANDOFF_LEVELS     ?= $(LEVELS)
 HANDOFF_MODES      := func shift
 HANDOFF_THREADS    ?= 3
@@ -50,11 +50,22 @@ HANDOFF_SIGNOFF_eco_abc_pair_slice    ?= $(BUILD)/signoff/pair_slice_eco_ac
 HANDOFF_SIGNOFF_eco_abc_mesh_port_unit ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
 HANDOFF_SIGNOFF_eco_abc_zingel_cds    ?= $(BUILD)/signoff/zingel_cds_eco_abc
 
+# Release 2.0: the 1.125 GHz grade, every level built from synthesis
+# under build/f1125 with its own constraints and sign-off runs.
+HANDOFF_LAYOUT_f1125_pair_slice       ?= $(BUILD)/f1125/pair_slice
+HANDOFF_LAYOUT_f1125_mesh_port_unit   ?= $(BUILD)/f1125/mesh_port_unit
+HANDOFF_LAYOUT_f1125_zingel_cds       ?= $(BUILD)/f1125/zingel_cds
+HANDOFF_SIGNOFF_f1125_pair_slice      ?= $(BUILD)/signoff/pair_slice_f1125
+HANDOFF_SIGNOFF_f1125_mesh_port_unit  ?= $(BUILD)/signoff/mesh_port_unit_f1125
+HANDOFF_SIGNOFF_f1125_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_f1125
+HANDOFF_CONSTRAINTS_f1125             := constraints/f1125
+
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \
                     scripts/handoff_session.tcl || echo ', with local changes to constraints or generator')
 
-# Files of level $2 in revision $1
+# Files of level $2 in revision $1, and its constraints in mode $3
+handoff_sdc_file = $(or $(HANDOFF_CONSTRAINTS_$1),constraints)/$2.$3.sdc
 handoff_final   = $(HANDOFF_LAYOUT_$1_$2)/final/$2
 handoff_views   = $(HANDOFF_LAYOUT_$1_$2)/views/$2
 handoff_parts   = $(if $(filter $(TOP_LEVEL),$2),$(foreach part,$(PARTITIONS),$(part):$(HANDOFF_LAYOUT_$1_$(part))/views))
@@ -69,10 +80,10 @@ handoff_partlib = $(if $(filter $(TOP_LEVEL),$2),$(foreach part,$(PARTITIONS),\
 # the clock tree taken as built, and writes it back as plain SDC.
 define handoff_sdc
 LEVEL=$2 NETLIST=$(call handoff_final,$1,$2).v SPEF=$(call handoff_final,$1,$2).spef \
-  PARTITIONS="$(call handoff_parts,$1,$2)" THREADS=$(HANDOFF_THREADS) SDC=constraints/$2.$3.sdc \
+  PARTITIONS="$(call handoff_parts,$1,$2)" THREADS=$(HANDOFF_THREADS) SDC=$(call handoff_sdc_file,$1,$2,$3) \
   OUT=$(HANDOFF)/$1/.$2.new/$2.$3.sdc RAW=$(HANDOFF_CHECK_DIR)/$1/$2/$3.original.sdc \
-  FIGURES=$(HANDOFF_CHECK_DIR)/$1/$2/$3.original.txt SDC_LABEL=constraints/$2.$3.sdc \
-  SDC_SUM=$$$$(sha256sum < constraints/$2.$3.sdc | cut -c1-64) \
+  FIGURES=$(HANDOFF_CHECK_DIR)/$1/$2/$3.original.txt SDC_LABEL=$(call handoff_sdc_file,$1,$2,$3) \
+  SDC_SUM=$$$$(sha256sum < $(call handoff_sdc_file,$1,$2,$3) | cut -c1-64) \
   NETLIST_SUM=$$$$(sha256sum < $(call handoff_final,$1,$2).v | cut -c1-64) \
   SPEF_SUM=$$$$(sha256sum < $(call handoff_final,$1,$2).spef | cut -c1-64) COMMIT="$(HANDOFF_COMMIT)" \
   $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/$1/$2/$3.generate.log 2>&1 \
@@ -90,7 +101,7 @@ handoff-$1-$2:
 	@python3 scripts/handoff.py verify --label $1/$2 \
 	  --require $(addprefix $(call handoff_final,$1,$2),.gds .v .spef .def) \
 	    $(addprefix $(call handoff_views,$1,$2),.lef .slow.lib .typical.lib .fast.lib) \
-	    $(foreach mode,$(HANDOFF_MODES),constraints/$2.$(mode).sdc) $(call handoff_partlib,$1,$2) \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$1,$2,$(mode))) $(call handoff_partlib,$1,$2) \
 	  --views-stamp $(HANDOFF_LAYOUT_$1_$2)/stamps/views.sum \
 	  --views $(addprefix $(call handoff_views,$1,$2),.lef .slow.lib .typical.lib .fast.lib) \
 	  --signoff $(HANDOFF_SIGNOFF_$1_$2) \
@@ -105,7 +116,7 @@ handoff-$1-$2:
 	@{ echo "level       $2"; echo "revision    $1"; echo "commit      $(HANDOFF_COMMIT)"; \
 	   echo "layout      $(HANDOFF_LAYOUT_$1_$2)/final"; echo "views       $(HANDOFF_LAYOUT_$1_$2)/views"; \
 	   echo "sign-off    $(HANDOFF_SIGNOFF_$1_$2)"; \
-	   echo "constraints $(foreach mode,$(HANDOFF_MODES),constraints/$2.$(mode).sdc)"; } > $(HANDOFF)/$1/.$2.new/SOURCES
+	   echo "constraints $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$1,$2,$(mode)))"; } > $(HANDOFF)/$1/.$2.new/SOURCES
 	@cd $(HANDOFF)/$1/.$2.new && find . -type f ! -name MANIFEST.sha256 -printf '%P\n' | sort | xargs sha256sum > MANIFEST.sha256
 	@mv $(HANDOFF)/$1/.$2.new $(HANDOFF)/$1/$2
 	@cd $(HANDOFF)/$1/$2 && sha256sum $(foreach mode,$(HANDOFF_MODES),$2.$(mode).sdc) > $(abspath $(HANDOFF_CHECK_DIR))/$1/$2/delivered.sha256

@@ -85,16 +85,7 @@ eco-c-checks: $(addprefix eco-c-checks-,$(RELEASE_REVISIONS))
 # make signoff
 # --------------------------------------------------------------
 
-# Release 1.1 builds the base levels and the layouts of ECO A and ECO B
-# as the starting layouts of ECO C, and judges every level of its two
-# revisions. The levels of release 1.0 are not judged again here.
-# Release 1.0 is built and judged by make signoff at its own commit.
-SIGNOFF_ITEMS := synth:synth:3 \
-                 flow-partitions:layout-partitions:2 \
-                 flow-zingel_cds:layout-zingel_cds:1 \
-                 eco-pair_slice:eco-layout-pair_slice:1 \
-                 eco-zingel_cds:eco-layout-zingel_cds:1 \
-                 eco-c:eco-c-build:2 \
-                 signoff-partitions:signoff-run-release-partitions:3 \
-                 signoff-tops:signoff-run-release-tops:2 \
-                 checks:eco-c-checks:2
+# Release 2.0 builds revision f1125 from synthesis and judges its three
+# levels (mk/grade.mk). Releases 1.0 and 1.1 are built and judged by
+# make signoff at their own commits.
+SIGNOFF_ITEMS := $(GRADE_SIGNOFF_ITEMS)
