@@ -4,13 +4,13 @@
 
 CI_LOG    := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS   ?= 4
+CI_JOBS   ?= 2
 
 # --------------------------------------------------------------
 # Steps
 # --------------------------------------------------------------
 
-# The three source-only sign-off runs go side by side with CI_JOBS cores
+# The six source-only sign-off runs go side by side with CI_JOBS cores
 # each, and the flow steps follow one after another. Every step runs even
 # when an earlier one failed, so one landing shows every miss. The last
 # line is the tally that CI reads.
