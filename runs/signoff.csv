@@ -18,6 +18,25 @@ mesh_port_unit,setup_slack_ns,0.023309
 mesh_port_unit,synth_cells,36782
 mesh_port_unit,timed_endpoints,54212
 mesh_port_unit,wire_length_um,254292
+mesh_port_unit_f1125,bench_cycles,2425
+mesh_port_unit_f1125,bench_mesh_round_trip_cycles,14
+mesh_port_unit_f1125,bench_read_requests_per_cycle,0.803
+mesh_port_unit_f1125,bench_uncontended_request_latency_cycles,7
+mesh_port_unit_f1125,bench_uncontended_response_latency_cycles,6
+mesh_port_unit_f1125,bench_uncontended_snoop_latency_cycles,5
+mesh_port_unit_f1125,bench_write_bytes_per_cycle,64
+mesh_port_unit_f1125,cell_area_um2,7585.11
+mesh_port_unit_f1125,core_area_um2,14605.4
+mesh_port_unit_f1125,die_area_um2,14605.4
+mesh_port_unit_f1125,excepted_endpoints,0
+mesh_port_unit_f1125,exceptions,4
+mesh_port_unit_f1125,hold_slack_ns,0.004476
+mesh_port_unit_f1125,period_ns,0.888
+mesh_port_unit_f1125,power_mw,51.7292
+mesh_port_unit_f1125,setup_slack_ns,0.037469
+mesh_port_unit_f1125,synth_cells,37188
+mesh_port_unit_f1125,timed_endpoints,54212
+mesh_port_unit_f1125,wire_length_um,269163
 pair_slice,bench_cycles,2429
 pair_slice,bench_mesh_round_trip_cycles,14
 pair_slice,bench_read_requests_per_cycle,0.803
@@ -94,6 +113,25 @@ pair_slice_eco_c,setup_slack_ns,0.052705
 pair_slice_eco_c,synth_cells,15403
 pair_slice_eco_c,timed_endpoints,23628
 pair_slice_eco_c,wire_length_um,160881
+pair_slice_f1125,bench_cycles,2425
+pair_slice_f1125,bench_mesh_round_trip_cycles,14
+pair_slice_f1125,bench_read_requests_per_cycle,0.803
+pair_slice_f1125,bench_uncontended_request_latency_cycles,7
+pair_slice_f1125,bench_uncontended_response_latency_cycles,6
+pair_slice_f1125,bench_uncontended_snoop_latency_cycles,5
+pair_slice_f1125,bench_write_bytes_per_cycle,64
+pair_slice_f1125,cell_area_um2,3444.67
+pair_slice_f1125,core_area_um2,7770.12
+pair_slice_f1125,die_area_um2,7770.12
+pair_slice_f1125,excepted_endpoints,0
+pair_slice_f1125,exceptions,4
+pair_slice_f1125,hold_slack_ns,0.000267
+pair_slice_f1125,period_ns,0.888
+pair_slice_f1125,power_mw,45.8541
+pair_slice_f1125,setup_slack_ns,0.035335
+pair_slice_f1125,synth_cells,15545
+pair_slice_f1125,timed_endpoints,23628
+pair_slice_f1125,wire_length_um,159359
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
@@ -174,3 +212,23 @@ zingel_cds_eco_c,setup_slack_ns,0.019204
 zingel_cds_eco_c,synth_cells,4795
 zingel_cds_eco_c,timed_endpoints,24867
 zingel_cds_eco_c,wire_length_um,158112
+zingel_cds_f1125,bench_cycles,2425
+zingel_cds_f1125,bench_mesh_round_trip_cycles,14
+zingel_cds_f1125,bench_read_requests_per_cycle,0.803
+zingel_cds_f1125,bench_uncontended_request_latency_cycles,7
+zingel_cds_f1125,bench_uncontended_response_latency_cycles,6
+zingel_cds_f1125,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_f1125,bench_write_bytes_per_cycle,64
+zingel_cds_f1125,cell_area_um2,1704.72
+zingel_cds_f1125,core_area_um2,55927.4
+zingel_cds_f1125,die_area_um2,55927.4
+zingel_cds_f1125,excepted_endpoints,88
+zingel_cds_f1125,exceptions,16
+zingel_cds_f1125,hold_slack_ns,0.010449
+zingel_cds_f1125,max_delays_ns,0.888
+zingel_cds_f1125,period_ns,0.888
+zingel_cds_f1125,power_mw,244.283
+zingel_cds_f1125,setup_slack_ns,0.017605
+zingel_cds_f1125,synth_cells,4820
+zingel_cds_f1125,timed_endpoints,24887
+zingel_cds_f1125,wire_length_um,159312
