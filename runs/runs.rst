@@ -46,6 +46,10 @@ release_1                 mesh_port_unit  sign-off      +23.3    0      +8.4    
 release_1                 zingel_cds      sign-off      +19.2    0      +8.2     0         0      1,641
 release_1 (ECO A)         pair_slice      sign-off      +35.1    0      +7.9     0         0      3,413
 release_1 (ECO B)         zingel_cds      sign-off      +15.1    0      +8.2     0         0      1,646
+f1125_1 (888 ps)          mesh_port_unit  route         -103.9                   0
+f1125_2 (888 ps)          pair_slice      sign-off      +35.3    0      +0.3     0         0      3,445
+f1125_2 (888 ps)          mesh_port_unit  sign-off      +37.5    0      +4.5     0         0      7,585
+f1125_2 (888 ps)          zingel_cds      sign-off      +17.6    0      +10.4    0         0      1,705
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -103,6 +107,11 @@ The runs that changed the flow have records of their own:
 * release_2: release 1.1, both revisions built and signed off from a clean
   checkout at fa5ad05 in 101 minutes.
 * handoff_6: the hand-off of both release 1.1 revisions and its check.
+* f1125_1: revision f1125 laid out from synthesis at 888 ps, in ten rounds
+  judged by flat timing, the pin check and three partial sign-off runs.
+* f1125_2: whole sign-off runs of every level of f1125, recorded.
+* port_buffers_1: the top's buffers by the terminals that they join, on
+  release 1.1 and on f1125.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
