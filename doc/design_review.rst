@@ -20,7 +20,10 @@ revisions. Cases RC-1 to RC-5 come from an independent review of ECO C, which
 worked the cases of both cores at full rate with the tracker full, one core
 idle, a switch to lockstep while core 1 holds the turn, frst_n during
 contention, the thresholds of 1 and 4 and a fence through its text and the
-patched RTL. Each finding is listed below with its severity, the fix, and the
+patched RTL. Cases RS-1 to RS-5 come from an independent review of the timing
+plan of the 1.125 GHz speed grade (specification, section 18), which read it
+against the requirements and the first layouts of the grade, before any
+layout was kept. Each finding is listed below with its severity, the fix, and the
 model, testbench run or flow run that covers it. Where a finding needs a case
 that no run has yet, the fix column describes it as a test to add. Section
 numbers in the fix column are those of the Zingel-CDS specification.
@@ -307,6 +310,48 @@ RC-5   The revision tables, run lists and the list   minor     The specification
        revisions, and 3.3 did not name the turn.               the bench patch of ECO C removes              (eco_c, eco_ac,
                                                                tracker_share from the misses, and 3.3 names  eco_abc)
                                                                the turn.
+
+RS-1   With the mesh port unit's output register     serious   The gates are no longer moved. They take      mesh_port_unit_f1125
+       gates hung one level up the tree, those                 ICGx4 in place of ICGx1 where they stand,     (hold at FF in func,
+       registers led the unit's mean by 39 ps at               which brings the registers to within 11 ps    clocks), run f1125_2
+       SS and 24 ps at FF, 33 ps earlier than at               of the mean (18.4), and the unit's mesh
+       release 1.1. Their mesh outputs were kept               outputs keep the router's hold repair. They
+       out of hold repair, so their hold at FF                 keep +42.8 ps of hold at FF.
+       rested on sign-off alone, 5 ps inside the
+       clocks check's 44 ps.
+
+RS-2   The top's constraint step behind the tree     serious   The top's step applies the exclusion too,     zingel_cds_f1125 route
+       is its own, and it never applied the                    and a setting that names no output port       log, scripts/port\_
+       exclusion of the chip's mesh outputs from               stops the run. The grade's top carries no     buffer_classes.py,
+       hold repair, so the router could put the 99             hold cell on a mesh output.                   run port_buffers_1
+       hold cells of release 1.1 back.
+
+RS-3   A mesh output that the router does not        serious   The exclusion stays only at the top, where    zingel_cds_f1125 and
+       repair for hold is judged by sign-off                   the chip's mesh outputs are judged against    flat timing (hold at
+       alone, whose early arrivals at launch and               the interface's minimum output delay of 0     FF, func and shift),
+       at the reference register share the 5%                  with 8 ps of uncertainty, which is the        run f1125_2
+       derate, so a small passing slack leaves                 integrator's contract. Their hold at FF is
+       little against a receiver clocked at the                +53.3 ps, well over the early and late
+       nominal mean. The integration notes still               spread of about 12 ps. The integration
+       published release 1.1's port spread.                    notes give the grade's port spread
+                                                               (section 11).
+
+RS-4   The mean-based balance and the minimum        serious   Flat timing was read on the routed top of     make f1125-port-
+       input delays of 18.3 were not read again                every change and keeps at least 3 ps of       budgets, make
+       on the routed top, and flat hold at FF                  hold (run f1125_2). The partitions are        f1125-flat-timing,
+       read -1.8 ps (ahb_hwdata[3] to the fault                aimed at the top's mean at SS and FF          runs f1125_1 and
+       aggregator), with the spine and control                 together. The budgets were read again in      f1125_2
+       inputs' readings unchecked. Run f1125_1                 round 4 of run f1125_1, and on the final
+       had no record.                                          layout three readings lie outside them
+                                                               (18.3), which flat timing covers and the
+                                                               README lists as open. The views' mean, like
+                                                               sign-off's, leaves SRAMs and gates out.
+
+RS-5   The paths into the moved registers (data,     minor     No register is moved (RS-1). The output       mesh_port_unit_f1125
+       reset recovery, clock gating) saw a capture             budget is read off flat timing with 13 ps to  (setup, recovery and
+       edge 40 to 54 ps earlier, and the 700 ps                spare, 615 ps (18.3).                         gating at SS), run
+       output budget had no spare against its                                                                f1125_2
+       reading.
 
 =====  ============================================  ========  ============================================  ======================
 

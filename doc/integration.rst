@@ -16,7 +16,9 @@ west edge and the mesh's nearest routers are a tile east of it. Its ports,
 registers and behaviour are specified in the Zingel-CDS interface, and its
 implementation in the Zingel-CDS specification. Release 1.1 delivers it in two
 revisions, eco_c and eco_abc, with the same ports as the two revisions of
-release 1.0, base and eco (section 10).
+release 1.0, base and eco (section 10), for an fclk of 1.0625 GHz. Release 2.0
+delivers revision f1125, eco_abc built for 1.125 GHz, with the same ports and
+pins (section 11).
 
 2 Ports and edges
 =================
@@ -273,12 +275,13 @@ sustained (the Zingel-CDS specification, section 3.2).
 6.1 Files
 ---------
 
-make handoff writes the views of both revisions of release 1.1, one folder a
-level, into build/handoff/eco_c/LEVEL and build/handoff/eco_abc/LEVEL. Revision
-eco_c holds the slice with ECO C, the base top and the mesh port unit, and
-eco_abc the slice with ECO A and ECO C, the top with ECO B and the same mesh
-port unit. HANDOFF_REVISIONS="base eco" delivers release 1.0 from its layouts
-instead. The files of a level are listed below.
+make handoff writes the views of release 2.0's revision f1125, one folder a
+level, into build/handoff/f1125/LEVEL. HANDOFF_REVISIONS="eco_c eco_abc"
+delivers release 1.1 instead, from the layouts that make signoff builds at its
+commit, where revision eco_c holds the slice with ECO C, the base top and the
+mesh port unit, and eco_abc the slice with ECO A and ECO C, the top with ECO B
+and the same mesh port unit. HANDOFF_REVISIONS="base eco" delivers release 1.0
+in the same way. The files of a level are listed below.
 
 ==================  ==================  ========================================
 File                Corners or modes    Contents
@@ -551,3 +554,110 @@ and the flag. srst_n clears the flags and frst_n keeps them. The flag's fields,
 its cycle rules and its order against FAULT_CLEAR are those of the Zingel-CDS
 interface, sections 7.2 and 8.5, and its design is given in the Zingel-CDS
 specification, section 13.2. They are not repeated here.
+
+11 Speed grade 1.125 GHz
+========================
+
+Release 2.0 delivers revision f1125, the RTL of eco_abc (ECO A, ECO B and ECO
+C) built from synthesis at an fclk of 1.125 GHz (888 ps), for the SoC's faster
+speed grade (the Zingel-CDS specification, section 18). Its ports, registers
+and behaviour are those of eco_abc, so sections 2 to 9 and the eco_abc column
+of section 10 hold for it, with the exceptions below. Releases 1.0 and 1.1
+stay available for the 1.0625 GHz grade.
+
+11.1 What differs
+-----------------
+
+The differences from release 1.1's eco_abc are listed below.
+
+=============================  ==============================================  ======================
+Item                           f1125                                           Given in
+=============================  ==============================================  ======================
+fclk                           1.125 GHz, 888 ps; sclk and scan shift as       specification, 18.1
+                               before
+chip port budgets              unchanged in absolute time: core 380 ps, mesh   section 2
+                               470 ps, AHB-Lite 500 ps, si\_ 1.8 ns
+pins                           release 1.1's outline, pin names, layers,       make top-pins-check
+                               shapes, edges and order, 0 differences over
+                               6,039 pins
+partition budgets              inside the block only; slice core outputs 625   specification, 18.3
+                               ps, mesh outputs and mesh port unit status 615
+                               ps
+write throughput               64 bytes a cycle, 72 GB/s                       specification, 18.1
+latency                        7 and 6 cycles, as before                       specification, 7
+spare cells                    spread over every level (section 11.2)          specification, 18.6
+layouts                        new at every level, built from synthesis        run f1125_1
+=============================  ==============================================  ======================
+
+The clocks, power and static drop of each level, read by the whole sign-off
+run of its layout (run f1125_2), are listed below beside release 1.1's. Times
+are in ps, with insertion delays counted from the level's own clock pin or
+port as in section 3.1, and power is at the sign-off command's corner.
+
+==============  =====  =====  =====  ====  ===========  ===============  ===============
+Level           SS     TT     FF     Skew  Port spread  Power (mW),      IR drop VDD,
+                                                        f1125 and 1.1    f1125 and 1.1
+==============  =====  =====  =====  ====  ===========  ===============  ===============
+pair_slice      204.4  148.6  118.1  14.9  7.0          45.9, 44.2       0.48%, 0.47%
+mesh_port_unit  293.5  218.8  177.8  20.7  11.0         51.7, 49.8       0.50%, 0.48%
+zingel_cds      408.1  304.8  246.6  6.2   2.1          244.3, 234.9     1.80%, 1.73%
+==============  =====  =====  =====  ====  ===========  ===============  ===============
+
+The top's power includes the partitions'. The mesh port unit's request and
+write data output registers lead its mean by up to 11.0 ps, where release 1.1
+had them behind it (specification, 18.4). The top balances each partition on
+its registers' mean arrival with no lead, so for the chip's clock tree the
+block is one fclk sink of about 408 ps at SS and 247 ps at FF, and one sclk
+sink of 77 ps and 44 ps.
+
+11.2 Spare cells
+----------------
+
+Each level of f1125 carries spare cells for a later metal-only change, spread
+over its core off the SRAMs. A gate kit holds one each of the 12 kinds that
+ECOs A to C took and a TIELOx1 that holds all of the kit's inputs low. Each
+spare scan flop (SDFHx1) has a tie of its own holding its data, scan, scan
+enable and clock pins low, and stays off the scan chains. A flop taken for an
+ECO is clocked from the nearest fclk leaf buffer, and each stands within the
+reach given below of a leaf buffer that drives fewer sinks than the largest
+leaf of its level. The spares of each level, as make spare-check read them on
+the layouts of run f1125_1, are listed below. Their power is the leakage of
+cells whose inputs are tied, at the typical corner. No spare switches, so they
+add no dynamic power.
+
+.. Generated by scripts/spare_table.py from the spare-check reports of run f1125_1.
+
+.. list-table:: Spare cells of each level
+   :header-rows: 1
+
+   * - Level
+     - Spare gates by kind
+     - Gates, share of final cells
+     - Spare flops
+     - Worst flop reach (um)
+     - Area (um2)
+     - Typical leakage (nW)
+   * - pair slice
+     - 11 each of AND2x2, AND3x1, AO21x1, AO221x1, AO32x1, FAx1, INVx1, NAND2x1, NOR2x1, OA21x2, OR2x2, XOR2x2
+     - 132 of 21,336 (0.62%)
+     - 8
+     - 10.1
+     - 18.0
+     - 19.9
+   * - mesh port unit
+     - 23 each of the same
+     - 276 of 48,819 (0.57%)
+     - 16
+     - 6.5
+     - 37.4
+     - 41.4
+   * - top
+     - 7 each of the same
+     - 84 of 14,819 (0.57%)
+     - 8
+     - 8.0
+     - 12.7
+     - 13.5
+
+The four slices together carry 528 gates and 32 flops, and the block 888
+gates and 56 flops in all, which cost 122.1 um2 and 0.13 uW of leakage.

@@ -1491,3 +1491,226 @@ commit abd2800 (run eco_clean_1). Both revisions were handed off from the same
 checkout (run handoff_3). After a bench change, every level of both revisions
 passed a whole sign-off run with release bars again on the same layouts, and
 was handed off with shift SDCs that OpenSTA times as well (run handoff_4).
+
+18 Speed grade 1.125 GHz
+========================
+
+18.1 Targets
+------------
+
+The SoC's faster speed grade runs the fabric at 1.125 GHz. Revision f1125 is
+the RTL of revision eco_abc, with ECO A, ECO B and ECO C (section 13.3),
+implemented from synthesis at an fclk period of 888 ps and released as 2.0.
+Every other target stays as at 1.0625 GHz: the SS corner at 0.63 V and 100 C
+with 5% OCV, hold at FF, 28 ps of setup and 8 ps of hold uncertainty, sclk at
+250 MHz, scan shift at 100 MHz, the port delays of the interface in absolute
+time, the top outline and edges, the 12 um channels, the routing layers, at
+most 32% SLVT cells a level, the static drop shares, the latency of 7 and 6
+cycles and 64 bytes a cycle (72 GB/s at 1.125 GHz), the one-cycle decision of
+section 3.3, the 20 SRAMs and OTT_ENTRIES = 64. Nothing is relaxed.
+
+The top keeps release 1.1's outline and pins, with their names, edges, order
+and positions, so that the grade drops into release 1.1's place. make
+top-pins-check compares the grade's top abstract with a table of release 1.1's
+(6,039 pins) and fails on any difference. The partitions keep their outlines
+and pins as well.
+
+18.2 Paths at 888 ps
+--------------------
+
+The worst path of each class at release 1.1's sign-off (run release_2,
+revision eco_abc) is listed below with its slack at 941 ps and the slack that
+53 ps less would leave, before any change, and the lever that the grade uses.
+Slacks are in ps, setup at SS.
+
+==============  ==========================  ======  ======  ==================================================
+Level           Class                       941 ps  888 ps  Lever
+==============  ==========================  ======  ======  ==================================================
+pair slice      decision loop (OTT free,    +33.2   -19.8   synthesis at 888 ps, which maps the loop for the
+                free counts, credits)                       shorter period, and Vt and sizing in repair
+pair slice      SRAM address and data       +55.5   +2.5    as above; the SRAM view is typical with 10% derate
+pair slice      core inputs                 +54.3   +1.3    budgets derived again (18.3)
+pair slice      other register paths        +52.3   -0.7    synthesis at 888 ps
+mesh port unit  mesh outputs                +23.3   -29.7   stronger clock gates on the port registers (18.4),
+                                                            output budget derived again (18.3)
+mesh port unit  other register paths        +29.8   -23.2   synthesis at 888 ps
+mesh port unit  control inputs              +99.2   +46.2   none
+top             AHB-Lite inputs             +15.1   -37.9   synthesis at 888 ps; the AHB-Lite registers stay at
+                                                            the top's mean arrival (the clocks check allows
+                                                            44 ps)
+top             core ports                  +98.9   +45.9   none
+top             mesh ports                  +129.3  +76.3   surplus hold cells removed (18.5)
+top             spine and partition pins    +224.6  +171.6  none
+==============  ==========================  ======  ======  ==================================================
+
+Flat timing of release 1.1's eco_abc layouts read +15.4 ps of setup and
++1.0 ps of hold at FF (run release_2). At the grade, flat hold must keep at
+least 3 ps, so the partitions keep their hold margin of 10 ps and the top's
+clock balance changes (18.4).
+
+Synthesis at 888 ps mapped the decision loop for the shorter period, and
+the loop kept +56.2 ps at sign-off (run f1125_2). Repair swaps cells to SLVT
+only on paths that miss, so the SLVT shares stayed at 2.3%, 1.9% and 1.6%,
+and the 32% limit leaves room that the grade did not need. No RTL change was
+needed for timing: every level closed at 888 ps on the RTL of eco_abc, with
+every latency and the one-cycle decision unchanged, and no violation was left
+for a closing ECO on the routed layouts. The levels' sign-off slacks are
+listed below, in ps (run f1125_2).
+
+==============  =========  ===========  ===============  ============================
+Level           Setup, SS  Hold, FF     Worst setup      Power (mW), beside
+                           func, shift                   release 1.1's eco_abc
+==============  =========  ===========  ===============  ============================
+pair slice      +35.3      +8.3, +0.3   spine input      45.9 (44.2)
+mesh port unit  +37.5      +9.0, +4.5   mesh input       51.7 (49.8)
+top             +17.6      +10.4        AHB-Lite input   244.3 (234.9), IR 1.80%
+==============  =========  ===========  ===============  ============================
+
+18.3 Port budgets at 888 ps
+---------------------------
+
+The budgets count from each level's mean clock arrival and are read off flat
+timing across the hierarchy, as in section 9, each rounded up from its
+reading with about 10 ps to spare. The interface's outside budgets are
+absolute, so the core ports keep 490 ps in. The spine ports keep half of the
+cycle each, 444 ps, and the scan ports 40% of the period, 355 ps. Three
+budgets moved with the readings at 888 ps. The slice's core outputs take the
+top's port buffer and wire up to 615 ps, so their budget is 625 ps. The mesh
+port unit's output budget was 780 ps, sized to a reading that counted 99 hold
+cells of the top on the request and snoop response outputs (18.5). Without
+them the top takes up to 602 ps behind a mesh output, so the budget is 615
+ps. The unit's status outputs read 604 ps, above their old 545 ps, and take
+615 ps. The budgets are listed below, in ps, with the readings of round 4 of
+run f1125_1, which set them, and those of the final layout (round 10).
+
+====================================  =======  ========  ===========  ===========  ========  ==========
+Partition ports                       In       Out       Read in,     Read out,    Min in    Read min,
+                                                         4 and 10     4 and 10               10 (FF)
+====================================  =======  ========  ===========  ===========  ========  ==========
+slice core0\_ and core1\_             490      625       476, 473     615, 626     0         -42.3
+mesh port unit meshM\_                545      615       517, 522     602, 599     0         -46.0
+slice dn\_ and up\_                   444      444       213, 200     289, 279     5         10.5
+mesh port unit sP\_                   444      444       149, 141     267, 274     5         3.2
+ctl\_ inputs and frst_sync_n          300      none      255, 215     none         10        16.2
+slice sts\_ outputs                   none     590       none         581, 605     none      none
+mesh port unit sts\_ outputs          none     615       none         604, 578     none      none
+scan_in and scan_out                  355      355       shift        shift        0         shift
+====================================  =======  ========  ===========  ===========  ========  ==========
+
+The budgets were not read again after round 4, and on the final layout three
+readings lie outside them: the slice's core outputs by 0.8 ps, its status
+outputs by 15 ps, and the mesh port unit's spine inputs, which arrive 3.2 ps
+after the unit's mean at FF against a minimum input delay of 5 ps. Flat
+timing, which times each of these paths whole, passes with +9.7 ps of setup
+and +8.3 ps of hold (run f1125_2), so the budgets are a partition's own
+assumption that the block's timing does not rest on. The README lists them
+as open.
+
+The core and mesh inputs arrive up to 46 ps before the partition's mean at
+FF and keep 0, as in section 9. Flat timing checks every path that crosses a partition edge
+whole, and its hold must keep 3 ps at this grade.
+
+18.4 Clocking of the port registers
+-----------------------------------
+
+The mesh port unit's output registers sit behind a clock gate, whose output
+feeds two more buffer levels, so at release 1.1 they were clocked about 15 ps
+after the unit's mean arrival at SS (mesh3_wdat_flit[10], 315 ps against a
+mean of about 300) and launched the unit's worst paths. At 888 ps that
+lateness is part of the output budget, so their clocking is planned rather
+than left to repair. Once the tree is built, the clock gates of the mesh
+request and write data output registers (u_wdat_out and u_req_out of each
+port) take ICGx4 in place of ICGx1. The stronger gate drives its buffer level
+faster and brings those registers to within 11 ps of the unit's mean, 282.5
+ps against 293.5 ps at SS (run f1125_2), where the clocks check allows 44 ps
+(5% of the period). Their inputs and neighbours keep
+their clocking, so no other path moves. A first layout hung these gates one
+level up the tree instead, which put the registers 39 ps ahead of the mean at
+SS and cost hold at the mesh outputs (the Zingel-CDS design review, RS-1), so
+that layout was not kept.
+
+The top balances each partition's clock pin so that the partition's
+registers lead the top's mean. Release 1.1 aimed each partition's earliest
+register 12 ps ahead, from its view's minimum clock tree path. The grade
+balances each partition on its registers' mean arrival, which each
+partition's views session writes beside its timing models, with 4 ps of lead,
+because the port budgets count from the mean. Flat timing takes one mean over
+every level's registers, and with 12 ps of lead the AHB-Lite inputs read some
+20 ps less hold there than at the top alone, which left release 1.1 1.0 ps of
+flat hold. The grade aims each partition at the top's mean with no lead, and
+judges the balance at SS and FF together, since the delay cells' two corners
+differ in ratio from the trees'. The delay cells come in steps of 5 to 10 ps,
+so the flow repairs the AHB-Lite inputs as if they came 6 ps before the mean,
+and the slices' core inputs 15 ps, which flat timing reads shorter of hold
+than a slice alone by the 5% derate on the top's share of their clock path.
+The committed constraints keep the interface's minimum delays.
+
+18.5 Port buffers of the top
+----------------------------
+
+Release 1.1's top held 5,942 port buffers, one at each switching chip port,
+and 99 hold cells behind them (scripts/port_buffer_classes.py on release
+1.1's top). 3,012 feed a partition input and 2,892 leave a partition output,
+each 4.3 um from its partition pin, and the partition buffers the same pin
+again. Both stay. Sign-off asks a buffer or a pad at every chip port that
+switches, and a partition pin is neither, and each partition's own run asks
+the same of its pins. The chip port buffer costs 27 to 58 ps on an input and
+about 41 ps on an output, against the slacks of 18.2. The top's other buffers
+are not port buffers: 2,065 inverters from synthesis and 2,278 repair buffers
+on the spine wires, and the scan, test and reset trees.
+
+The 99 hold cells sat on mesh request and snoop response outputs, which
+sign-off passed at FF by 47 ps or more. The router read their hold against the
+output budget's reference register at its late arrival, and 96 of them came at
+the route stage, where 157 other ends that already met hold were padded too.
+At the grade the chip's mesh outputs stay out of the router's hold repair,
+and sign-off and flat timing judge their hold, +53.3 ps at FF at the top. The
+mesh port unit's own outputs keep the router's hold repair, since their budget
+leaves setup to spare. The grade's top carries no hold cell on a mesh output,
+but 109 on 36 of slice 2's core snoop outputs, in chains of three, which
+sign-off passes with 97 ps or more of hold and 169 ps or more of setup, so
+they are surplus in the same way (run port_buffers_1).
+
+18.6 Spare cells
+----------------
+
+Each level carries spare cells for a later metal-only change, placed after
+global placement on two staggered grids over the core, off the SRAMs and
+their channels. A gate kit holds one each of the 12 kinds that ECOs A to C
+took (INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, AO32x1, OA21x2, XOR2x2,
+FAx1, AO221x1 and AND3x1) and a tie cell that holds every input low. Each
+spare scan flop has a tie of its own, which holds its clock, scan and data
+inputs low, and stays off the scan chains. The kits and flops are listed
+below. make spare-check judges each level's final layout: gates of at least
+0.5% of its final cells, the flops, every input tied and every output open,
+a kit in every ninth of the core with room for logic, and each flop within
+20 um of an fclk leaf buffer that can take one more sink. The integration
+notes list the spares and their cost.
+
+==============  ==========  ==========  ===========
+Level           Gate kits   Gates       Spare flops
+==============  ==========  ==========  ===========
+pair slice      11          132         8
+mesh port unit  23          276         16
+top             7           84          8
+==============  ==========  ==========  ===========
+
+18.7 Settings of the grade
+--------------------------
+
+The flow reads each level's settings of the grade after its own. They are
+listed below.
+
+==============  =====================================================================
+Level           Settings beyond the 1.0625 GHz grade's
+==============  =====================================================================
+pair slice      spares spread over the core; route floor -60 ps
+mesh port unit  spares; ICGx4 on the u_wdat_out and u_req_out clock gates; route floor
+                -60 ps
+top             spares; chip mesh outputs out of hold repair; partitions balanced on
+                their mean arrival with 4 ps of lead; route floor -60 ps
+==============  =====================================================================
+
+The route floor stops a run whose setup at global route is below it. The
+router reads the output budgets about 40 ps below sign-off (integration
+notes, section 6.4), so at 888 ps the floor is -60 ps.
