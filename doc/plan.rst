@@ -1470,6 +1470,15 @@ bench run stray_merge found such an answer in the merged flags (interface,
 section 4.4). ECO C (section 13.4) is a patch to the frozen RTL, after the
 bench run tracker_share found core 1 of a split pair held back without bound.
 
+Release 2.0 is commit becf710. One make signoff with release bars, from a
+clean checkout of that commit, built revision f1125 from synthesis at 888 ps
+(section 18) and passed the sign-off command at every level of it
+(pair_slice_f1125, mesh_port_unit_f1125 and zingel_cds_f1125) and the
+project's own checks (run release_3), in 114 minutes. Each level's figures
+matched the record of its own earlier run (run f1125_2), and the revision was
+handed off from the same checkout (run handoff_7). Its RTL is that of eco_abc,
+with no change for timing.
+
 Release 1.1 is commit fa5ad05. One make signoff with release bars, from a
 clean checkout of that commit, rebuilt the layouts of release 1.0, laid ECO C
 on both of its slices, and passed the sign-off command at every level of both

@@ -112,6 +112,9 @@ The runs that changed the flow have records of their own:
 * f1125_2: whole sign-off runs of every level of f1125, recorded.
 * port_buffers_1: the top's buffers by the terminals that they join, on
   release 1.1 and on f1125.
+* release_3: release 2.0, revision f1125 built and signed off from a clean
+  checkout at becf710 in 114 minutes.
+* handoff_7: the hand-off of release 2.0 and its check.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

@@ -6,14 +6,24 @@ ports of the coherent mesh. Each pair runs in lockstep, with the checker core
 1 to 4 cycles behind the lead and every bundle compared, or as two independent
 coherent agents. Mode and lag are set per pair over an AHB-Lite port, and
 faults are reported to the safety island on its own clock. The block is
-implemented in ASAP7 at 1.0625 GHz as three levels: the top `zingel_cds`, four
+implemented in ASAP7 at 1.0625 GHz (releases 1.0 and 1.1) and at 1.125 GHz
+(release 2.0, revision f1125) as three levels: the top `zingel_cds`, four
 `pair_slice` partitions and one `mesh_port_unit` partition, with 20 two-port
 SRAMs.
 
-![Routed top level with its five partitions](runs/zingel_cds.png)
+![Routed top level of revision f1125 with its five partitions](runs/zingel_cds_f1125.png)
 
 ## Status
 
+- **Release 2.0** is commit becf710 (run release_3). Revision f1125, the
+  RTL of A + B + C built from synthesis at 888 ps for the SoC's 1.125 GHz
+  speed grade, pin-compatible with release 1.1: SIGNOFF PASS at every level
+  (pair_slice_f1125, mesh_port_unit_f1125 and zingel_cds_f1125), each record
+  check matching, and the project's own checks (scan shift, four-state reset,
+  flat timing with at least 3 ps of hold, targets, spares, the top's pins
+  against release 1.1's) passing, from one clean `make signoff
+  SIGNOFF_FLAGS=--release` in 114 minutes, and `make handoff` delivered
+  every level (run handoff_7).
 - **Release 1.1** is commit fa5ad05 (run release_2). Revisions eco_c (base +
   C) and eco_abc (A + B + C), with ECO C in every pair slice: SIGNOFF PASS at
   every level of both (pair_slice_eco_c, mesh_port_unit and zingel_cds_eco_c;
@@ -27,7 +37,11 @@ SRAMs.
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
-  - thin flat hold margins (runs signoff_clean_1, eco_clean_1, release_2)
+  - at 888 ps, three partition budget readings outside their budgets, the
+    slice's shift-mode hold of +0.3 ps on a control input, and 109 surplus
+    hold cells on core outputs (runs f1125_1, f1125_2, port_buffers_1)
+  - thin flat hold margins of releases 1.0 and 1.1 (runs signoff_clean_1,
+    eco_clean_1, release_2)
   - ECO B's flops were not found on connected spare flops (run
     zingel_cds_eco_b_1), and the eco_c top has no frozen table (run eco_c_1)
   - a core held back by its queue threshold keeps the last tracker entry from
@@ -41,6 +55,25 @@ SRAMs.
     protocol models' section 5), and a discarded read's credit unchecked
   - release 1.0's core-1 starvation (runs tracker_share_1 and
     tracker_share_2)
+
+Release 2.0 is the 1.125 GHz speed grade (specification, section 18). The
+timing plan lists the worst path of each class at 888 ps from release 1.1's
+sign-off and its lever, and was reviewed independently before any layout was
+kept (design review, RS-1 to RS-5). Every level was laid out again from
+synthesis at 888 ps with release 1.1's pins, taken from its layouts by
+`scripts/pin_freeze.py` and checked by `make top-pins-check` (0 differences
+over 6,039 pins). No RTL change was needed, so every latency and the
+one-cycle decision stand, and the locked bench passes unchanged on f1125 (25
+runs). The mesh port unit's output registers take stronger clock gates that
+bring them to the unit's mean arrival (R5-2), the partitions' budgets were
+read again off flat timing, the top balances its partitions on their mean
+arrival, and the chip's mesh outputs stay out of the router's hold repair,
+which had put 99 surplus hold cells on them at release 1.1 (R5-1, run
+port_buffers_1). Each level carries spare gates of at least 0.5% of its cells,
+of the kinds that ECOs A to C took, and spare scan flops, spread over its core
+(`make spare-check`, integration notes section 11.2). Sign-off slack is
++35.3, +37.5 and +17.6 ps at SS and flat timing +9.7 ps of setup and +8.3 ps
+of hold at FF (run f1125_2).
 
 Release 1.1 adds ECO C, a functional ECO in the pair slice that gives the last
 free tracker entry of a split pair to its two cores by turns, so that neither
@@ -67,25 +100,25 @@ The table gives each target of the specification against its measured
 figure, with the run that made it (records in `runs/`) and the commit that
 the run was built from.
 
-| Target | Specification | Base revision | ECO revision | base + C | A + B + C |
-|---|---|---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) |
-| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) |
-| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) |
-| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) |
-| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) |
-| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) |
-| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) |
-| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) |
-| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) |
-| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) |
-| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen |
-| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen |
-| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen |
-| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) |
-| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) |
-| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) |
+| Target | Specification | Base revision | ECO revision | base + C | A + B + C | f1125 at 1.125 GHz (commit becf710) |
+|---|---|---|---|---|---|---|
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) | 888 ps: +35.3 ps slice, +37.5 ps mesh port unit, +17.6 ps top (f1125_2, becf710; release_3) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +8.3 ps func and +0.3 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.4 ps top (f1125_2, release_3) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) | setup +9.7 ps (SS), hold +8.3 ps (FF), both modes, at least 3 ps of hold asked (f1125_2, release_3) |
+| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) | met in both modes at every level (f1125_2) |
+| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_2) |
+| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) | 7 cycles (f1125_2) |
+| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) | 6 cycles (f1125_2) |
+| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.48% slice, 0.50% mesh port unit (f1125_2) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) | 1.80% VDD, 1.53% VSS at the same feed model (f1125_2) |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) | 2.3% slice, 1.9% mesh port unit, 1.6% top (f1125_2) |
+| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_2) |
+| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen | 7,770.1, 14,605 and 55,927 um2 (f1125_2) |
+| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen | 0.13 um (f1125_2) |
+| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) | held (f1125_2) |
+| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) | 103,269 synthesized logic cells over the block; final 21,336 a slice, 48,819 mesh port unit, 14,819 top (f1125_2) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) | none at every level (f1125_2) |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) | 25 runs pass on the f1125 RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_2) |
 
 ### Cell counts
 
@@ -106,6 +139,11 @@ run's DEFs:
 | of which hold buffers | 2,348 | 4,005 | 197 | 13,594 |
 | of which port buffers | 1,501 | 4,033 | 5,935 | 15,972 |
 
+Revision f1125 synthesizes to 15,545 cells a slice, 37,188 for the mesh port
+unit and 4,820 for the top, and ends with 21,336, 48,819 and 14,819 placed
+cells without fill and taps, spares included; the sign-off command counts
+103,269 synthesized logic cells over the block (run f1125_2).
+
 The 102,927 that an earlier version of this file gave was the sign-off
 command's all_levels_cells of the earlier layouts, a count of synthesized
 logic, set beside final placed counts of the levels. The mesh port unit
@@ -115,6 +153,27 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
+- At 888 ps the partitions' port budgets were read off flat timing in round 4
+  of run f1125_1 and not again. On the final layout three readings lie
+  outside them: the slice's core outputs by 0.8 ps (625.8 against 625), its
+  status outputs by 15 ps (605.2 against 590), and the mesh port unit's
+  spine inputs, which arrive 3.2 ps after its mean at FF against a minimum
+  input delay of 5 ps. Flat timing times these paths whole and passes with
+  +9.7 ps and +8.3 ps (specification, section 18.3).
+- The f1125 slice's own sign-off reads +0.3 ps of hold in shift mode at FF on
+  ctl_lag[1], whose minimum input delay is 0 in shift and 10 ps in functional
+  mode, where the flow repairs it. In flat timing the path leaves a top
+  register and keeps at least +8.3 ps (run f1125_2).
+- The f1125 top carries 109 hold cells in chains of three on 36 of slice 2's
+  core snoop outputs, which sign-off passes with 97 ps or more of hold and
+  169 ps or more of setup. They are surplus, as the mesh outputs' were at
+  release 1.1, because only the chip's mesh outputs were kept out of the
+  router's hold repair (run port_buffers_1).
+- The grade's flow repairs hold on the slices' core inputs as if they came
+  15 ps before the mean and on the AHB-Lite inputs 6 ps, and keeps the chip's
+  mesh outputs out of hold repair, in its own sessions only. The committed
+  constraints, which sign-off and the hand-off read, keep the interface's
+  minimum delays (specification, section 18.4).
 - Hold in flat timing across the hierarchy is +2.7 ps at FF on the base (run
   signoff_clean_1), +1.2 ps on the ECO revision (run eco_clean_1), and +2.2
   ps on eco_c and +1.0 ps on eco_abc (run release_2), a thin margin, though
@@ -207,8 +266,10 @@ pair slice's flow through global placement, the equivalence of that netlist
 with the RTL, the early sign-off of every level, the floorplan and scan
 check with its self-test, the self-tests of the project's other scripts and
 of the hand-off SDC, the order check of the ECO patches, the benches of both
-release 1.1 revisions and ECO C's mutants with their self-test. Its last line
-is the tally of the steps.
+release 1.1 revisions and of f1125, ECO C's mutants with their self-test, the
+self-tests of the spare and pin checks, and the lock, design and bench checks
+of f1125's three sign-off configurations. Its last line is the tally of the
+steps.
 
 | Target | What it does |
 |---|---|
@@ -217,15 +278,17 @@ is the tally of the steps.
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of both release 1.1 revisions in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS="base eco"` for release 1.0's) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of revision f1125 in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS="eco_c eco_abc"` for release 1.1's and `"base eco"` for release 1.0's, from the layouts that `make signoff` builds at their commits) |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
 | `make handoff-unclocked` | the delivered partitions' registers that OpenSTA and the router see no clock edge at, in each mode (a measurement, not a check) |
-| `make signoff` | both release 1.1 revisions from a clean checkout: every level to GDS, the layouts of ECO A and ECO B on the bases just built, ECO C on both slices, the sign-off command at every level of both revisions (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on both. Release 1.0 is built by the same command at its commit |
+| `make signoff` | release 2.0 from a clean checkout: revision f1125 from synthesis to GDS at every level, the sign-off command at each (with `--record`; `SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record), and the project's own checks on it. Releases 1.0 and 1.1 are built by the same command at their commits, f27b3fb and fa5ad05 |
+| `make f1125-TARGET` | any target of the level flows and checks (`f1125-layout-pair_slice`, `f1125-flat-timing`, `f1125-port-budgets` ...) on revision f1125 in `build/f1125`, with its constraints in `constraints/f1125` and settings in `flow/LEVEL/f1125.tcl` |
+| `make spare-check`, `make top-pins-check` | the grade's spares at every level; its top's outline and pins against release 1.1's (each with a `-selftest` target that runs its bad input) |
 | `make flat-timing-opensta`, `make eco-flat-timing-opensta` | flat timing of either revision in OpenSTA, functional mode |
 | `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
 | `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
 | `make eco-c-build-REVISION` | ECO C on the slice of eco_c or eco_abc, with its equivalence, and that revision's top carried over with new views and GDS |
-| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc) with its ECOs' runs |
+| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc, f1125) with its ECOs' runs |
 | `make eco-check`, `make eco-c-mutants` | the ECO patches applied in reverse order; ECO C's runs against its hand-made mutants |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
