@@ -22,6 +22,10 @@ EQUIV        ?= eqcheck
 # One level's synthesis; tools/synth.tcl takes its inputs from SYNTH_*
 SYNTH_LEVEL  = $(SYNTH) tools/synth.tcl
 
+# A patch cone mapped onto spare cells; tools/spare_map.tcl takes its
+# inputs from SPARE_*
+SYNTH_SPARES = $(SYNTH) tools/spare_map.tcl
+
 # The netlist of a placed database (DB) written to OUT
 DB_NETLIST   = $(PNR) -exit tools/db_netlist.tcl
 
