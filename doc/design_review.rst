@@ -356,7 +356,65 @@ RS-5   The paths into the moved registers (data,     minor     No register is mo
 =====  ============================================  ========  ============================================  ======================
 
 
-2 Coverage
+2 ECO D
+=======
+
+Cases RD-1 to RD-5 come from an independent review of the first version of
+ECO D (specification, section 13.5, and its RTL patch). They are listed below
+in the form of section 1, with section numbers of the specification in the fix
+column.
+
+=====  ============================================  ========  ============================================  ================================
+ID     Failing case                                  Severity  Fix, or reason for none                       Test or run
+=====  ============================================  ========  ============================================  ================================
+RD-1   The skid alone could hand the last entry      serious   A held cycle counts only when the core whose  test=tracker_turn_skid (the
+       over. With the turn at core 0 and one entry             turn it is waits on its threshold alone       skid holds core 0 for 44
+       free, the skid held core 0 back while it                (req_wait of slice_grant), with every other   cycles, no hand-over),
+       spent its held credits one flit every other             condition of readiness met. A hold by the     mutant count_skid_hold
+       cycle, and core 1 was ready. A scratch                  skid, the drain or a fence never counts, so
+       simulation counted 24 held cycles, so core 1            only a wait on the queue threshold can hand
+       would take the entry although only a                    an entry over (13.5). The RTL patch was
+       threshold wait may cause a hand-over.                   changed to this rule.
+
+RD-2   The clears of the count at RESTART, a switch  serious   13.5 states which clears cannot be seen and   register checks of
+       and frst_n were to be tested with the count             why. The bench reads turn_held_q, turn_wait,  test=tracker_turn_hold_restart
+       part-way, but no such run can be built. A               turn_hold_due and the held condition of each  (1 RESTART, 2 switches),
+       switch drains first, so neither core is                 slice, which must be 0 in the cycle of each   test=tracker_turn_hold_switch
+       ready and the count is 0 when the mode                  RESTART and switch and in the first cycle     (2 switches) and
+       changes. RESTART needs a fence, which only              out of frst_n. The mutant that misses the     test=tracker_turn_hold_reset
+       lockstep raises, and no cycle is held in                clear at RESTART and at a switch,             (3 frst_n pulses with the count
+       lockstep. frst_n empties the tracker. A                 count_kept_on_clear, is kept apart as         part-way), make
+       mutant that misses the clear at RESTART and             equivalent, and every ECO D run must pass     eco-d-mutants-equivalent
+       at a switch is therefore equivalent.                    with it.
+
+RD-3   The interface promised the entry within 25    serious   The interface names the hand-over cycle and   test=tracker_turn_threshold,
+       cycles to a core that can take its credit               gives the bound of the registered count.      seed 21 (credit 26 cycles
+       throughout the held cycles. That was false              With held cycles from c, a core that can      after the freed entry, 28 after
+       as worded, since the core must also be                  take its credit in each of them and in        an idle reader's read)
+       ready in the hand-over cycle, which follows             c + 25 gets its pulse in c + 26 (13.5,
+       them.                                                   Zingel-CDS interface, section 3.4).
+
+RD-4   The core that holds the turn was said to      serious   13.5 and the interface give its bound as      test=tracker_turn_threshold
+       keep ECO C's bound. If it becomes ready                 13.4's plus at most one release, in that      (the held core keeps the turn
+       exactly in a hand-over cycle while the other            case only, and it keeps the turn. The         and takes the next entry at
+       core claims, it loses that entry and waits              hand-over stays decided from registers,       once)
+       for the next release.                                   because gating it with the holder's
+                                                               readiness would put the readiness logic
+                                                               ahead of the tracker condition on the
+                                                               decision path. Test to add: the held core
+                                                               made ready in the hand-over cycle while the
+                                                               other core is ready, expecting the entry to
+                                                               go to the other core and the next release to
+                                                               the held core.
+
+RD-5   The hand-over cycle counted as a held cycle.  minor     The hand-over cycle is not a held cycle, and  test=tracker_turn_threshold
+       When a second entry was counted free at the             held cycles count again from the cycle after  (entry freed at a hand-over),
+       edge that took the handed-over one, the                 it (13.5).                                    mutant hand_over_counted
+       next hand-over came one cycle early.
+=====  ============================================  ========  ============================================  ================================
+
+
+3 Coverage
 ==========
 
 The protocol model and the slice pipeline model are the Murphi models of the

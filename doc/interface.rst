@@ -224,6 +224,43 @@ ECO C give the entry to core 0, which can hold core 1 back without bound, and
 the cluster must limit core 0 as the Zingel-CDS integration notes, section
 4.1, give.
 
+Revision f1125_d adds ECO D, which limits how long the entry is kept for the
+core whose turn it is while its queue holds it back. A core can take its
+request credit in a cycle when every condition of this section but the
+tracker's holds for it. A held cycle is a cycle in which one entry is free, the
+core that holds the turn is owed a request credit that the CREDIT_FREE_MIN
+condition alone withholds, and the other core can take its credit. A cycle in
+which the write port, the drain or a fence withholds the credit of the core
+that holds the turn is not held, however long that lasts. The decision of the
+second cycle after 24 consecutive held cycles is made as if the turn were the
+other core's, and that cycle is not itself held. The other core takes the entry
+in it if it can take its credit there, and the turn stays where it is.
+
+With held cycles from cycle c, a core that can take its request credit in each
+of the 24 held cycles and in cycle c + 25 therefore receives its pulse in cycle
+c + 26, whatever the mesh does. It receives it later only if the core that
+holds the turn can take its own credit in cycle c + 24 and takes the entry
+then, after which the turn is the waiting core's. When the free entry is that
+of a transaction whose last response reaches its core in cycle c, the first
+held cycle is c, so the pulse comes 26 cycles after that response. A core that
+holds all its request credits is owed none and makes no held cycle. If it then
+sends a request while one entry is free and the queue of the core that holds
+the turn holds it back, its credit comes 28 cycles after the request, where it
+would come 3 cycles after it with entries to spare.
+
+The core that holds the turn keeps it through a hand-over. Its own wait is the
+one given above plus at most one release of the tracker, in one case only. If
+it can first take its credit in the cycle of a hand-over while the other core
+is owed one, it does not get the entry in that cycle. The other core takes the
+entry if it can, and the core that holds the turn then takes the entry of the
+next release. The held cycles count again from 0 after every cycle that is not
+held, after each hand-over, and after reset, RESTART and every mode switch,
+whose drain withholds the request credits of both cores (the Zingel-CDS
+specification, section 13.5). In the other revisions with ECO C the entry
+stays kept for as long as the core that holds the turn cannot take its credit,
+so the other core's wait rests on the mesh's return of credits to that core,
+which this document does not bound.
+
 A credit that is withheld only by this condition is returned in the first cycle
 in which the condition holds. A request credit that waits for the entry of a
 bundle leaving the queue therefore reaches the core in cycle m - 3, where m is
@@ -648,16 +685,18 @@ frst_n alone                                    every flag is kept and reads bac
 9 Revisions
 ===========
 
-The block has a base revision and three functional ECOs, A and C in the pair
-slice and B in the top. Each ECO can be applied alone. Release 1.0 ships the
-base and eco (A and B), and release 1.1 ships eco_c (base and C) and eco_abc
-(A, B and C). The mesh port unit is the same in every revision. The revisions
-are listed below.
+The block has a base revision and four functional ECOs, A, C and D in the pair
+slice and B in the top. ECO A, B and C can each be applied alone, and ECO D
+only after ECO C. Release 1.0 ships the base and eco (A and B), and release 1.1
+ships eco_c (base and C) and eco_abc (A, B and C). Release 2.0 ships f1125, the
+RTL of eco_abc built for an fclk of 1.125 GHz (888 ps), and revision f1125_d is
+f1125 with ECO D. The mesh port unit is the same in every revision. The
+revisions are listed below.
 
-========  ==========  ======  ===============  ====================  ===============
+========  ==========  ======  ===============  ====================  ============================
 Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG            Last tracker
                                                                      entry
-========  ==========  ======  ===============  ====================  ===============
+========  ==========  ======  ===============  ====================  ============================
 base      base        base    1                reserved, reads 0     core 0 first
 eco_a     ECO A       base    4                reserved, reads 0     core 0 first
 eco_b     base        ECO B   1                drain-mismatch flags  core 0 first
@@ -665,10 +704,18 @@ eco       ECO A       ECO B   4                drain-mismatch flags  core 0 firs
 eco_c     base + C    base    1                reserved, reads 0     by turns
 eco_ac    A + C       base    4                reserved, reads 0     by turns
 eco_abc   A + C       ECO B   4                drain-mismatch flags  by turns
-========  ==========  ======  ===============  ====================  ===============
+f1125     A + C       ECO B   4                drain-mismatch flags  by turns
+f1125_d   A + C + D   ECO B   4                drain-mismatch flags  by turns, handed over after
+                                                                     24 held cycles
+========  ==========  ======  ===============  ====================  ============================
 
 ECO A changes only the request credit threshold of section 3.4. The ports,
 the register map, and the latencies and throughput of section 5 are unchanged.
 ECO B adds the flags of section 8.5 and their hold on si_fault_status
 (section 7.2), and changes nothing else. ECO C changes only which core of a split pair
-takes the last free tracker entry (section 3.4).
+takes the last free tracker entry (section 3.4). ECO D changes only how long
+that entry is kept for a core that its queue holds back. After 24 held cycles
+the entry goes to the other core, whose credit pulse comes 26 cycles after the
+first held cycle (section 3.4). In revision f1125_d no port changes, and the
+register map, the port timing and the latencies and throughput of section 5
+are those of f1125.

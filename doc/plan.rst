@@ -142,8 +142,8 @@ tail of the delay line and the buffer state, and it loads:
   of 259 bits with masking (section 3.4)
 * the pop of the head entry and the next SRAM read address
 * the count of unreserved buffer entries, its compare with CREDIT_FREE_MIN, the
-  OTT free check (with ECO C, and the turn for its last entry), and the six
-  credit flops of the two cores (req, wdat, srsp)
+  OTT free check (with ECO C, and the turn for its last entry, which ECO D
+  hands over), and the six credit flops of the two cores (req, wdat, srsp)
 * the SRAM write of an arriving lead bundle, whose enable, address and data the
   SRAM takes at this edge straight from the port register, so the write adds
   no register.
@@ -268,8 +268,9 @@ tracker_share_1). With core 0 held to 2 requests in any 8 cycles, core 1
 waited at most 69 cycles for the mesh, and the integration notes give that
 limit to the cluster for release 1.0 (run tracker_share_2). ECO C gives the
 last free entry to the two cores by turns and bounds the wait of both (section
-13.4). The statement above that core 1 cannot be starved concerns the write
-port only.
+13.4). ECO D limits how long the entry is kept for a core that its queue
+threshold holds back (section 13.5). The statement above that core 1 cannot be
+starved concerns the write port only.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in
@@ -315,8 +316,10 @@ A request credit reserves one buffer entry and one OTT entry. It is returned
 only while at least CREDIT_FREE_MIN buffer entries remain unreserved (1 in the
 base revision, 4 after ECO A) and an OTT entry is unreserved. When only one
 entry is unreserved and both cores of a split pair could take it, the base
-revision gives it to core 0 and ECO C to the cores by turns (section 13.4). Write-data and
-snoop-response credits reserve buffer space only and do not wait for the OTT.
+revision gives it to core 0 and ECO C to the cores by turns (section 13.4),
+and ECO D hands it to the other core after 24 held cycles (section 13.5).
+Write-data and snoop-response credits reserve buffer space only and do not wait
+for the OTT.
 Write data and snoop responses therefore make progress when requests cannot.
 
 3.8 Responses and snoops in the slice
@@ -889,11 +892,13 @@ longest chain, about 7,000 flops, shifts in 70 us at 100 MHz.
 13 ECO provisions
 =================
 
-Three functional ECOs follow the base revision. Each is a script on the frozen
+Four functional ECOs follow the base revision. Each is a script on the frozen
 database with a patch to a copy of the RTL, and the floorplan, pins, SRAM
 placement and clock tree stay frozen. A and B make release 1.0, and C, which
-applies to the slices of both release 1.0 revisions, makes release 1.1. Each adds or moves at most 2% of its
-level's cells, 400 in a slice and 220 in the top. The ECOs are listed below.
+applies to the slices of both release 1.0 revisions, makes release 1.1. D
+follows C and is laid on the slices of release 2.0 (section 13.5). Each adds or
+moves at most 2% of its level's cells, 400 in a slice and 220 in the top. The
+ECOs are listed below.
 
 ====  =======  ============================================================================
 ECO   Level    Change
@@ -908,6 +913,9 @@ B     top      A sticky flag a pair, set by sts_mismatch while the pair's contro
                aggregator.
 C     slice    A turn bit for the last free tracker entry, so that both cores of a split
                pair at full rate get request credits (section 13.4).
+D     slice    A count of the cycles in which the last free tracker entry is kept for a
+               core that waits on its queue threshold, so that the other core gets it
+               after 24 such cycles (section 13.5).
 ====  =======  ============================================================================
 
 The layout carries spare cells from the first placement, in kits of gates and
@@ -1152,21 +1160,28 @@ address phase ends at that edge or later has no effect.
 --------------
 
 The RTL of each revision is the frozen RTL with its patches applied, which make
-writes into a folder of its own. Each patch applies alone, and every set of
-them gives the same RTL in any order. The mesh port unit is the same in every revision.
+writes into a folder of its own. The patches of ECO A, B and C each apply
+alone, and every set of them gives the same RTL in any order. ECO D is written
+on ECO C's lines of the decision stage, so it applies only after C, as the last
+patch. The mesh port unit is the same in every revision.
 The revisions are listed below.
 
-========  =====================  ==========  ======  =======
-Revision  Patches                Pair slice  Top     Release
-========  =====================  ==========  ======  =======
-base      none                   base        base    1.0
-eco_a     ECO A                  ECO A       base
-eco_b     ECO B                  base        ECO B
-eco       ECO A and ECO B        ECO A       ECO B   1.0
-eco_c     ECO C                  base + C    base    1.1
-eco_ac    ECO A and ECO C        A + C       base
-eco_abc   ECO A, ECO B, ECO C    A + C       ECO B   1.1
-========  =====================  ==========  ======  =======
+========  ==========================  ==========  ======  =======
+Revision  Patches                     Pair slice  Top     Release
+========  ==========================  ==========  ======  =======
+base      none                        base        base    1.0
+eco_a     ECO A                       ECO A       base
+eco_b     ECO B                       base        ECO B
+eco       ECO A and ECO B             ECO A       ECO B   1.0
+eco_c     ECO C                       base + C    base    1.1
+eco_ac    ECO A and ECO C             A + C       base
+eco_abc   ECO A, ECO B, ECO C         A + C       ECO B   1.1
+f1125     ECO A, ECO B, ECO C         A + C       ECO B   2.0
+f1125_d   ECO A, ECO B, ECO C, ECO D  A + C + D   ECO B
+========  ==========================  ==========  ======  =======
+
+Revision f1125 is built from synthesis at 888 ps (section 18), and revision
+f1125_d is f1125 with ECO D laid on its routed slices (section 13.5).
 
 Each revision's bench is a copy of the base bench with the bench patches of
 its ECOs applied, in the same way as the RTL, and it runs the base runs
@@ -1177,11 +1192,12 @@ in DRAIN and in HOLD. ECO C adds test=tracker_share with seeds 1 to 3, which
 fails on every revision without it, and test=tracker_turn_order,
 test=tracker_turn_alone, test=tracker_turn_switch, test=tracker_turn_reset,
 test=tracker_turn_threshold and test=tracker_turn_lag with seeds 17 to 22
-(section 13.4), and removes tracker_share from the bench's
-list of misses. make bench runs the base revision, make bench-eco runs the
-others by name, and make bench-eco-verilator runs their Verilator builds. The
-results at commit 49acbdb are listed below, the same in the simulator and in
-Verilator, with those of the ECO C revisions in the simulator alone.
+(section 13.4), and removes tracker_share from the bench's list of misses.
+ECO D's runs are listed in section 13.5. make bench runs the base revision,
+make bench-eco runs the others by name, and make bench-eco-verilator runs their
+Verilator builds. The results at commit 49acbdb are listed below, the same in
+the simulator and in Verilator, with those of the ECO C revisions in the
+simulator alone.
 
 ========  ====  ===========  ===========
 Revision  Runs  Runs passed  Runs failed
@@ -1313,8 +1329,214 @@ While the held core's queue waits for the mesh, the other core gets no request
 credit for the last entry. In test=tracker_turn_threshold the reading core got
 none for more than 300 cycles while the mesh withheld write-data credits from
 the other core alone, where the base revision would have given it the entry.
-That wait is bounded only by the mesh's return of those credits, which the
-Zingel-CDS interface does not bound.
+In the revisions without ECO D that wait is bounded only by the mesh's return
+of those credits, which the Zingel-CDS interface does not bound. ECO D bounds it
+in revision f1125_d (section 13.5).
+
+13.5 ECO D
+----------
+
+With ECO C the last free tracker entry is kept for the core whose turn it is
+for as long as that core claims, ready or not. While its queue waits on the
+threshold for the mesh, the other core gets no request credit for that entry,
+for as long as the mesh takes (section 13.4). ECO D hands the entry to the
+other core after H = 24 held cycles (TURN_HOLD). It adds three registers beside
+the turn in each pair slice and changes the turn's input to the tracker
+condition of the two request credit decisions. No port changes at any level,
+and the mesh port unit and the top are unchanged.
+
+The terms are those of section 13.4. A core waits on its threshold when it
+claims, the skid rules let it have a credit and the drain does not withhold
+it, but its queue lacks the CREDIT_FREE_MIN room. A held cycle is a cycle with
+F = 1 in which the core whose turn it is waits on its threshold and the other
+core is ready, and which is not a hand-over cycle. A ready core always claims,
+so in a held cycle both cores claim and the entry stays unused. A turn's core
+that the skid, the drain or a fence holds back makes no held cycle, however
+long the hold lasts.
+
+Held cycles are registered in turn_held_q before they are counted, to keep the
+count off the decision path. turn_wait counts consecutive registered held
+cycles, and turn_hold_due marks the hand-over cycle. Their next values are
+listed below, and the first row that applies sets them.
+
+==========================================  ==============  ========================
+Cycle                                       turn_wait       turn_hold_due
+                                            at the next     at the next edge
+                                            edge
+==========================================  ==============  ========================
+in reset by frst_n, or of RESTART or of a   0               0
+switch between split mode and lockstep
+turn_hold_due is 1 (the hand-over cycle)    0               0
+turn_held_q is 0                            0               0
+any other                                   turn_wait + 1   1 if turn_wait is H - 1,
+                                                            else 0
+==========================================  ==============  ========================
+
+turn_held_q takes the held condition of each cycle, and 0 at the events of
+the first row. turn_wait is kept as a 5-bit linear feedback shift register
+that starts from 0, so that each bit's next value is one gate beside its flop,
+and turn_wait + 1 and H - 1 stand for its next state and its state after 23
+steps.
+
+With held cycles c to c + 23, turn_held_q is 1 in cycles c + 1 to c + 24,
+turn_wait reaches H - 1 in cycle c + 24, and turn_hold_due is 1 in cycle
+c + 25. The hand-over cycle is therefore the second cycle after the 24th held
+cycle. A held cycle in c + 24 is not counted, the hand-over cycle is not held,
+and held cycles count again from the cycle after it.
+
+In the hand-over cycle only, the tracker decides by the table of section 13.4
+as if the turn were the other core's. The other core takes the last entry if
+it is ready, and the core whose turn it is takes it only if the other core
+does not claim. The turn register does not change on a hand-over. The turn
+passes only as section 13.4 gives, when its own core takes the entry while the
+other core claims. No core gets the last entry in a held cycle, so every grant
+of it falls in a cycle that is not held and the count starts again. After a
+hand-over the core whose turn it is still holds the turn and takes the next
+last entry as soon as it is ready.
+
+The three registers return to 0 at frst_n, at RESTART and at a switch between
+split mode and lockstep, the events that reload the unreserved counts and
+clear the turn (sections 13.1 and 13.4). A PAIR_MODE write that keeps split
+mode and changes only the lag reloads nothing, so it clears neither the
+registers nor the turn, though its drain makes cycles that are not held. None
+of these clears can be seen at the ports. A switch follows a drain, in which
+neither core is ready, so a count that is part-way at the PAIR_MODE write is 0
+before the mode changes. RESTART is taken only by a fenced pair, only the
+lockstep compare fences a pair, and no cycle is held in lockstep. frst_n can
+come with the count part-way, but it empties the tracker, which then fills
+again through cycles that are not held. The bench therefore reads the
+registers at each of these events.
+
+A claiming core that is ready while the core whose turn it is waits on its
+threshold, with F = 1, gets the last entry in the hand-over cycle. If this
+holds from cycle c, the cycles c to c + 23 are held, and the entry is granted
+in cycle c + 25 as long as the core is ready in each of those cycles and in
+cycle c + 25. Its request credit pulse reaches its port in cycle c + 26, one
+cycle later through the credit flop of the decision stage (section 3.3). It
+gets the entry later only if the core whose turn it is becomes ready in cycle
+c + 24 and takes the entry then, after which the turn is the waiting core's
+(section 13.4).
+
+The wait of the core whose turn it is stays as section 13.4 bounds it, two
+releases of the tracker and the cycles in which it claims but is not ready,
+plus at most one release in one case. If it becomes ready exactly in a
+hand-over cycle while the other core claims, it does not get the entry in that
+cycle. The other core takes the entry if it is ready, and the core whose turn
+it is then waits for the next release, which it takes, since it keeps the
+turn. The hand-over is not withheld from a core that becomes ready in its
+cycle, because that would put the readiness logic ahead of the tracker
+condition on the decision path.
+
+H must be at most 32 and greater than the longest stay of a core 1 flit in the
+skid, 15 cycles for a request and 18 for write data (section 3.6). 24 is above
+both and fits the 5-bit count. The held cycle also leaves out a turn's core
+that the skid holds back, because core 0's hold by the skid is bounded only by
+its own pacing of its up to 11 held credits, which can last longer than 24
+cycles. In test=tracker_turn_skid it lasts 44. Only a wait on the queue
+threshold can therefore hand an entry over.
+
+Lockstep decides as before. Core 1 never claims in lockstep, so no cycle is
+held there and the count stays 0. The drain withholds the request credits of
+both cores alike, so neither core is ready and no drain cycle is held.
+
+ECO D adds no stage to any path. Request latency stays 7 cycles and response
+latency 6, the block still carries 64 bytes of write data a cycle, and the
+compare, pop and credit decision stay in one cycle (section 3.3). The
+hand-over is decided from registers, turn_hold_due and the turn, ahead of the
+tracker condition. It adds one XOR level from a register to the turn's input
+of that condition and none to the compare of F, the claims or the threshold.
+The held condition takes F and the readiness of both cores into turn_held_q,
+a path of its own that drives no credit flop, and the count's next value is a
+short path between the count registers. These paths must meet 888 ps in the
+sign-off of the f1125_d layouts. Uncontended latency is measured with F above
+1, where neither the turn nor the count acts.
+
+ECO D adds the registers below to each pair slice, 7 flops a slice and 28 in
+the block. slice_grant gains two outputs that stay inside the slice, req_ready
+(want[0], room and drain_ok) and req_wait (want[0] and drain_ok without room).
+
+=============  ==========  =====  =====  ==============================================
+Register       Module      Bits   Reset  Holds
+=============  ==========  =====  =====  ==============================================
+turn_held_q    pair_slice  1      0      the held condition of the cycle before
+turn_wait      pair_slice  [4:0]  0      consecutive registered held cycles, as the
+                                         state of a linear feedback shift register
+turn_hold_due  pair_slice  1      0      1 in the hand-over cycle
+=============  ==========  =====  =====  ==============================================
+
+ECO D is laid out as a metal-only change on release 2.0's routed pair slices,
+with 7 of each slice's 8 spare flops and gates from its spare kits (section
+18.6), and the layout is recorded with its runs.
+
+ECO D's runs are listed below, with ECO C's test=tracker_turn_threshold, whose
+expectation ECO D changes for revision f1125_d. Each but test=tracker_turn_skid
+first measures an idle core's request loop, which gives the credit back 3
+cycles after the request while entries are spare. Port times count from the
+cycle in which the last response of the transaction that frees an entry
+reaches its core, which is the first held cycle while the reader is ready, and
+a handed-over credit must reach its port 26 cycles after it.
+
+===================================  ====  ==================================================
+Run                                  Seed  Checks
+===================================  ====  ==================================================
+test=tracker_turn_threshold          21    Core 0 of pair 1, and then core 1 of pair 2, is
+                                           held at its threshold while the other core reads.
+                                           Two entries freed apart each go to the reader,
+                                           and the turn stays. A second entry freed as a
+                                           hand-over takes the first goes over 26 cycles
+                                           later, since the hand-over cycle is not held. An
+                                           entry freed 10 cycles into a hold goes at once,
+                                           and the count starts again. A reader that holds
+                                           all its credits makes no held cycle, and a read
+                                           that it then sends gets its credit 28 cycles
+                                           later. Once the held queue moves, the held core
+                                           takes the next entry at once.
+test=tracker_turn_skid               23    The skid holds core 0, which has the turn, for at
+                                           least 27 cycles with one entry free while core 1
+                                           claims and is ready. No hand-over may come, and
+                                           core 0 takes the entry when the skid lets it go.
+test=tracker_turn_hold_restart       24    A RESTART of a pair that is not fenced is ignored,
+                                           and the hand-over comes on time. The pair then
+                                           goes to lockstep, is fenced, restarted and
+                                           switched back, and core 0 must win the first
+                                           contest and the hand-over come on time.
+test=tracker_turn_hold_switch        25    A lag-only PAIR_MODE write and then a switch to
+                                           lockstep and back, each with the count 10 cycles
+                                           in. Lockstep gives every entry to the lead.
+                                           After the lag-only write and after the return to
+                                           split mode the next hand-over comes on time.
+test=tracker_turn_hold_reset         26    frst_n is asserted 2, 10 and 18 cycles into a
+                                           count, and after each the next hand-over comes on
+                                           time.
+===================================  ====  ==================================================
+
+Every ECO D run also reads turn_held_q, turn_wait, turn_hold_due and the held
+condition of each slice. They must be 0 in the cycle of each RESTART and
+switch between split mode and lockstep, and in the first cycle out of frst_n,
+and a run that makes fewer of these events than it is meant to fails.
+
+On revision f1125_d all 29 runs pass. Every handed-over credit reaches its port
+26 cycles after its entry is freed, that is after the 24 held cycles, the cycle
+of the count's register and the hand-over cycle, whose decision the credit flop
+puts on the port in the cycle after. A reader that holds all its credits, and
+so claims nothing, gets the credit for a read 28 cycles after sending it, 2
+cycles from the read to its first held cycle and 26 after that. In
+test=tracker_turn_skid the skid holds core 0 back for 44 cycles while core 1 is
+ready, and no hand-over comes. The register
+checks found the three registers and the held condition at 0 at 1 RESTART and
+2 switches in test=tracker_turn_hold_restart and at 2 switches in
+test=tracker_turn_hold_switch. In test=tracker_turn_hold_reset the count was
+part-way at all 3 of the frst_n pulses and 0 in the first cycle out of reset.
+On revision f1125, which has no hand-over, the four runs that expect one fail
+and test=tracker_turn_skid passes, as section 13.4's rule gives. That run also
+covers a turn's core held back by the skid, which section 13.4 lists as not
+covered by a run.
+
+ECO D's mutants are listed in the Zingel-CDS surviving mutants, section 3.5.
+All 11 graded mutants are caught by the runs above. count_kept_on_clear, which
+leaves the count at RESTART and at a switch, passes every ECO D run, since
+those clears cannot be seen, and is kept as an equivalent mutant that make
+eco-d-mutants-equivalent checks.
 
 14 Timing risks
 ===============
@@ -1638,18 +1860,20 @@ level up the tree instead, which put the registers 39 ps ahead of the mean at
 SS and cost hold at the mesh outputs (the Zingel-CDS design review, RS-1), so
 that layout was not kept.
 
-The top balances each partition's clock pin so that the partition's
-registers lead the top's mean. Release 1.1 aimed each partition's earliest
-register 12 ps ahead, from its view's minimum clock tree path. The grade
-balances each partition on its registers' mean arrival, which each
-partition's views session writes beside its timing models, with 4 ps of lead,
-because the port budgets count from the mean. Flat timing takes one mean over
-every level's registers, and with 12 ps of lead the AHB-Lite inputs read some
-20 ps less hold there than at the top alone, which left release 1.1 1.0 ps of
-flat hold. The grade aims each partition at the top's mean with no lead, and
-judges the balance at SS and FF together, since the delay cells' two corners
+The top puts delay cells on each partition's clock pin to balance the
+partition's registers against the top's own. Release 1.1 aimed each
+partition's earliest register 12 ps ahead of the top's mean, from its view's
+minimum clock tree path. Flat timing takes one mean over every level's
+registers, and with 12 ps of lead the AHB-Lite inputs read some 20 ps less
+hold there than at the top alone, which left release 1.1 1.0 ps of flat hold.
+The grade balances each partition on its registers' mean arrival instead,
+which each partition's views step writes beside its timing models, because
+the port budgets count from the mean. It aims that mean at the top's mean with
+a margin of 0, that is with no lead, and judges the balance at SS and FF
+together, on the worse of the two corners, since the delay cells' two corners
 differ in ratio from the trees'. The delay cells come in steps of 5 to 10 ps,
-so the flow repairs the AHB-Lite inputs as if they came 6 ps before the mean,
+so a partition can still come that much before the top's mean at FF. The flow
+therefore repairs the AHB-Lite inputs as if they came 6 ps before the mean,
 and the slices' core inputs 15 ps, which flat timing reads shorter of hold
 than a slice alone by the 5% derate on the top's share of their clock path.
 The committed constraints keep the interface's minimum delays.
@@ -1713,11 +1937,14 @@ listed below.
 ==============  =====================================================================
 Level           Settings beyond the 1.0625 GHz grade's
 ==============  =====================================================================
-pair slice      spares spread over the core; route floor -60 ps
-mesh port unit  spares; ICGx4 on the u_wdat_out and u_req_out clock gates; route floor
-                -60 ps
-top             spares; chip mesh outputs out of hold repair; partitions balanced on
-                their mean arrival with 4 ps of lead; route floor -60 ps
+pair slice      release 1.1's pins; spares spread over the core; core inputs repaired
+                for hold as if they came 15 ps early; route floor -60 ps
+mesh port unit  release 1.1's pins; spares; ICGx4 on the u_wdat_out and u_req_out
+                clock gates; route floor -60 ps
+top             release 1.1's pins; spares; chip mesh outputs out of hold repair;
+                AHB-Lite inputs repaired for hold as if they came 6 ps early;
+                partitions balanced on their mean arrival at SS and FF together,
+                with a margin of 0 (no lead); route floor -60 ps
 ==============  =====================================================================
 
 The route floor stops a run whose setup at global route is below it. The
