@@ -202,6 +202,81 @@ turn_cleared_on_stop     the turn is cleared at every switch, lag-only       tes
 turn_cleared_on_drain    the turn is cleared at every PAIR_MODE write        test=tracker_turn_lag
 =======================  ==================================================  ==============================
 
+3.5 ECO D
+---------
+
+ECO D's count and hand-over are graded in the same way by make eco-d-mutants,
+which applies each mutant of tests/mutants/eco_d to the RTL of revision
+f1125_d and runs ECO D's four runs and test=tracker_turn_threshold with seed
+21, whose expectation ECO D changes, until one fails. make
+eco-d-mutants-selftest checks the target with a mutant that changes only a
+comment. The results on f1125_d are listed below.
+
+========================  ==================================================  ==============================
+Mutant                    Change                                              Caught by
+========================  ==================================================  ==============================
+count_skid_hold           a cycle in which the turn's core is not ready for   test=tracker_turn_skid
+                          any reason is held, a stay in the skid included
+count_reset_nonzero       frst_n, RESTART and a switch load the count with 1  test=tracker_turn_skid
+held_not_registered       held cycles are counted in their own cycle, so the  test=tracker_turn_hold_restart
+                          hand-over comes one cycle early
+hold_23                   the entry is handed over after 23 held cycles       test=tracker_turn_hold_restart
+hold_25                   the entry is handed over after 25 held cycles       test=tracker_turn_hold_restart
+hold_below_skid           the entry is handed over after 16 held cycles       test=tracker_turn_hold_restart
+turn_moves_on_hand_over   a hand-over passes the turn to the core that takes  test=tracker_turn_hold_restart
+                          the entry
+count_kept_when_not_held  a cycle that is not held leaves the count as it     test=tracker_turn_hold_switch
+                          stands
+count_other_not_ready     the count runs whether or not the other core is     test=tracker_turn_threshold
+                          ready
+count_with_two_free       the count runs with two or more entries free        test=tracker_turn_threshold
+hand_over_counted         the hand-over cycle counts as a held cycle          test=tracker_turn_threshold
+========================  ==================================================  ==============================
+
+In test=tracker_turn_skid core 0 holds the turn and claims while core 1's snoop
+answers keep a flit in the skid. Core 0 sends its 11 held flits one every 4
+cycles, and the skid holds it back for 44 cycles with one entry free and core 1
+ready. A count of those cycles, as in count_skid_hold, would hand the entry to
+core 1 after H + 1 = 25 of them, and the run instead expects core 0 to take it
+when the skid lets it go.
+
+hand_over_counted shows only when a second entry is counted free at the edge
+that takes the handed-over one, so that one entry stays free and the next cycle
+is held. The mutant then counts one cycle too many and the second hand-over
+comes one cycle early. test=tracker_turn_threshold frees an entry in that cycle
+for each held core.
+
+count_reset_nonzero changes nothing at the ports. The count leaves reset at 1
+and returns to 0 in the next cycle, since no held cycle has been registered.
+It is caught by the register check described in the next paragraph.
+
+The clears of the count at RESTART and at a switch between split mode and
+lockstep cannot be seen at the ports, so every ECO D run reads turn_held_q,
+turn_wait, turn_hold_due and the held cycle of each slice at those events. They
+must be 0 in the cycle of a taken RESTART and in the cycle in which the slice's
+lockstep setting changes. frst_n can come with the count part-way, and
+test=tracker_turn_hold_reset asserts it three times with the count of pair 3
+running, so at frst_n the registers must be 0 in the first cycle out of reset.
+A run that makes none of the events that it is meant to reach fails. The
+mutant below is therefore equivalent. It is kept in
+tests/mutants/eco_d_equivalent, out of the graded list, and make
+eco-d-mutants-equivalent applies it and requires all five runs to pass.
+
+========================  ========================================  ==================================================
+Mutant                    Change                                    Why it stays
+========================  ========================================  ==================================================
+count_kept_on_clear       RESTART and a switch between split mode   A switch follows a drain, in which neither core is
+                          and lockstep leave the count              ready, so the count is 0 before the mode changes.
+                                                                    RESTART is taken only by a fenced pair, only the
+                                                                    lockstep compare raises the fence, and core 1
+                                                                    never claims in lockstep, so no cycle is held
+                                                                    there. The register check found the three
+                                                                    registers and the held cycle at 0 at every event,
+                                                                    1 RESTART and 2 switches of pair 2 in
+                                                                    test=tracker_turn_hold_restart and 2 switches of
+                                                                    pair 0 in test=tracker_turn_hold_switch.
+========================  ========================================  ==================================================
+
 4 Open items
 ============
 

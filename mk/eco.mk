@@ -3,16 +3,18 @@
 # ==============================================================
 
 ECO_REV_ROOT    := $(BUILD)/eco
-ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125
+ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125 f1125_d
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
 ECO_PATCH_C     ?= eco/eco_c.rtl.patch
 ECO_PATCH_F1125 ?= $(wildcard eco/f1125.rtl.patch)
+ECO_PATCH_D     ?= eco/eco_d.rtl.patch
 ECO_REV_TB      := $(sort $(wildcard tb/*))
 ECO_TB_PATCH_A  ?= eco/eco_a.tb.patch
 ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
 ECO_TB_PATCH_C  ?= eco/eco_c.tb.patch
+ECO_TB_PATCH_D  ?= eco/eco_d.tb.patch
 REVISION        ?= eco
 
 # Patches of each revision, in the order they are applied. Release 1.0
@@ -30,6 +32,10 @@ ECO_REV_PATCHES_eco_abc    = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C)
 # changes for timing, where it has any, after the three ECOs.
 ECO_REV_PATCHES_f1125      = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C) $(ECO_PATCH_F1125)
 
+# ECO D is written on ECO C's lines of the decision stage, so it can
+# only follow C. Revision f1125_d is f1125 with D.
+ECO_REV_PATCHES_f1125_d    = $(ECO_REV_PATCHES_f1125) $(ECO_PATCH_D)
+
 ECO_REV_TB_PATCHES_base   :=
 ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
 ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
@@ -38,6 +44,7 @@ ECO_REV_TB_PATCHES_eco_c   = $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_eco_ac  = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
+ECO_REV_TB_PATCHES_f1125_d = $(ECO_REV_TB_PATCHES_f1125) $(ECO_TB_PATCH_D)
 
 # Bench runs that each ECO adds to the design's list, written as the
 # bench's run list writes them (@ for a space). The sign-off design
@@ -45,6 +52,7 @@ ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_
 ECO_RUNS_A      := +test=credit_threshold@+seed=13 +test=drain_full_rate@+seed=14
 ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
 ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20 +test=tracker_turn_threshold@+seed=21 +test=tracker_turn_lag@+seed=22
+ECO_RUNS_D      := +test=tracker_turn_skid@+seed=23 +test=tracker_turn_hold_restart@+seed=24 +test=tracker_turn_hold_switch@+seed=25 +test=tracker_turn_hold_reset@+seed=26
 
 ECO_REV_RUNS_base         :=
 ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)
@@ -54,6 +62,7 @@ ECO_REV_RUNS_eco_c         = $(ECO_RUNS_C)
 ECO_REV_RUNS_eco_ac        = $(ECO_RUNS_A) $(ECO_RUNS_C)
 ECO_REV_RUNS_eco_abc       = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 ECO_REV_RUNS_f1125         = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
+ECO_REV_RUNS_f1125_d       = $(ECO_REV_RUNS_f1125) $(ECO_RUNS_D)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.
@@ -188,50 +197,90 @@ bench-eco bench-eco-verilator: bench-eco%: $(ECO_REV_DIR)/rtl.list $(ECO_REV_DIR
 	  BENCH_RUNS='$(BENCH_RUNS) $(ECO_REV_RUNS_$(REVISION))'
 
 # --------------------------------------------------------------
-# Mutants of ECO C's logic
+# Mutants of the ECOs' logic
 # --------------------------------------------------------------
 
-# The sign-off command's draw of mutants seldom lands in a patch this
-# small, so ECO C's own runs are graded against hand-made mutants of its
+# The sign-off command's draw of mutants seldom lands in patches this
+# small, so an ECO's own runs are graded against hand-made mutants of its
 # logic. A mutant is caught when one of the runs fails on it, and the
 # target fails if any mutant survives.
 ECO_C_MUTANTS        ?= $(sort $(wildcard tests/mutants/eco_c/*.patch))
 ECO_C_MUTANT_REV     ?= eco_c
-ECO_C_MUTANT_DIR     := $(ECO_REV_ROOT)/mutants/$(ECO_C_MUTANT_REV)
+ECO_C_MUTANT_RUNS    ?= $(ECO_RUNS_C)
 ECO_C_MUTANT_THREADS ?= 2
+ECO_C_MUTANT_LOG     ?= $(ECO_REV_ROOT)/mutants_selftest.log
 
-.PHONY: eco-c-mutants eco-c-mutants-selftest
-eco-c-mutants: $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/rtl.list $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb.list
-	@test -n "$(ECO_C_MUTANTS)" || { echo "eco-c-mutants: no mutants"; exit 1; }
-	@rm -rf $(ECO_C_MUTANT_DIR)
+# ECO D changes the expectation of ECO C's threshold run, so that run
+# grades D's mutants too
+ECO_D_MUTANTS        ?= $(sort $(wildcard tests/mutants/eco_d/*.patch))
+ECO_D_MUTANT_REV     ?= f1125_d
+ECO_D_MUTANT_RUNS    ?= $(ECO_RUNS_D) +test=tracker_turn_threshold@+seed=21
+ECO_D_MUTANT_THREADS ?= 2
+ECO_D_MUTANT_LOG     ?= $(ECO_REV_ROOT)/mutants_selftest_d.log
+
+# Targets of one ECO, $1 its letter and $2 the same in lower case
+define eco_mutants
+ECO_$1_MUTANT_DIR := $$(ECO_REV_ROOT)/mutants/$$(ECO_$1_MUTANT_REV)
+
+.PHONY: eco-$2-mutants eco-$2-mutants-selftest
+eco-$2-mutants: $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/rtl.list $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb.list
+	@test -n "$$(ECO_$1_MUTANTS)" || { echo "eco-$2-mutants: no mutants"; exit 1; }
+	@rm -rf $$(ECO_$1_MUTANT_DIR)
 	@caught=0; survived=0; \
-	for file in $(ECO_C_MUTANTS); do \
-	  name=$$(basename $$file .patch); dir=$(ECO_C_MUTANT_DIR)/$$name; \
-	  mkdir -p $$dir/rtl; cp $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/rtl/*.v $$dir/rtl/; \
-	  $(ECO_REV_APPLY) -d $$dir -i $(abspath $$file) || { echo "eco-c-mutants: $$name does not apply"; exit 1; }; \
-	  { echo "+incdir+$(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb"; ls $$dir/rtl/*.v; \
-	    echo "$(filter models/%,$(BENCH_SOURCES))" | tr ' ' '\n'; \
-	    echo $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb/cds_tb_pkg.sv; \
-	    echo $(ECO_REV_ROOT)/$(ECO_C_MUTANT_REV)/tb/zingel_cds_tb.sv; } > $$dir/sources.f; \
+	for file in $$(ECO_$1_MUTANTS); do \
+	  name=$$$$(basename $$$$file .patch); dir=$$(ECO_$1_MUTANT_DIR)/$$$$name; \
+	  mkdir -p $$$$dir/rtl; cp $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/rtl/*.v $$$$dir/rtl/; \
+	  $$(ECO_REV_APPLY) -d $$$$dir -i $$(abspath $$$$file) || { echo "eco-$2-mutants: $$$$name does not apply"; exit 1; }; \
+	  { echo "+incdir+$$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb"; ls $$$$dir/rtl/*.v; \
+	    echo "$$(filter models/%,$$(BENCH_SOURCES))" | tr ' ' '\n'; \
+	    echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb/cds_tb_pkg.sv; \
+	    echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb/zingel_cds_tb.sv; } > $$$$dir/sources.f; \
 	  killer=""; \
-	  for run in $(ECO_RUNS_C); do \
-	    log=$$dir/$$(echo "$$run" | tr -d '+' | tr '@' ',').log; \
-	    $(SIM) -f $$dir/sources.f --top-module $(BENCH_TOP) --threads $(ECO_C_MUTANT_THREADS) \
-	      $$(echo "$$run" | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
-	      killer=$$(echo "$$run" | tr -d '+' | tr '@' ' '); break; fi; \
+	  for run in $$(ECO_$1_MUTANT_RUNS); do \
+	    log=$$$$dir/$$$$(echo "$$$$run" | tr -d '+' | tr '@' ',').log; \
+	    $$(SIM) -f $$$$dir/sources.f --top-module $$(BENCH_TOP) --threads $$(ECO_$1_MUTANT_THREADS) \
+	      $$$$(echo "$$$$run" | tr '@' ' ') +period_ns=$$(BENCH_PERIOD) > $$$$log 2>&1; \
+	    if ! grep -q '^BENCH PASS' $$$$log || grep -q 'BENCH FAIL' $$$$log; then \
+	      killer=$$$$(echo "$$$$run" | tr -d '+' | tr '@' ' '); break; fi; \
 	  done; \
-	  if [ -n "$$killer" ]; then caught=$$((caught + 1)); echo "CAUGHT    $$name by $$killer"; \
-	  else survived=$$((survived + 1)); echo "SURVIVED  $$name"; fi; \
+	  if [ -n "$$$$killer" ]; then caught=$$$$((caught + 1)); echo "CAUGHT    $$$$name by $$$$killer"; \
+	  else survived=$$$$((survived + 1)); echo "SURVIVED  $$$$name"; fi; \
 	done; \
-	echo "eco-c-mutants: $(ECO_C_MUTANT_REV), $$caught caught, $$survived survived"; \
-	test $$survived -eq 0
+	echo "eco-$2-mutants: $$(ECO_$1_MUTANT_REV), $$$$caught caught, $$$$survived survived"; \
+	test $$$$survived -eq 0
 
 # A mutant that changes only a comment must survive, so the target fails
-eco-c-mutants-selftest:
-	@if $(MAKE) --no-print-directory eco-c-mutants ECO_C_MUTANTS=tests/cases/eco_c_mutants_bad/inert.patch \
-	    ECO_REV_ROOT=$(ECO_REV_ROOT) > $(ECO_REV_ROOT)/mutants_selftest.log 2>&1; then \
-	  echo "eco-c-mutants-selftest: an inert mutant was reported caught"; exit 1; fi
-	@grep -q '^SURVIVED  inert' $(ECO_REV_ROOT)/mutants_selftest.log \
-	  || { echo "eco-c-mutants-selftest: no survivor line, see $(ECO_REV_ROOT)/mutants_selftest.log"; exit 1; }
-	@echo "eco-c-mutants-selftest: the inert mutant survived and the target failed, as expected"
+eco-$2-mutants-selftest:
+	@if $$(MAKE) --no-print-directory eco-$2-mutants ECO_$1_MUTANTS=tests/cases/eco_$2_mutants_bad/inert.patch \
+	    ECO_REV_ROOT=$$(ECO_REV_ROOT) > $$(ECO_$1_MUTANT_LOG) 2>&1; then \
+	  echo "eco-$2-mutants-selftest: an inert mutant was reported caught"; exit 1; fi
+	@grep -q '^SURVIVED  inert' $$(ECO_$1_MUTANT_LOG) \
+	  || { echo "eco-$2-mutants-selftest: no survivor line, see $$(ECO_$1_MUTANT_LOG)"; exit 1; }
+	@echo "eco-$2-mutants-selftest: the inert mutant survived and the target failed, as expected"
+endef
+$(eval $(call eco_mutants,C,c))
+$(eval $(call eco_mutants,D,d))
+
+# Mutants of D that no run can catch, each with its reason at its head.
+# Every D run must pass with each of them. A run that fails shows that the
+# mutant is not equivalent after all, and it then belongs with the graded
+# ones.
+ECO_D_EQUIVALENT     ?= $(sort $(wildcard tests/mutants/eco_d_equivalent/*.patch))
+ECO_D_EQUIVALENT_LOG ?= $(ECO_REV_ROOT)/mutants_equivalent_d.log
+
+.PHONY: eco-d-mutants-equivalent
+eco-d-mutants-equivalent:
+	@test -n "$(ECO_D_EQUIVALENT)" || { echo "eco-d-mutants-equivalent: no mutants"; exit 1; }
+	@$(MAKE) --no-print-directory eco-d-mutants ECO_D_MUTANTS='$(ECO_D_EQUIVALENT)' ECO_REV_ROOT=$(ECO_REV_ROOT) \
+	    ECO_D_MUTANT_DIR=$(ECO_REV_ROOT)/mutants/$(ECO_D_MUTANT_REV)_equivalent > $(ECO_D_EQUIVALENT_LOG) 2>&1 || true
+	@passed=0; \
+	for file in $(ECO_D_EQUIVALENT); do \
+	  name=$$(basename $$file .patch); \
+	  if grep -q "^SURVIVED  $$name$$" $(ECO_D_EQUIVALENT_LOG); then \
+	    passed=$$((passed + 1)); echo "PASS  $$name: every run passed"; \
+	  else \
+	    echo "FAIL  $$name: $$(grep "$$name" $(ECO_D_EQUIVALENT_LOG) | tail -1)"; \
+	  fi; \
+	done; \
+	echo "eco-d-mutants-equivalent: $$passed of $(words $(ECO_D_EQUIVALENT)) pass every run, see $(ECO_D_EQUIVALENT_LOG)"; \
+	test $$passed -eq $(words $(ECO_D_EQUIVALENT))
