@@ -139,6 +139,7 @@ owed, pulse          credits owed to each core and the credit flop of each chann
 issue                issue register toward the mesh port unit
 roundRobin           split-mode issue arbiter
 turn                 core for which the last free tracker entry is kept (CREDIT_TURN = 1)
+turnWait             held cycles in a row, up to HOLD (CREDIT_HOLD = 1)
 ottLive              live tracker entries
 meshReq, meshWdat    mesh request and write-data credits
 ===================  ==============================================================
@@ -198,7 +199,9 @@ F          Claims                      Request credits returned              tur
 
 The turn is core 0's at reset. With CREDIT_TURN = 0 it never moves, so the
 model has the states of the base revision. Lockstep has one agent, so core 1
-never claims there and the turn never moves either.
+never claims there and the turn never moves either. With CREDIT_HOLD = 1 one
+decision is made with the roles of the cores swapped after HOLD held cycles,
+which is ECO D (section 3.6).
 
 3.3 Size and checks
 -------------------
@@ -211,6 +214,8 @@ Configuration              Mode    CREDIT_FREE_MIN  Buffer entries  Skid depth  
 split, minimum 1           split   1                2 x 3           3           4 of 5  core 0
 split, turn, minimum 1     split   1                2 x 3           3           4 of 5  turn
 split, turn, minimum 5     split   5                2 x 6           3           3 of 5  turn
+split, hold, minimum 1     split   1                2 x 3           3           4 of 5  turn, hold
+split, hold, minimum 5     split   5                2 x 7           3           3 of 5  turn, hold
 lockstep, minimum 1        lock    1                8               none        5 of 5  core 0
 lockstep, minimum 4        lock    4                8               none        5 of 5  core 0
 =========================  ======  ===============  ==============  ==========  ======  ==========
@@ -307,6 +312,95 @@ bound at 1,699 states. A 7-entry queue with the turn timed out at 300 s, and
 the 8-entry queue of section 5 is unchecked. Snoop responses and the request
 with write data at the threshold of 5 remain unchecked with the turn.
 
+3.6 Hold on the turn
+--------------------
+
+With CREDIT_HOLD = 1 the model adds the count of ECO D (the Zingel-CDS
+specification, section 13.5) to the turn, as the register turnWait. A held
+cycle is a decision at which F is 1, the core whose turn it is claims and is
+not ready, and the other core is ready. The count rises at each held cycle and
+returns to 0 after any other decision. Once it has reached HOLD, the next
+decision is the hand-over, which is made with the roles of the cores swapped
+in the table of section 3.2. The turn does not move, and the count returns to
+0 whatever the decision gave. The RTL holds for 24 cycles, above the 18 cycles
+for which its skid can hold a core back. The model uses HOLD = 4, one more
+than the 3 cycles in which its skid of 3 bundles drains. Readiness in the
+model never waits for the skid (section 3.5), so the model itself sets no
+lower limit on HOLD.
+
+With HOLD_CHECK = 1 two counts are kept for each core, and the invariants
+below check them. With TURN_CHECK = 1 the count of section 3.3 is kept as
+well, but an entry given in a hand-over is not counted there.
+
+==================================  ============================================  =====
+Invariant                           Count                                         Limit
+==================================  ============================================  =====
+last tracker entry handed over      decisions in a row at which the core claims   HOLD
+                                    and is ready, F is 1, the other core holds
+                                    the turn, claims and is not ready, and the
+                                    core does not get the entry
+ready core loses one entry at most  entries that the other core takes while the   1
+                                    core claims and is ready, cleared when the
+                                    core gets its credit or is not ready
+last tracker entry given by turns   entries that the turn's core takes from a     1
+                                    claiming core until it gets its credit,
+                                    hand-overs left out
+==================================  ============================================  =====
+
+The first invariant is the hold's own bound. A ready core that the turn keeps
+waiting gets the entry after at most HOLD held cycles, in the hand-over, as
+long as it stays ready. The count reaches HOLD at both sizes (runs by hand
+below), so the limit is reached.
+
+The other two bound the wait of the core that holds the turn. Every entry
+handed over follows HOLD decisions in a row at which that core was not ready,
+and it could have used the entry only if it became ready in the hand-over
+cycle itself. It then keeps the turn, no held cycle can follow while it stays
+ready, and it takes the next entry. A ready core without the turn loses at
+most the one entry that the turn's core takes, and then holds the turn itself.
+A ready core therefore loses at most one entry before its credit, as long as
+it stays ready. Over a whole claim, entries given in hand-overs are not
+bounded by the rule, because the other core gets one after every HOLD held
+cycles for as long as the turn's core is not ready. That count is not in the
+runs. A run by hand that counted every lost entry over the claim found at most
+2 at minimum 1 (1,680,733 states), which is a limit of the model's size rather
+than a bound of the rule.
+
+The run at minimum 1 has queues of 3 entries, as for ECO C. At the threshold
+of 5, queues of 6 entries leave the first invariant with nothing to check. A
+core is ready there only with a reservation of 1 or less, but a core that
+holds its write-data and snoop-response credits has 2, so it is ready only at
+a decision at which one of them is owed, and no held cycle follows another.
+ECO C's rule passes the first invariant at that size (1,696,930 states), and
+with the hold the search gave exactly the 2,537,586 states of ECO C's run,
+because the count never reached HOLD. The run at 5 therefore has queues of 7
+entries, the smallest at which a core that holds its credits is ready and one
+bundle more holds it back. ECO C's count at that size did not finish within
+300 s (past 5.6 million states, 200,000 still queued), so that run checks the
+first two invariants only.
+
+Runs by hand, each with one added invariant or assertion that must fail, show
+that the checked cases are reached. They are listed below.
+
+===============================================================  =========  =========
+Case reached                                                     Minimum 1  Minimum 5
+===============================================================  =========  =========
+HOLD held cycles in a row                                        63,967     5,482
+turn's core loses the entry in the hand-over while it is ready   133,662    11,278
+hand-over with the turn's core ready and neither core taking it  126,081    13,806
+===============================================================  =========  =========
+
+The last case follows from ECO D's rule. When the other core stops being ready
+in the hand-over cycle, the entry stays unused for that cycle even though the
+turn's core is ready, and that core takes it one cycle later.
+
+The hold was not run in lockstep, where no cycle is held. The model has no
+restart, mode switch, drain or fence, so the clear of the count at those
+events is unchecked, and readiness never waits for the skid, so the margin of
+24 over the skid's 18 cycles is not checked by the model either. The liveness
+property with the hold was run at minimum 1 only, and snoop responses and the
+request with write data at the threshold of 5 remain unchecked.
+
 4 Decisions for the specification
 =================================
 
@@ -358,22 +452,26 @@ cc -O2 -mcx16, time limit 300 s a run). Each reported no error.
 ==================================  ==========  ===========  ========
 Run                                 States      Rules fired  Time (s)
 ==================================  ==========  ===========  ========
-messages                            1,686,012   6,420,364    143
-pipeline, split min 1               584,829     2,230,961    117
-pipeline, split turn min 1          1,033,283   3,975,829    211
-pipeline, split turn bound min 1    1,457,259   5,593,990    88
-pipeline, split turn bound min 5    2,537,586   8,092,917    126
-pipeline, lockstep 1                1,529,909   4,101,942    161
-pipeline, lockstep 4                1,254,469   3,418,398    155
+messages                            1,686,012   6,420,364    161
+pipeline, split min 1               584,829     2,230,961    124
+pipeline, split turn min 1          1,033,283   3,975,829    227
+pipeline, split turn bound min 1    1,457,259   5,593,990    95
+pipeline, split turn bound min 5    2,537,586   8,092,917    135
+pipeline, split hold min 1          1,104,698   4,249,121    239
+pipeline, split hold bound min 1    1,586,376   6,149,978    106
+pipeline, split hold bound min 5    4,278,661   13,979,649   237
+pipeline, lockstep 1                1,529,909   4,101,942    167
+pipeline, lockstep 4                1,254,469   3,418,398    172
 ==================================  ==========  ===========  ========
 
 The four runs without the turn first took 9 minutes 46 seconds together. Up to
 half of each time is spent on the liveness properties after the search. The
-bound runs leave the liveness property out (section 3.3). With the turn added
-to the model, the seven runs took 17 minutes 45 seconds together beside two
-sign-off runs of 4 threads each, and the four runs without the turn gave the
-same states and rules fired as before, so they check what they checked before.
-The times of the runs without the turn are those of this last run.
+bound runs leave the liveness property out (section 3.3). The turn and then
+the hold were added to the model without changing the states or rules fired
+of any earlier run, so those check what they checked before. The times above
+are those of the last make model, which took 29 minutes 7 seconds for the ten
+runs. The runs with the hold at minimum 1 with liveness and at 5 take about
+four fifths of the time limit.
 
 Two further runs at CREDIT_FREE_MIN = 5, which stands for the RTL's 4, were
 made with the same command and the sizes set on its command line. They are
@@ -457,11 +555,32 @@ Fault  Broken rule                                             Caught by
 9      skid depth 2                                            skid overflow
 10     the last tracker entry always goes to core 0, with the  last tracker entry given by turns
        counts of section 3.3 kept (the base revision's rule)
+11     the turn without the hold (ECO C's rule), with the      last tracker entry handed over
+       counts of section 3.6
+12     a hand-over passes the turn to the core that got the    ready core loses one entry at most
+       entry
 =====  ======================================================  =========================================
 
 Fault 10 failed at 22,582 states, in 1 s, with core 1 twice losing the last
 entry to core 0 while both claimed. The same rule at the threshold of 5 with
 the 6-entry queue failed at 1,699 states.
+
+Fault 11 failed at 130,699 states, in 5 s, with core 1 ready and kept waiting
+while core 0 held the turn and the mesh returned nothing. By hand, at the
+threshold of 5 with 7-entry queues, it failed at 6,967 states. Fault 12 failed
+at 575,445 states, in 31 s, and by hand at 5 with 7-entry queues at 51,070
+states. With only the count of section 3.3 it failed "last tracker entry given
+by turns" at 1,506,204 states. States at which a run fails vary a little from
+run to run with the two threads.
+
+A third variant, in which the count also runs while the other core is not
+ready (FAULT = 4), is not in the list, because it breaks neither bound. It
+hands over sooner, and in a hand-over in which the other core is not ready the
+entry stays unused for one cycle, which ECO D's own rule also allows (section
+3.6). It passed every check at minimum 1 (3,356,666 states, 212 s, make model
+with MODEL_RUNS set to that one configuration without the liveness property).
+At 5 with 7-entry queues no error was found in 5.66 million states before the
+300 s limit.
 
 7 Testbench cases
 =================

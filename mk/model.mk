@@ -18,6 +18,9 @@ MODEL_RUNS := \
   pipeline_split_turn_min1:cds_slice_pipeline:CREDIT_TURN=1,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0 \
   pipeline_split_turn_bound_min1:cds_slice_pipeline:CREDIT_TURN=1,TURN_CHECK=1,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0:safety \
   pipeline_split_turn_bound_min5:cds_slice_pipeline:CREDIT_TURN=1,TURN_CHECK=1,QUEUE=6,SHAPES=2,CREDIT_FREE_MIN=5,FIRST_MODE=0,LAST_MODE=0:safety \
+  pipeline_split_hold_min1:cds_slice_pipeline:CREDIT_TURN=1,CREDIT_HOLD=1,HOLD=4,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0 \
+  pipeline_split_hold_bound_min1:cds_slice_pipeline:CREDIT_TURN=1,CREDIT_HOLD=1,HOLD=4,TURN_CHECK=1,HOLD_CHECK=1,QUEUE=3,SHAPES=3,CREDIT_FREE_MIN=1,FIRST_MODE=0,LAST_MODE=0:safety \
+  pipeline_split_hold_bound_min5:cds_slice_pipeline:CREDIT_TURN=1,CREDIT_HOLD=1,HOLD=4,HOLD_CHECK=1,QUEUE=7,SHAPES=2,CREDIT_FREE_MIN=5,FIRST_MODE=0,LAST_MODE=0:safety \
   pipeline_lockstep_min1:cds_slice_pipeline:CREDIT_FREE_MIN=1,FIRST_MODE=1,LAST_MODE=1 \
   pipeline_lockstep_min4:cds_slice_pipeline:CREDIT_FREE_MIN=4,FIRST_MODE=1,LAST_MODE=1
 
@@ -32,7 +35,9 @@ MODEL_FAULTS := \
   7:cds_slice_pipeline:FAULT=2,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
   8:cds_slice_pipeline:FAULT=3,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
   9:cds_slice_pipeline:SKID_DEPTH=2,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
-  10:cds_slice_pipeline:CREDIT_TURN=0,TURN_CHECK=1,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0
+  10:cds_slice_pipeline:CREDIT_TURN=0,TURN_CHECK=1,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
+  11:cds_slice_pipeline:CREDIT_TURN=1,CREDIT_HOLD=0,HOLD_CHECK=1,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0 \
+  12:cds_slice_pipeline:FAULT=5,CREDIT_TURN=1,CREDIT_HOLD=1,HOLD=4,HOLD_CHECK=1,QUEUE=3,SHAPES=3,FIRST_MODE=0,LAST_MODE=0
 
 # Generate, compile and run one configuration. Overrides rewrite the
 # model's const lines, so the checked source stays the one in model/.

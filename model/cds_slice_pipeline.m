@@ -13,6 +13,11 @@ const
   CREDIT_TURN     : 0;
   -- TURN_CHECK 1 counts the last entries that a claiming core loses
   TURN_CHECK      : 0;
+  -- CREDIT_HOLD 1 hands the last entry to the other core after HOLD held cycles
+  CREDIT_HOLD     : 0;
+  HOLD            : 4;
+  -- HOLD_CHECK 1 times a ready core's wait and counts the entries it loses
+  HOLD_CHECK      : 0;
   CREDIT_FREE_MIN : 1;
   CREDITS         : 1;
   QUEUE           : 4;
@@ -78,6 +83,9 @@ var
   issue      : Bundle;
   roundRobin : Core;
   turn       : Core;
+  turnWait   : 0..HOLD;
+  waited     : array [Core] of 0..HOLD+1;
+  lostReady  : array [Core] of 0..2;
   bypassed   : array [Core] of 0..2;
   ottLive    : 0..OTT_ENTRIES;
   meshReq    : 0..MESH_CREDITS;
@@ -259,6 +267,9 @@ ruleset shape0 : 0..SHAPES; shape1 : 0..SHAPES; meshEvent : boolean do
     ready       : array [Core] of boolean;
     take        : array [Core] of boolean;
     contest     : boolean;
+    heldCycle   : boolean;
+    handOver    : boolean;
+    turnWas     : Core;
   begin
     -- core presents and credit pulses land
     for c : Core do
@@ -426,25 +437,67 @@ ruleset shape0 : 0..SHAPES; shape1 : 0..SHAPES; meshEvent : boolean do
       take[c] := ready[c] & ottReserved < OTT_ENTRIES;
     endfor;
     contest := claim[0] & claim[1] & ottReserved + 1 = OTT_ENTRIES;
+
+    -- Hold on the turn. A held cycle has the turn's core claiming but not
+    -- ready while the other core is ready. After HOLD of them in a row, one
+    -- decision is made with the roles swapped, and the turn stays put.
+    heldCycle := ottReserved + 1 = OTT_ENTRIES & claim[turn] & !ready[turn]
+                 & (ready[1 - turn] | FAULT = 4);
+    handOver := CREDIT_TURN = 1 & CREDIT_HOLD = 1 & turnWait = HOLD;
+    turnWas := turn;
+
     if contest then
       if CREDIT_TURN = 1 then
-        take[1 - turn] := false;
-        if take[turn] then
-          turn := 1 - turn;
+        if handOver then
+          take[turn] := false;
+          if FAULT = 5 & take[1 - turn] then
+            turn := 1 - turn;
+          endif;
+        else
+          take[1 - turn] := false;
+          if take[turn] then
+            turn := 1 - turn;
+          endif;
         endif;
       elsif take[0] then
         take[1] := false;
       endif;
     endif;
 
-    -- a claiming core that loses the last entry to the other core counts
-    -- it until it gets a request credit
+    if CREDIT_HOLD = 1 then
+      if heldCycle & turnWait < HOLD then
+        turnWait := turnWait + 1;
+      else
+        turnWait := 0;
+      endif;
+    endif;
+
+    -- A claiming core counts the last entries that the turn's core takes
+    -- from it until it gets a request credit. A hand-over counts only in
+    -- lostReady, which is cleared whenever the core is not ready.
     if TURN_CHECK = 1 then
       for c : Core do
         if take[c] then
           bypassed[c] := 0;
-        elsif contest & take[1 - c] & bypassed[c] < 2 then
+        elsif contest & take[1 - c] & !handOver & bypassed[c] < 2 then
           bypassed[c] := bypassed[c] + 1;
+        endif;
+      endfor;
+    endif;
+
+    -- ready core kept waiting by the turn
+    if HOLD_CHECK = 1 then
+      for c : Core do
+        if ready[c] & !take[c] & contest & turnWas != c & !ready[1 - c]
+           & waited[c] <= HOLD then
+          waited[c] := waited[c] + 1;
+        else
+          waited[c] := 0;
+        endif;
+        if take[c] | !ready[c] then
+          lostReady[c] := 0;
+        elsif contest & take[1 - c] & lostReady[c] < 2 then
+          lostReady[c] := lostReady[c] + 1;
         endif;
       endfor;
     endif;
@@ -513,8 +566,12 @@ begin
   issue := Empty();
   roundRobin := 0;
   turn := 0;
-  bypassed[0] := 0;
-  bypassed[1] := 0;
+  turnWait := 0;
+  for c : Core do
+    bypassed[c] := 0;
+    waited[c] := 0;
+    lostReady[c] := 0;
+  endfor;
   ottLive := 0;
   meshReq := MESH_CREDITS;
   meshWdat := MESH_CREDITS;
@@ -567,6 +624,15 @@ invariant "buffer never overbooked"
 -- once before it gets a request credit
 invariant "last tracker entry given by turns"
   forall c : Core do bypassed[c] <= 1 endforall;
+
+-- a ready core waits at most HOLD held cycles for the last entry
+invariant "last tracker entry handed over"
+  forall c : Core do waited[c] <= HOLD endforall;
+
+-- a ready core loses at most one entry to the other core before it gets
+-- a request credit
+invariant "ready core loses one entry at most"
+  forall c : Core do lostReady[c] <= 1 endforall;
 
 liveness "every bundle leaves"
   forall c : Core do c >= Agents() | (core[c].sent = 0 & !port[c].valid & queue[c].count = 0) endforall
