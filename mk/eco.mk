@@ -140,7 +140,13 @@ eco-tb: $(addprefix eco-tb-,$(ECO_REV_NAMES))
 # alone must change both.
 ECO_REV_CHECK   := $(ECO_REV_ROOT)/check
 ECO_REV_SINGLE  := eco_a eco_b eco_c
-ECO_REV_MULTI   := eco eco_ac eco_abc
+ECO_REV_MULTI   := eco eco_ac eco_abc f1125_d
+
+# ECO D is written on ECO C's lines, so it cannot go ahead of C: the
+# reverse order of f1125_d is that of f1125, then D. D must still change
+# the RTL and the bench of f1125.
+ECO_REV_REVERSED_f1125_d    = $(shell printf '%s\n' $(ECO_REV_PATCHES_f1125) | tac) $(ECO_PATCH_D)
+ECO_REV_TB_REVERSED_f1125_d = $(shell printf '%s\n' $(ECO_REV_TB_PATCHES_f1125) | tac) $(ECO_TB_PATCH_D)
 
 define eco_rev_reversed
 .PHONY: eco-check-order-$1
@@ -149,7 +155,8 @@ eco-check-order-$1: $(ECO_REV_ROOT)/$1/rtl.list $(ECO_REV_ROOT)/$1/tb.list
 	@mkdir -p $(ECO_REV_CHECK)/$1/rtl $(ECO_REV_CHECK)/$1/tb
 	@cp $(ECO_REV_RTL) $(ECO_REV_CHECK)/$1/rtl/
 	@cp $(ECO_REV_TB) $(ECO_REV_CHECK)/$1/tb/
-	@for file in $(abspath $(shell printf '%s\n' $(ECO_REV_PATCHES_$1) | tac) $(shell printf '%s\n' $(ECO_REV_TB_PATCHES_$1) | tac)); do \
+	@for file in $(abspath $(or $(ECO_REV_REVERSED_$1),$(shell printf '%s\n' $(ECO_REV_PATCHES_$1) | tac)) \
+	    $(or $(ECO_REV_TB_REVERSED_$1),$(shell printf '%s\n' $(ECO_REV_TB_PATCHES_$1) | tac))); do \
 	  $(ECO_REV_APPLY) -d $(ECO_REV_CHECK)/$1 -i $$$$file \
 	    || { echo "eco-check: $$$$(basename $$$$file) does not apply in the reverse order of $1"; exit 1; }; \
 	done
@@ -168,7 +175,11 @@ eco-check: $(addprefix $(ECO_REV_ROOT)/,$(addsuffix /rtl.list,$(ECO_REV_NAMES)) 
 	  if diff -rq tb $(ECO_REV_ROOT)/$$revision/tb > /dev/null; then \
 	    echo "eco-check: $$revision leaves the bench unchanged"; exit 1; fi; \
 	done
-	@echo "eco-check: each patch applies alone, and $(ECO_REV_MULTI) give the same RTL and bench in the reverse order"
+	@if diff -rq $(ECO_REV_ROOT)/f1125/rtl $(ECO_REV_ROOT)/f1125_d/rtl > /dev/null; then \
+	  echo "eco-check: ECO D leaves the RTL of f1125 unchanged"; exit 1; fi
+	@if diff -rq $(ECO_REV_ROOT)/f1125/tb $(ECO_REV_ROOT)/f1125_d/tb > /dev/null; then \
+	  echo "eco-check: ECO D leaves the bench of f1125 unchanged"; exit 1; fi
+	@echo "eco-check: A, B and C apply alone and D after C, and $(ECO_REV_MULTI) give the same RTL and bench in the reverse order"
 
 # --------------------------------------------------------------
 # Bench on a patched copy
