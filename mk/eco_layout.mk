@@ -5,6 +5,11 @@
 ECO_LEVELS        := pair_slice zingel_cds
 ECO_THREADS       ?= 4
 ECO_LIMIT_PCT     ?= 2.0
+
+# Constraints and settings of the bases: the grade's for revisions built
+# on f1125 (ECO_GRADE names flow/LEVEL/GRADE.tcl)
+ECO_CONSTRAINTS   ?= constraints
+ECO_GRADE         ?=
 ECO_PYTHON        ?= python3
 
 # Each level's base is its routed build folder. The slice takes the RTL
@@ -60,7 +65,7 @@ eco-synth-$1: $(call ECO_DIR,$1)/synth/$1.v
 $(call ECO_DIR,$1)/stamps/synth.sum: FORCE $(call ECO_RTL_SOURCE,$1)
 	@mkdir -p $$(dir $$@)
 	@test -n "$$(call ECO_RTL_FILES,$1)" || { echo "eco: no RTL in $$(call ECO_RTL_DIR,$1)"; exit 1; }
-	@sha256sum $$(call ECO_RTL_FILES,$1) constraints/$1.func.sdc tools/synth.tcl > $$@.new
+	@sha256sum $$(call ECO_RTL_FILES,$1) $(ECO_CONSTRAINTS)/$1.func.sdc tools/synth.tcl > $$@.new
 	@echo "$$(SYNTH_LIBS) $$(DONT_USE) $$(ECO_BLACKBOXES_$1)" | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -75,7 +80,7 @@ $(call ECO_DIR,$1)/synth/$1.v: $(call ECO_DIR,$1)/stamps/synth.sum
 	SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_BLACKBOXES="$$(ECO_BLACKBOXES_$1)" \
 	SYNTH_FILES="$$(call ECO_RTL_FILES,$1)" \
-	SYNTH_SDC=constraints/$1.func.sdc \
+	SYNTH_SDC=$(ECO_CONSTRAINTS)/$1.func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
 	$$(SYNTH_LEVEL) > $(call ECO_DIR,$1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(call ECO_DIR,$1)/synth/synth.log; exit 1; }
@@ -94,10 +99,10 @@ define eco_cones
 eco-cones-$1: $(call ECO_DIR,$1)/patch.tcl
 
 $(call ECO_DIR,$1)/stamps/cones.sum: FORCE scripts/eco_cones.py $(call ECO_BASE,$1)/final/$1.v $(call ECO_DIR,$1)/synth/$1.v \
-    $(call ECO_VIEW_LIBS,$1)
+    $(call ECO_VIEW_LIBS,$1) $(if $(ECO_METAL_ONLY),$(call ECO_DIR,$1)/base.slack)
 	@mkdir -p $$(dir $$@)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@echo "prefix $(ECO_PREFIX)" >> $$@.new
+	@echo "prefix $(ECO_PREFIX) $(ECO_CONES_FLAGS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call ECO_DIR,$1)/patch.tcl: $(call ECO_DIR,$1)/stamps/cones.sum
@@ -105,29 +110,87 @@ $(call ECO_DIR,$1)/patch.tcl: $(call ECO_DIR,$1)/stamps/cones.sum
 	@echo "eco: cones of $1"
 	@$(ECO_PYTHON) scripts/eco_cones.py --base $(call ECO_BASE,$1)/final/$1.v --new $(call ECO_DIR,$1)/synth/$1.v \
 	  $$(addprefix --lib ,$$(SYNTH_LIBS) $(call ECO_VIEW_LIBS,$1)) --hold scan_en=0 --skip 'scan_out*' \
-	  --prefix $(ECO_PREFIX) --patch $$@.new --report $(call ECO_DIR,$1)/reports/cones.txt > $(call ECO_DIR,$1)/logs/cones.log 2>&1 \
+	  $(ECO_CONES_FLAGS) --prefix $(ECO_PREFIX) --patch $$@.new --report $(call ECO_DIR,$1)/reports/cones.txt > $(call ECO_DIR,$1)/logs/cones.log 2>&1 \
 	  || { cat $(call ECO_DIR,$1)/logs/cones.log; exit 1; }
 	@mv $$@.new $$@
 	@cat $(call ECO_DIR,$1)/logs/cones.log
 endef
 
 # --------------------------------------------------------------
+# Spare mapping of a metal-only patch
+# --------------------------------------------------------------
+
+# With ECO_METAL_ONLY set, the patch gates are mapped again onto the
+# cell kinds that the base holds as spares (ECO_SPARE_CELLS), and the
+# mapped cone is proved equal to the patch before it replaces it.
+ECO_SPARE_CELLS   ?= INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO32x1 OA21x2 XOR2x2 FAx1 AO221x1 AND3x1
+ECO_SPARE_LIBS     = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(SYNTH_LIBS))
+ECO_WIRE_RESERVE_PS ?= 120
+ECO_PIN_RESERVE_PS  ?= 30
+ECO_PATCH_FILE     = $(call ECO_DIR,$1)/$(if $(ECO_METAL_ONLY),patch.spares.tcl,patch.tcl)
+
+define eco_spares
+# Setup slack of every base net, so that the patch can leave the base's
+# critical nets unloaded
+$(call ECO_DIR,$1)/base.slack: flow/common/eco_times.tcl $(call ECO_BASE,$1)/final/$1.odb $(call ECO_BASE,$1)/final/$1.spef
+	@mkdir -p $(call ECO_DIR,$1)/logs
+	@echo "eco: base slack of $1"
+	@LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) ECO_BASE=$(call ECO_BASE,$1) ECO_TIMES=$$@.new \
+	  SDC=$(ECO_CONSTRAINTS)/$1.func.sdc THREADS=$(ECO_THREADS) FLOW_GRADE=$(ECO_GRADE) \
+	  $$(PNR) -exit flow/common/eco_times.tcl > $(call ECO_DIR,$1)/logs/slack.log 2>&1 \
+	  || { tail -n 20 $(call ECO_DIR,$1)/logs/slack.log; exit 1; }
+	@mv $$@.new $$@
+
+$(call ECO_DIR,$1)/patch.spares.tcl: $(call ECO_DIR,$1)/patch.tcl scripts/eco_spare_map.py tools/spare_map.tcl \
+    flow/common/eco_times.tcl $(call ECO_BASE,$1)/final/$1.v $(call ECO_BASE,$1)/final/$1.odb
+	@echo "eco: patch of $1 mapped onto the spare cells"
+	@$(ECO_PYTHON) scripts/eco_spare_map.py --patch $$< $$(addprefix --lib ,$$(SYNTH_LIBS)) --prefix $(ECO_PREFIX) \
+	  --base $(call ECO_BASE,$1)/final/$1.v --cone $(call ECO_DIR,$1)/cone.v $(ECO_SPARE_MAP_FLAGS) --nets $(call ECO_DIR,$1)/cone.nets \
+	  > $(call ECO_DIR,$1)/logs/spares.log 2>&1 || { cat $(call ECO_DIR,$1)/logs/spares.log; exit 1; }
+	@LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) ECO_BASE=$(call ECO_BASE,$1) ECO_PATCH=$$< \
+	  ECO_TIMES_NETS=$(call ECO_DIR,$1)/cone.nets ECO_TIMES=$(call ECO_DIR,$1)/cone.times \
+	  SDC=$(ECO_CONSTRAINTS)/$1.func.sdc THREADS=$(ECO_THREADS) FLOW_GRADE=$(ECO_GRADE) \
+	  $$(PNR) -exit flow/common/eco_times.tcl > $(call ECO_DIR,$1)/logs/times.log 2>&1 \
+	  || { tail -n 20 $(call ECO_DIR,$1)/logs/times.log; exit 1; }
+	@$(ECO_PYTHON) scripts/eco_spare_map.py --patch $$< $$(addprefix --lib ,$$(SYNTH_LIBS)) --prefix $(ECO_PREFIX) \
+	  --base $(call ECO_BASE,$1)/final/$1.v --cone $(call ECO_DIR,$1)/cone.v $(ECO_SPARE_MAP_FLAGS) \
+	  --times $(call ECO_DIR,$1)/cone.times --sdc $(call ECO_DIR,$1)/cone.sdc --wire-reserve-ps $(ECO_WIRE_RESERVE_PS) \
+	  --pin-reserve-ps $(ECO_PIN_RESERVE_PS) \
+	  >> $(call ECO_DIR,$1)/logs/spares.log 2>&1 || { cat $(call ECO_DIR,$1)/logs/spares.log; exit 1; }
+	@for group in $$$$(cat $(call ECO_DIR,$1)/cone.v.groups); do \
+	  SPARE_LIBS="$$(ECO_SPARE_LIBS)" SPARE_CELLS="$(addsuffix _ASAP7_75t_R,$(ECO_SPARE_CELLS))" \
+	  SPARE_CONE=$(call ECO_DIR,$1)/cone.v.$$$$group.v SPARE_SDC=$(call ECO_DIR,$1)/cone.sdc \
+	  SPARE_OUT=$(call ECO_DIR,$1)/cone.$$$$group.mapped.v \
+	  $$(SYNTH_SPARES) >> $(call ECO_DIR,$1)/logs/spares.log 2>&1 \
+	  || { tail -n 20 $(call ECO_DIR,$1)/logs/spares.log; exit 1; }; \
+	done
+	@$(ECO_PYTHON) scripts/eco_spare_map.py --patch $$< $$(addprefix --lib ,$$(SYNTH_LIBS)) --prefix $(ECO_PREFIX) \
+	  --base $(call ECO_BASE,$1)/final/$1.v --cone $(call ECO_DIR,$1)/cone.v $(ECO_SPARE_MAP_FLAGS) \
+	  $$$$(for group in $$$$(cat $(call ECO_DIR,$1)/cone.v.groups); do echo --mapped $(call ECO_DIR,$1)/cone.$$$$group.mapped.v; done) \
+	  --out $$@.new --report $(call ECO_DIR,$1)/reports/spares_map.txt >> $(call ECO_DIR,$1)/logs/spares.log 2>&1 \
+	  || { tail -n 30 $(call ECO_DIR,$1)/logs/spares.log; exit 1; }
+	@mv $$@.new $$@
+	@cat $(call ECO_DIR,$1)/reports/spares_map.txt
+endef
+
+# --------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------
 
-ECO_FLOW_FILES = flow/common/kit.tcl flow/common/setup.tcl flow/common/eco.tcl $(ECO_CORNERS_$1) \
-    flow/$1/settings.tcl $(ECO_SCRIPT_$1) constraints/$1.func.sdc
+ECO_FLOW_FILES = flow/common/kit.tcl flow/common/setup.tcl flow/common/eco.tcl $(if $(ECO_METAL_ONLY),flow/common/eco_metal.tcl scripts/eco_spare_place.py) \
+    $(ECO_CORNERS_$1) \
+    flow/$1/settings.tcl $(if $(ECO_GRADE),flow/$1/$(ECO_GRADE).tcl) $(ECO_SCRIPT_$1) $(ECO_CONSTRAINTS)/$1.func.sdc
 
 define eco_layout
-$(call ECO_DIR,$1)/stamps/layout.sum: FORCE $(call ECO_FLOW_FILES,$1) $(call ECO_DIR,$1)/patch.tcl \
+$(call ECO_DIR,$1)/stamps/layout.sum: FORCE $(call ECO_FLOW_FILES,$1) $(call ECO_PATCH_FILE,$1) \
     $(call ECO_BASE,$1)/final/$1.odb $(call ECO_BASE,$1)/final/$1.spef $(call ECO_VIEW_LIBS,$1)
 	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(call ECO_DIR,$1)/final/$1.odb: $(call ECO_DIR,$1)/stamps/layout.sum
 	@mkdir -p $(call ECO_DIR,$1)/logs
 	@echo "eco: layout of $1 on $(call ECO_BASE,$1)"
-	@LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) ECO_BASE=$(call ECO_BASE,$1) ECO_PATCH=$(call ECO_DIR,$1)/patch.tcl \
-	  SDC=constraints/$1.func.sdc THREADS=$(ECO_THREADS) PARTITION_VIEWS="$(call ECO_VIEW_DIRS,$1)" \
+	@LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) ECO_BASE=$(call ECO_BASE,$1) ECO_PATCH=$(call ECO_PATCH_FILE,$1) \
+	  SDC=$(ECO_CONSTRAINTS)/$1.func.sdc THREADS=$(ECO_THREADS) FLOW_GRADE=$(ECO_GRADE) PARTITION_VIEWS="$(call ECO_VIEW_DIRS,$1)" \
 	  $$(PNR) -exit $(ECO_SCRIPT_$1) > $(call ECO_DIR,$1)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(call ECO_DIR,$1)/logs/eco.log; exit 1; }
 	@grep -E '^(eco|summary):' $(call ECO_DIR,$1)/logs/eco.log
@@ -162,13 +225,13 @@ endef
 # One session a corner, as for the base views.
 define eco_views
 $(call ECO_DIR,$1)/stamps/views.sum: FORCE flow/common/kit.tcl flow/common/setup.tcl flow/common/views.tcl \
-    flow/$1/settings.tcl constraints/$1.func.sdc $(call ECO_DIR,$1)/final/$1.odb $(call ECO_VIEW_LIBS,$1)
+    flow/$1/settings.tcl $(if $(ECO_GRADE),flow/$1/$(ECO_GRADE).tcl) $(ECO_CONSTRAINTS)/$1.func.sdc $(call ECO_DIR,$1)/final/$1.odb $(call ECO_VIEW_LIBS,$1)
 	$$(call eco_stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(addprefix $(call ECO_DIR,$1)/views/$1,.lef .slow.lib .typical.lib .fast.lib) &: $(call ECO_DIR,$1)/stamps/views.sum
 	@for corner in slow typical fast; do \
 	  echo "eco: $1 views, $$$$corner"; \
-	  LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) SDC=constraints/$1.func.sdc THREADS=$(ECO_THREADS) CORNER=$$$$corner \
+	  LEVEL=$1 BUILD_DIR=$(call ECO_DIR,$1) SDC=$(ECO_CONSTRAINTS)/$1.func.sdc THREADS=$(ECO_THREADS) FLOW_GRADE=$(ECO_GRADE) CORNER=$$$$corner \
 	    PARTITION_VIEWS="$(call ECO_VIEW_DIRS,$1)" \
 	    $$(PNR) -exit flow/common/views.tcl > $(call ECO_DIR,$1)/logs/views.$$$$corner.log 2>&1 \
 	    || { tail -n 30 $(call ECO_DIR,$1)/logs/views.$$$$corner.log; exit 1; }; \
@@ -263,6 +326,7 @@ endef
 define eco_level
 $(call eco_synth,$1)
 $(call eco_cones,$1)
+$(if $(ECO_METAL_ONLY),$(call eco_spares,$1))
 $(if $(ECO_CARRY_$1),$(call eco_carry,$1),$(call eco_layout,$1))
 $(call eco_count,$1)
 $(call eco_equiv,$1)

@@ -20,7 +20,7 @@ GDS_XOR_ECO_mesh_port_unit ?= $(BUILD)/f1125/mesh_port_unit/final/mesh_port_unit
 
 define gds_xor_files
 GDS_XOR_START_$1 ?= $(BUILD)/f1125/$1/final/$1.gds
-GDS_XOR_ECO_$1   ?= $(BUILD)/f1125_d/$1/final/$1.gds
+GDS_XOR_ECO_$1   ?= $(BUILD)/f1125_d_metal/$1/final/$1.gds
 endef
 $(foreach level,$(GDS_XOR_LEVELS),$(eval $(call gds_xor_files,$(level))))
 

@@ -17,7 +17,20 @@ SPARES_CASE      := $(CASES)/spares_bad
 SPARES_MIN_FLOPS_pair_slice     := 8
 SPARES_MIN_FLOPS_mesh_port_unit := 16
 SPARES_MIN_FLOPS_zingel_cds     := 8
-SPARES_VIEWS_zingel_cds          = $(foreach part,$(PARTITIONS),$(SPARES_LAYOUTS)/$(part)/views/$(part).lef)
+SPARES_VIEWS_zingel_cds          = $(foreach part,$(PARTITIONS),$(call SPARES_LAYOUT,$(part))/$(part)/views/$(part).lef)
+
+# A level's layout folder: SPARES_LAYOUT_LEVEL where a revision takes a
+# level from elsewhere, as f1125_d does its mesh port unit
+SPARES_LAYOUT      = $(or $(SPARES_LAYOUT_$1),$(SPARES_LAYOUTS))
+
+# After a metal-only ECO the spares that it took are listed as used and
+# only those left are held to the tie rule; the counts of 18.6 are
+# judged on all spares, used or not, since every kit is still in place.
+SPARES_AFTER_ECO  ?=
+
+# Spare flops that an ECO took carry its registers' names, so they are
+# found by those names (patterns)
+SPARES_ECO_REGISTERS ?=
 
 # --------------------------------------------------------------
 # Check
@@ -26,7 +39,8 @@ SPARES_VIEWS_zingel_cds          = $(foreach part,$(PARTITIONS),$(SPARES_LAYOUTS
 # The full log of a level goes to LEVEL.log and its report lines to
 # LEVEL.txt, which scripts/spare_table.py reads.
 define spare_level
-	LEVEL=$1 DEF=$(SPARES_LAYOUTS)/$1/final/$1.def LEFS="$(SPARES_LEFS) $(SPARES_VIEWS_$1)" LIBS="$(SPARES_LIBS)" \
+	LEVEL=$1 DEF=$(call SPARES_LAYOUT,$1)/$1/final/$1.def LEFS="$(SPARES_LEFS) $(SPARES_VIEWS_$1)" LIBS="$(SPARES_LIBS)" \
+	  AFTER_ECO=$(SPARES_AFTER_ECO) ECO_REGISTERS="$(SPARES_ECO_REGISTERS)" \
 	  MIN_FLOPS=$(SPARES_MIN_FLOPS_$1) REACH_UM=$(SPARES_REACH_UM) MIN_GATE_PCT=$(SPARES_GATE_PCT) \
 	  timeout $(CHECK_TIMEOUT) $(SPARES_TOOL) scripts/spare_report.tcl > $(SPARES_DIR)/$1.log 2>&1; \
 	status=$$?; grep '^spare' $(SPARES_DIR)/$1.log > $(SPARES_DIR)/$1.txt; cat $(SPARES_DIR)/$1.txt; \

@@ -7,6 +7,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import random
 import re
 import subprocess
@@ -536,7 +537,7 @@ class Prover:
 # --------------------------------------------------------------
 
 class Patch:
-    def __init__(self, base, new, prover, prefix):
+    def __init__(self, base, new, prover, prefix, prefer_roots=False):
         self.base = base
         self.new = new
         self.prover = prover
@@ -547,8 +548,16 @@ class Patch:
             if net.startswith("const:") or net not in base.driver and net not in base.netlist.inputs:
                 continue
             self.index.setdefault(word, []).append(net)
+        # A net that a buffer drives is tried after the others, so that
+        # a patch reads a buffer tree at its root, where it is early.
+        def buffered(net):
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "assign":
+                return False
+            return base.netlist.instances[driver[0]][0].startswith(("BUF", "HB"))
+
         for nets in self.index.values():
-            nets.sort(key=lambda net: (-len(base.loads[net]), net))
+            nets.sort(key=lambda net: (prefer_roots and buffered(net), -len(base.loads[net]), net))
         self.cells = []
         self.registers = []
         self.nets = []
@@ -556,6 +565,7 @@ class Patch:
         self.inverters = 0
         self.counter = 0
         self.taken = set(base.netlist.instances) | set(base.value) | set(base.driver) | set(base.loads)
+        self.avoid = set()
 
     # A base that an earlier ECO patched holds names of the same form,
     # so a name already in the base is skipped.
@@ -577,7 +587,7 @@ class Patch:
             word ^= self.new.mask
         found = None
         if word not in (0, self.new.mask):
-            for candidate in self.index.get(word, [])[:MATCH_TRIES]:
+            for candidate in [net for net in self.index.get(word, []) if net not in self.avoid][:MATCH_TRIES]:
                 if self.prover.equal(self.new, net, self.base, candidate, complement):
                     found = candidate
                     break
@@ -614,7 +624,11 @@ class Patch:
             return self.add_register(name, master, pins, cell)
         inputs_matched = all(pins.get(pin) is None or pins[pin].startswith("const:") or self.old_net(pins[pin])
                              for pin in cell.inputs())
-        complement = None if inputs_matched else self.old_net(net, complement=True)
+        # A net whose base equal is too critical to read is taken as the
+        # inverse of a base net with room, where there is one, before its
+        # cell is built again from inputs that may be as critical.
+        critical = self.avoid and any(candidate in self.avoid for candidate in self.index.get(word, []))
+        complement = None if inputs_matched and not critical else self.old_net(net, complement=True)
         if complement:
             out = self.fresh("net")
             self.nets.append(out)
@@ -686,6 +700,14 @@ def main():
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
     parser.add_argument("--width", type=int, default=65536, help="random words per signal")
     parser.add_argument("--timeout", type=int, default=20, help="seconds for each proof")
+    parser.add_argument("--slack", help="worst setup slack of base nets (lines 'slack NET PS'), for --floor-ps")
+    parser.add_argument("--floor-ps", type=float,
+                        help="base nets with less slack than this are not read by the patch, except register outputs")
+    parser.add_argument("--prefer-roots", action="store_true",
+                        help="match a buffer tree at its root rather than at a buffer, for timing")
+    parser.add_argument("--substitute", action="append", default=[],
+                        help="REGISTER=NET: the new netlist's NET replaces the base register's output at those of "
+                             "its loads that make every changed endpoint equal, instead of rebuilding their cones")
     parser.add_argument("--patch", required=True, help="Tcl patch written for the layout script")
     parser.add_argument("--report", required=True, help="text report")
     options = parser.parse_args()
@@ -729,10 +751,23 @@ def main():
     if ports:
         sys.exit(f"eco_cones: output ports change ({', '.join(ports[:5])}); the patch reaches registers and macros only")
 
-    patch = Patch(base, new, prover, options.prefix)
+    patch = Patch(base, new, prover, options.prefix, options.prefer_roots)
+    if options.floor_ps is not None:
+        if not options.slack:
+            sys.exit("eco_cones: --floor-ps needs --slack")
+        slack = {}
+        for line in open(options.slack):
+            kind, net, value = line.split()
+            slack[eco_name(net)] = float(value)
+        patch.avoid = {net for net, value in slack.items() if value < options.floor_ps
+                       and not (net in base.driver and base.driver[net][0] in base.registers)}
+        print(f"eco_cones: {len(patch.avoid)} base nets below {options.floor_ps} ps of slack are not read by the patch")
     ends = {}
-    for key in changed:
-        ends[key] = patch.resolve(new.endpoints[key])
+    if options.substitute:
+        ends = substitute(options.substitute, base_netlist, new, patch, cells, options, held, changed)
+    else:
+        for key in changed:
+            ends[key] = patch.resolve(new.endpoints[key])
 
     # The base with the patch is simulated on fresh words, and each
     # endpoint that the patch drives is proved against the new netlist.
@@ -741,8 +776,10 @@ def main():
     misses = sorted(key for key, net in again.endpoints.items()
                     if key in check.endpoints and not skipped(key, options.skip)
                     and check.signature(check.endpoints[key]) != again.signature(net))
-    for key in sorted(ends):
-        if key not in misses and prover.equal(check, check.endpoints[key], again, again.endpoints[key]) is not True:
+    proved = sorted(set(changed) | {key for key in again.endpoints if key[0] in new.registers - base.registers}) \
+        if options.substitute else sorted(ends)
+    for key in proved:
+        if key not in misses and prover.equal(check, check.endpoints.get(key), again, again.endpoints[key]) is not True:
             misses.append(key)
     prover.close()
 
@@ -792,7 +829,9 @@ def main():
         "",
         "changed endpoints:",
     ]
-    lines += [f"  {name}/{pin} <- {ends[(name, pin)]}" for name, pin in changed]
+    lines += [f"  {name}/{pin} <- {ends.get((name, pin), 'base cone, behind the substitution')}" for name, pin in changed]
+    lines += ["", "substituted pins:"] + [f"  {name}/{pin} <- {net}" for (name, pin), net in sorted(ends.items())
+                                          if (name, pin) not in changed]
     lines += ["", "added registers:"] + [f"  {name} {master}" for name, master, _ in patch.registers]
     lines += ["", "removed registers:"] + [f"  {name}" for name in removed_registers]
     lines += ["", "patch cells by master:"] + [f"  {count:4d} {master}" for master, count in sorted(masters.items())]
@@ -810,6 +849,99 @@ def main():
         print(f"eco_cones: the patched base differs from the new netlist at {len(misses)} endpoints")
         return 1
     return 0
+
+
+# --------------------------------------------------------------
+# Substitution at a register's loads
+# --------------------------------------------------------------
+
+# The loads of a base register's output, through one buffer or
+# inverter, each with the polarity of the register's value that it
+# sees. Scan and clock pins are left as they are.
+def register_loads(model, register):
+    master, pins = model.netlist.instances[register]
+    cell = model.cells[master]
+    found = []
+
+    def walk(net, positive, depth):
+        for name, pin in model.loads.get(net, []):
+            load_master, load_pins = model.netlist.instances[name]
+            load = model.cells[load_master]
+            if load.sequential:
+                if pin not in load.clocks and pin not in ("SI", "SE"):
+                    found.append((name, pin, positive))
+                continue
+            if depth == 0 and load.combinational() and len(load.inputs()) == 1 and len(load.outputs()) == 1:
+                inverting = load.evaluate([0], 1)[load.outputs()[0]] == 1
+                walk(load_pins.get(load.outputs()[0]), positive != inverting, depth + 1)
+            else:
+                found.append((name, pin, positive))
+
+    for pin in cell.outputs():
+        if pin in pins and cell.function.get(pin) in ("IQ", "IQN"):
+            walk(pins[pin], cell.function[pin] == "IQ", 0)
+    return found
+
+
+def substitute(pairs, base_netlist, new, patch, cells, options, held, changed):
+    ends = {}
+    for pair in pairs:
+        pattern, net = pair.split("=", 1)
+        registers = [name for name in base_netlist.instances if fnmatch.fnmatchcase(name, pattern)]
+        if len(registers) != 1:
+            sys.exit(f"eco_cones: {len(registers)} base instances match {pattern}, where one register must")
+        register = registers[0]
+        if net not in new.value:
+            sys.exit(f"eco_cones: no net {net} in the new netlist")
+        loads = register_loads(patch.base, register)
+        if not loads or len(loads) > 10:
+            sys.exit(f"eco_cones: register {register} has {len(loads)} loads to choose from")
+        positive = patch.resolve(net)
+        negative = patch.fresh("net")
+        patch.nets.append(negative)
+        inverter = (patch.fresh("inv"), "INVx1_ASAP7_75t_R", {"A": positive, "Y": negative})
+        patch.cells.append(inverter)
+        patch.inverters += 1
+
+        # Each subset of the loads is tried, fewest loads first, until
+        # every endpoint of the base agrees with the new netlist on the
+        # random words and z3 proves the changed ones equal.
+        reference = Model(new.netlist, cells, options.width, 3, held)
+        chosen = None
+        for size in range(1, len(loads) + 1):
+            for subset in itertools.combinations(loads, size):
+                trial = dict(ends)
+                for name, pin, positive_load in subset:
+                    trial[(name, pin)] = positive if positive_load else negative
+                model = Model(patched_netlist(base_netlist, patch, trial), cells, options.width, 3, held)
+                agree = all(model.signature(model.endpoints.get(key)) == reference.signature(net_of)
+                            for key, net_of in reference.endpoints.items()
+                            if key in model.endpoints and not skipped(key, options.skip))
+                label = ", ".join(f"{name}/{pin}" for name, pin, _ in subset)
+                if agree and all(patch.prover.equal(model, model.endpoints.get(key), reference, reference.endpoints[key])
+                                 is True for key in changed):
+                    chosen = subset
+                    break
+                print(f"eco_cones: {net} at {label}: {'refuted by z3' if agree else 'differs on the random words'}")
+            if chosen:
+                break
+        if chosen is None:
+            sys.exit(f"eco_cones: no set of the loads of {register} takes {net} to the new netlist's function")
+        for name, pin, positive_load in chosen:
+            ends[(name, pin)] = positive if positive_load else negative
+        if all(positive_load for _, _, positive_load in chosen):
+            patch.cells.remove(inverter)
+            patch.nets.remove(negative)
+            patch.inverters -= 1
+        print(f"eco_cones: {net} replaces {register} at " +
+              ", ".join(f"{name}/{pin}{'' if positive_load else ' (inverted)'}" for name, pin, positive_load in chosen))
+    return ends
+
+
+# The timing tool prints a net as the database holds it, with brackets
+# of an escaped name escaped
+def eco_name(net):
+    return net
 
 
 def skipped(key, patterns):

@@ -132,9 +132,15 @@ foreach inst [$block getInsts] {
     }
     incr final_cells
 
+    set taken_flop 0
+    foreach pattern [setting ECO_REGISTERS {}] {
+        if {[string match $pattern $name]} {
+            set taken_flop 1
+        }
+    }
     if {[regexp {^spare_f?\d+_tie$} $name]} {
         lappend ties $inst
-    } elseif {[regexp {^spare_f\d+_} $name]} {
+    } elseif {[regexp {^spare_f\d+_} $name] || $taken_flop} {
         lappend flops $inst
     } elseif {[regexp {^spare_(\d+)_\d+_} $name -> kit]} {
         lappend gates $inst
@@ -189,8 +195,47 @@ proc tie_low_driven {net} {
     return [string match TIELO* [[$driver getMaster] getName]]
 }
 
+# After an ECO, a spare whose output drives a net was taken by it
+set after_eco [setting AFTER_ECO {}]
+set used {}
+if {$after_eco ne ""} {
+    set free {}
+    foreach inst [concat $gates $flops] {
+        set taken 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set taken 1
+            }
+        }
+        if {$taken} {
+            lappend used $inst
+        } else {
+            lappend free $inst
+        }
+    }
+    set used_kinds [dict create]
+    foreach inst $used {
+        dict incr used_kinds [base_name [[$inst getMaster] getName]]
+    }
+    set free_gates 0
+    set free_flops 0
+    foreach inst $free {
+        if {[lsearch -exact $flops $inst] >= 0} { incr free_flops } else { incr free_gates }
+    }
+    set used_list {}
+    foreach kind [lsort [dict keys $used_kinds]] {
+        lappend used_list $kind:[dict get $used_kinds $kind]
+    }
+    note used [expr {[llength $used] ? [join $used_list ,] : "none"}]
+    note free "$free_gates gates and $free_flops flops left for a later change"
+}
+
 set offenders 0
 foreach inst [concat $gates $flops] {
+    if {[lsearch -exact $used $inst] >= 0} {
+        continue
+    }
     set reasons {}
     set pins    {}
     foreach iterm [$inst getITerms] {
@@ -217,8 +262,8 @@ foreach inst [concat $gates $flops] {
     }
 }
 if {$offenders == 0} {
-    verdict tied [expr {[llength $gates] + [llength $flops]}] 1 \
-        "spares with every input on a TIELO net and every output open"
+    verdict tied [expr {[llength $gates] + [llength $flops] - [llength $used]}] 1 \
+        "spares with every input on a TIELO net and every output open[expr {[llength $used] ? ", the [llength $used] that the ECO took left out" : ""}]"
 }
 
 # --------------------------------------------------------------
@@ -377,6 +422,10 @@ note leaf-buffers "[llength $leaves] of fanout at most $max_fanout, [llength $op
 set worst_reach 0.0
 foreach flop $flops {
     set clock_pin [$flop findITerm CLK]
+    if {[lsearch -exact $used $flop] >= 0} {
+        note reach:[$flop getName] "taken by the ECO, clocked from [[$clock_pin getNet] getName]"
+        continue
+    }
     if {$clock_pin eq "NULL"} {
         verdict reach:[$flop getName] - 0 "no CLK pin on [[$flop getMaster] getName]"
         continue
