@@ -10,7 +10,7 @@ CI_JOBS   ?= 2
 # Steps
 # --------------------------------------------------------------
 
-# The six source-only sign-off runs go side by side with CI_JOBS cores
+# The eight source-only sign-off runs go side by side with CI_JOBS cores
 # each, and the flow steps follow one after another. Every step runs even
 # when an earlier one failed, so one landing shows every miss. The last
 # line is the tally that CI reads.
@@ -20,7 +20,9 @@ CI_PARALLEL := \
   bench-mesh_port_unit:signoff-only-mesh_port_unit \
   bench-zingel_cds_f1125:signoff-only-zingel_cds_f1125 \
   bench-pair_slice_f1125:signoff-only-pair_slice_f1125 \
-  bench-mesh_port_unit_f1125:signoff-only-mesh_port_unit_f1125
+  bench-mesh_port_unit_f1125:signoff-only-mesh_port_unit_f1125 \
+  bench-pair_slice_f1125_d:signoff-only-pair_slice_f1125_d \
+  bench-zingel_cds_f1125_d:signoff-only-zingel_cds_f1125_d
 
 CI_SERIAL := \
   flow-pair_slice:global-pair_slice \
@@ -29,12 +31,20 @@ CI_SERIAL := \
   floorplan-check-selftest:check-floorplan-selftest \
   scripts-selftest:scripts-selftest \
   handoff-selftest:handoff-selftest \
+  eco-d-start-check-selftest:eco-d-start-check-selftest \
+  spare-check-after-eco-selftest:spare-check-after-eco-selftest \
+  gds-base-xor-selftest:gds-base-xor-selftest \
+  spare-map-selftest:spare-map-selftest \
   eco-check:eco-check \
   bench-eco_c:ci-bench-eco_c \
   bench-eco_abc:ci-bench-eco_abc \
   eco-c-mutants:eco-c-mutants \
   eco-c-mutants-selftest:eco-c-mutants-selftest \
   bench-f1125:ci-bench-f1125 \
+  bench-f1125_d:ci-bench-f1125_d \
+  eco-d-mutants:eco-d-mutants \
+  eco-d-mutants-selftest:eco-d-mutants-selftest \
+  eco-d-mutants-equivalent:eco-d-mutants-equivalent \
   top-pins-selftest:top-pins-selftest \
   spare-check-selftest:spare-check-selftest \
   early-pair_slice:early-pair_slice \
@@ -45,7 +55,8 @@ CI_SERIAL := \
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory $(GRADE)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 || { cat $(CI_LOG)/grade-rtl.log; exit 1; }
+	@$(MAKE) --no-print-directory $(GRADE)-rtl $(ECO_D_REVISION)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 \
+	  || { cat $(CI_LOG)/grade-rtl.log; exit 1; }
 	@for step in $(CI_PARALLEL); do \
 	  name=$${step%%:*}; target=$${step#*:}; \
 	  ( if $(MAKE) --no-print-directory $$target > $(CI_LOG)/$$name.log 2>&1; \
@@ -93,12 +104,15 @@ define signoff_only_grade
 signoff-only-$(1):
 	signoff run signoff/$(1).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_only_grade,$(level)_f1125)))
+# Revision f1125_d has configurations of its own for the slice and the
+# top only, and takes f1125's mesh port unit.
+CI_GRADE_SIGNOFF := $(addsuffix _f1125,$(LEVELS)) pair_slice_f1125_d zingel_cds_f1125_d
+$(foreach name,$(CI_GRADE_SIGNOFF),$(eval $(call signoff_only_grade,$(name))))
 
 # --------------------------------------------------------------
 # Bench of the release 1.1 revisions and the grade
 # --------------------------------------------------------------
 
-.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125
-ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125: ci-bench-%:
+.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d
+ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d: ci-bench-%:
 	@$(MAKE) --no-print-directory bench-eco REVISION=$*
