@@ -248,19 +248,26 @@ for each held core.
 
 count_reset_nonzero changes nothing at the ports. The count leaves reset at 1
 and returns to 0 in the next cycle, since no held cycle has been registered.
-It is caught by the register check described in the next paragraph.
+It is caught by the register check described in the next paragraph, and the
+same runs pass it without that check, as the sign-off command compiles them.
 
 The clears of the count at RESTART and at a switch between split mode and
-lockstep cannot be seen at the ports, so every ECO D run reads turn_held_q,
-turn_wait, turn_hold_due and the held cycle of each slice at those events. They
-must be 0 in the cycle of a taken RESTART and in the cycle in which the slice's
-lockstep setting changes. frst_n can come with the count part-way, and
-test=tracker_turn_hold_reset asserts it three times with the count of pair 3
-running, so at frst_n the registers must be 0 in the first cycle out of reset.
-A run that makes none of the events that it is meant to reach fails. The
-mutant below is therefore equivalent. It is kept in
-tests/mutants/eco_d_equivalent, out of the graded list, and make
-eco-d-mutants-equivalent applies it and requires all five runs to pass.
+lockstep cannot be seen at the ports, so the registers are read inside the
+slices by a probe, a module that ECO D's bench patch adds and binds into the
+testbench (tb/zingel_cds_eco_d_probe.sv). The sign-off bench must not reach
+inside the design, so the probe is compiled only by make bench-eco for revision
+f1125_d and by the eco-d-mutants targets, and no design or sign-off
+configuration file lists it. Every ECO D run switches the probe on before
+power-up, and it reads turn_held_q, turn_wait, turn_hold_due and the held cycle
+of each slice at those events. They must be 0 in the cycle of a taken RESTART
+and in the cycle in which the slice's lockstep setting changes. frst_n can come
+with the count part-way, and test=tracker_turn_hold_reset asserts it three times
+with the count of pair 3 running, so at frst_n the registers must be 0 in the
+first cycle out of reset. At its end each run states how many of each event it
+must have made, and the probe fails the run if it read fewer. The mutant below
+is therefore equivalent. It is kept in tests/mutants/eco_d_equivalent, out of
+the graded list, and make eco-d-mutants-equivalent applies it and requires all
+five runs to pass.
 
 ========================  ========================================  ==================================================
 Mutant                    Change                                    Why it stays

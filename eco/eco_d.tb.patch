@@ -1,3 +1,37 @@
+diff --git a/tb/cds_types.svh b/tb/cds_types.svh
+index e0db776..6729c39 100644
+--- a/tb/cds_types.svh
++++ b/tb/cds_types.svh
+@@ -122,6 +122,29 @@ function automatic void trace(string what);
+     $display("TRACE cycle %0d %s", cycle, what);
+ endfunction
+ 
++// --------------------------------------------------------------
++// Slice state that ECO D's runs leave to their probe
++// --------------------------------------------------------------
++
++// The probe reads registers inside the slices, so it is compiled only with
++// the project's own runs and never with the sign-off bench. The runs switch
++// it on, state here what it must find and trigger an event when a check is
++// due.
++localparam int EVENT_RESTART = 0;
++localparam int EVENT_SWITCH  = 1;
++localparam int EVENT_RESET   = 2;
++
++bit          probe_registers_on;
++int          probe_clears_least [3];
++event        probe_clears_due;
++
++int          probe_skid_pair = -1;
++longint      probe_skid_from;
++longint      probe_skid_freed;
++int          probe_skid_least;
++string       probe_skid_step;
++event        probe_skid_due;
++
+ // --------------------------------------------------------------
+ // Random source
+ // --------------------------------------------------------------
 diff --git a/tb/zingel_cds_eco_c_tests.svh b/tb/zingel_cds_eco_c_tests.svh
 index a8ea3f6..091fe94 100644
 --- a/tb/zingel_cds_eco_c_tests.svh
@@ -121,12 +155,203 @@ index a8ea3f6..091fe94 100644
    endtask
  
    // A PAIR_MODE write that changes only the lag keeps the turn
+diff --git a/tb/zingel_cds_eco_d_probe.sv b/tb/zingel_cds_eco_d_probe.sv
+new file mode 100644
+index 0000000..2c23f20
+--- /dev/null
++++ b/tb/zingel_cds_eco_d_probe.sv
+@@ -0,0 +1,185 @@
++// ==============================================================
++// zingel_cds_eco_d_probe.sv   Slice registers of ECO D's runs
++// ==============================================================
++
++`timescale 1ns/1ps
++
++// Bound into the testbench by the project's own runs of revision f1125_d.
++// The sign-off bench must not reach inside the design, so it leaves this
++// file out, and its runs check ECO D at the ports only.
++module zingel_cds_eco_d_probe;
++  import cds_tb_pkg::*;
++
++  // ============================================================
++  // Count registers at the events that clear them
++  // ============================================================
++
++  // frst_n, a taken RESTART and a switch between split mode and lockstep
++  // clear the count. The drain before a switch and the fence before
++  // RESTART have already zeroed it, and after frst_n the tracker is
++  // empty, so none of these clears shows at the ports. At RESTART and at
++  // a switch the registers, and the held cycle that would load
++  // turn_held_q, must be 0 in the cycle of the clear. frst_n can come
++  // with the count part-way, so there they must be 0 in the first cycle
++  // out of reset.
++  int clear_events [3];
++  int counts_at_frst;
++
++  typedef struct {
++    logic       held;
++    logic       held_q;
++    logic [4:0] count;
++    logic       due;
++    logic       reset_n;
++    logic       restart;
++    logic       mode_change;
++  } hold_state_t;
++
++`define HOLD_STATE(S) '{S.turn_held, S.turn_held_q, S.turn_wait, S.turn_hold_due, S.frst_sync_n, S.restart, S.mode_change}
++
++  function automatic hold_state_t hold_state(int p);
++    case (p)
++      0:       return `HOLD_STATE(zingel_cds_tb.dut.u_slice0);
++      1:       return `HOLD_STATE(zingel_cds_tb.dut.u_slice1);
++      2:       return `HOLD_STATE(zingel_cds_tb.dut.u_slice2);
++      default: return `HOLD_STATE(zingel_cds_tb.dut.u_slice3);
++    endcase
++  endfunction
++
++  function automatic string hold_text(hold_state_t state);
++    return $sformatf("turn_held_q %b, turn_wait %b, turn_hold_due %b, held cycle %b", state.held_q, state.count,
++                     state.due, state.held);
++  endfunction
++
++  // From the run's call ahead of power_on, so that the first reset is seen.
++  // A run that starts with the clocks running and no reset, as the reset
++  // run does, would otherwise show its first X-to-1 of frst_sync_n as a
++  // reset with the registers still X.
++  initial begin
++    hold_state_t now [PAIRS];
++    hold_state_t last [PAIRS];
++    bit seen [PAIRS];
++    int kind;
++    wait (probe_registers_on);
++    forever begin
++      @(zingel_cds_tb.stepped);
++      foreach (now[p]) begin
++        now[p] = hold_state(p);
++
++        // RESTART or a switch: nothing left for the clear to do
++        if (now[p].reset_n === 1'b1 && (now[p].restart === 1'b1 || now[p].mode_change === 1'b1)) begin
++          kind = now[p].restart === 1'b1 ? EVENT_RESTART : EVENT_SWITCH;
++          clear_events[kind]++;
++          if ({now[p].held, now[p].held_q, now[p].count, now[p].due} !== 8'h00)
++            fail("tracker_hold", $sformatf("slice %0d: %s in cycle %0d with %s", p,
++                                           kind == EVENT_RESTART ? "RESTART" : "switch of mode", cycle,
++                                           hold_text(now[p])));
++        end
++
++        // frst_n: the state before the reset edge, and the first cycle out
++        if (seen[p] && last[p].reset_n === 1'b1 && now[p].reset_n !== 1'b1
++            && {last[p].held_q, last[p].count, last[p].due} !== 7'h00)
++          counts_at_frst++;
++        if (seen[p] && last[p].reset_n !== 1'b1 && now[p].reset_n === 1'b1) begin
++          clear_events[EVENT_RESET]++;
++          if ({now[p].held_q, now[p].count, now[p].due} !== 7'h00)
++            fail("tracker_hold", $sformatf("slice %0d: %s in cycle %0d, the first out of frst_n", p,
++                                           hold_text(now[p]), cycle));
++        end
++        last[p] = now[p];
++        seen[p] = 1;
++      end
++    end
++  end
++
++  // Each kind of event that the run states it makes must have been checked
++  initial begin
++    forever begin
++      @(probe_clears_due);
++      $display("FIGURE clear_events_restart %0d", clear_events[EVENT_RESTART]);
++      $display("FIGURE clear_events_switch %0d", clear_events[EVENT_SWITCH]);
++      $display("FIGURE clear_events_frst %0d", clear_events[EVENT_RESET]);
++      $display("FIGURE counts_part_way_at_frst %0d", counts_at_frst);
++      if (clear_events[EVENT_RESTART] < probe_clears_least[EVENT_RESTART]
++          || clear_events[EVENT_SWITCH] < probe_clears_least[EVENT_SWITCH]
++          || clear_events[EVENT_RESET] < probe_clears_least[EVENT_RESET])
++        fail("bench", $sformatf("count registers read at %0d RESTARTs, %0d switches and %0d resets of a slice, at least %0d, %0d and %0d expected",
++                                clear_events[EVENT_RESTART], clear_events[EVENT_SWITCH], clear_events[EVENT_RESET],
++                                probe_clears_least[EVENT_RESTART], probe_clears_least[EVENT_SWITCH],
++                                probe_clears_least[EVENT_RESET]));
++    end
++  end
++
++  // ============================================================
++  // Turn's core held back by the skid
++  // ============================================================
++
++  // Longest run of cycles with one free entry, the turn at core 0, core 0
++  // claiming with a flit in the skid and core 1 ready
++`define SKID_HOLD(S) (S.ott_available == 7'd1 && S.req_turn1 === 1'b0 && S.req_claim0 === 1'b1 \
++                      && S.skid_empty === 1'b0 && S.want1[0] === 1'b1 && S.u_grant1.req_room === 1'b1 \
++                      && S.drain_ok === 1'b1)
++
++  int      skid_hold_longest;
++  longint  skid_filled;
++
++  function automatic bit skid_hold_now(int p);
++    case (p)
++      0:       return `SKID_HOLD(zingel_cds_tb.dut.u_slice0);
++      1:       return `SKID_HOLD(zingel_cds_tb.dut.u_slice1);
++      2:       return `SKID_HOLD(zingel_cds_tb.dut.u_slice2);
++      default: return `SKID_HOLD(zingel_cds_tb.dut.u_slice3);
++    endcase
++  endfunction
++
++  function automatic bit skid_empty_now(int p);
++    case (p)
++      0:       return zingel_cds_tb.dut.u_slice0.skid_empty === 1'b1;
++      1:       return zingel_cds_tb.dut.u_slice1.skid_empty === 1'b1;
++      2:       return zingel_cds_tb.dut.u_slice2.skid_empty === 1'b1;
++      default: return zingel_cds_tb.dut.u_slice3.skid_empty === 1'b1;
++    endcase
++  endfunction
++
++  // From the cycle after the one that the run names, in the pair it names
++  initial begin
++    int run;
++    longint from;
++    from = -1;
++    forever begin
++      @(zingel_cds_tb.stepped);
++      if (probe_skid_pair >= 0 && cycle > probe_skid_from) begin
++        if (from != probe_skid_from) begin
++          from = probe_skid_from;
++          run = 0;
++          skid_hold_longest = 0;
++          skid_filled = -1;
++        end
++        if (skid_filled < 0 && !skid_empty_now(probe_skid_pair))
++          skid_filled = cycle;
++        run = skid_hold_now(probe_skid_pair) ? run + 1 : 0;
++        if (run > skid_hold_longest)
++          skid_hold_longest = run;
++      end
++    end
++  end
++
++  // The skid must fill as the entry is freed and hold core 0 long enough
++  initial begin
++    forever begin
++      @(probe_skid_due);
++      $display("FIGURE %s_hold_cycles %0d", probe_skid_step, skid_hold_longest);
++      if (skid_filled != probe_skid_freed)
++        fail("bench", $sformatf("%s: skid filled in cycle %0d, the entry freed in cycle %0d", probe_skid_step,
++                                skid_filled, probe_skid_freed));
++      if (skid_hold_longest < probe_skid_least)
++        fail("bench", $sformatf("%s: the skid held core 0 for %0d cycles with core 1 ready, at least %0d needed",
++                                probe_skid_step, skid_hold_longest, probe_skid_least));
++    end
++  end
++
++`undef HOLD_STATE
++`undef SKID_HOLD
++endmodule
++
++bind zingel_cds_tb zingel_cds_eco_d_probe u_eco_d_probe ();
 diff --git a/tb/zingel_cds_eco_d_tests.svh b/tb/zingel_cds_eco_d_tests.svh
 new file mode 100644
-index 0000000..8ffe739
+index 0000000..b0b0633
 --- /dev/null
 +++ b/tb/zingel_cds_eco_d_tests.svh
-@@ -0,0 +1,832 @@
+@@ -0,0 +1,701 @@
 +// ==============================================================
 +// zingel_cds_eco_d_tests.svh   Bounded turn hold runs of ECO D
 +// ==============================================================
@@ -615,112 +840,22 @@ index 0000000..8ffe739
 +  // ============================================================
 +
 +  // frst_n, a taken RESTART and a switch between split mode and lockstep
-+  // clear the count. The drain before a switch and the fence before
-+  // RESTART have already zeroed it, and after frst_n the tracker is
-+  // empty, so none of these clears shows at the ports. The registers are
-+  // therefore read in each slice. At RESTART and at a switch they, and
-+  // the held cycle that would load turn_held_q, must be 0 in the cycle of
-+  // the clear. frst_n can come with the count part-way, so there they
-+  // must be 0 in the first cycle out of reset.
-+  localparam int EVENT_RESTART = 0;
-+  localparam int EVENT_SWITCH  = 1;
-+  localparam int EVENT_RESET   = 2;
-+
-+  int clear_events [3];
-+  int counts_at_frst;
-+
-+  typedef struct {
-+    logic       held;
-+    logic       held_q;
-+    logic [4:0] count;
-+    logic       due;
-+    logic       reset_n;
-+    logic       restart;
-+    logic       mode_change;
-+  } hold_state_t;
-+
-+`ifndef ZINGEL_TB_NO_TURN_HOLD
-+`define HOLD_STATE(S) '{S.turn_held, S.turn_held_q, S.turn_wait, S.turn_hold_due, S.frst_sync_n, S.restart, S.mode_change}
-+
-+  function automatic hold_state_t hold_state(int p);
-+    case (p)
-+      0:       return `HOLD_STATE(dut.u_slice0);
-+      1:       return `HOLD_STATE(dut.u_slice1);
-+      2:       return `HOLD_STATE(dut.u_slice2);
-+      default: return `HOLD_STATE(dut.u_slice3);
-+    endcase
-+  endfunction
-+
-+  function automatic string hold_text(hold_state_t state);
-+    return $sformatf("turn_held_q %b, turn_wait %b, turn_hold_due %b, held cycle %b", state.held_q, state.count,
-+                     state.due, state.held);
-+  endfunction
-+
-+  task automatic watch_registers();
-+    hold_state_t now [PAIRS];
-+    hold_state_t last [PAIRS];
-+    bit seen [PAIRS];
-+    int kind;
-+    forever begin
-+      @(stepped);
-+      foreach (now[p]) begin
-+        now[p] = hold_state(p);
-+
-+        // RESTART or a switch: nothing left for the clear to do
-+        if (now[p].reset_n === 1'b1 && (now[p].restart === 1'b1 || now[p].mode_change === 1'b1)) begin
-+          kind = now[p].restart === 1'b1 ? EVENT_RESTART : EVENT_SWITCH;
-+          clear_events[kind]++;
-+          if ({now[p].held, now[p].held_q, now[p].count, now[p].due} !== 8'h00)
-+            fail("tracker_hold", $sformatf("slice %0d: %s in cycle %0d with %s", p,
-+                                           kind == EVENT_RESTART ? "RESTART" : "switch of mode", cycle,
-+                                           hold_text(now[p])));
-+        end
-+
-+        // frst_n: the state before the reset edge, and the first cycle out
-+        if (seen[p] && last[p].reset_n === 1'b1 && now[p].reset_n !== 1'b1
-+            && {last[p].held_q, last[p].count, last[p].due} !== 7'h00)
-+          counts_at_frst++;
-+        if (seen[p] && last[p].reset_n !== 1'b1 && now[p].reset_n === 1'b1) begin
-+          clear_events[EVENT_RESET]++;
-+          if ({now[p].held_q, now[p].count, now[p].due} !== 7'h00)
-+            fail("tracker_hold", $sformatf("slice %0d: %s in cycle %0d, the first out of frst_n", p,
-+                                           hold_text(now[p]), cycle));
-+        end
-+        last[p] = now[p];
-+        seen[p] = 1;
-+      end
-+    end
-+  endtask
++  // clear the count, and none of these clears shows at the ports. The
++  // registers are therefore read in each slice by the probe that the
++  // project's own runs compile. A run switches it on, and at its end
++  // states the events that it must have made, which the probe counted.
 +
 +  // Called before power_on, so that the first reset is seen
 +  task automatic start_register_watch();
-+    fork
-+      watch_registers();
-+    join_none
-+  endtask
-+
-+  // Each kind of event that the run makes must have been checked
-+  task automatic expect_clear_events(int restarts, int switches, int resets);
-+    $display("FIGURE clear_events_restart %0d", clear_events[EVENT_RESTART]);
-+    $display("FIGURE clear_events_switch %0d", clear_events[EVENT_SWITCH]);
-+    $display("FIGURE clear_events_frst %0d", clear_events[EVENT_RESET]);
-+    $display("FIGURE counts_part_way_at_frst %0d", counts_at_frst);
-+    if (clear_events[EVENT_RESTART] < restarts || clear_events[EVENT_SWITCH] < switches
-+        || clear_events[EVENT_RESET] < resets)
-+      fail("bench", $sformatf("count registers read at %0d RESTARTs, %0d switches and %0d resets of a slice, at least %0d, %0d and %0d expected",
-+                              clear_events[EVENT_RESTART], clear_events[EVENT_SWITCH], clear_events[EVENT_RESET],
-+                              restarts, switches, resets));
-+  endtask
-+`else
-+  // Defined by the probe that runs these runs on revision f1125, which
-+  // has no count
-+  task automatic start_register_watch();
-+    note("count registers not read: the RTL has no ECO D");
++    probe_registers_on = 1;
 +  endtask
 +
 +  task automatic expect_clear_events(int restarts, int switches, int resets);
++    probe_clears_least[EVENT_RESTART] = restarts;
++    probe_clears_least[EVENT_SWITCH]  = switches;
++    probe_clears_least[EVENT_RESET]   = resets;
++    -> probe_clears_due;
 +  endtask
-+`endif
 +
 +  // ============================================================
 +  // Turn's core held back by the skid
@@ -751,50 +886,9 @@ index 0000000..8ffe739
 +  localparam int SKID_LEAD    = 6;
 +
 +  // A count of these cycles would hand the entry over after TURN_HOLD + 2
-+  // of them, so the run must hold core 0 for longer
++  // of them, so the run must hold core 0 for longer. The probe measures
++  // the longest hold inside the slice.
 +  localparam int SKID_LEAST   = TURN_HOLD + 3;
-+
-+  // Longest run of cycles with one free entry, the turn at core 0, core 0
-+  // claiming with a flit in the skid and core 1 ready
-+`define SKID_HOLD(S) (S.ott_available == 7'd1 && S.req_turn1 === 1'b0 && S.req_claim0 === 1'b1 \
-+                      && S.skid_empty === 1'b0 && S.want1[0] === 1'b1 && S.u_grant1.req_room === 1'b1 \
-+                      && S.drain_ok === 1'b1)
-+
-+  int      skid_hold_longest;
-+  longint  skid_filled;
-+
-+  function automatic bit skid_hold_now(int p);
-+    case (p)
-+      0:       return `SKID_HOLD(dut.u_slice0);
-+      1:       return `SKID_HOLD(dut.u_slice1);
-+      2:       return `SKID_HOLD(dut.u_slice2);
-+      default: return `SKID_HOLD(dut.u_slice3);
-+    endcase
-+  endfunction
-+
-+  function automatic bit skid_empty_now(int p);
-+    case (p)
-+      0:       return dut.u_slice0.skid_empty === 1'b1;
-+      1:       return dut.u_slice1.skid_empty === 1'b1;
-+      2:       return dut.u_slice2.skid_empty === 1'b1;
-+      default: return dut.u_slice3.skid_empty === 1'b1;
-+    endcase
-+  endfunction
-+
-+  task automatic watch_skid_hold(int p, longint from);
-+    int run;
-+    run = 0;
-+    skid_hold_longest = 0;
-+    skid_filled = -1;
-+    forever begin
-+      @(stepped);
-+      if (cycle > from && skid_filled < 0 && !skid_empty_now(p))
-+        skid_filled = cycle;
-+      run = skid_hold_now(p) ? run + 1 : 0;
-+      if (run > skid_hold_longest)
-+        skid_hold_longest = run;
-+    end
-+  endtask
 +
 +  // Both cores hold every credit but one request credit, the tracker is
 +  // full, and core 0 holds back two writes' beats and 4 snoop answers.
@@ -907,9 +1001,12 @@ index 0000000..8ffe739
 +    if (answer_latency > SKID_LEAD + 1)
 +      fail("bench", $sformatf("%s: the mesh's answer takes %0d cycles to the core, more than the skid's lead of %0d",
 +                              step, answer_latency, SKID_LEAD + 1));
-+    fork
-+      watch_skid_hold(p, start);
-+    join_none
++
++    // The probe measures the hold from here
++    probe_skid_pair = p;
++    probe_skid_from = start;
++    probe_skid_least = SKID_LEAST;
++    probe_skid_step = step;
 +    fork
 +      begin
 +        tick(SKID_LEAD + 1 - answer_latency);
@@ -928,14 +1025,11 @@ index 0000000..8ffe739
 +      side = first_after(side_credits_at, freed, 0);
 +    end
 +    tick(TURN_SETTLE);
-+    $display("FIGURE %s_hold_cycles %0d", step, skid_hold_longest);
++    probe_skid_freed = freed;
++    -> probe_skid_due;
 +    $display("FIGURE %s_release_cycles %0d", step, side < 0 ? -1 : side - TURN_LATENCY - freed);
-+    if (freed != collision + 1 || skid_filled != freed)
-+      fail("bench", $sformatf("%s: entry freed in cycle %0d, skid filled in cycle %0d, both %0d expected", step,
-+                              freed, skid_filled, collision + 1));
-+    if (skid_hold_longest < SKID_LEAST)
-+      fail("bench", $sformatf("%s: the skid held core 0 for %0d cycles with core 1 ready, at least %0d needed", step,
-+                              skid_hold_longest, SKID_LEAST));
++    if (freed != collision + 1)
++      fail("bench", $sformatf("%s: entry freed in cycle %0d, %0d expected", step, freed, collision + 1));
 +    if (side < 0)
 +      fail("tracker_hold", $sformatf("%s: core %0d got no credit back in %0d cycles", step, env.pairs[p].lead.core,
 +                                     KEEP_CYCLES));

@@ -46,6 +46,12 @@ ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_
 ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_f1125_d = $(ECO_REV_TB_PATCHES_f1125) $(ECO_TB_PATCH_D)
 
+# Bench files of a revision that only the project's own runs compile, after
+# the bench. ECO D's probe reads the count registers inside the slices, and
+# the sign-off bench must not reach inside the design, so its design and
+# configuration files never list the probe.
+ECO_REV_PROBES_f1125_d     = tb/zingel_cds_eco_d_probe.sv
+
 # Bench runs that each ECO adds to the design's list, written as the
 # bench's run list writes them (@ for a space). The sign-off design
 # files of the ECO revisions must list the same runs.
@@ -204,7 +210,7 @@ bench-eco bench-eco-verilator: bench-eco%: $(ECO_REV_DIR)/rtl.list $(ECO_REV_DIR
 	@ln -sfn $(abspath designs) $(ECO_REV_DIR)/designs
 	@$(MAKE) --no-print-directory -C $(ECO_REV_DIR) -f $(abspath tools/tools.mk) -f $(abspath mk/bench.mk) \
 	  bench$* SHELL=$(SHELL) BENCH_DIR=$(abspath $(ECO_REV_BENCH)) \
-	  BENCH_SOURCES='$$(sort $$(wildcard rtl/*.v)) $(ECO_REV_MODELS) tb/cds_tb_pkg.sv tb/zingel_cds_tb.sv' \
+	  BENCH_SOURCES='$$(sort $$(wildcard rtl/*.v)) $(ECO_REV_MODELS) tb/cds_tb_pkg.sv tb/zingel_cds_tb.sv $(ECO_REV_PROBES_$(REVISION))' \
 	  BENCH_RUNS='$(BENCH_RUNS) $(ECO_REV_RUNS_$(REVISION))'
 
 # --------------------------------------------------------------
@@ -245,7 +251,8 @@ eco-$2-mutants: $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/rtl.list $$(ECO_REV_ROOT)
 	  { echo "+incdir+$$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb"; ls $$$$dir/rtl/*.v; \
 	    echo "$$(filter models/%,$$(BENCH_SOURCES))" | tr ' ' '\n'; \
 	    echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb/cds_tb_pkg.sv; \
-	    echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb/zingel_cds_tb.sv; } > $$$$dir/sources.f; \
+	    echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/tb/zingel_cds_tb.sv; \
+	    $$(foreach probe,$$(ECO_REV_PROBES_$$(ECO_$1_MUTANT_REV)),echo $$(ECO_REV_ROOT)/$$(ECO_$1_MUTANT_REV)/$$(probe);) } > $$$$dir/sources.f; \
 	  killer=""; \
 	  for run in $$(ECO_$1_MUTANT_RUNS); do \
 	    log=$$$$dir/$$$$(echo "$$$$run" | tr -d '+' | tr '@' ',').log; \
