@@ -102,6 +102,10 @@ eco-d-start-check:
 # cells that the ECO changed. The GDS base-layer XOR (make gds-base-xor)
 # judges the metal-only attempt in build/f1125_d_metal, since the laid
 # ECO adds and moves cells.
+# The registers that ECO D put on spare flops, as its log names them
+ECO_D_SPARE_FLOPS = $(shell sed -n 's/^eco: register \(.*\) on spare_f.*/\1/p' $(ECO_D_DIR)/pair_slice/logs/eco.log \
+    2>/dev/null | sed 's/\\\[/?/g; s/\\\]/?/g')
+
 ECO_D_CHECK_VARS = $(ECO_D_VARS) CONSTRAINTS=constraints/$(GRADE) FLOW_GRADE=$(GRADE) \
     XCHECK_FCLK_NS=$(GRADE_PERIOD) FLAT_HOLD_MIN_PS=$(GRADE_HOLD_MIN_PS)
 
@@ -112,7 +116,7 @@ eco-d-checks: $(ECO_D_REVISION)-rtl
 	  $(MAKE) --no-print-directory $$check $(ECO_D_CHECK_VARS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory spare-check SPARES_LAYOUTS=$(ECO_D_ROOT) SPARES_AFTER_ECO=1 \
-	  'SPARES_ECO_REGISTERS=turn_held_q* turn_wait* turn_hold_due*' \
+	  'SPARES_ECO_REGISTERS=$(ECO_D_SPARE_FLOPS)' \
 	  SPARES_LAYOUT_mesh_port_unit=$(GRADE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory top-pins-check TOP_PINS_LEF=$(ECO_D_ROOT)/zingel_cds/views/zingel_cds.lef || status=1; \
 	exit $$status

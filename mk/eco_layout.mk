@@ -429,6 +429,15 @@ eco-targets:
 	  'PARASITICS_flow=ECO layout extraction, $(ECO_ROOT)/LEVEL/final/LEVEL.spef' \
 	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
 
+# The partitions' port budgets read off the ECO revision's flat sessions
+.PHONY: eco-port-budgets
+eco-port-budgets:
+	@$(MAKE) --no-print-directory port-budgets CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_PARASITICS=$(ECO_PARASITICS) \
+	  'CHECK_NETLIST=$$(ECO_NETLIST_$$1)' 'FLAT_NETLIST=$$(ECO_FLAT_NETLIST)' \
+	  'SPEF_flow=$$(ECO_FLOW_SPEF)' 'SPEF_signoff=$$(ECO_SIGNOFF_SPEF)' \
+	  'PARASITICS_flow=ECO layout extraction, $(ECO_ROOT)/LEVEL/final/LEVEL.spef' \
+	  'PARASITICS_signoff=sign-off extraction of the ECO runs, build/signoff/NAME/parasitics/CORNER.spef'
+
 eco-flat-timing-opensta:
 	@$(MAKE) --no-print-directory eco-flat-timing ECO_CHECKS_DIR=$(ECO_CHECKS_DIR)/opensta \
 	  'FLAT_TIMER=$(STA) -no_splash -exit' 'FLAT_SESSIONS=func.slow func.fast'
