@@ -377,12 +377,12 @@ RD-1   The skid alone could hand the last entry      serious   A held cycle coun
        threshold wait may cause a hand-over.                   changed to this rule.
 
 RD-2   The clears of the count at RESTART, a switch  serious   13.5 states which clears cannot be seen and   register checks of
-       and frst_n were to be tested with the count             why. The bench reads turn_held_q, turn_wait,  test=tracker_turn_hold_restart
-       part-way, but no such run can be built. A               turn_hold_due and the held condition of each  (1 RESTART, 2 switches),
-       switch drains first, so neither core is                 slice, which must be 0 in the cycle of each   test=tracker_turn_hold_switch
-       ready and the count is 0 when the mode                  RESTART and switch and in the first cycle     (2 switches) and
-       changes. RESTART needs a fence, which only              out of frst_n. The mutant that misses the     test=tracker_turn_hold_reset
-       lockstep raises, and no cycle is held in                clear at RESTART and at a switch,             (3 frst_n pulses with the count
+       and frst_n were to be tested with the count             why. A probe in the project's own runs reads  test=tracker_turn_hold_restart
+       part-way, but no such run can be built. A               turn_held_q, turn_wait, turn_hold_due and     (1 RESTART, 2 switches),
+       switch drains first, so neither core is                 the held condition of each slice, which must  test=tracker_turn_hold_switch
+       ready and the count is 0 when the mode                  be 0 at each RESTART and switch and in the    (2 switches) and
+       changes. RESTART needs a fence, which only              first cycle out of frst_n. The mutant that    test=tracker_turn_hold_reset
+       lockstep raises, and no cycle is held in                misses the clear at RESTART and at a switch,  (3 frst_n pulses with the count
        lockstep. frst_n empties the tracker. A                 count_kept_on_clear, is kept apart as         part-way), make
        mutant that misses the clear at RESTART and             equivalent, and every ECO D run must pass     eco-d-mutants-equivalent
        at a switch is therefore equivalent.                    with it.

@@ -661,3 +661,109 @@ add no dynamic power.
 
 The four slices together carry 528 gates and 32 flops, and the block 888
 gates and 56 flops in all, which cost 122.1 um2 and 0.13 uW of leakage.
+
+12 Revision f1125_d
+===================
+
+Release 2.1 delivers revision f1125_d, revision f1125 with ECO D in every pair
+slice (the Zingel-CDS specification, section 13.5). Its ports, pins, port
+budgets, clocks and timing obligations are f1125's, so section 11 holds for
+it with the differences below. Release 2.0 stays available at its commit.
+
+12.1 What differs
+-----------------
+
+ECO D bounds the wait of a split pair's core for the last free tracker entry.
+In revision f1125 the core whose turn it is keeps that entry while it claims,
+for as long as its queue threshold holds it back, which the mesh's write-data
+credits decide. In f1125_d it keeps it for at most 24 held cycles in which it
+waits on its threshold alone while the other core is ready, after which the
+other core gets the entry once and the turn stays where it was. The bounds at
+the ports are given in the Zingel-CDS interface, section 3.4. The differences
+from release 2.0's f1125 are listed below.
+
+=============================  ==============================================  ======================
+Item                           f1125_d                                         Given in
+=============================  ==============================================  ======================
+last free tracker entry        by turns, held for the turn's core for at       interface, 3.4;
+                               most 24 held cycles; the reader's request       specification, 13.5
+                               credit 26 cycles after the entry is freed
+turn holder's wait             ECO C's bound plus at most one release          specification, 13.5
+registers                      7 more a pair slice (turn_held_q,               specification, 13.5
+                               turn_wait[4:0], turn_hold_due)
+ports, pins                    unchanged, 0 differences over 6,039 top pins    make top-pins-check
+latency, write throughput      7 and 6 cycles, 64 bytes a cycle, as before     specification, 13.5
+pair slice layout              release 2.0's with ECO D laid under the ECO     run eco_d_1
+                               rules: 41 cells changed (0.19%), no base cell
+                               moved, floorplan, pins, SRAM places and clock
+                               tree kept
+top and mesh port unit         f1125's layouts; the top's views and GDS are    run eco_d_1
+                               made again with the new slices
+timing views                   the slice's and the top's new, one session a    make handoff
+                               corner; the mesh port unit's f1125's
+=============================  ==============================================  ======================
+
+ECO D was first laid as a metal-only change on the slice's spare cells. It
+missed 888 ps, because its held condition reads both cores' readiness, which
+the slice has only on the decision stage's critical nets, and the nearest
+spares lie 8 to 10 um from them (run eco_d_1). The laid revision therefore
+adds 23 cells and sizes 11 beside its 20 spares. A later change that must
+stay metal-only should not read nets of the decision stage's critical paths.
+
+12.2 Spare cells left
+---------------------
+
+The spares that ECO D took and those that are left, as make spare-check read
+them on the f1125_d layouts, are listed below. A spare counts as left while
+every input is on its kit's tie and its output is open. The gates taken are
+named by the cells they now are, since the ECO rules let a spare take another
+cell of the same pins (an OR3x1 on an AND3x1's place, say).
+
+==============  ==========================================  ==============  ============
+Level           Taken by ECO D                              Gates left      Flops left
+==============  ==========================================  ==============  ============
+pair slice      18 gates (7 AND2x2, 1 AND3x1, 2 AO21x1,     114 of 132      6 of 8
+                2 AO32x1, 2 INVx1, 1 NOR2x1, 1 OR2x2,
+                1 OR3x1, 1 XOR2x2) and 2 flops
+mesh port unit  none                                        276 of 276      16 of 16
+top             none                                        84 of 84        8 of 8
+==============  ==========================================  ==============  ============
+
+A change of ECO D's size needs about 40 gates and 7 flops in the slice. The
+114 gates left would hold its logic, but only 6 spare flops are left, and as
+ECO D showed, logic that reads the decision stage's critical nets cannot close
+888 ps on spares that lie 8 to 10 um from it. Such a change needs the ECO
+rules. The mesh port unit and the top keep all their spares.
+
+12.3 Partition budgets and their context
+----------------------------------------
+
+The partition budgets of specification 18.3 stay as they are in f1125_d. They
+were read again on the f1125_d layouts off flat timing (make eco-d-budgets,
+the flow's extraction), and the classes whose context lies outside its budget
+are listed below, with the figure that the context has. Times are in ps
+against the partition's mean clock arrival: the latest input arrival or the
+time that the top takes behind an output at SS, and the earliest input
+arrival at FF.
+
+==============  ==========================  ===========  ==============
+Partition       Class                       Budget       Context
+==============  ==========================  ===========  ==============
+pair slice      core inputs, earliest       0            -41.3 (SS), -22.7 (FF)
+pair slice      sts outputs                 590          605.2
+pair slice      scan inputs                 355; 0       545.4; -11.0
+mesh port unit  mesh outputs                615          621.4
+mesh port unit  mesh inputs, earliest       0            -44.9 (SS), -28.7 (FF)
+mesh port unit  spine inputs, earliest      5            3.2 (FF)
+mesh port unit  scan inputs                 355; 0       383.1; -44.7
+==============  ==========================  ===========  ==============
+
+Every other class lies inside its budget, among them the slice's core outputs
+at 615.4 against 625 ps. A partition judged alone against these budgets
+therefore passes where its context is harder, and the paths that cross these
+pins are judged whole instead: by flat timing over the three levels, which
+passes with at least 3 ps of hold at FF, and by the top's whole sign-off run
+(both in the f1125_d release run, run release_4). An integrator who times a
+delivered partition alone should take the context figures above in place of
+the budgets. The scan inputs matter in shift mode only, which flat timing
+also covers.

@@ -1464,9 +1464,14 @@ turn_wait      pair_slice  [4:0]  0      consecutive registered held cycles, as 
 turn_hold_due  pair_slice  1      0      1 in the hand-over cycle
 =============  ==========  =====  =====  ==============================================
 
-ECO D is laid out as a metal-only change on release 2.0's routed pair slices,
-with 7 of each slice's 8 spare flops and gates from its spare kits (section
-18.6), and the layout is recorded with its runs.
+ECO D was first laid out as a metal-only change on release 2.0's routed pair
+slice, on the spare cells of section 18.6 alone. Three attempts missed 888 ps
+by 3 to 10 ps: the count's held condition reads both cores' readiness, which
+the slice has only on the decision stage's critical nets, and the two spare
+kits and two spare flops nearest to that logic lie 8 to 10 um from it. ECO D
+is therefore laid under the ECO rules of this section, on release 2.0's slice
+with its floorplan, pins, SRAM places and clock tree kept: 41 cells changed
+(0.19%), no base cell moved, 20 spares used (run eco_d_1).
 
 ECO D's runs are listed below, with ECO C's test=tracker_turn_threshold, whose
 expectation ECO D changes for revision f1125_d. Each but test=tracker_turn_skid

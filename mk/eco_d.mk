@@ -159,3 +159,20 @@ ECO_D_SIGNOFF_ITEMS  = rtl:eco-d-rtl-all:1 \
                        signoff-partitions:signoff-run-$(ECO_D_REVISION)-partitions:2 \
                        signoff-zingel_cds:signoff-run-zingel_cds_f1125_d:1 \
                        checks:eco-d-checks:1
+
+# --------------------------------------------------------------
+# Metal-only attempt
+# --------------------------------------------------------------
+
+# The metal-only stage's GDS and cell count, and the XOR of its base
+# layers against the f1125 slice's, for the record of the attempt
+.PHONY: eco-d-metal-check
+eco-d-metal-check: eco-rtl-$(ECO_D_REVISION)
+	@$(MAKE) --no-print-directory $(ECO_D_DIR_metal)/pair_slice/final/pair_slice.gds eco-count-pair_slice \
+	  $(ECO_D_VARS) ECO_D_MODE=metal
+	@$(MAKE) --no-print-directory gds-base-xor GDS_XOR_LEVELS=pair_slice
+
+# The partition budgets read off f1125_d's flat sessions
+.PHONY: eco-d-budgets
+eco-d-budgets: $(ECO_D_REVISION)-rtl
+	@$(MAKE) --no-print-directory eco-port-budgets $(ECO_D_CHECK_VARS)
