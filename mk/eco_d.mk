@@ -104,7 +104,7 @@ eco-d-start-check:
 # ECO adds and moves cells.
 # The registers that ECO D put on spare flops, as its log names them
 ECO_D_SPARE_FLOPS = $(shell sed -n 's/^eco: register \(.*\) on spare_f.*/\1/p' $(ECO_D_DIR)/pair_slice/logs/eco.log \
-    2>/dev/null | sed 's/\\\[/?/g; s/\\\]/?/g')
+    2>/dev/null | sed 's/\\\[/?/g; s/\\\]/?/g; s/[$$].*/*/')
 
 ECO_D_CHECK_VARS = $(ECO_D_VARS) CONSTRAINTS=constraints/$(GRADE) FLOW_GRADE=$(GRADE) \
     XCHECK_FCLK_NS=$(GRADE_PERIOD) FLAT_HOLD_MIN_PS=$(GRADE_HOLD_MIN_PS)

@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
 
     set taken_flop 0
     foreach pattern [setting ECO_REGISTERS {}] {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern [string map {\\ {}} $name]]} {
             set taken_flop 1
         }
     }
