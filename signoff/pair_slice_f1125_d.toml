@@ -27,12 +27,13 @@ gds   = "$layout/pair_slice.gds"
 # adds the cells that it needs and may size, buffer and move cells for
 # timing, within the specification's 2% (make eco-count-pair_slice). Its
 # seven registers are clocked from existing fclk leaf buffers, which
-# adds a sink to each of those leaves.
+# adds a sink to each of those leaves. Two of them are spare flops, which
+# take the registers' names, so their spare names leave the tree's list.
 [frozen]
 start  = "$base/pair_slice.def"
 keep   = ["outline", "pins", "pin_order", "clock_tree"]
-except = ["turn_held_q*", "turn_wait*", "turn_hold_due*"]
-reason = "ECO D adds seven registers, turn_held_q, turn_wait[4:0] and turn_hold_due, each clocked from an existing fclk leaf buffer, which adds one sink to that leaf; the clock tree's cells and places are unchanged"
+except = ["turn_held_q*", "turn_wait*", "turn_hold_due*", "spare_f*"]
+reason = "ECO D adds seven registers, turn_held_q, turn_wait[4:0] and turn_hold_due, each clocked from an existing fclk leaf buffer, which adds one sink to that leaf; two of them are spare flops renamed to the registers they hold; the clock tree's buffers and places are unchanged"
 
 # --------------------------------------------------------------
 # Bench runs of the ECOs
