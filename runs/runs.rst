@@ -50,6 +50,8 @@ f1125_1 (888 ps)          mesh_port_unit  route         -103.9                  
 f1125_2 (888 ps)          pair_slice      sign-off      +35.3    0      +0.3     0         0      3,445
 f1125_2 (888 ps)          mesh_port_unit  sign-off      +37.5    0      +4.5     0         0      7,585
 f1125_2 (888 ps)          zingel_cds      sign-off      +17.6    0      +10.4    0         0      1,705
+eco_d_1 (metal-only)      pair_slice      finish        -9.7     -9.7   -1.6     0         0
+eco_d_1 (ECO rules)       pair_slice      finish        +31.6    0      +6.6     0         0
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -115,6 +117,8 @@ The runs that changed the flow have records of their own:
 * release_3: release 2.0, revision f1125 built and signed off from a clean
   checkout at becf710 in 114 minutes.
 * handoff_7: the hand-off of release 2.0 and its check.
+* eco_d_1: ECO D on release 2.0's slice, three metal-only attempts on its
+  spare cells, and the layout under the ECO rules that closed.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
