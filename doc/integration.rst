@@ -761,9 +761,10 @@ mesh port unit  scan inputs                 355; 0       383.1; -44.7
 Every other class lies inside its budget, among them the slice's core outputs
 at 615.4 against 625 ps. A partition judged alone against these budgets
 therefore passes where its context is harder, and the paths that cross these
-pins are judged whole instead: by flat timing over the three levels, which
-passes with at least 3 ps of hold at FF, and by the top's whole sign-off run
-(both in the f1125_d release run, run release_4). An integrator who times a
-delivered partition alone should take the context figures above in place of
-the budgets. The scan inputs matter in shift mode only, which flat timing
-also covers.
+pins are judged whole instead, by flat timing over the three levels, which
+passed on the f1125_d layouts with at least 3 ps of hold at FF, setup at least
+0 and both modes on the flow's extraction (make eco-d-checks). The top's whole
+sign-off run of f1125_d has not been completed (run release_4). An integrator
+who times a delivered partition alone should take the context figures above
+in place of the budgets. The scan inputs matter in shift mode only, which
+flat timing also covers.

@@ -1697,6 +1697,13 @@ bench run stray_merge found such an answer in the merged flags (interface,
 section 4.4). ECO C (section 13.4) is a patch to the frozen RTL, after the
 bench run tracker_share found core 1 of a split pair held back without bound.
 
+Release 2.1, revision f1125_d with ECO D (section 13.5), is not named yet. Its
+release run from commit 4dcd950 rebuilt f1125's layouts equal to release
+2.0's and laid ECO D, but the slice's sign-off failed the mutant bar, which at
+a release counts the locked bench alone: one of the mutants drawn lands in
+ECO D's held condition, which only ECO D's own runs reach, and those fail
+under the sign-off command's own build of the bench (run release_4).
+
 Release 2.0 is commit becf710. One make signoff with release bars, from a
 clean checkout of that commit, built revision f1125 from synthesis at 888 ps
 (section 18) and passed the sign-off command at every level of it

@@ -119,6 +119,8 @@ The runs that changed the flow have records of their own:
 * handoff_7: the hand-off of release 2.0 and its check.
 * eco_d_1: ECO D on release 2.0's slice, three metal-only attempts on its
   spare cells, and the layout under the ECO rules that closed.
+* release_4: the release run of f1125_d at 4dcd950, which failed the
+  slice's mutant bar and was stopped.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

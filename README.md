@@ -15,6 +15,22 @@ levels: the top `zingel_cds`, four `pair_slice` partitions and one
 
 ## Status
 
+- **Release 2.1** (revision f1125_d, f1125 with ECO D in every pair slice) is
+  not named yet. ECO D is specified (specification 13.5, interface 3.4),
+  reviewed (design review RD-1 to RD-5), patched and tested: its four runs
+  that test the hand-over fail on f1125, all 29 runs pass on f1125_d, its 11
+  hand-made mutants are caught, and the slice pipeline model checks both
+  bounds. It is laid under the ECO rules on release 2.0's slice (41 cells
+  changed, no base cell moved, equal to its RTL by eqcheck; run eco_d_1), its
+  metal-only form having missed 888 ps by 3.4 ps at best. The release run at
+  commit 4dcd950 rebuilt f1125's layouts equal to release 2.0's and laid ECO
+  D, but the slice's sign-off failed: at a release the mutant bar counts the
+  locked bench alone, 25 of 30 where 26 are needed, because one drawn mutant
+  lands in ECO D's logic that only ECO D's runs reach, and those fail under
+  the sign-off command's own build of the bench (run release_4). The
+  slice's other 28 checks passed (+35.0 ps setup at SS, +0.9 ps hold at
+  FF). `make handoff` is set to deliver f1125_d, and delivers f1125 with
+  `HANDOFF_REVISIONS=f1125` until then.
 - **Release 2.0** is commit becf710 (run release_3). Revision f1125, the
   RTL of A + B + C built from synthesis at 888 ps for the SoC's 1.125 GHz
   speed grade, pin-compatible with release 1.1: SIGNOFF PASS at every level
@@ -37,6 +53,8 @@ levels: the top `zingel_cds`, four `pair_slice` partitions and one
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
+  - release 2.1: the slice's mutant bar at release and its record (run
+    release_4); the top's sign-off of f1125_d not run
   - at 888 ps, three partition budget readings outside their budgets, the
     slice's shift-mode hold of +0.3 ps on a control input, and 109 surplus
     hold cells on core outputs (runs f1125_1, f1125_2, port_buffers_1)
@@ -246,7 +264,15 @@ its largest accepted depth of 64. Neither was padded or cut.
   Verilator build tracker_turn_threshold fails from its first check and
   tracker_turn_skid crashes, for a cause not yet found. They pass in the
   project's simulator and Verilator benches, which CI runs, and grade ECO D's
-  eleven mutants there.
+  eleven mutants there. At a release the mutant bar counts the locked bench
+  alone, which cannot reach ECO D's logic, so the f1125_d slice reaches 25 of
+  30 caught against 26 needed (run release_4). Until ECO D's runs pass in the
+  sign-off command's own bench and can join the design's run list, f1125_d
+  cannot pass its slice's sign-off with release bars. The locked tb/pending
+  is the command's one list of open items and cannot take a row for it.
+- The f1125_d slice has no committed record: its development run with
+  --record failed on the same mutant bar, and its figures were not committed.
+  The top's whole sign-off run of f1125_d was not made.
 - ECO D's clears of its count at RESTART, a mode switch and frst_n cannot be
   seen at the ports (design review RD-2); a probe of the project's own runs
   reads the registers there, and the mutant without the RESTART and switch
