@@ -98,3 +98,8 @@ f1125_d (eqcheck, exit 0). The seven registers take their clocks from fclk
 leaf buffers of the ungated tree within 20 um, the leaf whose arrival lies
 nearest to the turn register's, and each joins an fclk scan chain ahead of
 a flop clocked no later than itself.
+
+.. figure:: pair_slice_f1125_d.png
+
+   The f1125_d slice with ECO D laid under the ECO rules (layout of this run,
+   byte-identical to run release_4's).
