@@ -3,18 +3,20 @@
 # ==============================================================
 
 ECO_REV_ROOT    := $(BUILD)/eco
-ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125 f1125_d
+ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125 f1125_d f1125_r
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
 ECO_PATCH_C     ?= eco/eco_c.rtl.patch
 ECO_PATCH_F1125 ?= $(wildcard eco/f1125.rtl.patch)
 ECO_PATCH_D     ?= eco/eco_d.rtl.patch
+ECO_PATCH_R     ?= $(wildcard eco/repairs.rtl.patch)
 ECO_REV_TB      := $(sort $(wildcard tb/*))
 ECO_TB_PATCH_A  ?= eco/eco_a.tb.patch
 ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
 ECO_TB_PATCH_C  ?= eco/eco_c.tb.patch
 ECO_TB_PATCH_D  ?= eco/eco_d.tb.patch
+ECO_TB_PATCH_R  ?= $(wildcard eco/repairs.tb.patch)
 REVISION        ?= eco
 
 # Patches of each revision, in the order they are applied. Release 1.0
@@ -36,6 +38,11 @@ ECO_REV_PATCHES_f1125      = $(ECO_PATCH_A) $(ECO_PATCH_B) $(ECO_PATCH_C) $(ECO_
 # only follow C. Revision f1125_d is f1125 with D.
 ECO_REV_PATCHES_f1125_d    = $(ECO_REV_PATCHES_f1125) $(ECO_PATCH_D)
 
+# Revision f1125_r is f1125_d with the repairs of the RESTART snoop hold,
+# the split-mode response queue and the reset synchronizers, laid out
+# again from synthesis at the grade's period.
+ECO_REV_PATCHES_f1125_r    = $(ECO_REV_PATCHES_f1125_d) $(ECO_PATCH_R)
+
 ECO_REV_TB_PATCHES_base   :=
 ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
 ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
@@ -45,12 +52,14 @@ ECO_REV_TB_PATCHES_eco_ac  = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_f1125_d = $(ECO_REV_TB_PATCHES_f1125) $(ECO_TB_PATCH_D)
+ECO_REV_TB_PATCHES_f1125_r = $(ECO_REV_TB_PATCHES_f1125_d) $(ECO_TB_PATCH_R)
 
 # Bench files of a revision that only the project's own runs compile, after
 # the bench. ECO D's probe reads the count registers inside the slices, and
 # the sign-off bench must not reach inside the design, so its design and
 # configuration files never list the probe.
 ECO_REV_PROBES_f1125_d     = tb/zingel_cds_eco_d_probe.sv
+ECO_REV_PROBES_f1125_r     = $(ECO_REV_PROBES_f1125_d)
 
 # Bench runs that each ECO adds to the design's list, written as the
 # bench's run list writes them (@ for a space). The sign-off design
@@ -59,6 +68,8 @@ ECO_RUNS_A      := +test=credit_threshold@+seed=13 +test=drain_full_rate@+seed=1
 ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
 ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20 +test=tracker_turn_threshold@+seed=21 +test=tracker_turn_lag@+seed=22
 ECO_RUNS_D      := +test=tracker_turn_skid@+seed=23 +test=tracker_turn_hold_restart@+seed=24 +test=tracker_turn_hold_switch@+seed=25 +test=tracker_turn_hold_reset@+seed=26
+# The runs of the repairs, which fail on f1125_d
+ECO_RUNS_R      ?=
 
 ECO_REV_RUNS_base         :=
 ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)
@@ -69,6 +80,7 @@ ECO_REV_RUNS_eco_ac        = $(ECO_RUNS_A) $(ECO_RUNS_C)
 ECO_REV_RUNS_eco_abc       = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 ECO_REV_RUNS_f1125         = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 ECO_REV_RUNS_f1125_d       = $(ECO_REV_RUNS_f1125) $(ECO_RUNS_D)
+ECO_REV_RUNS_f1125_r       = $(ECO_REV_RUNS_f1125_d) $(ECO_RUNS_R)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.
