@@ -22,9 +22,20 @@ CI_PARALLEL := \
   bench-pair_slice_f1125:signoff-only-pair_slice_f1125 \
   bench-mesh_port_unit_f1125:signoff-only-mesh_port_unit_f1125 \
   bench-pair_slice_f1125_d:signoff-only-pair_slice_f1125_d \
-  bench-zingel_cds_f1125_d:signoff-only-zingel_cds_f1125_d
+  bench-zingel_cds_f1125_d:signoff-only-zingel_cds_f1125_d \
+  bench-zingel_cds_f1125_r:signoff-only-zingel_cds_f1125_r \
+  bench-pair_slice_f1125_r:signoff-only-pair_slice_f1125_r \
+  bench-mesh_port_unit_f1125_r:signoff-only-mesh_port_unit_f1125_r
 
 CI_SERIAL := \
+  flow-pair_slice_f1125_r:f1125_r-global-pair_slice \
+  equiv-pair_slice_f1125_r:f1125_r-equiv-pair_slice \
+  early-pair_slice_f1125_r:f1125_r-early-pair_slice \
+  early-mesh_port_unit_f1125_r:f1125_r-early-mesh_port_unit \
+  early-zingel_cds_f1125_r:f1125_r-early-zingel_cds \
+  bench-f1125_r:ci-bench-f1125_r \
+  reset-sync-check:reset-sync-check \
+  reset-sync-check-selftest:reset-sync-check-selftest \
   flow-pair_slice:global-pair_slice \
   equiv-pair_slice:equiv-pair_slice \
   floorplan-check-pair_slice:check-floorplan-pair_slice \
@@ -55,7 +66,7 @@ CI_SERIAL := \
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory $(GRADE)-rtl $(ECO_D_REVISION)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 \
+	@$(MAKE) --no-print-directory $(GRADE)-rtl $(ECO_D_REVISION)-rtl $(REPAIR)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 \
 	  || { cat $(CI_LOG)/grade-rtl.log; exit 1; }
 	@for step in $(CI_PARALLEL); do \
 	  name=$${step%%:*}; target=$${step#*:}; \
@@ -109,10 +120,14 @@ endef
 CI_GRADE_SIGNOFF := $(addsuffix _f1125,$(LEVELS)) pair_slice_f1125_d zingel_cds_f1125_d
 $(foreach name,$(CI_GRADE_SIGNOFF),$(eval $(call signoff_only_grade,$(name))))
 
+# The revision that make handoff delivers is judged on coverage and the
+# drawn mutants of its own RTL, as the base is.
+$(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level)_f1125_r)))
+
 # --------------------------------------------------------------
 # Bench of the release 1.1 revisions and the grade
 # --------------------------------------------------------------
 
-.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d
-ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d: ci-bench-%:
+.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r
+ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r: ci-bench-%:
 	@$(MAKE) --no-print-directory bench-eco REVISION=$*

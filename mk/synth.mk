@@ -101,7 +101,8 @@ equiv-pair_slice: $(BUILD)/pair_slice/synth/pair_slice.v
 # Early sign-off
 # --------------------------------------------------------------
 
-# A level is judged on its placed DEF where the flow has written one
+# A level is judged on its placed DEF where the flow has written one,
+# by the configuration of the revision being built
 EARLY_DEF = $(BUILD)/$(1)/place.def
 
 .PHONY: early
@@ -113,7 +114,7 @@ early-$(1): $(BUILD)/$(1)/synth/$(1).v
 	@database=$(call EARLY_DEF,$(1)); \
 	[ -f $$$$database ] || database=$(BUILD)/$(1)/synth/$(1).v; \
 	echo "early sign-off of $(1) on $$$$database"; \
-	signoff run signoff/$(1).toml -j $(SYNTH_THREADS) --early $$$$database --out $(BUILD)/signoff/early_$(1)
+	signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml -j $(SYNTH_THREADS) --early $$$$database --out $(BUILD)/signoff/early_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
