@@ -90,11 +90,11 @@ set_output_delay {*}$island -max 1600 $island_scan_out
 set_output_delay {*}$island -min 0    $island_scan_out
 
 # --------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # --------------------------------------------------------------
 
-# frst_n and srst_n reach only the asynchronous pins of reset_sync, so
-# the wire is bounded to one fclk period and removal is not checked.
+# frst_n and srst_n reach only reset_sync, so the wire is bounded to
+# one fclk period and takes no hold check.
 set_max_delay 888 -from [get_ports {frst_n srst_n}]
 set_false_path -hold -from [get_ports {frst_n srst_n}]
 

@@ -200,6 +200,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A reset synchronizer without an asynchronous pin settles stage by
+# stage while the reset is held, so its flops take the value at D one
+# round at a time, a round for each stage.
+set sync_flops {}
+foreach pattern [expr {[info exists reset_sync_flops] ? $reset_sync_flops : {}}] {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm D] ne "NULL"
+                && [$inst findITerm RESETN] eq "NULL" && [$inst findITerm SETN] eq "NULL"} {
+            lappend sync_flops $inst
+        }
+    }
+}
+for {set round 0} {$round < [llength $sync_flops]} {incr round} {
+    set settled 0
+    foreach inst $sync_flops {
+        set name  [$inst getName]
+        set value [sta::pin_sim_logic_value [get_pins $name/D]]
+        if {$value ni {0 1}} {
+            continue
+        }
+        if {[$inst findITerm QN] ne "NULL"} {
+            set output [get_pins $name/QN]
+            set value  [expr {1 - $value}]
+        } else {
+            set output [get_pins $name/Q]
+        }
+        if {[sta::pin_sim_logic_value $output] ne $value} {
+            set_case_analysis $value $output
+            lappend reset_cases $output
+            incr settled
+        }
+    }
+    if {$settled == 0} {
+        break
+    }
+}
+
 set resets {}
 dict for {clock flops} $domains {
     foreach inst $flops {

@@ -49,6 +49,7 @@ set sram_power_w         0.003
 
 set scan_chains          {fclk 1 sclk 1}
 set scan_skip            {*stage1*}
+set reset_sync_flops     {*rst*_sync*stage*}
 set scan_enable          scan_en
 set scan_fanout          32
 set scan_band            5.4
