@@ -22,18 +22,20 @@ gds   = "$layout/pair_slice.gds"
 # Frozen against the starting layout
 # --------------------------------------------------------------
 
-# The outline, the pins and the clock tree stay as routed. The metal-only
-# form of D missed 888 ps, so D takes spares within 20 um of its logic,
-# adds the cells that it needs and may size, buffer and move cells for
-# timing, within the specification's 2% (make eco-count-pair_slice). Its
-# seven registers are clocked from existing fclk leaf buffers, which
-# adds a sink to each of those leaves. Two of them are spare flops, which
-# take the registers' names, so their spare names leave the tree's list.
+# The outline, the pins, the placement and the clock tree stay as
+# routed. The metal-only form of D missed 888 ps, so D takes spares
+# within 20 um of its logic and adds the cells that it needs, within the
+# specification's 2% (make eco-count-pair_slice). Its seven registers are
+# clocked from existing fclk leaf buffers, which adds a sink to each of
+# those leaves. Two of them are the spare flops spare_f2 and spare_f3,
+# which take the registers' names, and legalization moved two of the
+# spare gates that D uses by less than a micron.
 [frozen]
 start  = "$base/pair_slice.def"
-keep   = ["outline", "pins", "pin_order", "clock_tree"]
-except = ["turn_held_q*", "turn_wait*", "turn_hold_due*", "spare_f*"]
-reason = "ECO D adds seven registers, turn_held_q, turn_wait[4:0] and turn_hold_due, each clocked from an existing fclk leaf buffer, which adds one sink to that leaf; two of them are spare flops renamed to the registers they hold; the clock tree's buffers and places are unchanged"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["turn_held_q*", "turn_wait*", "turn_hold_due*", "spare_f2_SDFHx1", "spare_f3_SDFHx1",
+          "spare_6_4_OR2x2", "spare_7_8_XOR2x2"]
+reason = "ECO D adds seven registers, turn_held_q, turn_wait[4:0] and turn_hold_due, each clocked from an existing fclk leaf buffer; two of them are the spare flops spare_f2 and spare_f3 renamed to the registers they hold, and the spare gates spare_6_4_OR2x2 and spare_7_8_XOR2x2 that D uses moved by less than a micron in legalization; no other start cell moved and the clock tree's buffers and places are unchanged"
 
 # --------------------------------------------------------------
 # Bench runs of the ECOs
