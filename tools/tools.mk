@@ -38,3 +38,7 @@ SIM_FOUR_STATE = $(SIM) --top
 # The same on netlists, with the cells' timing left out, so that a
 # netlist runs from X with the kit's cell models
 SIM_GATES      = $(SIM) -nospecify --top
+
+# One probe run as $(call SIM_PROBE,SOURCES.f,TOP), run and build on
+# PROBE_THREADS threads
+SIM_PROBE      = $(SIM) --threads $(PROBE_THREADS) --build-threads $(PROBE_THREADS) --top-module $2 -f $1
