@@ -143,10 +143,11 @@ Every pair starts in split mode with L = 1. The cluster must also start its
 pairs in split mode.
 
 The cores of a pair must be reset together with frst_n, because the block
-assumes that each core holds 4 credits on every input channel after reset. A
-restart after a fence also needs both cores of one pair held in reset without
-frst_n, so the chip provides a reset of each pair's cores under software
-control.
+assumes that each core holds 4 credits on every input channel after reset. The
+mesh side of each port is reset with frst_n, like the cores, because the block
+then takes each mesh port to hold its full credit count. A restart after a
+fence also needs both cores of one pair held in reset without frst_n, so the
+chip provides a reset of each pair's cores under software control.
 
 4 Obligations of the cores
 ==========================
@@ -176,16 +177,19 @@ writes                    a write of len + 1 beats is followed by len + 1 write-
                           flits on the same core, in the request's cycle or later
 request share             release 1.0 only (revisions base and eco): in split mode,
                           while core 1 of a pair has requests to send, core 0 must
-                          send at most 2 requests in any 8 cycles. At that rate
-                          core 1 waited at most 69 cycles for the mesh with the
-                          tracker full, against a bound of 365, and at 3 in 8 up to
-                          453 cycles. At full rate core 1 gets no request credit at
-                          all (runs tracker_share_1 and tracker_share_2). The limit
-                          was measured with reads of 1 to 4 beats. A stream of
+                          send at most 2 requests in any 8 cycles. The rule
+                          shortens core 1's wait and does not bound it. With the
+                          tracker full and reads of 1 to 4 beats answered 14 to 20
+                          cycles after the request, at 8 response beats in 10
+                          cycles, core 1 waited up to 113 cycles for the mesh over
+                          52 runs (run tracker_share_3). With core 0 at 3 requests
+                          in 8 cycles it waited up to 1,033 cycles (run
+                          tracker_share_2), and with core 0 at full rate it gets no
+                          request credit at all (run tracker_share_1). A stream of
                           4-beat reads alone frees fewer than 2 tracker entries in
-                          8 cycles, and the limit is not shown to hold for it.
-                          Release 1.1 (revisions eco_c and eco_abc) shares the
-                          tracker by turns (ECO C) and has no such rule
+                          8 cycles and was not run. Release 1.1 (revisions eco_c
+                          and eco_abc) shares the tracker by turns (ECO C) and has
+                          no such rule
 ========================  ============================================================
 
 4.2 Mode switch
@@ -209,12 +213,13 @@ switch. Offsets are those of the AHB-Lite port, and p is the pair.
 5. Write PAIR_CTRL (0x10) with the pair's RESUME bit. The block releases the held
    snoops and, in lockstep, turns the compare on.
 
-A PAIR_MODEp write while the pair shows SWITCHING or WAIT_RESUME gets an ERROR
-response and has no effect, and a RESUME bit for a pair that is not in
-WAIT_RESUME is ignored. A mismatch during a switch fences the pair. Depending on
-when it comes, the switch either waits for RESTART and then completes, or
-completes with the pair fenced in WAIT_RESUME. Software then restarts the pair
-(section 4.3) and writes RESUME as the Zingel-CDS interface, section 6, gives.
+A PAIR_MODEp write while the pair shows SWITCHING or WAIT_RESUME, or right
+behind its RESUME write, gets an ERROR response and has no effect, and a RESUME
+bit for a pair that is not in WAIT_RESUME is ignored. A mismatch during a
+switch fences the pair. Depending on when it comes, the switch either waits for
+RESTART and then completes, or completes with the pair fenced in WAIT_RESUME.
+Software then restarts the pair (section 4.3) and writes RESUME as the
+Zingel-CDS interface, section 6, gives.
 
 4.3 Restart after a fence
 -------------------------
@@ -248,12 +253,16 @@ credits                   the mesh starts with 8 rsp and 8 snp credits for every
                           and takes 16 req, wdat and srsp credits as held by the
                           block. It returns link credits on each channel independently
                           of the other channels and of protocol state
+reset                     the mesh side of each port is reset with frst_n, like the
+                          cores (section 3.2)
 order between channels    flits of one agent keep their order on each channel. The
                           order between channels is free, so a write's data can reach
                           the mesh before its request
 mesh IDs                  a response carries the mesh ID of its request. A read is
                           answered by len + 1 flits and a write or dataless request by
-                          one, and the flit with last = 1 ends the transaction
+                          one, and the flit with last = 1 ends the transaction. The
+                          mesh answers a write only after it has taken all of its data
+                          beats
 snoop IDs                 snoops outstanding on one port carry different 6-bit IDs,
                           and a snoop carries a mask of target agents
 agents                    in split mode each core is its own agent, and the home

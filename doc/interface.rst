@@ -70,12 +70,13 @@ aggregator, so srst_n clears them and frst_n alone keeps them.
 The fclk logic leaves reset on the second rising edge of fclk after frst_n
 rises. From the cycle that follows that edge the block accepts transfers on
 every port, and each core and each mesh port is taken to hold its full credit
-count (section 3.4). While frst_n is low and until that edge every credit and
-valid output is 0, every flit presented is ignored, and AHB-Lite transfers
-complete with OKAY and no effect. The aggregator likewise leaves reset on the
-second rising edge of each clock after srst_n rises; while it is in reset,
-FAULT_STATUS reads 0, FAULT_CLEAR writes have no effect, and si_fault and
-si_fault_status are 0 from the second rising edge of sclk after srst_n falls.
+count (section 3.4). From the edge at which the reset acts until the block
+leaves reset, every credit and valid output is 0, every flit presented is
+ignored, and AHB-Lite transfers complete with OKAY, read data 0 and no effect.
+The aggregator likewise leaves reset on the second rising edge of each clock
+after srst_n rises; while it is in reset, FAULT_STATUS reads 0, FAULT_CLEAR
+writes have no effect, and si_fault and si_fault_status are 0 from the second
+rising edge of sclk after srst_n falls.
 
 frst_n is asynchronous, and its reset acts at the first rising edge of fclk at
 which frst_n is low. A transfer whose address phase ends at that edge or later,
@@ -142,7 +143,7 @@ Bits       Field   Meaning
 A write of len + 1 beats is followed by exactly len + 1 write-data flits on the
 same core, presented in the request's cycle or later, in the order of the
 writes. A read is answered by len + 1 response flits, and a write or dataless
-request by one.
+request by one. The txn IDs of a core's outstanding requests must differ.
 
 The response flit is given below.
 
@@ -177,9 +178,10 @@ Bits       Field   Meaning
 ---------------------------
 
 Each core of the pair is its own agent. Agent 0 is core 2p and agent 1 is core
-2p+1. Every flit of a core leaves on mesh port p in the order in which the core
-sent it on that channel. The block may interleave the two cores' bundles in
-any order, so the order between the cores is free. Every flit leaves with its
+2p+1. Every request and write-data flit of a core leaves on mesh port p in the
+order in which the core sent it on that channel. Merged snoop responses leave
+as section 4.4 gives. The block may interleave the two cores' bundles in any
+order, so the order between the cores is free. Every flit leaves with its
 core's agent number. A core's request flit leaves with its txn field replaced
 by a mesh ID (section 4.3) and every other field unchanged. Write data and
 snoop responses leave unchanged.
@@ -290,14 +292,17 @@ The pair is one agent, agent 0, and core 2p leads. The cluster delays every
 input of the checker, core 2p+1, by L cycles, so the checker presents in cycle
 t + L the bundle that the lead presented in cycle t. Every output of the block
 to core 2p+1 equals, in the same cycle, its output to core 2p: credits,
-responses and snoops. The checker's rsp_credit and snp_credit are ignored.
+responses and snoops. The checker's rsp_credit and snp_credit are ignored, and
+so are its copies of the lead's pulses that come after a switch to split mode.
 
 Every cycle the checker's bundle is compared with the lead's bundle of L cycles
 earlier, empty cycles included. The two are equal when all three valid bits are
 equal and the payload of every valid flit is equal. The payload of a flit whose
 valid is 0 is not compared. An unequal pair of bundles is a mismatch: it
 latches the pair's fault and fences the pair (section 3.6). A missing, extra or
-late copy is therefore a mismatch too.
+late copy is therefore a mismatch too. A lead flit that is discarded for want of
+a credit is a protocol error (section 7). Its checker copy is compared with it
+as presented, so it raises no mismatch, and nothing is issued for it.
 
 A lead bundle leaves on the mesh only after its checker copy has compared
 equal. Latency in lockstep counts from the checker's copy.
@@ -311,13 +316,21 @@ A mismatch fences the pair at once. While the pair is fenced:
 * a write whose request has been issued but whose data beats have not all been
   issued is completed on the mesh with its remaining beats, each with data 0 and
   byte enables 0;
-* every snoop to the pair that has not been answered, and every new one, is
-  answered on the mesh exactly once with a response whose poison bit is 1 and
-  other flags 0, without reaching the cores and without core credits; any snoop
-  response that the cores send is discarded;
+* every snoop to the pair that targets one of its agents and has not been
+  answered, and every new one, is answered on the mesh exactly once with a
+  response whose poison bit is 1, whose other bits of [15:6] are 0, and whose
+  srsp_agents are the agents that the snoop targets, without reaching the cores
+  and without core credits; any snoop response that the cores send is
+  discarded;
 * every response for the pair is accepted and discarded, without reaching the
   cores and without core credits;
 * flits from the cores are discarded and no credit is returned to them.
+
+Let t be the cycle in which the checker bundle that mismatched was presented.
+From cycle t + 3 no response or snoop reaches a core of the pair. Bundles that
+compared equal still leave on the mesh until cycle t + 5, and none leaves after
+it. Without a backlog these are the bundles whose checker copies were presented
+up to cycle t - 2, and every later one is dropped.
 
 Once no transaction of the pair is outstanding and every completion beat has
 left, PAIR_STATUS shows FENCE_IDLE. Restart is a joint procedure. Software
@@ -325,8 +338,11 @@ holds both cores in reset, waits for FENCE_IDLE, and writes the pair's RESTART
 bit in PAIR_CTRL. The block then empties the pair's buffer and compare history,
 takes each core to hold 4 credits on every input channel, takes itself to hold
 4 rsp and 4 snp credits for each core, and clears the fence. Software then
-releases the cores. A RESTART bit for a pair that is not FENCE_IDLE is ignored.
-If a mode switch was in progress, it goes on as section 6 gives.
+releases the cores. A RESTART bit is taken only if a PAIR_STATUS read whose
+address phase is the write's data phase would show FENCE_IDLE for the pair, and
+is ignored otherwise. It is also ignored in the two cycles after a RESTART that
+was taken, while FENCE_IDLE still shows. If a mode switch was in progress, it
+goes on as section 6 gives.
 
 3.7 Order between responses and snoops
 --------------------------------------
@@ -336,7 +352,9 @@ response for that core is delivered to the core in a later cycle than that
 response. A snoop
 and a response that enter in the same cycle may reach the core in either order.
 Responses to one core are delivered in the order in which they entered the
-mesh port, and so are snoops.
+mesh port, and so are snoops. The pair's snoops reach its cores in the order in
+which they entered, so in split mode a core that holds its snp credits also
+holds back the other core's snoops.
 
 4 Mesh ports
 ============
@@ -397,11 +415,13 @@ Each targeted agent answers once: in split mode one response from each targeted
 core, in lockstep one response from the pair, which the lead sends and the
 checker copies. The block merges the answers into one snoop response on the
 mesh, with the snoop's ID, bits [15:6] ORed over the answers, and srsp_agents
-equal to the agents that it answers for. A snoop that targets no agent is
-answered at once with flags 0 and srsp_agents 0, and reaches no core. Snoop IDs
-of outstanding snoops on one mesh port must differ. A snoop response from a
-core whose snoop ID has no answer pending from that core's agent is discarded
-and raises no fault. Merged responses of
+equal to the agents that it answers for. A snoop that targets no agent reaches
+no core and is answered with flags 0 and srsp_agents 0, also while the pair is
+fenced. Like a merged response it waits for an srsp credit, 4 cycles after it
+enters when uncontended, and while a switch holds the pair's snoops it is held
+with them until RESUME. Snoop IDs of outstanding snoops on one mesh port must
+differ. A snoop response from a core whose snoop ID has no answer pending from
+that core's agent is discarded and raises no fault. Merged responses of
 different snoops may leave in any order.
 
 5 Latency and throughput
@@ -421,7 +441,12 @@ mesh to core: snoop                  5        none
 
 Each pair slice passes one bundle a cycle, so a sustained stream of one write
 data flit a cycle on each pair carries 64 bytes a cycle in all, or 68 GB/s at
-1.0625 GHz. In split mode the two cores of a pair share that rate.
+1.0625 GHz. In split mode the two cores of a pair share that rate while both
+send at full rate. When they send less, each core's own credit loop sets its
+rate, and core 2p gets no credit while flits of core 2p+1 wait for the buffer's
+write port (section 3.4), so the pair carries less than a bundle a cycle. With
+each core offering 0.55 write beats a cycle, a pair carried 0.97 bundles and
+0.90 write beats a cycle (run split_rate_1).
 
 6 Mode switch
 =============
@@ -435,8 +460,10 @@ credit counts equal across the switch.
 3. The block stops returning request credits of the pair and keeps returning
    write-data and snoop-response credits. Once no request of the pair is
    outstanding and its buffer is empty, the block holds new snoops for the pair
-   at mesh port p, and returns the withheld request credits until each core
-   holds 4.
+   at mesh port p, together with any that have not yet passed its mask stage,
+   such as one just released by RESUME, and masks them under the new mode when
+   it releases them. It also returns the withheld request credits until each
+   core holds 4.
 4. The pair is drained when, in addition, no snoop of the pair is between the
    mesh port and its merged response, and each core holds 4 credits on every
    input channel and has returned every rsp and snp credit. The block then
@@ -450,9 +477,13 @@ Let w be the first cycle in which the address phase of a PAIR_STATUS read
 shows WAIT_RESUME for the pair. The last checker bundle that the switch
 compares is the one presented in cycle w - 1. From cycle w up to the data
 phase of the RESUME write, a flit from either core of the pair is a protocol
-error and is discarded, unless the pair is fenced. A write to PAIR_MODEp while
-the pair shows SWITCHING or WAIT_RESUME gets an ERROR response and has no
-effect. A RESUME bit for a pair that is not in WAIT_RESUME is ignored. After
+error and is discarded, unless the pair is fenced. Its credit is neither
+returned nor counted as spent, so until frst_n or a restart the block takes
+one flit more on that channel than the core holds credits for, without an
+ERROR. A write to PAIR_MODEp gets an ERROR response and has no effect when a
+read with the same address phase would show SWITCHING or WAIT_RESUME for the
+pair, and also when its address phase is the data phase of the pair's RESUME
+write. A RESUME bit for a pair that is not in WAIT_RESUME is ignored. After
 reset every pair is in split mode with L = 1, and shows neither SWITCHING nor
 WAIT_RESUME.
 
@@ -495,6 +526,11 @@ ERROR        a protocol error: a flit from a core or the mesh with no credit, a
              flit from a core while the pair waits for RESUME, or a response
              with a mesh ID that is not in use
 ===========  ===============================================================
+
+A cause shows in FAULT_STATUS from the read whose address phase is t + 2,
+where t is the cycle in which the flit that raised it was presented: the
+checker bundle for MISMATCH (section 8.5), and for ERROR the flit from the
+core or the response or snoop from the mesh.
 
 7.2 Safety-island outputs
 -------------------------
@@ -554,10 +590,12 @@ ahb_hresp       out    1      0 OKAY, 1 ERROR
 
 A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are 1 in its
 address phase. OKAY transfers have no wait state: read data is driven and
-write data is taken in the next cycle. A transfer whose ahb_hsize is not 2 or
-whose address is not word-aligned, and a refused PAIR_MODE write, get a
-two-cycle ERROR response (ahb_hreadyout 0 then 1, ahb_hresp 1 in both) and have
-no effect. Addresses not listed read 0 and ignore writes with OKAY.
+write data is taken in the next cycle. A write takes effect at the end of its
+data phase, and a read whose address phase is that data phase returns what the
+write left. A transfer whose ahb_hsize is not 2 or whose address is not
+word-aligned, and a refused PAIR_MODE write, get a two-cycle ERROR response
+(ahb_hreadyout 0 then 1, ahb_hresp 1 in both) and have no effect. Addresses not
+listed read 0 and ignore writes with OKAY.
 
 8.2 Register map
 ----------------
@@ -599,6 +637,16 @@ Bit    Name         Meaning
 6      FENCE_IDLE   fenced, and nothing of the pair is outstanding
 7      rsvd         0
 =====  ===========  ====================================================
+
+Let t be the cycle in which the checker bundle that mismatched was presented,
+and e the cycle in which the last response of the pair enters mesh port p.
+FENCED shows from the read whose address phase is t + 3. FENCE_IDLE shows from
+the read whose address phase is e + 7, once every completion beat has left,
+and no earlier than FENCED. Responses that wait in the block for core rsp
+credits when the fence comes are discarded one a cycle, so with k of them
+FENCE_IDLE shows no earlier than the read whose address phase is t + 3 + k.
+After RESTART, with r the data phase of the RESTART write, FENCE_IDLE reads 0
+from the read whose address phase is r + 3 and FENCED from r + 4.
 
 8.4 Conflicts
 -------------

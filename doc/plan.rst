@@ -97,9 +97,10 @@ core req, wdat, srsp (each)         4       4 a core      slice credit flop, cor
                                                           slice decision stage
 core rsp, snp (each)                3       4 a core      slice output register, core credit
                                                           register, slice port register
-mesh req, wdat (each)               8 + m   16 a port     issue register, spine, mesh port input,
-                                                          remap, mesh port output, mesh (m cycles),
-                                                          mesh port input, spine, slice counter
+mesh req, wdat (each)               9 + m   16 a port     decision stage, issue register, spine,
+                                                          mesh port input, remap, mesh port output,
+                                                          mesh (m cycles), mesh port input, spine,
+                                                          slice counter
 mesh srsp                           3 + m   16 a port     merged response register to the mesh and
                                                           back to the mesh port unit's counter
 mesh rsp                            10      8 a port      mesh, mesh port input, ID lookup, output,
@@ -117,10 +118,11 @@ loop with one to spare.
 
 On the mesh side, m is the number of cycles that the mesh takes from the flit
 at its input to the credit at its output, at least 2. The 16 request and
-write-data credits of each port cover m up to 8 at one flit a cycle. The mesh
-port unit holds the mesh's snoop-response credits itself, and its merge table
-of 64 entries, indexed by snoop ID, always has room for the slices' answers, so
-a slice issues snoop responses without mesh credits.
+write-data credits of each port cover m up to 7 at one flit a cycle, and carry
+16 flits in 17 cycles at m = 8. The mesh port unit holds the mesh's
+snoop-response credits itself, and its merge table of 64 entries, indexed by
+snoop ID, always has room for the slices' answers, so a slice issues snoop
+responses without mesh credits.
 
 The mesh holds 8 rsp and 8 snp credits for each port, which cover loops of 8
 cycles. The response loop is 10 cycles and the snoop loop 9, so a sustained
@@ -264,13 +266,13 @@ every decision, so core 0 takes each entry in the cycle after its release and
 the count never reaches 2. The bench run tracker_share shows it: with both
 cores of a split pair sending reads at full rate, core 1 sent no request to
 the mesh for the whole 2,000-cycle window while core 0 sent 722 (run
-tracker_share_1). With core 0 held to 2 requests in any 8 cycles, core 1
-waited at most 69 cycles for the mesh, and the integration notes give that
-limit to the cluster for release 1.0 (run tracker_share_2). ECO C gives the
-last free entry to the two cores by turns and bounds the wait of both (section
-13.4). ECO D limits how long the entry is kept for a core that its queue
-threshold holds back (section 13.5). The statement above that core 1 cannot be
-starved concerns the write port only.
+tracker_share_1). With core 0 held to 2 requests in any 8 cycles, core 1's
+wait for the mesh is shorter but not bounded, and the integration notes give
+that limit to the cluster for release 1.0 (runs tracker_share_2 and
+tracker_share_3). ECO C gives the last free entry to the two cores by turns
+and bounds the wait of both (section 13.4). ECO D limits how long the entry is
+kept for a core that its queue threshold holds back (section 13.5). The
+statement above that core 1 cannot be starved concerns the write port only.
 
 Credits reserve buffer space when they are returned. In split mode each core
 reserves at most 12 entries (4 credits on 3 channels) of its 32, and in
@@ -331,7 +333,10 @@ owner core, or to both cores in lockstep, when the core holds an rsp credit.
 The response queue is dequeued in order for each core, so a core that waits for
 a credit does not hold back the other core's responses. A snoop goes to each
 core in its dn_snp_cores mask, and its entry is freed when all its targets have
-taken it. In lockstep the lead's credits are used and the checker's ignored.
+taken it. The snoop queue has one head for both cores, so the pair's snoops
+reach its cores in the order in which they entered, and in split mode a core
+that holds its snp credits also holds back the other core's snoops. In lockstep
+the lead's credits are used and the checker's ignored.
 
 A snoop that enters the mesh port at least one cycle after a response for the
 same core is delivered after it (the Zingel-CDS interface, section 3.7). The
@@ -371,8 +376,8 @@ split           01          core 2p                 1
 split           10          core 2p+1               1
 split           11          both                    2
 lockstep        x1          both                    1
-split           00          none                    0, answered at once
-lockstep        x0          none                    0, answered at once
+split           00          none                    0, answered by the port
+lockstep        x0          none                    0, answered by the port
 ==============  ==========  ======================  ================
 
 The merge table has one entry for each snoop ID. It counts the answers against

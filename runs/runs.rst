@@ -121,6 +121,11 @@ The runs that changed the flow have records of their own:
   spare cells, and the layout under the ECO rules that closed.
 * release_4: the release run of f1125_d at 4dcd950, which failed the
   slice's mutant bar and was stopped.
+* tracker_share_3: core 1's wait under release 1.0's request share rule over
+  52 runs of each release 1.0 revision, shorter than at full rate and not
+  bounded by the rule.
+* split_rate_1: the rate of a split pair whose cores send below full rate,
+  less than a bundle a cycle while the two offer more.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

@@ -74,9 +74,9 @@ levels: the top `zingel_cds`, four `pair_slice` partitions and one
   - the bump pattern is a model (run zingel_cds_ir_2), dead old-cone gates and
     few spares remain (run eco_c_1), and the SRAM views are typical only
   - models checked only at small sizes (runs model_split_1, and the
-    protocol models' section 5), and a discarded read's credit unchecked
-  - release 1.0's core-1 starvation (runs tracker_share_1 and
-    tracker_share_2)
+    protocol models' section 5)
+  - release 1.0's core-1 starvation (runs tracker_share_1 to
+    tracker_share_3)
 
 Release 2.0 is the 1.125 GHz speed grade (specification, section 18). The
 timing plan lists the worst path of each class at 888 ps from release 1.1's
@@ -232,9 +232,10 @@ its largest accepted depth of 64. Neither was padded or cut.
 - Release 1.0 (revisions base and eco) keeps core 0's priority for the last
   tracker entry, which holds core 1's requests back without bound while core
   0 keeps the tracker full (bench run tracker_share, run tracker_share_1), so
-  the cluster must hold core 0 to 2 requests in any 8 cycles there
-  (integration notes, section 4.1, run tracker_share_2). Release 1.1 cures it
-  with ECO C, whose runs pass on both revisions.
+  the cluster must hold core 0 to 2 requests in any 8 cycles there, which
+  shortens core 1's wait and does not bound it (integration notes, section
+  4.1, runs tracker_share_2 and tracker_share_3). Release 1.1 cures it with
+  ECO C, whose runs pass on both revisions.
 - In releases 1.1 and 2.0, ECO C keeps the last free tracker entry for the
   core whose turn it is while that core is owed a request credit, even while
   its queue threshold holds the credit back. If the mesh withholds that core's
@@ -280,11 +281,11 @@ its largest accepted depth of 64. Neither was padded or cut.
   plus one release when it becomes ready in a hand-over cycle (RD-4), which no
   run singles out. The slice pipeline model does not catch a count that runs
   while the other core is not ready (Zingel-CDS protocol models, 3.6).
-- The bench does not check whether a request credit spent on a read that is
-  discarded as a protocol error at the end of a switch is returned, since the
-  interface leaves it open, and the reference model leaves a mismatch in the
-  last two cycles before frst_n acts to the next register reads; only
-  test=drain_flag_fault checks that case exactly.
+- The bench does not check that the credit of a flit discarded between w and
+  the RESUME write is neither returned nor counted as spent (interface,
+  section 6); only a directed run outside the bench showed it. The reference
+  model leaves a mismatch in the last two cycles before frst_n acts to the
+  next register reads; only test=drain_flag_fault checks that case exactly.
 - The slice pipeline model checks ECO C's rule in split mode at thresholds 1
   and 5 (queues of 3 and 6 entries), the latter without the liveness property
   and without snoop responses; the restart, the mode switch, the drain and the
@@ -343,6 +344,7 @@ f1125_d. Its last line is the tally of the steps.
 |---|---|
 | `make bench` | all testbench runs in the simulator (`make bench-verilator` as the sign-off command builds them) |
 | `make bench-probe` | the runs listed in tb/pending, which fail on the current RTL and stay out of the design's run list |
+| `make probe-share-wait`, `make probe-split-rate` | measurements outside the design's run list: core 1's wait under release 1.0's request share rule (run tracker_share_3), and the rate of a split pair whose cores send below full rate (run split_rate_1) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
