@@ -65,7 +65,7 @@
   "flow": {
     "config": "mk/repair.mk",
     "sdc": [
-      "constraints/f1125/zingel_cds.func.sdc"
+      "constraints/f1125_r/zingel_cds.func.sdc"
     ]
   },
   "goal": null,

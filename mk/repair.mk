@@ -5,8 +5,10 @@
 # Revision f1125_r is f1125_d's RTL with the repairs of the RESTART
 # snoop hold, the split-mode response queue and the reset synchronizers.
 # The repairs change the slice and the top, so every level is built
-# again from synthesis at the grade's period, with the grade's
-# constraints and settings and release 1.1's pins, under build/f1125_r.
+# again from synthesis at the grade's period, with the grade's settings
+# and release 1.1's pins, under build/f1125_r. Its constraints are the
+# grade's but for the top's resets, which now enter a sampling first
+# stage (constraints/f1125_r).
 # Its sign-off runs are named LEVEL_f1125_r, and make f1125_r-TARGET
 # runs any target of mk/flow.mk and mk/checks.mk there.
 REPAIR          := f1125_r
@@ -14,7 +16,7 @@ REPAIR_BUILD    := $(BUILD)/$(REPAIR)
 REPAIR_RTL_DIR  := $(ECO_REV_ROOT)/$(REPAIR)/rtl
 REPAIR_THREADS  ?= $(GRADE_THREADS)
 
-REPAIR_VARS = BUILD=$(REPAIR_BUILD) CONSTRAINTS=constraints/$(GRADE) FLOW_GRADE=$(GRADE) \
+REPAIR_VARS = BUILD=$(REPAIR_BUILD) CONSTRAINTS=constraints/$(REPAIR) FLOW_GRADE=$(GRADE) \
     'RTL_FILES=$$(sort $$(wildcard $(REPAIR_RTL_DIR)/*.v))' FLOW_THREADS=$(REPAIR_THREADS) \
     SIGNOFF_ROOT=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(REPAIR) XCHECK_FCLK_NS=$(GRADE_PERIOD) \
     XCHECK_SOURCE=$(REPAIR_RTL_DIR)/zingel_cds.v \

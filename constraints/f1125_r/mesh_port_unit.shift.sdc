@@ -1,0 +1,1 @@
+../f1125/mesh_port_unit.shift.sdc

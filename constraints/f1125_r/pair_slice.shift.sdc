@@ -1,0 +1,1 @@
+../f1125/pair_slice.shift.sdc
