@@ -4,8 +4,8 @@
 
 HANDOFF            := $(BUILD)/handoff
 HANDOFF_CHECK_DIR  := $(BUILD)/handoff_check
-HANDOFF_REVISIONS  ?= f1125_d
-HANDOFF_ALL        := base eco eco_c eco_abc f1125 f1125_d
+HANDOFF_REVISIONS  ?= f1125_r
+HANDOFF_ALL        := base eco eco_c eco_abc f1125 f1125_d f1125_r
 HANDOFF_LEVELS     ?= $(LEVELS)
 HANDOFF_MODES      := func shift
 HANDOFF_THREADS    ?= 3
@@ -60,7 +60,7 @@ HANDOFF_SIGNOFF_f1125_mesh_port_unit  ?= $(BUILD)/signoff/mesh_port_unit_f1125
 HANDOFF_SIGNOFF_f1125_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_f1125
 HANDOFF_CONSTRAINTS_f1125             := constraints/f1125
 
-# Revision f1125_d (release 2.1) is f1125 with ECO D on its slice. Its
+# Revision f1125_d is f1125 with ECO D on its slice. Its
 # slice and carried top lie under build/f1125_d; its mesh port unit is
 # f1125's. The grade's constraints hold unchanged.
 HANDOFF_LAYOUT_f1125_d_pair_slice      ?= $(BUILD)/f1125_d/pair_slice
@@ -70,6 +70,17 @@ HANDOFF_SIGNOFF_f1125_d_pair_slice     ?= $(BUILD)/signoff/pair_slice_f1125_d
 HANDOFF_SIGNOFF_f1125_d_mesh_port_unit ?= $(HANDOFF_SIGNOFF_f1125_mesh_port_unit)
 HANDOFF_SIGNOFF_f1125_d_zingel_cds     ?= $(BUILD)/signoff/zingel_cds_f1125_d
 HANDOFF_CONSTRAINTS_f1125_d            := constraints/f1125
+
+# Revision f1125_r is f1125_d's RTL with the repairs, every level laid
+# out again from synthesis under build/f1125_r, with the grade's
+# constraints but for the top's resets.
+HANDOFF_LAYOUT_f1125_r_pair_slice      ?= $(BUILD)/f1125_r/pair_slice
+HANDOFF_LAYOUT_f1125_r_mesh_port_unit  ?= $(BUILD)/f1125_r/mesh_port_unit
+HANDOFF_LAYOUT_f1125_r_zingel_cds      ?= $(BUILD)/f1125_r/zingel_cds
+HANDOFF_SIGNOFF_f1125_r_pair_slice     ?= $(BUILD)/signoff/pair_slice_f1125_r
+HANDOFF_SIGNOFF_f1125_r_mesh_port_unit ?= $(BUILD)/signoff/mesh_port_unit_f1125_r
+HANDOFF_SIGNOFF_f1125_r_zingel_cds     ?= $(BUILD)/signoff/zingel_cds_f1125_r
+HANDOFF_CONSTRAINTS_f1125_r            := constraints/f1125_r
 
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \

@@ -85,8 +85,10 @@ eco-c-checks: $(addprefix eco-c-checks-,$(RELEASE_REVISIONS))
 # make signoff
 # --------------------------------------------------------------
 
-# Release 2.1 builds revision f1125 from synthesis, lays ECO D on it and
-# judges every level of f1125_d (mk/eco_d.mk). Release 2.0, which judges
-# f1125 itself (GRADE_SIGNOFF_ITEMS), and releases 1.0 and 1.1 are built
-# and judged by make signoff at their own commits.
-SIGNOFF_ITEMS := $(ECO_D_SIGNOFF_ITEMS)
+# make signoff builds revision f1125_r from synthesis and judges every
+# level of it with the own checks (mk/repair.mk). The ECO D route from
+# release 2.0's layouts to f1125_d stays as ECO_D_SIGNOFF_ITEMS
+# (mk/eco_d.mk). Release 2.0, which judges f1125 itself
+# (GRADE_SIGNOFF_ITEMS), and releases 1.0 and 1.1 are built and judged
+# by make signoff at their own commits.
+SIGNOFF_ITEMS = $(REPAIR_SIGNOFF_ITEMS)
