@@ -148,18 +148,21 @@ RE-1   A mismatch of a checker bundle presented in   serious   The case is speci
        fenced the pair after the controller had                and 8.4). PAIR_STATUS shows WAIT_RESUME and   orders),
        judged the drain complete. The switch went              FENCED together, RESUME is taken and leaves   test=drain_flag
        on to WAIT_RESUME while fenced, with the                the pair fenced, and RESTART is taken once    (window end, RESUME
-       cores' credit counts unequal. The interface             FENCE_IDLE shows, so software restarts and    before RESTART)
-       said that a fenced switch completes after               resumes in either order. The review's
-       RESTART and left RESUME on a fenced pair                proposal to ignore RESUME while fenced would
-       open. The mode controller does this in every            change the frozen controller and is not
-       revision.                                               taken. Test to add: the window-end case of
-                                                               test=drain_flag with RESUME written before
-                                                               RESTART, expecting FENCED without
-                                                               WAIT_RESUME after RESUME, then RESTART, a
-                                                               full credit count on each core and a further
-                                                               switch that completes, and the same two
-                                                               orders on the base revision, where the flag
-                                                               reads 0.
+       cores' credit counts unequal. The interface             FENCE_IDLE shows, in RUN or WAIT_RESUME, and  before RESTART)
+       said that a fenced switch completes after               leaves the pair in WAIT_RESUME, so software
+       RESTART and left RESUME on a fenced pair                restarts the pair and then writes RESUME.
+       open. The mode controller does this in every            The review's proposal to ignore RESUME while
+       revision.                                               fenced would change the frozen controller
+                                                               and is not taken. Test to add: the
+                                                               window-end case of test=drain_flag with
+                                                               RESUME written before RESTART, expecting
+                                                               FENCED without WAIT_RESUME after RESUME,
+                                                               then RESTART and WAIT_RESUME until a second
+                                                               RESUME, a full credit count on each core and
+                                                               a further switch that completes, and the
+                                                               same two orders on the base revision, where
+                                                               the flag reads 0 and no second RESUME is
+                                                               needed.
 
 RE-2   The ECO B revisions failed the base           serious   The RTL follows 13.2, and the bench is        test=switch,
        test=switch, whose fence cases in DRAIN and             brought to it. The ECO B bench patch clears   test=drain_flag,
@@ -209,31 +212,36 @@ RE-5   frst_n during a drain with a mismatch in      minor     No such register 
        after the controller's reset while the flag             cycle that this edge ends, so a mismatch is
        stayed 0, against the interface.                        latched with its flag or lost with it
                                                                (13.2). The interface ends the window at the
-                                                               reset: a checker bundle of cycle t is
-                                                               compared only if frst_n is high at the edges
-                                                               ending t and t + 1 (Zingel-CDS interface,
-                                                               sections 2.2 and 8.5). No RTL change. Test
-                                                               to add: a lockstep pair in DRAIN, an extra
-                                                               checker flit presented in cycle t, and
-                                                               frst_n falling in t + 1 (MISMATCH and FLAG
-                                                               both 0 after the reset) or in t + 2 (both
-                                                               1).
+                                                               reset. A checker bundle of cycle t is
+                                                               compared only if the reset has not acted at
+                                                               the edges ending t and t + 1 (Zingel-CDS
+                                                               interface, sections 2.2 and 8.5). In
+                                                               revision f1125_r this means that frst_n is
+                                                               high at the edges ending t - 2 and t - 1. No
+                                                               RTL change. Test to add: a lockstep pair in
+                                                               DRAIN, an extra checker flit presented in
+                                                               cycle t, and frst_n falling in t - 1
+                                                               (MISMATCH and FLAG both 0 after the reset)
+                                                               or in t (both 1) on f1125_r, and in t + 1 or
+                                                               t + 2 on the revisions up to f1125_d.
 
 RE-6   A DRAIN_FLAG or FAULT_CLEAR write whose data  minor     The outcome is set by the edge at which the   test=drain_flag_fault
        phase met frst_n had an undefined outcome.              reset acts, and the interface now gives it    (frst_n in the address
                                                                (Zingel-CDS interface, sections 2.2, 8.4 and  and data phases)
                                                                8.5). A write whose address phase ends
-                                                               before the first edge with frst_n low takes
-                                                               effect, because its strobe is reset only at
-                                                               that edge and the aggregator not at all. A
-                                                               later one has none. The bench changes frst_n
-                                                               away from the clock edge, so the review's
-                                                               proposal to accept either outcome is not
-                                                               needed. Test to add: with FLAG[p] and
-                                                               MISMATCH of pair p set, a DRAIN_FLAG write
-                                                               and a FAULT_CLEAR write with frst_n falling
-                                                               in the data phase (both cleared after the
-                                                               reset) and in the address phase (both kept).
+                                                               before that edge takes effect, because its
+                                                               strobe is reset only at that edge and the
+                                                               aggregator not at all. A later one has none.
+                                                               The bench changes frst_n away from the clock
+                                                               edge, so the review's proposal to accept
+                                                               either outcome is not needed. Test to add:
+                                                               with FLAG[p] and MISMATCH of pair p set, a
+                                                               DRAIN_FLAG write and a FAULT_CLEAR write
+                                                               with frst_n falling in the data phase (both
+                                                               cleared after the reset) and in the address
+                                                               phase (both kept) on the revisions up to
+                                                               f1125_d, and two cycles earlier in each case
+                                                               on f1125_r.
 
 RE-7   The specification had the flag ORed into the  minor     The RTL patch adds no gate. The registered    test=drain_flag_fault
        fault bit ahead of the synchronizer. The OR             flag joins the condition that starts the

@@ -113,9 +113,10 @@ yet, so the top's figures above are those of the layout before it.
 frst_n and srst_n are asynchronous, active low and must be free of glitches.
 They may come from any source and be asserted alone, together or in any order.
 A reset applied with a clock stopped takes effect when the clock starts, and
-its length counts from then. The minimum length of each reset and what it acts
-on are listed below (the Zingel-CDS interface, section 2.2, derived in the
-Zingel-CDS specification, section 6.2).
+its length counts from then. After power-up the block's outputs are undefined
+until the third rising edge of fclk at which frst_n is low. The minimum length
+of each reset and what it acts on are listed below (the Zingel-CDS interface,
+section 2.2, derived in the Zingel-CDS specification, section 6.2).
 
 ======  ===========================  ==========  ==================================  ==================================
 Reset   Minimum length               In func     Resets                              Keeps
@@ -218,8 +219,8 @@ behind its RESUME write, gets an ERROR response and has no effect, and a RESUME
 bit for a pair that is not in WAIT_RESUME is ignored. A mismatch during a
 switch fences the pair. Depending on when it comes, the switch either waits for
 RESTART and then completes, or completes with the pair fenced in WAIT_RESUME.
-Software then restarts the pair (section 4.3) and writes RESUME as the
-Zingel-CDS interface, section 6, gives.
+Software then restarts the pair (section 4.3) and writes its RESUME once byte p
+shows WAIT_RESUME, as the Zingel-CDS interface, section 6, gives.
 
 4.3 Restart after a fence
 -------------------------
@@ -232,14 +233,19 @@ The pair is brought back by the sequence below.
 2. Poll PAIR_STATUS until byte p shows FENCE_IDLE.
 3. Write PAIR_CTRL with the pair's RESTART bit. The block empties the pair's
    buffer and compare history, takes each core to hold 4 credits on every input
-   channel, and clears the fence.
+   channel, clears the fence and holds the pair's snoops.
 4. Release both cores of the pair together.
+5. Write PAIR_CTRL with the pair's RESUME bit. The held snoops reach the cores
+   from the fifth cycle after the data phase of this write.
 
-A RESTART bit for a pair that is not FENCE_IDLE is ignored. The fault that the
-mismatch latched stays in FAULT_STATUS and on si_fault_status until software
-clears it with FAULT_CLEAR (0x1C). In the revisions with ECO B (eco and
-eco_abc) a mismatch during a switch's drain also needs DRAIN_FLAG cleared
-(section 10.1).
+Outside a mode switch, PAIR_STATUS byte p shows WAIT_RESUME from step 3 to step
+5, and a PAIR_MODEp write gets an ERROR response. A flit from either core in
+that time is a protocol error, so the cores must not send before step 5. A
+RESTART bit for a pair that is not FENCE_IDLE is ignored, and RESUME must be
+written apart from RESTART. The fault that the mismatch latched stays in
+FAULT_STATUS and on si_fault_status until software clears it with FAULT_CLEAR
+(0x1C). In the revisions with ECO B (eco and eco_abc) a mismatch during a
+switch's drain also needs DRAIN_FLAG cleared (section 10.1).
 
 5 Obligations of the mesh
 =========================

@@ -49,9 +49,10 @@ and fclk and sclk come from the tester at 100 MHz.
 2.2 Resets
 ----------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in the clock domain that they reset. The minimum length of each is
-stated below, and both may be asserted together or alone in any order.
+Both resets are asynchronous inputs. Each is sampled by a two-stage
+synchronizer in the clock domain that it resets, on assertion as on release.
+The minimum length of each is stated below, and both may be asserted together
+or alone in any order.
 
 ======  ===============================  ========================================  ========================================
 Reset   Minimum length                   Resets                                    Keeps
@@ -67,23 +68,27 @@ every latched fault, on both sides, and sets si_fault and si_fault_status to 0.
 In the ECO B revision the drain-mismatch flags (section 8.5) belong to the
 aggregator, so srst_n clears them and frst_n alone keeps them.
 
-The fclk logic leaves reset on the second rising edge of fclk after frst_n
-rises. From the cycle that follows that edge the block accepts transfers on
-every port, and each core and each mesh port is taken to hold its full credit
-count (section 3.4). From the edge at which the reset acts until the block
-leaves reset, every credit and valid output is 0, every flit presented is
-ignored, and AHB-Lite transfers complete with OKAY, read data 0 and no effect.
-The aggregator likewise leaves reset on the second rising edge of each clock
-after srst_n rises; while it is in reset, FAULT_STATUS reads 0, FAULT_CLEAR
-writes have no effect, and si_fault and si_fault_status are 0 from the second
-rising edge of sclk after srst_n falls.
+The fclk logic is in reset at a rising edge k of fclk exactly when frst_n was
+low at the rising edge k - 2. The reset therefore acts first at the third
+rising edge of fclk at which frst_n is low, and last at the second rising edge
+of fclk after frst_n rises. Each side of the aggregator follows the same rule
+with srst_n and its own clock, fclk or sclk. In the two cycles before the reset
+first acts the block runs on, and after power-up its outputs are undefined
+until then. From the cycle that follows the last reset edge the block accepts
+transfers on every port, and each core and each mesh port is taken to hold its
+full credit count (section 3.4). From the first reset edge until the last one,
+every credit and valid output is 0, every flit presented is ignored, and
+AHB-Lite transfers complete with OKAY, read data 0 and no effect. While the
+aggregator is in reset, FAULT_STATUS reads 0 and FAULT_CLEAR writes have no
+effect, and si_fault and si_fault_status are 0 from the third rising edge of
+sclk at which srst_n is low.
 
-frst_n is asynchronous, and its reset acts at the first rising edge of fclk at
-which frst_n is low. A transfer whose address phase ends at that edge or later,
-until the block leaves reset, has no effect. A FAULT_CLEAR or DRAIN_FLAG write
-whose address phase ends before that edge takes effect in its data phase even
-when frst_n falls during it, because the aggregator is not reset. A write to
-any other register in that case is undone by the reset. Flits that a core
+In the rest of this document, the edge at which the reset acts is the first
+reset edge given above. A transfer whose address phase ends at that edge or
+later, until the block leaves reset, has no effect. A FAULT_CLEAR or DRAIN_FLAG
+write whose address phase ends before that edge takes effect in its data phase
+even when frst_n falls during it, because the aggregator is not reset. A write
+to any other register in that case is undone by the reset. Flits that a core
 presents in the cycle that ends at that edge, or in the cycle before it, are
 dropped like those presented during the reset, and a lockstep compare of them
 raises no mismatch. A bench must change frst_n away from the rising edge of
@@ -334,15 +339,41 @@ up to cycle t - 2, and every later one is dropped.
 
 Once no transaction of the pair is outstanding and every completion beat has
 left, PAIR_STATUS shows FENCE_IDLE. Restart is a joint procedure. Software
-holds both cores in reset, waits for FENCE_IDLE, and writes the pair's RESTART
-bit in PAIR_CTRL. The block then empties the pair's buffer and compare history,
-takes each core to hold 4 credits on every input channel, takes itself to hold
-4 rsp and 4 snp credits for each core, and clears the fence. Software then
-releases the cores. A RESTART bit is taken only if a PAIR_STATUS read whose
-address phase is the write's data phase would show FENCE_IDLE for the pair, and
-is ignored otherwise. It is also ignored in the two cycles after a RESTART that
-was taken, while FENCE_IDLE still shows. If a mode switch was in progress, it
-goes on as section 6 gives.
+holds both cores in reset, waits for FENCE_IDLE, writes the pair's RESTART bit
+in PAIR_CTRL, releases the cores and then writes the pair's RESUME bit. On the
+RESTART the block empties the pair's buffer and compare history, takes each
+core to hold 4 credits on every input channel, takes itself to hold 4 rsp and 4
+snp credits for each core, and clears the fence. A RESTART bit is taken only if
+a PAIR_STATUS read whose address phase is the write's data phase would show
+FENCE_IDLE for the pair, and is ignored otherwise. It is also ignored in the
+two cycles after a RESTART that was taken, while FENCE_IDLE still shows. A
+RESUME bit in the same write as a RESTART bit that is taken is ignored.
+
+A RESTART holds the pair's new snoops at mesh port p from the cycle in which
+the fence stops answering them until the pair's next RESUME, in whatever state
+it is taken. Taken while the pair is not switching, it puts the pair into
+WAIT_RESUME as the end of a switch does (section 6). The cycles of a restart in
+that case are listed below, with r the data phase of the RESTART write and u
+that of the RESUME write. FENCED and FENCE_IDLE after a RESTART are given in
+section 8.3.
+
+==========================================  ==============================================
+Event                                       Cycle
+==========================================  ==============================================
+PAIR_STATUS shows WAIT_RESUME               from the read whose address phase is r, until
+                                            RESUME
+snoop answered poisoned                     enters in r + 4 or earlier
+snoop held until RESUME                     enters in r + 5 or later
+flit from a core discarded by the fence     presented in r + 1 or earlier
+flit from a core is a protocol error        presented from r + 2 to u
+PAIR_MODEp write                            ERROR response until RESUME
+first held snoop presented to the cores     u + 5, and the others after it in order
+==========================================  ==============================================
+
+No snoop reaches the cores between the RESTART and the RESUME, so the cores may
+be released in any cycle, and every snoop is answered exactly once. If a mode
+switch was in progress, it goes on as section 6 gives, and the RESUME that ends
+the switch also ends the restart.
 
 3.7 Order between responses and snoops
 --------------------------------------
@@ -418,11 +449,11 @@ mesh, with the snoop's ID, bits [15:6] ORed over the answers, and srsp_agents
 equal to the agents that it answers for. A snoop that targets no agent reaches
 no core and is answered with flags 0 and srsp_agents 0, also while the pair is
 fenced. Like a merged response it waits for an srsp credit, 4 cycles after it
-enters when uncontended, and while a switch holds the pair's snoops it is held
-with them until RESUME. Snoop IDs of outstanding snoops on one mesh port must
-differ. A snoop response from a core whose snoop ID has no answer pending from
-that core's agent is discarded and raises no fault. Merged responses of
-different snoops may leave in any order.
+enters when uncontended, and while a switch or a RESTART holds the pair's
+snoops it is held with them until RESUME. Snoop IDs of outstanding snoops on
+one mesh port must differ. A snoop response from a core whose snoop ID has no
+answer pending from that core's agent is discarded and raises no fault. Merged
+responses of different snoops may leave in any order.
 
 5 Latency and throughput
 ========================
@@ -495,19 +526,21 @@ switch would have given if that bundle had compared equal.
   SWITCHING and FENCED, and the pair's snoops are answered poisoned (section
   3.6). After RESTART the switch goes on from step 3 and completes. The
   restarted pair is idle, so its snoops are held as soon as the fence stops
-  answering them. With r the data phase of the RESTART write, a snoop that
-  enters mesh port p in cycle r + 4 or earlier is answered poisoned, and one
-  that enters in cycle r + 5 or later is held until RESUME. No snoop reaches
-  the cores in between.
+  answering them, and they stay held while the drain goes on. With r the data
+  phase of the RESTART write, a snoop that enters mesh port p in cycle r + 4
+  or earlier is answered poisoned, and one that enters in cycle r + 5 or later
+  is held until RESUME. No snoop reaches the cores in between.
 * With t equal to w - 2 or w - 1, the fence comes too late to stop the switch.
   PAIR_STATUS shows WAIT_RESUME and FENCED together, the held snoops are
   answered poisoned, and the cores' credit counts are those of a fenced pair,
   not 4 on each channel. RESUME is taken as in any WAIT_RESUME and leaves the
   pair fenced, and RESTART is taken once the pair is FENCE_IDLE. Software
-  restarts the pair (section 3.6) and writes RESUME, in either order.
+  restarts the pair (section 3.6) and then writes RESUME. A RESUME written
+  before the RESTART is taken, and the RESTART then puts the pair back into
+  WAIT_RESUME, so a second RESUME is needed.
 
-The second outcome comes from the mode controller and is the same in every
-revision.
+The second outcome comes from the mode controller. Section 9 gives how the
+revisions up to f1125_d differ in it.
 
 7 Faults
 ========
@@ -659,8 +692,23 @@ Case                                      Outcome
 ========================================  ======================================================
 fault set and FAULT_CLEAR in one cycle    the fault stays latched
 RESTART and a new mismatch                RESTART is ignored if the pair is not FENCE_IDLE
+RESTART and RESUME in one write           RESTART is taken if the pair is FENCE_IDLE, RESUME
+                                          is not, and the pair waits in WAIT_RESUME for a
+                                          later RESUME (section 3.6)
 PAIR_MODE writes to two pairs             each pair switches on its own, in either order
-mesh responses for both cores             split mode: each core's port is independent
+mesh responses for both cores             split mode: a core without rsp credits holds back
+                                          none of the other core's responses. A response
+                                          reaches its core 6 cycles after it entered mesh
+                                          port p when that core holds an rsp credit and no
+                                          older response for a core that holds one is still
+                                          in the block. The two cores share the 8 entries
+                                          and the port's 8 mesh rsp credits, so responses
+                                          that wait for one core can take all 8, and the
+                                          mesh then waits for a credit before it sends the
+                                          other core's (specification, section 3.8). A
+                                          snoop that waits behind its core's responses
+                                          (section 3.7) also holds back the pair's later
+                                          snoops
 both cores of a split pair send           both bundles are accepted, in either order on the mesh
 unexpected snoop answer from a core       discarded, no fault (section 4.4)
 drain mismatch in a DRAIN_FLAG write      ECO B: the flag stays set (section 8.5)
@@ -669,8 +717,8 @@ FAULT_CLEAR while DRAIN_FLAG[p] is 1      ECO B: si_fault_status[p] stays set un
 mismatch in the last two compare cycles   the switch completes, and PAIR_STATUS shows
 of a switch                               WAIT_RESUME and FENCED together (section 6). ECO B:
                                           the flag stays 0
-RESUME while fenced in WAIT_RESUME        taken, and the pair stays fenced until RESTART
-                                          (section 6)
+RESUME while fenced in WAIT_RESUME        taken, and the pair stays fenced until RESTART,
+                                          which puts it back into WAIT_RESUME (section 6)
 frst_n falls in the data phase of a       the write takes effect (section 2.2)
 FAULT_CLEAR or DRAIN_FLAG write
 ========================================  ======================================================
@@ -699,10 +747,11 @@ the switch, and w is the first cycle in which the address phase of a
 PAIR_STATUS read would show WAIT_RESUME for the pair if that bundle had
 compared equal (section 6). A fence and RESTART during the drain leave the
 window open, so a mismatch after RESTART still counts. A reset by frst_n ends
-the window. A bundle is compared only if frst_n is still high at the rising
-edges of fclk that end cycles t and t + 1 (section 2.2), and a mismatch that
-is compared sets the flag by the rule above even when the reset acts at the
-next edge. A pair in split mode has no compare, so a switch from split mode
+the window. A bundle is compared only if the reset has not acted at the rising
+edges of fclk that end cycles t and t + 1, that is if frst_n was high at the
+rising edges that end cycles t - 2 and t - 1 (section 2.2), and a mismatch
+that is compared sets the flag by the rule above even when the reset acts at
+the next edge. A pair in split mode has no compare, so a switch from split mode
 never sets its flag. A mismatch outside the window is latched as MISMATCH
 alone.
 
@@ -725,9 +774,9 @@ srst_n                                          every flag is 0. While the aggre
                                                 drain mismatch is not flagged
 frst_n alone                                    every flag is kept and reads back after the reset.
                                                 A DRAIN_FLAG write whose address phase ends
-                                                before the first rising edge of fclk with frst_n
-                                                low takes effect, and a later transfer until the
-                                                block leaves reset has none (section 2.2)
+                                                before the edge at which the reset acts takes
+                                                effect, and a later transfer until the block
+                                                leaves reset has none (section 2.2)
 ==============================================  ==================================================
 
 9 Revisions
@@ -737,9 +786,9 @@ The block has a base revision and four functional ECOs, A, C and D in the pair
 slice and B in the top. ECO A, B and C can each be applied alone, and ECO D
 only after ECO C. Release 1.0 ships the base and eco (A and B), and release 1.1
 ships eco_c (base and C) and eco_abc (A, B and C). Release 2.0 ships f1125, the
-RTL of eco_abc built for an fclk of 1.125 GHz (888 ps), and revision f1125_d is
-f1125 with ECO D. The mesh port unit is the same in every revision. The
-revisions are listed below.
+RTL of eco_abc built for an fclk of 1.125 GHz (888 ps), revision f1125_d is
+f1125 with ECO D, and revision f1125_r is f1125_d with three repairs. The mesh
+port unit is the same in every revision. The revisions are listed below.
 
 ========  ==========  ======  ===============  ====================  ============================
 Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG            Last tracker
@@ -755,6 +804,8 @@ eco_abc   A + C       ECO B   4                drain-mismatch flags  by turns
 f1125     A + C       ECO B   4                drain-mismatch flags  by turns
 f1125_d   A + C + D   ECO B   4                drain-mismatch flags  by turns, handed over after
                                                                      24 held cycles
+f1125_r   A + C + D   ECO B   4                drain-mismatch flags  by turns, handed over after
+                                                                     24 held cycles
 ========  ==========  ======  ===============  ====================  ============================
 
 ECO A changes only the request credit threshold of section 3.4. The ports,
@@ -767,3 +818,14 @@ the entry goes to the other core, whose credit pulse comes 26 cycles after the
 first held cycle (section 3.4). In revision f1125_d no port changes, and the
 register map, the port timing and the latencies and throughput of section 5
 are those of f1125.
+
+In revision f1125_r a RESTART holds the pair's snoops until RESUME in every
+state (section 3.6), each core's responses leave the slice in order apart from
+the other core's (section 8.4), and both resets are sampled on assertion
+(section 2.2). The revisions up to f1125_d differ in these three. A RESTART
+taken in RUN leaves the pair in RUN and holds no snoop, so a RESUME written
+before the RESTART of a pair fenced in WAIT_RESUME returns the pair to RUN, and
+the RESTART then lets the snoops reach the cores that software holds in reset
+(section 6). The slice's responses leave in the order in which they entered, so
+a core without rsp credits holds back the other core's responses and snoops.
+A reset acts at the first rising edge of its clock at which its input is low.

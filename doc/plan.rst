@@ -327,26 +327,35 @@ Write data and snoop responses therefore make progress when requests cannot.
 3.8 Responses and snoops in the slice
 -------------------------------------
 
-The slice holds one response queue and one snoop queue of 8 entries each, in
+The slice holds one response buffer and one snoop queue of 8 entries each, in
 flops, matching the mesh's 8 rsp and 8 snp credits. A response goes to its
 owner core, or to both cores in lockstep, when the core holds an rsp credit.
-The response queue is dequeued in order for each core, so a core that waits for
-a credit does not hold back the other core's responses. A snoop goes to each
-core in its dn_snp_cores mask, and its entry is freed when all its targets have
-taken it. The snoop queue has one head for both cores, so the pair's snoops
-reach its cores in the order in which they entered, and in split mode a core
-that holds its snp credits also holds back the other core's snoops. In lockstep
-the lead's credits are used and the checker's ignored.
+The 8 entries are shared, and each core has a list of its own entries in the
+order of their arrival. The head of each list, or the input register while that
+core's list is empty, may leave when its core holds a credit, and one response
+leaves a cycle. While both cores hold a credit, or neither does, the older head
+leaves first, as from one queue, and otherwise the head whose core holds one.
+Responses to one core therefore leave in the order in which they entered, and a
+core that waits for a credit does not hold back the other core's responses.
+While the pair is fenced every head leaves, one a cycle. In lockstep every
+response is on core 0's list, the lead's credits are used and the checker's
+ignored. A snoop goes to each core in its dn_snp_cores mask, and its entry is
+freed when all its targets have taken it. The snoop queue has one head for both
+cores, so the pair's snoops reach its cores in the order in which they entered,
+and in split mode a core that holds its snp credits also holds back the other
+core's snoops.
 
 A snoop that enters the mesh port at least one cycle after a response for the
 same core is delivered after it (the Zingel-CDS interface, section 3.7). The
 response path is one cycle longer than the snoop path, so such a snoop reaches
-the slice's input register no earlier than the response. The slice presents a
-snoop to a core only in a cycle after every response for that core that reached
-its input register in the same or an earlier cycle. This holds when the
-response waits for a core credit. Snoops are not held behind responses that
-arrive later, and the cores sink responses without waiting for any flit that
-they send, so the rule cannot deadlock.
+the slice's input register no earlier than the response. The slice counts
+each core's responses apart and presents a snoop to a core only in a cycle
+after every response for that core that reached its input register in the same
+or an earlier cycle. A snoop to both cores waits for the responses of both.
+This holds when the response waits for a core credit. Snoops are not held
+behind responses that arrive later, nor behind the other core's responses, and
+the cores sink responses without waiting for any flit that they send, so the
+rule cannot deadlock.
 
 3.9 Mesh port unit
 ------------------
@@ -411,8 +420,8 @@ SWITCH       sts_idle, sts_snp_idle and           mode, lag and snoop masks chan
              sts_credits_home together while      one cycle
              sts_fenced is 0, after at least
              four cycles in HOLD
-WAIT_RESUME  the cycle after SWITCH, always       the compare is off, snoops stay held, and core
-                                                  flits are protocol errors
+WAIT_RESUME  the cycle after SWITCH, always, or   the compare is off, snoops stay held, and core
+             RESTART taken in RUN                 flits are protocol errors
 ===========  ===================================  ==================================================
 
 Each control is a register that the controller loads on the same edge as its
@@ -428,6 +437,9 @@ HOLD         1        0          1
 SWITCH       0        0          1
 WAIT_RESUME  0        0          1
 ===========  =======  =========  ============
+
+After a RESTART ctl_snp_hold is 1 in every state until the next RESUME, DRAIN
+included.
 
 The slice registers ctl_lockstep, ctl_lag, ctl_drain, ctl_run and ctl_restart
 once more, so it acts on a state one cycle after the controller enters it. Its
@@ -479,9 +491,10 @@ took sts_idle from the slice's state of the cycle before that compare, and
 sts_fenced arrives in WAIT_RESUME, which only RESUME leaves. The pair then
 waits in WAIT_RESUME while fenced, with the cores' credit counts those of a
 fenced pair. RESUME is taken as in any WAIT_RESUME and leaves the pair fenced
-in RUN, and RESTART is taken in WAIT_RESUME once the pair is FENCE_IDLE, so
-software restarts the pair and writes RESUME in either order. The case comes
-from the mode controller and is the same in every revision.
+in RUN. RESTART is taken in either state once the pair is FENCE_IDLE, and a
+RESTART in RUN moves the controller to WAIT_RESUME, so software restarts the
+pair and then writes RESUME, and a RESUME written first needs a second one
+after the RESTART.
 
 5 Faults
 ========
@@ -516,12 +529,12 @@ follows.
 
 sts_mismatch and sts_error are registers in the partitions, reset by frst_n,
 and reach the aggregator with no further register. A reset by frst_n acts on
-them at the first rising edge of fclk at which frst_n is low, the edge that
-also returns the mode controllers to RUN, and at that edge the aggregator still
-latches what they show in the cycle that it ends. A fault raised in the cycle
-before frst_n falls is therefore latched, together with ECO B's flag when the
-controller was then in DRAIN or HOLD. A mismatch compared in the cycle that
-this edge ends is lost, and sets neither.
+them at the edge given in section 6.1, the edge that also returns the mode
+controllers to RUN, and at that edge the aggregator still latches what they
+show in the cycle that it ends. A fault raised in the cycle before that edge is
+therefore latched, together with ECO B's flag when the controller was then in
+DRAIN or HOLD. A mismatch compared in the cycle that this edge ends is lost,
+and sets neither.
 
 The timing of si_fault_status[p] is derived below, against the interface's
 limit of 12 sclk cycles. A change crosses sync_2ff in up to 2 cycles of the
@@ -557,13 +570,20 @@ gate ahead of a synchronizer (section 13.2).
 
 frst_n resets the fclk domain and srst_n the fault aggregator on both clocks.
 What each keeps is given in the Zingel-CDS interface, section 2.2. Both resets
-are asserted asynchronously and released through reset_sync in the clock domain
-that they reset. There are three reset synchronizers, all at the north end of
-the spine column. They take frst_n on fclk, srst_n on sclk, and srst_n on fclk
-for the aggregator's fclk side. Every other flop has a synchronous reset from its
-synchronized reset, since no ASAP7 scan flop has an asynchronous one, and
-test_mode holds every synchronized reset inactive in shift. The partitions take
-frst_sync_n only.
+are sampled by reset_sync in the clock domain that they reset, on assertion as
+on release, so that each acts on every register of its domain at one clock edge
+that timing covers. A domain is in reset at a rising edge k of its clock
+exactly when its reset input was low at the rising edge k - 2. The reset
+therefore acts first at the third rising edge at which the input is low, and
+last at the second rising edge after it rises. There are three reset
+synchronizers, all at the north end of the spine column. They take frst_n on
+fclk, srst_n on sclk, and srst_n on fclk for the aggregator's fclk side. No
+flop has an asynchronous set or reset, the synchronizers' stages included,
+since no ASAP7 scan flop has one. Every other flop with a reset takes it
+synchronously from its synchronized reset. make reset-sync-check fails on any
+register with an asynchronous set or reset and on any synchronizer stage that
+anything but its clock can clear. test_mode holds every synchronized reset
+inactive in shift. The partitions take frst_sync_n only.
 
 The two resets are independent and may be asserted alone, together, or
 overlapping in any order. The effect of each case is listed below.
@@ -586,7 +606,8 @@ is ignored, and the partitions' port registers take no valid bit. AHB-Lite
 transfers complete with OKAY and no effect. A FAULT_CLEAR write while the
 aggregator's fclk side is in reset has no effect, and FAULT_STATUS reads 0. The
 first transfer is accepted in the cycle after the second rising edge of fclk
-after frst_n rises.
+after frst_n rises, and from the first reset edge until then no port accepts
+one.
 
 6.2 Minimum lengths
 -------------------
@@ -599,9 +620,7 @@ is the sum of the steps below, in cycles of each clock that it resets.
 Step           frst_n    srst_n    srst_n    Reason
                (fclk)    (sclk)    (fclk)
 =============  ========  ========  ========  ====================================================
-synchronizer   2         2         2         the two stages of reset_sync, counted as if the
-                                             reset were sampled, so that the length does not rest
-                                             on the asynchronous assertion path
+synchronizer   2         2         2         the two stages of reset_sync, which sample the reset
 reset edge     1         1         1         one edge at which every synchronous reset is taken,
                                              gated flops included
 handshakes     1         1         1         one edge for the registered signals between levels
@@ -1123,9 +1142,9 @@ and the fence then takes it back to DRAIN, where the switch waits for RESTART
 (section 4.2). A mismatch in compare cycle h or h + 1 meets the end of the
 drain. It reaches the top in SWITCH or WAIT_RESUME, is latched as MISMATCH and
 fences the pair, and the flag stays 0. The switch still completes, because
-SWITCH always moves on to WAIT_RESUME, and the pair waits there while fenced
-until software restarts it and writes RESUME, in either order (section 4.2).
-The mode controller does this in the base revision too.
+SWITCH always moves on to WAIT_RESUME, as in the base revision, and the pair
+waits there while fenced until software restarts it and then writes RESUME
+(section 4.2).
 
 The flag is not ORed into any signal and adds no gate ahead of a
 synchronizer. Its set always comes with the mismatch that sets MISMATCH in the
@@ -1150,7 +1169,7 @@ srst_n alone clears the flags. While the aggregator's fclk side is in reset,
 DRAIN_FLAG reads 0, a DRAIN_FLAG write has no effect, and a drain mismatch is
 not flagged, as no fault is latched then (section 6.1). frst_n alone keeps the
 flags, as it keeps every latched fault (the Zingel-CDS design review, DR-12).
-Its first rising edge of fclk with frst_n low returns the controllers to RUN and
+The edge at which frst_n acts (section 6.1) returns the controllers to RUN and
 the slice's sts_mismatch to 0, which ends the window. At that same edge the
 flags, like the fault latches, still take sts_mismatch and the controller state
 of the cycle that the edge ends (section 5). A mismatch is therefore latched
