@@ -120,9 +120,12 @@ endef
 CI_GRADE_SIGNOFF := $(addsuffix _f1125,$(LEVELS)) pair_slice_f1125_d zingel_cds_f1125_d
 $(foreach name,$(CI_GRADE_SIGNOFF),$(eval $(call signoff_only_grade,$(name))))
 
-# The revision that make handoff delivers is judged on coverage and the
-# drawn mutants of its own RTL, as the base is.
-$(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level)_f1125_r)))
+# The slice of the revision that make handoff delivers is judged on
+# coverage and the drawn mutants of its own RTL, as the base is. Its mesh
+# port unit and top share that RTL and bench, so they take the grade's
+# checks.
+$(eval $(call signoff_only,pair_slice_f1125_r))
+$(foreach name,mesh_port_unit_f1125_r zingel_cds_f1125_r,$(eval $(call signoff_only_grade,$(name))))
 
 # --------------------------------------------------------------
 # Bench of the release 1.1 revisions and the grade
