@@ -159,8 +159,12 @@ sts_error              out    4      one-cycle pulse on a protocol error of the 
 The top holds the spine registers, three reset synchronizers (frst_n on fclk,
 srst_n on sclk, srst_n on fclk for the fclk side of the fault aggregator), the
 AHB-Lite register block, one mode controller per pair and the fault
-aggregator. The mode controller's states are RUN, DRAIN, HOLD, SWITCH and
+aggregator. Each synchronizer samples its reset on assertion as on release, so
+the synchronized reset is a register output that reaches the partitions on a
+timed path. The mode controller's states are RUN, DRAIN, HOLD, SWITCH and
 WAIT_RESUME. In DRAIN it asserts ctl_drain; once sts_req_idle it enters HOLD
 and asserts ctl_snp_hold; once sts_idle, sts_snp_idle and sts_credits_home hold
 together it switches mode and lag in SWITCH and enters WAIT_RESUME with ctl_run
-low; RESUME returns it to RUN.
+low; RESUME returns it to RUN. A RESTART taken in RUN also enters WAIT_RESUME,
+and after a RESTART in any state ctl_snp_hold stays asserted until the next
+RESUME.
