@@ -680,10 +680,11 @@ gates and 56 flops in all, which cost 122.1 um2 and 0.13 uW of leakage.
 12 Revision f1125_d
 ===================
 
-Release 2.1 delivers revision f1125_d, revision f1125 with ECO D in every pair
-slice (the Zingel-CDS specification, section 13.5). Its ports, pins, port
-budgets, clocks and timing obligations are f1125's, so section 11 holds for
-it with the differences below. Release 2.0 stays available at its commit.
+Revision f1125_d is revision f1125 with ECO D in every pair slice (the
+Zingel-CDS specification, section 13.5). Its ports, pins, port budgets, clocks
+and timing obligations are f1125's, so section 11 holds for it with the
+differences below. It has the three faults that revision f1125_r repairs
+(section 13).
 
 12.1 What differs
 -----------------
@@ -783,3 +784,90 @@ sign-off run of f1125_d has not been completed (run release_4). An integrator
 who times a delivered partition alone should take the context figures above
 in place of the budgets. The scan inputs matter in shift mode only, which
 flat timing also covers.
+
+13 Revision f1125_r
+===================
+
+Revision f1125_r is revision f1125_d with three repairs, and make handoff
+delivers it by default. Every level was laid out again from synthesis at the
+grade's period with release 1.1's pins, so its ports, pins, port budgets,
+clocks and timing obligations are f1125's and section 11 holds for it with
+the differences below. The earlier revisions stay selectable and have the
+three faults (the Zingel-CDS interface, section 9).
+
+13.1 What differs
+-----------------
+
+The repairs change what software and the chip see in three places. A RESTART
+holds the pair's snoops until the next RESUME and takes a pair in RUN to
+WAIT_RESUME, so the restart procedure of section 4.3 ends with a RESUME
+write. In split mode each core's responses leave the slice in order apart
+from the other core's credits. Each reset acts at the third rising edge at
+which it is low, on every register of its domain at once, and leaves reset as
+before. The differences from f1125_d are listed below.
+
+=============================  ==============================================  ======================
+Item                           f1125_r                                         Given in
+=============================  ==============================================  ======================
+restart                        snoops held from r + 5 to RESUME; WAIT_RESUME   interface, 3.6 and 6;
+                               from RESTART to RESUME; software releases the   section 4.3
+                               cores and then writes RESUME
+responses in split mode        in order for each core; a core without rsp      interface, 8.4;
+                               credits holds back none of the other core's     specification, 3.8
+                               responses while the shared 8 entries leave room
+reset entry                    at the third rising edge at which frst_n or     interface, 2.2
+                               srst_n is low; outputs unknown after power-up
+                               until then
+reset constraints              frst_n and srst_n take an input delay of 0 on   constraints/f1125_r
+                               fclk beside their 888 ps bound, since they now
+                               reach a sampling first stage
+registers                      about 100 more a pair slice (each core's list   specification, 3.8
+                               of response entries), 4 more at the top (one
+                               restart hold a pair)
+ports, pins                    unchanged, 0 differences over 6,039 top pins    make top-pins-check
+latency, write throughput      7 and 6 cycles, 64 bytes a cycle, as before     bench test=latency
+layouts                        every level from synthesis; 22,300 cells a      run f1125_r_1
+                               slice, 14,716 at the top; the mesh port
+                               unit's layout equals release 2.0's
+timing views                   every level's new, one session a corner         make handoff
+=============================  ==============================================  ======================
+
+13.2 Spare cells
+----------------
+
+Each level carries the spares of section 11.2 under the same rules, as make
+spare-check counts them (run f1125_r_1). The table below gives them.
+
+==============  ===========================  ===========  ========================
+Level           Spare gates                  Spare flops  Farthest flop from a leaf
+==============  ===========================  ===========  ========================
+pair slice      132 (0.59% of 22,300 cells)  8            11.1 um
+mesh port unit  276 (0.57% of 48,819 cells)  16           6.5 um
+top             84 (0.57% of 14,716 cells)   8            7.6 um
+==============  ===========================  ===========  ========================
+
+13.3 Partition budgets and their context
+----------------------------------------
+
+The partition budgets of specification 18.3 stay as they are. They were read
+again on the f1125_r layouts off flat timing (make f1125_r-port-budgets, the
+flow's extraction), and the classes whose context lies outside its budget are
+listed below, as in section 12.3. The slice's status outputs (570.4 ps) and
+the mesh port unit's mesh outputs (612.5 ps) now lie inside theirs, and so do
+the synchronized reset inputs (at most 220.8 ps against 300).
+
+==============  ==========================  ===========  ==============
+Partition       Class                       Budget       Context
+==============  ==========================  ===========  ==============
+pair slice      core inputs, earliest       0            -38.5 (SS), -25.4 (FF)
+pair slice      scan inputs                 355; 0       530.6; -0.7
+mesh port unit  mesh inputs, earliest       0            -44.1 (SS), -27.4 (FF)
+mesh port unit  spine inputs, earliest      5            3.4 (FF)
+mesh port unit  scan inputs                 355; 0       377.5; -44.6
+==============  ==========================  ===========  ==============
+
+Flat timing over the three levels judges the paths that cross these pins
+whole, and passed on the f1125_r layouts with setup at least 0 and at least 3
+ps of hold at FF in both modes (make f1125_r-checks, run f1125_r_1). An
+integrator who times a delivered partition alone should take the context
+figures above in place of the budgets.
