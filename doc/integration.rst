@@ -814,13 +814,13 @@ restart                        snoops held from r + 5 to RESUME; WAIT_RESUME   i
                                cores and then writes RESUME
 responses in split mode        in order for each core; a core without rsp      interface, 8.4;
                                credits holds back none of the other core's     specification, 3.8
-                               responses while the shared 8 entries leave room
+                               responses while the 8 shared entries have room
 reset entry                    at the third rising edge at which frst_n or     interface, 2.2
                                srst_n is low; outputs unknown after power-up
                                until then
 reset constraints              frst_n and srst_n take an input delay of 0 on   constraints/f1125_r
-                               fclk beside their 888 ps bound, since they now
-                               reach a sampling first stage
+                               fclk beside their 888 ps bound, since they
+                               now reach a sampling first stage
 registers                      about 100 more a pair slice (each core's list   specification, 3.8
                                of response entries), 4 more at the top (one
                                restart hold a pair)
