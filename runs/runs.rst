@@ -126,6 +126,8 @@ The runs that changed the flow have records of their own:
   bounded by the rule.
 * split_rate_1: the rate of a split pair whose cores send below full rate,
   less than a bundle a cycle while the two offer more.
+* f1125_r_1: every level of the repaired revision f1125_r laid out again
+  from synthesis at 888 ps, with the own checks on the flow's extraction.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
@@ -137,3 +139,8 @@ was stopped once that change was seen.
 The pictures of the routed layouts, with the supply nets hidden, are
 those of run signoff_clean_1 (pair_slice.png, mesh_port_unit.png and
 zingel_cds.png).
+The grade's are those of run f1125_2 (pair_slice_f1125.png,
+mesh_port_unit_f1125.png and zingel_cds_f1125.png), the slice of ECO D's
+that of run eco_d_1 (pair_slice_f1125_d.png), and the repaired revision's
+those of run f1125_r_1 (pair_slice_f1125_r.png and zingel_cds_f1125_r.png;
+its mesh port unit is release 2.0's).
