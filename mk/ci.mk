@@ -42,10 +42,6 @@ CI_SERIAL := \
   floorplan-check-selftest:check-floorplan-selftest \
   scripts-selftest:scripts-selftest \
   handoff-selftest:handoff-selftest \
-  eco-d-start-check-selftest:eco-d-start-check-selftest \
-  spare-check-after-eco-selftest:spare-check-after-eco-selftest \
-  gds-base-xor-selftest:gds-base-xor-selftest \
-  spare-map-selftest:spare-map-selftest \
   eco-check:eco-check \
   bench-eco_c:ci-bench-eco_c \
   bench-eco_abc:ci-bench-eco_abc \

@@ -7,16 +7,32 @@ ports of the coherent mesh. Each pair runs in lockstep, with the checker core
 coherent agents. Mode and lag are set per pair over an AHB-Lite port, and
 faults are reported to the safety island on its own clock. The block is
 implemented in ASAP7 at 1.0625 GHz (releases 1.0 and 1.1) and at 1.125 GHz
-(release 2.0, revision f1125, and revision f1125_d, which adds ECO D) as three
-levels: the top `zingel_cds`, four `pair_slice` partitions and one
-`mesh_port_unit` partition, with 20 two-port SRAMs.
+(release 2.0, revision f1125; revision f1125_d, which adds ECO D; and revision
+f1125_r, which repairs three faults of f1125_d and is the one that `make
+handoff` delivers) as three levels: the top `zingel_cds`, four `pair_slice`
+partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
 
-![Routed top level of revision f1125 with its five partitions](runs/zingel_cds_f1125.png)
+![Routed top level of revision f1125_r with its five partitions](runs/zingel_cds_f1125_r.png)
 
 ## Status
 
-- **Release 2.1** (revision f1125_d, f1125 with ECO D in every pair slice) is
-  not named yet. ECO D is specified (specification 13.5, interface 3.4),
+- **Revision f1125_r** is f1125_d with three repairs: a RESTART holds the
+  pair's snoops until the next RESUME in every state, so no snoop reaches
+  cores that software holds in reset and every snoop is answered once; in
+  split mode each core's responses leave the slice in order apart from the
+  other core's credits; and each reset acts on every register of its domain
+  at one timed edge, the third at which it is low (interface sections 2.2,
+  3.6, 8.4 and 9). Each repair has a bench run that fails on f1125_d
+  (restart_snoop, restart_switch_end, rsp_independent, reset_edge), and
+  `make reset-sync-check` fails on f1125_d's asynchronous synchronizers. Every
+  level was laid out again from synthesis at 888 ps and closed in the flow,
+  the mesh port unit equal to release 2.0's (run f1125_r_1), and the own
+  checks pass on it. SIGNOFF_F1125_R_STATUS
+- **Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d**, which `make
+  handoff` still selects with `HANDOFF_REVISIONS`, have the three faults that
+  f1125_r repairs.
+- **Release 2.1** (revision f1125_d, f1125 with ECO D in every pair slice) was
+  not named, and f1125_r has taken its place. ECO D is specified (specification 13.5, interface 3.4),
   reviewed (design review RD-1 to RD-5), patched and tested: its four runs
   that test the hand-over fail on f1125, all 29 runs pass on f1125_d, its 11
   hand-made mutants are caught, and the slice pipeline model checks both
@@ -29,8 +45,11 @@ levels: the top `zingel_cds`, four `pair_slice` partitions and one
   lands in ECO D's logic that only ECO D's runs reach, and those fail under
   the sign-off command's own build of the bench (run release_4). The
   slice's other 28 checks passed (+35.0 ps setup at SS, +0.9 ps hold at
-  FF). `make handoff` is set to deliver f1125_d, and delivers f1125 with
-  `HANDOFF_REVISIONS=f1125` until then.
+  FF). ECO D's layout route from release 2.0's layouts (`make
+  eco-d-start-check`, `make eco-d-build`, `make eco-d-checks`, and the
+  metal-only stage) stays in the tree, outside `make signoff` and CI; it ran
+  at commit 84f374b, where f1125's rebuilt layouts equalled release 2.0's and
+  the f1125_d slice passed its frozen table.
 - **Release 2.0** is commit becf710 (run release_3). Revision f1125, the
   RTL of A + B + C built from synthesis at 888 ps for the SoC's 1.125 GHz
   speed grade, pin-compatible with release 1.1: SIGNOFF PASS at every level
@@ -328,17 +347,21 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command on sources only (lock, design, bench, mutants) at every level, the
-pair slice's flow through global placement, the equivalence of that netlist
-with the RTL, the early sign-off of every level, the floorplan and scan
-check with its self-test, the self-tests of the project's other scripts and
-of the hand-off SDC, the order check of the ECO patches, the benches of both
-release 1.1 revisions, of f1125 and of f1125_d, the mutants of ECO C and ECO D
-with their self-tests and ECO D's equivalent mutant, the self-tests of the
-spare, spare-mapping, start-layout, GDS base-layer and pin checks, and the
-lock, design and bench checks of the sign-off configurations of f1125 and
-f1125_d. Its last line is the tally of the steps.
+The test command is `make ci`, which `.ci/run` calls. On revision f1125_r,
+which `make handoff` delivers, it runs the pair slice's flow through global
+placement with the grade's constraints and settings, the equivalence of that
+netlist with the RTL, the early sign-off of every level, the bench, the reset
+synchronizer check with its self-test, and the sign-off command on sources
+(lock, design, bench, and for the slice coverage and drawn mutants). On the
+base revision it runs the same flow, equivalence and early sign-off steps and
+the sign-off command on sources at every level. It also runs the floorplan
+and scan check with its self-test, the self-tests of the project's other
+scripts and of the hand-off SDC, the order check of the ECO patches, the
+benches of both release 1.1 revisions, of f1125 and of f1125_d, the mutants
+of ECO C and ECO D with their self-tests and ECO D's equivalent mutant, the
+self-tests of the spare and pin checks, and the lock, design and bench
+checks of the sign-off configurations of f1125 and f1125_d. Its last line is
+the tally of the steps.
 
 | Target | What it does |
 |---|---|
@@ -348,10 +371,12 @@ f1125_d. Its last line is the tally of the steps.
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of revision f1125_d in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS=f1125` for release 2.0's, `"eco_c eco_abc"` for release 1.1's and `"base eco"` for release 1.0's, from the layouts that `make signoff` builds at their commits) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of revision f1125_r in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS=f1125_d` for f1125_d, `f1125` for release 2.0's, `"eco_c eco_abc"` for release 1.1's and `"base eco"` for release 1.0's, from the layouts that `make signoff` builds at their commits) |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
 | `make handoff-unclocked` | the delivered partitions' registers that OpenSTA and the router see no clock edge at, in each mode (a measurement, not a check) |
-| `make signoff` | release 2.1 from a clean checkout: revision f1125 from synthesis to its routed layouts, checked against release 2.0's by their sums, ECO D laid on them, the sign-off command at every level of f1125_d (`SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record; records are written by runs of their own with `--record`), and the project's own checks on f1125_d. Releases 1.0, 1.1 and 2.0 are built by the same command at their commits, f27b3fb, fa5ad05 and becf710 |
+| `make signoff` | revision f1125_r from a clean checkout: every level from synthesis to GDS and views, the sign-off command at every level (`SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record; records are written by runs of their own with `--record`), and the project's own checks on f1125_r (scan shift, four-state reset, flat timing, targets, spares, the top's pins, the reset synchronizers, the mesh port unit against release 2.0's). Releases 1.0, 1.1 and 2.0 are built by the same command at their commits, f27b3fb, fa5ad05 and becf710 |
+| `make f1125_r-TARGET` | any target of the level flows and checks (`f1125_r-layout-pair_slice`, `f1125_r-flat-timing`, `f1125_r-port-budgets` ...) on revision f1125_r in `build/f1125_r`, with its constraints in `constraints/f1125_r` |
+| `make reset-sync-check` | every register of a revision's RTL (`RESET_CHECK_REVISION`, f1125_r by default) clocked only, and each reset synchronizer a chain of plain flops (`make reset-sync-check-selftest` runs it on f1125_d, where it must fail) |
 | `make eco-d-slice`, `make eco-d-top`, `make eco-d-checks` | ECO D on f1125's slice under the ECO rules with its views, GDS, cell count and equivalence; the top carried over with new views and GDS; scan shift, four-state reset, flat timing, targets, spares after the ECO and the top's pins on f1125_d |
 | `make eco-d-slice-route ECO_D_MODE=metal`, `make eco-d-metal-check` | ECO D's metal-only stage on the spare cells alone in `build/f1125_d_metal`, and its cell count and GDS base-layer XOR against f1125 (`make gds-base-xor`) |
 | `make eco-d-start-check`, `make eco-d-budgets` | f1125's layouts against release 2.0's sums; the partition budgets read off f1125_d's flat timing |
@@ -361,7 +386,7 @@ f1125_d. Its last line is the tally of the steps.
 | `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
 | `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
 | `make eco-c-build-REVISION` | ECO C on the slice of eco_c or eco_abc, with its equivalence, and that revision's top carried over with new views and GDS |
-| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc, f1125, f1125_d) with its ECOs' runs |
+| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc, f1125, f1125_d, f1125_r) with its ECOs' and repairs' runs |
 | `make eco-check`, `make eco-c-mutants`, `make eco-d-mutants` | the ECO patches applied in reverse order (D after C); ECO C's and ECO D's runs against their hand-made mutants (`make eco-d-mutants-equivalent` runs the one kept apart as equivalent) |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
