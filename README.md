@@ -72,9 +72,13 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
-  - release 2.1: the slice's mutant bar at release and its record (run
+  - f1125_r: ECO D's five runs crash in the sign-off command's own build of
+    the bench and stay out of its second bench; flat setup of +0.7 ps on an
+    AHB-Lite input path; the protocol models do not model the repairs; the
+    earlier revisions keep the three faults (run f1125_r_1)
+  - f1125_d: the slice's mutant bar at release and its record (run
     release_4); the top's sign-off of f1125_d not run
-  - at 888 ps, three partition budget readings outside their budgets, the
+  - at 888 ps, five partition budget classes whose context lies outside, the
     slice's shift-mode hold of +0.3 ps on a control input, and 109 surplus
     hold cells on core outputs (runs f1125_1, f1125_2, port_buffers_1)
   - thin flat hold margins of releases 1.0 and 1.1 (runs signoff_clean_1,
@@ -194,16 +198,43 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
-- The partitions' port budgets were read again on the f1125_d layouts (make
-  eco-d-budgets). Seven classes have a context outside their budget: the
-  slice's status outputs (605.2 against 590 ps) and its scan inputs, the mesh
-  port unit's mesh outputs (621.4 against 615 ps), its spine inputs at FF
-  (3.2 against a minimum of 5 ps) and its scan inputs, and the earliest core
-  and mesh inputs, 41 and 45 ps before the partitions' mean against a minimum
-  of 0. The budgets stand, and the integration notes, section 12.3, give each
+- Revision f1125_r's sign-off benches leave out ECO D's five runs
+  (tracker_turn_threshold, tracker_turn_skid and the three hold runs), as
+  f1125_d's do: the sign-off command's own Verilator build of the bench
+  crashes on each of them in VlEvent::clearTriggered, on f1125_d's bench as
+  on f1125_r's, while they pass in the project's simulator and Verilator
+  benches (make bench-eco REVISION=f1125_r, make bench-eco-verilator) and
+  grade ECO D's hand-made mutants (make eco-d-mutants). The cause in the
+  bench was not found.
+- Flat timing on f1125_r keeps +0.7 ps of setup at SS on the AHB-Lite input
+  ahb_haddr[3] into u_ahb.write_clear, through a hold buffer that the
+  router's repair put there for the port's minimum delay of 0; the top alone
+  keeps +15.8 ps (run f1125_r_1).
+- The repairs' runs check what the interface gives, with these limits: run
+  rsp_independent does not fill the 8 shared entries with one core's
+  responses, so the case in which the other core then waits for the mesh's
+  credit is not run, and its bound of 20 cycles for the waiting core's last
+  beats after it returns credits is the bench's own; run restart_snoop
+  requires WAIT_RESUME within 8 cycles of the RESTART, not from the read at r
+  that the interface gives. The Zingel-CDS protocol models and the slice
+  pipeline model do not model the RESTART hold, the per-core response order
+  or the reset's entry edge.
+- Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d have the three
+  faults that f1125_r repairs (interface, section 9). The frozen tables of
+  release 1.1's ECO levels keep placement but excuse every spare cell
+  (spare_*), and were not narrowed to the spares that each ECO used, because
+  those revisions are built and signed off at their own commits.
+- The partitions' port budgets were read again on the f1125_r layouts (make
+  f1125_r-port-budgets). Five classes have a context outside their budget:
+  the slice's scan inputs (530.6 against 355 ps) and its earliest core
+  inputs, 38.5 ps before the mean against a minimum of 0, the mesh port
+  unit's scan inputs (377.5 against 355 ps), its earliest mesh inputs (44.1
+  ps before the mean) and its spine inputs at FF (3.4 against a minimum of 5
+  ps). The budgets stand, and the integration notes, section 13.3, give each
   context figure beside its budget; flat timing and the top's sign-off run
-  judge these paths whole. The slice's core outputs now read 615.4 against
-  625 ps.
+  judge these paths whole. On f1125_r the slice's status outputs (570.4
+  against 590 ps) and the mesh port unit's mesh outputs (612.5 against 615 ps)
+  lie inside their budgets, which f1125_d's did not (section 12.3).
 - The slice's own sign-off reads +0.3 ps of hold in shift mode at FF on
   ctl_lag[1], at f1125 and at f1125_d, whose ECO leaves that path as it was.
   The cause: shift mode gives the ctl_* inputs no minimum input delay, where
