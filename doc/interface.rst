@@ -127,7 +127,9 @@ srsp_credit       out    1      one snoop-response credit returned
 ================  =====  =====  ===========================================================
 
 The flits that a core presents in one cycle form a bundle of up to three flits
-(259 bits with the valid bits).
+(259 bits with the valid bits). The two snp_flit outputs of a pair change only
+in a cycle in which a snoop is presented to one of its cores, and hold the
+last snoop presented otherwise.
 
 3.2 Flit formats
 ----------------

@@ -1,8 +1,7 @@
-diff --git a/tb/cds_ref_model.svh b/tb/cds_ref_model.svh
-index 2489ee3..5ee352f 100644
+diff -ruN a/tb/cds_ref_model.svh b/tb/cds_ref_model.svh
 --- a/tb/cds_ref_model.svh
 +++ b/tb/cds_ref_model.svh
-@@ -82,6 +82,9 @@ class cds_ref_model;
+@@ -82,6 +82,9 @@
    localparam int FAULT_SETTLE       = 16;
    // The fault itself exists a few fclk cycles after its flit, so one sclk edge is added
    localparam int SI_EDGES           = 13;
@@ -12,7 +11,7 @@ index 2489ee3..5ee352f 100644
  
    localparam int RUN       = 0;
    localparam int SWITCHING = 1;
-@@ -97,10 +100,11 @@ class cds_ref_model;
+@@ -97,10 +100,11 @@
    // State
    // ------------------------------------------------------------
  
@@ -26,7 +25,18 @@ index 2489ee3..5ee352f 100644
  
    // Credits
    int          core_cred [CORES][3];
-@@ -191,8 +195,9 @@ class cds_ref_model;
+@@ -124,6 +128,10 @@
+   int          new_lag [PAIRS];
+   longint      mode_write_cycle [PAIRS];
+   longint      resume_cycle [PAIRS];
++
++  // Snoop flit of each pair in the last cycle that the model saw
++  logic [63:0] snp_flit_seen [PAIRS];
++  longint      snp_flit_cycle [PAIRS];
+   bit          compare_on [PAIRS];
+   lead_rec_t   lead_hist [PAIRS][$];
+ 
+@@ -191,8 +199,9 @@
  
    function new();
      armed = 0;
@@ -37,7 +47,15 @@ index 2489ee3..5ee352f 100644
      next_wseq = 0;
      sclk_count = 0;
      dphase = '{default: 0};
-@@ -272,27 +277,29 @@ class cds_ref_model;
+@@ -246,6 +255,7 @@
+       new_lag[p] = 1;
+       mode_write_cycle[p] = -1000;
+       resume_cycle[p] = -1000;
++      snp_flit_cycle[p] = -1000;
+       compare_on[p] = 0;
+       lead_hist[p].delete();
+       for (int k = 0; k < 3; k++)
+@@ -272,27 +282,29 @@
      open_left[p][a].delete();
    endfunction
  
@@ -79,7 +97,7 @@ index 2489ee3..5ee352f 100644
    function void drop_late_mismatches();
      for (int p = 0; p < PAIRS; p++) begin
        if (fence_cycle[p] >= cycle - 2 && cause_event[p][0] == fence_cycle[p]) begin
-@@ -304,12 +311,15 @@ class cds_ref_model;
+@@ -304,12 +316,15 @@
      end
    endfunction
  
@@ -97,7 +115,7 @@ index 2489ee3..5ee352f 100644
    endfunction
  
    // ------------------------------------------------------------
-@@ -419,17 +429,22 @@ class cds_ref_model;
+@@ -419,17 +434,22 @@
      end
    endfunction
  
@@ -121,7 +139,7 @@ index 2489ee3..5ee352f 100644
    endfunction
  
    function bit latched(int p);
-@@ -447,8 +462,7 @@ class cds_ref_model;
+@@ -447,8 +467,7 @@
        return;
  
      if (!active()) begin
@@ -131,7 +149,7 @@ index 2489ee3..5ee352f 100644
        reset_fclk();
        ahb_in_reset(ai, ao);
        return;
-@@ -477,6 +491,8 @@ class cds_ref_model;
+@@ -477,6 +496,8 @@
      drain_flag_step();
    endfunction
  
@@ -140,7 +158,21 @@ index 2489ee3..5ee352f 100644
    function void check_reset_outputs(input core_out_t co [CORES], input mesh_out_t mo [PAIRS]);
      for (int c = 0; c < CORES; c++) begin
        if (co[c].rsp_valid !== 1'b0 || co[c].snp_valid !== 1'b0 || co[c].req_credit !== 1'b0
-@@ -1069,6 +1085,8 @@ class cds_ref_model;
+@@ -953,6 +974,13 @@
+   // ------------------------------------------------------------
+ 
+   function void core_outputs(int p, input core_out_t co [CORES]);
++    // A pair's snoop flit changes only in a cycle that presents a snoop to
++    // one of its cores (interface, section 3.1)
++    if (snp_flit_cycle[p] == cycle - 1 && co[2 * p].snp_valid !== 1'b1 && co[2 * p + 1].snp_valid !== 1'b1
++        && (co[2 * p].snp_flit !== snp_flit_seen[p] || co[2 * p + 1].snp_flit !== snp_flit_seen[p]))
++      fail("core", $sformatf("snoop flit of pair %0d changed in a cycle with no snoop presented", p));
++    snp_flit_seen[p] = co[2 * p].snp_flit;
++    snp_flit_cycle[p] = cycle;
+     for (int c = 2 * p; c < 2 * p + 2; c++) begin
+       if ($isunknown({co[c].rsp_valid, co[c].snp_valid})) begin
+         fail("core", $sformatf("core %0d valid output unknown", c));
+@@ -1069,6 +1097,8 @@
    // AHB-Lite port
    // ------------------------------------------------------------
  
@@ -149,7 +181,7 @@ index 2489ee3..5ee352f 100644
    function void ahb_in_reset(ahb_in_t ai, ahb_out_t ao);
      if (dphase.valid && ao.hreadyout === 1'b1) begin
        if (ao.hresp !== 1'b0)
-@@ -1215,6 +1233,17 @@ class cds_ref_model;
+@@ -1215,6 +1245,17 @@
      fenced[p] = 0;
      unfence_cycle[p] = cycle;
      restart_unsure[p] = 0;
@@ -167,7 +199,7 @@ index 2489ee3..5ee352f 100644
      note($sformatf("pair %0d restarted", p));
    endfunction
  
-@@ -1348,7 +1377,7 @@ class cds_ref_model;
+@@ -1348,7 +1389,7 @@
          srst_low_edges = 0;
        srst_low = 1;
        srst_low_edges++;
@@ -176,7 +208,7 @@ index 2489ee3..5ee352f 100644
      end else begin
        srst_low = 0;
      end
-@@ -1362,13 +1391,13 @@ class cds_ref_model;
+@@ -1362,13 +1403,13 @@
        return;
      end
      if ($isunknown({si_fault, status})) begin
@@ -193,8 +225,7 @@ index 2489ee3..5ee352f 100644
        si_previous = status;
        return;
      end
-diff --git a/tb/zingel_cds_eco_b_tests.svh b/tb/zingel_cds_eco_b_tests.svh
-index 83f06d7..9ba658d 100644
+diff -ruN a/tb/zingel_cds_eco_b_tests.svh b/tb/zingel_cds_eco_b_tests.svh
 --- a/tb/zingel_cds_eco_b_tests.svh
 +++ b/tb/zingel_cds_eco_b_tests.svh
 @@ -77,7 +77,7 @@
@@ -285,8 +316,7 @@ index 83f06d7..9ba658d 100644
        switch_pairs(4'b0010, 1, 2);
        mismatch_against_frst(1, fall);
      end
-diff --git a/tb/zingel_cds_model_tests.svh b/tb/zingel_cds_model_tests.svh
-index 7498cfe..aa509ac 100644
+diff -ruN a/tb/zingel_cds_model_tests.svh b/tb/zingel_cds_model_tests.svh
 --- a/tb/zingel_cds_model_tests.svh
 +++ b/tb/zingel_cds_model_tests.svh
 @@ -288,7 +288,10 @@
@@ -300,10 +330,8 @@ index 7498cfe..aa509ac 100644
        end
      join
      if (answers != 2)
-diff --git a/tb/zingel_cds_repair_tests.svh b/tb/zingel_cds_repair_tests.svh
-new file mode 100644
-index 0000000..e265250
---- /dev/null
+diff -ruN a/tb/zingel_cds_repair_tests.svh b/tb/zingel_cds_repair_tests.svh
+--- a/tb/zingel_cds_repair_tests.svh
 +++ b/tb/zingel_cds_repair_tests.svh
 @@ -0,0 +1,647 @@
 +// ==============================================================
@@ -953,11 +981,10 @@ index 0000000..e265250
 +    env.all_random(25, 3);
 +    tick(300);
 +  endtask
-diff --git a/tb/zingel_cds_tb.sv b/tb/zingel_cds_tb.sv
-index f4366f8..42a43c6 100644
+diff -ruN a/tb/zingel_cds_tb.sv b/tb/zingel_cds_tb.sv
 --- a/tb/zingel_cds_tb.sv
 +++ b/tb/zingel_cds_tb.sv
-@@ -303,6 +303,7 @@ module zingel_cds_tb;
+@@ -303,6 +303,7 @@
  
    `include "zingel_cds_eco_c_tests.svh"
    `include "zingel_cds_eco_d_tests.svh"
@@ -965,7 +992,7 @@ index f4366f8..42a43c6 100644
  
    initial begin
      fclk_period = 0.941;
-@@ -327,6 +328,9 @@ module zingel_cds_tb;
+@@ -327,6 +328,9 @@
        "switch":    test_switch();
        "snoop":     test_snoop();
        "isolation": test_isolation();
@@ -975,7 +1002,7 @@ index f4366f8..42a43c6 100644
        "tracker_share": test_tracker_share();
        "tracker_share_rate": test_tracker_share_rate();
        "tracker_turn_order":  test_tracker_turn_order();
-@@ -342,6 +346,7 @@ module zingel_cds_tb;
+@@ -342,6 +346,7 @@
        "workload":  test_workload();
        "latency":   test_latency();
        "reset":     test_reset();
@@ -983,8 +1010,7 @@ index f4366f8..42a43c6 100644
        "fault":     test_fault();
        "drain_flag":       test_drain_flag();
        "drain_flag_fault": test_drain_flag_fault();
-diff --git a/tb/zingel_cds_tests.svh b/tb/zingel_cds_tests.svh
-index 0e11cdf..9074f6a 100644
+diff -ruN a/tb/zingel_cds_tests.svh b/tb/zingel_cds_tests.svh
 --- a/tb/zingel_cds_tests.svh
 +++ b/tb/zingel_cds_tests.svh
 @@ -130,10 +130,15 @@
