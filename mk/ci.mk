@@ -102,9 +102,10 @@ signoff-only-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_only,$(level))))
 
-# The grade's configurations judge the same checks on its RTL, A + B + C,
-# less the coverage and mutants that the eco_abc RTL shares with them.
-CI_GRADE_CHECKS ?= lock,design,bench
+# The grade's configurations judge the lock and the design files. Their
+# benches run in the simulator below, and the sign-off command's own build
+# of the bench is judged on f1125_r, whose bench holds theirs.
+CI_GRADE_CHECKS ?= lock,design
 
 define signoff_only_grade
 .PHONY: signoff-only-$(1)
@@ -116,11 +117,17 @@ endef
 CI_GRADE_SIGNOFF := $(addsuffix _f1125,$(LEVELS)) pair_slice_f1125_d zingel_cds_f1125_d
 $(foreach name,$(CI_GRADE_SIGNOFF),$(eval $(call signoff_only_grade,$(name))))
 
-# The slice of the revision that make handoff delivers is judged on
-# coverage and the drawn mutants of its own RTL, as the base is. Its mesh
+# The slice of the revision that make handoff delivers is judged on its
+# bench, coverage and the drawn mutants of its own RTL, as the base is,
+# with more jobs, since its bench builds take most of CI's time. Its mesh
 # port unit and top share that RTL and bench, so they take the grade's
 # checks.
-$(eval $(call signoff_only,pair_slice_f1125_r))
+CI_DELIVERED_JOBS ?= 6
+
+.PHONY: signoff-only-pair_slice_f1125_r
+signoff-only-pair_slice_f1125_r:
+	signoff run signoff/pair_slice_f1125_r.toml --only $(CI_CHECKS) -j $(CI_DELIVERED_JOBS) --out $(BUILD)/signoff/ci_pair_slice_f1125_r
+
 $(foreach name,mesh_port_unit_f1125_r zingel_cds_f1125_r,$(eval $(call signoff_only_grade,$(name))))
 
 # --------------------------------------------------------------
