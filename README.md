@@ -383,16 +383,16 @@ which `make handoff` delivers, it runs the pair slice's flow through global
 placement with the grade's constraints and settings, the equivalence of that
 netlist with the RTL, the early sign-off of every level, the bench, the reset
 synchronizer check with its self-test, and the sign-off command on sources
-(lock, design, bench, and for the slice coverage and drawn mutants). On the
+(lock, design, and for the slice bench, coverage and drawn mutants). On the
 base revision it runs the same flow, equivalence and early sign-off steps and
 the sign-off command on sources at every level. It also runs the floorplan
 and scan check with its self-test, the self-tests of the project's other
 scripts and of the hand-off SDC, the order check of the ECO patches, the
 benches of both release 1.1 revisions, of f1125 and of f1125_d, the mutants
 of ECO C and ECO D with their self-tests and ECO D's equivalent mutant, the
-self-tests of the spare and pin checks, and the lock, design and bench
-checks of the sign-off configurations of f1125 and f1125_d. Its last line is
-the tally of the steps.
+self-tests of the spare and pin checks, and the lock and design checks of
+the sign-off configurations of f1125 and f1125_d. Its last line is the tally
+of the steps.
 
 | Target | What it does |
 |---|---|
