@@ -1,8 +1,8 @@
 diff --git a/tb/cds_types.svh b/tb/cds_types.svh
-index e0db776..6729c39 100644
+index e0db776..7834561 100644
 --- a/tb/cds_types.svh
 +++ b/tb/cds_types.svh
-@@ -122,6 +122,29 @@ function automatic void trace(string what);
+@@ -122,6 +122,31 @@ function automatic void trace(string what);
      $display("TRACE cycle %0d %s", cycle, what);
  endfunction
  
@@ -12,22 +12,24 @@ index e0db776..6729c39 100644
 +
 +// The probe reads registers inside the slices, so it is compiled only with
 +// the project's own runs and never with the sign-off bench. The runs switch
-+// it on, state here what it must find and trigger an event when a check is
-+// due.
++// it on, state here what it must find and step a count when a check is
++// due. The counts are not events: with no probe waiting on them, Verilator
++// 5.046 made each event a local of the part of the run that triggers it,
++// freed that part before the event was cleared, and the run crashed.
 +localparam int EVENT_RESTART = 0;
 +localparam int EVENT_SWITCH  = 1;
 +localparam int EVENT_RESET   = 2;
 +
 +bit          probe_registers_on;
 +int          probe_clears_least [3];
-+event        probe_clears_due;
++int          probe_clears_due;
 +
 +int          probe_skid_pair = -1;
 +longint      probe_skid_from;
 +longint      probe_skid_freed;
 +int          probe_skid_least;
 +string       probe_skid_step;
-+event        probe_skid_due;
++int          probe_skid_due;
 +
  // --------------------------------------------------------------
  // Random source
@@ -348,10 +350,10 @@ index 0000000..2c23f20
 +bind zingel_cds_tb zingel_cds_eco_d_probe u_eco_d_probe ();
 diff --git a/tb/zingel_cds_eco_d_tests.svh b/tb/zingel_cds_eco_d_tests.svh
 new file mode 100644
-index 0000000..b0b0633
+index 0000000..4a5de10
 --- /dev/null
 +++ b/tb/zingel_cds_eco_d_tests.svh
-@@ -0,0 +1,701 @@
+@@ -0,0 +1,739 @@
 +// ==============================================================
 +// zingel_cds_eco_d_tests.svh   Bounded turn hold runs of ECO D
 +// ==============================================================
@@ -414,11 +416,34 @@ index 0000000..b0b0633
 +    join_none
 +  endtask
 +
++  // next() of the watch records from any cycle. Verilator 5.046 finds
++  // nothing from a cycle that holds no record, so the records are read
++  // in order instead.
++  function automatic bit next_mark(ref bit [1:0] marks [longint], inout longint t);
++    foreach (marks[k]) begin
++      if (k > t) begin
++        t = k;
++        return 1;
++      end
++    end
++    return 0;
++  endfunction
++
++  function automatic bit next_release(inout longint t);
++    foreach (releases_at[k]) begin
++      if (k > t) begin
++        t = k;
++        return 1;
++      end
++    end
++    return 0;
++  endfunction
++
 +  // First cycle after mark with a bit of core a set, or -1
 +  function automatic longint first_after(ref bit [1:0] marks [longint], input longint mark, input int a);
 +    longint t;
 +    t = mark;
-+    while (marks.next(t)) begin
++    while (next_mark(marks, t)) begin
 +      if (marks[t][a])
 +        return t;
 +    end
@@ -430,7 +455,7 @@ index 0000000..b0b0633
 +    longint t;
 +    text = "";
 +    t = from;
-+    while (pulses_at.next(t) && t <= to)
++    while (next_mark(pulses_at, t) && t <= to)
 +      text = {text, $sformatf(" %0d:%b", t, pulses_at[t])};
 +    return text == "" ? " none" : text;
 +  endfunction
@@ -441,7 +466,7 @@ index 0000000..b0b0633
 +    longint t;
 +    count = 0;
 +    t = from;
-+    while (pulses_at.next(t) && t <= to)
++    while (next_mark(pulses_at, t) && t <= to)
 +      count++;
 +    if (count != 1 || pulses_in(at) != 2'(1 << a))
 +      fail("tracker_hold", $sformatf("%s: request credits (cycle:core 1,core 0)%s between cycles %0d and %0d, one to core %0d in cycle %0d expected",
@@ -452,7 +477,7 @@ index 0000000..b0b0633
 +  task automatic expect_no_pulse(string step, longint from, longint to);
 +    longint t;
 +    t = from;
-+    if (pulses_at.next(t) && t <= to)
++    if (next_mark(pulses_at, t) && t <= to)
 +      fail("tracker_hold", $sformatf("%s: request credits (cycle:core 1,core 0)%s between cycles %0d and %0d, none expected",
 +                                     step, pulses_between(from, to), from + 1, to));
 +  endtask
@@ -474,7 +499,7 @@ index 0000000..b0b0633
 +    while (freed < 0 && cycle - mark < 40) begin
 +      tick(1);
 +      t = mark;
-+      if (releases_at.next(t))
++      if (next_release(t))
 +        freed = t;
 +    end
 +    if (freed < 0)
@@ -568,7 +593,7 @@ index 0000000..b0b0633
 +    answer_one(p, step, mark);
 +    tick(int'(first + 2 * HAND_OVER + TURN_SETTLE - cycle));
 +    second = first;
-+    void'(releases_at.next(second));
++    void'(next_release(second));
 +    $display("FIGURE %s_entries_apart %0d", step, second - first);
 +    if (second - first != HAND_OVER)
 +      fail("bench", $sformatf("%s: entries freed %0d cycles apart, %0d expected", step, second - first, HAND_OVER));
@@ -680,6 +705,21 @@ index 0000000..b0b0633
 +    interrupted_hold(p, stalled, step);
 +    idle_reader_hold(p, stalled, step);
 +    held_core_ready(p, stalled, step);
++  endtask
++
++  // The design's split run ends with one pair through the idle reader's
++  // hold: core 1 held at its threshold, core 0 handed freed entries until
++  // it holds all its credits, then one entry free while core 0 stays idle.
++  // No cycle may count while core 0 is not ready, so its next read gets
++  // the entry HOLD_DELAY cycles after the credit it would have had with
++  // entries to spare.
++  task automatic split_turn_hold(int p);
++    quiesce();
++    start_hold_watch(p);
++    measure_request_loop(p, 0, $sformatf("split_pair%0d_core0_loop", p));
++    hold_setup(p, 1, "split_core1_held");
++    idle_reader_hold(p, 1, "split_core1_held");
++    held_core_ready(p, 1, "split_core1_held");
 +  endtask
 +
 +  // ============================================================
@@ -854,7 +894,7 @@ index 0000000..b0b0633
 +    probe_clears_least[EVENT_RESTART] = restarts;
 +    probe_clears_least[EVENT_SWITCH]  = switches;
 +    probe_clears_least[EVENT_RESET]   = resets;
-+    -> probe_clears_due;
++    probe_clears_due++;
 +  endtask
 +
 +  // ============================================================
@@ -1018,7 +1058,7 @@ index 0000000..b0b0633
 +    // The skid lets core 0 go, and its request credit comes with the first
 +    // of the others
 +    freed = answered;
-+    void'(releases_at.next(freed));
++    void'(next_release(freed));
 +    side = -1;
 +    while (side < 0 && cycle - freed < KEEP_CYCLES) begin
 +      tick(1);
@@ -1026,7 +1066,7 @@ index 0000000..b0b0633
 +    end
 +    tick(TURN_SETTLE);
 +    probe_skid_freed = freed;
-+    -> probe_skid_due;
++    probe_skid_due++;
 +    $display("FIGURE %s_release_cycles %0d", step, side < 0 ? -1 : side - TURN_LATENCY - freed);
 +    if (freed != collision + 1)
 +      fail("bench", $sformatf("%s: entry freed in cycle %0d, %0d expected", step, freed, collision + 1));
@@ -1076,3 +1116,17 @@ index fc9e7e1..f4366f8 100644
        "workload":  test_workload();
        "latency":   test_latency();
        "reset":     test_reset();
+diff --git a/tb/zingel_cds_tests.svh b/tb/zingel_cds_tests.svh
+index 0e11cdf..fca7965 100644
+--- a/tb/zingel_cds_tests.svh
++++ b/tb/zingel_cds_tests.svh
+@@ -429,6 +429,9 @@
+ 
+     env.all_random(35, 4);
+     tick(800);
++
++    // Bounded hold of the last tracker entry, on pair 0
++    split_turn_hold(0);
+   endtask
+ 
+   // ============================================================

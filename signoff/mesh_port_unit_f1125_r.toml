@@ -19,12 +19,7 @@ gds   = "$layout/mesh_port_unit.gds"
 # --------------------------------------------------------------
 
 # The design's bench holds its twelve runs, so the runs that ECOs A to D
-# and the repairs add run as a second bench on the same sources. ECO D's
-# five runs, tracker_turn_threshold among them, are left out: the sign-off
-# command's own Verilator build of this bench crashes on each of them,
-# though they pass in the project's simulator and Verilator benches
-# (make bench-eco REVISION=f1125_r, make bench-eco-verilator) and grade
-# ECO D's mutants (make eco-d-mutants).
+# and the repairs add run as a second bench on the same sources.
 [[extra_bench]]
 top       = "zingel_cds_tb"
 files     = ["build/eco/f1125_r/rtl/zingel_cds.v", "build/eco/f1125_r/rtl/top_*.v", "build/eco/f1125_r/rtl/pair_slice.v",
@@ -37,7 +32,9 @@ plusargs  = ["+test=credit_threshold +seed=13", "+test=drain_full_rate +seed=14"
              "+test=tracker_share +seed=1", "+test=tracker_share +seed=2", "+test=tracker_share +seed=3",
              "+test=tracker_turn_order +seed=17", "+test=tracker_turn_alone +seed=18",
              "+test=tracker_turn_switch +seed=19", "+test=tracker_turn_reset +seed=20",
-             "+test=tracker_turn_lag +seed=22",
+             "+test=tracker_turn_threshold +seed=21", "+test=tracker_turn_lag +seed=22",
+             "+test=tracker_turn_skid +seed=23", "+test=tracker_turn_hold_restart +seed=24",
+             "+test=tracker_turn_hold_switch +seed=25", "+test=tracker_turn_hold_reset +seed=26",
              "+test=restart_snoop +seed=27", "+test=restart_switch_end +seed=28",
              "+test=rsp_independent +seed=29", "+test=reset_edge +seed=30"]
 

@@ -41,13 +41,8 @@ reason = "ECO D adds seven registers, turn_held_q, turn_wait[4:0] and turn_hold_
 # Bench runs of the ECOs
 # --------------------------------------------------------------
 
-# The design's bench holds its twelve runs, so the runs that ECOs A to C
-# add run as a second bench on the same sources, less tracker_turn_threshold,
-# whose expectation ECO D changes. ECO D's runs are not listed: under the
-# sign-off command's own Verilator build of this bench tracker_turn_threshold
-# fails from its first check and tracker_turn_skid crashes, though both pass in the
-# project's simulator and Verilator benches (make bench-eco REVISION=f1125_d,
-# make bench-eco-verilator) and grade ECO D's mutants (make eco-d-mutants).
+# The design's bench holds its twelve runs, so the runs that ECOs A to D
+# add run as a second bench on the same sources.
 [[extra_bench]]
 top       = "zingel_cds_tb"
 files     = ["build/eco/f1125_d/rtl/zingel_cds.v", "build/eco/f1125_d/rtl/top_*.v", "build/eco/f1125_d/rtl/mesh_port_unit.v",
@@ -60,7 +55,9 @@ plusargs  = ["+test=credit_threshold +seed=13", "+test=drain_full_rate +seed=14"
              "+test=tracker_share +seed=1", "+test=tracker_share +seed=2", "+test=tracker_share +seed=3",
              "+test=tracker_turn_order +seed=17", "+test=tracker_turn_alone +seed=18",
              "+test=tracker_turn_switch +seed=19", "+test=tracker_turn_reset +seed=20",
-             "+test=tracker_turn_lag +seed=22"]
+             "+test=tracker_turn_threshold +seed=21", "+test=tracker_turn_lag +seed=22",
+             "+test=tracker_turn_skid +seed=23", "+test=tracker_turn_hold_restart +seed=24",
+             "+test=tracker_turn_hold_switch +seed=25", "+test=tracker_turn_hold_reset +seed=26"]
 
 # --------------------------------------------------------------
 # Modes

@@ -72,10 +72,9 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
-  - f1125_r: ECO D's five runs crash in the sign-off command's own build of
-    the bench and stay out of its second bench; flat setup of +0.7 ps on an
-    AHB-Lite input path; the protocol models do not model the repairs; the
-    earlier revisions keep the three faults (run f1125_r_1)
+  - f1125_r: flat setup of +0.7 ps on an AHB-Lite input path; the protocol
+    models do not model the repairs; the earlier revisions keep the three
+    faults (run f1125_r_1)
   - f1125_d: the slice's mutant bar at release and its record (run
     release_4); the top's sign-off of f1125_d not run
   - at 888 ps, five partition budget classes whose context lies outside, the
@@ -86,8 +85,7 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   - ECO B's flops were not found on connected spare flops (run
     zingel_cds_eco_b_1), and the eco_c top has no frozen table (run eco_c_1)
   - ECO D was laid under the ECO rules, because its metal-only form missed
-    888 ps by 3.4 ps at best (run eco_d_1); ECO D's runs are left out of the
-    sign-off command's second bench, where two of them fail
+    888 ps by 3.4 ps at best (run eco_d_1)
   - in releases 1.1 and 2.0 a core held back by its queue threshold keeps the
     last tracker entry from the other core for as long as the mesh withholds
     its credits (bench run tracker_turn_threshold, run eco_c_1); revision
@@ -198,14 +196,6 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
-- Revision f1125_r's sign-off benches leave out ECO D's five runs
-  (tracker_turn_threshold, tracker_turn_skid and the three hold runs), as
-  f1125_d's do: the sign-off command's own Verilator build of the bench
-  crashes on each of them in VlEvent::clearTriggered, on f1125_d's bench as
-  on f1125_r's, while they pass in the project's simulator and Verilator
-  benches (make bench-eco REVISION=f1125_r, make bench-eco-verilator) and
-  grade ECO D's hand-made mutants (make eco-d-mutants). The cause in the
-  bench was not found.
 - Flat timing on f1125_r keeps +0.7 ps of setup at SS on the AHB-Lite input
   ahb_haddr[3] into u_ahb.write_clear, through a hold buffer that the
   router's repair put there for the port's minimum delay of 0; the top alone
@@ -309,18 +299,14 @@ its largest accepted depth of 64. Neither was padded or cut.
   moved. The sign-off command keeps one list of open items and the locked
   tb/pending is that list, so this miss stands here and in the run record,
   not on a signoff/pending row.
-- ECO D's five runs (and tracker_turn_threshold, whose expectation D changes)
-  are left out of the f1125_d configurations' second sign-off bench, which
-  feeds the coverage and mutant checks: under the sign-off command's own
-  Verilator build tracker_turn_threshold fails from its first check and
-  tracker_turn_skid crashes, for a cause not yet found. They pass in the
-  project's simulator and Verilator benches, which CI runs, and grade ECO D's
-  eleven mutants there. At a release the mutant bar counts the locked bench
-  alone, which cannot reach ECO D's logic, so the f1125_d slice reaches 25 of
-  30 caught against 26 needed (run release_4). Until ECO D's runs pass in the
-  sign-off command's own bench and can join the design's run list, f1125_d
-  cannot pass its slice's sign-off with release bars. The locked tb/pending
-  is the command's one list of open items and cannot take a row for it.
+- ECO D's five runs and tracker_turn_threshold now run in the second
+  sign-off bench of f1125_d and f1125_r, and the split run of both revisions
+  reaches ECO D's held condition and checks the idle reader's credit, which
+  catches the drawn mutant in ECO D's logic with the design's twelve runs
+  alone (26 of 30 on f1125_d, from the sign-off command's mutant check with
+  that bench). The last release run of f1125_d (run release_4) predates both,
+  and f1125_d has not been judged again; the locked tb/pending keeps its rows
+  for f1125_d's mutant bar and record until then.
 - The f1125_d slice has no committed record: its development run with
   --record failed on the same mutant bar, and its figures were not committed.
   The top's whole sign-off run of f1125_d was not made.
