@@ -284,6 +284,28 @@ count_kept_on_clear       RESTART and a switch between split mode   A switch fol
                                                                     pair 0 in test=tracker_turn_hold_switch.
 ========================  ========================================  ==================================================
 
+3.6 Pair slice of revision f1125_r
+----------------------------------
+
+The repairs change the draw of the pair slice, whose survivors on f1125_r are
+listed below (the sign-off command's mutant check with the design's twelve
+runs, which catch 26 of 30 and 19 of 20). Mutants 5, 14, 21 and 94 are
+mutants 5, 13, 19 and 93 of section 3.1 under new numbers. The open snoop
+flit gate (11 in section 3.1) is caught on f1125_r: the interface now gives
+the value of snp_flit in a cycle that presents no snoop (section 3.1), and
+the reference model checks it.
+
+====  ======================================  ========================================  ==================================================
+No.   Mutated line                            Change                                    Why it stays
+====  ======================================  ========================================  ==================================================
+26    slice_rsp_path.v:271, last position of  when core 0's oldest response leaves,     The mutated term sets position 7 only when a
+      the response order (``dropped`` of      the eighth position of the order takes    response leaves and the buffer then holds at most
+      ``g_order[7]``) inverted                the wrong core                            7 entries, so that position lies beyond the count.
+                                                                                        A position beyond the count is never read, and an
+                                                                                        entry that fills position 7 is written there by
+                                                                                        its own term. The value never reaches a port.
+====  ======================================  ========================================  ==================================================
+
 4 Open items
 ============
 
