@@ -132,6 +132,33 @@ pair_slice_f1125,setup_slack_ns,0.035335
 pair_slice_f1125,synth_cells,15545
 pair_slice_f1125,timed_endpoints,23628
 pair_slice_f1125,wire_length_um,159359
+pair_slice_f1125_r,bench_cycles,2425
+pair_slice_f1125_r,bench_mesh_round_trip_cycles,14
+pair_slice_f1125_r,bench_read_requests_per_cycle,0.803
+pair_slice_f1125_r,bench_split_core1_held_beats_on_mesh,16
+pair_slice_f1125_r,bench_split_core1_held_idle_1_reader_wait,26
+pair_slice_f1125_r,bench_split_core1_held_idle_2_reader_wait,26
+pair_slice_f1125_r,bench_split_core1_held_idle_3_reader_wait,26
+pair_slice_f1125_r,bench_split_core1_held_idle_4_reader_wait,26
+pair_slice_f1125_r,bench_split_core1_held_idle_reader_wait,28
+pair_slice_f1125_r,bench_split_core1_held_writes_on_mesh,16
+pair_slice_f1125_r,bench_split_core1_held_writes_sent,36
+pair_slice_f1125_r,bench_uncontended_request_latency_cycles,7
+pair_slice_f1125_r,bench_uncontended_response_latency_cycles,6
+pair_slice_f1125_r,bench_uncontended_snoop_latency_cycles,5
+pair_slice_f1125_r,bench_write_bytes_per_cycle,64
+pair_slice_f1125_r,cell_area_um2,3551.63
+pair_slice_f1125_r,core_area_um2,7770.12
+pair_slice_f1125_r,die_area_um2,7770.12
+pair_slice_f1125_r,excepted_endpoints,0
+pair_slice_f1125_r,exceptions,4
+pair_slice_f1125_r,hold_slack_ns,0.006168
+pair_slice_f1125_r,period_ns,0.888
+pair_slice_f1125_r,power_mw,45.9568
+pair_slice_f1125_r,setup_slack_ns,0.022107
+pair_slice_f1125_r,synth_cells,16299
+pair_slice_f1125_r,timed_endpoints,24064
+pair_slice_f1125_r,wire_length_um,163480
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
