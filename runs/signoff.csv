@@ -37,6 +37,33 @@ mesh_port_unit_f1125,setup_slack_ns,0.037469
 mesh_port_unit_f1125,synth_cells,37188
 mesh_port_unit_f1125,timed_endpoints,54212
 mesh_port_unit_f1125,wire_length_um,269163
+mesh_port_unit_f1125_r,bench_cycles,2425
+mesh_port_unit_f1125_r,bench_mesh_round_trip_cycles,14
+mesh_port_unit_f1125_r,bench_read_requests_per_cycle,0.803
+mesh_port_unit_f1125_r,bench_split_core1_held_beats_on_mesh,16
+mesh_port_unit_f1125_r,bench_split_core1_held_idle_1_reader_wait,26
+mesh_port_unit_f1125_r,bench_split_core1_held_idle_2_reader_wait,26
+mesh_port_unit_f1125_r,bench_split_core1_held_idle_3_reader_wait,26
+mesh_port_unit_f1125_r,bench_split_core1_held_idle_4_reader_wait,26
+mesh_port_unit_f1125_r,bench_split_core1_held_idle_reader_wait,28
+mesh_port_unit_f1125_r,bench_split_core1_held_writes_on_mesh,16
+mesh_port_unit_f1125_r,bench_split_core1_held_writes_sent,36
+mesh_port_unit_f1125_r,bench_uncontended_request_latency_cycles,7
+mesh_port_unit_f1125_r,bench_uncontended_response_latency_cycles,6
+mesh_port_unit_f1125_r,bench_uncontended_snoop_latency_cycles,5
+mesh_port_unit_f1125_r,bench_write_bytes_per_cycle,64
+mesh_port_unit_f1125_r,cell_area_um2,7585.11
+mesh_port_unit_f1125_r,core_area_um2,14605.4
+mesh_port_unit_f1125_r,die_area_um2,14605.4
+mesh_port_unit_f1125_r,excepted_endpoints,0
+mesh_port_unit_f1125_r,exceptions,4
+mesh_port_unit_f1125_r,hold_slack_ns,0.004476
+mesh_port_unit_f1125_r,period_ns,0.888
+mesh_port_unit_f1125_r,power_mw,51.7292
+mesh_port_unit_f1125_r,setup_slack_ns,0.037469
+mesh_port_unit_f1125_r,synth_cells,37188
+mesh_port_unit_f1125_r,timed_endpoints,54212
+mesh_port_unit_f1125_r,wire_length_um,269163
 pair_slice,bench_cycles,2429
 pair_slice,bench_mesh_round_trip_cycles,14
 pair_slice,bench_read_requests_per_cycle,0.803
