@@ -1186,9 +1186,9 @@ address phase ends at that edge or later has no effect.
 The RTL of each revision is the frozen RTL with its patches applied, which make
 writes into a folder of its own. The patches of ECO A, B and C each apply
 alone, and every set of them gives the same RTL in any order. ECO D is written
-on ECO C's lines of the decision stage, so it applies only after C, as the last
-patch. The mesh port unit is the same in every revision.
-The revisions are listed below.
+on ECO C's lines of the decision stage, so it applies only after C. The
+repairs of revision f1125_r follow D, as the last patch. The mesh port unit is
+the same in every revision. The revisions are listed below.
 
 ========  ==========================  ==========  ======  =======
 Revision  Patches                     Pair slice  Top     Release
@@ -1202,10 +1202,20 @@ eco_ac    ECO A and ECO C             A + C       base
 eco_abc   ECO A, ECO B, ECO C         A + C       ECO B   1.1
 f1125     ECO A, ECO B, ECO C         A + C       ECO B   2.0
 f1125_d   ECO A, ECO B, ECO C, ECO D  A + C + D   ECO B
+f1125_r   ECO A to D, repairs         A + C + D   ECO B
 ========  ==========================  ==========  ======  =======
 
 Revision f1125 is built from synthesis at 888 ps (section 18), and revision
-f1125_d is f1125 with ECO D laid on its routed slices (section 13.5).
+f1125_d is f1125 with ECO D laid on its routed slices (section 13.5). Revision
+f1125_r is f1125_d's RTL with three repairs, built from synthesis at 888 ps.
+A RESTART holds the pair's snoops until RESUME in every state (section 4.2),
+each core's responses leave the slice in order apart from the other core's
+(section 3.8), and each reset synchronizer samples assertion as well as
+release (section 6.1). Its bench adds test=restart_snoop,
+test=restart_switch_end, test=rsp_independent and test=reset_edge with seeds
+27 to 30, which fail on f1125_d, and moves the reference model to the new
+reset edge and restart procedure. Its 33 runs pass in the simulator and in
+Verilator (run f1125_r_1).
 
 Each revision's bench is a copy of the base bench with the bench patches of
 its ECOs applied, in the same way as the RTL, and it runs the base runs
@@ -1721,7 +1731,14 @@ bench run stray_merge found such an answer in the merged flags (interface,
 section 4.4). ECO C (section 13.4) is a patch to the frozen RTL, after the
 bench run tracker_share found core 1 of a split pair held back without bound.
 
-Release 2.1, revision f1125_d with ECO D (section 13.5), is not named yet. Its
+Revision f1125_r, f1125_d's RTL with the repairs of section 13.3, is the
+revision that the hand-off delivers. Every level was laid out again from
+synthesis at 888 ps (run f1125_r_1). Whole sign-off runs with --record
+passed the sign-off command at every level of it (pair_slice_f1125_r,
+mesh_port_unit_f1125_r and zingel_cds_f1125_r) and the project's own checks
+passed on it (run f1125_r_2). No release run has been made of it yet.
+
+Release 2.1, revision f1125_d with ECO D (section 13.5), was not named. Its
 release run from commit 4dcd950 rebuilt f1125's layouts equal to release
 2.0's and laid ECO D, but the slice's sign-off failed the mutant bar, which at
 a release counts the locked bench alone: one of the mutants drawn lands in

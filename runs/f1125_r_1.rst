@@ -68,9 +68,11 @@ The own checks passed, with these lines from their reports:
 3 Open
 ======
 
-Flat setup is +0.7 ps at SS, on the AHB-Lite input ahb_haddr[3] into
+Flat setup is +0.7 ps at SS with the flow's extraction, and +5.5 ps with
+the sign-off extraction once every level's run had written it (make
+f1125_r-checks again, run f1125_r_2), on the AHB-Lite input ahb_haddr[3] into
 u_ahb.write_clear, a top path that passes a hold buffer which the router's
-repair put there for the port's minimum delay of 0. The top alone keeps
-+15.8 ps. The margin is thin but not negative, and the run did not try to
-raise it. The partition budgets read again on these layouts are in the
-integration notes, section 13.3.
+repair put there for the port's minimum delay of 0. The top alone keeps +15.8
+ps. The margin is thin but not negative, and the run did not try to raise it.
+The partition budgets read again on these layouts are in the integration
+notes, section 13.3.

@@ -128,6 +128,8 @@ The runs that changed the flow have records of their own:
   less than a bundle a cycle while the two offer more.
 * f1125_r_1: every level of the repaired revision f1125_r laid out again
   from synthesis at 888 ps, with the own checks on the flow's extraction.
+* f1125_r_2: the recorded sign-off of every level of f1125_r, all three
+  passing, with the own checks on the sign-off extraction.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off

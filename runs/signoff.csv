@@ -286,3 +286,31 @@ zingel_cds_f1125,setup_slack_ns,0.017605
 zingel_cds_f1125,synth_cells,4820
 zingel_cds_f1125,timed_endpoints,24887
 zingel_cds_f1125,wire_length_um,159312
+zingel_cds_f1125_r,bench_cycles,2425
+zingel_cds_f1125_r,bench_mesh_round_trip_cycles,14
+zingel_cds_f1125_r,bench_read_requests_per_cycle,0.803
+zingel_cds_f1125_r,bench_split_core1_held_beats_on_mesh,16
+zingel_cds_f1125_r,bench_split_core1_held_idle_1_reader_wait,26
+zingel_cds_f1125_r,bench_split_core1_held_idle_2_reader_wait,26
+zingel_cds_f1125_r,bench_split_core1_held_idle_3_reader_wait,26
+zingel_cds_f1125_r,bench_split_core1_held_idle_4_reader_wait,26
+zingel_cds_f1125_r,bench_split_core1_held_idle_reader_wait,28
+zingel_cds_f1125_r,bench_split_core1_held_writes_on_mesh,16
+zingel_cds_f1125_r,bench_split_core1_held_writes_sent,36
+zingel_cds_f1125_r,bench_uncontended_request_latency_cycles,7
+zingel_cds_f1125_r,bench_uncontended_response_latency_cycles,6
+zingel_cds_f1125_r,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_f1125_r,bench_write_bytes_per_cycle,64
+zingel_cds_f1125_r,cell_area_um2,1707.35
+zingel_cds_f1125_r,core_area_um2,55927.4
+zingel_cds_f1125_r,die_area_um2,55927.4
+zingel_cds_f1125_r,excepted_endpoints,80
+zingel_cds_f1125_r,exceptions,16
+zingel_cds_f1125_r,hold_slack_ns,0.010778
+zingel_cds_f1125_r,max_delays_ns,0.888
+zingel_cds_f1125_r,period_ns,0.888
+zingel_cds_f1125_r,power_mw,244.614
+zingel_cds_f1125_r,setup_slack_ns,0.01584
+zingel_cds_f1125_r,synth_cells,4842
+zingel_cds_f1125_r,timed_endpoints,24903
+zingel_cds_f1125_r,wire_length_um,158460

@@ -27,7 +27,13 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   `make reset-sync-check` fails on f1125_d's asynchronous synchronizers. Every
   level was laid out again from synthesis at 888 ps and closed in the flow,
   the mesh port unit equal to release 2.0's (run f1125_r_1), and the own
-  checks pass on it. SIGNOFF_F1125_R_STATUS
+  checks pass on it with the sign-off extraction. Whole sign-off runs with
+  --record passed every level: SIGNOFF PASS pair_slice_f1125_r (28 checks,
+  +22.1 ps setup at SS, +9.5 ps hold at FF, mutants 26 of 30 by the design's
+  twelve runs), mesh_port_unit_f1125_r (28) and zingel_cds_f1125_r (29, +15.8
+  and +10.8 ps), with their records committed (run f1125_r_2). No release is
+  named for f1125_r yet: its clean `make signoff SIGNOFF_FLAGS=--release` has
+  not been run.
 - **Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d**, which `make
   handoff` still selects with `HANDOFF_REVISIONS`, have the three faults that
   f1125_r repairs.
@@ -72,7 +78,7 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
-  - f1125_r: flat setup of +0.7 ps on an AHB-Lite input path; the protocol
+  - f1125_r: flat setup of +5.5 ps on an AHB-Lite input path; the protocol
     models do not model the repairs; the earlier revisions keep the three
     faults (run f1125_r_1)
   - f1125_d: the slice's mutant bar at release and its record (run
@@ -143,25 +149,25 @@ The table gives each target of the specification against its measured
 figure, with the run that made it (records in `runs/`) and the commit that
 the run was built from.
 
-| Target | Specification | Base revision | ECO revision | base + C | A + B + C | f1125 at 1.125 GHz (commit becf710) |
-|---|---|---|---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) | 888 ps: +35.3 ps slice, +37.5 ps mesh port unit, +17.6 ps top (f1125_2, becf710; release_3) |
-| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +8.3 ps func and +0.3 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.4 ps top (f1125_2, release_3) |
-| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) | setup +9.7 ps (SS), hold +8.3 ps (FF), both modes, at least 3 ps of hold asked (f1125_2, release_3) |
-| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) | met in both modes at every level (f1125_2) |
-| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_2) |
-| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) | 7 cycles (f1125_2) |
-| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) | 6 cycles (f1125_2) |
-| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.48% slice, 0.50% mesh port unit (f1125_2) |
-| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) | 1.80% VDD, 1.53% VSS at the same feed model (f1125_2) |
-| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) | 2.3% slice, 1.9% mesh port unit, 1.6% top (f1125_2) |
-| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_2) |
-| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen | 7,770.1, 14,605 and 55,927 um2 (f1125_2) |
-| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen | 0.13 um (f1125_2) |
-| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) | held (f1125_2) |
-| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) | 103,269 synthesized logic cells over the block; final 21,336 a slice, 48,819 mesh port unit, 14,819 top (f1125_2) |
-| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) | none at every level (f1125_2) |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) | 25 runs pass on the f1125 RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_2) |
+| Target | Specification | Base revision | ECO revision | base + C | A + B + C | f1125 at 1.125 GHz (commit becf710) | f1125_r at 1.125 GHz (layout at f105068, sign-off at f1e799f and 0d47543) |
+|---|---|---|---|---|---|---|---|
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) | 888 ps: +35.3 ps slice, +37.5 ps mesh port unit, +17.6 ps top (f1125_2, becf710; release_3) | 888 ps: +22.1 ps slice, +37.5 ps mesh port unit, +15.8 ps top (f1125_r_2) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +8.3 ps func and +0.3 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.4 ps top (f1125_2, release_3) | +9.5 ps func and +6.2 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.8 ps top (f1125_r_2) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) | setup +9.7 ps (SS), hold +8.3 ps (FF), both modes, at least 3 ps of hold asked (f1125_2, release_3) | setup +5.5 ps (SS), hold +9.1 ps (FF), both modes, at least 3 ps of hold asked (f1125_r_2) |
+| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) | met in both modes at every level (f1125_2) | met in both modes at every level (f1125_r_2) |
+| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_r_2) |
+| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) | 7 cycles (f1125_2) | 7 cycles (f1125_r_2) |
+| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) | 6 cycles (f1125_2) | 6 cycles (f1125_r_2) |
+| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.48% slice, 0.50% mesh port unit (f1125_2) | 0.48% slice, 0.50% mesh port unit (f1125_r_2) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) | 1.80% VDD, 1.53% VSS at the same feed model (f1125_2) | 1.80% VDD at the feed model of 16 um bumps on a 50 um checkerboard (f1125_r_2) |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) | 2.3% slice, 1.9% mesh port unit, 1.6% top (f1125_2) | 2.4% slice, 1.9% mesh port unit, 1.8% top (f1125_r_1) |
+| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_2) | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_r_1) |
+| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen | 7,770.1, 14,605 and 55,927 um2 (f1125_2) | 7,770.1, 14,605 and 55,927 um2 (f1125_r_2) |
+| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen | 0.13 um (f1125_2) | 0.13 um (f1125_r_1) |
+| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) | held (f1125_2) | held (f1125_r_2) |
+| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) | 103,269 synthesized logic cells over the block; final 21,336 a slice, 48,819 mesh port unit, 14,819 top (f1125_2) | 106,308 synthesized logic cells over the block; final 22,300 a slice, 48,819 mesh port unit, 14,716 top (f1125_r_2) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) | none at every level (f1125_2) | none at every level (f1125_r_2) |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) | 25 runs pass on the f1125 RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_2) | 33 runs pass on the f1125_r RTL, its four new runs failing on f1125_d; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 29 and 27 of 30, controls 19, 20 and 19 of 20 by the design's twelve runs (f1125_r_2) |
 
 ### Cell counts
 
@@ -175,7 +181,7 @@ tree, port and hold buffers, as scripts/cell_counts.py counts from the same
 run's DEFs:
 
 | Count (signoff_clean_1) | pair_slice | mesh_port_unit | zingel_cds | block, 4 slices |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | synthesized netlist | 15,400 | 36,786 | 4,800 | 103,186 |
 | placed, before the clock tree | 17,931 | 42,483 | 12,013 | 126,220 |
 | final, without fill and taps | 20,814 | 48,672 | 13,810 | 145,738 |
@@ -196,10 +202,11 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
-- Flat timing on f1125_r keeps +0.7 ps of setup at SS on the AHB-Lite input
-  ahb_haddr[3] into u_ahb.write_clear, through a hold buffer that the
-  router's repair put there for the port's minimum delay of 0; the top alone
-  keeps +15.8 ps (run f1125_r_1).
+- Flat timing on f1125_r keeps +5.5 ps of setup at SS with the sign-off
+  extraction (+0.7 ps with the flow's) on the AHB-Lite input ahb_haddr[3]
+  into u_ahb.write_clear, through a hold buffer that the router's repair put
+  there for the port's minimum delay of 0; the top alone keeps +15.8 ps (runs
+  f1125_r_1 and f1125_r_2).
 - The repairs' runs check what the interface gives, with these limits: run
   rsp_independent does not fill the 8 shared entries with one core's
   responses, so the case in which the other core then waits for the mesh's
