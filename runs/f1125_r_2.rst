@@ -69,8 +69,23 @@ mesh_port_unit  29             20
 zingel_cds      27             19
 ==============  =============  =============
 
-3 Open
-======
+3 Hand-off and open items
+=========================
+
+make handoff then delivered every level of f1125_r from these layouts and
+sign-off runs, and make handoff-check and make handoff-selftest passed:
+
+.. code-block:: text
+
+   handoff: 3 passed, 0 failed
+   handoff-check: 3 passed, 0 failed
+   handoff-selftest: 6 passed, 0 failed
+
+The first make handoff stopped at the top, because the hand-off SDC generator
+required a reference pin on every port delay, and frst_n and srst_n now carry
+a plain delay on fclk beside their set_max_delay bound. The generator now
+passes such a delay on an input that a set_max_delay bounds, and still fails
+on any other port delay without a reference pin (scripts/handoff_sdc.tcl).
 
 No release run was made of f1125_r: a clean make signoff with release bars
 takes about two hours on this machine and did not fit after these runs. The

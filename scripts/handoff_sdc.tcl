@@ -220,14 +220,33 @@ foreach pattern {{\ysource\y} at_mean_arrival mean_clock_arrival clock_arrival c
         error "handoff_sdc: the written constraints still hold '$pattern'"
     }
 }
+# An asynchronous input that the constraints bound with set_max_delay
+# keeps a plain delay on its clock, which needs no reference pin.
+set bounded {}
+set in_bound 0
+foreach line $body {
+    if {[regexp {^set_max_delay\y} $line]} {
+        set in_bound 1
+    }
+    if {$in_bound} {
+        foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+            lappend bounded $port
+        }
+        set in_bound [regexp {\\$} $line]
+    }
+}
 set delays 0
 set unresolved 0
 foreach line $body {
     if {[regexp {^set_(input|output)_delay\y} $line]} {
         incr delays
-        if {![string match "*-reference_pin*" $line]} {
-            incr unresolved
+        if {[string match "*-reference_pin*" $line]} {
+            continue
         }
+        if {[regexp {get_ports \{([^\}]+)\}\]$} $line match port] && $port in $bounded} {
+            continue
+        }
+        incr unresolved
     }
 }
 if {!$delays} {
