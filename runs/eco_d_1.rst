@@ -94,7 +94,7 @@ router markers                         0               0
 =====================================  ==============  =================
 
 make eco-equiv-pair_slice proved the routed netlist equal to the RTL of
-f1125_d (eqcheck, exit 0). The seven registers take their clocks from fclk
+f1125_d (the equivalence checker, exit 0). The seven registers take their clocks from fclk
 leaf buffers of the ungated tree within 20 um, the leaf whose arrival lies
 nearest to the turn register's, and each joins an fclk scan chain ahead of
 a flop clocked no later than itself.

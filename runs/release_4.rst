@@ -29,7 +29,7 @@ synthesis              11        PASS
 layout of partitions   160       PASS
 layout of the top      200       PASS
 start layouts          1         PASS, all three DEFs equal release 2.0's
-ECO D on the slice     288       PASS, equal to its RTL by eqcheck
+ECO D on the slice     288       PASS, proved equal to its RTL
 top carried over       122       PASS
 sign-off, partitions   -         FAIL pair_slice_f1125_d; mesh_port_unit_f1125
                                  stopped

@@ -43,7 +43,7 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   that test the hand-over fail on f1125, all 29 runs pass on f1125_d, its 11
   hand-made mutants are caught, and the slice pipeline model checks both
   bounds. It is laid under the ECO rules on release 2.0's slice (41 cells
-  changed, no base cell moved, equal to its RTL by eqcheck; run eco_d_1), its
+  changed, no base cell moved, proved equal to its RTL; run eco_d_1), its
   metal-only form having missed 888 ps by 3.4 ps at best. The release run at
   commit 4dcd950 rebuilt f1125's layouts equal to release 2.0's and laid ECO
   D, but the slice's sign-off failed: at a release the mutant bar counts the
