@@ -290,9 +290,11 @@ sustained (the Zingel-CDS specification, section 3.2).
 6.1 Files
 ---------
 
-make handoff writes the views of release 2.0's revision f1125, one folder a
-level, into build/handoff/f1125/LEVEL. HANDOFF_REVISIONS="eco_c eco_abc"
-delivers release 1.1 instead, from the layouts that make signoff builds at its
+make handoff writes the views of revision f1125_r (section 13), one folder a
+level, into build/handoff/f1125_r/LEVEL. HANDOFF_REVISIONS=f1125 delivers
+release 2.0's revision f1125 and HANDOFF_REVISIONS=f1125_d revision f1125_d
+from the layouts of this commit, and HANDOFF_REVISIONS="eco_c eco_abc"
+delivers release 1.1, from the layouts that make signoff builds at its
 commit, where revision eco_c holds the slice with ECO C, the base top and the
 mesh port unit, and eco_abc the slice with ECO A and ECO C, the top with ECO B
 and the same mesh port unit. HANDOFF_REVISIONS="base eco" delivers release 1.0
