@@ -385,8 +385,8 @@ benches of both release 1.1 revisions, of f1125 and of f1125_d, the mutants
 of ECO C and ECO D with their self-tests and ECO D's equivalent mutant, the
 self-tests of the spare and pin checks, and the lock and design checks of
 the sign-off configurations of f1125 and f1125_d. Its last line is the tally
-of the steps. From a clean clone at commit f1e799f it passed 40 of 40 steps
-in 23 minutes, most of them in the delivered slice's bench builds.
+of the steps. From a clean clone at commit 6e7d06d it passed 40 of 40 steps
+in 19 minutes, most of them in the delivered slice's bench builds.
 
 | Target | What it does |
 |---|---|
