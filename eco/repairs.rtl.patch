@@ -568,8 +568,8 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
    always @(*) begin
      state_next = state;
      case (state)
-+      // The restarted cores are held in reset and cannot answer a snoop,
-+      // so a RESTART in RUN waits for RESUME like the end of a switch
++      // A RESTART in RUN waits for RESUME like the end of a switch, so
++      // that the pair's snoops stay held while its cores leave reset
        RUN: begin
 -        if (mode_write) begin
 +        if (restart_taken) begin
@@ -590,18 +590,20 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
            state_next = RUN;
          end
        end
-@@ -106,6 +115,10 @@
+@@ -106,6 +115,12 @@
    assign switching_next = (state_next == DRAIN) | (state_next == HOLD) | (state_next == SWITCH);
    assign waiting_next   = (state_next == WAIT_RESUME);
  
 +  // From a RESTART to the next RESUME the snoops are held in every state,
-+  // DRAIN included, so that none reaches the cores once the fence is gone
++  // DRAIN included, so that none reaches the cores once the fence is gone.
++  // The released cores may send before RESUME, so a restarted pair takes
++  // their flits in WAIT_RESUME as in RUN.
 +  assign restarted_next = (restarted | restart_taken) & (state_next != RUN);
 +
    // ============================================================
    // State and control registers
    // ============================================================
-@@ -116,6 +129,7 @@
+@@ -116,6 +131,7 @@
        hold_count   <= 2'd0;
        switching    <= 1'b0;
        waiting      <= 1'b0;
@@ -609,18 +611,20 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
        ctl_drain    <= 1'b0;
        ctl_snp_hold <= 1'b0;
        ctl_run      <= 1'b1;
-@@ -123,8 +137,9 @@
+@@ -123,9 +139,10 @@
        state        <= state_next;
        switching    <= switching_next;
        waiting      <= waiting_next;
 +      restarted    <= restarted_next;
        ctl_drain    <= (state_next == DRAIN);
 -      ctl_snp_hold <= (state_next == HOLD) | (state_next == SWITCH) | (state_next == WAIT_RESUME);
+-      ctl_run      <= (state_next != SWITCH) & (state_next != WAIT_RESUME);
 +      ctl_snp_hold <= (state_next == HOLD) | (state_next == SWITCH) | (state_next == WAIT_RESUME) | restarted_next;
-       ctl_run      <= (state_next != SWITCH) & (state_next != WAIT_RESUME);
++      ctl_run      <= (state_next != SWITCH) & ((state_next != WAIT_RESUME) | restarted_next);
        if (state != HOLD) begin
          hold_count <= 2'd0;
-@@ -155,6 +170,8 @@
+       end else if (!hold_settled) begin
+@@ -155,6 +172,8 @@
  
    // After a RESTART pulse, sts_fence_idle stays high for the slice's own
    // latency. restart_sent blocks a second pulse until it has fallen.
@@ -629,7 +633,7 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
    always @(posedge fclk) begin
      if (!frst_sync_n) begin
        ctl_fence    <= 1'b0;
-@@ -162,7 +179,7 @@
+@@ -162,7 +181,7 @@
        restart_sent <= 1'b0;
      end else begin
        ctl_fence    <= sts_fenced;

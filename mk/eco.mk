@@ -3,7 +3,7 @@
 # ==============================================================
 
 ECO_REV_ROOT    := $(BUILD)/eco
-ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125 f1125_d f1125_r
+ECO_REV_NAMES   := base eco_a eco_b eco eco_c eco_ac eco_abc f1125 f1125_d f1125_r base_r
 ECO_REV_RTL     := $(sort $(wildcard rtl/*.v))
 ECO_PATCH_A     ?= eco/eco_a.rtl.patch
 ECO_PATCH_B     ?= eco/eco_b.rtl.patch
@@ -17,6 +17,7 @@ ECO_TB_PATCH_B  ?= eco/eco_b.tb.patch
 ECO_TB_PATCH_C  ?= eco/eco_c.tb.patch
 ECO_TB_PATCH_D  ?= eco/eco_d.tb.patch
 ECO_TB_PATCH_R  ?= $(wildcard eco/repairs.tb.patch)
+ECO_TB_PATCH_RB ?= $(wildcard eco/repairs_base.tb.patch)
 REVISION        ?= eco
 
 # Patches of each revision, in the order they are applied. Release 1.0
@@ -43,6 +44,11 @@ ECO_REV_PATCHES_f1125_d    = $(ECO_REV_PATCHES_f1125) $(ECO_PATCH_D)
 # again from synthesis at the grade's period.
 ECO_REV_PATCHES_f1125_r    = $(ECO_REV_PATCHES_f1125_d) $(ECO_PATCH_R)
 
+# Revision base_r is the base RTL with the same repairs, laid out again
+# from synthesis at the base period. The RTL patch fits both revisions;
+# the bench has a patch of its own, since ECO B's runs are not in it.
+ECO_REV_PATCHES_base_r     = $(ECO_PATCH_R)
+
 ECO_REV_TB_PATCHES_base   :=
 ECO_REV_TB_PATCHES_eco_a   = $(ECO_TB_PATCH_A)
 ECO_REV_TB_PATCHES_eco_b   = $(ECO_TB_PATCH_B)
@@ -53,6 +59,7 @@ ECO_REV_TB_PATCHES_eco_abc = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_
 ECO_REV_TB_PATCHES_f1125   = $(ECO_TB_PATCH_A) $(ECO_TB_PATCH_B) $(ECO_TB_PATCH_C)
 ECO_REV_TB_PATCHES_f1125_d = $(ECO_REV_TB_PATCHES_f1125) $(ECO_TB_PATCH_D)
 ECO_REV_TB_PATCHES_f1125_r = $(ECO_REV_TB_PATCHES_f1125_d) $(ECO_TB_PATCH_R)
+ECO_REV_TB_PATCHES_base_r  = $(ECO_TB_PATCH_RB)
 
 # Bench files of a revision that only the project's own runs compile, after
 # the bench. ECO D's probe reads the count registers inside the slices, and
@@ -81,6 +88,7 @@ ECO_REV_RUNS_eco_abc       = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 ECO_REV_RUNS_f1125         = $(ECO_RUNS_A) $(ECO_RUNS_B) $(ECO_RUNS_C)
 ECO_REV_RUNS_f1125_d       = $(ECO_REV_RUNS_f1125) $(ECO_RUNS_D)
 ECO_REV_RUNS_f1125_r       = $(ECO_REV_RUNS_f1125_d) $(ECO_RUNS_R)
+ECO_REV_RUNS_base_r        = $(ECO_RUNS_R)
 
 # No fuzz and no reversed hunks, so a patch that no longer fits the
 # frozen RTL stops the build instead of landing somewhere nearby.
