@@ -10,7 +10,7 @@ CI_JOBS   ?= 2
 # Steps
 # --------------------------------------------------------------
 
-# The eight source-only sign-off runs go side by side with CI_JOBS cores
+# The source-only sign-off runs go side by side with CI_JOBS cores
 # each, and the flow steps follow one after another. Every step runs even
 # when an earlier one failed, so one landing shows every miss. The last
 # line is the tally that CI reads.
@@ -25,7 +25,10 @@ CI_PARALLEL := \
   bench-zingel_cds_f1125_d:signoff-only-zingel_cds_f1125_d \
   bench-zingel_cds_f1125_r:signoff-only-zingel_cds_f1125_r \
   bench-pair_slice_f1125_r:signoff-only-pair_slice_f1125_r \
-  bench-mesh_port_unit_f1125_r:signoff-only-mesh_port_unit_f1125_r
+  bench-mesh_port_unit_f1125_r:signoff-only-mesh_port_unit_f1125_r \
+  bench-pair_slice_base_r:signoff-only-pair_slice_base_r \
+  bench-mesh_port_unit_base_r:signoff-only-mesh_port_unit_base_r \
+  bench-zingel_cds_base_r:signoff-only-zingel_cds_base_r
 
 CI_SERIAL := \
   flow-pair_slice_f1125_r:f1125_r-global-pair_slice \
@@ -36,9 +39,13 @@ CI_SERIAL := \
   bench-f1125_r:ci-bench-f1125_r \
   reset-sync-check:reset-sync-check \
   reset-sync-check-selftest:reset-sync-check-selftest \
-  flow-pair_slice:global-pair_slice \
-  equiv-pair_slice:equiv-pair_slice \
-  floorplan-check-pair_slice:check-floorplan-pair_slice \
+  flow-pair_slice_base_r:base_r-global-pair_slice \
+  equiv-pair_slice_base_r:base_r-equiv-pair_slice \
+  floorplan-check-pair_slice_base_r:base_r-check-floorplan-pair_slice \
+  early-pair_slice_base_r:base_r-early-pair_slice \
+  early-mesh_port_unit_base_r:base_r-early-mesh_port_unit \
+  early-zingel_cds_base_r:base_r-early-zingel_cds \
+  bench-base_r:ci-bench-base_r \
   floorplan-check-selftest:check-floorplan-selftest \
   scripts-selftest:scripts-selftest \
   handoff-selftest:handoff-selftest \
@@ -62,7 +69,7 @@ CI_SERIAL := \
 ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
-	@$(MAKE) --no-print-directory $(GRADE)-rtl $(ECO_D_REVISION)-rtl $(REPAIR)-rtl > $(CI_LOG)/grade-rtl.log 2>&1 \
+	@$(MAKE) --no-print-directory $(GRADE)-rtl $(ECO_D_REVISION)-rtl $(REPAIR)-rtl base_r-rtl > $(CI_LOG)/grade-rtl.log 2>&1 \
 	  || { cat $(CI_LOG)/grade-rtl.log; exit 1; }
 	@for step in $(CI_PARALLEL); do \
 	  name=$${step%%:*}; target=$${step#*:}; \
@@ -115,6 +122,10 @@ endef
 # Revision f1125_d has configurations of its own for the slice and the
 # top only, and takes f1125's mesh port unit.
 CI_GRADE_SIGNOFF := $(addsuffix _f1125,$(LEVELS)) pair_slice_f1125_d zingel_cds_f1125_d
+# The base revision's locked bench runs above on the base RTL, and
+# base_r's runs in the simulator below, so its configurations are judged
+# on the lock and the design files.
+CI_GRADE_SIGNOFF += $(addsuffix _base_r,$(LEVELS))
 $(foreach name,$(CI_GRADE_SIGNOFF),$(eval $(call signoff_only_grade,$(name))))
 
 # The slice of the revision that make handoff delivers is judged on its
@@ -134,6 +145,6 @@ $(foreach name,mesh_port_unit_f1125_r zingel_cds_f1125_r,$(eval $(call signoff_o
 # Bench of the release 1.1 revisions and the grade
 # --------------------------------------------------------------
 
-.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r
-ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r: ci-bench-%:
+.PHONY: ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r ci-bench-base_r
+ci-bench-eco_c ci-bench-eco_abc ci-bench-f1125 ci-bench-f1125_d ci-bench-f1125_r ci-bench-base_r: ci-bench-%:
 	@$(MAKE) --no-print-directory bench-eco REVISION=$*

@@ -1,11 +1,11 @@
 # ==============================================================
-# handoff.mk   Hand-off views of both revisions for integration
+# handoff.mk   Hand-off views of the repaired revisions
 # ==============================================================
 
 HANDOFF            := $(BUILD)/handoff
 HANDOFF_CHECK_DIR  := $(BUILD)/handoff_check
-HANDOFF_REVISIONS  ?= f1125_r
-HANDOFF_ALL        := base eco eco_c eco_abc f1125 f1125_d f1125_r
+HANDOFF_REVISIONS  ?= f1125_r base_r
+HANDOFF_ALL        := f1125_r base_r
 HANDOFF_LEVELS     ?= $(LEVELS)
 HANDOFF_MODES      := func shift
 HANDOFF_THREADS    ?= 3
@@ -17,59 +17,11 @@ STA                ?= sta
 # --------------------------------------------------------------
 
 # Each level of a revision has a layout folder, with final/ and views/
-# beneath it, and a whole sign-off run of that layout. The ECO revision
-# takes ECO A's slice, ECO B's top and the mesh port unit that the ECO
-# top was built against.
-HANDOFF_LAYOUT_base_pair_slice      ?= $(BUILD)/pair_slice
-HANDOFF_LAYOUT_base_mesh_port_unit  ?= $(BUILD)/mesh_port_unit
-HANDOFF_LAYOUT_base_zingel_cds      ?= $(BUILD)/zingel_cds
-HANDOFF_SIGNOFF_base_pair_slice     ?= $(BUILD)/signoff/pair_slice
-HANDOFF_SIGNOFF_base_mesh_port_unit ?= $(BUILD)/signoff/mesh_port_unit
-HANDOFF_SIGNOFF_base_zingel_cds     ?= $(BUILD)/signoff/zingel_cds
-
-HANDOFF_LAYOUT_eco_pair_slice       ?= $(BUILD)/eco/pair_slice
-HANDOFF_LAYOUT_eco_mesh_port_unit   ?= $(or $(ECO_BASE_mesh_port_unit),$(HANDOFF_LAYOUT_base_mesh_port_unit))
-HANDOFF_LAYOUT_eco_zingel_cds       ?= $(BUILD)/eco/zingel_cds
-HANDOFF_SIGNOFF_eco_pair_slice      ?= $(BUILD)/signoff/pair_slice_eco_a
-HANDOFF_SIGNOFF_eco_mesh_port_unit  ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
-HANDOFF_SIGNOFF_eco_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_eco_b
-
-# Release 1.1: each revision has ECO C on its slice and carries the top
-# of its release 1.0 revision over, judged with the new slices.
-HANDOFF_LAYOUT_eco_c_pair_slice       ?= $(BUILD)/eco_c/pair_slice
-HANDOFF_LAYOUT_eco_c_mesh_port_unit   ?= $(HANDOFF_LAYOUT_base_mesh_port_unit)
-HANDOFF_LAYOUT_eco_c_zingel_cds       ?= $(BUILD)/eco_c/zingel_cds
-HANDOFF_SIGNOFF_eco_c_pair_slice      ?= $(BUILD)/signoff/pair_slice_eco_c
-HANDOFF_SIGNOFF_eco_c_mesh_port_unit  ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
-HANDOFF_SIGNOFF_eco_c_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_eco_c
-
-HANDOFF_LAYOUT_eco_abc_pair_slice     ?= $(BUILD)/eco_abc/pair_slice
-HANDOFF_LAYOUT_eco_abc_mesh_port_unit ?= $(HANDOFF_LAYOUT_base_mesh_port_unit)
-HANDOFF_LAYOUT_eco_abc_zingel_cds     ?= $(BUILD)/eco_abc/zingel_cds
-HANDOFF_SIGNOFF_eco_abc_pair_slice    ?= $(BUILD)/signoff/pair_slice_eco_ac
-HANDOFF_SIGNOFF_eco_abc_mesh_port_unit ?= $(HANDOFF_SIGNOFF_base_mesh_port_unit)
-HANDOFF_SIGNOFF_eco_abc_zingel_cds    ?= $(BUILD)/signoff/zingel_cds_eco_abc
-
-# Release 2.0: the 1.125 GHz grade, every level built from synthesis
-# under build/f1125 with its own constraints and sign-off runs.
-HANDOFF_LAYOUT_f1125_pair_slice       ?= $(BUILD)/f1125/pair_slice
-HANDOFF_LAYOUT_f1125_mesh_port_unit   ?= $(BUILD)/f1125/mesh_port_unit
-HANDOFF_LAYOUT_f1125_zingel_cds       ?= $(BUILD)/f1125/zingel_cds
-HANDOFF_SIGNOFF_f1125_pair_slice      ?= $(BUILD)/signoff/pair_slice_f1125
-HANDOFF_SIGNOFF_f1125_mesh_port_unit  ?= $(BUILD)/signoff/mesh_port_unit_f1125
-HANDOFF_SIGNOFF_f1125_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_f1125
-HANDOFF_CONSTRAINTS_f1125             := constraints/f1125
-
-# Revision f1125_d is f1125 with ECO D on its slice. Its
-# slice and carried top lie under build/f1125_d; its mesh port unit is
-# f1125's. The grade's constraints hold unchanged.
-HANDOFF_LAYOUT_f1125_d_pair_slice      ?= $(BUILD)/f1125_d/pair_slice
-HANDOFF_LAYOUT_f1125_d_mesh_port_unit  ?= $(HANDOFF_LAYOUT_f1125_mesh_port_unit)
-HANDOFF_LAYOUT_f1125_d_zingel_cds      ?= $(BUILD)/f1125_d/zingel_cds
-HANDOFF_SIGNOFF_f1125_d_pair_slice     ?= $(BUILD)/signoff/pair_slice_f1125_d
-HANDOFF_SIGNOFF_f1125_d_mesh_port_unit ?= $(HANDOFF_SIGNOFF_f1125_mesh_port_unit)
-HANDOFF_SIGNOFF_f1125_d_zingel_cds     ?= $(BUILD)/signoff/zingel_cds_f1125_d
-HANDOFF_CONSTRAINTS_f1125_d            := constraints/f1125
+# beneath it, and a whole sign-off run of that layout. Only revisions
+# that carry the repairs are delivered. The revisions of releases 1.0
+# (base, eco), 1.1 (eco_c, eco_abc) and 2.0 (f1125), and f1125_d, are
+# kept as the records of those releases and are delivered by make
+# handoff at their release commits.
 
 # Revision f1125_r is f1125_d's RTL with the repairs, every level laid
 # out again from synthesis under build/f1125_r, with the grade's
@@ -81,6 +33,17 @@ HANDOFF_SIGNOFF_f1125_r_pair_slice     ?= $(BUILD)/signoff/pair_slice_f1125_r
 HANDOFF_SIGNOFF_f1125_r_mesh_port_unit ?= $(BUILD)/signoff/mesh_port_unit_f1125_r
 HANDOFF_SIGNOFF_f1125_r_zingel_cds     ?= $(BUILD)/signoff/zingel_cds_f1125_r
 HANDOFF_CONSTRAINTS_f1125_r            := constraints/f1125_r
+
+# Revision base_r is the base RTL with the same repairs, every level
+# laid out again from synthesis under build/base_r at the base period,
+# with the base constraints but for the top's resets.
+HANDOFF_LAYOUT_base_r_pair_slice       ?= $(BUILD)/base_r/pair_slice
+HANDOFF_LAYOUT_base_r_mesh_port_unit   ?= $(BUILD)/base_r/mesh_port_unit
+HANDOFF_LAYOUT_base_r_zingel_cds       ?= $(BUILD)/base_r/zingel_cds
+HANDOFF_SIGNOFF_base_r_pair_slice      ?= $(BUILD)/signoff/pair_slice_base_r
+HANDOFF_SIGNOFF_base_r_mesh_port_unit  ?= $(BUILD)/signoff/mesh_port_unit_base_r
+HANDOFF_SIGNOFF_base_r_zingel_cds      ?= $(BUILD)/signoff/zingel_cds_base_r
+HANDOFF_CONSTRAINTS_base_r             := constraints/base_r
 
 HANDOFF_PAIRS   = $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(revision)-,$(HANDOFF_LEVELS)))
 HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- constraints scripts/handoff_sdc.tcl \

@@ -85,10 +85,11 @@ eco-c-checks: $(addprefix eco-c-checks-,$(RELEASE_REVISIONS))
 # make signoff
 # --------------------------------------------------------------
 
-# make signoff builds revision f1125_r from synthesis and judges every
-# level of it with the own checks (mk/repair.mk). The ECO D route from
-# release 2.0's layouts to f1125_d stays as ECO_D_SIGNOFF_ITEMS
-# (mk/eco_d.mk). Release 2.0, which judges f1125 itself
-# (GRADE_SIGNOFF_ITEMS), and releases 1.0 and 1.1 are built and judged
-# by make signoff at their own commits.
+# make signoff builds revisions f1125_r and base_r from synthesis and
+# judges every level of both with the own checks (mk/repair.mk). The
+# ECO layout scripts (ECO C above, and ECO D's route from release 2.0's
+# layouts to f1125_d as ECO_D_SIGNOFF_ITEMS in mk/eco_d.mk) stay in the
+# tree, outside make signoff and CI, since the repaired revisions are
+# laid out from synthesis. Releases 1.0, 1.1 and 2.0 are built and
+# judged by make signoff at their own commits.
 SIGNOFF_ITEMS = $(REPAIR_SIGNOFF_ITEMS)

@@ -1,0 +1,1 @@
+../mesh_port_unit.func.sdc

@@ -1,0 +1,83 @@
+# ==============================================================
+# zingel_cds.shift.sdc   Top-level constraints, scan shift, revision base_r
+# ==============================================================
+
+# --------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------
+
+create_clock -name fclk -period 10000 [get_ports fclk]
+create_clock -name sclk -period 10000 [get_ports sclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Scan shift holds the scan and clock gate test controls high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------
+
+# Chain 7 runs through the sclk registers and the others through fclk
+set fabric_in  [get_ports -filter "direction == input" {core* mesh* ahb_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set fabric_out [get_ports -filter "direction == output" {core* mesh* ahb_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set island_in  [get_ports {scan_in[7]}]
+set island_out [get_ports {si_* scan_out[7]}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [get_ports -filter "direction == output" {core*}]
+set_load 10 [get_ports -filter "direction == output" {mesh*}]
+set_load 5  [get_ports -filter "direction == output" {ahb_*}]
+set_load 10 [get_ports {si_*}]
+set_load 4  [get_ports scan_out*]
+
+# --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival fclk]
+set island [at_mean_arrival sclk]
+
+# Every port at 40% of the shift period
+set_input_delay  {*}$fabric -max 4000 $fabric_in
+set_input_delay  {*}$fabric -min 0    $fabric_in
+set_output_delay {*}$fabric -max 4000 $fabric_out
+set_output_delay {*}$fabric -min 0    $fabric_out
+set_input_delay  {*}$island -max 4000 $island_in
+set_input_delay  {*}$island -min 0    $island_in
+set_output_delay {*}$island -max 4000 $island_out
+set_output_delay {*}$island -min 0    $island_out
+
+# --------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------
+
+# frst_n and srst_n are asynchronous and reach only the first stage of
+# reset_sync, which samples them. The input delay gives that stage's
+# data pin a clock, and the wire is bounded to one fclk functional period
+# with no hold check.
+set_input_delay 0 -clock fclk [get_ports {frst_n srst_n}]
+set_max_delay 941 -from [get_ports {frst_n srst_n}]
+set_false_path -hold -from [get_ports {frst_n srst_n}]
+
+# --------------------------------------------------------------
+# Fault aggregator crossings
+# --------------------------------------------------------------
+
+# The tester runs both clocks at 10 ns but the fault handshakes still
+# cross only into sync_2ff, so they keep the functional bound.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks fclk] -to [get_clocks sclk]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks sclk] -to [get_clocks fclk]
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks sclk]
+set_false_path -hold -from [get_clocks sclk] -to [get_clocks fclk]
