@@ -14,11 +14,13 @@ cores and four ports of the coherent mesh. It is a hard block 186.948 um wide
 and 299.16 um tall, with two hardened partition types inside it. The cluster abuts its
 west edge and the mesh's nearest routers are a tile east of it. Its ports,
 registers and behaviour are specified in the Zingel-CDS interface, and its
-implementation in the Zingel-CDS specification. Release 1.1 delivers it in two
-revisions, eco_c and eco_abc, with the same ports as the two revisions of
-release 1.0, base and eco (section 10), for an fclk of 1.0625 GHz. Release 2.0
-delivers revision f1125, eco_abc built for 1.125 GHz, with the same ports and
-pins (section 11).
+implementation in the Zingel-CDS specification. It is delivered in two
+revisions with the same ports and pins, both carrying the repairs of the
+restart, the split-mode responses and the resets: f1125_r, with ECOs A to D,
+for an fclk of 1.125 GHz (section 13), and base_r, the base revision, for an
+fclk of 1.0625 GHz (section 14). The revisions of releases 1.0 (base and eco),
+1.1 (eco_c and eco_abc, section 10) and 2.0 (f1125, section 11) are delivered
+at their own commits (section 6.1).
 
 2 Ports and edges
 =================
@@ -176,21 +178,23 @@ resets                    the two cores of a pair leave reset together with frst
                           restart
 writes                    a write of len + 1 beats is followed by len + 1 write-data
                           flits on the same core, in the request's cycle or later
-request share             release 1.0 only (revisions base and eco): in split mode,
-                          while core 1 of a pair has requests to send, core 0 must
-                          send at most 2 requests in any 8 cycles. The rule
-                          shortens core 1's wait and does not bound it. With the
-                          tracker full and reads of 1 to 4 beats answered 14 to 20
-                          cycles after the request, at 8 response beats in 10
-                          cycles, core 1 waited up to 113 cycles for the mesh over
-                          52 runs (run tracker_share_3). With core 0 at 3 requests
-                          in 8 cycles it waited up to 1,033 cycles (run
-                          tracker_share_2), and with core 0 at full rate it gets no
-                          request credit at all (run tracker_share_1). A stream of
-                          4-beat reads alone frees fewer than 2 tracker entries in
-                          8 cycles and was not run. Release 1.1 (revisions eco_c
-                          and eco_abc) shares the tracker by turns (ECO C) and has
-                          no such rule
+request share             release 1.0 (revisions base and eco) and revision base_r:
+                          in split mode, while core 1 of a pair has requests to
+                          send, core 0 must send at most 2 requests in any 8
+                          cycles. The rule shortens core 1's wait and does not
+                          bound it. On release 1.0, with the tracker full and
+                          reads of 1 to 4 beats answered 14 to 20 cycles after
+                          the request, at 8 response beats in 10 cycles, core 1
+                          waited up to 113 cycles for the mesh over 52 runs (run
+                          tracker_share_3). With core 0 at 3 requests in 8
+                          cycles it waited up to 1,033 cycles (run
+                          tracker_share_2), and with core 0 at full rate it gets
+                          no request credit at all (run tracker_share_1). A
+                          stream of 4-beat reads alone frees fewer than 2 tracker
+                          entries in 8 cycles and was not run. Release 1.1
+                          (revisions eco_c and eco_abc) and the revisions built on
+                          it share the tracker by turns (ECO C) and have no such
+                          rule
 ========================  ============================================================
 
 4.2 Mode switch
@@ -218,9 +222,18 @@ A PAIR_MODEp write while the pair shows SWITCHING or WAIT_RESUME, or right
 behind its RESUME write, gets an ERROR response and has no effect, and a RESUME
 bit for a pair that is not in WAIT_RESUME is ignored. A mismatch during a
 switch fences the pair. Depending on when it comes, the switch either waits for
-RESTART and then completes, or completes with the pair fenced in WAIT_RESUME.
-Software then restarts the pair (section 4.3) and writes its RESUME once byte p
-shows WAIT_RESUME, as the Zingel-CDS interface, section 6, gives.
+RESTART and then completes, or completes with the pair fenced in WAIT_RESUME
+(the Zingel-CDS interface, section 6). In either case software restarts the
+pair as below.
+
+1. Hold both cores of the pair in reset, wait for FENCE_IDLE and write the
+   pair's RESTART bit, as in steps 1 to 3 of section 4.3.
+2. Poll PAIR_STATUS until byte p shows WAIT_RESUME without FENCED. The switch
+   has then completed, and the pair holds its snoops.
+3. Set the cluster to the new mode and lag, and release both cores of the pair
+   together. The cores may send in the new mode at once.
+4. Write the pair's RESUME bit at any later time. The held snoops then reach
+   the cores, and the pair leaves WAIT_RESUME.
 
 4.3 Restart after a fence
 -------------------------
@@ -234,18 +247,27 @@ The pair is brought back by the sequence below.
 3. Write PAIR_CTRL with the pair's RESTART bit. The block empties the pair's
    buffer and compare history, takes each core to hold 4 credits on every input
    channel, clears the fence and holds the pair's snoops.
-4. Release both cores of the pair together.
-5. Write PAIR_CTRL with the pair's RESUME bit. The held snoops reach the cores
-   from the fifth cycle after the data phase of this write.
+4. Release both cores of the pair together, once the RESTART write has
+   completed. The cores may send at once. The block takes their flits, issues
+   them and answers them as in normal operation, with the compare on in
+   lockstep.
+5. Write PAIR_CTRL with the pair's RESUME bit, at any time after step 4. The
+   held snoops reach the cores from the fifth cycle after the data phase of
+   this write.
 
 Outside a mode switch, PAIR_STATUS byte p shows WAIT_RESUME from step 3 to step
-5, and a PAIR_MODEp write gets an ERROR response. A flit from either core in
-that time is a protocol error, so the cores must not send before step 5. A
-RESTART bit for a pair that is not FENCE_IDLE is ignored, and RESUME must be
-written apart from RESTART. The fault that the mismatch latched stays in
+5, and a PAIR_MODEp write gets an ERROR response. The block discards a flit
+that a core presents in the cycle after the data phase of the RESTART write or
+earlier, so the release must not let a core send that early (the Zingel-CDS
+interface, section 3.6). The block sets no limit on the time from step 4 to
+step 5. The mesh gets no answer to the pair's held snoops until step 5,
+however, so a mesh transaction that waits for such an answer waits for the
+RESUME. A RESTART bit for a pair that is not FENCE_IDLE is ignored, and a
+RESUME bit in the same write as a RESTART that is taken is ignored, so RESUME
+is written apart from RESTART. The fault that the mismatch latched stays in
 FAULT_STATUS and on si_fault_status until software clears it with FAULT_CLEAR
-(0x1C). In the revisions with ECO B (eco and eco_abc) a mismatch during a
-switch's drain also needs DRAIN_FLAG cleared (section 10.1).
+(0x1C). In the revisions with ECO B (section 10), f1125_r among them, a
+mismatch during a switch's drain also needs DRAIN_FLAG cleared (section 10.1).
 
 5 Obligations of the mesh
 =========================
@@ -290,15 +312,14 @@ sustained (the Zingel-CDS specification, section 3.2).
 6.1 Files
 ---------
 
-make handoff writes the views of revision f1125_r (section 13), one folder a
-level, into build/handoff/f1125_r/LEVEL. HANDOFF_REVISIONS=f1125 delivers
-release 2.0's revision f1125 and HANDOFF_REVISIONS=f1125_d revision f1125_d
-from the layouts of this commit, and HANDOFF_REVISIONS="eco_c eco_abc"
-delivers release 1.1, from the layouts that make signoff builds at its
-commit, where revision eco_c holds the slice with ECO C, the base top and the
-mesh port unit, and eco_abc the slice with ECO A and ECO C, the top with ECO B
-and the same mesh port unit. HANDOFF_REVISIONS="base eco" delivers release 1.0
-in the same way. The files of a level are listed below.
+make handoff writes the views of the two revisions that carry the repairs,
+f1125_r (section 13) and base_r (section 14), one folder a level, into
+build/handoff/REVISION/LEVEL. HANDOFF_REVISIONS names one of them to deliver
+it alone. The earlier revisions are not delivered from this commit. Each is
+delivered by make handoff at its own commit, with HANDOFF_REVISIONS naming it
+where it is not that commit's default: base and eco (release 1.0) at commit
+f27b3fb, eco_c and eco_abc (release 1.1) at fa5ad05, f1125 (release 2.0) at
+becf710 and f1125_d at 1a1f600. The files of a level are listed below.
 
 ==================  ==================  ========================================
 File                Corners or modes    Contents
@@ -791,29 +812,33 @@ flat timing also covers.
 ===================
 
 Revision f1125_r is revision f1125_d with three repairs, and make handoff
-delivers it by default. Every level was laid out again from synthesis at the
-grade's period with release 1.1's pins, so its ports, pins, port budgets,
-clocks and timing obligations are f1125's and section 11 holds for it with
-the differences below. The earlier revisions stay selectable and have the
-three faults (the Zingel-CDS interface, section 9).
+delivers it by default together with revision base_r (section 14). Every
+level was laid out again from synthesis at the grade's period with release
+1.1's pins, so its ports, pins, port budgets, clocks and timing obligations
+are f1125's and section 11 holds for it with the differences below. The
+earlier revisions are delivered at their own commits (section 6.1) and have
+the three faults (the Zingel-CDS interface, section 9).
 
 13.1 What differs
 -----------------
 
 The repairs change what software and the chip see in three places. A RESTART
 holds the pair's snoops until the next RESUME and takes a pair in RUN to
-WAIT_RESUME, so the restart procedure of section 4.3 ends with a RESUME
-write. In split mode each core's responses leave the slice in order apart
-from the other core's credits. Each reset acts at the third rising edge at
-which it is low, on every register of its domain at once, and leaves reset as
-before. The differences from f1125_d are listed below.
+WAIT_RESUME, in which the released cores send as in normal operation, so the
+restart procedure of section 4.3 ends with a RESUME write at any time after
+the release. In split mode each core's responses leave the slice in order
+apart from the other core's credits. Each reset acts at the third rising edge
+at which it is low, on every register of its domain at once, and leaves reset
+as before. The differences from f1125_d are listed below.
 
 =============================  ==============================================  ======================
 Item                           f1125_r                                         Given in
 =============================  ==============================================  ======================
-restart                        snoops held from r + 5 to RESUME; WAIT_RESUME   interface, 3.6 and 6;
-                               from RESTART to RESUME; software releases the   section 4.3
-                               cores and then writes RESUME
+restart                        snoops held from r + 5 to RESUME, and           interface, 3.6 and 6;
+                               WAIT_RESUME shown from RESTART to RESUME. The   sections 4.2 and 4.3
+                               cores' flits are taken as in RUN from r + 2,
+                               and software releases the cores and writes
+                               RESUME at any later time
 responses in split mode        in order for each core; a core without rsp      interface, 8.4;
                                credits holds back none of the other core's     specification, 3.8
                                responses while the 8 shared entries have room
@@ -825,7 +850,7 @@ reset constraints              frst_n and srst_n take an input delay of 0 on   c
                                now reach a sampling first stage
 registers                      about 100 more a pair slice (each core's list   specification, 3.8
                                of response entries), 4 more at the top (one
-                               restart hold a pair)
+                               restart flag a pair)
 ports, pins                    unchanged, 0 differences over 6,039 top pins    make top-pins-check
 latency, write throughput      7 and 6 cycles, 64 bytes a cycle, as before     bench test=latency
 layouts                        every level from synthesis; 22,300 cells a      run f1125_r_1
@@ -873,3 +898,26 @@ whole, and passed on the f1125_r layouts with setup at least 0 and at least 3
 ps of hold at FF in both modes (make f1125_r-checks, run f1125_r_1). An
 integrator who times a delivered partition alone should take the context
 figures above in place of the budgets.
+
+14 Revision base_r
+==================
+
+Revision base_r is the base revision with the three repairs of revision
+f1125_r, made by the same RTL patch, and make handoff delivers it by default
+together with f1125_r (section 6.1). The repairs change what software and the
+chip see in the same three places as in f1125_r (section 13.1): the restart,
+the order of each core's responses in split mode and the reset entry. Outside
+the repairs base_r behaves as the base revision. Its CREDIT_FREE_MIN is 1,
+DRAIN_FLAG is reserved and reads 0, and the last free tracker entry goes to core 0 first, without ECO C's turns, so
+the request share rule of section 4.1 binds it (the Zingel-CDS interface,
+section 9).
+
+Every level is built again from synthesis at the base revision's fclk of
+1.0625 GHz (941 ps), with the base revision's settings, floorplan and pin
+placement. Its ports, pins, port budgets, clocks and timing obligations are
+therefore those of the base revision, and so are its targets. Its constraints
+are the base revision's except at the top's resets. frst_n and srst_n take an
+input delay of 0 on fclk beside their 941 ps bound, since they reach a
+sampling first stage, as in f1125_r (constraints/base_r). Its views are the
+files of section 6.1. The figures of its layouts and sign-off runs are given
+in the README and the run record base_r_1.

@@ -342,22 +342,26 @@ up to cycle t - 2, and every later one is dropped.
 Once no transaction of the pair is outstanding and every completion beat has
 left, PAIR_STATUS shows FENCE_IDLE. Restart is a joint procedure. Software
 holds both cores in reset, waits for FENCE_IDLE, writes the pair's RESTART bit
-in PAIR_CTRL, releases the cores and then writes the pair's RESUME bit. On the
-RESTART the block empties the pair's buffer and compare history, takes each
-core to hold 4 credits on every input channel, takes itself to hold 4 rsp and 4
-snp credits for each core, and clears the fence. A RESTART bit is taken only if
-a PAIR_STATUS read whose address phase is the write's data phase would show
+in PAIR_CTRL and releases the cores, which may send from their release.
+Software writes the pair's RESUME bit at any later time. On the RESTART the
+block empties the pair's buffer and compare history, takes each core to hold 4
+credits on every input channel, takes itself to hold 4 rsp and 4 snp credits
+for each core, and clears the fence. A RESTART bit is taken only if a
+PAIR_STATUS read whose address phase is the write's data phase would show
 FENCE_IDLE for the pair, and is ignored otherwise. It is also ignored in the
 two cycles after a RESTART that was taken, while FENCE_IDLE still shows. A
 RESUME bit in the same write as a RESTART bit that is taken is ignored.
 
-A RESTART holds the pair's new snoops at mesh port p from the cycle in which
-the fence stops answering them until the pair's next RESUME, in whatever state
-it is taken. Taken while the pair is not switching, it puts the pair into
-WAIT_RESUME as the end of a switch does (section 6). The cycles of a restart in
-that case are listed below, with r the data phase of the RESTART write and u
-that of the RESUME write. FENCED and FENCE_IDLE after a RESTART are given in
-section 8.3.
+From a RESTART to the pair's next RESUME, in whatever state the RESTART is
+taken, the pair is restarted. A restarted pair holds its new snoops at mesh
+port p from the cycle in which the fence stops answering them until the
+RESUME. Once the fence has cleared, it takes the flits of its cores in
+WAIT_RESUME as in RUN. They are issued and answered, their credits are
+returned, and in lockstep they are compared, with the faults of section 7 as
+in RUN. Taken while the pair is not switching, the RESTART puts the pair into
+WAIT_RESUME, which only RESUME leaves. The cycles of a restart in that case are
+listed below, with r the data phase of the RESTART write and u that of the
+RESUME write. FENCED and FENCE_IDLE after a RESTART are given in section 8.3.
 
 ==========================================  ==============================================
 Event                                       Cycle
@@ -367,15 +371,18 @@ PAIR_STATUS shows WAIT_RESUME               from the read whose address phase is
 snoop answered poisoned                     enters in r + 4 or earlier
 snoop held until RESUME                     enters in r + 5 or later
 flit from a core discarded by the fence     presented in r + 1 or earlier
-flit from a core is a protocol error        presented from r + 2 to u
+flit from a core taken as in RUN            presented in r + 2 or later
 PAIR_MODEp write                            ERROR response until RESUME
 first held snoop presented to the cores     u + 5, and the others after it in order
 ==========================================  ==============================================
 
-No snoop reaches the cores between the RESTART and the RESUME, so the cores may
-be released in any cycle, and every snoop is answered exactly once. If a mode
-switch was in progress, it goes on as section 6 gives, and the RESUME that ends
-the switch also ends the restart.
+Before their release the cores are in reset and send nothing. After it no
+flit of the pair is a protocol error because RESUME has not yet been written,
+so the cores may be released at any time after the RESTART write, provided
+that neither presents a flit before cycle r + 2. No snoop reaches the cores
+between the RESTART and the RESUME, and every snoop is answered exactly once.
+Until the RESUME the mesh gets no answer from the cores to a held snoop. A
+restart during a mode switch is given in section 6.
 
 3.7 Order between responses and snoops
 --------------------------------------
@@ -508,17 +515,17 @@ credit counts equal across the switch.
 
 Let w be the first cycle in which the address phase of a PAIR_STATUS read
 shows WAIT_RESUME for the pair. The last checker bundle that the switch
-compares is the one presented in cycle w - 1. From cycle w up to the data
-phase of the RESUME write, a flit from either core of the pair is a protocol
-error and is discarded, unless the pair is fenced. Its credit is neither
-returned nor counted as spent, so until frst_n or a restart the block takes
-one flit more on that channel than the core holds credits for, without an
-ERROR. A write to PAIR_MODEp gets an ERROR response and has no effect when a
-read with the same address phase would show SWITCHING or WAIT_RESUME for the
-pair, and also when its address phase is the data phase of the pair's RESUME
-write. A RESUME bit for a pair that is not in WAIT_RESUME is ignored. After
-reset every pair is in split mode with L = 1, and shows neither SWITCHING nor
-WAIT_RESUME.
+compares is the one presented in cycle w - 1. When no RESTART has been taken
+since the switch began, a flit from either core of the pair presented from
+cycle w up to the data phase of the RESUME write is a protocol error and is
+discarded, unless the pair is fenced. Its credit is neither returned nor
+counted as spent, so until frst_n or a restart the block takes one flit more
+on that channel than the core holds credits for, without an ERROR. A write to
+PAIR_MODEp gets an ERROR response and has no effect when a read with the same
+address phase would show SWITCHING or WAIT_RESUME for the pair, and also when
+its address phase is the data phase of the pair's RESUME write. A RESUME bit
+for a pair that is not in WAIT_RESUME is ignored. After reset every pair is in
+split mode with L = 1, and shows neither SWITCHING nor WAIT_RESUME.
 
 A fence during a switch has one of two outcomes, set by the cycle t in which
 the checker bundle that mismatches is presented. Here w is the cycle that the
@@ -527,22 +534,32 @@ switch would have given if that bundle had compared equal.
 * With t no later than w - 3, the fence stops the drain. PAIR_STATUS shows
   SWITCHING and FENCED, and the pair's snoops are answered poisoned (section
   3.6). After RESTART the switch goes on from step 3 and completes. The
-  restarted pair is idle, so its snoops are held as soon as the fence stops
-  answering them, and they stay held while the drain goes on. With r the data
-  phase of the RESTART write, a snoop that enters mesh port p in cycle r + 4
-  or earlier is answered poisoned, and one that enters in cycle r + 5 or later
-  is held until RESUME. No snoop reaches the cores in between.
+  restarted pair is idle, and its snoops are held from the RESTART as section
+  3.6 gives, also while the drain goes on. With r the data phase of the
+  RESTART write, a snoop that enters mesh port p in cycle r + 4 or earlier is
+  answered poisoned, and one that enters in cycle r + 5 or later is held until
+  RESUME.
 * With t equal to w - 2 or w - 1, the fence comes too late to stop the switch.
   PAIR_STATUS shows WAIT_RESUME and FENCED together, the held snoops are
   answered poisoned, and the cores' credit counts are those of a fenced pair,
-  not 4 on each channel. RESUME is taken as in any WAIT_RESUME and leaves the
-  pair fenced, and RESTART is taken once the pair is FENCE_IDLE. Software
-  restarts the pair (section 3.6) and then writes RESUME. A RESUME written
-  before the RESTART is taken, and the RESTART then puts the pair back into
-  WAIT_RESUME, so a second RESUME is needed.
+  not 4 on each channel. RESTART is taken in WAIT_RESUME once the pair is
+  FENCE_IDLE, and the pair stays in WAIT_RESUME. RESUME is taken as in any
+  WAIT_RESUME. Written before the RESTART, it returns the pair to RUN still
+  fenced, and the RESTART then puts the pair back into WAIT_RESUME, so a second
+  RESUME is needed.
+
+After the RESTART the pair waits in WAIT_RESUME in the new mode and lag in
+either outcome, and is restarted (section 3.6). Software holds both cores in
+reset until a PAIR_STATUS read shows WAIT_RESUME without FENCED, then sets the
+cluster to the new mode and lag and releases the cores. The cores may send in
+the new mode from their release, and software writes RESUME at any later time.
+Where the RESTART came before cycle w, a flit presented in cycle w is still a
+protocol error, and the pair takes its cores' flits from cycle w + 1. Where it
+came later, the pair takes them from cycle r + 2, as section 3.6 gives. No
+snoop reaches the cores between the RESTART and the RESUME.
 
 The second outcome comes from the mode controller. Section 9 gives how the
-revisions up to f1125_d differ in it.
+revisions without the repairs differ in it.
 
 7 Faults
 ========
@@ -558,8 +575,8 @@ Cause        Set by
 ===========  ===============================================================
 MISMATCH     a lockstep compare mismatch (section 3.5)
 ERROR        a protocol error: a flit from a core or the mesh with no credit, a
-             flit from a core while the pair waits for RESUME, or a response
-             with a mesh ID that is not in use
+             flit from a core at the end of a switch in the cycles that section
+             6 gives, or a response with a mesh ID that is not in use
 ===========  ===============================================================
 
 A cause shows in FAULT_STATUS from the read whose address phase is t + 2,
@@ -667,7 +684,8 @@ Bit    Name         Meaning
 0      LOCKSTEP     the mode in force
 2:1    LAG          the lag in force, L - 1
 3      SWITCHING    a switch is draining the pair
-4      WAIT_RESUME  the switch is done and waits for RESUME
+4      WAIT_RESUME  the pair waits for RESUME at the end of a switch, or
+                    after a RESTART outside one (sections 3.6 and 6)
 5      FENCED       the pair is fenced
 6      FENCE_IDLE   fenced, and nothing of the pair is outstanding
 7      rsvd         0
@@ -694,9 +712,10 @@ Case                                      Outcome
 ========================================  ======================================================
 fault set and FAULT_CLEAR in one cycle    the fault stays latched
 RESTART and a new mismatch                RESTART is ignored if the pair is not FENCE_IDLE
-RESTART and RESUME in one write           RESTART is taken if the pair is FENCE_IDLE, RESUME
-                                          is not, and the pair waits in WAIT_RESUME for a
-                                          later RESUME (section 3.6)
+RESTART and RESUME in one write           RESTART is taken if the pair is FENCE_IDLE, and
+                                          RESUME is then ignored. The pair waits in
+                                          WAIT_RESUME for a later RESUME, and its cores may
+                                          send from their release (section 3.6)
 PAIR_MODE writes to two pairs             each pair switches on its own, in either order
 mesh responses for both cores             split mode: a core without rsp credits holds back
                                           none of the other core's responses. A response
@@ -719,8 +738,13 @@ FAULT_CLEAR while DRAIN_FLAG[p] is 1      ECO B: si_fault_status[p] stays set un
 mismatch in the last two compare cycles   the switch completes, and PAIR_STATUS shows
 of a switch                               WAIT_RESUME and FENCED together (section 6). ECO B:
                                           the flag stays 0
-RESUME while fenced in WAIT_RESUME        taken, and the pair stays fenced until RESTART,
-                                          which puts it back into WAIT_RESUME (section 6)
+RESUME while fenced in WAIT_RESUME        taken, and the pair stays fenced in RUN until
+                                          RESTART, which puts it back into WAIT_RESUME
+                                          (section 6)
+flit from a core while the pair waits     after a RESTART, taken as in RUN from the cycle
+for RESUME                                that section 3.6 or 6 gives. At the end of a
+                                          switch with no RESTART since it began, a protocol
+                                          error (section 6)
 frst_n falls in the data phase of a       the write takes effect (section 2.2)
 FAULT_CLEAR or DRAIN_FLAG write
 ========================================  ======================================================
@@ -788,9 +812,11 @@ The block has a base revision and four functional ECOs, A, C and D in the pair
 slice and B in the top. ECO A, B and C can each be applied alone, and ECO D
 only after ECO C. Release 1.0 ships the base and eco (A and B), and release 1.1
 ships eco_c (base and C) and eco_abc (A, B and C). Release 2.0 ships f1125, the
-RTL of eco_abc built for an fclk of 1.125 GHz (888 ps), revision f1125_d is
-f1125 with ECO D, and revision f1125_r is f1125_d with three repairs. The mesh
-port unit is the same in every revision. The revisions are listed below.
+RTL of eco_abc built for an fclk of 1.125 GHz (888 ps), and revision f1125_d is
+f1125 with ECO D. Revision f1125_r is f1125_d with three repairs, and revision
+base_r is the base revision with the same repairs, for an fclk of 1.0625 GHz.
+The mesh port unit is the same in every revision. The revisions are listed
+below.
 
 ========  ==========  ======  ===============  ====================  ============================
 Revision  Pair slice  Top     CREDIT_FREE_MIN  DRAIN_FLAG            Last tracker
@@ -808,6 +834,7 @@ f1125_d   A + C + D   ECO B   4                drain-mismatch flags  by turns, h
                                                                      24 held cycles
 f1125_r   A + C + D   ECO B   4                drain-mismatch flags  by turns, handed over after
                                                                      24 held cycles
+base_r    base        base    1                reserved, reads 0     core 0 first
 ========  ==========  ======  ===============  ====================  ============================
 
 ECO A changes only the request credit threshold of section 3.4. The ports,
@@ -821,13 +848,21 @@ first held cycle (section 3.4). In revision f1125_d no port changes, and the
 register map, the port timing and the latencies and throughput of section 5
 are those of f1125.
 
-In revision f1125_r a RESTART holds the pair's snoops until RESUME in every
-state (section 3.6), each core's responses leave the slice in order apart from
-the other core's (section 8.4), and both resets are sampled on assertion
-(section 2.2). The revisions up to f1125_d differ in these three. A RESTART
-taken in RUN leaves the pair in RUN and holds no snoop, so a RESUME written
-before the RESTART of a pair fenced in WAIT_RESUME returns the pair to RUN, and
-the RESTART then lets the snoops reach the cores that software holds in reset
-(section 6). The slice's responses leave in the order in which they entered, so
-a core without rsp credits holds back the other core's responses and snoops.
-A reset acts at the first rising edge of its clock at which its input is low.
+Revisions f1125_r and base_r carry the repairs, and this document gives their
+behaviour. A RESTART holds the pair's snoops until RESUME in every state while
+the released cores send as in RUN (section 3.6), each core's responses leave
+the slice in order apart from the other core's (section 8.4), and both resets
+are sampled on assertion (section 2.2). Outside the repairs, revision base_r
+behaves as the base revision and f1125_r as f1125_d.
+
+Every other revision differs in these three. A RESTART taken in RUN leaves the
+pair in RUN, so the cores' flits are taken from r + 2 as section 3.6 gives,
+but it holds no snoop, so a snoop can reach the cores that software holds in
+reset. This is also the case when a RESUME written before the RESTART of a
+pair fenced in WAIT_RESUME has returned the pair to RUN (section 6). After a
+RESTART during a switch the pair takes no flit in WAIT_RESUME, and a flit from
+a core is a protocol error from cycle w, or from cycle r + 2 when the RESTART
+came in WAIT_RESUME, up to the data phase of the RESUME write (section 6). The
+slice's responses leave in the order in which they entered, so a core without
+rsp credits holds back the other core's responses and snoops. A reset acts at
+the first rising edge of its clock at which its input is low.

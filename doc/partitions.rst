@@ -109,8 +109,9 @@ dn_wdat_credit         in     1      write-data credit returned by the mesh
 ctl_lockstep           in     1      pair mode in force, 1 lockstep
 ctl_lag                in     2      lag in force, L - 1
 ctl_drain              in     1      withhold request credits (switch in progress)
-ctl_run                in     1      0 while the pair waits for RESUME: compare off,
-                                     core flits are protocol errors
+ctl_run                in     1      0 while the pair switches or waits for RESUME
+                                     without a RESTART: compare off, core flits are
+                                     protocol errors
 ctl_restart            in     1      one-cycle restart pulse (only when fenced and idle)
 sts_idle               out    1      buffer, tracker, delay line, skid and completion
                                      beats empty (fenced pairs count live entries only)
@@ -165,6 +166,7 @@ timed path. The mode controller's states are RUN, DRAIN, HOLD, SWITCH and
 WAIT_RESUME. In DRAIN it asserts ctl_drain; once sts_req_idle it enters HOLD
 and asserts ctl_snp_hold; once sts_idle, sts_snp_idle and sts_credits_home hold
 together it switches mode and lag in SWITCH and enters WAIT_RESUME with ctl_run
-low; RESUME returns it to RUN. A RESTART taken in RUN also enters WAIT_RESUME,
-and after a RESTART in any state ctl_snp_hold stays asserted until the next
-RESUME.
+low; RESUME returns it to RUN. A RESTART taken in RUN also enters WAIT_RESUME.
+After a RESTART in any state ctl_snp_hold stays asserted until the next
+RESUME, and ctl_run is high in WAIT_RESUME, so that the released cores may
+send before it.

@@ -420,26 +420,31 @@ SWITCH       sts_idle, sts_snp_idle and           mode, lag and snoop masks chan
              sts_credits_home together while      one cycle
              sts_fenced is 0, after at least
              four cycles in HOLD
-WAIT_RESUME  the cycle after SWITCH, always, or   the compare is off, snoops stay held, and core
-             RESTART taken in RUN                 flits are protocol errors
+WAIT_RESUME  the cycle after SWITCH, always, or   snoops stay held. Without a RESTART since the
+             RESTART taken in RUN                 switch began, the compare is off and core flits
+                                                  are protocol errors. After one, core flits are
+                                                  taken and compared as in RUN
 ===========  ===================================  ==================================================
 
 Each control is a register that the controller loads on the same edge as its
 state, so it changes in the cycle in which the state does. The controls of each
 state are listed below.
 
-===========  =======  =========  ============
-State        ctl_run  ctl_drain  ctl_snp_hold
-===========  =======  =========  ============
-RUN          1        0          0
-DRAIN        1        1          0
-HOLD         1        0          1
-SWITCH       0        0          1
-WAIT_RESUME  0        0          1
-===========  =======  =========  ============
+===========  ===================  =========  ============
+State        ctl_run              ctl_drain  ctl_snp_hold
+===========  ===================  =========  ============
+RUN          1                    0          0
+DRAIN        1                    1          0
+HOLD         1                    0          1
+SWITCH       0                    0          1
+WAIT_RESUME  0, 1 after RESTART   0          1
+===========  ===================  =========  ============
 
-After a RESTART ctl_snp_hold is 1 in every state until the next RESUME, DRAIN
-included.
+A RESTART that is taken sets the controller's restarted flag, which stays set
+until the controller returns to RUN on RESUME. While the flag is set,
+ctl_snp_hold is 1 in every state, DRAIN included, and ctl_run is 1 in
+WAIT_RESUME, so the slice takes the released cores' flits while their snoops
+stay held. ctl_run is 0 in SWITCH with or without the flag.
 
 The slice registers ctl_lockstep, ctl_lag, ctl_drain, ctl_run and ctl_restart
 once more, so it acts on a state one cycle after the controller enters it. Its
@@ -456,7 +461,9 @@ WAIT_RESUME the held snoops stay held and the compare stays off until software
 has set the cluster to the new mode and lag and written RESUME. Without this
 step, a snoop released into a new lockstep pair before the cluster has changed
 its lag reaches the two cores out of step, and the compare fences a healthy
-pair.
+pair. A restarted pair compares in WAIT_RESUME instead, and its cores stay in
+reset until software has set the cluster to the new mode and lag (section
+4.2), so the snoops held until RESUME still reach both cores in step.
 
 Both cores leave the switch with 4 credits on each input channel and all rsp
 and snp credits returned, so a new lockstep pair starts with equal counts. A
@@ -476,14 +483,25 @@ A missing or extra copy leaves the two cores' counts unequal, and only this
 reset of the slice's view makes them equal again. RESTART for a pair that is
 not FENCE_IDLE is ignored.
 
+Taken in RUN, a RESTART moves the controller to WAIT_RESUME with the restarted
+flag set (section 4.1). ctl_run stays 1 through the RESTART, and the slice's
+fence clears at the edge that ends the second cycle after the write's data
+phase, so the slice takes every flit that reaches its port register after
+that edge as in RUN. Software releases the cores at any time after the
+RESTART write and writes RESUME at any later time. The cycles at the ports are
+given in the Zingel-CDS interface, section 3.6. A RESUME in the same write as
+a RESTART that is taken is ignored, since it comes before the release.
+
 A fence during a switch stops the drain only if it comes before the
 controller leaves HOLD. In DRAIN the controller waits while sts_fenced is 1, and
 in HOLD sts_fenced takes it back to DRAIN. That releases the held snoops, which
-the mesh port unit answers poisoned while ctl_fence is 1. After RESTART the fenced pair is idle, so
-the controller reaches HOLD again in the cycle in which ctl_fence falls. The
-snoop hold then takes over from the fence without a gap, no snoop reaches the
-cores between RESTART and RESUME, and the switch completes after at least four
-more cycles in HOLD.
+the mesh port unit answers poisoned while ctl_fence is 1. The restarted flag
+raises ctl_snp_hold on the RESTART, so the snoop hold takes over from the fence
+in the mesh port unit without a gap, and no snoop reaches the cores between
+RESTART and RESUME. The fenced pair is idle after RESTART, so the controller
+reaches HOLD again in the cycle in which ctl_fence falls, and the switch
+completes after at least four more cycles in HOLD. ctl_run is 1 again in the
+WAIT_RESUME that ends it, from the cycle after SWITCH.
 
 A mismatch in the last two compare cycles of a switch, the last HOLD cycle and
 the first SWITCH cycle, fences the pair too late to stop it. The controller
@@ -491,10 +509,12 @@ took sts_idle from the slice's state of the cycle before that compare, and
 sts_fenced arrives in WAIT_RESUME, which only RESUME leaves. The pair then
 waits in WAIT_RESUME while fenced, with the cores' credit counts those of a
 fenced pair. RESUME is taken as in any WAIT_RESUME and leaves the pair fenced
-in RUN. RESTART is taken in either state once the pair is FENCE_IDLE, and a
-RESTART in RUN moves the controller to WAIT_RESUME, so software restarts the
-pair and then writes RESUME, and a RESUME written first needs a second one
-after the RESTART.
+in RUN. RESTART is taken in either state once the pair is FENCE_IDLE. Taken in
+WAIT_RESUME, it leaves the controller there and sets the restarted flag, which
+raises ctl_run. Taken in RUN, it moves the controller to WAIT_RESUME with the
+flag set. In both cases software restarts the pair, sets the cluster to the
+new mode and lag, releases the cores and writes RESUME at any later time, and
+a RESUME written before the RESTART needs a second one after it.
 
 5 Faults
 ========
@@ -1134,7 +1154,8 @@ The slice's last compare of the switch is in cycle h + 1, because it sees
 ctl_run fall one cycle after the controller enters SWITCH (section 4.1). A flit
 that reaches the slice's port register from cycle h + 2 up to the cycle after
 the data phase of the RESUME write is a protocol error instead, unless the pair
-is fenced.
+is fenced. After a RESTART during the switch this holds for cycle h + 2 alone,
+since ctl_run is 0 in SWITCH only (section 4.1).
 
 A mismatch cannot in fact reach the top in cycle h. Its compare held a valid
 bundle, which keeps sts_idle at 0 in cycle h, so the controller stays in HOLD,
@@ -1187,8 +1208,9 @@ The RTL of each revision is the frozen RTL with its patches applied, which make
 writes into a folder of its own. The patches of ECO A, B and C each apply
 alone, and every set of them gives the same RTL in any order. ECO D is written
 on ECO C's lines of the decision stage, so it applies only after C. The
-repairs of revision f1125_r follow D, as the last patch. The mesh port unit is
-the same in every revision. The revisions are listed below.
+repairs of revision f1125_r follow D, as the last patch, and revision base_r
+takes the same repairs patch alone. The mesh port unit is the same in every
+revision. The revisions are listed below.
 
 ========  ==========================  ==========  ======  =======
 Revision  Patches                     Pair slice  Top     Release
@@ -1203,19 +1225,27 @@ eco_abc   ECO A, ECO B, ECO C         A + C       ECO B   1.1
 f1125     ECO A, ECO B, ECO C         A + C       ECO B   2.0
 f1125_d   ECO A, ECO B, ECO C, ECO D  A + C + D   ECO B
 f1125_r   ECO A to D, repairs         A + C + D   ECO B
+base_r    repairs                     base        base
 ========  ==========================  ==========  ======  =======
 
 Revision f1125 is built from synthesis at 888 ps (section 18), and revision
 f1125_d is f1125 with ECO D laid on its routed slices (section 13.5). Revision
 f1125_r is f1125_d's RTL with three repairs, built from synthesis at 888 ps.
-A RESTART holds the pair's snoops until RESUME in every state (section 4.2),
+Revision base_r is the frozen RTL with the same repairs, built from synthesis
+at 941 ps with the base constraints except at the top's resets
+(constraints/base_r), and outside the repairs it is the base revision. In both,
+a RESTART holds the pair's snoops until RESUME in every state while a
+restarted pair takes its cores' flits in WAIT_RESUME as in RUN (section 4.2),
 each core's responses leave the slice in order apart from the other core's
 (section 3.8), and each reset synchronizer samples assertion as well as
-release (section 6.1). Its bench adds test=restart_snoop,
-test=restart_switch_end, test=rsp_independent and test=reset_edge with seeds
-27 to 30, which fail on f1125_d, and moves the reference model to the new
-reset edge and restart procedure. Its 33 runs pass in the simulator and in
-Verilator (run f1125_r_1).
+release (section 6.1). The bench of f1125_r adds test=restart_snoop,
+test=restart_switch_end, test=rsp_independent, test=reset_edge,
+test=restart_early_read and test=restart_switch_early_read with seeds 27 to
+32, which fail on f1125_d, and moves the reference model to the new reset
+edge, the RESTART's snoop hold and the flits of a restarted pair. The last
+two also fail on f1125_r's RTL from before a restarted pair took flits in
+WAIT_RESUME. The bench of base_r adds the same six runs to the base runs, and
+all six fail on the base RTL.
 
 Each revision's bench is a copy of the base bench with the bench patches of
 its ECOs applied, in the same way as the RTL, and it runs the base runs
@@ -1731,8 +1761,9 @@ bench run stray_merge found such an answer in the merged flags (interface,
 section 4.4). ECO C (section 13.4) is a patch to the frozen RTL, after the
 bench run tracker_share found core 1 of a split pair held back without bound.
 
-Revision f1125_r, f1125_d's RTL with the repairs of section 13.3, is the
-revision that the hand-off delivers. Every level was laid out again from
+Revision f1125_r, f1125_d's RTL with the repairs of section 13.3, and
+revision base_r, the frozen RTL with the same repairs, are the revisions that
+the hand-off delivers. Every level of f1125_r was laid out again from
 synthesis at 888 ps (run f1125_r_1). Whole sign-off runs with --record
 passed the sign-off command at every level of it (pair_slice_f1125_r,
 mesh_port_unit_f1125_r and zingel_cds_f1125_r) and the project's own checks
