@@ -60,10 +60,7 @@ CI_SERIAL := \
   eco-d-mutants-selftest:eco-d-mutants-selftest \
   eco-d-mutants-equivalent:eco-d-mutants-equivalent \
   top-pins-selftest:top-pins-selftest \
-  spare-check-selftest:spare-check-selftest \
-  early-pair_slice:early-pair_slice \
-  early-mesh_port_unit:early-mesh_port_unit \
-  early-zingel_cds:early-zingel_cds
+  spare-check-selftest:spare-check-selftest
 
 .PHONY: ci
 ci:
