@@ -908,16 +908,22 @@ together with f1125_r (section 6.1). The repairs change what software and the
 chip see in the same three places as in f1125_r (section 13.1): the restart,
 the order of each core's responses in split mode and the reset entry. Outside
 the repairs base_r behaves as the base revision. Its CREDIT_FREE_MIN is 1,
-DRAIN_FLAG is reserved and reads 0, and the last free tracker entry goes to core 0 first, without ECO C's turns, so
-the request share rule of section 4.1 binds it (the Zingel-CDS interface,
-section 9).
+DRAIN_FLAG is reserved and reads 0, and the last free tracker entry goes to
+core 0 first, without ECO C's turns, so the request share rule of section 4.1
+binds it (the Zingel-CDS interface, section 9).
 
 Every level is built again from synthesis at the base revision's fclk of
-1.0625 GHz (941 ps), with the base revision's settings, floorplan and pin
-placement. Its ports, pins, port budgets, clocks and timing obligations are
-therefore those of the base revision, and so are its targets. Its constraints
-are the base revision's except at the top's resets. frst_n and srst_n take an
-input delay of 0 on fclk beside their 941 ps bound, since they reach a
-sampling first stage, as in f1125_r (constraints/base_r). Its views are the
-files of section 6.1. The figures of its layouts and sign-off runs are given
-in the README and the run record base_r_1.
+1.0625 GHz (941 ps), with the base revision's settings and floorplan. Each
+level keeps the pins of releases 1.0 and 1.1, taken from the same files as
+the grade's (make top-pins-check), so base_r drops into the place of either
+release. Its ports, pins, port budgets, clocks and timing obligations are
+therefore those of the base revision, and so are its targets. Three settings
+follow the grade (flow/LEVEL/base_r.tcl): the spare gates and flops are
+spread over each level's core as section 11.2 gives, the mesh port unit's
+output registers take the stronger clock gates, and its router works to the
+grade's setup floor at global route. Its constraints are the base revision's
+except at the top's resets. frst_n and srst_n take an input delay of 0 on
+fclk beside their 941 ps bound, since they reach a sampling first stage, as
+in f1125_r (constraints/base_r). Its views are the files of section 6.1. The
+figures of its layouts and sign-off runs are given in the README and the run
+record base_r_1.

@@ -16,11 +16,12 @@ REPAIR_REVISIONS := f1125_r base_r
 REPAIR_THREADS   ?= $(GRADE_THREADS)
 
 # f1125_r takes the grade's settings and release 1.1's pins, base_r
-# the base settings
+# the base settings with the same pins and the grade's spread spares
+# (flow/LEVEL/base_r.tcl)
 REPAIR_GRADE_f1125_r    := $(GRADE)
 REPAIR_PERIOD_f1125_r   := $(GRADE_PERIOD)
 REPAIR_HOLD_MIN_f1125_r := $(GRADE_HOLD_MIN_PS)
-REPAIR_GRADE_base_r     :=
+REPAIR_GRADE_base_r     := base_r
 REPAIR_PERIOD_base_r    := 0.941
 REPAIR_HOLD_MIN_base_r  := 0
 

@@ -1,0 +1,28 @@
+# ==============================================================
+# base_r.tcl   Top-level settings of repaired revision base_r
+# ==============================================================
+
+# Read after settings.tcl when the flow builds revision base_r at the
+# base period; what is not set here stays as there.
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# The repaired base keeps the pins of releases 1.0 and 1.1, so that it
+# drops into their place. The file is the grade's, which holds them.
+set pin_file             base_r_pins.tcl
+
+# --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+
+# As in the grade: gates of at least 0.5% of the level's final cells, of
+# the kinds that ECOs A to C took, and spare scan flops, spread over the
+# core. The base top ends with more cells than the grade's, so it takes
+# one kit more.
+set spare_layout         spread
+set spare_gate_kit       {INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO32x1 OA21x2 XOR2x2 FAx1 AO221x1 AND3x1}
+set spare_gate_kits      8
+set spare_flop           SDFHx1
+set spare_flops          8
