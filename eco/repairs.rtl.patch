@@ -5,7 +5,37 @@
 diff -ruN a/rtl/pair_slice.v b/rtl/pair_slice.v
 --- a/rtl/pair_slice.v
 +++ b/rtl/pair_slice.v
-@@ -797,8 +797,10 @@
+@@ -141,6 +141,7 @@
+ 
+   reg fenced;
+   reg mode_seen;
++  reg [2:0] fence_age;
+ 
+   wire mode_change    = (mode_seen != lockstep);
+   wire restart        = restart_request && sts_fence_idle;
+@@ -163,6 +164,21 @@
+     end
+   end
+ 
++  // FENCE_IDLE waits until the slice has been fenced for six cycles and
++  // its snoop path is empty. The mesh port unit takes the fence three
++  // cycles after the slice, and a snoop that it sent before then reaches
++  // the snoop path up to the sixth cycle of the fence. A RESTART any
++  // earlier would unfence the slice with such a snoop still to deliver.
++  always @(posedge fclk) begin
++    if (!frst_sync_n || !fenced) begin
++      fence_age <= 3'd0;
++    end else if (fence_age != 3'd6) begin
++      fence_age <= fence_age + 3'd1;
++    end
++  end
++
++  wire fence_settled = (fence_age == 3'd6);
++
+   // ============================================================
+   // Core input credits
+   // ============================================================
+@@ -797,10 +813,13 @@
    wire [159:0] rsp_flit;
    wire [63:0]  snp_flit;
    wire         rsp_error;
@@ -17,8 +47,11 @@ diff -ruN a/rtl/pair_slice.v b/rtl/pair_slice.v
 +  wire [3:0]   core1_rsp_present;
    wire         rsp_home;
    wire         snp_home;
++  wire         snp_empty;
  
-@@ -822,8 +824,10 @@
+   slice_rsp_path u_rsp (
+     .clk           (fclk),
+@@ -822,8 +841,10 @@
      .release_entry (release_entry),
      .release_index (release_index),
      .error         (rsp_error),
@@ -31,7 +64,7 @@ diff -ruN a/rtl/pair_slice.v b/rtl/pair_slice.v
      .credits_home  (rsp_home),
      .core0_valid   (core0_rsp_valid),
      .core1_valid   (core1_rsp_valid),
-@@ -832,24 +836,26 @@
+@@ -832,24 +853,27 @@
    );
  
    slice_snp_path u_snp (
@@ -69,6 +102,7 @@ diff -ruN a/rtl/pair_slice.v b/rtl/pair_slice.v
 +    .core0_response_leaving (core0_rsp_leaving),
 +    .core1_response_leaving (core1_rsp_leaving),
 +    .credits_home           (snp_home),
++    .empty                  (snp_empty),
 +    .core0_valid            (core0_snp_valid),
 +    .core1_valid            (core1_snp_valid),
 +    .flit                   (snp_flit),
@@ -76,6 +110,15 @@ diff -ruN a/rtl/pair_slice.v b/rtl/pair_slice.v
    );
  
    assign core0_rsp_flit = rsp_flit;
+@@ -880,7 +904,7 @@
+       sts_req_idle     <= buffers_empty && !any_live;
+       sts_credits_home <= owed_none && rsp_home && snp_home;
+       sts_fenced       <= fenced;
+-      sts_fence_idle   <= fenced && !any_live && beats_done && !restart;
++      sts_fence_idle   <= fenced && fence_settled && snp_empty && !any_live && beats_done && !restart;
+       sts_mismatch     <= mismatch_now;
+       sts_error        <= credit_error || run_error || rsp_error;
+     end
 diff -ruN a/rtl/reset_sync.v b/rtl/reset_sync.v
 --- a/rtl/reset_sync.v
 +++ b/rtl/reset_sync.v
@@ -425,7 +468,7 @@ diff -ruN a/rtl/slice_rsp_path.v b/rtl/slice_rsp_path.v
 diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
 --- a/rtl/slice_snp_path.v
 +++ b/rtl/slice_snp_path.v
-@@ -14,8 +14,10 @@
+@@ -14,9 +14,12 @@
    input  wire [1:0]  dn_cores,
    input  wire        core0_credit,
    input  wire        core1_credit,
@@ -436,9 +479,11 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
 +  input  wire        core0_response_leaving,
 +  input  wire        core1_response_leaving,
    output wire        credits_home,
++  output wire        empty,
    output reg         core0_valid,
    output reg         core1_valid,
-@@ -55,15 +57,20 @@
+   output reg  [63:0] flit,
+@@ -55,15 +58,22 @@
    wire        buffer_empty = (count == 4'd0);
    wire [65:0] in_entry     = {in_cores, in_flit};
    wire [65:0] stored [0:7];
@@ -456,6 +501,8 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
 -  // Responses still in the slice when the snoop enters must leave first,
 -  // including one that entered on the same edge.
 -  wire [3:0] ahead_on_entry = responses_present - {3'b000, response_leaving};
++  assign empty = buffer_empty && !in_valid;
++
 +  // Each core's responses still in the slice when the snoop enters must
 +  // leave first, including one that entered on the same edge. The two
 +  // cores are counted apart because their responses leave in either order.
@@ -464,7 +511,7 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
  
    genvar slot;
    generate
-@@ -71,7 +78,8 @@
+@@ -71,7 +81,8 @@
        wire        slot_write = enqueue && (write_pointer == slot);
        wire        gated_clk;
        reg  [65:0] entry_q;
@@ -474,13 +521,16 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
  
        clock_gate u_gate (
          .clk       (clk),
-@@ -86,16 +94,27 @@
+@@ -86,16 +97,27 @@
  
        always @(posedge clk) begin
          if (!rst_n) begin
 -          ahead_q <= 4'd0;
 +          ahead0_q <= 4'd0;
-+        end else if (slot_write) begin
+         end else if (slot_write) begin
+-          ahead_q <= ahead_on_entry;
+-        end else if (response_leaving && (ahead_q != 4'd0)) begin
+-          ahead_q <= ahead_q - 4'd1;
 +          ahead0_q <= ahead0_on_entry;
 +        end else if (core0_response_leaving && (ahead0_q != 4'd0)) begin
 +          ahead0_q <= ahead0_q - 4'd1;
@@ -490,10 +540,7 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
 +      always @(posedge clk) begin
 +        if (!rst_n) begin
 +          ahead1_q <= 4'd0;
-         end else if (slot_write) begin
--          ahead_q <= ahead_on_entry;
--        end else if (response_leaving && (ahead_q != 4'd0)) begin
--          ahead_q <= ahead_q - 4'd1;
++        end else if (slot_write) begin
 +          ahead1_q <= ahead1_on_entry;
 +        end else if (core1_response_leaving && (ahead1_q != 4'd0)) begin
 +          ahead1_q <= ahead1_q - 4'd1;
@@ -507,7 +554,7 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
      end
    endgenerate
  
-@@ -115,10 +134,11 @@
+@@ -115,10 +137,11 @@
    // Head and delivery decision
    // ------------------------------------------------------------
  
@@ -523,7 +570,7 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
  
    reg [2:0] credit0;
    reg [2:0] credit1;
-@@ -129,7 +149,22 @@
+@@ -129,7 +152,22 @@
    wire split_ok  = (!head_cores[0] || has0) && (!head_cores[1] || has1);
    wire credit_ok = lockstep ? lock_ok : split_ok;
  
@@ -547,6 +594,35 @@ diff -ruN a/rtl/slice_snp_path.v b/rtl/slice_snp_path.v
  
    wire deliver  = leaving && !fenced;
    wire deliver0 = deliver && head_cores[0];
+diff -ruN a/rtl/top_ahb_regs.v b/rtl/top_ahb_regs.v
+--- a/rtl/top_ahb_regs.v
++++ b/rtl/top_ahb_regs.v
+@@ -54,6 +54,7 @@
+   wire        word_aligned;
+   wire [3:0]  mode_address;
+   wire        mode_refused;
++  wire [3:0]  restart_busy;
+   wire        refused;
+   wire        accept_write;
+   wire [11:0] pair_mode_next;
+@@ -72,9 +73,16 @@
+   assign mode_address[2] = (word == 6'h02);
+   assign mode_address[3] = (word == 6'h03);
+ 
++  // A RESTART of a FENCE_IDLE pair in its data phase already shows
++  // WAIT_RESUME to a read in the same address phase
++  assign restart_busy[0] = restart_write[0] & pair_status_next[6];
++  assign restart_busy[1] = restart_write[1] & pair_status_next[13];
++  assign restart_busy[2] = restart_write[2] & pair_status_next[20];
++  assign restart_busy[3] = restart_write[3] & pair_status_next[27];
++
+   // A PAIR_MODE write in its data phase already counts as a switch, so a
+   // second write to the same pair right behind it is refused as well
+-  assign mode_refused = ahb_hwrite & (|(mode_address & (pair_busy | write_mode_phase)));
++  assign mode_refused = ahb_hwrite & (|(mode_address & (pair_busy | restart_busy | write_mode_phase)));
+   assign refused      = ~word_aligned | mode_refused;
+   assign accept_write = take & ~refused & ahb_hwrite;
+ 
 diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
 --- a/rtl/top_mode_ctrl.v
 +++ b/rtl/top_mode_ctrl.v
@@ -578,32 +654,34 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
            state_next = DRAIN;
          end
        end
-@@ -92,8 +99,10 @@
+@@ -92,8 +99,11 @@
        SWITCH: begin
          state_next = WAIT_RESUME;
        end
 +      // A RESUME in the same write as a RESTART comes before the cores
-+      // are released, so only a later RESUME is taken
++      // are released, so only a later RESUME is taken, whether or not
++      // that RESTART is
        WAIT_RESUME: begin
 -        if (resume_write) begin
-+        if (resume_write && !restart_taken) begin
++        if (resume_write && !restart_write) begin
            state_next = RUN;
          end
        end
-@@ -106,6 +115,12 @@
+@@ -106,6 +116,13 @@
    assign switching_next = (state_next == DRAIN) | (state_next == HOLD) | (state_next == SWITCH);
    assign waiting_next   = (state_next == WAIT_RESUME);
  
 +  // From a RESTART to the next RESUME the snoops are held in every state,
 +  // DRAIN included, so that none reaches the cores once the fence is gone.
 +  // The released cores may send before RESUME, so a restarted pair takes
-+  // their flits in WAIT_RESUME as in RUN.
++  // their flits in WAIT_RESUME as in RUN, from its second cycle after a
++  // switch, once the slice has taken the new mode.
 +  assign restarted_next = (restarted | restart_taken) & (state_next != RUN);
 +
    // ============================================================
    // State and control registers
    // ============================================================
-@@ -116,6 +131,7 @@
+@@ -116,6 +133,7 @@
        hold_count   <= 2'd0;
        switching    <= 1'b0;
        waiting      <= 1'b0;
@@ -611,7 +689,7 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
        ctl_drain    <= 1'b0;
        ctl_snp_hold <= 1'b0;
        ctl_run      <= 1'b1;
-@@ -123,9 +139,10 @@
+@@ -123,9 +141,10 @@
        state        <= state_next;
        switching    <= switching_next;
        waiting      <= waiting_next;
@@ -620,11 +698,11 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
 -      ctl_snp_hold <= (state_next == HOLD) | (state_next == SWITCH) | (state_next == WAIT_RESUME);
 -      ctl_run      <= (state_next != SWITCH) & (state_next != WAIT_RESUME);
 +      ctl_snp_hold <= (state_next == HOLD) | (state_next == SWITCH) | (state_next == WAIT_RESUME) | restarted_next;
-+      ctl_run      <= (state_next != SWITCH) & ((state_next != WAIT_RESUME) | restarted_next);
++      ctl_run      <= (state_next != SWITCH) & ((state_next != WAIT_RESUME) | (restarted_next & (state != SWITCH)));
        if (state != HOLD) begin
          hold_count <= 2'd0;
        end else if (!hold_settled) begin
-@@ -155,6 +172,8 @@
+@@ -155,6 +174,8 @@
  
    // After a RESTART pulse, sts_fence_idle stays high for the slice's own
    // latency. restart_sent blocks a second pulse until it has fallen.
@@ -633,7 +711,7 @@ diff -ruN a/rtl/top_mode_ctrl.v b/rtl/top_mode_ctrl.v
    always @(posedge fclk) begin
      if (!frst_sync_n) begin
        ctl_fence    <= 1'b0;
-@@ -162,7 +181,7 @@
+@@ -162,7 +183,7 @@
        restart_sent <= 1'b0;
      end else begin
        ctl_fence    <= sts_fenced;
