@@ -262,9 +262,14 @@ earlier, so the release must not let a core send that early (the Zingel-CDS
 interface, section 3.6). The block sets no limit on the time from step 4 to
 step 5. The mesh gets no answer to the pair's held snoops until step 5,
 however, so a mesh transaction that waits for such an answer waits for the
-RESUME. A RESTART bit for a pair that is not FENCE_IDLE is ignored, and a
-RESUME bit in the same write as a RESTART that is taken is ignored, so RESUME
-is written apart from RESTART. The fault that the mismatch latched stays in
+RESUME. Software must therefore write RESUME without waiting for the
+restarted cores, or any agent, to complete a coherent access that may need a
+snoop of this pair, such as a flag in memory that the restarted cores write.
+Once 8 snoops are held, the port's 8 mesh snoop credits are all in use, so
+the mesh can send no further snoop to the pair until step 5. A RESTART bit for
+a pair that is not FENCE_IDLE is ignored, and a RESUME bit in the same write
+as the pair's RESTART bit is ignored, so RESUME is written apart from RESTART.
+The fault that the mismatch latched stays in
 FAULT_STATUS and on si_fault_status until software clears it with FAULT_CLEAR
 (0x1C). In the revisions with ECO B (section 10), f1125_r among them, a
 mismatch during a switch's drain also needs DRAIN_FLAG cleared (section 10.1).

@@ -350,7 +350,8 @@ for each core, and clears the fence. A RESTART bit is taken only if a
 PAIR_STATUS read whose address phase is the write's data phase would show
 FENCE_IDLE for the pair, and is ignored otherwise. It is also ignored in the
 two cycles after a RESTART that was taken, while FENCE_IDLE still shows. A
-RESUME bit in the same write as a RESTART bit that is taken is ignored.
+RESUME bit in the same write as the pair's RESTART bit is ignored, whether or
+not the RESTART is taken.
 
 From a RESTART to the pair's next RESUME, in whatever state the RESTART is
 taken, the pair is restarted. A restarted pair holds its new snoops at mesh
@@ -522,10 +523,11 @@ discarded, unless the pair is fenced. Its credit is neither returned nor
 counted as spent, so until frst_n or a restart the block takes one flit more
 on that channel than the core holds credits for, without an ERROR. A write to
 PAIR_MODEp gets an ERROR response and has no effect when a read with the same
-address phase would show SWITCHING or WAIT_RESUME for the pair, and also when
-its address phase is the data phase of the pair's RESUME write. A RESUME bit
-for a pair that is not in WAIT_RESUME is ignored. After reset every pair is in
-split mode with L = 1, and shows neither SWITCHING nor WAIT_RESUME.
+address phase would show SWITCHING or WAIT_RESUME for the pair, which is also
+the case when its address phase is the data phase of a RESTART that is taken,
+and when its address phase is the data phase of the pair's RESUME write. A
+RESUME bit for a pair that is not in WAIT_RESUME is ignored. After reset every
+pair is in split mode with L = 1, and shows neither SWITCHING nor WAIT_RESUME.
 
 A fence during a switch has one of two outcomes, set by the cycle t in which
 the checker bundle that mismatches is presented. Here w is the cycle that the
@@ -553,10 +555,10 @@ either outcome, and is restarted (section 3.6). Software holds both cores in
 reset until a PAIR_STATUS read shows WAIT_RESUME without FENCED, then sets the
 cluster to the new mode and lag and releases the cores. The cores may send in
 the new mode from their release, and software writes RESUME at any later time.
-Where the RESTART came before cycle w, a flit presented in cycle w is still a
-protocol error, and the pair takes its cores' flits from cycle w + 1. Where it
-came later, the pair takes them from cycle r + 2, as section 3.6 gives. No
-snoop reaches the cores between the RESTART and the RESUME.
+Where the RESTART came before cycle w, a flit presented in cycle w or w + 1 is
+still a protocol error, and the pair takes its cores' flits from cycle w + 2.
+Where it came later, the pair takes them from cycle r + 2, as section 3.6
+gives. No snoop reaches the cores between the RESTART and the RESUME.
 
 The second outcome comes from the mode controller. Section 9 gives how the
 revisions without the repairs differ in it.
@@ -695,9 +697,11 @@ Let t be the cycle in which the checker bundle that mismatched was presented,
 and e the cycle in which the last response of the pair enters mesh port p.
 FENCED shows from the read whose address phase is t + 3. FENCE_IDLE shows from
 the read whose address phase is e + 7, once every completion beat has left,
-and no earlier than FENCED. Responses that wait in the block for core rsp
-credits when the fence comes are discarded one a cycle, so with k of them
-FENCE_IDLE shows no earlier than the read whose address phase is t + 3 + k.
+and no earlier than t + 9, by which time no snoop that the block took before
+the fence can still reach the cores. Responses that wait in the block for core
+rsp credits when the fence comes, and snoops that wait for core snp credits,
+are discarded one a cycle, so with k of either FENCE_IDLE shows no earlier
+than the read whose address phase is t + 3 + k.
 After RESTART, with r the data phase of the RESTART write, FENCE_IDLE reads 0
 from the read whose address phase is r + 3 and FENCED from r + 4.
 
@@ -713,9 +717,12 @@ Case                                      Outcome
 fault set and FAULT_CLEAR in one cycle    the fault stays latched
 RESTART and a new mismatch                RESTART is ignored if the pair is not FENCE_IDLE
 RESTART and RESUME in one write           RESTART is taken if the pair is FENCE_IDLE, and
-                                          RESUME is then ignored. The pair waits in
-                                          WAIT_RESUME for a later RESUME, and its cores may
-                                          send from their release (section 3.6)
+                                          RESUME is ignored in either case. The pair waits
+                                          in WAIT_RESUME for a later RESUME, and its cores
+                                          may send from their release (section 3.6)
+PAIR_MODEp write in the data phase of a   ERROR response and no effect if the RESTART is
+RESTART of the pair                       taken, since a read then shows WAIT_RESUME
+                                          (section 6)
 PAIR_MODE writes to two pairs             each pair switches on its own, in either order
 mesh responses for both cores             split mode: a core without rsp credits holds back
                                           none of the other core's responses. A response

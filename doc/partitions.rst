@@ -119,7 +119,8 @@ sts_req_idle           out    1      buffer empty and no live tracker entry
 sts_credits_home       out    1      every core holds 4 credits on each input channel and
                                      the slice holds 4 rsp and 4 snp credits for each core
 sts_fenced             out    1      the pair is fenced
-sts_fence_idle         out    1      fenced and nothing outstanding
+sts_fence_idle         out    1      fenced for six cycles, with nothing outstanding
+                                     and the snoop path empty
 sts_mismatch           out    1      one-cycle pulse on a lockstep mismatch
 sts_error              out    1      one-cycle pulse on a protocol error seen by the slice
 =====================  =====  =====  =====================================================

@@ -194,7 +194,12 @@ issued write with data 0 and byte enables 0, discards core flits without
 returning credits, and accepts and discards responses without using core
 credits until its tracker is empty. The slice signals the mismatch on
 sts_mismatch, apart from its other faults on sts_error, and shows sts_fenced
-and, once idle, sts_fence_idle.
+and, once idle, sts_fence_idle. Idle here also means six cycles of fence and
+an empty snoop path. The mesh port unit takes ctl_fence three cycles after
+the slice fences, so a snoop that it sent before then reaches the slice up to
+the sixth cycle of the fence, and the slice discards it unanswered, as the
+unit answers it. A RESTART before that would unfence the slice with such a
+snoop still to deliver to cores in reset.
 
 The snoops of a fenced pair are answered in the mesh port unit, not in the
 slice (section 3.9). While ctl_fence is 1, the mesh port unit drops every snoop
@@ -444,7 +449,9 @@ A RESTART that is taken sets the controller's restarted flag, which stays set
 until the controller returns to RUN on RESUME. While the flag is set,
 ctl_snp_hold is 1 in every state, DRAIN included, and ctl_run is 1 in
 WAIT_RESUME, so the slice takes the released cores' flits while their snoops
-stay held. ctl_run is 0 in SWITCH with or without the flag.
+stay held. ctl_run is 0 in SWITCH with or without the flag, and in the first
+WAIT_RESUME cycle after it, since the slice takes a new mode in the cycle
+after that and clears its compare history and credit counts then.
 
 The slice registers ctl_lockstep, ctl_lag, ctl_drain, ctl_run and ctl_restart
 once more, so it acts on a state one cycle after the controller enters it. Its
@@ -501,7 +508,7 @@ in the mesh port unit without a gap, and no snoop reaches the cores between
 RESTART and RESUME. The fenced pair is idle after RESTART, so the controller
 reaches HOLD again in the cycle in which ctl_fence falls, and the switch
 completes after at least four more cycles in HOLD. ctl_run is 1 again in the
-WAIT_RESUME that ends it, from the cycle after SWITCH.
+WAIT_RESUME that ends it, from its second cycle.
 
 A mismatch in the last two compare cycles of a switch, the last HOLD cycle and
 the first SWITCH cycle, fences the pair too late to stop it. The controller
@@ -1154,8 +1161,9 @@ The slice's last compare of the switch is in cycle h + 1, because it sees
 ctl_run fall one cycle after the controller enters SWITCH (section 4.1). A flit
 that reaches the slice's port register from cycle h + 2 up to the cycle after
 the data phase of the RESUME write is a protocol error instead, unless the pair
-is fenced. After a RESTART during the switch this holds for cycle h + 2 alone,
-since ctl_run is 0 in SWITCH only (section 4.1).
+is fenced. After a RESTART during the switch this holds for cycles h + 2 and
+h + 3 alone, since ctl_run is 0 in SWITCH and in the first WAIT_RESUME cycle
+only (section 4.1).
 
 A mismatch cannot in fact reach the top in cycle h. Its compare held a valid
 bundle, which keeps sts_idle at 0 in cycle h, so the controller stays in HOLD,
