@@ -76,7 +76,7 @@ ECO_RUNS_B      := +test=drain_flag@+seed=15 +test=drain_flag_fault@+seed=16
 ECO_RUNS_C      := +test=tracker_share@+seed=1 +test=tracker_share@+seed=2 +test=tracker_share@+seed=3 +test=tracker_turn_order@+seed=17 +test=tracker_turn_alone@+seed=18 +test=tracker_turn_switch@+seed=19 +test=tracker_turn_reset@+seed=20 +test=tracker_turn_threshold@+seed=21 +test=tracker_turn_lag@+seed=22
 ECO_RUNS_D      := +test=tracker_turn_skid@+seed=23 +test=tracker_turn_hold_restart@+seed=24 +test=tracker_turn_hold_switch@+seed=25 +test=tracker_turn_hold_reset@+seed=26
 # The runs of the repairs, which fail on f1125_d
-ECO_RUNS_R      ?= +test=restart_snoop@+seed=27 +test=restart_switch_end@+seed=28 +test=rsp_independent@+seed=29 +test=reset_edge@+seed=30 +test=restart_early_read@+seed=31 +test=restart_switch_early_read@+seed=32
+ECO_RUNS_R      ?= +test=restart_snoop@+seed=27 +test=restart_switch_end@+seed=28 +test=rsp_independent@+seed=29 +test=reset_edge@+seed=30 +test=restart_early_read@+seed=31 +test=restart_switch_early_read@+seed=32 +test=restart_fence_idle@+seed=33 +test=restart_writes@+seed=34
 
 ECO_REV_RUNS_base         :=
 ECO_REV_RUNS_eco_a         = $(ECO_RUNS_A)

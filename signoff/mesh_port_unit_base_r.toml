@@ -29,7 +29,8 @@ inc       = ["build/eco/base_r/tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=restart_snoop +seed=27", "+test=restart_switch_end +seed=28",
              "+test=rsp_independent +seed=29", "+test=reset_edge +seed=30",
-             "+test=restart_early_read +seed=31", "+test=restart_switch_early_read +seed=32"]
+             "+test=restart_early_read +seed=31", "+test=restart_switch_early_read +seed=32",
+             "+test=restart_fence_idle +seed=33", "+test=restart_writes +seed=34"]
 
 # --------------------------------------------------------------
 # Modes

@@ -37,7 +37,8 @@ plusargs  = ["+test=credit_threshold +seed=13", "+test=drain_full_rate +seed=14"
              "+test=tracker_turn_hold_switch +seed=25", "+test=tracker_turn_hold_reset +seed=26",
              "+test=restart_snoop +seed=27", "+test=restart_switch_end +seed=28",
              "+test=rsp_independent +seed=29", "+test=reset_edge +seed=30",
-             "+test=restart_early_read +seed=31", "+test=restart_switch_early_read +seed=32"]
+             "+test=restart_early_read +seed=31", "+test=restart_switch_early_read +seed=32",
+             "+test=restart_fence_idle +seed=33", "+test=restart_writes +seed=34"]
 
 # --------------------------------------------------------------
 # Modes
