@@ -26,3 +26,14 @@ set spare_gate_kit       {INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO32x1 OA21x2
 set spare_gate_kits      8
 set spare_flop           SDFHx1
 set spare_flops          8
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+
+# As in the grade, the chip's mesh outputs keep out of hold repair. The
+# router reads their hold against the budget's reference register at its
+# late arrival, and with the mesh port unit's stronger port register
+# gates it put chains of three hold cells on them, which cost
+# mesh1_req_valid 1.2 ps of setup in flat timing.
+set hold_kept_ports      {mesh*}
