@@ -1248,12 +1248,12 @@ each core's responses leave the slice in order apart from the other core's
 (section 3.8), and each reset synchronizer samples assertion as well as
 release (section 6.1). The bench of f1125_r adds test=restart_snoop,
 test=restart_switch_end, test=rsp_independent, test=reset_edge,
-test=restart_early_read and test=restart_switch_early_read with seeds 27 to
-32, which fail on f1125_d, and moves the reference model to the new reset
-edge, the RESTART's snoop hold and the flits of a restarted pair. The last
-two also fail on f1125_r's RTL from before a restarted pair took flits in
-WAIT_RESUME. The bench of base_r adds the same six runs to the base runs, and
-all six fail on the base RTL.
+test=restart_early_read, test=restart_switch_early_read,
+test=restart_fence_idle and test=restart_writes with seeds 27 to 34, which
+fail on f1125_d, and moves the reference model to the new reset edge, the
+RESTART's snoop hold, the flits of a restarted pair, the later FENCE_IDLE and
+the RESUME that a RESTART in the same write cancels. The bench of base_r adds
+the same eight runs to the base runs.
 
 Each revision's bench is a copy of the base bench with the bench patches of
 its ECOs applied, in the same way as the RTL, and it runs the base runs
