@@ -28,7 +28,13 @@ tee -quiet -file $reports/route.groute_first.txt {global_route -congestion_itera
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# A level may ask for slew margin where sign-off's extraction reads its
+# long, lightly driven nets above the router's estimate
+if {[info exists repair_slew_margin]} {
+    repair_design -slew_margin $repair_slew_margin
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin_route
 flow_repair_hold $hold_margin
 detailed_placement

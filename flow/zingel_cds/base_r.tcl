@@ -37,3 +37,9 @@ set spare_flops          8
 # gates it put chains of three hold cells on them, which cost
 # mesh1_req_valid 1.2 ps of setup in flat timing.
 set hold_kept_ports      {mesh*}
+
+# Sign-off read 38 scan enable pins of spine registers 4.5 ps above the
+# 320 ps slew limit at SS, behind one repair buffer (BUFx2, 37 loads)
+# that the router's estimate passed. The repair on global routes keeps
+# 10% of margin on slew.
+set repair_slew_margin   10
