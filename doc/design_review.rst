@@ -422,7 +422,56 @@ RD-5   The hand-over cycle counted as a held cycle.  minor     The hand-over cyc
 =====  ============================================  ========  ============================================  ================================
 
 
-3 Coverage
+3 Restart of the repaired revisions
+===================================
+
+Cases RR-1 to RR-5 come from an independent review of the restart of
+revisions f1125_r and base_r (the Zingel-CDS interface, sections 3.6 and 6,
+and the RTL patch of the repairs), in which a restarted pair takes its cores'
+flits before RESUME. The reviewer worked the restart in RUN, after a fence
+that stopped a drain and after a late fence, at lags 1 to 4 and in split
+mode, with RESTART and RESUME in one write and with frst_n in between. The
+cases are listed below in the form of section 1.
+
+=====  ============================================  ========  ============================================  ================================
+ID     Failing case                                  Severity  Fix, or reason for none                       Test or run
+=====  ============================================  ========  ============================================  ================================
+RR-1   FENCE_IDLE showed while snoops still waited   serious   FENCE_IDLE also needs six cycles of fence     test=restart_fence_idle (8
+       in the slice's snoop buffer or were on their            and an empty snoop path (4.1, the Zingel-CDS  snoops waiting, and snoops from
+       way from the mesh port unit, which takes the            interface, section 8.3).                      t - 2 to t + 6, RESTART written
+       fence three cycles after the slice. A                                                                 from t + 1 on)
+       RESTART written at once unfenced the slice
+       with such a snoop to deliver. It reached the
+       cores in reset after the unit had answered
+       it poisoned, and the snoop credit it left
+       short kept the next switch from draining.
+
+RR-2   Snoops held until RESUME can deadlock a       serious   Not changed in the design. The integration    none; held snoops answered only
+       restart in which software waits, before its             notes (section 4.3) require software to       after RESUME are checked by
+       RESUME, for a coherent access that needs a              write RESUME without waiting for such an      test=restart_snoop and
+       snoop of the restarted pair, such as a flag             access. Answering a restarted agent's snoops  test=restart_early_read
+       that the restarted cores write. Eight held              in the mesh port unit until its first
+       snoops also take all of the port's mesh                 request would remove the rule, and was not
+       snoop credits.                                          built.
+
+RR-3   A PAIR_MODE write whose address phase was     minor     The AHB-Lite block refuses it, as a read in   test=restart_writes
+       the data phase of a RESTART taken in RUN got            that phase shows WAIT_RESUME (the Zingel-CDS
+       OKAY, and PAIR_MODE took a value that the               interface, section 6).
+       controller ignored.
+
+RR-4   After a RESTART that stopped a drain, a flit  minor     ctl_run stays 0 in the first WAIT_RESUME      none; the bench cannot present
+       in the first WAIT_RESUME cycle met the                  cycle, so that flit is a reported protocol    a flit in that cycle, since it
+       slice's clear on a change of LOCKSTEP, and              error, and flits are taken from w + 2 (4.1,   sees WAIT_RESUME only a cycle
+       was lost or fenced a healthy pair.                      13.2).                                        later
+
+RR-5   A RESTART and RESUME write repeated within    minor     RESUME is ignored in any write that sets the  test=restart_writes
+       two cycles of a taken RESTART had its RESUME            pair's RESTART bit, whether or not the
+       taken, which released held snoops to cores              RESTART is taken (the Zingel-CDS interface,
+       still in reset.                                         section 8.4).
+=====  ============================================  ========  ============================================  ================================
+
+
+4 Coverage
 ==========
 
 The protocol model and the slice pipeline model are the Murphi models of the

@@ -858,8 +858,8 @@ registers                      about 100 more a pair slice (each core's list   s
                                restart flag a pair)
 ports, pins                    unchanged, 0 differences over 6,039 top pins    make top-pins-check
 latency, write throughput      7 and 6 cycles, 64 bytes a cycle, as before     bench test=latency
-layouts                        every level from synthesis; 22,300 cells a      run f1125_r_1
-                               slice, 14,716 at the top; the mesh port
+layouts                        every level from synthesis; 22,174 cells a      run f1125_r_3
+                               slice, 15,085 at the top; the mesh port
                                unit's layout equals release 2.0's
 timing views                   every level's new, one session a corner         make handoff
 =============================  ==============================================  ======================
@@ -868,14 +868,14 @@ timing views                   every level's new, one session a corner         m
 ----------------
 
 Each level carries the spares of section 11.2 under the same rules, as make
-spare-check counts them (run f1125_r_1). The table below gives them.
+spare-check counts them (run f1125_r_3). The table below gives them.
 
 ==============  ===========================  ===========  ========================
 Level           Spare gates                  Spare flops  Farthest flop from a leaf
 ==============  ===========================  ===========  ========================
-pair slice      132 (0.59% of 22,300 cells)  8            11.1 um
+pair slice      132 (0.60% of 22,174 cells)  8            9.1 um
 mesh port unit  276 (0.57% of 48,819 cells)  16           6.5 um
-top             84 (0.57% of 14,716 cells)   8            7.6 um
+top             84 (0.56% of 15,085 cells)   8            10.7 um
 ==============  ===========================  ===========  ========================
 
 13.3 Partition budgets and their context
@@ -922,11 +922,24 @@ Every level is built again from synthesis at the base revision's fclk of
 level keeps the pins of releases 1.0 and 1.1, taken from the same files as
 the grade's (make top-pins-check), so base_r drops into the place of either
 release. Its ports, pins, port budgets, clocks and timing obligations are
-therefore those of the base revision, and so are its targets. Three settings
+therefore those of the base revision, and so are its targets. Four settings
 follow the grade (flow/LEVEL/base_r.tcl): the spare gates and flops are
 spread over each level's core as section 11.2 gives, the mesh port unit's
-output registers take the stronger clock gates, and its router works to the
-grade's setup floor at global route. Its constraints are the base revision's
+output registers take the stronger clock gates, its router works to the
+grade's setup floor at global route, and the top keeps the chip's mesh
+outputs out of hold repair. The top's repair on global routes also keeps 10%
+of slew margin. The spares of each level are listed below (make spare-check,
+run base_r_1).
+
+==============  ===========================  ===========  ========================
+Level           Spare gates                  Spare flops  Farthest flop from a leaf
+==============  ===========================  ===========  ========================
+pair slice      132 (0.61% of 21,790 cells)  8            6.3 um
+mesh port unit  276 (0.56% of 49,078 cells)  16           7.5 um
+top             96 (0.64% of 15,058 cells)   8            7.1 um
+==============  ===========================  ===========  ========================
+
+Its constraints are the base revision's
 except at the top's resets. frst_n and srst_n take an input delay of 0 on
 fclk beside their 941 ps bound, since they reach a sampling first stage, as
 in f1125_r (constraints/base_r). Its views are the files of section 6.1. The
