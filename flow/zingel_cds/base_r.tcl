@@ -19,8 +19,8 @@ set pin_file             base_r_pins.tcl
 
 # As in the grade: gates of at least 0.5% of the level's final cells, of
 # the kinds that ECOs A to C took, and spare scan flops, spread over the
-# core. The base top ends with more cells than the grade's, so it takes
-# one kit more.
+# core. An earlier base_r top ended with 17,722 cells, which seven kits
+# missed, so the top takes eight.
 set spare_layout         spread
 set spare_gate_kit       {INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO32x1 OA21x2 XOR2x2 FAx1 AO221x1 AND3x1}
 set spare_gate_kits      8
