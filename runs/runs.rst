@@ -52,6 +52,13 @@ f1125_2 (888 ps)          mesh_port_unit  sign-off      +37.5    0      +4.5    
 f1125_2 (888 ps)          zingel_cds      sign-off      +17.6    0      +10.4    0         0      1,705
 eco_d_1 (metal-only)      pair_slice      finish        -9.7     -9.7   -1.6     0         0
 eco_d_1 (ECO rules)       pair_slice      finish        +31.6    0      +6.6     0         0
+f1125_r_3 (888 ps)        pair_slice      sign-off      +27.8    0      +4.9     0         0      3,572
+f1125_r_3 (888 ps)        mesh_port_unit  sign-off      +37.5    0      +4.5     0         0      7,585
+f1125_r_3 (888 ps)        zingel_cds      sign-off      +21.4    0      +9.8     0         0      1,727
+base_r_1 (pass 2)         mesh_port_unit  route         -44.3    -8542  +10.0    0
+base_r_1                  pair_slice      sign-off      +31.7    0      +7.6     0         0      3,540
+base_r_1                  mesh_port_unit  sign-off      +26.5    0      +7.6     0         0      7,619
+base_r_1                  zingel_cds      sign-off      +32.4    0      +8.2     0         0      1,720
 ========================  ==============  ============  =======  =====  =======  ========  =====  ================
 
 2 Records
@@ -130,6 +137,12 @@ The runs that changed the flow have records of their own:
   from synthesis at 888 ps, with the own checks on the flow's extraction.
 * f1125_r_2: the recorded sign-off of every level of f1125_r, all three
   passing, with the own checks on the sign-off extraction.
+* f1125_r_3: the restart of f1125_r mended and four faults that a review of
+  it found fixed, the slice and the top laid out again, and every level
+  signed off again with --record.
+* base_r_1: the base RTL with the repairs laid out from synthesis at 941 ps
+  with the pins of releases 1.0 and 1.1, in four passes, and every level
+  signed off with --record.
 
 Run mesh_port_unit_route_1 was laid out from the RTL as it stood before
 a change to the merge table and the mesh port, and its sign-off
@@ -144,5 +157,7 @@ zingel_cds.png).
 The grade's are those of run f1125_2 (pair_slice_f1125.png,
 mesh_port_unit_f1125.png and zingel_cds_f1125.png), the slice of ECO D's
 that of run eco_d_1 (pair_slice_f1125_d.png), and the repaired revision's
-those of run f1125_r_1 (pair_slice_f1125_r.png and zingel_cds_f1125_r.png;
-its mesh port unit is release 2.0's).
+those of run f1125_r_3 (pair_slice_f1125_r.png and zingel_cds_f1125_r.png;
+its mesh port unit is release 2.0's), and revision base_r's those of run
+base_r_1 (pair_slice_base_r.png, mesh_port_unit_base_r.png and
+zingel_cds_base_r.png).

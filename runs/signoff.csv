@@ -18,6 +18,25 @@ mesh_port_unit,setup_slack_ns,0.023309
 mesh_port_unit,synth_cells,36782
 mesh_port_unit,timed_endpoints,54212
 mesh_port_unit,wire_length_um,254292
+mesh_port_unit_base_r,bench_cycles,2429
+mesh_port_unit_base_r,bench_mesh_round_trip_cycles,14
+mesh_port_unit_base_r,bench_read_requests_per_cycle,0.803
+mesh_port_unit_base_r,bench_uncontended_request_latency_cycles,7
+mesh_port_unit_base_r,bench_uncontended_response_latency_cycles,6
+mesh_port_unit_base_r,bench_uncontended_snoop_latency_cycles,5
+mesh_port_unit_base_r,bench_write_bytes_per_cycle,64
+mesh_port_unit_base_r,cell_area_um2,7619.13
+mesh_port_unit_base_r,core_area_um2,14605.4
+mesh_port_unit_base_r,die_area_um2,14605.4
+mesh_port_unit_base_r,excepted_endpoints,0
+mesh_port_unit_base_r,exceptions,4
+mesh_port_unit_base_r,hold_slack_ns,0.007568
+mesh_port_unit_base_r,period_ns,0.941
+mesh_port_unit_base_r,power_mw,49.4915
+mesh_port_unit_base_r,setup_slack_ns,0.017704
+mesh_port_unit_base_r,synth_cells,36782
+mesh_port_unit_base_r,timed_endpoints,54212
+mesh_port_unit_base_r,wire_length_um,254847
 mesh_port_unit_f1125,bench_cycles,2425
 mesh_port_unit_f1125,bench_mesh_round_trip_cycles,14
 mesh_port_unit_f1125,bench_read_requests_per_cycle,0.803
@@ -83,6 +102,25 @@ pair_slice,setup_slack_ns,0.052207
 pair_slice,synth_cells,15396
 pair_slice,timed_endpoints,23624
 pair_slice,wire_length_um,159789
+pair_slice_base_r,bench_cycles,2429
+pair_slice_base_r,bench_mesh_round_trip_cycles,14
+pair_slice_base_r,bench_read_requests_per_cycle,0.803
+pair_slice_base_r,bench_uncontended_request_latency_cycles,7
+pair_slice_base_r,bench_uncontended_response_latency_cycles,6
+pair_slice_base_r,bench_uncontended_snoop_latency_cycles,5
+pair_slice_base_r,bench_write_bytes_per_cycle,64
+pair_slice_base_r,cell_area_um2,3540.16
+pair_slice_base_r,core_area_um2,7770.12
+pair_slice_base_r,die_area_um2,7770.12
+pair_slice_base_r,excepted_endpoints,0
+pair_slice_base_r,exceptions,4
+pair_slice_base_r,hold_slack_ns,0.00761
+pair_slice_base_r,period_ns,0.941
+pair_slice_base_r,power_mw,44.2479
+pair_slice_base_r,setup_slack_ns,0.03174
+pair_slice_base_r,synth_cells,16400
+pair_slice_base_r,timed_endpoints,24044
+pair_slice_base_r,wire_length_um,164619
 pair_slice_eco_a,bench_cycles,2425
 pair_slice_eco_a,bench_mesh_round_trip_cycles,14
 pair_slice_eco_a,bench_read_requests_per_cycle,0.803
@@ -174,18 +212,18 @@ pair_slice_f1125_r,bench_uncontended_request_latency_cycles,7
 pair_slice_f1125_r,bench_uncontended_response_latency_cycles,6
 pair_slice_f1125_r,bench_uncontended_snoop_latency_cycles,5
 pair_slice_f1125_r,bench_write_bytes_per_cycle,64
-pair_slice_f1125_r,cell_area_um2,3551.63
+pair_slice_f1125_r,cell_area_um2,3571.52
 pair_slice_f1125_r,core_area_um2,7770.12
 pair_slice_f1125_r,die_area_um2,7770.12
 pair_slice_f1125_r,excepted_endpoints,0
 pair_slice_f1125_r,exceptions,4
-pair_slice_f1125_r,hold_slack_ns,0.006168
+pair_slice_f1125_r,hold_slack_ns,0.004936
 pair_slice_f1125_r,period_ns,0.888
-pair_slice_f1125_r,power_mw,45.9568
-pair_slice_f1125_r,setup_slack_ns,0.022107
-pair_slice_f1125_r,synth_cells,16299
-pair_slice_f1125_r,timed_endpoints,24064
-pair_slice_f1125_r,wire_length_um,163480
+pair_slice_f1125_r,power_mw,46.0506
+pair_slice_f1125_r,setup_slack_ns,0.027837
+pair_slice_f1125_r,synth_cells,16284
+pair_slice_f1125_r,timed_endpoints,24076
+pair_slice_f1125_r,wire_length_um,161294
 zingel_cds,bench_cycles,2429
 zingel_cds,bench_mesh_round_trip_cycles,14
 zingel_cds,bench_read_requests_per_cycle,0.803
@@ -206,6 +244,26 @@ zingel_cds,setup_slack_ns,0.019204
 zingel_cds,synth_cells,4795
 zingel_cds,timed_endpoints,24867
 zingel_cds,wire_length_um,158112
+zingel_cds_base_r,bench_cycles,2429
+zingel_cds_base_r,bench_mesh_round_trip_cycles,14
+zingel_cds_base_r,bench_read_requests_per_cycle,0.803
+zingel_cds_base_r,bench_uncontended_request_latency_cycles,7
+zingel_cds_base_r,bench_uncontended_response_latency_cycles,6
+zingel_cds_base_r,bench_uncontended_snoop_latency_cycles,5
+zingel_cds_base_r,bench_write_bytes_per_cycle,64
+zingel_cds_base_r,cell_area_um2,1719.64
+zingel_cds_base_r,core_area_um2,55927.4
+zingel_cds_base_r,die_area_um2,55927.4
+zingel_cds_base_r,excepted_endpoints,80
+zingel_cds_base_r,exceptions,16
+zingel_cds_base_r,hold_slack_ns,0.008206
+zingel_cds_base_r,max_delays_ns,0.941
+zingel_cds_base_r,period_ns,0.941
+zingel_cds_base_r,power_mw,235.046
+zingel_cds_base_r,setup_slack_ns,0.032409
+zingel_cds_base_r,synth_cells,4835
+zingel_cds_base_r,timed_endpoints,24883
+zingel_cds_base_r,wire_length_um,159585
 zingel_cds_eco_abc,bench_cycles,2425
 zingel_cds_eco_abc,bench_mesh_round_trip_cycles,14
 zingel_cds_eco_abc,bench_read_requests_per_cycle,0.803
@@ -301,16 +359,16 @@ zingel_cds_f1125_r,bench_uncontended_request_latency_cycles,7
 zingel_cds_f1125_r,bench_uncontended_response_latency_cycles,6
 zingel_cds_f1125_r,bench_uncontended_snoop_latency_cycles,5
 zingel_cds_f1125_r,bench_write_bytes_per_cycle,64
-zingel_cds_f1125_r,cell_area_um2,1707.35
+zingel_cds_f1125_r,cell_area_um2,1727.13
 zingel_cds_f1125_r,core_area_um2,55927.4
 zingel_cds_f1125_r,die_area_um2,55927.4
 zingel_cds_f1125_r,excepted_endpoints,80
 zingel_cds_f1125_r,exceptions,16
-zingel_cds_f1125_r,hold_slack_ns,0.010778
+zingel_cds_f1125_r,hold_slack_ns,0.009761
 zingel_cds_f1125_r,max_delays_ns,0.888
 zingel_cds_f1125_r,period_ns,0.888
-zingel_cds_f1125_r,power_mw,244.614
-zingel_cds_f1125_r,setup_slack_ns,0.01584
-zingel_cds_f1125_r,synth_cells,4842
+zingel_cds_f1125_r,power_mw,244.941
+zingel_cds_f1125_r,setup_slack_ns,0.021402
+zingel_cds_f1125_r,synth_cells,4850
 zingel_cds_f1125_r,timed_endpoints,24903
-zingel_cds_f1125_r,wire_length_um,158460
+zingel_cds_f1125_r,wire_length_um,160302
