@@ -306,6 +306,13 @@ No.   Mutated line                            Change                            
                                                                                         its own term. The value never reaches a port.
 ====  ======================================  ========================================  ==================================================
 
+Revision base_r's draws, by the sign-off command's mutant check with the
+design's twelve runs, leave the same survivors (run base_r_1). At its slice
+they are mutants 5, 14, 21 and 94 of the list above and mutant 27, which is
+mutant 26 above under a new number. At its top they are mutants 11, 17 and
+26, which are mutants 11, 16 and 26 of section 3.3 under the numbers of the
+new draw.
+
 4 Open items
 ============
 

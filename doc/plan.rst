@@ -1772,10 +1772,12 @@ bench run tracker_share found core 1 of a split pair held back without bound.
 Revision f1125_r, f1125_d's RTL with the repairs of section 13.3, and
 revision base_r, the frozen RTL with the same repairs, are the revisions that
 the hand-off delivers. Every level of f1125_r was laid out again from
-synthesis at 888 ps (run f1125_r_1). Whole sign-off runs with --record
-passed the sign-off command at every level of it (pair_slice_f1125_r,
-mesh_port_unit_f1125_r and zingel_cds_f1125_r) and the project's own checks
-passed on it (run f1125_r_2). No release run has been made of it yet.
+synthesis at 888 ps (runs f1125_r_1 and f1125_r_3), and every level of
+base_r at 941 ps with the pins of releases 1.0 and 1.1 (run base_r_1). Whole
+sign-off runs with --record passed the sign-off command at every level of
+both (pair_slice, mesh_port_unit and zingel_cds, each with the suffix
+_f1125_r or _base_r), and the project's own checks passed on both (runs
+f1125_r_3 and base_r_1). No release run has been made of either yet.
 
 Release 2.1, revision f1125_d with ECO D (section 13.5), was not named. Its
 release run from commit 4dcd950 rebuilt f1125's layouts equal to release

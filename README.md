@@ -6,37 +6,63 @@ ports of the coherent mesh. Each pair runs in lockstep, with the checker core
 1 to 4 cycles behind the lead and every bundle compared, or as two independent
 coherent agents. Mode and lag are set per pair over an AHB-Lite port, and
 faults are reported to the safety island on its own clock. The block is
-implemented in ASAP7 at 1.0625 GHz (releases 1.0 and 1.1) and at 1.125 GHz
-(release 2.0, revision f1125; revision f1125_d, which adds ECO D; and revision
-f1125_r, which repairs three faults of f1125_d and is the one that `make
-handoff` delivers) as three levels: the top `zingel_cds`, four `pair_slice`
-partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
+implemented in ASAP7 as three levels: the top `zingel_cds`, four `pair_slice`
+partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs. `make
+handoff` delivers two revisions with the same ports and pins, both carrying
+the repairs of the restart, the split-mode responses and the resets:
+f1125_r, with ECOs A to D, at 1.125 GHz, and base_r, the base revision, at
+the specification's 1.0625 GHz. Releases 1.0 and 1.1 (1.0625 GHz) and 2.0
+(1.125 GHz) stay buildable at their commits.
 
 ![Routed top level of revision f1125_r with its five partitions](runs/zingel_cds_f1125_r.png)
 
 ## Status
 
-- **Revision f1125_r** is f1125_d with three repairs: a RESTART holds the
-  pair's snoops until the next RESUME in every state, so no snoop reaches
-  cores that software holds in reset and every snoop is answered once; in
-  split mode each core's responses leave the slice in order apart from the
-  other core's credits; and each reset acts on every register of its domain
-  at one timed edge, the third at which it is low (interface sections 2.2,
-  3.6, 8.4 and 9). Each repair has a bench run that fails on f1125_d
-  (restart_snoop, restart_switch_end, rsp_independent, reset_edge), and
-  `make reset-sync-check` fails on f1125_d's asynchronous synchronizers. Every
-  level was laid out again from synthesis at 888 ps and closed in the flow,
-  the mesh port unit equal to release 2.0's (run f1125_r_1), and the own
-  checks pass on it with the sign-off extraction. Whole sign-off runs with
-  --record passed every level: SIGNOFF PASS pair_slice_f1125_r (28 checks,
-  +22.1 ps setup at SS, +9.5 ps hold at FF, mutants 26 of 30 by the design's
-  twelve runs), mesh_port_unit_f1125_r (28) and zingel_cds_f1125_r (29, +15.8
-  and +10.8 ps), with their records committed (run f1125_r_2). No release is
-  named for f1125_r yet: its clean `make signoff SIGNOFF_FLAGS=--release` has
-  not been run.
-- **Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d**, which `make
-  handoff` still selects with `HANDOFF_REVISIONS`, have the three faults that
-  f1125_r repairs.
+- **Revisions f1125_r and base_r** carry the repairs. A RESTART holds the
+  pair's snoops from the RESTART to the next RESUME in every state, while the
+  released cores send as in RUN, so software may write RESUME at any time
+  after the release; FENCE_IDLE waits until no snoop taken before the fence
+  can still reach the cores; in split mode each core's responses leave the
+  slice in order apart from the other core's credits; and each reset acts on
+  every register of its domain at one timed edge, the third at which it is
+  low (interface sections 2.2, 3.6, 6, 8.3, 8.4 and 9). f1125_r is f1125_d
+  with the repairs, base_r the base RTL with the same RTL patch. The bench
+  adds eight runs (seeds 27 to 34), each failing on the RTL without the repair
+  that it tests; on f1125_r 37 runs pass and on base_r 20, in the simulator
+  and in the sign-off command's Verilator build. `make reset-sync-check`
+  fails on the asynchronous synchronizers of the earlier revisions.
+- **f1125_r** (runs f1125_r_1 to f1125_r_3): every level laid out from
+  synthesis at 888 ps with release 1.1's pins, the mesh port unit equal to
+  release 2.0's by its DEF sums. Whole sign-off runs with --record: SIGNOFF
+  PASS pair_slice_f1125_r (28 checks; +27.8 ps setup at SS, +8.0 and +4.9 ps
+  hold at FF in func and shift, mutants 26 of 30 and 19 of 20),
+  mesh_port_unit_f1125_r (28; +37.5 ps, mutants 30 of 30) and
+  zingel_cds_f1125_r (29; +21.4 and +9.8 ps, 1.81% IR drop, 244.9 mW,
+  mutants 27 of 30), with their records committed (run f1125_r_3). The own
+  checks pass on the sign-off extraction: scan shift, four-state reset, flat
+  timing (+6.8 ps setup at SS, +8.0 ps hold at FF), targets, spares, the
+  top's pins, the reset check and the mesh port unit against release 2.0's.
+- **base_r** (run base_r_1): every level laid out from synthesis at 941 ps
+  with the base settings, the pins of releases 1.0 and 1.1, the grade's spread
+  spares, the grade's port register gates, setup floor and mesh output hold
+  setting, and 10% of slew margin at the top (flow/LEVEL/base_r.tcl).
+  Whole sign-off runs with --record: SIGNOFF PASS pair_slice_base_r (28
+  checks; +31.7 ps setup at SS, +7.9 and +7.6 ps hold at FF, mutants 26 of 30
+  and 19 of 20), mesh_port_unit_base_r (28; +26.5 ps, mutants 30 of 30) and
+  zingel_cds_base_r (29; +32.4 and +8.2 ps, 1.74% IR drop, 235.0 mW,
+  mutants 27 of 30), with their records committed. The own checks pass on
+  the sign-off extraction: scan shift, four-state reset, flat timing (+26.4
+  ps setup at SS, +6.7 ps hold at FF), targets, spares, the top's pins
+  against release 1.1's (0 of 6,039 differ) and the reset check.
+- `make handoff` delivered every level of both revisions from these layouts
+  and sign-off runs, and `make handoff-check` passed all six (run f1125_r_3).
+  No release is named for f1125_r and base_r: their clean `make signoff
+  SIGNOFF_FLAGS=--release` (about four hours for the two) has not been run.
+- **Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d** have left
+  `make handoff`. Each stays buildable and deliverable at its commit (base and
+  eco at f27b3fb, eco_c and eco_abc at fa5ad05, f1125 at becf710, f1125_d at
+  1a1f600), and each has the faults that the repairs mend (interface,
+  section 9).
 - **Release 2.1** (revision f1125_d, f1125 with ECO D in every pair slice) was
   not named, and f1125_r has taken its place. ECO D is specified (specification 13.5, interface 3.4),
   reviewed (design review RD-1 to RD-5), patched and tested: its four runs
@@ -78,9 +104,16 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
   buildable at its commit and carries the request share rule of the
   integration notes, section 4.1.
 - **Open**, each detailed under "Open, weak or unchecked" below:
-  - f1125_r: flat setup of +5.5 ps on an AHB-Lite input path; the protocol
-    models do not model the repairs; the earlier revisions keep the three
-    faults (run f1125_r_1)
+  - f1125_r: thin flat setup of +6.8 ps on an AHB-Lite input path;
+    the protocol models do not model the repairs (run f1125_r_1)
+  - the restart: snoops held until RESUME can hold any coherent access that
+    needs one until RESUME, so software must not make RESUME wait for such
+    an access (integration notes, section 4.3); a flit in the first
+    WAIT_RESUME cycle after a restart in a switch is not run (run f1125_r_3)
+  - base_r: release 1.0's core-1 starvation and request share rule, since
+    base_r has no ECO C (runs tracker_share_1 to tracker_share_3); the
+    router reads its mesh port unit's output budget paths at -18.8 ps, which
+    sign-off passes (run base_r_1)
   - f1125_d: the slice's mutant bar at release and its record (run
     release_4); the top's sign-off of f1125_d not run
   - at 888 ps, five partition budget classes whose context lies outside, the
@@ -102,7 +135,7 @@ partitions and one `mesh_port_unit` partition, with 20 two-port SRAMs.
     few spares remain (run eco_c_1), and the SRAM views are typical only
   - models checked only at small sizes (runs model_split_1, and the
     protocol models' section 5)
-  - release 1.0's core-1 starvation (runs tracker_share_1 to
+  - release 1.0's and base_r's core-1 starvation (runs tracker_share_1 to
     tracker_share_3)
 
 Release 2.0 is the 1.125 GHz speed grade (specification, section 18). The
@@ -149,25 +182,25 @@ The table gives each target of the specification against its measured
 figure, with the run that made it (records in `runs/`) and the commit that
 the run was built from.
 
-| Target | Specification | Base revision | ECO revision | base + C | A + B + C | f1125 at 1.125 GHz (commit becf710) | f1125_r at 1.125 GHz (layout at f105068, sign-off at f1e799f and 0d47543) |
-|---|---|---|---|---|---|---|---|
-| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) | 888 ps: +35.3 ps slice, +37.5 ps mesh port unit, +17.6 ps top (f1125_2, becf710; release_3) | 888 ps: +22.1 ps slice, +37.5 ps mesh port unit, +15.8 ps top (f1125_r_2) |
-| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +8.3 ps func and +0.3 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.4 ps top (f1125_2, release_3) | +9.5 ps func and +6.2 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.8 ps top (f1125_r_2) |
-| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) | setup +9.7 ps (SS), hold +8.3 ps (FF), both modes, at least 3 ps of hold asked (f1125_2, release_3) | setup +5.5 ps (SS), hold +9.1 ps (FF), both modes, at least 3 ps of hold asked (f1125_r_2) |
-| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) | met in both modes at every level (f1125_2) | met in both modes at every level (f1125_r_2) |
-| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_r_2) |
-| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) | 7 cycles (f1125_2) | 7 cycles (f1125_r_2) |
-| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) | 6 cycles (f1125_2) | 6 cycles (f1125_r_2) |
-| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.48% slice, 0.50% mesh port unit (f1125_2) | 0.48% slice, 0.50% mesh port unit (f1125_r_2) |
-| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) | 1.80% VDD, 1.53% VSS at the same feed model (f1125_2) | 1.80% VDD at the feed model of 16 um bumps on a 50 um checkerboard (f1125_r_2) |
-| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) | 2.3% slice, 1.9% mesh port unit, 1.6% top (f1125_2) | 2.4% slice, 1.9% mesh port unit, 1.8% top (f1125_r_1) |
-| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_2) | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_r_1) |
-| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen | 7,770.1, 14,605 and 55,927 um2 (f1125_2) | 7,770.1, 14,605 and 55,927 um2 (f1125_r_2) |
-| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen | 0.13 um (f1125_2) | 0.13 um (f1125_r_1) |
-| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) | held (f1125_2) | held (f1125_r_2) |
-| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) | 103,269 synthesized logic cells over the block; final 21,336 a slice, 48,819 mesh port unit, 14,819 top (f1125_2) | 106,308 synthesized logic cells over the block; final 22,300 a slice, 48,819 mesh port unit, 14,716 top (f1125_r_2) |
-| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) | none at every level (f1125_2) | none at every level (f1125_r_2) |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) | 25 runs pass on the f1125 RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_2) | 33 runs pass on the f1125_r RTL, its four new runs failing on f1125_d; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 29 and 27 of 30, controls 19, 20 and 19 of 20 by the design's twelve runs (f1125_r_2) |
+| Target | Specification | Base revision | ECO revision | base + C | A + B + C | f1125 at 1.125 GHz (commit becf710) | f1125_r at 1.125 GHz (layout and sign-off at a028bce to a2b98b1) | base_r at 1.0625 GHz (layout and sign-off at a028bce to a2b98b1) |
+|---|---|---|---|---|---|---|---|---|
+| fclk, setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +52.2 ps slice, +23.3 ps mesh port unit, +19.2 ps top (signoff_clean_1, 703516f; the same in release_1, f27b3fb) | +35.1 ps slice, +15.1 ps top; mesh port unit unchanged (eco_clean_1, abd2800; the same in release_1, f27b3fb) | +52.7 ps slice, +23.3 ps mesh port unit, +19.2 ps top (release_2, fa5ad05) | +33.2 ps slice, +23.3 ps mesh port unit, +15.1 ps top (release_2, fa5ad05) | 888 ps: +35.3 ps slice, +37.5 ps mesh port unit, +17.6 ps top (f1125_2, becf710; release_3) | 888 ps: +27.8 ps slice, +37.5 ps mesh port unit, +21.4 ps top (f1125_r_3) | 941 ps: +31.7 ps slice, +26.5 ps mesh port unit, +32.4 ps top (base_r_1) |
+| hold at FF | no negative slack | +7.3 ps slice, +8.4 ps mesh port unit, +8.2 ps top (signoff_clean_1, release_1) | +7.9 ps slice, +8.2 ps top (eco_clean_1, release_1) | +8.1 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +7.9 ps slice, +8.4 ps mesh port unit, +8.2 ps top (release_2) | +8.3 ps func and +0.3 ps shift slice, +9.0 and +4.5 ps mesh port unit, +10.4 ps top (f1125_2, release_3) | +8.0 ps func and +4.9 ps shift slice, +9.0 and +4.5 ps mesh port unit, +9.8 ps top (f1125_r_3) | +7.9 ps func and +7.6 ps shift slice, +9.8 and +7.6 ps mesh port unit, +8.2 ps top (base_r_1) |
+| flat timing across the hierarchy | no negative slack | setup +17.0 ps (SS), hold +2.7 ps (FF), both modes (signoff_clean_1, release_1) | setup +12.3 ps (SS), hold +1.2 ps (FF) func, +1.3 ps shift (eco_clean_1, release_1) | setup +18.1 ps (SS), hold +2.2 ps (FF), both modes (release_2, fa5ad05) | setup +15.4 ps (SS), hold +1.0 ps (FF) func, +1.1 ps shift (release_2, fa5ad05) | setup +9.7 ps (SS), hold +8.3 ps (FF), both modes, at least 3 ps of hold asked (f1125_2, release_3) | setup +6.8 ps (SS), hold +8.0 ps (FF), both modes, at least 3 ps of hold asked (f1125_r_3) | setup +26.4 ps (SS), hold +6.7 ps (FF), both modes (base_r_1) |
+| sclk and scan shift | 4 ns; 10 ns | met in both modes at every level (signoff_clean_1) | met in both modes (eco_clean_1) | met in both modes at every level (release_2) | met in both modes at every level (release_2) | met in both modes at every level (f1125_2) | met in both modes at every level (f1125_r_3) | met in both modes at every level (base_r_1) |
+| write throughput | 64 bytes a cycle (68 GB/s) | 64.0 bytes a cycle (bench test=workload, signoff_clean_1) | 64.0 bytes a cycle (bench on the ECO RTL, 49acbdb) | 64.0 bytes a cycle (bench test=workload on the eco_c RTL, release_2) | 64.0 bytes a cycle (eco_abc RTL, release_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_2) | 64.0 bytes a cycle, 72 GB/s at 1.125 GHz (f1125_r_3) | 64.0 bytes a cycle (base_r_1) |
+| request latency, core to mesh | at most 8 cycles | 7 cycles (bench test=latency) | 7 cycles | 7 cycles (release_2) | 7 cycles (release_2) | 7 cycles (f1125_2) | 7 cycles (f1125_r_3) | 7 cycles (base_r_1) |
+| response latency, mesh to both cores | at most 7 cycles | 6 cycles (bench test=latency) | 6 cycles | 6 cycles (release_2) | 6 cycles (release_2) | 6 cycles (f1125_2) | 6 cycles (f1125_r_3) | 6 cycles (base_r_1) |
+| static IR drop, partitions | 0.8% each | 0.47% slice, 0.48% mesh port unit (signoff_clean_1) | 0.47% slice (eco_clean_1) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.47% slice, 0.48% mesh port unit (release_2) | 0.48% slice, 0.50% mesh port unit (f1125_2) | 0.48% slice, 0.50% mesh port unit (f1125_r_3) | 0.47% slice, 0.48% mesh port unit (base_r_1) |
+| static IR drop, top | 2.2% | 1.73% VDD, 1.47% VSS at the feed model of 16 um bumps on a 50 um checkerboard (signoff_clean_1); 1.73% VDD in release_1; 9-site sensitivity in zingel_cds_ir_2 | 1.73% VDD, 1.47% VSS (eco_clean_1); 1.73% VDD in release_1 | 1.73% VDD, 1.47% VSS (release_2) | 1.73% VDD, 1.47% VSS (release_2) | 1.80% VDD, 1.53% VSS at the same feed model (f1125_2) | 1.81% VDD, 1.54% VSS at the feed model of 16 um bumps on a 50 um checkerboard (f1125_r_3) | 1.74% VDD, 1.48% VSS at the feed model of 16 um bumps on a 50 um checkerboard (base_r_1) |
+| SLVT share | at most 32% of cells | 1.4% slice, 5.6% mesh port unit, 2.3% top (signoff_clean_1) | 1.7% slice, 2.4% top (eco_checks_1) | 1.7% slice, 5.6% mesh port unit, 2.3% top (release_2) | 1.8% slice, 5.6% mesh port unit, 2.4% top (release_2) | 2.3% slice, 1.9% mesh port unit, 1.6% top (f1125_2) | 2.7% slice, 1.9% mesh port unit, 1.7% top (f1125_r_3) | 1.6% slice, 5.5% mesh port unit, 1.1% top (base_r_1) |
+| top outline | 1.6:1, taller than wide | 186.948 x 299.16 um (1.600:1) | frozen | frozen | frozen | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_2) | release 1.1's outline and pins, 0 differences over 6,039 pins (make top-pins-check, f1125_r_3) | release 1.0's outline and pins, 0 differences over 6,039 pins against release 1.1's (make top-pins-check, base_r_1) |
+| die area at RTL freeze | 7,771, 14,606 and 55,928 um2 | 7,770.1, 14,605 and 55,927 um2 | frozen | frozen | frozen | 7,770.1, 14,605 and 55,927 um2 (f1125_2) | 7,770.1, 14,605 and 55,927 um2 (f1125_r_3) | 7,770.1, 14,605 and 55,927 um2 (base_r_1) |
+| plain channels between partitions | at most 12 um | 0.13 um (signoff_clean_1) | frozen | frozen | frozen | 0.13 um (f1125_2) | 0.13 um (f1125_r_3) | 0.13 um (base_r_1) |
+| routing layers | partitions M1 to M6, top M1 to M7 | held, sign-off routing check passes | held (eco_clean_1) | held (release_2) | held (release_2) | held (f1125_2) | held (f1125_r_3) | held (base_r_1) |
+| placed cells | about 110,000 | see below | 152 cells changed in a slice (0.73%), 65 at the top (0.47%), limit 2% (eco_clean_1) | 142 cells changed in a slice (0.68%), none at the top, limit 2% (eco_c_1, release_2) | 162 cells changed in a slice against ECO A's (0.77%), none at the top beyond ECO B (eco_c_1, release_2) | 103,269 synthesized logic cells over the block; final 21,336 a slice, 48,819 mesh port unit, 14,819 top (f1125_2) | 106,256 synthesized logic cells over the block; final 22,174 a slice, 48,819 mesh port unit, 15,085 top (f1125_r_3) | 106,299 synthesized logic cells over the block; final 21,790 a slice, 49,078 mesh port unit, 15,058 top (base_r_1) |
+| DRC, LVS, router violations | none | none at every level (signoff_clean_1, release_1) | none (eco_clean_1, release_1) | none at every level (release_2) | none at every level (release_2) | none at every level (f1125_2) | none at every level (f1125_r_3) | none at every level (base_r_1) |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage 99.6% and more; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (signoff_clean_1, doc/mutants.rst) | 16 runs pass on the ECO RTL (eco_clean_1) | 21 runs pass on the eco_c RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; ECO C's 11 hand-made mutants all caught (release_2, doc/mutants.rst) | 25 runs pass on the eco_abc RTL; coverage 100% slice, 99.7% top; mutants 26 and 27 of 30, controls 19 and 20 of 20; 11 of 11 ECO C mutants caught (release_2) | 25 runs pass on the f1125 RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_2) | 37 runs pass on the f1125_r RTL, its eight new runs failing on f1125_d; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (f1125_r_3) | 20 runs pass on the base_r RTL, its eight new runs failing on the base RTL; coverage 100% slice and mesh port unit, 99.7% top; mutants 26, 30 and 27 of 30, controls 19, 20 and 20 of 20 (base_r_1) |
 
 ### Cell counts
 
@@ -202,25 +235,42 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ### Open, weak or unchecked
 
-- Flat timing on f1125_r keeps +5.5 ps of setup at SS with the sign-off
-  extraction (+0.7 ps with the flow's) on the AHB-Lite input ahb_haddr[3]
-  into u_ahb.write_clear, through a hold buffer that the router's repair put
-  there for the port's minimum delay of 0; the top alone keeps +15.8 ps (runs
-  f1125_r_1 and f1125_r_2).
+- Flat timing on f1125_r keeps +6.8 ps of setup at SS with the sign-off
+  extraction on the AHB-Lite input ahb_haddr[7] into u_ahb.read_live[0],
+  whose port budget leaves the top little room at 888 ps (run f1125_r_3).
 - The repairs' runs check what the interface gives, with these limits: run
   rsp_independent does not fill the 8 shared entries with one core's
   responses, so the case in which the other core then waits for the mesh's
   credit is not run, and its bound of 20 cycles for the waiting core's last
   beats after it returns credits is the bench's own; run restart_snoop
   requires WAIT_RESUME within 8 cycles of the RESTART, not from the read at r
-  that the interface gives. The Zingel-CDS protocol models and the slice
-  pipeline model do not model the RESTART hold, the per-core response order
-  or the reset's entry edge.
-- Revisions base, eco, eco_c, eco_abc, f1125 and f1125_d have the three
-  faults that f1125_r repairs (interface, section 9). The frozen tables of
-  release 1.1's ECO levels keep placement but excuse every spare cell
-  (spare_*), and were not narrowed to the spares that each ECO used, because
-  those revisions are built and signed off at their own commits.
+  that the interface gives; run restart_fence_idle writes RESTART in every
+  other cycle, once from each offset, not in every cycle; and a flit in the
+  first WAIT_RESUME cycle after a RESTART in a switch, which the RTL now flags
+  as a protocol error (interface, section 6), is not run, because the bench
+  cannot see that cycle in time. The Zingel-CDS protocol models and the slice
+  pipeline model do not model the RESTART hold, the restarted pair's flits,
+  the per-core response order or the reset's entry edge.
+- Held snoops are answered only after RESUME, so a coherent access that needs
+  a snoop of a restarted pair, the restarted cores' own included, waits for
+  the RESUME, and 8 held snoops take all of the port's mesh snoop credits.
+  Software must write RESUME without waiting for such an access (integration
+  notes, section 4.3). A block that answered a restarted agent's snoops
+  itself until that agent's first request would not need the rule; it would
+  change the mesh port unit, and was not built.
+- The revisions of earlier releases, and f1125_d, have the faults that the
+  repairs mend (interface, section 9), and are delivered only at their own
+  commits. The frozen tables of release 1.1's ECO levels keep placement but
+  excuse every spare cell (spare_*), and were not narrowed to the spares that
+  each ECO used, because those revisions are built and signed off at their
+  own commits.
+- Revision base_r is the base revision apart from the repairs, so it keeps
+  core 0's priority for the last tracker entry (release 1.0's core-1
+  starvation, below) and needs the request share rule of the integration
+  notes, section 4.1. ECO C, which cures it, is in f1125_r. The router reads
+  base_r's mesh port unit at -18.8 ps of setup on its output budget paths,
+  which sign-off times at their late clock arrival and passes at +26.5 ps
+  (run base_r_1).
 - The partitions' port budgets were read again on the f1125_r layouts (make
   f1125_r-port-budgets). Five classes have a context outside their budget:
   the slice's scan inputs (530.6 against 355 ps) and its earliest core
@@ -371,22 +421,25 @@ its largest accepted depth of 64. Neither was padded or cut.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. On revision f1125_r,
-which `make handoff` delivers, it runs the pair slice's flow through global
-placement with the grade's constraints and settings, the equivalence of that
-netlist with the RTL, the early sign-off of every level, the bench, the reset
-synchronizer check with its self-test, and the sign-off command on sources
-(lock, design, and for the slice bench, coverage and drawn mutants). On the
-base revision it runs the same flow, equivalence and early sign-off steps and
-the sign-off command on sources at every level. It also runs the floorplan
-and scan check with its self-test, the self-tests of the project's other
-scripts and of the hand-off SDC, the order check of the ECO patches, the
-benches of both release 1.1 revisions, of f1125 and of f1125_d, the mutants
-of ECO C and ECO D with their self-tests and ECO D's equivalent mutant, the
-self-tests of the spare and pin checks, and the lock and design checks of
-the sign-off configurations of f1125 and f1125_d. Its last line is the tally
-of the steps. From a clean clone at commit 6e7d06d it passed 40 of 40 steps
-in 19 minutes, most of them in the delivered slice's bench builds.
+The test command is `make ci`, which `.ci/run` calls. On the two revisions
+that `make handoff` delivers, f1125_r and base_r, it runs the pair slice's
+flow through global placement (placement for base_r, whose floorplan and scan
+check follows), the equivalence of that netlist with the RTL, the early
+sign-off of every level, the bench in the simulator, and the sign-off command
+on sources (lock and design, and for f1125_r's slice the bench, coverage and
+drawn mutants in the sign-off command's own Verilator build); and the reset
+synchronizer check with its self-test. On the base revision it runs the
+sign-off command on sources at every level with the locked bench. It also
+runs the floorplan and scan check's self-test, the self-tests of the
+project's other scripts and of the hand-off SDC, the order check of the ECO
+patches, the benches of both release 1.1 revisions, of f1125 and of f1125_d,
+the mutants of ECO C and ECO D with their self-tests and ECO D's equivalent
+mutant, the self-tests of the spare and pin checks, and the lock and design
+checks of the sign-off configurations of f1125 and f1125_d. Its last line is
+the tally of the steps. From a clean clone at commit 8a77b9f it passed 44 of
+44 steps in 25 minutes, on a machine that was also running the hand-off
+check; the later commits change only a comment of the base_r top's
+settings, the documents and the run records.
 
 | Target | What it does |
 |---|---|
@@ -396,22 +449,22 @@ in 19 minutes, most of them in the delivered slice's bench builds.
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth-LEVEL` | synthesis of one level |
 | `make place-LEVEL`, `make gds-LEVEL` | layout of one level to placement or to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of revision f1125_r in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS=f1125_d` for f1125_d, `f1125` for release 2.0's, `"eco_c eco_abc"` for release 1.1's and `"base eco"` for release 1.0's, from the layouts that `make signoff` builds at their commits) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, standalone SDC by mode, pin orders and sign-off timing and IR summaries of every level of revisions f1125_r and base_r in `build/handoff`, from current, signed-off inputs only (`HANDOFF_REVISIONS=f1125_r` or `base_r` for one of them). The revisions of earlier releases are delivered by `make handoff` at their commits: base and eco at f27b3fb, eco_c and eco_abc at fa5ad05, f1125 at becf710, f1125_d at 1a1f600 |
 | `make handoff-check` | each delivered SDC read back without the sign-off helper, in OpenSTA and the router (`make handoff-selftest` runs its bad inputs) |
 | `make handoff-unclocked` | the delivered partitions' registers that OpenSTA and the router see no clock edge at, in each mode (a measurement, not a check) |
-| `make signoff` | revision f1125_r from a clean checkout: every level from synthesis to GDS and views, the sign-off command at every level (`SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record; records are written by runs of their own with `--record`), and the project's own checks on f1125_r (scan shift, four-state reset, flat timing, targets, spares, the top's pins, the reset synchronizers, the mesh port unit against release 2.0's). Releases 1.0, 1.1 and 2.0 are built by the same command at their commits, f27b3fb, fa5ad05 and becf710 |
-| `make f1125_r-TARGET` | any target of the level flows and checks (`f1125_r-layout-pair_slice`, `f1125_r-flat-timing`, `f1125_r-port-budgets` ...) on revision f1125_r in `build/f1125_r`, with its constraints in `constraints/f1125_r` |
+| `make signoff` | revisions f1125_r and base_r from a clean checkout: every level of both from synthesis to GDS and views, the sign-off command at every level (`SIGNOFF_FLAGS=--release` for a release run, which compares with the committed record; records are written by runs of their own with `--record`), and the project's own checks on each (scan shift, four-state reset, flat timing, targets, spares, the top's pins against release 1.1's, the reset synchronizers, and for f1125_r the mesh port unit against release 2.0's). Releases 1.0, 1.1 and 2.0 are built by the same command at their commits, f27b3fb, fa5ad05 and becf710 |
+| `make f1125_r-TARGET`, `make base_r-TARGET` | any target of the level flows and checks (`f1125_r-layout-pair_slice`, `base_r-flat-timing`, `f1125_r-port-budgets` ...) on revision f1125_r in `build/f1125_r` or base_r in `build/base_r`, with their constraints in `constraints/f1125_r` and `constraints/base_r` and base_r's settings in `flow/LEVEL/base_r.tcl` |
 | `make reset-sync-check` | every register of a revision's RTL (`RESET_CHECK_REVISION`, f1125_r by default) clocked only, and each reset synchronizer a chain of plain flops (`make reset-sync-check-selftest` runs it on f1125_d, where it must fail) |
-| `make eco-d-slice`, `make eco-d-top`, `make eco-d-checks` | ECO D on f1125's slice under the ECO rules with its views, GDS, cell count and equivalence; the top carried over with new views and GDS; scan shift, four-state reset, flat timing, targets, spares after the ECO and the top's pins on f1125_d |
+| `make eco-d-slice`, `make eco-d-top`, `make eco-d-checks` | outside `make signoff` and CI, last run at commit 84f374b: ECO D on f1125's slice under the ECO rules with its views, GDS, cell count and equivalence; the top carried over with new views and GDS; scan shift, four-state reset, flat timing, targets, spares after the ECO and the top's pins on f1125_d |
 | `make eco-d-slice-route ECO_D_MODE=metal`, `make eco-d-metal-check` | ECO D's metal-only stage on the spare cells alone in `build/f1125_d_metal`, and its cell count and GDS base-layer XOR against f1125 (`make gds-base-xor`) |
 | `make eco-d-start-check`, `make eco-d-budgets` | f1125's layouts against release 2.0's sums; the partition budgets read off f1125_d's flat timing |
 | `make f1125-TARGET` | any target of the level flows and checks (`f1125-layout-pair_slice`, `f1125-flat-timing`, `f1125-port-budgets` ...) on revision f1125 in `build/f1125`, with its constraints in `constraints/f1125` and settings in `flow/LEVEL/f1125.tcl` |
 | `make spare-check`, `make top-pins-check` | the grade's spares at every level; its top's outline and pins against release 1.1's (each with a `-selftest` target that runs its bad input) |
 | `make flat-timing-opensta`, `make eco-flat-timing-opensta` | flat timing of either revision in OpenSTA, functional mode |
 | `make port-budgets`, `make ir-sensitivity` | the partitions' budget use in flat timing; the top's IR drop under other bump patterns |
-| `make eco-build-LEVEL` | one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
-| `make eco-c-build-REVISION` | ECO C on the slice of eco_c or eco_abc, with its equivalence, and that revision's top carried over with new views and GDS |
-| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc, f1125, f1125_d, f1125_r) with its ECOs' and repairs' runs |
+| `make eco-build-LEVEL` | outside `make signoff` and CI, last run at release 1.0's commit f27b3fb: one ECO's synthesis, patch, layout on the routed base, views, cell count and equivalence |
+| `make eco-c-build-REVISION` | outside `make signoff` and CI, last run at release 1.1's commit fa5ad05: ECO C on the slice of eco_c or eco_abc, with its equivalence, and that revision's top carried over with new views and GDS |
+| `make bench-eco REVISION=NAME` | the bench of a patched revision (eco_a, eco_b, eco, eco_c, eco_ac, eco_abc, f1125, f1125_d, f1125_r, base_r) with its ECOs' and repairs' runs |
 | `make eco-check`, `make eco-c-mutants`, `make eco-d-mutants` | the ECO patches applied in reverse order (D after C); ECO C's and ECO D's runs against their hand-made mutants (`make eco-d-mutants-equivalent` runs the one kept apart as equivalent) |
 
 `build/` holds everything that is generated. The flow reruns a stage only when
