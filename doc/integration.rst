@@ -882,25 +882,27 @@ top             84 (0.56% of 15,085 cells)   8            10.7 um
 ----------------------------------------
 
 The partition budgets of specification 18.3 stay as they are. They were read
-again on the f1125_r layouts off flat timing (make f1125_r-port-budgets, the
-flow's extraction), and the classes whose context lies outside its budget are
-listed below, as in section 12.3. The slice's status outputs (570.4 ps) and
-the mesh port unit's mesh outputs (612.5 ps) now lie inside theirs, and so do
-the synchronized reset inputs (at most 220.8 ps against 300).
+again on the f1125_r layouts of run f1125_r_3 off flat timing with the
+sign-off extraction (make f1125_r-port-budgets), and the classes whose
+context lies outside its budget are listed below, as in section 12.3, in ps
+from the partition's mean clock arrival. The slice's status outputs (576.0
+ps), the mesh port unit's mesh outputs (588.0 ps) and spine inputs (8.5 ps at
+the earliest, at FF) and the synchronized reset inputs (at most 187.4 ps
+against 300) lie inside theirs.
 
-==============  ==========================  ===========  ==============
+==============  ==========================  ===========  ==============================
 Partition       Class                       Budget       Context
-==============  ==========================  ===========  ==============
-pair slice      core inputs, earliest       0            -38.5 (SS), -25.4 (FF)
-pair slice      scan inputs                 355; 0       530.6; -0.7
-mesh port unit  mesh inputs, earliest       0            -44.1 (SS), -27.4 (FF)
-mesh port unit  spine inputs, earliest      5            3.4 (FF)
-mesh port unit  scan inputs                 355; 0       377.5; -44.6
-==============  ==========================  ===========  ==============
+==============  ==========================  ===========  ==============================
+pair slice      core inputs, earliest       0            -45.3 (SS), -25.9 (FF)
+pair slice      core outputs, latest        625          663.4 (SS, slices 2 and 3)
+pair slice      scan inputs                 355; 0       534.2 (SS); -7.4 (FF)
+mesh port unit  mesh inputs, earliest       0            -51.9 (SS), -26.7 (FF)
+mesh port unit  scan inputs                 355; 0       386.5 (SS); -24.4 (FF)
+==============  ==========================  ===========  ==============================
 
 Flat timing over the three levels judges the paths that cross these pins
 whole, and passed on the f1125_r layouts with setup at least 0 and at least 3
-ps of hold at FF in both modes (make f1125_r-checks, run f1125_r_1). An
+ps of hold at FF in both modes (make f1125_r-checks, run f1125_r_3). An
 integrator who times a delivered partition alone should take the context
 figures above in place of the budgets.
 

@@ -116,9 +116,10 @@ the specification's 1.0625 GHz. Releases 1.0 and 1.1 (1.0625 GHz) and 2.0
     sign-off passes (run base_r_1)
   - f1125_d: the slice's mutant bar at release and its record (run
     release_4); the top's sign-off of f1125_d not run
-  - at 888 ps, five partition budget classes whose context lies outside, the
-    slice's shift-mode hold of +0.3 ps on a control input, and 109 surplus
-    hold cells on core outputs (runs f1125_1, f1125_2, port_buffers_1)
+  - at 888 ps, five partition budget classes whose context lies outside
+    (run f1125_r_3); at f1125, the slice's shift-mode hold of +0.3 ps on a
+    control input and 109 surplus hold cells on core outputs (runs f1125_1,
+    f1125_2, port_buffers_1)
   - thin flat hold margins of releases 1.0 and 1.1 (runs signoff_clean_1,
     eco_clean_1, release_2)
   - ECO B's flops were not found on connected spare flops (run
@@ -271,17 +272,19 @@ its largest accepted depth of 64. Neither was padded or cut.
   base_r's mesh port unit at -18.8 ps of setup on its output budget paths,
   which sign-off times at their late clock arrival and passes at +26.5 ps
   (run base_r_1).
-- The partitions' port budgets were read again on the f1125_r layouts (make
-  f1125_r-port-budgets). Five classes have a context outside their budget:
-  the slice's scan inputs (530.6 against 355 ps) and its earliest core
-  inputs, 38.5 ps before the mean against a minimum of 0, the mesh port
-  unit's scan inputs (377.5 against 355 ps), its earliest mesh inputs (44.1
-  ps before the mean) and its spine inputs at FF (3.4 against a minimum of 5
-  ps). The budgets stand, and the integration notes, section 13.3, give each
-  context figure beside its budget; flat timing and the top's sign-off run
-  judge these paths whole. On f1125_r the slice's status outputs (570.4
-  against 590 ps) and the mesh port unit's mesh outputs (612.5 against 615 ps)
-  lie inside their budgets, which f1125_d's did not (section 12.3).
+- The partitions' port budgets were read again on the f1125_r layouts of run
+  f1125_r_3 with the sign-off extraction (make f1125_r-port-budgets). Five
+  classes have a context outside their budget: the slice's scan inputs (534.2
+  against 355 ps), its earliest core inputs (45.3 ps before the mean against
+  a minimum of 0) and, in slices 2 and 3, its core outputs (663.4 against
+  625 ps), the mesh port unit's scan inputs (386.5 against 355 ps) and its
+  earliest mesh inputs (51.9 ps before the mean). The budgets stand, and the
+  integration notes, section 13.3, give each context figure beside its
+  budget; flat timing and the top's sign-off run judge these paths whole. The
+  slice's status outputs (576.0 against 590 ps), the mesh port unit's mesh
+  outputs (588.0 against 615 ps) and its spine inputs at FF (8.5 against a
+  minimum of 5 ps) lie inside their budgets. base_r's budgets were not read
+  again.
 - The slice's own sign-off reads +0.3 ps of hold in shift mode at FF on
   ctl_lag[1], at f1125 and at f1125_d, whose ECO leaves that path as it was.
   The cause: shift mode gives the ctl_* inputs no minimum input delay, where
