@@ -439,10 +439,8 @@ patches, the benches of both release 1.1 revisions, of f1125 and of f1125_d,
 the mutants of ECO C and ECO D with their self-tests and ECO D's equivalent
 mutant, the self-tests of the spare and pin checks, and the lock and design
 checks of the sign-off configurations of f1125 and f1125_d. Its last line is
-the tally of the steps. From a clean clone at commit 8a77b9f it passed 44 of
-44 steps in 25 minutes, on a machine that was also running the hand-off
-check; the later commits change only a comment of the base_r top's
-settings, the documents and the run records.
+the tally of the steps. From a clean clone at commit b122224 it passed 44 of
+44 steps in 22 minutes; the later commits change only documents.
 
 | Target | What it does |
 |---|---|
